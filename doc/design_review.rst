@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases came from a later reading
+of the same two documents. Each row below is a fault that was shown with a
+concrete case, the fix now in the specification, and the test or run that
+covers it. Test names are the testbench runs (``+test=NAME``) listed in
+``tb/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The B-stepping rule raises the E8M0 scale when the block maximum would
+       round above 448. That needs the maximum's significand and an 8-bit
+       increment of about nine gate levels, which the base neither registers
+       nor leaves room for, and spare groups of mixed cells give too few XORs
+       near the requantizer.
+     - serious
+     - The block maximum carries an overflow bit, which the base uses to count
+       saturated blocks. The scale is computed in a stage of its own with at
+       least 500 ps of setup slack at SS, and a cluster of at least 30 logic
+       spares (eight or more XOR/XNOR) stands within 10 um of the scale
+       register.
+     - ``saturate``; the scale stage's slack in the placed timing report; the
+       B-stepping ECO script on the first routed database
+   * - R2
+     - Pass 2 reads a bank, ``wb_ready`` falls and the registered stall
+       freezes the register after the bank one cycle later. The macro drives
+       X after an edge without enable, so the word is lost when the stall ends.
+       The register file and the gamma/beta store fail the same way.
+     - serious
+     - The register after each macro loads in the cycle after every read and is
+       never stalled, and a one-word hold register behind it keeps the word.
+     - ``stall`` on RTL and, through gate-level simulation, on the synthesized
+       and final netlists
+   * - R3
+     - A LayerNorm beat of +2^-9, -2^-9, +448 and -448 leaves a carry-save
+       pair at 0x8000_0000 twice with a true sum of zero. Shifting the halves
+       apart at the next realignment reads -2^31.
+     - serious
+     - Only the unsigned sums (exponentials, squares) are kept in carry-save
+       form. The signed LayerNorm sum is resolved by a carry-propagate add in
+       every cycle, so it is never realigned as a pair.
+     - ``r3_r10``; the model's unit test of the accumulator rule
+   * - R4
+     - ``rst_n`` falls 200 ps after an edge. At the next edge the drain still
+       sees ``drn_ready`` high and retires a beat while the same edge resets
+       the skid buffer that should hold it. ``wb_valid`` and ``reg_ack`` behave
+       alike.
+     - serious
+     - Replaced by the fix of S1: the ports close from their registers before
+       the logic behind them is reset.
+     - ``reset_core``, ``reset_reg``
+   * - R5
+     - With 64-element rows the drain sends half a group, a load beat, then the
+       rest. The load waits for the group to finish, the group waits behind the
+       load, and the unit hangs.
+     - serious
+     - Load beats are legal only between groups. One inside a group is dropped
+       and sets ``STATUS.LOAD_IN_GROUP``.
+     - ``load``
+   * - R6
+     - Cells at 56% of the core less the macros read 69% in sign-off's
+       utilization, which counts macros, and an outline sized from the netlist
+       misses the 8 to 24% that scan, repair and hold buffers add.
+     - serious
+     - The 56% is standard-cell density over the core less the macro
+       footprints, measured by the project's floorplan check. The outline is set
+       at RTL freeze from the routed cell area of the first full pass.
+     - the floorplan check in CI; the outline derivation in ``runs/``
+   * - R7
+     - At ``LANES = 8`` a 176-bit beat still carries four elements a row, so
+       the unit cannot go faster.
+     - minor
+     - A slot is ``8*LANES + 12`` bits and the gamma/beta broadcast
+       ``32*LANES`` bits.
+     - the stream tables of the specification
+   * - R8
+     - A 256-element row takes 80 cycles at a turnaround of 32 (12.8 elements
+       a cycle), below the stated 16.
+     - minor
+     - None to the design, because the stated rate is for 4,096-element rows.
+       The specification gives the period for every row length.
+     - ``workload`` (``row_cycles``) and ``short`` (``row_cycles_256``)
+   * - R9
+     - The kit's model of ``fakeregfile_64x64`` has single-port pins without a
+       mask, while its LEF and Liberty have separate ports and ``wmask_in``, so
+       no netlist simulation elaborates.
+     - minor
+     - The project's own model has the Liberty's pins, masked writes and read
+       data unknown when not enabled.
+     - every testbench run, and gate-level simulation
+   * - R10
+     - An element reaches its lane eight or more cycles after its read, while
+       gamma and beta arrive within five cycles of their address. Issued
+       together they arrive early and need 1,536 holding flops.
+     - minor
+     - The gamma/beta address is issued a fixed number of cycles after the
+       element read (``GB_LAG + 1 - GB_PATH``), so both meet at the lane.
+     - ``r3_r10`` and ``stall`` with a distinct gamma and beta in every column
+   * - S1
+     - Gating ``reg_ack`` with the asynchronously asserted core reset drops it
+       inside the requester's input window, so some of its flops see the
+       acknowledge and others do not. An acknowledge that was in its
+       synchronizer when the reset began can also rise after the reset for a
+       write that the reset erased. ``drn_ready`` and ``wb_valid`` can fall
+       anywhere in the neighbours' cycle.
+     - serious
+     - All three outputs come straight from registers. The core closes its
+       ports at the second edge after ``rst_n`` and resets the logic behind
+       them from the third. ``rst_n`` is also synchronized into ``reg_clk``,
+       where it holds ``reg_ack`` low and clears the acknowledge synchronizer,
+       and an open access is carried out again after the reset.
+     - ``reset_core``, ``reset_reg``
+   * - S2
+     - Squares aligned to the block scale need a least bit of 0.25 to fit 32
+       bits. A legal RMSNorm row of 0.125 at scale 1.0 then sums to zero and
+       returns 39.5 instead of 1.0.
+     - serious
+     - LayerNorm and RMSNorm sums are aligned to the largest magnitude so far
+       (``Q``, scale plus element exponent, zeros ignored), with 18 fraction
+       bits of ``x * 2^-Q``.
+     - ``rms_small``; the model's unit test of the same row
+   * - S3
+     - The top's 2.0% IR share must carry the engines' current on its M7
+       straps, but the top's power table lists only its own SRAMs, so 120 mW
+       of engine SRAM power and the engines' logic could be left out.
+     - serious
+     - Sign-off loads a hardened block at the top with its own run's power by
+       default. The top's grid is sized for four engines at their measured
+       power plus 30 mW of SRAM each.
+     - the top's IR-drop run in the first full pass (not run yet)
+
+Changes to the plan
+-------------------
+
+Three further departures from the plan came out of the specification work. Each
+is stated in the specification and checked as listed. They have not had an
+independent review yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - checked by
+   * - The register file holds the block scales only, eight to a word.
+     - Pass 2 has no use for the block maximum that the plan also stored.
+     - every testbench run
+   * - The shared unit returns a 24-bit significand with a 10-bit exponent in
+       place of FP32.
+     - ``eps * 2^(-2Q)`` and the reciprocals of MX-scaled rows lie beyond
+       FP32's exponent range.
+     - ``epsilon``, ``mixed`` (extreme scales)
+   * - Pass 2 is frozen as a whole by one registered stall at both levels, and
+       the top counts a row buffer free a fixed number of unfrozen cycles after
+       its last issue.
+     - One enable in the same cycle keeps the lockstep engines and the
+       gamma/beta pipeline aligned without per-stage handshakes.
+     - ``stall``, ``mixed``

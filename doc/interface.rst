@@ -1,0 +1,284 @@
+Quelea-SMU interface
+====================
+
+This is what is seen at the ports and registers of ``smu_top``. The stream
+layout, the arithmetic and the row timing are in :doc:`spec`.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - west
+     - core clock, 909 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``drn_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - drain beat valid
+   * - ``drn_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - drain beat accepted when high with ``drn_valid``
+   * - ``drn_data``
+     - in
+     - 176
+     - ``clk``
+     - west
+     - drain beat
+   * - ``wb_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - writeback beat valid
+   * - ``wb_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - writeback beat taken when high with ``wb_valid``
+   * - ``wb_data``
+     - out
+     - 176
+     - ``clk``
+     - east
+     - writeback beat
+   * - ``reg_clk``
+     - in
+     - 1
+     - 
+     - south
+     - register port clock, 5 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - register port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - access request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - south
+     - byte address, bits 1:0 ignored
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - south
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - south
+     - access done
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - south
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - north
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 20
+     - ``clk``, ``reg_clk``
+     - north
+     - chain inputs, 16 through the engines and 4 of the top
+   * - ``scan_out``
+     - out
+     - 20
+     - ``clk``, ``reg_clk``
+     - north
+     - chain outputs
+
+Every input except the clocks and resets is registered next to its pin, and
+every output comes straight from a register.
+
+Streams
+-------
+
+Both streams transfer a beat on a rising ``clk`` edge at which valid and ready
+are both high. The drain keeps ``drn_valid`` and ``drn_data`` stable until the
+transfer, and the unit does the same with ``wb_valid`` and ``wb_data``. The unit
+may take a beat at any rate up to one a cycle. ``drn_ready`` is low while no
+row buffer is free for a new group, while a load beat waits for earlier groups
+to finish, and in reset. ``wb_ready`` may be low for any number of cycles. The
+unit then holds its output, stalls pass 2 and, once both row buffers are full,
+stops taking beats. With ``wb_ready`` high and beats offered back to back, the
+unit sustains one 4,096-element group every 1,040 cycles or less.
+
+Output beats leave in the order of the input groups, and within a group in
+column order. A group's first output beat leaves after its last input beat.
+
+Register port
+-------------
+
+Accesses use a four-phase handshake on ``reg_clk``:
+
+1. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a
+   write, ``reg_wdata``, and holds them until it sees ``reg_ack``.
+2. The unit carries the access out in the ``clk`` domain and raises
+   ``reg_ack``. For a read, ``reg_rdata`` is valid from the cycle ``reg_ack``
+   rises until it falls.
+3. The requester lowers ``reg_req``.
+4. The unit lowers ``reg_ack``. The next access may start in the following
+   cycle.
+
+An access takes about ten ``reg_clk`` cycles, because the request and the
+acknowledge each pass a two-stage synchronizer. Both clocks must run for an
+access to complete.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x534D0104
+     - unit code 0x534D, revision 0x01, ``LANES`` in bits 7:0
+   * - 0x0004
+     - ``EPSILON``
+     - RW
+     - 0x3727C5AC
+     - FP32 epsilon of LayerNorm and RMSNorm (1e-5). The sign is ignored, and an
+       exponent field of 0 or 255 reads as zero in the arithmetic.
+   * - 0x0008
+     - ``STATUS``
+     - RW1C
+     - 0
+     - bit 0 ``LOAD_IN_GROUP``: a load beat arrived inside a group and was
+       dropped. Bit 1 is reserved and reads as zero. Other bits read as zero.
+   * - 0x000C
+     - ``SAT_BLOCKS``
+     - RO, write clears
+     - 0
+     - output blocks whose maximum saturated to 448, saturating at 2^32 - 1
+   * - 0x0010
+     - ``GROUPS_DONE``
+     - RO, write clears
+     - 0
+     - groups whose last beat has been transferred on the writeback port,
+       wrapping at 2^32
+
+Other addresses read as zero and ignore writes. Writes to read-only registers
+are ignored, except as stated.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a write to ``EPSILON`` while a LayerNorm or RMSNorm row is in the unit
+     - the shared unit reads ``EPSILON`` when it takes the row's statistics.
+       A row whose statistics are taken after the write's ``clk``-domain update
+       uses the new value, and one before uses the old. Which one a row in
+       flight gets is not defined, so software writes ``EPSILON`` while no such
+       row is in the unit.
+   * - ``STATUS.LOAD_IN_GROUP`` set and a write of 1 to it in the same cycle
+     - the bit stays set
+   * - a block saturates in the cycle of a write to ``SAT_BLOCKS``
+     - the write wins and that block is not counted
+   * - a group completes in the cycle of a write to ``GROUPS_DONE``
+     - the write wins and that group is not counted
+   * - a load beat after a group whose pass 2 has not finished
+     - the load waits at the drain port (``drn_ready`` low) until every earlier
+       group has finished pass 2, then writes the store. Rows after it use the
+       new gamma and beta.
+   * - a load beat inside a group
+     - dropped, ``STATUS.LOAD_IN_GROUP`` set, and the group completes with the
+       gamma and beta it started with
+   * - ``wb_ready`` low in any cycle relative to the row-buffer, register-file
+       or gamma/beta reads
+     - no element, scale or gamma/beta word is lost or repeated
+
+Resets
+------
+
+Each clock domain has its own reset. ``rst_n`` resets the ``clk`` domain: the
+drain and writeback ports, the engines, the gamma/beta pipeline and all
+registers of the register map. ``reg_rst_n`` resets only the ``reg_clk`` side of
+the register port. The gamma and beta store is a memory and keeps its contents
+through both resets. Both resets are asserted asynchronously and released through
+two-stage synchronizers, so a reset must be held for at least two cycles of its
+clock with the clock running.
+
+When ``rst_n`` is asserted, the unit first closes its ports and then resets the
+logic behind them. ``drn_ready`` and ``wb_valid`` are driven from registers and
+fall at the second ``clk`` edge after the assertion. The logic behind the ports
+is reset from the third edge on. A drain beat that was transferred before
+``drn_ready`` fell, and a writeback beat transferred before ``wb_valid`` fell,
+count as transferred and are then lost with the rest of the unit's contents. No
+beat is transferred from the second edge after the assertion until the reset has
+been released. After ``rst_n`` is released, the logic leaves reset first and
+the ports open two cycles later. ``drn_ready`` is then high as soon as a buffer
+is free, so a drain beat offered in the first cycle after the release is taken
+within a few cycles.
+
+On the register port, ``reg_ack`` is driven from a ``reg_clk`` register.
+``rst_n`` is synchronized into the ``reg_clk`` domain as well, and while it is
+asserted ``reg_ack`` stays low and no access completes. An access whose
+acknowledge was on its way when ``rst_n`` was asserted is not acknowledged, and
+an access that is open (``reg_req`` high) when the core leaves reset is carried
+out again, on the reset registers, and then acknowledged. A write therefore takes
+effect after a core reset if its requester keeps ``reg_req`` high through it.
+
+When ``reg_rst_n`` alone is asserted, ``reg_ack`` falls at the next ``reg_clk``
+edge and the request is withdrawn from the core. An access in progress is either
+carried out or not, and in either case leaves the addressed register whole,
+because the address and data registers of the port are not reset. The core,
+its streams and its registers continue unchanged. After ``reg_rst_n`` is
+released, the port accepts a request in the first cycle.
+
+An access made in the first ``reg_clk`` cycle after either reset is released
+completes normally once the core is out of reset.

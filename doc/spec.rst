@@ -1,0 +1,573 @@
+Quelea-SMU specification
+========================
+
+Quelea-SMU normalizes rows of MXFP8 matrix-engine output by softmax, LayerNorm or
+RMSNorm and returns MXFP8. It runs on the core clock ``clk`` at 1.1 GHz (the
+8.8 Gb/s HBM3E pin rate divided by eight, a 909 ps period) in ASAP7. Four
+hardened row engines (``smu_engine``) work in lockstep, one row each, under the
+top level ``smu_top``, which feeds them, holds gamma and beta, computes the
+shared reciprocals and merges their outputs.
+
+This document is the reference for the RTL, the reference model
+(``model/smu_model.py``) and the testbench. Where it gives an algorithm as code,
+the code is exact: every shift truncates toward minus infinity unless it says
+otherwise, and every width is the one given. Port-level behaviour, the register
+map and resets are in :doc:`interface`.
+
+The sizing parameter is ``LANES`` (elements per engine per cycle, package
+``smu_pkg``). It is 4 in this revision and may be set from 2 to 8. Figures below
+are for ``LANES = 4`` unless a formula is given.
+
+Formats
+-------
+
+Elements are OCP E4M3: sign, four exponent bits ``e`` (bias 7) and three
+mantissa bits ``m``. The codes S.1111.111 are NaN, there is no infinity, and the
+largest magnitude is 448 (S.1111.110). A block is 32 consecutive elements of a
+row that share one E8M0 scale ``X`` (value 2^(X-127), ``X = 0xFF`` is NaN).
+A row holds 1 to 128 whole blocks (32 to 4,096 elements).
+
+For arithmetic we write an element as an integer significand and a shift::
+
+    M = 8 + m, E = e       if e >= 1   (normal)
+    M = m,     E = 1       if e == 0   (subnormal or zero)
+    |x| = M * 2^(E + X - 137)
+
+so ``k = E + X - 137`` lies in [-136, 132]. The magnitude exponent of a
+non-zero element is ``mexp = floor(log2 |x|) = k + msb(M)``, where ``msb`` is
+the position of the leading one (3 for a normal element).
+
+Gamma and beta are BF16. An exponent field of 0 is read as zero (subnormals are
+flushed), and an exponent field of 255 (infinity or NaN) makes the output block
+NaN.
+
+The stream
+----------
+
+The drain and writeback streams are 176 bits wide and carry four row slots of
+``8*LANES + 12`` bits (44 bits). Slot ``s`` is ``data[44*s +: 44]``.
+
+.. list-table:: Row slot
+   :header-rows: 1
+
+   * - bits of the slot
+     - field
+   * - ``[8*LANES-1:0]``
+     - elements, element ``j`` in ``[8*j +: 8]`` at column ``c + j``
+   * - ``[8*LANES+7:8*LANES]``
+     - block scale (E8M0)
+   * - ``[8*LANES+11:8*LANES+8]``
+     - tag
+
+.. list-table:: Tag
+   :header-rows: 1
+
+   * - tag bits
+     - meaning
+   * - ``[1:0]``
+     - kind: 0 empty slot, 1 softmax, 2 LayerNorm, 3 RMSNorm
+   * - ``[2]``
+     - first beat of the row
+   * - ``[3]``
+     - last beat of the row
+
+A beat group is the run of beats that carries four rows, one per slot, from the
+beat with ``first`` set to the beat with ``last`` set. All slots of a beat are
+at the same column, so the four rows of a group have the same length, and every
+slot carries the same ``first`` and ``last`` bits, empty slots included. A
+slot's kind is constant through the group. A row of ``n`` elements takes
+``n / LANES`` beats (eight beats per block), and ``first`` and ``last`` are
+never set on one row beat.
+
+A beat whose slot 0 tag has both ``first`` and ``last`` set is a load beat. Its
+128 element bits (the element fields of slots 0 to 3, in order) hold the BF16
+gamma and beta of four columns, and the scale fields give the word address
+``w = {scale1[1:0], scale0}`` of columns ``4w`` to ``4w+3``. Column ``4w + j``
+takes gamma from bits ``[32*j+31:32*j+16]`` of the 128 and beta from bits
+``[32*j+15:32*j]``. Other slots' tags of a load beat are not read. A load beat
+is legal only between groups. One that arrives after a group's first beat and
+before its last is dropped and sets ``STATUS.LOAD_IN_GROUP`` (see
+:doc:`interface`). A legal load applies to every row after it in the stream and
+to none before it.
+
+The writeback stream has the same layout. Each output slot carries its row's
+tag unchanged, the output elements of its columns and the E8M0 scale of the
+output block that those elements belong to. An empty slot is returned with
+elements and scale zero. No load beat is ever written back.
+
+Operation
+---------
+
+Each row passes its engine twice. Pass 1 takes the row as it arrives, stores it
+in a row buffer and reduces its statistics. Pass 2 reads it back, normalizes,
+applies gamma and beta, requantizes and emits it. Pass 1 of one group runs at the
+same time as pass 2 of the group before it. The shared unit at the top turns
+each engine's statistics into a scale factor (and for LayerNorm a mean) between
+the two passes.
+
+All four engines see the same beats, the same start strobe and the same stall,
+so they stay in lockstep and their output slots leave in the same cycle. An
+engine with an empty slot runs through the same steps and emits empty slots.
+
+Pass 1 statistics
+-----------------
+
+Softmax works in the base-2 domain. For each element
+
+::
+
+    L   = 94548                         # round(log2(e) * 2^16)
+    P   = M * L                         # 21 bits
+    mag = P << k  if k >= 0 else P >> -k
+    mag = min(mag, 2^32 - 1)            # |x * log2(e)| held below 65536
+    U   = -mag if sign else mag         # x * log2(e) with 16 fraction bits
+
+A NaN element or an element of a NaN block counts as zero here and in every sum
+below, and sets the row's NaN flag.
+
+The running maximum is kept as an element and its block scale, compared without
+dequantizing: two non-zero elements are ordered by sign, then by ``mexp``, then
+by the three bits below the leading one. The reference is
+
+::
+
+    R = ceil(U_max / 2^16)              # (U_max + 0xFFFF) >> 16, arithmetic
+
+so ``R`` is the smallest integer at or above ``x_max * log2(e)`` in this format.
+For every element ``t = U - (R << 16) <= 0``, with integer part
+``i = t >> 16`` and fraction ``F = (t & 0xFFFF) >> 6`` (ten bits). Its
+exponential is
+
+::
+
+    if F < 512:
+        P12 = (14 * F * (F + 3376)) >> 14               # alpha * f * (f + gamma1)
+    else:
+        G   = 1024 - F
+        P12 = 4096 - ((28 * G * (F + 2224)) >> 14)      # 1 - beta * (1 - f) * (f + gamma2)
+    E12  = 4096 + P12                                    # 2^f with 12 fraction bits
+    term = (E12 << 7) >> -i    if -i <= 31 else 0       # 2^t with 19 fraction bits
+
+The constants are the SoftEx coefficients (alpha = 0.21875, beta = 0.4375,
+gamma1 = 3.296875, gamma2 = 2.171875, from "A Flexible Template for Edge
+Generative AI with High-Accuracy Accelerated Softmax & GELU", Section IV) held
+with six fractional bits as 14/64, 28/64, 211/64 and 139/64, so all four are
+exact. 3376 and 2224 are gamma1 and gamma2 in units of 2^-10.
+
+The sum of exponentials is 32 bits with 19 fraction bits. Each term is at most
+2^19 and a row has at most 4,096 elements, so the sum stays below 2^31. It is
+kept in carry-save form ``(A, B)``. For each beat, with ``d = R_beat - R_prev``
+the increase of the reference that the beat caused and ``T`` the beat's terms
+added in a carry-propagate adder::
+
+    a  = A >> d if d < 32 else 0
+    b  = B >> d if d < 32 else 0
+    A' = a ^ b ^ T
+    B' = ((a & b) | (a & T) | (b & T)) << 1   (mod 2^32)
+
+``R_beat`` is the reference after the beat's own elements have entered the
+maximum, and the beat's terms use ``R_beat``. The first beat of a row starts
+from ``A = B = 0``. Shifting the two halves apart truncates each, so the sum can
+read up to one unit low per realignment, and the model does exactly the same.
+The statistic is ``S = (A + B) mod 2^32`` after the last beat.
+
+LayerNorm and RMSNorm align to the largest magnitude so far, not to the block
+scale, so that a row of small elements keeps its precision. ``Q`` is the largest
+``mexp`` of the row's non-zero elements so far, starting at -137. Each element is
+taken at ``x' = x * 2^-Q``, which is below 2 in magnitude::
+
+    j   = k - Q
+    xa  = sign * ((M << (j + 18)) if j + 18 >= 0 else (M >> -(j + 18)))
+    sq  = (M*M << (2*j + 18))     if 2*j + 18 >= 0 else (M*M >> -(2*j + 18))
+
+``xa`` truncates the magnitude toward zero before the sign is applied.
+``|xa| < 2^19`` and ``sq < 2^20``, so the signed sum of 4,096 values fits in 32
+bits, and so does the unsigned sum of squares. For each beat, with
+``d = Q_beat - Q_prev``::
+
+    SUM'   = (SUM >> d if d < 32 else (-1 if SUM < 0 else 0)) + xa0 + xa1 + xa2 + xa3
+    SUMSQ  = carry-save as above, shifted by 2*d (zero when 2*d >= 32), T = sq0 + ... + sq3
+
+The signed sum is resolved by a carry-propagate add in every cycle. A carry-save
+pair of a signed sum can wrap while its value is small, and shifting the wrapped
+halves apart would corrupt it, so only the unsigned sums are kept in carry-save
+form. Zero elements take no part in ``Q``. A row with no non-zero element keeps
+``Q = -137`` and sums of zero.
+
+At the end of pass 1 an engine reports its kind, the NaN flag, ``S`` (the sum of
+exponentials for softmax, ``SUM`` for LayerNorm, zero for RMSNorm), ``SUMSQ``,
+``Q`` and the number of blocks ``B``.
+
+Shared reciprocal unit
+----------------------
+
+The top holds one reciprocal and inverse-square-root unit that serves the four
+engines in turn. Its results are floats with a 24-bit significand and a 10-bit
+signed exponent, ``(mant, exp)`` with value ``mant * 2^(exp - 23)`` and ``mant``
+in [2^23, 2^24), or zero when ``mant`` is 0. The exponent is wider than FP32's
+because MX scales reach 2^±127 and ``eps'`` below lies beyond FP32's range.
+On the engine port the factor is ``{exp[9:0], mant[23:0]}``. Every step
+truncates.
+
+::
+
+    def renorm(y, E):                 # y > 0 in units of 2^-23, times 2^E
+        p = msb(y)
+        mant = y << (23 - p) if p <= 23 else y >> (p - 23)
+        return mant, E + p - 23
+
+    RECIP_SEED[i] = 131072 // (257 + 2*i)                    # i = 0..127, 1/m at mid-interval, units 2^-9
+    RSQRT_SEED[o][i] = isqrt(2**25 // ((129 + 2*i) << o))    # o = 0, 1; i = 0..63, units 2^-9
+
+    def recip(mant, e):               # 1 / (mant * 2^(e - 23))
+        y0 = RECIP_SEED[(mant >> 16) & 0x7F]
+        t  = (mant * y0) >> 9
+        y1 = (y0 * ((1 << 24) - t)) >> 9
+        t  = (mant * y1) >> 23
+        y2 = (y1 * ((1 << 24) - t)) >> 23
+        return renorm(y2, -e)
+
+    def rsqrt(mant, e):               # 1 / sqrt(mant * 2^(e - 23))
+        o  = e & 1
+        W  = mant << o
+        y  = RSQRT_SEED[o][(mant >> 17) & 0x3F] << 14
+        for _ in range(2):
+            y2 = (y * y) >> 23
+            h  = (W * y2) >> 23
+            y  = (y * ((3 << 23) - h)) >> 24
+        return renorm(y, -((e - o) >> 1))
+
+``recip`` and ``rsqrt`` of zero give ``(2^24 - 1, 255)``. The seed tables are
+ROMs in the RTL, generated from these formulas by ``model/gen_tables.py``.
+
+For each engine the unit computes a mean (a signed 32-bit integer in units of
+2^-18 of ``x'``) and a factor. ``INVB[B] = 2^30 // B`` for ``B`` = 1 to 128
+is a table. ``EPSILON`` is the FP32 register of :doc:`interface`, read when the
+unit takes the engine's statistics. Its sign is ignored, and an exponent field
+of 0 or 255 reads as zero. Float addition of two positive values aligns the
+smaller significand to the larger exponent with truncation (``>> d``, zero when
+``d >= 32``), adds, and shifts right by one when the sum reaches 2^24.
+
+::
+
+    softmax:    factor = recip(*renorm(S, 4))                  # S * 2^-19 = S * 2^-23 * 2^4
+                mean = 0
+    LayerNorm:  mean = (SUM * INVB[B]) >> 35                  # floor, SUM / (32 * B)
+                ms   = (SUMSQ * INVB[B]) >> 35
+                var  = max(ms - ((mean * mean) >> 18), 0)     # 18 fraction bits
+                factor = rsqrt(var' + eps')
+    RMSNorm:    ms   = (SUMSQ * INVB[B]) >> 35
+                mean = 0
+                factor = rsqrt(ms' + eps')
+
+Here ``var'`` is ``renorm(var, 5)`` (18 fraction bits, ``ms'`` likewise), zero when ``var`` is 0,
+and ``eps' = ((1 << 23) | fraction, exponent - 127 - 2*Q)``. A row with its NaN
+flag set, and an empty slot, get a mean and a factor of zero.
+
+Pass 2
+------
+
+Pass 2 recomputes each element's ``U``, ``t`` or ``xa`` exactly as pass 1 did,
+with the row's final ``R`` or ``Q``. It forms a value ``y`` with a sign, a
+16-bit significand ``m`` in [2^15, 2^16) and a signed exponent ``e`` (value
+``m * 2^(e - 15)``), or zero, and a NaN flag.
+
+A product of ``(m1, e1)`` with a significand of ``w`` bits whose leading one is
+at bit ``w - 1``, ``(mant, exp)`` from the shared unit or a gamma value, keeps
+the top 16 bits::
+
+    def mul(m1, e1, m2, e2, w2):      # m2 has w2 bits, leading one at w2 - 1
+        q = m1 * m2
+        top = 15 + w2
+        if q >> top:  return q >> (top - 15), e1 + e2 + 1
+        else:         return q >> (top - 16), e1 + e2
+
+Per kind:
+
+* softmax: with ``E12`` and ``i`` from the element's ``t``, an element with
+  ``i < -64`` gives zero. Otherwise ``y = (E12 << 3, i) * factor``, that is
+  ``mul(E12 << 3, i, mant, exp, 24)``.
+* RMSNorm: ``y = x' * factor * gamma``. A zero element gives zero. ``x'`` is
+  ``(M << (15 - msb(M)), j + msb(M))`` with the element's sign.
+* LayerNorm: ``c = xa - mean`` (21 bits, signed). ``c = 0`` gives zero before
+  beta is added. Otherwise ``|c|`` is normalized to 16 bits (``<< (15 - p)`` or
+  ``>> (p - 15)`` with ``p = msb(|c|)``, truncating) with exponent ``p - 18``.
+  Then ``y = c' * factor * gamma + beta``.
+
+Gamma is ``mul(y, (128 + fraction), exponent - 127, 8)`` with the signs
+multiplied. A gamma of zero gives zero. A zero factor gives zero.
+
+Beta ``(128 + fraction) << 8`` with exponent ``exponent - 127`` is added to
+``y`` as follows. When either operand is zero the result is the other. The
+operand with the larger ``(e, m)`` is ``big`` (``y`` on a tie), and
+``d = e_big - e_small``::
+
+    A = m_big << 3
+    b = (m_small << 3) >> d   if d < 19 else 0
+    s = A + b   if the signs agree else A - b
+    s == 0:  zero
+    p = msb(s);  m = s >> (p - 15) if p >= 15 else s << (15 - p);  e = e_big + p - 18
+    sign = sign of big
+
+Requantizer
+-----------
+
+Output values are collected a block (32 elements, eight beats) at a time in a
+block buffer, while the block before is rounded and emitted. The block's largest
+non-zero ``|y|`` by ``(e, m)`` sets its E8M0 scale by the OCP MX rule, and each
+element is rounded to E4M3 under it::
+
+    X_out = clamp(e_max - 8 + 127, 0, 254);  se = X_out - 127
+
+    def e4m3(sign, e, m):
+        r = e - se
+        if r >= -6:                               # normal
+            q, g, st = m >> 12, (m >> 11) & 1, (m & 0x7FF) != 0
+            q += g & (st | (q & 1))
+            f = r + 7
+            if q == 16: q, f = 8, f + 1
+            if f > 15 or (f == 15 and q == 15): return sign << 7 | 0x7E   # saturate to 448
+            return sign << 7 | f << 3 | (q & 7)
+        sh = 6 - r                                # subnormal, unit 2^-9 of the scale
+        q  = m >> sh
+        g  = (m >> (sh - 1)) & 1
+        st = (m & ((1 << (sh - 1)) - 1)) != 0
+        q += g & (st | (q & 1))
+        return (sign << 7 | q) if q else 0
+
+A zero value gives 0x00, and a value that rounds to zero gives +0. A block with
+no non-zero value has scale 0 and zero elements. A NaN row, or a block with a
+gamma or beta of exponent 255, gives scale 0xFF and elements 0x7F.
+
+The block maximum carries an overflow bit, set when the maximum would round above
+448 under the scale just chosen::
+
+    r_max = e_max - se
+    ovf   = (m_max >> 12 == 15) or (m_max >> 12 == 14 and (m_max >> 11) & 1 and (m_max & 0x7FF) != 0)
+    saturated = r_max > 8 or (r_max == 8 and ovf)
+
+In this revision a saturated block keeps its scale and its maximum rounds to
+±448. The engine pulses ``out_sat`` with the first output beat of every
+saturated block (not of NaN or zero blocks), which the top counts in
+``SAT_BLOCKS``. The scale is computed in a pipeline stage of its own, from the
+registered block maximum and overflow bit to the scale register, which the
+element rounding then reads. The B stepping will raise the scale by one instead
+of saturating (``X_out + ovf`` where ``r_max == 8`` and ``X_out < 254``), and
+needs no other change to the element rounding.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - macro
+     - wrapper
+     - count
+     - use
+   * - engine
+     - ``fakeram_256x64``
+     - ``smu_sram_256x64``
+     - 4
+     - two row buffers of two banks, 4,096 E4M3 elements each
+   * - engine
+     - ``fakeregfile_64x64``
+     - ``smu_rf_64x64``
+     - 1
+     - block scales, eight to a word, 16 words a buffer
+   * - top
+     - ``fakeram_256x128``
+     - ``smu_sram_256x128``
+     - 4
+     - gamma and beta of 4,096 columns, four columns a word
+
+Pass 1 packs ``8 / LANES`` beats into one 64-bit word and writes it when the
+word is full (every other cycle at ``LANES = 4``). Word ``w`` of buffer ``b``
+lies in bank ``2*b + w[8]`` at address ``w[7:0]``. Pass 2 reads one word every
+``8 / LANES`` cycles. One buffer is written while the other is read, so no bank
+sees a read and a write in one cycle. The scale of block ``k`` of buffer ``b``
+is byte ``k % 8`` of register-file word ``16*b + k / 8``, written under its byte
+mask at the block's first beat. The plan also kept each block's maximum in the
+register file. Pass 2 has no use for it, so it is not stored.
+
+Read data of these macros is valid for one cycle after the read. The register
+after each macro loads in the cycle after every read and is never stalled, and a
+one-word hold register behind it keeps a word whose consumer is stalled.
+
+Timing of a row
+---------------
+
+Pass 1 of a group may start only when pass 2 of the group two before it has
+issued its last read, because the two share a buffer. Let ``T = n / LANES`` be
+the beats of an ``n``-element row and ``Rt`` the turnaround from the last input
+beat of a group at the engines to its first pass-2 read. In steady state a group
+then takes
+
+::
+
+    period = T + Rt / 2   cycles,  when T >= Rt
+
+(each buffer's turnaround is shared by two groups). With ``Rt <= 32`` a
+4,096-element row takes at most 1,040 cycles, which is 15.75 elements per cycle
+for the unit. Short rows are slower per element: a 256-element row takes 80
+cycles (12.8 elements per cycle). The testbench's workload run measures the
+period of 4,096-element rows and prints it as ``FIGURE row_cycles``.
+
+Gamma and beta
+--------------
+
+The store holds 1,024 words of four columns. Word ``w`` lies in macro ``w[9:8]``
+at address ``w[7:0]``. In pass 2 the controller issues the gamma/beta address of
+each beat a fixed number of cycles after the beat's element read (the element
+path's depth to the gamma stage less the gamma/beta path's depth), so gamma and
+beta reach the lanes in the same cycle as their elements without extra storage.
+The path from the gamma/beta address register to the engine's lanes is at most
+five cycles, and the 128 bits are broadcast to all four engines.
+
+Stall
+-----
+
+``wb_ready`` low fills the writeback skid FIFO. When the FIFO is near full the
+top raises a registered stall, which freezes the pass-2 controller, the
+gamma/beta pipeline and the pass-2 pipeline of every engine in the same cycle.
+Pass 1 never stalls. The drain port stops accepting group beats only when no
+buffer is free. No beat is lost or repeated, and with ``wb_ready`` high the unit
+never stalls itself.
+
+Engine ports
+------------
+
+Every engine port is registered inside the engine next to its pin, so the top
+sees only register-to-pin and pin-to-register paths. The port budgets are half a
+period on each side of the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, and a registered copy of the top's synchronized core reset
+       (synchronous, active low)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - four scan chains, stitched by the flow
+   * - ``in_valid``, ``in_tag``, ``in_scale``, ``in_data``
+     - in
+     - 1, 4, 8, ``8*LANES``
+     - row slot from the distributor, one beat a cycle at most
+   * - ``gb_data``
+     - in
+     - ``32*LANES``
+     - gamma (bits ``[32*j+31:32*j+16]``) and beta (``[32*j+15:32*j]``) of
+       lane ``j``
+   * - ``st_valid``
+     - out
+     - 1
+     - one-cycle pulse: the statistics of the row just finished in pass 1
+   * - ``st_kind``, ``st_nan``, ``st_sum``, ``st_sumsq``, ``st_ref``, ``st_blocks``
+     - out
+     - 2, 1, 32, 32, 10, 8
+     - kind, NaN flag, ``S`` or ``SUM``, ``SUMSQ``, ``Q`` (two's complement)
+       and ``B``, valid with ``st_valid``
+   * - ``st_factor``, ``st_mean``
+     - in
+     - 34, 32
+     - factor ``{exp, mant}`` and mean from the shared unit
+   * - ``ctl_start``
+     - in
+     - 1
+     - pulse: take ``st_factor`` and ``st_mean`` and start pass 2 of the next
+       row in order
+   * - ``ctl_issue``
+     - in
+     - 1
+     - pulse: issue the next pass-2 beat
+   * - ``ctl_stall``
+     - in
+     - 1
+     - registered stall, freezes pass 2
+   * - ``out_valid``, ``out_tag``, ``out_scale``, ``out_data``
+     - out
+     - 1, 4, 8, ``8*LANES``
+     - output slot
+   * - ``out_sat``
+     - out
+     - 1
+     - with the first beat of a saturated output block
+   * - ``spare_out``
+     - out
+     - 1
+     - reserved for the B stepping, low in this revision
+
+Pass 1 follows ``in_valid``. The engine counts the beats of the row, takes the
+block scale at each block's first beat, writes the row buffer and register file
+of its current pass-1 buffer and swaps buffers after the last beat. ``st_valid``
+follows the last beat after the pass-1 pipeline has drained.
+
+Pass 2 is driven by the top, and every pass-2 register in both levels is frozen
+in the cycles in which the registered stall (``ctl_stall`` after the engine's
+port register, and the top's equal copy) is high. Below, "edges" count only the
+unfrozen ones. The top holds ``st_factor`` and ``st_mean`` stable from two cycles
+before it raises ``ctl_start`` until two cycles after. ``ctl_start`` comes at
+least one cycle before the row's first ``ctl_issue``, and the top sends exactly
+as many ``ctl_issue`` pulses as the row had beats. The engine reads its row
+buffer and register file for a beat at most ``READ_LAG`` (3) edges after its
+``ctl_issue`` port register takes the beat, and its ``gb_data`` port register
+takes that beat's gamma and beta exactly ``GB_LAG`` edges after. The top then
+counts a buffer free ``READ_LAG + 1`` edges after the engines took the row's
+last issue. Both figures live in ``smu_pkg``. The engines emit the row's output
+slots in order, each beat with its row's tag.
+
+Floorplan and clocking
+----------------------
+
+The engine is a rectangle of about 11,000 um2 (135 by 82 um) with its pins on
+the west (``in_``, ``gb_``, ``st_``, ``ctl_``) and east (``out_``) edges. The
+four row banks stand along the north edge in two mirrored pairs, pin edges
+facing a shared channel. The register file stands next to the pass-1 logic and
+the requantizer. Signals and supplies stay on M1 to M6.
+
+The top stacks the four engines in one column, all in the same orientation, with
+channels of at most 10 um. A west strip holds the drain port, the distributor,
+the gamma/beta store and the shared unit, an east strip the writeback merge and
+FIFO, and a south strip the register block and the reset synchronizers. The top
+routes on M1 to M7 and crosses the engines on M7 only.
+
+``clk`` and ``reg_clk`` are asynchronous. In the ``shift`` mode ``scan_en`` is 1
+and both clocks run at 100 MHz. The clock and floorplan figures are derived in
+the flow's scripts and recorded in ``runs/``.
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - from
+   * - exponential sum
+     - 32 bits, 19 fraction bits
+     - 4,096 terms of at most 1.0
+   * - LayerNorm sum
+     - 32 bits signed, 18 fraction bits of ``x'``
+     - 4,096 values below 2
+   * - sum of squares
+     - 32 bits, 18 fraction bits of ``x'^2``
+     - 4,096 squares below 4
+   * - softmax domain
+     - ``|x * log2(e)| < 65536``
+     - 32-bit ``U`` with 16 fraction bits
+   * - factor
+     - 24-bit significand, 10-bit exponent
+     - ``eps' `` spans 2^±270
+   * - row turnaround ``Rt``
+     - at most 32 cycles
+     - 1,040 cycles for 4,096 elements
