@@ -38,8 +38,9 @@ non-zero element is ``mexp = floor(log2 |x|) = k + msb(M)``, where ``msb`` is
 the position of the leading one (3 for a normal element).
 
 Gamma and beta are BF16. An exponent field of 0 is read as zero (subnormals are
-flushed), and an exponent field of 255 (infinity or NaN) makes the output block
-NaN.
+flushed). An exponent field of 255 (infinity or NaN) in a gamma that a LayerNorm
+or RMSNorm row uses, or in a beta that a LayerNorm row uses, makes that output
+block NaN. Softmax rows read neither.
 
 The stream
 ----------
@@ -270,7 +271,10 @@ Pass 2
 Pass 2 recomputes each element's ``U``, ``t`` or ``xa`` exactly as pass 1 did,
 with the row's final ``R`` or ``Q``. It forms a value ``y`` with a sign, a
 16-bit significand ``m`` in [2^15, 2^16) and a signed exponent ``e`` (value
-``m * 2^(e - 15)``), or zero, and a NaN flag.
+``m * 2^(e - 15)``), or zero, and a NaN flag. The exponent stays within
+[-600, 400] (an RMSNorm element 2^-271 below the row maximum with the smallest
+factor and gamma, or a factor of 2^255 from a zero variance with a zero
+epsilon), so 12 bits signed hold it.
 
 A product of ``(m1, e1)`` with a significand of ``w`` bits whose leading one is
 at bit ``w - 1``, ``(mant, exp)`` from the shared unit or a gamma value, keeps
@@ -347,7 +351,10 @@ The block maximum carries an overflow bit, set when the maximum would round abov
     saturated = r_max > 8 or (r_max == 8 and ovf)
 
 In this revision a saturated block keeps its scale and its maximum rounds to
-±448. The engine pulses ``out_sat`` with the first output beat of every
+±448. This is common: any block whose largest value lies between 1.75 and 2
+times a power of two saturates. For example an RMSNorm row of equal elements
+gives values of 0.9997 before rounding, the scale is 2^-9, and every element
+reads 448 * 2^-9 = 0.875. The engine pulses ``out_sat`` with the first output beat of every
 saturated block (not of NaN or zero blocks), which the top counts in
 ``SAT_BLOCKS``. The scale is computed in a pipeline stage of its own, from the
 registered block maximum and overflow bit to the scale register, which the
