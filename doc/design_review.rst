@@ -142,27 +142,82 @@ covers it. Test names are the testbench runs (``+test=NAME``) listed in
 Changes to the plan
 -------------------
 
-Three further departures from the plan came out of the specification work. Each
-is stated in the specification and checked as listed. They have not had an
-independent review yet.
+The specification departs from the plan in the fixes of S1 and S2 and in three
+further places: the register file holds only the block scales (pass 2 has no
+use for the block maxima), the shared unit returns a 24-bit significand with a
+10-bit exponent in place of FP32 (``EPSILON * 2^-2Q`` spans 2^-396 to 2^401),
+and pass 2 at both levels is frozen as a whole by one registered stall. These
+changes were reviewed in the same way, by a reviewer who had only the
+requirements, the plan and the specification. The register file and the
+result format held. The faults found are below, each now fixed in the
+specification.
 
 .. list-table::
    :header-rows: 1
+   :widths: 5 35 8 32 20
 
-   * - change
-     - reason
-     - checked by
-   * - The register file holds the block scales only, eight to a word.
-     - Pass 2 has no use for the block maximum that the plan also stored.
-     - every testbench run
-   * - The shared unit returns a 24-bit significand with a 10-bit exponent in
-       place of FP32.
-     - ``eps * 2^(-2Q)`` and the reciprocals of MX-scaled rows lie beyond
-       FP32's exponent range.
-     - ``epsilon``, ``mixed`` (extreme scales)
-   * - Pass 2 is frozen as a whole by one registered stall at both levels, and
-       the top counts a row buffer free a fixed number of unfrozen cycles after
-       its last issue.
-     - One enable in the same cycle keeps the lockstep engines and the
-       gamma/beta pipeline aligned without per-stage handshakes.
-     - ``stall``, ``mixed``
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The core's register map is reset at the third ``clk`` edge after
+       ``rst_n``, but the ``reg_clk`` side learns of the reset only two or three
+       ``reg_clk`` cycles later. An acknowledge already in the synchronizer
+       then rises at about 4 ns for a write to ``EPSILON`` that the reset erased
+       at 2.7 ns.
+     - serious
+     - The ``clk`` side of the register block is reset 20 ``clk`` edges after
+       the assertion, after the ``reg_clk`` side has closed the port. ``rst_n``
+       reaches ``reg_clk`` through a plain two-stage synchronizer, so
+       ``reg_ack``'s register never samples an asynchronous edge.
+     - ``reset_core`` (an access in flight at the assertion)
+   * - C2
+     - With a buffer freed only ``READ_LAG + 1`` edges after its last issue, a
+       registered ``drn_ready`` and two distributor stages, two groups take
+       ``2T + Rt + 3`` cycles at best, a period of 1,041.5 for 4,096-element
+       rows against the 1,040 promised.
+     - serious
+     - Pass 1 of a new group trails pass 2 of the old group in the same buffer,
+       beat ``n`` released once issue ``n + READ_LAG + 1`` has been taken. The
+       period becomes ``max(T, (T + Rt + m) / 2)``, 1,024 cycles for
+       4,096-element rows.
+     - ``workload`` (``row_cycles``), ``short``, ``stall``
+   * - C3
+     - Groups sent back to back let ``ctl_start`` of group 1 arrive while group
+       0's last beats are still before the multiplier. With one factor register
+       the last 16 to 20 elements of group 0 are scaled by group 1's factor.
+     - serious
+     - The engine keeps the constants of two rows and sends each beat into the
+       pass-2 datapath with its own row's.
+     - ``workload``, ``mixed``, ``short``
+   * - C4
+     - 4,095 elements of 64 and one of 60 give a computed variance of zero, so
+       the factor is ``rsqrt(eps')`` alone and the outputs are far off.
+     - minor
+     - None, because the requirement fixes 32-bit accumulators. The
+       specification states the bound (a common offset with a spread below
+       about 2^-7 of the maximum).
+     - stated in the specification
+   * - C5
+     - In the B stepping a raised block would still be counted in
+       ``SAT_BLOCKS``, and the specification's example range of saturation
+       (from 1.75) was wrong.
+     - minor
+     - The B stepping narrows ``saturated`` to blocks that cannot be raised,
+       and the range now reads above 1.8125.
+     - the B-stepping ECO with its own sign-off configuration
+   * - C6
+     - "No beat is transferred from the second edge" contradicted ports that
+       fall at the second edge, where both sides still sample the old value.
+     - minor
+     - The interface now says that a transfer can complete at the second edge
+       and none from the third.
+     - ``reset_core``
+   * - C7
+     - ``U`` needs 33 bits signed, the exponential sum reaches exactly 2^31 for
+       an all-zero row, and the range of ``eps'`` was misstated.
+     - minor
+     - The sizes table and the accumulator text were corrected.
+     - the model's unit tests; ``mixed``

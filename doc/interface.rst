@@ -249,36 +249,47 @@ Each clock domain has its own reset. ``rst_n`` resets the ``clk`` domain: the
 drain and writeback ports, the engines, the gamma/beta pipeline and all
 registers of the register map. ``reg_rst_n`` resets only the ``reg_clk`` side of
 the register port. The gamma and beta store is a memory and keeps its contents
-through both resets. Both resets are asserted asynchronously and released through
-two-stage synchronizers, so a reset must be held for at least two cycles of its
-clock with the clock running.
+through both resets. Both resets pass two-stage synchronizers, so a reset must be held for at least
+three cycles of its clock with the clock running. ``rst_n`` must be held for
+at least three ``reg_clk`` cycles as well, because the register port sees it
+through a synchronizer of its own.
 
 When ``rst_n`` is asserted, the unit first closes its ports and then resets the
 logic behind them. ``drn_ready`` and ``wb_valid`` are driven from registers and
 fall at the second ``clk`` edge after the assertion. The logic behind the ports
 is reset from the third edge on. A drain beat that was transferred before
 ``drn_ready`` fell, and a writeback beat transferred before ``wb_valid`` fell,
-count as transferred and are then lost with the rest of the unit's contents. No
-beat is transferred from the second edge after the assertion until the reset has
-been released. After ``rst_n`` is released, the logic leaves reset first and
+count as transferred and are then lost with the rest of the unit's contents. A
+transfer can still complete at the second edge, because both sides sample the
+registers' old value there, and none completes from the third edge after the
+assertion until the reset has been released. After ``rst_n`` is released, the logic leaves reset first and
 the ports open two cycles later. ``drn_ready`` is then high as soon as a buffer
 is free, so a drain beat offered in the first cycle after the release is taken
 within a few cycles.
 
 On the register port, ``reg_ack`` is driven from a ``reg_clk`` register.
-``rst_n`` is synchronized into the ``reg_clk`` domain as well, and while it is
-asserted ``reg_ack`` stays low and no access completes. An access whose
-acknowledge was on its way when ``rst_n`` was asserted is not acknowledged, and
-an access that is open (``reg_req`` high) when the core leaves reset is carried
-out again, on the reset registers, and then acknowledged. A write therefore takes
-effect after a core reset if its requester keeps ``reg_req`` high through it.
+``rst_n`` is also passed into the ``reg_clk`` domain through a two-stage
+synchronizer, whose output holds ``reg_ack`` low and clears the acknowledge
+synchronizer. That takes up to three ``reg_clk`` cycles, so the ``clk`` side of
+the register block (the handshake and the register map) is reset 20 ``clk``
+edges after ``rst_n`` is asserted, later than the rest of the core. Every
+acknowledge that reaches ``reg_ack`` therefore belongs to an access that was
+carried out before the register map was reset. An access whose acknowledge has
+not reached ``reg_ack`` by then is not acknowledged, and if its requester keeps
+``reg_req`` high it is carried out again once the core has left reset, on the
+reset registers, and then acknowledged. An access acknowledged in the window
+between the assertion and the register reset takes effect and is then reset
+with the other registers.
 
 When ``reg_rst_n`` alone is asserted, ``reg_ack`` falls at the next ``reg_clk``
 edge and the request is withdrawn from the core. An access in progress is either
 carried out or not, and in either case leaves the addressed register whole,
 because the address and data registers of the port are not reset. The core,
 its streams and its registers continue unchanged. After ``reg_rst_n`` is
-released, the port accepts a request in the first cycle.
+released, the port accepts a request in the first cycle. Note that a requester
+that is not itself reset and keeps ``reg_req`` high through ``reg_rst_n`` has
+its access carried out twice. For the registers cleared by a write, counts made
+between the two are lost.
 
 An access made in the first ``reg_clk`` cycle after either reset is released
 completes normally once the core is out of reset.

@@ -156,7 +156,8 @@ with six fractional bits as 14/64, 28/64, 211/64 and 139/64, so all four are
 exact. 3376 and 2224 are gamma1 and gamma2 in units of 2^-10.
 
 The sum of exponentials is 32 bits with 19 fraction bits. Each term is at most
-2^19 and a row has at most 4,096 elements, so the sum stays below 2^31. It is
+2^19 and a row has at most 4,096 elements, so the sum is at most 2^31 (an
+all-zero row reaches it) and is read as unsigned. It is
 kept in carry-save form ``(A, B)``. For each beat, with ``d = R_beat - R_prev``
 the increase of the reference that the beat caused and ``T`` the beat's terms
 added in a carry-propagate adder::
@@ -188,6 +189,12 @@ bits, and so does the unsigned sum of squares. For each beat, with
 
     SUM'   = (SUM >> d if d < 32 else (-1 if SUM < 0 else 0)) + xa0 + xa1 + xa2 + xa3
     SUMSQ  = carry-save as above, shifted by 2*d (zero when 2*d >= 32), T = sq0 + ... + sq3
+
+The sums keep 18 fraction bits of ``x'``, so the variance of a row whose values
+share a large common offset and spread by less than about 2^-7 of its maximum
+comes out with a relative error that can exceed the output's half unit (for
+example 4,095 elements of 64 and one of 60 give a variance of zero). This is a
+property of the 32-bit accumulators.
 
 The signed sum is resolved by a carry-propagate add in every cycle. A carry-save
 pair of a signed sum can wrap while its value is small, and shifting the wrapped
@@ -351,8 +358,8 @@ The block maximum carries an overflow bit, set when the maximum would round abov
     saturated = r_max > 8 or (r_max == 8 and ovf)
 
 In this revision a saturated block keeps its scale and its maximum rounds to
-±448. This is common: any block whose largest value lies between 1.75 and 2
-times a power of two saturates. For example an RMSNorm row of equal elements
+±448. This is common: any block whose largest value lies above 1.8125 and
+below 2 times a power of two saturates. For example an RMSNorm row of equal elements
 gives values of 0.9997 before rounding, the scale is 2^-9, and every element
 reads 448 * 2^-9 = 0.875. The engine pulses ``out_sat`` with the first output beat of every
 saturated block (not of NaN or zero blocks), which the top counts in
@@ -360,7 +367,9 @@ saturated block (not of NaN or zero blocks), which the top counts in
 registered block maximum and overflow bit to the scale register, which the
 element rounding then reads. The B stepping will raise the scale by one instead
 of saturating (``X_out + ovf`` where ``r_max == 8`` and ``X_out < 254``), and
-needs no other change to the element rounding.
+needs no other change to the element rounding. A block raised this way no
+longer saturates, so the B stepping also narrows ``saturated`` to
+``r_max > 8 or (r_max == 8 and ovf and X_out == 254)``.
 
 Memories
 --------
@@ -405,21 +414,33 @@ one-word hold register behind it keeps a word whose consumer is stalled.
 Timing of a row
 ---------------
 
-Pass 1 of a group may start only when pass 2 of the group two before it has
-issued its last read, because the two share a buffer. Let ``T = n / LANES`` be
-the beats of an ``n``-element row and ``Rt`` the turnaround from the last input
-beat of a group at the engines to its first pass-2 read. In steady state a group
-then takes
+Two groups share each row buffer, so pass 1 of a group writes the buffer that
+pass 2 of the group two before it is still reading. The top lets pass 1 trail
+pass 2 in that buffer: it sends beat ``n`` of the new group to the engines only
+when the engines have taken issue ``n + READ_LAG + 1`` of the old group, or all
+of the old group's issues and ``READ_LAG + 1`` unfrozen edges since. Every word
+and scale is then read before it is written again, whatever the stall does,
+because issues come at most one per unfrozen edge and each read follows its
+issue within ``READ_LAG`` unfrozen edges.
+
+Let ``T = n / LANES`` be the beats of an ``n``-element row, ``Rt`` the
+turnaround from the last input beat of a group at the engines to its first
+pass-2 issue, and ``m`` the few cycles from an issue to the first pass-1 beat
+that it releases (about six). In steady state a group then takes
 
 ::
 
-    period = T + Rt / 2   cycles,  when T >= Rt
+    period = max(T, (T + Rt + m) / 2)   cycles
 
-(each buffer's turnaround is shared by two groups). With ``Rt <= 32`` a
-4,096-element row takes at most 1,040 cycles, which is 15.75 elements per cycle
-for the unit. Short rows are slower per element: a 256-element row takes 80
-cycles (12.8 elements per cycle). The testbench's workload run measures the
-period of 4,096-element rows and prints it as ``FIGURE row_cycles``.
+A 4,096-element row takes 1,024 cycles plus any bubble at group boundaries,
+within the 1,040 that the unit must sustain, and a 256-element row takes 64
+cycles while ``Rt + m <= 64``. The testbench's workload run measures the period
+of 4,096-element rows and prints it as ``FIGURE row_cycles``, and the short run
+prints the period of 256-element rows.
+
+The turnaround ``Rt`` is budgeted at 32 cycles: about 10 for the pass-1
+pipeline to drain, 2 for the statistics to reach the top, 16 for the shared
+unit to serve four engines and 4 to return the results and start pass 2.
 
 Gamma and beta
 --------------
@@ -523,13 +544,16 @@ in the cycles in which the registered stall (``ctl_stall`` after the engine's
 port register, and the top's equal copy) is high. Below, "edges" count only the
 unfrozen ones. The top holds ``st_factor`` and ``st_mean`` stable from two cycles
 before it raises ``ctl_start`` until two cycles after. ``ctl_start`` comes at
-least one cycle before the row's first ``ctl_issue``, and the top sends exactly
+least one cycle before the row's first ``ctl_issue``. It may come while the
+previous row's beats are still in the engine, so the engine keeps the
+constants of two rows (factor, mean, ``R``, ``Q``, kind, NaN flag) and sends
+each beat into the pass-2 datapath with its own row's. The top sends exactly
 as many ``ctl_issue`` pulses as the row had beats. The engine reads its row
 buffer and register file for a beat at most ``READ_LAG`` (3) edges after its
 ``ctl_issue`` port register takes the beat, and its ``gb_data`` port register
-takes that beat's gamma and beta exactly ``GB_LAG`` edges after. The top then
-counts a buffer free ``READ_LAG + 1`` edges after the engines took the row's
-last issue. Both figures live in ``smu_pkg``. The engines emit the row's output
+takes that beat's gamma and beta exactly ``GB_LAG`` edges after. The top uses
+``READ_LAG`` to let pass 1 of a later group trail pass 2 in the same buffer
+(see "Timing of a row"). Both figures live in ``smu_pkg``. The engines emit the row's output
 slots in order, each beat with its row's tag.
 
 Floorplan and clocking
@@ -571,10 +595,10 @@ Main sizes
      - 4,096 squares below 4
    * - softmax domain
      - ``|x * log2(e)| < 65536``
-     - 32-bit ``U`` with 16 fraction bits
+          - ``U`` of 33 bits signed, 16 fraction bits
    * - factor
      - 24-bit significand, 10-bit exponent
-     - ``eps' `` spans 2^±270
+          - ``eps'`` spans 2^-396 to 2^401
    * - row turnaround ``Rt``
      - at most 32 cycles
      - 1,040 cycles for 4,096 elements
