@@ -1,0 +1,492 @@
+#!/usr/bin/env python3
+"""Writes the smu_tb case files under tests/cases from the reference model."""
+
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import smu_model  # noqa: E402
+from smu_model import SmuModel  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+LANES = 4
+SLOT_BITS = 8 * LANES + 12
+BLOCK = 32
+WORDS = 1024
+EMPTY, SOFTMAX, LAYERNORM, RMSNORM = range(4)
+FIRST, LAST = 0x4, 0x8
+
+REG_EPSILON = 0x0004
+REG_SAT_BLOCKS = 0x000C
+REG_GROUPS_DONE = 0x0010
+EPSILON_RESET = 0x3727C5AC
+
+HEADER = "// made by tests/gen_cases.py from model/smu_model.py, do not edit\n"
+
+
+# Stream packing, written from the stream layout apart from the model
+
+def pack_slot(codes, scale, tag):
+    slot = 0
+    for j, code in enumerate(codes):
+        slot |= (code & 0xFF) << (8 * j)
+    return slot | (scale & 0xFF) << (8 * LANES) | (tag & 0xF) << (8 * LANES + 8)
+
+
+def pack_beat(slots):
+    beat = 0
+    for s, slot in enumerate(slots):
+        beat |= slot << (SLOT_BITS * s)
+    return beat
+
+
+def group_beats(rows, junk=None):
+    """Beats of one group. rows holds four (kind, codes, scales) or None for an empty slot."""
+    length = {len(row[1]) for row in rows if row is not None}
+    assert len(length) == 1
+    n = length.pop()
+    count = n // LANES
+    beats = []
+    for index in range(count):
+        position = (FIRST if index == 0 else 0) | (LAST if index == count - 1 else 0)
+        start = index * LANES
+        slots = []
+        for row in rows:
+            if row is None:
+                # empty slots carry junk in some cases, which the unit must not read
+                codes = [junk.getrandbits(8) for _ in range(LANES)] if junk else [0] * LANES
+                scale = junk.getrandbits(8) if junk else 0
+                slots.append(pack_slot(codes, scale, EMPTY | position))
+            else:
+                kind, codes, scales = row
+                slots.append(pack_slot(codes[start:start + LANES], scales[start // BLOCK], kind | position))
+        beats.append(pack_beat(slots))
+    return beats
+
+
+def load_beat(word, columns, junk=None):
+    """Load beat of four (gamma, beta) columns. With junk, the fields that the unit ignores are random."""
+    bits = 0
+    for j, (gamma, beta) in enumerate(columns):
+        bits |= ((gamma & 0xFFFF) << 16 | (beta & 0xFFFF)) << (32 * j)
+    slots = []
+    for s in range(4):
+        codes = [(bits >> (8 * (LANES * s + j))) & 0xFF for j in range(LANES)]
+        if s == 0:
+            scale = word & 0xFF
+            tag = FIRST | LAST | (junk.getrandbits(2) if junk else 0)
+        elif s == 1:
+            scale = (word >> 8) & 0x3 | ((junk.getrandbits(6) << 2) if junk else 0)
+            tag = junk.getrandbits(4) if junk else FIRST | LAST
+        else:
+            scale = junk.getrandbits(8) if junk else 0
+            tag = junk.getrandbits(4) if junk else FIRST | LAST
+        slots.append(pack_slot(codes, scale, tag))
+    return pack_beat(slots)
+
+
+def load_beats(gb, words, junk=None):
+    return [load_beat(w, [gb(4 * w + j) for j in range(4)], junk) for w in words]
+
+
+# Element and gamma/beta values
+
+def bf16(sign, exponent, fraction):
+    return (sign & 1) << 15 | (exponent & 0xFF) << 7 | (fraction & 0x7F)
+
+
+def element(rng, low=3, high=11, zero=0.04):
+    if rng.random() < zero:
+        return rng.choice((0x00, 0x80))
+    code = rng.getrandbits(1) << 7 | rng.randint(low, high) << 3 | rng.getrandbits(3)
+    return code if code & 0x7F != 0x7F else code - 1
+
+
+def plain_row(rng, kind, n, scale_low=122, scale_high=132, low=3, high=11):
+    codes = [element(rng, low, high) for _ in range(n)]
+    scales = [rng.randint(scale_low, scale_high) for _ in range(n // BLOCK)]
+    return kind, codes, scales
+
+
+def odd_row(rng, kind, n):
+    """Row with the special cases of the mixed run: NaN, zero rows and extreme scales."""
+    _, codes, scales = plain_row(rng, kind, n)
+    pick = rng.random()
+    if pick < 0.08:
+        codes[rng.randrange(n)] = rng.choice((0x7F, 0xFF))
+    elif pick < 0.13:
+        scales[rng.randrange(len(scales))] = 0xFF
+    elif pick < 0.19:
+        codes = [rng.choice((0x00, 0x80)) for _ in range(n)]
+    elif pick < 0.35:
+        scales = [rng.choice((0, 1, 127, 254)) for _ in scales]
+    elif pick < 0.45:
+        codes = [element(rng, 0, 15, zero=0.3) for _ in range(n)]
+    return kind, codes, scales
+
+
+def plain_gb(rng):
+    gamma = bf16(rng.random() < 0.2, rng.randint(124, 128), rng.getrandbits(7))
+    beta = bf16(rng.getrandbits(1), rng.randint(120, 126), rng.getrandbits(7)) if rng.random() < 0.8 else 0
+    return gamma, beta
+
+
+def distinct_gb(column):
+    """Gamma and beta that differ in every column, with beta dominant so that any column offset shows."""
+    gamma = bf16(column >> 5 & 1, 124 - column % 3, (column * 53 + 17) % 128)
+    beta = bf16(column >> 2 & 1, 125 + (column * 11) % 5, (column * 37) % 128)
+    return gamma, beta
+
+
+def random_kinds(rng, empty=0.0):
+    return [EMPTY if rng.random() < empty else rng.choice((SOFTMAX, LAYERNORM, RMSNORM)) for _ in range(4)]
+
+
+def group(rng, kinds, n, make=plain_row, junk=None):
+    rows = [None if kind == EMPTY else make(rng, kind, n) for kind in kinds]
+    return group_beats(rows, junk)
+
+
+# Case files
+
+class Case:
+    """Input beats, expected output beats and a phase table for one bench run."""
+
+    def __init__(self, name):
+        self.name = name
+        self.model = SmuModel(lanes=LANES)
+        self.inputs = []
+        self.outputs = []
+        self.phases = []
+
+    def phase(self, beats, epsilon=None, args=(0, 0)):
+        """Beats that the bench feeds in one go, after writing EPSILON if it differs from the unit's."""
+        if epsilon is not None:
+            self.model.reg_write(REG_EPSILON, epsilon)
+        start_epsilon = self.model.epsilon
+        self.inputs += beats
+        self.outputs += self.model.run(beats)
+        assert not self.model.group, "phase ends inside a group"
+        m = self.model
+        self.phases.append([len(self.inputs), len(self.outputs), m.status, m.sat_blocks, m.groups_done,
+                            start_epsilon, *args])
+
+    def write(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        width = (4 * SLOT_BITS + 3) // 4
+        (folder / "in.hex").write_text(HEADER + "".join("%0*x\n" % (width, b) for b in self.inputs))
+        (folder / "out.hex").write_text(HEADER + "".join("%0*x\n" % (width, b) for b in self.outputs))
+        meta = [len(self.phases)] + [word & 0xFFFFFFFF for phase in self.phases for word in phase]
+        (folder / "meta.hex").write_text(HEADER + "".join("%08x\n" % word for word in meta))
+        print("%-11s %5d in %5d out %2d phases, sat %d, groups %d" % (
+            self.name, len(self.inputs), len(self.outputs), len(self.phases), self.model.sat_blocks,
+            self.model.groups_done))
+
+
+def workload():
+    rng = random.Random(101)
+    case = Case("workload")
+    gb = [plain_gb(rng) for _ in range(4 * WORDS)]
+    case.phase(load_beats(lambda c: gb[c], range(WORDS)))
+    kinds = [(1, 2, 3, 2), (2, 1, 1, 3), (3, 3, 2, 1), (2, 2, 1, 1), (1, 3, 2, 3)]
+    case.phase([b for k in kinds for b in group(rng, k, 4096)])
+    return case
+
+
+def mixed():
+    rng = random.Random(202)
+    junk = random.Random(203)
+    case = Case("mixed")
+    gb = [plain_gb(rng) for _ in range(2048)]
+    # a few columns with a zero, flushed or NaN gamma or beta
+    for column in rng.sample(range(2048), 24):
+        gamma, beta = gb[column]
+        pick = rng.randrange(4)
+        if pick == 0:
+            gamma = bf16(rng.getrandbits(1), 0, rng.getrandbits(7))
+        elif pick == 1:
+            beta = bf16(rng.getrandbits(1), 0, rng.getrandbits(7))
+        elif pick == 2:
+            gamma = bf16(0, 255, rng.choice((0, 0x40)))
+        else:
+            beta = bf16(1, 255, 0)
+        gb[column] = (gamma, beta)
+    case.phase(load_beats(lambda c: gb[c], range(512), junk))
+
+    beats = []
+    for _ in range(32):
+        if rng.random() < 0.2:
+            words = rng.sample(range(512), rng.randint(1, 4))
+            for w in words:
+                for j in range(4):
+                    gb[4 * w + j] = plain_gb(rng)
+            beats += load_beats(lambda c: gb[c], words, junk)
+        blocks = rng.randint(1, 16) if rng.random() < 0.9 else rng.choice((32, 64))
+        beats += group(rng, random_kinds(rng, empty=0.12), 32 * blocks, odd_row, junk)
+    case.phase(beats)
+
+    # Every row length from 17 to 64 blocks, for the 1/B table. The softmax rows hold c zeros among
+    # elements of -448, so their sum of exponentials is exactly c * 2^19 and c = 128 to 255 reaches
+    # every entry of the reciprocal seed table.
+    counts = list(range(128, 256))
+    rng.shuffle(counts)
+    lengths = list(range(17, 65))
+    rng.shuffle(lengths)
+    beats = []
+    for index, blocks in enumerate(lengths):
+        n = 32 * blocks
+        rows = [one_hot_row(rng, n, counts.pop()), one_hot_row(rng, n, counts.pop()), plain_row(rng, LAYERNORM, n)]
+        rows.append(one_hot_row(rng, n, counts.pop()) if index < 32 else plain_row(rng, RMSNORM, n))
+        beats += group_beats(rows)
+    case.phase(beats)
+    return case
+
+
+def one_hot_row(rng, n, count):
+    codes = [0x00] * count + [0xFE] * (n - count)
+    rng.shuffle(codes)
+    return SOFTMAX, codes, [127] * (n // BLOCK)
+
+
+def stall():
+    rng = random.Random(303)
+    case = Case("stall")
+    case.phase(load_beats(distinct_gb, range(WORDS)))
+    beats = []
+    for n in (1024, 256, 64, 32, 1024, 128, 64, 512, 32, 256, 1024, 96, 160):
+        kinds = [LAYERNORM] * 4 if rng.random() < 0.6 else random_kinds(rng)
+        beats += group(rng, kinds, n)
+    case.phase(beats)
+    # full-length groups back to back while pass 2 is mostly frozen
+    beats = []
+    for kinds in ((2, 2, 3, 1), (2, 3, 2, 2), (3, 2, 1, 2)):
+        beats += group(rng, kinds, 4096)
+    case.phase(beats)
+    return case
+
+
+def r3_rows(rng, variant):
+    """LayerNorm rows whose first beat is +2^-9, -2^-9, +448, -448 at one scale, then a block of higher scale."""
+    first = [[0x01, 0x81, 0x7E, 0xFE], [0xFE, 0x7E, 0x81, 0x01], [0x7E, 0x01, 0xFE, 0x81], [0x81, 0xFE, 0x01, 0x7E]]
+    rows = []
+    for s in range(4):
+        beat = first[(s + variant) % 4]
+        rest = [0] * 28 if variant % 2 else [element(rng) for _ in range(28)]
+        codes = beat + rest
+        lift = (1, 9, 20, 40)[(s + variant) % 4]
+        codes += [element(rng) for _ in range(32)]
+        scales = [127, 127 + lift]
+        if variant == 2:
+            codes += [element(rng) for _ in range(32)]
+            scales.append(127 + lift + 3)
+        kind = RMSNORM if variant == 3 and s == 1 else LAYERNORM
+        rows.append((kind, codes, scales))
+    return rows
+
+
+def r3_r10():
+    rng = random.Random(404)
+    case = Case("r3_r10")
+    case.phase(load_beats(distinct_gb, range(WORDS)))
+    case.phase([b for variant in range(4) for b in group_beats(r3_rows(rng, variant))])
+    beats = group(rng, [LAYERNORM] * 4, 4096)
+    beats += group(rng, [RMSNORM, LAYERNORM, RMSNORM, SOFTMAX], 4096)
+    case.phase(beats)
+    return case
+
+
+def load():
+    rng = random.Random(505)
+    case = Case("load")
+    words = range(64)
+    sets = [[plain_gb(rng) for _ in range(256)] for _ in range(4)]
+
+    def kinds():
+        return [LAYERNORM, RMSNORM, LAYERNORM, rng.choice((LAYERNORM, RMSNORM, SOFTMAX))]
+
+    # loads between groups, the second set right behind a group still in pass 2
+    beats = load_beats(lambda c: sets[0][c], words)
+    beats += group(rng, kinds(), 256)
+    beats += load_beats(lambda c: sets[1][c], words)
+    beats += group(rng, kinds(), 256)
+    beats += group(rng, kinds(), 128)
+    case.phase(beats)
+
+    # load beats inside groups: dropped, the groups keep the second set
+    beats = []
+    for where in (1, 31, 63):
+        g = group(rng, kinds(), 256)
+        w = rng.randrange(64)
+        g.insert(where, load_beat(w, [sets[2][4 * w + j] for j in range(4)]))
+        beats += g
+    beats += group(rng, kinds(), 256)
+    case.phase(beats)
+    assert case.model.status == 1
+    # the bench clears STATUS.LOAD_IN_GROUP here
+    case.model.status = 0
+
+    # a load between two groups applies to the second only
+    beats = group(rng, kinds(), 256)
+    beats += load_beats(lambda c: sets[3][c], words)
+    beats += group(rng, kinds(), 256)
+    beats += load_beats(lambda c: sets[2][c], range(8))
+    beats += group(rng, kinds(), 64)
+    case.phase(beats)
+    return case
+
+
+def reset_core():
+    rng = random.Random(606)
+    case = Case("reset_core")
+    case.phase(load_beats(lambda c: plain_gb(rng), range(128)) + group(rng, [LAYERNORM] * 4, 64))
+
+    def traffic(count, low, high):
+        beats = []
+        for _ in range(count):
+            beats += group(rng, random_kinds(rng, empty=0.1), 32 * rng.randint(low, high))
+        return beats
+
+    # A phases are cut by a core reset, B phases are offered in the first cycle after its release
+    in_group = traffic(1, 8, 8)
+    w = 5
+    in_group.insert(3, load_beat(w, [plain_gb(rng) for _ in range(4)]))
+    case.phase(in_group + traffic(3, 4, 12), epsilon=0x3F000000)
+    case.model.reset_core()
+    case.phase(traffic(3, 1, 6))
+    case.phase(traffic(4, 6, 14), epsilon=0x3C23D70A)
+    case.model.reset_core()
+    case.phase(traffic(3, 1, 6))
+    case.phase(traffic(4, 4, 12))
+    case.model.reset_core()
+    # a write of EPSILON that is open through the third reset takes effect after it
+    case.model.reg_write(REG_EPSILON, 0x40400000)
+    case.phase(traffic(3, 2, 8))
+    return case
+
+
+def reset_reg():
+    rng = random.Random(707)
+    case = Case("reset_reg")
+    case.phase(load_beats(lambda c: plain_gb(rng), range(64)))
+    # softmax rows only, since EPSILON changes under this traffic
+    beats = []
+    for _ in range(18):
+        kinds = [EMPTY if rng.random() < 0.15 else SOFTMAX for _ in range(4)]
+        beats += group(rng, kinds, 32 * rng.randint(2, 8))
+    case.phase(beats)
+    return case
+
+
+def short():
+    rng = random.Random(808)
+    case = Case("short")
+    case.phase(load_beats(lambda c: plain_gb(rng), range(64)))
+    lengths = [32] * 4 + [64] * 4 + [rng.choice((32, 64, 256)) for _ in range(8)] + [256] * 6
+    beats = [b for n in lengths for b in group(rng, random_kinds(rng), n)]
+    case.phase(beats, args=(len(lengths), 6))
+    return case
+
+
+def saturate():
+    rng = random.Random(909)
+    case = Case("saturate")
+
+    def gb(column):
+        band = column // 64
+        if band == 0:
+            return bf16(0, 119, rng.getrandbits(7)), 0x3FF8       # beta 1.9375 dominates
+        if band == 1:
+            return bf16(rng.getrandbits(1), 227, rng.getrandbits(7)), 0   # gamma near 2^100
+        if band == 2:
+            return bf16(0, 1, rng.getrandbits(7)), 0                 # gamma near 2^-126
+        return bf16(0, 127, 0x70), bf16(1, 127, 0x78)               # 1.875 and -1.9375
+
+    case.phase(load_beats(gb, range(64)))
+    beats = []
+    for n in (256, 256, 64, 128, 256):
+        beats += group(rng, [LAYERNORM, RMSNORM, LAYERNORM, rng.choice((LAYERNORM, RMSNORM))], n)
+    case.phase(beats)
+    # the bench writes SAT_BLOCKS and GROUPS_DONE here
+    case.model.reg_write(REG_SAT_BLOCKS, 0)
+    case.model.reg_write(REG_GROUPS_DONE, 0)
+    beats = []
+    for n in (256, 128, 256):
+        beats += group(rng, [LAYERNORM, LAYERNORM, RMSNORM, SOFTMAX], n)
+    case.phase(beats)
+    return case
+
+
+def rms_small():
+    rng = random.Random(1010)
+    case = Case("rms_small")
+    case.phase(load_beats(lambda c: (0x3F80, 0), range(WORDS)))
+    rows = [
+        (RMSNORM, [0x20] * 4096, [127] * 128),
+        (LAYERNORM, [element(rng, 0, 6) for _ in range(4096)], [rng.randint(8, 12) for _ in range(128)]),
+        (RMSNORM, [element(rng, 0, 15) for _ in range(4096)], [1] * 128),
+        (LAYERNORM, [0x20] * 4096, [127] * 128),
+    ]
+    start = len(case.outputs)
+    case.phase(group_beats(rows))
+
+    # The RMSNorm row of 0.125 comes out within one output step of 1.0. With epsilon the value lies just
+    # below 1.0, so each block takes scale 118 and its maximum saturates to 448 * 2^-9 = 0.875.
+    for index, beat in enumerate(case.outputs[start:]):
+        codes, scale, _ = smu_model.split_beat(beat)[0]
+        for code in codes:
+            value = smu_model.e4m3_value(code, scale)
+            if abs(value - 1.0) > 0.125:
+                sys.exit("rms_small: the model gives %r for beat %d of the 0.125 row" % (value, index))
+    return case
+
+
+def epsilon():
+    rng = random.Random(1111)
+    case = Case("epsilon")
+    case.phase(load_beats(lambda c: plain_gb(rng), range(64)))
+    values = (0x41800000, 0xC1800000, 0x00400000, 0x7F800000, 0x0D800000)
+    for value in values:
+        beats = []
+        for n, low, high in ((256, 118, 122), (128, 126, 130), (64, 60, 64)):
+            rows = [plain_row(rng, kind, n, low, high) for kind in (LAYERNORM, RMSNORM, LAYERNORM, RMSNORM)]
+            beats += group_beats(rows)
+        if value in (0x00400000, 0x7F800000):
+            # with EPSILON read as zero, a constant row has a variance of zero and rsqrt(0)
+            rows = [(LAYERNORM, [code] * 64, [127, 127]) for code in (0x38, 0x45, 0x03)]
+            rows.append((RMSNORM, [0x00] * 64, [127, 127]))
+            beats += group_beats(rows)
+            # RMSNorm rows of count ones among zeros, so that the mean square is count / 128
+            rows = []
+            for count in (107, 64, 33, 127):
+                codes = [0x38] * count + [0x00] * (128 - count)
+                rng.shuffle(codes)
+                rows.append((RMSNORM, codes, [127] * 4))
+            beats += group_beats(rows)
+        case.phase(beats, epsilon=value)
+    return case
+
+
+def check_packing():
+    """Our packing against the model's make_group and make_load_beat."""
+    rng = random.Random(1)
+    rows = [plain_row(rng, kind, 64) for kind in (SOFTMAX, LAYERNORM, RMSNORM)] + [None]
+    assert group_beats(rows) == smu_model.make_group(rows), "group packing differs from the model's"
+    columns = [plain_gb(rng) for _ in range(4)]
+    ours = load_beat(0x2A5, columns)
+    theirs = smu_model.make_load_beat(0x2A5, columns)
+    assert ours == theirs, "load beat packing differs from the model's"
+
+
+def main():
+    check_packing()
+    for make in (workload, mixed, stall, r3_r10, load, reset_core, reset_reg, short, saturate, rms_small, epsilon):
+        make().write()
+
+
+if __name__ == "__main__":
+    main()
