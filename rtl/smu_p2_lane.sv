@@ -1,0 +1,355 @@
+// One lane of pass 2, from the stored element to the value handed to the
+// requantizer. Softmax runs through the exponential unit, LayerNorm through the
+// aligned centre and RMSNorm through x', and all three meet at the factor
+// multiply. Gamma and beta follow for every kind, with softmax seeing a gamma of
+// one and a beta of zero so that its value passes unchanged.
+module smu_p2_lane (
+  input  logic                    clk_decode,
+  input  logic                    clk_exp,
+  input  logic                    clk_align,
+  input  logic                    clk_center,
+  input  logic                    clk_operand,
+  input  logic                    clk_product,
+  input  logic                    clk_scaled,
+  input  logic                    clk_gamma,
+  input  logic                    clk_order,
+  input  logic                    clk_sum,
+  input  logic                    clk_value,
+
+  input  logic              [7:0] code,
+  input  logic              [7:0] scale,
+  input  logic signed      [17:0] decode_ref_r,
+  input  logic signed       [9:0] decode_ref_q,
+  input  logic signed      [20:0] align_mean,
+  input  logic              [1:0] center_kind,
+  input  logic              [1:0] operand_kind,
+  input  logic             [23:0] operand_factor,
+  input  logic signed       [9:0] product_factor_exp,
+  input  logic              [1:0] scaled_kind,
+  input  logic             [31:0] gamma_beta,
+
+  output logic                    gb_nan,
+  output logic             [16:0] value
+);
+
+  import smu_pkg::*;
+
+  // decode
+  logic              element_sign;
+  logic        [3:0] element_mant;
+  logic signed [8:0] element_shift;
+  logic signed [8:0] element_mexp;
+  logic              element_zero;
+  logic              element_nan;
+
+  logic              decode_sign;
+  logic        [3:0] decode_mant;
+  logic signed [8:0] decode_shift;
+  logic signed [8:0] decode_mexp;
+  logic              decode_zero;
+
+  smu_elem_decode u_decode (
+    .code  (code),
+    .scale (scale),
+    .sign  (element_sign),
+    .mant  (element_mant),
+    .shift (element_shift),
+    .mexp  (element_mexp),
+    .zero  (element_zero),
+    .nan   (element_nan)
+  );
+
+  always_ff @(posedge clk_decode) begin
+    decode_sign <= element_sign;
+    decode_mant <= element_nan ? 4'd0 : element_mant;
+    decode_zero <= element_zero || element_nan;
+    decode_shift <= element_shift;
+    decode_mexp <= element_mexp;
+  end
+
+  // softmax exponential, three stages
+  logic signed [17:0] exp_int;
+  logic        [12:0] exp_e12;
+
+  smu_exp_unit u_exp (
+    .clk      (clk_exp),
+    .sign     (decode_sign),
+    .mant     (decode_mant),
+    .shift    (decode_shift),
+    .ref_r    (decode_ref_r),
+    .int_part (exp_int),
+    .e12      (exp_e12)
+  );
+
+  // LayerNorm alignment and RMSNorm x'
+  logic signed [19:0] aligned;
+  logic        [2:0]  rms_fraction;
+
+  smu_align u_align (
+    .sign   (decode_sign),
+    .mant   (decode_mant),
+    .shift  (decode_shift),
+    .ref_q  (decode_ref_q),
+    .value  (aligned)
+  );
+
+  always_comb begin
+    if (decode_mant[3]) begin
+      rms_fraction = decode_mant[2:0];
+    end else if (decode_mant[2]) begin
+      rms_fraction = {decode_mant[1:0], 1'b0};
+    end else if (decode_mant[1]) begin
+      rms_fraction = {decode_mant[0], 2'b0};
+    end else begin
+      rms_fraction = 3'd0;
+    end
+  end
+
+  logic signed [19:0] align_xa;
+  logic               align_rms_sign;
+  logic               align_rms_zero;
+  logic        [2:0]  align_rms_mant;
+  logic signed [10:0] align_rms_exp;
+
+  always_ff @(posedge clk_align) begin
+    align_xa <= aligned;
+    align_rms_sign <= decode_sign;
+    align_rms_zero <= decode_zero;
+    align_rms_mant <= rms_fraction;
+    align_rms_exp <= 11'(decode_mexp) - 11'(decode_ref_q);
+  end
+
+  // centre on the mean
+  logic signed [20:0] centered;
+  logic        [20:0] center_abs;
+  logic               center_sign;
+  logic               center_rms_sign;
+  logic               center_rms_zero;
+  logic        [2:0]  center_rms_mant;
+  logic signed [10:0] center_rms_exp;
+
+  assign centered = 21'(align_xa) - align_mean;
+
+  always_ff @(posedge clk_center) begin
+    center_abs <= centered[20] ? 21'(-centered) : centered;
+    center_sign <= centered[20];
+    center_rms_sign <= align_rms_sign;
+    center_rms_zero <= align_rms_zero;
+    center_rms_mant <= align_rms_mant;
+    center_rms_exp <= align_rms_exp;
+  end
+
+  // normalize |c| to 16 bits
+  logic        [4:0]  lead;
+  logic        [15:0] center_mant;
+  logic signed [10:0] center_exp;
+
+  always_comb begin
+    lead = 5'd0;
+    for (int b = 0; b < 21; b++) begin
+      if (center_abs[b]) begin
+        lead = 5'(b);
+      end
+    end
+  end
+
+  assign center_mant = lead > 5'd15 ? 16'(center_abs >> (lead - 5'd15)) : 16'(center_abs << (5'd15 - lead));
+  assign center_exp = 11'(lead) - 11'sd18;
+
+  logic               operand_sign;
+  logic               operand_zero;
+  logic        [15:0] operand_mant;
+  logic signed [10:0] operand_exp;
+
+  always_ff @(posedge clk_operand) begin
+    if (center_kind == KIND_RMSNORM) begin
+      operand_sign <= center_rms_sign;
+      operand_zero <= center_rms_zero;
+      operand_mant <= {1'b1, center_rms_mant, 12'd0};
+      operand_exp <= center_rms_exp;
+    end else begin
+      operand_sign <= center_sign;
+      operand_zero <= center_abs == 21'd0;
+      operand_mant <= center_mant;
+      operand_exp <= center_exp;
+    end
+  end
+
+  // times the factor
+  logic               multiplier_sign;
+  logic               multiplier_zero;
+  logic        [15:0] multiplier_mant;
+  logic signed [10:0] multiplier_exp;
+  logic        [39:0] factor_product;
+
+  always_comb begin
+    if (operand_kind == KIND_SOFTMAX) begin
+      multiplier_sign = 1'b0;
+      multiplier_zero = exp_int < -18'sd64;
+      multiplier_mant = {exp_e12, 3'd0};
+      multiplier_exp = 11'(exp_int);
+    end else begin
+      multiplier_sign = operand_sign;
+      multiplier_zero = operand_zero || operand_kind == KIND_EMPTY;
+      multiplier_mant = operand_mant;
+      multiplier_exp = operand_exp;
+    end
+  end
+
+  assign factor_product = multiplier_mant * operand_factor;
+
+  logic               product_sign;
+  logic               product_zero;
+  logic        [16:0] product_top;
+  logic signed [10:0] product_exp;
+
+  always_ff @(posedge clk_product) begin
+    product_sign <= multiplier_sign;
+    product_zero <= multiplier_zero || operand_factor == 24'd0;
+    product_top <= 17'(factor_product >> 23);
+    product_exp <= multiplier_exp;
+  end
+
+  logic               scaled_sign;
+  logic               scaled_zero;
+  logic        [15:0] scaled_mant;
+  logic signed [10:0] scaled_exp;
+
+  always_ff @(posedge clk_scaled) begin
+    scaled_sign <= product_sign;
+    scaled_zero <= product_zero;
+    scaled_mant <= product_top[16] ? product_top[16:1] : product_top[15:0];
+    scaled_exp <= product_exp + 11'(product_factor_exp) + 11'(product_top[16]);
+  end
+
+  // times gamma, which arrives in this cycle
+  logic        [15:0] gamma;
+  logic        [15:0] beta;
+  logic        [23:0] gamma_product;
+  logic        [15:0] gamma_mant;
+  logic signed [10:0] gamma_exp;
+
+  always_comb begin
+    case (scaled_kind)
+      KIND_LAYERNORM: begin
+        gamma = gamma_beta[31:16];
+        beta = gamma_beta[15:0];
+        gb_nan = gamma_beta[30:23] == 8'hFF || gamma_beta[14:7] == 8'hFF;
+      end
+      KIND_RMSNORM: begin
+        gamma = gamma_beta[31:16];
+        beta = 16'd0;
+        gb_nan = gamma_beta[30:23] == 8'hFF;
+      end
+      default: begin
+        gamma = 16'h3F80;
+        beta = 16'd0;
+        gb_nan = 1'b0;
+      end
+    endcase
+  end
+
+  assign gamma_product = scaled_mant * {1'b1, gamma[6:0]};
+  assign gamma_mant = gamma_product[23] ? 16'(gamma_product >> 8) : 16'(gamma_product >> 7);
+  assign gamma_exp = scaled_exp + 11'(gamma[14:7]) - 11'sd127 + 11'(gamma_product[23]);
+
+  logic               gamma_sign_q;
+  logic               gamma_zero_q;
+  logic        [15:0] gamma_mant_q;
+  logic signed [10:0] gamma_exp_q;
+  logic        [15:0] beta_q;
+
+  always_ff @(posedge clk_gamma) begin
+    gamma_sign_q <= scaled_sign ^ gamma[15];
+    gamma_zero_q <= scaled_zero || gamma[14:7] == 8'd0;
+    gamma_mant_q <= gamma_mant;
+    gamma_exp_q <= gamma_exp;
+    beta_q <= beta;
+  end
+
+  // plus beta: order the operands
+  logic               beta_zero;
+  logic signed [10:0] beta_exp;
+  logic        [15:0] beta_mant;
+  logic               value_larger;
+  logic               value_big;
+  logic signed [10:0] value_gap;
+  logic        [10:0] gap;
+
+  assign beta_zero = beta_q[14:7] == 8'd0;
+  assign beta_exp = 11'(beta_q[14:7]) - 11'sd127;
+  assign beta_mant = {1'b1, beta_q[6:0], 8'd0};
+  assign value_larger = gamma_exp_q > beta_exp || (gamma_exp_q == beta_exp && gamma_mant_q >= beta_mant);
+  assign value_big = beta_zero || (!gamma_zero_q && value_larger);
+  assign value_gap = gamma_exp_q - beta_exp;
+  assign gap = value_big ? value_gap : -value_gap;
+
+  logic               order_sign;
+  logic               order_zero;
+  logic               order_subtract;
+  logic        [15:0] order_big;
+  logic        [15:0] order_small;
+  logic        [4:0]  order_gap;
+  logic signed [10:0] order_exp;
+
+  always_ff @(posedge clk_order) begin
+    order_sign <= value_big ? gamma_sign_q : beta_q[15];
+    order_zero <= gamma_zero_q && beta_zero;
+    order_subtract <= gamma_sign_q != beta_q[15];
+    order_big <= value_big ? gamma_mant_q : beta_mant;
+    order_exp <= value_big ? gamma_exp_q : beta_exp;
+    if (gamma_zero_q || beta_zero) begin
+      order_small <= 16'd0;
+    end else begin
+      order_small <= value_big ? beta_mant : gamma_mant_q;
+    end
+    order_gap <= gap > 11'd31 ? 5'd31 : gap[4:0];
+  end
+
+  // aligned add
+  logic [18:0] addend;
+  logic [19:0] total;
+
+  assign addend = {order_small, 3'd0} >> order_gap;
+  assign total = order_subtract ? {1'b0, order_big, 3'd0} - {1'b0, addend} : {1'b0, order_big, 3'd0} + {1'b0, addend};
+
+  logic               sum_sign;
+  logic               sum_zero;
+  logic        [19:0] sum_total;
+  logic signed [10:0] sum_exp;
+
+  always_ff @(posedge clk_sum) begin
+    sum_sign <= order_sign;
+    sum_zero <= order_zero;
+    sum_total <= total;
+    sum_exp <= order_exp;
+  end
+
+  // normalize and keep what the rounding needs
+  logic        [4:0]  sum_lead;
+  logic        [14:0] sum_fraction;
+  logic signed [10:0] sum_result_exp;
+
+  always_comb begin
+    sum_lead = 5'd0;
+    for (int b = 0; b < 20; b++) begin
+      if (sum_total[b]) begin
+        sum_lead = 5'(b);
+      end
+    end
+  end
+
+  assign sum_fraction = sum_lead > 5'd15 ? 15'(sum_total >> (sum_lead - 5'd15)) : 15'(sum_total << (5'd15 - sum_lead));
+  assign sum_result_exp = sum_exp + 11'(sum_lead) - 11'sd18;
+
+  // A zero value is held as the smallest exponent, which orders below every
+  // real value in the block maximum and rounds to +0 under any scale.
+  always_ff @(posedge clk_value) begin
+    if (sum_zero || sum_total == 20'd0) begin
+      value <= {1'b0, 11'h400, 5'd0};
+    end else begin
+      value <= {sum_sign, sum_result_exp, sum_fraction[14:11], sum_fraction[10:0] != 11'd0};
+    end
+  end
+
+endmodule
