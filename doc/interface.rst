@@ -131,8 +131,10 @@ Ports
      - north
      - chain outputs
 
-Every input except the clocks and resets is registered next to its pin, and
-every output comes straight from a register.
+Every input except the clocks, the resets and ``wb_ready`` is registered next to
+its pin, and every output comes straight from a register. ``wb_ready`` drives
+the enables of the writeback output registers and FIFO directly, because a
+registered ready cannot sustain one transfer a cycle on a registered output.
 
 Streams
 -------
@@ -140,8 +142,9 @@ Streams
 Both streams transfer a beat on a rising ``clk`` edge at which valid and ready
 are both high. The drain keeps ``drn_valid`` and ``drn_data`` stable until the
 transfer, and the unit does the same with ``wb_valid`` and ``wb_data``. The unit
-may take a beat at any rate up to one a cycle. ``drn_ready`` is low while no
-row buffer is free for a new group, while a load beat waits for earlier groups
+may take a beat at any rate up to one a cycle. ``drn_ready`` is low while pass 1 of a group would overtake pass 2 of the
+group two before it in the same row buffer (at the start of a group, and in
+the middle of one while the writeback port stalls), while a load beat waits for earlier groups
 to finish, and in reset. ``wb_ready`` may be low for any number of cycles. The
 unit then holds its output, stalls pass 2 and, once both row buffers are full,
 stops taking beats. With ``wb_ready`` high and beats offered back to back, the
@@ -250,7 +253,8 @@ drain and writeback ports, the engines, the gamma/beta pipeline and all
 registers of the register map. ``reg_rst_n`` resets only the ``reg_clk`` side of
 the register port. The gamma and beta store is a memory and keeps its contents
 through both resets. Both resets pass two-stage synchronizers, so a reset must be held for at least
-three cycles of its clock with the clock running. ``rst_n`` must be held for
+three cycles of its clock with the clock running. A shorter ``rst_n`` pulse is
+stretched inside, so that the register map is reset on every assertion. ``rst_n`` must be held for
 at least three ``reg_clk`` cycles as well, because the register port sees it
 through a synchronizer of its own.
 

@@ -401,8 +401,12 @@ Memories
 Pass 1 packs ``8 / LANES`` beats into one 64-bit word and writes it when the
 word is full (every other cycle at ``LANES = 4``). Word ``w`` of buffer ``b``
 lies in bank ``2*b + w[8]`` at address ``w[7:0]``. Pass 2 reads one word every
-``8 / LANES`` cycles. One buffer is written while the other is read, so no bank
-sees a read and a write in one cycle. The scale of block ``k`` of buffer ``b``
+``8 / LANES`` cycles. Because pass 1 of a later group trails pass 2 in the same
+buffer (see "Timing of a row"), a bank can be asked for a pass-1 write and a
+pass-2 read in the same cycle. The write then waits one cycle in a one-word
+write buffer. Reads and writes each come at most every other cycle, so the
+cycle after is always free. Scale writes to the register file wait the same
+way when they meet a read of the same word. The scale of block ``k`` of buffer ``b``
 is byte ``k % 8`` of register-file word ``16*b + k / 8``, written under its byte
 mask at the block's first beat. The plan also kept each block's maximum in the
 register file. Pass 2 has no use for it, so it is not stored.
@@ -438,9 +442,13 @@ cycles while ``Rt + m <= 64``. The testbench's workload run measures the period
 of 4,096-element rows and prints it as ``FIGURE row_cycles``, and the short run
 prints the period of 256-element rows.
 
-The turnaround ``Rt`` is budgeted at 32 cycles: about 10 for the pass-1
-pipeline to drain, 2 for the statistics to reach the top, 16 for the shared
-unit to serve four engines and 4 to return the results and start pass 2.
+The turnaround ``Rt`` is about 9 cycles for the pass-1 pipeline to drain, 2 for
+the statistics to reach the top, the shared unit's latency for four engines
+and 4 to return the results and start pass 2. The shared unit has one
+multiplier and serves the four engines in turn, so its latency (about 64
+cycles) sets the period of short rows. It does not affect 4,096-element rows.
+The top holds one set of shared-unit results, so a group shorter than about
+``Rt`` beats takes about ``Rt`` cycles.
 
 Gamma and beta
 --------------

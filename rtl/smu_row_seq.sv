@@ -305,10 +305,7 @@ module smu_row_seq
   assign rf_wdata = {8{scale_held ? held_scale : beat_scale}};
   assign scale_byte = scale_held ? held_position[5:3] : fill_position[5:3];
 
-  always_comb begin
-    rf_wmask = '0;
-    rf_wmask[8*scale_byte +: 8] = 8'hFF;
-  end
+  assign rf_wmask = 64'hFF << {scale_byte, 3'b000};
 
   assign rf_raddr = {1'b0, issue_buffer, issue_position[9:6]};
 
