@@ -445,7 +445,7 @@ prints the period of 256-element rows.
 The turnaround ``Rt`` is about 9 cycles for the pass-1 pipeline to drain, 2 for
 the statistics to reach the top, the shared unit's latency for four engines
 and 4 to return the results and start pass 2. The shared unit has one
-multiplier and serves the four engines in turn, so its latency (about 64
+multiplier and serves the four engines in turn, so its latency (53
 cycles) sets the period of short rows. It does not affect 4,096-element rows.
 The top holds one set of shared-unit results, so a group shorter than about
 ``Rt`` beats takes about ``Rt`` cycles.

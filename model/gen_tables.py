@@ -2,8 +2,7 @@
 """Write the seed and block-count ROMs of the shared reciprocal unit.
 
 The tables follow the formulas of the specification's "Shared reciprocal unit"
-section. The rsqrt ROM also returns the square of each seed, which is the first
-Newton step's y*y term, so that step needs no multiplier of its own.
+section.
 """
 
 import argparse
@@ -72,9 +71,7 @@ def main():
     # address {odd exponent, mantissa bits 22:17}
     rsqrt = rsqrt_seed()
     seeds = rsqrt[0] + rsqrt[1]
-    squares = [s * s for s in seeds]
-    outputs = [("seed", width_of(seeds)), ("square", width_of(squares))]
-    text = rom_module("smu_rsqrt_seed_rom", 7, outputs, list(zip(seeds, squares)))
+    text = rom_module("smu_rsqrt_seed_rom", 7, [("seed", width_of(seeds))], [(v,) for v in seeds])
     (args.rtl / "smu_rsqrt_seed_rom.sv").write_text(text)
 
     inverse = inverse_blocks()

@@ -23,8 +23,10 @@ module smu_exp_unit (
 
   // stage 1: scale and shift
   logic        [20:0] product;
-  logic        [5:0]  right;
-  logic        [52:0] wide;
+  logic        [4:0]  lead;
+  logic signed [9:0]  top;
+  logic        [9:0]  right;
+  logic        [31:0] wide;
   logic               over;
   logic        [31:0] magnitude;
   logic        [9:0]  fraction;
@@ -36,28 +38,22 @@ module smu_exp_unit (
   logic signed [17:0] ref_1;
 
   assign product = mant * LOG2E;
-  assign right = 6'd32 - shift[5:0];
-  assign wide = {product, 32'd0} >> right;
 
   always_comb begin
-    if (product == 21'd0 || shift < -9'sd21) begin
-      over = 1'b0;
-    end else if (shift > 9'sd32) begin
-      over = 1'b1;
-    end else begin
-      over = wide[52:32] != 21'd0;
+    lead = 5'd16;
+    for (int b = 17; b < 21; b++) begin
+      if (product[b]) begin
+        lead = 5'(b);
+      end
     end
   end
 
-  always_comb begin
-    if (over) begin
-      magnitude = '1;
-    end else if (shift < -9'sd21) begin
-      magnitude = '0;
-    end else begin
-      magnitude = wide[31:0];
-    end
-  end
+  // saturate when the leading one would land at bit 32 or above
+  assign top = 10'(shift) + 10'(lead);
+  assign over = product != 21'd0 && top > 10'sd31;
+  assign right = 10'sd15 - 10'(shift);
+  assign wide = 32'({product, 15'd0} >> right);
+  assign magnitude = over ? '1 : wide;
 
   assign fraction = sign ? ~magnitude[15:6] + {9'd0, magnitude[5:0] == 6'd0} : magnitude[15:6];
 

@@ -70,17 +70,16 @@ module smu_p2_datapath (
     );
   end
 
-  logic [3:0] tag_q [STAGES+1];
-  logic       block_first_q [STAGES+1];
-  logic       nan_q [STAGES+1];
+  logic [3:0] tag_q [1:STAGES];
+  logic       block_first_q [1:STAGES];
+  logic       nan_q [1:STAGES];
   logic       gb_nan;
 
-  assign tag_q[0] = in_tag;
-  assign block_first_q[0] = in_block_first;
-  assign nan_q[0] = in_nan && in_tag[1:0] != KIND_EMPTY;
-
   always_ff @(posedge clk_control) begin
-    for (int stage = 1; stage <= STAGES; stage++) begin
+    tag_q[1] <= in_tag;
+    block_first_q[1] <= in_block_first;
+    nan_q[1] <= in_nan && in_tag[1:0] != KIND_EMPTY;
+    for (int stage = 2; stage <= STAGES; stage++) begin
       tag_q[stage] <= tag_q[stage-1];
       block_first_q[stage] <= block_first_q[stage-1];
       nan_q[stage] <= nan_q[stage-1];

@@ -1,6 +1,6 @@
 // One lane of pass 2, from the stored element to the value handed to the
 // requantizer. Softmax runs through the exponential unit, LayerNorm through the
-// aligned centre and RMSNorm through x', and all three meet at the factor
+// aligned center and RMSNorm through x', and all three meet at the factor
 // multiply. Gamma and beta follow for every kind, with softmax seeing a gamma of
 // one and a beta of zero so that its value passes unchanged.
 module smu_p2_lane (
@@ -119,7 +119,7 @@ module smu_p2_lane (
     align_rms_exp <= 11'(decode_mexp) - 11'(decode_ref_q);
   end
 
-  // centre on the mean
+  // center on the mean
   logic signed [20:0] centered;
   logic        [20:0] center_abs;
   logic               center_sign;
@@ -251,7 +251,13 @@ module smu_p2_lane (
 
   assign gamma_product = scaled_mant * {1'b1, gamma[6:0]};
   assign gamma_mant = gamma_product[23] ? 16'(gamma_product >> 8) : 16'(gamma_product >> 7);
-  assign gamma_exp = scaled_exp + 11'(gamma[14:7]) - 11'sd127 + 11'(gamma_product[23]);
+  // Both exponents are formed beside the multiply, which then only selects.
+  logic signed [10:0] gamma_exp_low;
+  logic signed [10:0] gamma_exp_high;
+
+  assign gamma_exp_low = scaled_exp + 11'(gamma[14:7]) - 11'sd127;
+  assign gamma_exp_high = scaled_exp + 11'(gamma[14:7]) - 11'sd126;
+  assign gamma_exp = gamma_product[23] ? gamma_exp_high : gamma_exp_low;
 
   logic               gamma_sign_q;
   logic               gamma_zero_q;

@@ -26,6 +26,7 @@ module smu_requant (
 
   localparam int SLOTS = BEATS_PER_BLOCK;
   localparam int INDEX_BITS = $clog2(SLOTS);
+  localparam int LEVELS = $clog2(LANES);
 
   // clocks
   logic clk_control;
@@ -96,8 +97,8 @@ module smu_requant (
       lane_key[lane] = {!in_value[17*lane+15], in_value[17*lane +: 15]};
       lane_ovf[lane] = in_value[17*lane+2 +: 3] == 3'b111 || (in_value[17*lane+2 +: 3] == 3'b110 && in_value[17*lane+1] && in_value[17*lane]);
     end
-    for (int width = LANES / 2; width >= 1; width = width / 2) begin
-      for (int node = 0; node < width; node++) begin
+    for (int level = 1; level <= LEVELS; level++) begin
+      for (int node = 0; node < (LANES >> level); node++) begin
         if (lane_key[2*node] >= lane_key[2*node+1]) begin
           lane_key[node] = lane_key[2*node];
           lane_ovf[node] = lane_ovf[2*node];
@@ -184,7 +185,8 @@ module smu_requant (
 
   // registered block maximum
   logic               block_valid_q;
-  logic signed [10:0] block_max_q;
+  logic signed [10:0] next_exp;
+  logic signed [11:0] block_max_q;
   logic               block_ovf_q;
   logic               block_nan_q;
   logic         [3:0] block_tag_q;
@@ -207,8 +209,12 @@ module smu_requant (
     .gclk    (clk_block)
   );
 
+  // The maximum is held biased to the scale (e_max - 8 + 127) so that the
+  // scale stage below is only a clamp.
+  assign next_exp = {!next_key[15], next_key[14:5]};
+
   always_ff @(posedge clk_block) begin
-    block_max_q <= $signed({!next_key[15], next_key[14:5]});
+    block_max_q <= 12'(next_exp) + 12'sd119;
     block_ovf_q <= next_ovf;
     block_nan_q <= next_nan;
     block_tag_q <= {beat_tag_q[3], running_first_q, beat_tag_q[1:0]};
@@ -217,14 +223,11 @@ module smu_requant (
 
   // Scale stage. It holds only the clamp so that a carry-in of the overflow
   // bit can be added here later without touching the rounding.
-  logic signed [11:0] scale_biased;
   logic         [7:0] block_scale_q;
   logic               block_sat_q;
   logic               emit_nan_q;
   logic         [3:0] emit_tag_q;
   logic               emit_bank_q;
-
-  assign scale_biased = 12'(block_max_q) + 12'sd119;
 
   logic clk_scale;
 
@@ -236,18 +239,18 @@ module smu_requant (
   );
 
   always_ff @(posedge clk_scale) begin
-    if (scale_biased < 0) begin
+    if (block_max_q < 0) begin
       block_scale_q <= 8'd0;
-    end else if (scale_biased > 12'sd254) begin
+    end else if (block_max_q > 12'sd254) begin
       block_scale_q <= 8'd254;
     end else begin
-      block_scale_q <= scale_biased[7:0];
+      block_scale_q <= block_max_q[7:0];
     end
   end
 
   // Saturated when the maximum lies above the clamped range or rounds past 448
   always_ff @(posedge clk_scale) begin
-    block_sat_q <= !block_nan_q && (block_max_q > 11'sd135 || (block_max_q >= -11'sd119 && block_ovf_q));
+    block_sat_q <= !block_nan_q && (block_max_q > 12'sd254 || (block_max_q >= 0 && block_ovf_q));
     emit_nan_q <= block_nan_q;
     emit_tag_q <= block_tag_q;
     emit_bank_q <= block_bank_q;
