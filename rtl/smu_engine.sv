@@ -137,6 +137,7 @@ module smu_engine
   logic               last_b;
   logic               row_nan;
   logic signed  [9:0] ref_q;
+  logic         [8:0] ref_level;
   logic         [5:0] level_step;
   logic               valid_c;
   logic               first_c;
@@ -157,6 +158,7 @@ module smu_engine
     .last_b      (last_b),
     .row_nan     (row_nan),
     .ref_q       (ref_q),
+    .ref_level   (ref_level),
     .level_step  (level_step),
     .valid_c     (valid_c),
     .first_c     (first_c),
@@ -171,7 +173,7 @@ module smu_engine
     .sign_a     (sign_a),
     .mant_a     (mant_a),
     .shift_a    (shift_a),
-    .ref_q      (ref_q),
+    .ref_level  (ref_level),
     .level_step (level_step),
     .valid_c    (valid_c),
     .first_c    (first_c),

@@ -29,11 +29,11 @@ module smu_exp_unit (
   logic        [31:0] wide;
   logic               over;
   logic        [31:0] magnitude;
-  logic        [9:0]  fraction;
 
   logic               sign_1;
   logic        [15:0] high_1;
   logic               low_zero_1;
+  logic               round_zero_1;
   logic        [9:0]  fraction_1;
   logic signed [17:0] ref_1;
 
@@ -55,17 +55,17 @@ module smu_exp_unit (
   assign wide = 32'({product, 15'd0} >> right);
   assign magnitude = over ? '1 : wide;
 
-  assign fraction = sign ? ~magnitude[15:6] + {9'd0, magnitude[5:0] == 6'd0} : magnitude[15:6];
-
   always_ff @(posedge clk) begin
     sign_1 <= sign;
     high_1 <= magnitude[31:16];
     low_zero_1 <= magnitude[15:0] == 16'd0;
-    fraction_1 <= fraction;
+    round_zero_1 <= magnitude[5:0] == 6'd0;
+    fraction_1 <= magnitude[15:6];
     ref_1 <= ref_r;
   end
 
   // stage 2: integer part and quadratic operands
+  logic        [9:0]  fraction;
   logic signed [17:0] high_signed;
   logic signed [17:0] int_value;
   logic               lower;
@@ -81,9 +81,11 @@ module smu_exp_unit (
   assign high_signed = sign_1 ? $signed(~{2'b00, high_1}) + $signed({17'd0, low_zero_1}) : $signed({2'b00, high_1});
   assign int_value = high_signed - ref_1;
 
-  assign lower = !fraction_1[9];
-  assign factor_a = lower ? fraction_1 : 10'd0 - fraction_1;
-  assign factor_b = {2'b00, fraction_1} + (lower ? GAMMA1 : GAMMA2);
+  // A negative element takes the fraction of its negated magnitude.
+  assign fraction = sign_1 ? ~fraction_1 + {9'd0, round_zero_1} : fraction_1;
+  assign lower = !fraction[9];
+  assign factor_a = lower ? fraction : 10'd0 - fraction;
+  assign factor_b = {2'b00, fraction} + (lower ? GAMMA1 : GAMMA2);
   assign factor_b_scaled = lower ? factor_b * ALPHA : factor_b * BETA;
 
   always_ff @(posedge clk) begin

@@ -1,8 +1,10 @@
-// Pass-1 sums of a row. The norm path aligns every element to the beat's Q and
-// accumulates the signed sum and the sum of squares two stages later. The
-// softmax path runs the exponent units against the beat's R and sums the
-// exponentials once the units are through. Every accumulator first realigns to
-// the beat's reference by the step that the running maximum computed.
+// Pass-1 sums of a row. The norm path finds each element's distance below the
+// beat's Q, then aligns the elements and their squares and compresses each
+// group of four into a carry-save pair. The softmax path runs the exponent units
+// against the beat's R and compresses the terms the same way. Every accumulator
+// first realigns to the beat's reference by the step that the running maximum
+// computed. The signed sum is resolved every beat, so its pair is added up one
+// stage ahead of it.
 module smu_p1_accum
   import smu_pkg::*;
 (
@@ -13,7 +15,7 @@ module smu_p1_accum
   input  logic               [3:0] mant_a [LANES],
   input  logic signed        [8:0] shift_a [LANES],
 
-  input  logic signed        [9:0] ref_q,
+  input  logic               [8:0] ref_level,
   input  logic               [5:0] level_step,
 
   input  logic                     valid_c,
@@ -91,93 +93,121 @@ module smu_p1_accum
     end
   end
 
-  // aligned values and squares
-  logic signed [19:0] aligned [LANES];
-  logic        [19:0] square [LANES];
-  logic signed [19:0] aligned_c [LANES];
-  logic        [19:0] square_c [LANES];
-  logic         [5:0] level_step_c;
+  // distance of each element below Q, in binades
+  // Only distances up to 21 leave anything of a value, and up to 12 of a square.
+  logic [4:0] depth_c [LANES];
+  logic       near_c [LANES];
+  logic [5:0] level_step_c;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_norm
-    logic        [7:0] mant_squared;
-    logic signed [11:0] square_shift;
-    logic        [19:0] square_left;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_depth
+    logic signed [10:0] depth;
 
-    smu_align u_align (
-      .mant  (mant_b[lane]),
-      .sign  (sign_b[lane]),
-      .shift (shift_b[lane]),
-      .ref_q (ref_q),
-      .value (aligned[lane])
-    );
+    assign depth = $signed({2'b00, ref_level}) - 11'(shift_b[lane]) - 11'sd137;
 
-    assign mant_squared = mant_b[lane] * mant_b[lane];
-    assign square_shift = 12'sd2 * (12'(shift_b[lane]) - 12'(ref_q)) + 12'sd18;
-    assign square_left = 20'({18'd0, mant_squared} << square_shift[4:0]);
-
-    always_comb begin
-      if (square_shift < 0) begin
-        square[lane] = square_shift < -12'sd7 ? 20'd0 : 20'(mant_squared >> (-square_shift));
-      end else if (square_shift > 12'sd18) begin
-        square[lane] = 20'd0;
-      end else begin
-        square[lane] = square_left;
-      end
+    always_ff @(posedge clk) begin
+      depth_c[lane] <= depth[4:0];
+      near_c[lane] <= depth >= 11'sd0 && depth <= 11'sd21;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      aligned_c[lane] <= aligned[lane];
-      square_c[lane] <= square[lane];
-    end
     level_step_c <= level_step;
   end
 
-  // norm beat totals
-  logic signed [21:0] norm_total;
-  logic        [21:0] square_total;
-  logic signed [21:0] norm_total_d;
-  logic        [21:0] square_total_d;
-  logic         [5:0] norm_step_d;
-  logic         [5:0] square_step_d;
+  // aligned values and squares
+  // A negative value enters as its complement. The +1 that completes its
+  // negation goes into a free low carry bit here or in one of the adders below.
+  logic [31:0] value_bits [LANES];
+  logic [21:0] square_bits [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_norm
+    logic  [7:0] mant_squared;
+    logic [18:0] magnitude;
+
+    assign mant_squared = mant_c[lane] * mant_c[lane];
+    assign magnitude = near_c[lane] ? 19'({mant_c[lane], 18'd0} >> depth_c[lane]) : 19'd0;
+    assign value_bits[lane] = {32{sign_c[lane]}} ^ {13'd0, magnitude};
+    assign square_bits[lane] = near_c[lane] ? 22'(20'({mant_squared, 18'd0} >> {depth_c[lane], 1'b0})) : 22'd0;
+  end
+
+  // norm beat totals, carry-save
+  logic [31:0] norm_half;
+  logic [31:0] norm_pair;
+  logic [31:0] norm_next_half;
+  logic [21:0] square_half;
+  logic [21:0] square_pair;
+  logic [21:0] square_next_half;
+  logic [31:0] norm_beat_sum;
+  logic [31:0] norm_beat_carry;
+  logic  [1:0] norm_signs;
+  logic [21:0] square_beat_sum;
+  logic [21:0] square_beat_carry;
+  logic  [5:0] norm_step_d;
+  logic  [5:0] square_step_d;
 
   always_comb begin
-    norm_total = '0;
-    square_total = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      norm_total = norm_total + 22'(aligned_c[lane]);
-      square_total = square_total + 22'(square_c[lane]);
+    norm_half = value_bits[0];
+    norm_pair = value_bits[1];
+    square_half = square_bits[0];
+    square_pair = square_bits[1];
+    for (int lane = 2; lane < LANES; lane++) begin
+      norm_next_half = norm_half ^ norm_pair ^ value_bits[lane];
+      norm_pair = {(norm_half[30:0] & norm_pair[30:0])
+                   | (norm_half[30:0] & value_bits[lane][30:0])
+                   | (norm_pair[30:0] & value_bits[lane][30:0]), sign_c[lane - 2]};
+      norm_half = norm_next_half;
+      square_next_half = square_half ^ square_pair ^ square_bits[lane];
+      square_pair = {(square_half[20:0] & square_pair[20:0])
+                     | (square_half[20:0] & square_bits[lane][20:0])
+                     | (square_pair[20:0] & square_bits[lane][20:0]), 1'b0};
+      square_half = square_next_half;
     end
   end
 
   always_ff @(posedge clk) begin
-    norm_total_d <= norm_total;
-    square_total_d <= square_total;
+    norm_beat_sum <= norm_half;
+    norm_beat_carry <= norm_pair;
+    norm_signs <= {sign_c[LANES - 1], sign_c[LANES - 2]};
+    square_beat_sum <= square_half;
+    square_beat_carry <= square_pair;
     norm_step_d <= level_step_c;
     square_step_d <= level_step_c > 6'd15 ? 6'd32 : {level_step_c[4:0], 1'b0};
+  end
+
+  // Each of the last two sign bits is the carry into a spare low bit of an
+  // adder, one here and one in the accumulator.
+  logic [31:0] norm_total;
+  logic [31:0] norm_total_e;
+  logic        norm_sign_e;
+  logic  [5:0] norm_step_e;
+
+  assign norm_total = 32'(({norm_beat_sum, 1'b1} + {norm_beat_carry, norm_signs[0]}) >> 1);
+
+  always_ff @(posedge clk) begin
+    norm_total_e <= norm_total;
+    norm_sign_e <= norm_signs[1];
+    norm_step_e <= norm_step_d;
   end
 
   // signed sum, resolved every beat
   logic signed [31:0] norm_sum;
   logic signed [31:0] norm_realigned;
+  logic        [31:0] norm_base;
 
   // the concatenation would make a conditional unsigned and the shift logical
   always_comb begin
-    if (norm_step_d[5]) begin
+    if (norm_step_e[5]) begin
       norm_realigned = {32{norm_sum[31]}};
     end else begin
-      norm_realigned = norm_sum >>> norm_step_d[4:0];
+      norm_realigned = norm_sum >>> norm_step_e[4:0];
     end
   end
 
+  assign norm_base = first_e ? 32'd0 : norm_realigned;
+
   always_ff @(posedge clk) begin
-    if (valid_d) begin
-      if (first_d) begin
-        norm_sum <= 32'(norm_total_d);
-      end else begin
-        norm_sum <= norm_realigned + 32'(norm_total_d);
-      end
+    if (valid_e) begin
+      norm_sum <= 32'(({norm_base, 1'b1} + {norm_total_e, norm_sign_e}) >> 1);
     end
   end
 
@@ -186,11 +216,13 @@ module smu_p1_accum
   logic [31:0] square_carry;
   logic [31:0] square_sum_realigned;
   logic [31:0] square_carry_realigned;
+  logic [21:0] square_total;
   logic [31:0] square_term;
 
   assign square_sum_realigned = square_step_d[5] ? 32'd0 : square_sum >> square_step_d[4:0];
   assign square_carry_realigned = square_step_d[5] ? 32'd0 : square_carry >> square_step_d[4:0];
-  assign square_term = 32'(square_total_d);
+  assign square_total = square_beat_sum + square_beat_carry;
+  assign square_term = {10'd0, square_total};
 
   always_ff @(posedge clk) begin
     if (valid_d) begin
@@ -209,11 +241,9 @@ module smu_p1_accum
   // exponentials of the beat
   logic signed [17:0] int_part [LANES];
   logic        [12:0] e12 [LANES];
-  logic        [19:0] term [LANES];
+  logic        [21:0] term [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_exp
-    logic [17:0] down;
-
     smu_exp_unit u_exp (
       .clk      (clk),
       .sign     (sign_c[lane]),
@@ -224,20 +254,38 @@ module smu_p1_accum
       .e12      (e12[lane])
     );
 
-    assign down = 18'(-int_part[lane]);
-    assign term[lane] = down > 18'd31 ? 20'd0 : {e12[lane], 7'd0} >> down[4:0];
+    // The integer part is never above zero, and a term below 2^-31 is dropped.
+    // A shift by -i is taken as a shift by one and then by ~i, so that no
+    // negation stands before the shifter.
+    always_comb begin
+      if (int_part[lane] == 18'sd0) begin
+        term[lane] = {2'b00, e12[lane], 7'd0};
+      end else if (int_part[lane] >= -18'sd31 && int_part[lane] < 18'sd0) begin
+        term[lane] = 22'({e12[lane], 6'd0} >> ~int_part[lane][4:0]);
+      end else begin
+        term[lane] = 22'd0;
+      end
+    end
   end
 
-  logic [21:0] exp_total;
-  logic [21:0] exp_total_g;
+  logic [21:0] exp_half;
+  logic [21:0] exp_pair;
+  logic [21:0] exp_next_half;
+  logic [21:0] exp_beat_sum;
+  logic [21:0] exp_beat_carry;
   logic  [5:0] exp_step_e;
   logic  [5:0] exp_step_f;
   logic  [5:0] exp_step_g;
 
   always_comb begin
-    exp_total = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      exp_total = exp_total + 22'(term[lane]);
+    exp_half = term[0];
+    exp_pair = term[1];
+    for (int lane = 2; lane < LANES; lane++) begin
+      exp_next_half = exp_half ^ exp_pair ^ term[lane];
+      exp_pair = {(exp_half[20:0] & exp_pair[20:0])
+                  | (exp_half[20:0] & term[lane][20:0])
+                  | (exp_pair[20:0] & term[lane][20:0]), 1'b0};
+      exp_half = exp_next_half;
     end
   end
 
@@ -245,7 +293,8 @@ module smu_p1_accum
     exp_step_e <= ref_step;
     exp_step_f <= exp_step_e;
     exp_step_g <= exp_step_f;
-    exp_total_g <= exp_total;
+    exp_beat_sum <= exp_half;
+    exp_beat_carry <= exp_pair;
   end
 
   // sum of exponentials, carry-save
@@ -253,11 +302,13 @@ module smu_p1_accum
   logic [31:0] exp_carry;
   logic [31:0] exp_sum_realigned;
   logic [31:0] exp_carry_realigned;
+  logic [21:0] exp_total;
   logic [31:0] exp_term;
 
   assign exp_sum_realigned = exp_step_g[5] ? 32'd0 : exp_sum >> exp_step_g[4:0];
   assign exp_carry_realigned = exp_step_g[5] ? 32'd0 : exp_carry >> exp_step_g[4:0];
-  assign exp_term = 32'(exp_total_g);
+  assign exp_total = exp_beat_sum + exp_beat_carry;
+  assign exp_term = {10'd0, exp_total};
 
   always_ff @(posedge clk) begin
     if (valid_g) begin
@@ -274,7 +325,7 @@ module smu_p1_accum
   end
 
   // statistics
-  // The norm sums are final three cycles before st_valid and are taken then.
+  // The norm sums are final a few cycles before st_valid and are taken then.
   // Rows are at least eight beats apart, so they hold until the pulse.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -288,7 +339,7 @@ module smu_p1_accum
     if (valid_e && last_e) begin
       st_sumsq <= square_sum + square_carry;
     end
-    if (valid_e && last_e && row_kind != KIND_SOFTMAX) begin
+    if (valid_f && last_f && row_kind != KIND_SOFTMAX) begin
       st_sum <= row_kind == KIND_LAYERNORM ? norm_sum : 32'd0;
     end else if (valid_h && last_h && row_kind == KIND_SOFTMAX) begin
       st_sum <= exp_sum + exp_carry;

@@ -1,5 +1,5 @@
-// Pass-2 datapath of a row engine. Each beat runs ten stages through the lanes
-// and then the block requantizer, carrying its tag, NaN flag and the row
+// Pass-2 datapath of a row engine. Each beat runs eleven stages through the
+// lanes and then the block requantizer, carrying its tag, NaN flag and the row
 // constants that later stages need. Gamma and beta are taken from gb_data six
 // edges after the beat enters, at the gamma multiply. Every register is frozen
 // while stall is high, and kind- and valid-qualified clock gates keep idle
@@ -34,7 +34,7 @@ module smu_p2_datapath (
 
   // Stage n register holds the beat n edges after it was on the inputs. The
   // gamma multiply reads gb_data from stage 6 and its result enters stage 7.
-  localparam int STAGES = 10;
+  localparam int STAGES = 11;
   localparam int GAMMA_STAGE = GB_LAG - B_TO_C;
 
   // beat control
@@ -141,8 +141,7 @@ module smu_p2_datapath (
   logic        [33:0] factor_1;
   logic        [33:0] factor_2;
   logic        [33:0] factor_3;
-  logic        [33:0] factor_4;
-  logic signed  [9:0] factor_exp_5;
+  logic signed  [9:0] factor_exp_4;
 
   always_ff @(posedge clk_stage[1]) begin
     ref_r_1 <= in_ref_r;
@@ -164,11 +163,7 @@ module smu_p2_datapath (
   end
 
   always_ff @(posedge clk_stage[4]) begin
-    factor_4 <= factor_3;
-  end
-
-  always_ff @(posedge clk_stage[5]) begin
-    factor_exp_5 <= factor_4[33:24];
+    factor_exp_4 <= factor_3[33:24];
   end
 
   // lanes
@@ -182,22 +177,24 @@ module smu_p2_datapath (
       .clk_align          (clk_align),
       .clk_center         (clk_center),
       .clk_operand        (clk_operand),
+      .clk_select         (clk_stage[4]),
       .clk_product        (clk_stage[5]),
       .clk_scaled         (clk_stage[6]),
       .clk_gamma          (clk_stage[7]),
-      .clk_order          (clk_stage[8]),
-      .clk_sum            (clk_stage[9]),
-      .clk_value          (clk_stage[10]),
+      .clk_normal         (clk_stage[8]),
+      .clk_order          (clk_stage[9]),
+      .clk_sum            (clk_stage[10]),
+      .clk_value          (clk_stage[11]),
       .code               (in_data[8*lane +: 8]),
       .scale              (in_scale),
       .decode_ref_r       (ref_r_1),
       .decode_ref_q       (ref_q_1),
       .align_mean         (mean_2),
+      .align_rms          (tag_q[2][0]),
       .center_kind        (tag_q[3][1:0]),
-      .operand_kind       (tag_q[4][1:0]),
-      .operand_factor     (factor_4[23:0]),
-      .product_factor_exp (factor_exp_5),
-      .scaled_kind        (tag_q[GAMMA_STAGE][1:0]),
+      .center_factor      (factor_3[23:0]),
+      .operand_factor_exp (factor_exp_4),
+      .product_kind       (tag_q[GAMMA_STAGE-1][1:0]),
       .gamma_beta         (gb_data[32*lane +: 32]),
       .gb_nan             (lane_gb_nan[lane]),
       .value              (lane_value[17*lane +: 17])

@@ -9,9 +9,11 @@ module smu_p2_lane (
   input  logic                    clk_align,
   input  logic                    clk_center,
   input  logic                    clk_operand,
+  input  logic                    clk_select,
   input  logic                    clk_product,
   input  logic                    clk_scaled,
   input  logic                    clk_gamma,
+  input  logic                    clk_normal,
   input  logic                    clk_order,
   input  logic                    clk_sum,
   input  logic                    clk_value,
@@ -21,11 +23,11 @@ module smu_p2_lane (
   input  logic signed      [17:0] decode_ref_r,
   input  logic signed       [9:0] decode_ref_q,
   input  logic signed      [20:0] align_mean,
+  input  logic                    align_rms,
   input  logic              [1:0] center_kind,
-  input  logic              [1:0] operand_kind,
-  input  logic             [23:0] operand_factor,
-  input  logic signed       [9:0] product_factor_exp,
-  input  logic              [1:0] scaled_kind,
+  input  logic             [23:0] center_factor,
+  input  logic signed       [9:0] operand_factor_exp,
+  input  logic              [1:0] product_kind,
   input  logic             [31:0] gamma_beta,
 
   output logic                    gb_nan,
@@ -121,6 +123,8 @@ module smu_p2_lane (
 
   // center on the mean
   logic signed [20:0] centered;
+  logic signed [20:0] centered_negative;
+  logic               center_rms;
   logic        [20:0] center_abs;
   logic               center_sign;
   logic               center_rms_sign;
@@ -128,10 +132,14 @@ module smu_p2_lane (
   logic        [2:0]  center_rms_mant;
   logic signed [10:0] center_rms_exp;
 
+  // Both differences are formed side by side and the sign of the first picks
+  // one, to avoid a negation in series with the subtraction.
   assign centered = 21'(align_xa) - align_mean;
+  assign centered_negative = align_mean - 21'(align_xa);
 
   always_ff @(posedge clk_center) begin
-    center_abs <= centered[20] ? 21'(-centered) : centered;
+    center_abs <= centered[20] ? centered_negative : centered;
+    center_rms <= align_rms;
     center_sign <= centered[20];
     center_rms_sign <= align_rms_sign;
     center_rms_zero <= align_rms_zero;
@@ -162,7 +170,7 @@ module smu_p2_lane (
   logic signed [10:0] operand_exp;
 
   always_ff @(posedge clk_operand) begin
-    if (center_kind == KIND_RMSNORM) begin
+    if (center_rms) begin
       operand_sign <= center_rms_sign;
       operand_zero <= center_rms_zero;
       operand_mant <= {1'b1, center_rms_mant, 12'd0};
@@ -175,89 +183,123 @@ module smu_p2_lane (
     end
   end
 
-  // times the factor
+  // kind and factor, one copy per lane
+  logic        operand_softmax;
+  logic        operand_empty;
+  logic [23:0] operand_factor;
+
+  always_ff @(posedge clk_select) begin
+    operand_softmax <= center_kind == KIND_SOFTMAX;
+    operand_empty <= center_kind == KIND_EMPTY;
+    operand_factor <= center_factor;
+  end
+
+  // times the factor, in two halves
   logic               multiplier_sign;
   logic               multiplier_zero;
   logic        [15:0] multiplier_mant;
   logic signed [10:0] multiplier_exp;
-  logic        [39:0] factor_product;
+  logic        [27:0] partial_low;
+  logic        [27:0] partial_high;
 
   always_comb begin
-    if (operand_kind == KIND_SOFTMAX) begin
+    if (operand_softmax) begin
       multiplier_sign = 1'b0;
       multiplier_zero = exp_int < -18'sd64;
       multiplier_mant = {exp_e12, 3'd0};
       multiplier_exp = 11'(exp_int);
     end else begin
       multiplier_sign = operand_sign;
-      multiplier_zero = operand_zero || operand_kind == KIND_EMPTY;
+      multiplier_zero = operand_zero || operand_empty;
       multiplier_mant = operand_mant;
       multiplier_exp = operand_exp;
     end
   end
 
-  assign factor_product = multiplier_mant * operand_factor;
+  assign partial_low = multiplier_mant * operand_factor[11:0];
+  assign partial_high = multiplier_mant * operand_factor[23:12];
 
+  // The low twelve bits of the low half are dropped because no carry leaves
+  // them.
   logic               product_sign;
   logic               product_zero;
-  logic        [16:0] product_top;
+  logic        [15:0] product_low;
+  logic        [27:0] product_high;
   logic signed [10:0] product_exp;
 
   always_ff @(posedge clk_product) begin
     product_sign <= multiplier_sign;
     product_zero <= multiplier_zero || operand_factor == 24'd0;
-    product_top <= 17'(factor_product >> 23);
-    product_exp <= multiplier_exp;
+    product_low <= partial_low[27:12];
+    product_high <= partial_high;
+    product_exp <= multiplier_exp + 11'(operand_factor_exp);
   end
+
+  // sum the halves and normalize
+  logic        [27:0] product_sum;
+  logic        [16:0] product_top;
+  logic signed [10:0] product_exp_next;
+
+  assign product_sum = product_high + 28'(product_low);
+  assign product_top = product_sum[27:11];
+  assign product_exp_next = product_exp + 11'sd1;
 
   logic               scaled_sign;
   logic               scaled_zero;
   logic        [15:0] scaled_mant;
   logic signed [10:0] scaled_exp;
+  logic               scaled_gamma;
+  logic               scaled_beta;
 
   always_ff @(posedge clk_scaled) begin
     scaled_sign <= product_sign;
     scaled_zero <= product_zero;
     scaled_mant <= product_top[16] ? product_top[16:1] : product_top[15:0];
-    scaled_exp <= product_exp + 11'(product_factor_exp) + 11'(product_top[16]);
+    scaled_exp <= product_top[16] ? product_exp_next : product_exp;
+    scaled_gamma <= product_kind[1];
+    scaled_beta <= product_kind == KIND_LAYERNORM;
   end
 
   // times gamma, which arrives in this cycle
-  logic        [15:0] gamma;
+  logic        [6:0]  gamma_fraction;
+  logic        [7:0]  gamma_field;
+  logic               gamma_sign;
   logic        [15:0] beta;
-  logic        [23:0] gamma_product;
-  logic        [15:0] gamma_mant;
-  logic signed [10:0] gamma_exp;
+  logic        [19:0] gamma_high;
+  logic        [19:0] gamma_low;
 
-  always_comb begin
-    case (scaled_kind)
-      KIND_LAYERNORM: begin
-        gamma = gamma_beta[31:16];
-        beta = gamma_beta[15:0];
-        gb_nan = gamma_beta[30:23] == 8'hFF || gamma_beta[14:7] == 8'hFF;
-      end
-      KIND_RMSNORM: begin
-        gamma = gamma_beta[31:16];
-        beta = 16'd0;
-        gb_nan = gamma_beta[30:23] == 8'hFF;
-      end
-      default: begin
-        gamma = 16'h3F80;
-        beta = 16'd0;
-        gb_nan = 1'b0;
-      end
-    endcase
+  assign gamma_fraction = scaled_gamma ? gamma_beta[22:16] : 7'd0;
+  assign gamma_field = scaled_gamma ? gamma_beta[30:23] : 8'd127;
+  assign gamma_sign = scaled_gamma && gamma_beta[31];
+  assign beta = scaled_beta ? gamma_beta[15:0] : 16'd0;
+  assign gb_nan = (scaled_gamma && gamma_beta[30:23] == 8'hFF) || (scaled_beta && gamma_beta[14:7] == 8'hFF);
+  assign gamma_high = scaled_mant * {1'b1, gamma_fraction[6:4]};
+  assign gamma_low = scaled_mant * gamma_fraction[3:0];
+
+  // The product is kept as two halves. The low four bits of the low half are
+  // dropped for the same reason as above.
+  logic               weighted_sign;
+  logic               weighted_zero;
+  logic        [19:0] weighted_high;
+  logic        [15:0] weighted_low;
+  logic signed [10:0] weighted_exp;
+  logic        [15:0] weighted_beta;
+
+  always_ff @(posedge clk_gamma) begin
+    weighted_sign <= scaled_sign ^ gamma_sign;
+    weighted_zero <= scaled_zero || gamma_field == 8'd0;
+    weighted_high <= gamma_high;
+    weighted_low <= gamma_low[19:4];
+    weighted_exp <= scaled_exp + 11'(gamma_field) - 11'sd127;
+    weighted_beta <= beta;
   end
 
-  assign gamma_product = scaled_mant * {1'b1, gamma[6:0]};
-  assign gamma_mant = gamma_product[23] ? 16'(gamma_product >> 8) : 16'(gamma_product >> 7);
-  // Both exponents are formed beside the multiply, which then only selects.
-  logic signed [10:0] gamma_exp_low;
-  logic signed [10:0] gamma_exp_high;
+  // add the halves and normalize
+  logic [19:0] weighted_sum;
+  logic [16:0] weighted_top;
 
-  assign gamma_exp_low = scaled_exp + 11'(gamma[14:7]) - 11'sd127;
-  assign gamma_exp_high = scaled_exp + 11'(gamma[14:7]) - 11'sd126;
-  assign gamma_exp = gamma_product[23] ? gamma_exp_high : gamma_exp_low;
+  assign weighted_sum = weighted_high + 20'(weighted_low);
+  assign weighted_top = weighted_sum[19:3];
 
   logic               gamma_sign_q;
   logic               gamma_zero_q;
@@ -265,12 +307,12 @@ module smu_p2_lane (
   logic signed [10:0] gamma_exp_q;
   logic        [15:0] beta_q;
 
-  always_ff @(posedge clk_gamma) begin
-    gamma_sign_q <= scaled_sign ^ gamma[15];
-    gamma_zero_q <= scaled_zero || gamma[14:7] == 8'd0;
-    gamma_mant_q <= gamma_mant;
-    gamma_exp_q <= gamma_exp;
-    beta_q <= beta;
+  always_ff @(posedge clk_normal) begin
+    gamma_sign_q <= weighted_sign;
+    gamma_zero_q <= weighted_zero;
+    gamma_mant_q <= weighted_top[16] ? weighted_top[16:1] : weighted_top[15:0];
+    gamma_exp_q <= weighted_top[16] ? weighted_exp + 11'sd1 : weighted_exp;
+    beta_q <= weighted_beta;
   end
 
   // plus beta: order the operands
@@ -280,6 +322,7 @@ module smu_p2_lane (
   logic               value_larger;
   logic               value_big;
   logic signed [10:0] value_gap;
+  logic signed [10:0] beta_gap;
   logic        [10:0] gap;
 
   assign beta_zero = beta_q[14:7] == 8'd0;
@@ -288,7 +331,8 @@ module smu_p2_lane (
   assign value_larger = gamma_exp_q > beta_exp || (gamma_exp_q == beta_exp && gamma_mant_q >= beta_mant);
   assign value_big = beta_zero || (!gamma_zero_q && value_larger);
   assign value_gap = gamma_exp_q - beta_exp;
-  assign gap = value_big ? value_gap : -value_gap;
+  assign beta_gap = beta_exp - gamma_exp_q;
+  assign gap = value_big ? value_gap : beta_gap;
 
   logic               order_sign;
   logic               order_zero;

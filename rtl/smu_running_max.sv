@@ -1,7 +1,9 @@
 // Running maximum of a row and the references derived from it. The loop stage
 // only compares and selects the beat's keys against the row's, and Q and its
-// increase come straight out of it. We derive R = ceil(U_max / 2^16) from the
-// largest value key in the stage after, and its increase in the stage after that.
+// increase come straight out of it. The terms of U_max that depend on the key
+// alone are formed beside the compare and kept with the maximum, so the stage
+// after only shifts and rounds them into R = ceil(U_max / 2^16). The increase
+// of R follows in the stage after that.
 module smu_running_max
   import smu_pkg::*;
 (
@@ -19,6 +21,7 @@ module smu_running_max
   output logic                last_b,
   output logic                row_nan,
   output logic signed   [9:0] ref_q,
+  output logic          [8:0] ref_level,
   output logic          [5:0] level_step,
 
   output logic                valid_c,
@@ -32,9 +35,30 @@ module smu_running_max
   // round(log2(e) * 2^16)
   localparam logic [16:0] LOG2E = 17'd94548;
 
+  // U_max from a key, ahead of the compare
+  // The window of U_max with its 16 fraction bits is the product shifted right.
+  // Levels above 152 and the top half of level 152 saturate U_max at 2^32 - 1.
+  logic        key_negative;
+  logic [11:0] key_magnitude;
+  logic  [8:0] key_level;
+  logic [20:0] key_product;
+  logic  [8:0] key_right;
+  logic        key_clamp;
+
+  assign key_negative = !value_key_a[12];
+  assign key_magnitude = key_negative ? ~value_key_a[11:0] : value_key_a[11:0];
+  assign key_level = key_magnitude[11:3];
+  assign key_product = {17'd0, 1'b1, key_magnitude[2:0]} * {4'd0, LOG2E};
+  assign key_right = 9'd156 - key_level;
+  assign key_clamp = key_level > 9'd152 || (key_level == 9'd152 && key_product[20]);
+
   // loop stage
   logic        first_b;
   logic [12:0] value_max;
+  logic [20:0] max_product;
+  logic  [5:0] max_right;
+  logic        max_far;
+  logic        max_clamp;
   logic  [8:0] level_max;
   logic  [9:0] level_rise;
 
@@ -56,6 +80,10 @@ module smu_running_max
     if (valid_a) begin
       if (first_a || value_key_a > value_max) begin
         value_max <= value_key_a;
+        max_product <= key_product;
+        max_right <= key_right[5:0];
+        max_far <= key_right > 9'd36;
+        max_clamp <= key_clamp;
       end
       if (first_a || !level_rise[9]) begin
         level_max <= level_key_a;
@@ -72,31 +100,20 @@ module smu_running_max
   end
 
   assign ref_q = $signed({1'b0, level_max}) - 10'sd137;
+  assign ref_level = level_max;
 
-  // U_max from the key, then R, rounding up for a positive maximum
-  // The window is U_max with its 16 fraction bits. Levels above 152 and the top
-  // half of level 152 saturate U_max at 2^32 - 1.
+  // R, rounding up for a positive maximum
   logic              negative;
-  logic       [11:0] magnitude_key;
-  logic        [8:0] level;
-  logic       [20:0] product;
-  logic        [8:0] right;
-  logic              clamp;
   logic       [32:0] window;
   logic       [16:0] whole;
   logic              sticky;
   logic signed [17:0] reference;
 
   assign negative = !value_max[12];
-  assign magnitude_key = negative ? ~value_max[11:0] : value_max[11:0];
-  assign level = magnitude_key[11:3];
-  assign product = {17'd0, 1'b1, magnitude_key[2:0]} * {4'd0, LOG2E};
-  assign right = 9'd156 - level;
-  assign clamp = level > 9'd152 || (level == 9'd152 && product[20]);
-  assign window = right > 9'd36 ? 33'd0 : 33'({product, 16'd0} >> right[5:0]);
+  assign window = max_far ? 33'd0 : 33'({max_product, 16'd0} >> max_right);
 
   always_comb begin
-    if (clamp) begin
+    if (max_clamp) begin
       whole = 17'h0FFFF;
       sticky = 1'b1;
     end else begin
@@ -105,7 +122,8 @@ module smu_running_max
     end
   end
 
-  assign reference = negative ? -$signed({1'b0, whole}) : $signed({1'b0, whole}) + $signed({17'd0, sticky});
+  // negation and rounding share one incrementer
+  assign reference = $signed((negative ? {1'b1, ~whole} : {1'b0, whole}) + {17'd0, negative || sticky});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
