@@ -164,8 +164,8 @@ Accesses use a four-phase handshake on ``reg_clk``:
    ``reg_ack``. For a read, ``reg_rdata`` is valid from the cycle ``reg_ack``
    rises until it falls.
 3. The requester lowers ``reg_req``.
-4. The unit lowers ``reg_ack``. The next access may start in the following
-   cycle.
+4. The unit lowers ``reg_ack`` within four ``reg_clk`` cycles. The next access
+   may start in the following cycle.
 
 An access takes about ten ``reg_clk`` cycles, because the request and the
 acknowledge each pass a two-stage synchronizer. Both clocks must run for an

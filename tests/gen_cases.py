@@ -244,7 +244,75 @@ def mixed():
         rows.append(one_hot_row(rng, n, counts.pop()) if index < 32 else plain_row(rng, RMSNORM, n))
         beats += group_beats(rows)
     case.phase(beats)
+
+    case.phase(near_nan_groups(rng) + code_walk_groups(rng) + nan_lane_groups(rng))
     return case
+
+
+NEAR_NAN_SCALES = [0xFE, 0xFD, 0xFB, 0xF7, 0xEF, 0xDF, 0xBF, 0x7F]
+
+
+def near_nan_groups(rng):
+    """Block scales one bit away from NaN in every slot and kind, then NaN scales at every block position."""
+    beats = []
+    for kind in (SOFTMAX, LAYERNORM, RMSNORM):
+        rows = []
+        for s in range(4):
+            scales = NEAR_NAN_SCALES[2 * s:] + NEAR_NAN_SCALES[:2 * s]
+            rows.append((kind, [element(rng) for _ in range(32 * len(scales))], scales))
+        beats += group_beats(rows)
+        for position in range(2):
+            rows = []
+            for s in range(4):
+                scales = [rng.choice(NEAR_NAN_SCALES)] * 2
+                scales[(position + s) % 2] = 0xFF
+                rows.append((kind, [element(rng) for _ in range(64)], scales))
+            beats += group_beats(rows)
+    return beats
+
+
+def walk_codes(pair):
+    """The 32 codes of exponents 2 * pair and 2 * pair + 1, with the two NaN codes taken as +-448."""
+    codes = [sign << 7 | e << 3 | m for sign in (0, 1) for e in (2 * pair, 2 * pair + 1) for m in range(8)]
+    return [code - 1 if code & 0x7F == 0x7F else code for code in codes]
+
+
+def walk_row(rng, kind, offset):
+    """Every code in every lane. A block holds the codes of two exponents, turned by one lane per block, and
+    its scale brings its largest value near 4, so that small codes count in softmax as well."""
+    blocks = [(pair, turn) for pair in range(8) for turn in range(4)]
+    rng.shuffle(blocks)
+    codes = []
+    scales = []
+    for pair, turn in blocks:
+        walk = walk_codes(pair)
+        for beat in range(8):
+            codes += [walk[4 * beat + (lane + turn) % 4] for lane in range(4)]
+        scales.append(127 + 7 - 2 * pair + offset)
+    return kind, codes, scales
+
+
+def code_walk_groups(rng):
+    beats = []
+    for kind, offsets in ((SOFTMAX, (0, 3, -3)), (LAYERNORM, (0, -30, 60)), (RMSNORM, (0, -30, 60))):
+        for offset in offsets:
+            beats += group_beats([walk_row(rng, kind, offset) for _ in range(4)])
+    return beats
+
+
+def nan_lane_groups(rng):
+    """One NaN code per row, in every lane of every slot."""
+    beats = []
+    for kind in (SOFTMAX, LAYERNORM, RMSNORM):
+        for code in (0x7F, 0xFF):
+            for lane in range(4):
+                rows = []
+                for s in range(4):
+                    codes = [element(rng) for _ in range(32)]
+                    codes[4 * rng.randrange(8) + lane] = code
+                    rows.append((kind, codes, [rng.randint(120, 134)]))
+                beats += group_beats(rows)
+    return beats
 
 
 def one_hot_row(rng, n, count):
@@ -267,7 +335,27 @@ def stall():
     for kinds in ((2, 2, 3, 1), (2, 3, 2, 2), (3, 2, 1, 2)):
         beats += group(rng, kinds, 4096)
     case.phase(beats)
+
+    # Long stalls in the middle of long rows. Every slot carries softmax and LayerNorm rows in turn, and the
+    # elements are spread wide so that neighbouring beats in the pass-2 pipeline differ.
+    turns = [SOFTMAX, LAYERNORM, SOFTMAX, LAYERNORM, RMSNORM]
+    beats = []
+    for index in range(6):
+        kinds = [turns[(index + s) % len(turns)] for s in range(4)]
+        beats += group(rng, kinds, 2048, wide_row)
+    case.phase(beats)
+
+    # short stalls at every phase while the next group trails pass 2 in the same buffer
+    beats = []
+    for index in range(6):
+        kinds = [turns[(index + 2 * s) % len(turns)] for s in range(4)]
+        beats += group(rng, kinds, 2048, wide_row)
+    case.phase(beats)
     return case
+
+
+def wide_row(rng, kind, n):
+    return plain_row(rng, kind, n, 118, 136, 0, 15)
 
 
 def r3_rows(rng, variant):
@@ -389,7 +477,19 @@ def short():
     lengths = [32] * 4 + [64] * 4 + [rng.choice((32, 64, 256)) for _ in range(8)] + [256] * 6
     beats = [b for n in lengths for b in group(rng, random_kinds(rng), n)]
     case.phase(beats, args=(len(lengths), 6))
+
+    # Rows of one and two blocks back to back, with a new scale in every block of every slot, first under
+    # random backpressure and then under short stalls at every phase.
+    for count in (48, 40):
+        beats = []
+        for _ in range(count):
+            beats += group(rng, random_kinds(rng), 32 * rng.choice((1, 2)), scaled_row)
+        case.phase(beats)
     return case
+
+
+def scaled_row(rng, kind, n):
+    return plain_row(rng, kind, n, 100, 160)
 
 
 def saturate():
@@ -468,7 +568,113 @@ def epsilon():
                 rows.append((RMSNORM, codes, [127] * 4))
             beats += group_beats(rows)
         case.phase(beats, epsilon=value)
+
+    gb = [seed_gb(column) for column in range(4 * WORDS)]
+    beats = load_beats(lambda c: gb[c], range(WORDS))
+    beats += [b for rows in seed_rows(rng, gb) for b in group_beats(rows)]
+    case.phase(beats, epsilon=EPSILON_RESET)
     return case
+
+
+def stuck_seed(bit, value):
+    return [[seed | 1 << bit if value else seed & ~(1 << bit) for seed in table] for table in smu_model.RSQRT_SEED]
+
+
+def seed_gb(column):
+    """Gamma in [1, 2) with its mantissa taken from the column, and no beta."""
+    return bf16(column >> 7 & 1, 127, column % 128), 0
+
+
+def statistics_row(rng, kind):
+    """Row of 4,096 elements at one scale, with its largest element in the first beat, so that any order of
+    the other elements gives the same statistics."""
+    n = 4096
+    scale = rng.choice((rng.randint(96, 112), rng.randint(120, 134), rng.randint(60, 200)))
+    if rng.random() < 0.5:
+        codes = [element(rng, 0, 14) for _ in range(n)]
+    else:
+        # a common offset with a small spread
+        e = rng.randint(4, 13)
+        codes = [e << 3 | rng.getrandbits(3) for _ in range(n)]
+        for index in rng.sample(range(n), rng.randint(0, 64)):
+            codes[index] = element(rng, 0, e)
+    top = max(range(n), key=lambda index: (codes[index] & 0x7F, -index))
+    codes[0], codes[top] = codes[top], codes[0]
+    return kind, codes, [scale] * (n // BLOCK)
+
+
+def rounded(value, se):
+    return None if value[0] else (value[1], smu_model.e4m3(value[1], value[2], value[3], se))
+
+
+def seed_rows(rng, gb, limit=150):
+    """LayerNorm and RMSNorm rows that show every bit of the inverse-square-root seed stuck at 0 or 1. Two
+    Newton steps hide most seed errors, so we move elements to the columns whose gamma puts their value
+    next to a rounding step under one factor and across it under the other."""
+    faults = [(bit, value) for bit in (3, 2, 4, 5, 6, 7, 8) for value in (0, 1) if (bit, value) != (8, 1)]
+    tables = {fault: stuck_seed(*fault) for fault in faults}
+    good = smu_model.RSQRT_SEED
+    seen = dict.fromkeys(faults, 0)
+    kept = []
+    try:
+        for _ in range(limit):
+            if len(kept) >= 8 or all(seen.values()):
+                break
+            kind, codes, scales = statistics_row(rng, rng.choice((LAYERNORM, RMSNORM)))
+            stats = smu_model.pass1(codes, scales, kind)
+            factors = {}
+            for fault in faults:
+                smu_model.RSQRT_SEED = tables[fault]
+                factors[fault] = smu_model.shared_unit(kind, stats["nan"], stats["S"], stats["SUMSQ"], stats["Q"],
+                                                       stats["B"], EPSILON_RESET)
+            smu_model.RSQRT_SEED = good
+            mant, exp, mean = smu_model.shared_unit(kind, stats["nan"], stats["S"], stats["SUMSQ"], stats["Q"],
+                                                    stats["B"], EPSILON_RESET)
+            target = next((fault for fault in faults if not seen[fault] and factors[fault][:2] != (mant, exp)),
+                          None)
+            if target is None:
+                continue
+
+            # pairs of code and gamma mantissa whose rounded value differs under the two factors
+            where = {}
+            for index in range(4, len(codes)):
+                where.setdefault(codes[index], []).append(index)
+            moves = []
+            for code in where:
+                for g in range(128):
+                    args = (kind, code, scales[0], stats["R"], stats["Q"])
+                    right = smu_model.pass2_value(*args, (mant, exp), mean, bf16(0, 127, g), 0)
+                    wrong = smu_model.pass2_value(*args, factors[target][:2], factors[target][2], bf16(0, 127, g), 0)
+                    if not right[0] and rounded(right, right[2] - 4) != rounded(wrong, right[2] - 4):
+                        moves.append((code, g))
+            rng.shuffle(moves)
+            for code, g in moves[:64]:
+                source = rng.choice(where[code])
+                column = rng.randrange(1, len(codes) // 128) * 128 + g
+                if column == source:
+                    continue
+                codes[source], codes[column] = codes[column], codes[source]
+
+            row = smu_model.normalize_row(kind, codes, scales, gb, EPSILON_RESET)
+            shows = []
+            for fault in faults:
+                smu_model.RSQRT_SEED = tables[fault]
+                other = smu_model.normalize_row(kind, codes, scales, gb, EPSILON_RESET)
+                smu_model.RSQRT_SEED = good
+                if (other["codes"], other["scales"]) != (row["codes"], row["scales"]):
+                    shows.append(fault)
+            if any(not seen[fault] for fault in shows):
+                for fault in shows:
+                    seen[fault] += 1
+                kept.append((kind, codes, scales))
+    finally:
+        smu_model.RSQRT_SEED = good
+    missed = [fault for fault in faults if not seen[fault]]
+    if missed:
+        print("seed faults that no row shows: %s" % missed)
+    while len(kept) % 4:
+        kept.append(statistics_row(rng, RMSNORM))
+    return [kept[index:index + 4] for index in range(0, len(kept), 4)]
 
 
 def check_packing():
