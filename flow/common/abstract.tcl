@@ -1,0 +1,28 @@
+# Abstract of a hardened level for the one corner in CORNERS
+# Each corner is written in a session of its own, because with both loaded the
+# fast view gets the slow clock-to-output. Inputs get an ideal drive, because
+# write_timing_model would count the SDC's driving cell into every arc.
+source $::env(SCRIPTS_DIR)/load.tcl
+set source_stage $::env(ABSTRACT_SOURCE)
+set sdc_stage [dict get {3 3_place.sdc 4 4_cts.sdc 5 5_route.sdc 6 6_final.sdc} [string index $source_stage 0]]
+load_design $source_stage.odb $sdc_stage
+source $::env(SMU_COMMON_DIR)/rc.tcl
+if {[string match 6_* $source_stage] && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+
+if {![string match 3_* $source_stage]} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+set_drive 0 [lsearch -all -inline -not [all_inputs] [get_ports clk]]
+
+set corner $::env(CORNERS)
+set out $::env(SMU_ABSTRACT_DIR)
+file mkdir $out
+write_timing_model -scene $corner $out/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq [lindex $::env(SMU_CORNERS_ALL) 0]} {
+  write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,39 @@
+# After the clock tree: macros onto the register tree, then timing repair
+source $::env(SMU_COMMON_DIR)/util.tcl
+
+set block [smu_block]
+foreach entry $::smu_macro_clocks {
+  lassign $entry inst_name pin peers
+  set inst [$block findInst $inst_name]
+  lassign [smu_inst_center $inst] x y
+  set best ""
+  set best_distance 1e9
+  foreach peer_name $peers {
+    set peer [$block findInst $peer_name]
+    if {$peer eq "NULL"} { continue }
+    lassign [smu_inst_center $peer] px py
+    set distance [expr {hypot($px - $x, $py - $y)}]
+    if {$distance < $best_distance} {
+      set best $peer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { smu_fail "post cts: no leaf for $inst_name/$pin" }
+  [$inst findITerm $pin] connect [[$best findITerm CLK] getNet]
+  puts [format "post cts: %s/%s on the leaf of %s (%.1f um)" $inst_name $pin [$best getName] $best_distance]
+}
+
+# Port budgets follow the built tree, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc $::env(SMU_SDC)
+source $::env(SMU_COMMON_DIR)/rc.tcl
+estimate_parasitics -placement
+
+# Shift paths get hold repair too, so scan_en is left free here.
+unset_case_analysis [get_ports scan_en]
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement

@@ -1,0 +1,2 @@
+# After detailed placement: supplies of the cells that placement added
+global_connect

@@ -1,0 +1,35 @@
+# smu_top: floorplan, placement and clock tree settings
+
+# Floorplan
+# 215.46 x 454.68 um; sizing in runs/smu_top_floorplan.md
+export DIE_AREA = 0 0 215.46 454.68
+export CORE_AREA = 1.08 1.08 214.38 453.6
+export SMU_WEST_STRIP = 28.62
+export SMU_SOUTH_STRIP = 5.4
+export SMU_ENGINE_CHANNEL = 4.32
+export PLACE_DENSITY = 0.55
+export MACRO_PLACEMENT_TCL = $(SMU_LEVEL_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export FOOTPRINT_TCL = $(SMU_LEVEL_DIR)/io.tcl
+export PDN_TCL = $(SMU_LEVEL_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(SMU_COMMON_DIR)/post_floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(SMU_COMMON_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(SMU_COMMON_DIR)/post_detail_place.tcl
+export LAYER_PARASITICS_FILE = $(SMU_COMMON_DIR)/rc.tcl
+export SMU_SCAN_PLAN = clk {16 17 18} reg_clk {19}
+export SMU_SYNC_FIRST = *stage1*
+export SMU_SPARE_SHARE = 2.0
+export SMU_SPARE_CLUSTER = u_regs 30
+
+# Clock tree and timing repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SMU_COMMON_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(SMU_COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

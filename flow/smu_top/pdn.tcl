@@ -1,0 +1,32 @@
+# smu_top power grid
+# M1 and M2 rails, M5 and M6 straps in the strips and channels, M7 straps
+# over everything with the supply pins. The engines' M6 straps are reached
+# from M7 through vias at a cut pitch of 0.34 um, because pdngen's default
+# V6 arrays break the deck's spacing.
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Engines: their M6 straps under the top's M7
+define_pdn_grid -name engines -voltage_domains CORE -macro -cells smu_engine -halo {0 0 0 0}
+add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Gamma/beta store: M4 supply stripes under the M5 straps
+define_pdn_grid -name stores -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid stores -layers {M4 M5}
