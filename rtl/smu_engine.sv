@@ -48,6 +48,13 @@ module smu_engine
   assign scan_out = 4'd0;
   assign spare_out = 1'b0;
 
+  // reset port register
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // input ports
   logic               beat_valid;
   logic         [3:0] beat_tag;
@@ -56,7 +63,7 @@ module smu_engine
   logic               stall;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_valid <= 1'b0;
       stall <= 1'b0;
     end else begin
@@ -88,7 +95,7 @@ module smu_engine
   logic [GB_BITS-1:0] gamma_beta;
 
   always_ff @(posedge pass2_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       start <= 1'b0;
       issue <= 1'b0;
     end else begin
@@ -116,7 +123,7 @@ module smu_engine
 
   smu_in_stage u_in_stage (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .beat_valid (beat_valid),
     .beat_first (beat_tag[2]),
     .beat_last  (beat_tag[3]),
@@ -147,7 +154,7 @@ module smu_engine
 
   smu_running_max u_running_max (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .valid_a     (valid_a),
     .first_a     (first_a),
     .last_a      (last_a),
@@ -169,7 +176,7 @@ module smu_engine
 
   smu_p1_accum u_p1_accum (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .sign_a     (sign_a),
     .mant_a     (mant_a),
     .shift_a    (shift_a),
@@ -214,7 +221,7 @@ module smu_engine
   smu_row_seq u_row_seq (
     .clk            (clk),
     .pass2_clk      (pass2_clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .stall          (stall),
     .beat_valid     (beat_valid),
     .beat_tag       (beat_tag),
@@ -291,7 +298,7 @@ module smu_engine
 
   smu_p2_datapath u_p2_datapath (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .test_en        (scan_en),
     .stall          (stall),
     .in_valid       (p2_valid),
@@ -314,7 +321,7 @@ module smu_engine
 
   // output ports
   always_ff @(posedge pass2_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       out_valid <= 1'b0;
       out_sat <= 1'b0;
     end else begin
