@@ -156,9 +156,10 @@ check-floorplan:
 	fi
 
 # The check must fail on a copy with one west pin moved to the east edge.
+SMU_SELFTEST_DB ?= $(call ORFS_RESULTS,smu_engine)/3_place.odb
 check-floorplan-selftest:
 	@mkdir -p $(FLOW)/selftest
-	SMU_ROOT=$(ROOT) SMU_DB=$(call ORFS_RESULTS,smu_engine)/3_place.odb \
+	SMU_ROOT=$(ROOT) SMU_DB=$(SMU_SELFTEST_DB) \
 	  SMU_DAMAGED=$(FLOW)/selftest/damaged_3_place.odb \
 	  $(OPENROAD) -exit flow/common/damage.tcl
 	@if SMU_ROOT=$(ROOT) SMU_LEVEL=smu_engine SMU_DB=$(FLOW)/selftest/damaged_3_place.odb \
@@ -180,6 +181,25 @@ ci-place:
 	@! grep -E "STA-[0-9]+\] ((port|pin|instance|net|clock|cell|lib cell|library) '.*' not found|no valid objects)" \
 	  $(FLOW)/smu_engine/ci_checks.log
 	@grep -q "^ci checks: pass" $(FLOW)/smu_engine/ci_checks.log
+
+# CI: the top synthesized against an engine abstract written from the
+# engine's global placement, so that early sign-off can judge the top's
+# constraints without the engine's clock tree. Slack is not judged there.
+CI_ABSTRACT := $(FLOW)/abstract_ci/smu_engine
+.PHONY: top-synth-ci
+top-synth-ci:
+	@mkdir -p $(CI_ABSTRACT)
+	for corner in slow fast; do \
+	  $(call orfs,smu_engine) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=smu_abstract_ci_$$corner \
+	    CORNERS=$$corner SMU_CORNERS_ALL="slow fast" ABSTRACT_SOURCE=3_3_place_gp SMU_ABSTRACT_DIR=$(CI_ABSTRACT) \
+	    > $(FLOW)/smu_engine/abstract_ci_$$corner.log 2>&1 || exit 1; \
+	done
+	$(call orfs,smu_top) FLOW_VARIANT=ci SMU_ENGINE_ABSTRACT=$(CI_ABSTRACT) $(orfs_synth)
+
+# The README's test command
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
 
 # Handoff of both levels from their final databases: GDS, abstract LEF,
 # Liberty per corner (each written in its own session), netlist, SPEF, SDC

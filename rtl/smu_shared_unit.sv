@@ -66,21 +66,35 @@ module smu_shared_unit
   // sequencer
   logic       busy;
   logic [5:0] count;
+  logic       busy_next;
+  logic [5:0] count_next;
+  logic       last;
 
+  always_comb begin
+    busy_next = busy;
+    count_next = count;
+    if (start) begin
+      busy_next = 1'b1;
+      count_next = '0;
+    end else if (busy) begin
+      busy_next = count != LAST_COUNT;
+      count_next = count + 6'd1;
+    end
+  end
+
+  // The results take last as their enable. It is a flop so that its wide
+  // fanout to the engines' result registers starts at a register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
       count <= '0;
+      last <= 1'b0;
       done <= 1'b0;
     end else begin
-      if (start) begin
-        busy <= 1'b1;
-        count <= '0;
-      end else if (busy) begin
-        busy <= count != LAST_COUNT;
-        count <= count + 6'd1;
-      end
-      done <= busy && count == LAST_COUNT;
+      busy <= busy_next;
+      count <= count_next;
+      last <= !start && busy && count == LAST_COUNT - 6'd1;
+      done <= last;
     end
   end
 
@@ -170,114 +184,133 @@ module smu_shared_unit
   end
 
   // Step table
+  // The table looks one cycle ahead at the next count and the next mode at
+  // operand select, so the selects leave flops.
   logic [3:0] step;
+  logic [1:0] mode;
+  logic [2:0] a_next;
+  logic [2:0] b_next;
+  logic [3:0] op_next;
   logic [2:0] a_select;
   logic [2:0] b_select;
   logic [3:0] issue_op;
 
-  assign step = count[5:2];
+  assign step = count_next[5:2];
+  assign mode = start ? (nan[0] ? KIND_EMPTY : kind[1:0]) : ctx_mode[3];
 
   always_comb begin
-    a_select = A_ESTIMATE;
-    b_select = B_TERM;
-    issue_op = OP_NONE;
+    a_next = A_ESTIMATE;
+    b_next = B_TERM;
+    op_next = OP_NONE;
     case (step)
       4'd0: begin
-        a_select = A_SUM;
-        b_select = B_INVERSE;
-        case (ctx_mode[0])
-          KIND_LAYERNORM: issue_op = OP_MEAN;
-          KIND_SOFTMAX: issue_op = OP_MOVE;
-          default: issue_op = OP_CLEAR;
+        a_next = A_SUM;
+        b_next = B_INVERSE;
+        case (mode)
+          KIND_LAYERNORM: op_next = OP_MEAN;
+          KIND_SOFTMAX: op_next = OP_MOVE;
+          default: op_next = OP_CLEAR;
         endcase
       end
       4'd1: begin
-        a_select = A_WIDE;
-        b_select = B_INVERSE;
-        if (ctx_mode[0][1]) begin
-          issue_op = OP_SQUARES;
-        end else if (ctx_mode[0] == KIND_SOFTMAX) begin
-          issue_op = OP_NORM;
+        a_next = A_WIDE;
+        b_next = B_INVERSE;
+        if (mode[1]) begin
+          op_next = OP_SQUARES;
+        end else if (mode == KIND_SOFTMAX) begin
+          op_next = OP_NORM;
         end
       end
       4'd2: begin
-        a_select = A_SUM;
-        b_select = B_MEAN;
-        if (ctx_mode[0] == KIND_LAYERNORM) begin
-          issue_op = OP_VARIANCE;
+        a_next = A_SUM;
+        b_next = B_MEAN;
+        if (mode == KIND_LAYERNORM) begin
+          op_next = OP_VARIANCE;
         end
       end
       4'd3: begin
-        if (ctx_mode[0][1]) begin
-          issue_op = OP_NORM;
+        if (mode[1]) begin
+          op_next = OP_NORM;
         end
       end
       4'd4: begin
-        if (ctx_mode[0][1]) begin
-          issue_op = OP_ALIGN;
+        if (mode[1]) begin
+          op_next = OP_ALIGN;
         end
       end
       4'd5: begin
-        a_select = A_WIDE;
-        b_select = B_SHIFT;
-        if (ctx_mode[0][1]) begin
-          issue_op = OP_ADD;
+        a_next = A_WIDE;
+        b_next = B_SHIFT;
+        if (mode[1]) begin
+          op_next = OP_ADD;
         end
       end
       4'd6: begin
-        a_select = A_SEED;
-        b_select = B_SEED;
-        if (ctx_mode[0][1]) begin
-          issue_op = OP_SQUARE;
+        a_next = A_SEED;
+        b_next = B_SEED;
+        if (mode[1]) begin
+          op_next = OP_SQUARE;
         end
       end
       4'd7: begin
-        a_select = A_MANT;
-        b_select = B_TERM;
-        if (ctx_mode[0][1]) begin
-          issue_op = OP_ROOT_TERM;
+        a_next = A_MANT;
+        b_next = B_TERM;
+        if (mode[1]) begin
+          op_next = OP_ROOT_TERM;
         end
       end
       4'd8: begin
-        b_select = B_SEED;
-        if (ctx_mode[0] == KIND_SOFTMAX) begin
-          a_select = A_MANT;
-          issue_op = OP_RECIP_TERM;
+        b_next = B_SEED;
+        if (mode == KIND_SOFTMAX) begin
+          a_next = A_MANT;
+          op_next = OP_RECIP_TERM;
         end else begin
-          a_select = A_TERM;
-          issue_op = ctx_mode[0][1] ? OP_ESTIMATE : OP_NONE;
+          a_next = A_TERM;
+          op_next = mode[1] ? OP_ESTIMATE : OP_NONE;
         end
       end
       4'd9: begin
-        if (ctx_mode[0] == KIND_SOFTMAX) begin
-          a_select = A_TERM;
-          b_select = B_SEED;
-          issue_op = OP_ESTIMATE;
+        if (mode == KIND_SOFTMAX) begin
+          a_next = A_TERM;
+          b_next = B_SEED;
+          op_next = OP_ESTIMATE;
         end else begin
-          a_select = A_ESTIMATE;
-          b_select = B_ESTIMATE2;
-          issue_op = ctx_mode[0][1] ? OP_SQUARE : OP_NONE;
+          a_next = A_ESTIMATE;
+          b_next = B_ESTIMATE2;
+          op_next = mode[1] ? OP_SQUARE : OP_NONE;
         end
       end
       4'd10: begin
-        a_select = A_MANT;
-        if (ctx_mode[0] == KIND_SOFTMAX) begin
-          b_select = B_ESTIMATE;
-          issue_op = OP_RECIP_TERM;
+        a_next = A_MANT;
+        if (mode == KIND_SOFTMAX) begin
+          b_next = B_ESTIMATE;
+          op_next = OP_RECIP_TERM;
         end else begin
-          b_select = B_TERM;
-          issue_op = ctx_mode[0][1] ? OP_ROOT_TERM : OP_NONE;
+          b_next = B_TERM;
+          op_next = mode[1] ? OP_ROOT_TERM : OP_NONE;
         end
       end
       4'd11: begin
-        issue_op = OP_RESULT;
+        op_next = OP_RESULT;
       end
       default: begin
       end
     endcase
-    if (!busy) begin
-      issue_op = OP_NONE;
+    if (!busy_next) begin
+      op_next = OP_NONE;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    a_select <= a_next;
+    b_select <= b_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      issue_op <= OP_NONE;
+    else
+      issue_op <= op_next;
   end
 
   // Operand select
@@ -601,7 +634,7 @@ module smu_shared_unit
 
   // Results, engine e at position 3 - e on the last count
   always_ff @(posedge clk) begin
-    if (busy && count == LAST_COUNT) begin
+    if (last) begin
       for (int e = 0; e < 4; e++) begin
         factor[34*e +: 34] <= {ctx_exp[3-e][9:0], ctx_mant[3-e]};
         mean[32*e +: 32] <= 32'($signed(ctx_sum[3-e][32:6]));

@@ -42,16 +42,12 @@ module smu_wb_port
   logic [3:0]           merged_sat;
   logic [2:0]           saturated;
   logic                 push;
-  logic                 advance;
   logic                 empty;
-  logic                 queue;
-  logic                 pull;
 
   logic [BEAT_BITS-1:0] entry [DEPTH];
   logic                 write_ptr;
   logic                 read_ptr;
   logic [1:0]           count;
-  logic [1:0]           count_next;
 
   assign run = ~stall_q | ~logic_rst_n;
 
@@ -78,16 +74,43 @@ module smu_wb_port
 
   assign push = merged_valid & ~stall_q;
 
-  // skid FIFO
-  assign advance = port_rst_n & (~wb_valid | wb_ready);
-  assign empty = (count == '0);
-  assign pull = advance & ~empty;
-  assign queue = push & ~(advance & empty);
-  assign count_next = count + 2'(queue) - 2'(pull);
-
+  // Skid FIFO
+  // Every push writes the slot under the write pointer, which is free even
+  // when the beat bypasses the FIFO. This keeps wb_ready off the entries, so
+  // that it drives only the port registers and the pointers.
   always_ff @(posedge clk) begin
-    if (queue)
+    if (push)
       entry[write_ptr] <= merged;
+  end
+
+  // Next state for both values of wb_ready, which selects last because it
+  // arrives late from the pin.
+  logic                 advance [2];
+  logic                 pull [2];
+  logic                 queue [2];
+  logic [1:0]           count_next [2];
+  logic                 write_ptr_next [2];
+  logic                 read_ptr_next [2];
+  logic                 stall_next [2];
+  logic                 valid_next [2];
+  logic [BEAT_BITS-1:0] data_next [2];
+  logic [BEAT_BITS-1:0] head;
+
+  assign empty = (count == '0);
+  assign head = empty ? merged : entry[read_ptr];
+
+  always_comb begin
+    for (int ready = 0; ready < 2; ready++) begin
+      advance[ready] = port_rst_n & (~wb_valid | ready[0]);
+      pull[ready] = advance[ready] & ~empty;
+      queue[ready] = push & ~(advance[ready] & empty);
+      count_next[ready] = count + 2'(queue[ready]) - 2'(pull[ready]);
+      write_ptr_next[ready] = write_ptr ^ queue[ready];
+      read_ptr_next[ready] = read_ptr ^ pull[ready];
+      stall_next[ready] = count_next[ready] >= 2'(STALL_LEVEL);
+      valid_next[ready] = advance[ready] ? ~empty | push : wb_valid;
+      data_next[ready] = advance[ready] ? head : wb_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -98,12 +121,10 @@ module smu_wb_port
       stall <= 1'b0;
       stall_q <= 1'b0;
     end else begin
-      if (queue)
-        write_ptr <= ~write_ptr;
-      if (pull)
-        read_ptr <= ~read_ptr;
-      count <= count_next;
-      stall <= (count_next >= 2'(STALL_LEVEL));
+      write_ptr <= write_ptr_next[wb_ready];
+      read_ptr <= read_ptr_next[wb_ready];
+      count <= count_next[wb_ready];
+      stall <= stall_next[wb_ready];
       stall_q <= stall;
     end
   end
@@ -112,13 +133,12 @@ module smu_wb_port
   always_ff @(posedge clk) begin
     if (!port_rst_n)
       wb_valid <= 1'b0;
-    else if (advance)
-      wb_valid <= ~empty | push;
+    else
+      wb_valid <= valid_next[wb_ready];
   end
 
   always_ff @(posedge clk) begin
-    if (advance)
-      wb_data <= empty ? merged : entry[read_ptr];
+    wb_data <= data_next[wb_ready];
   end
 
   // counters for the register block

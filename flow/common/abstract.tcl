@@ -5,6 +5,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_stage $::env(ABSTRACT_SOURCE)
 set sdc_stage [dict get {3 3_place.sdc 4 4_cts.sdc 5 5_route.sdc 6 6_final.sdc} [string index $source_stage 0]]
+# global placement alone leaves the floorplan's SDC
+if {![file exists $::env(RESULTS_DIR)/$sdc_stage]} {
+  set sdc_stage 2_floorplan.sdc
+}
 load_design $source_stage.odb $sdc_stage
 source $::env(SMU_COMMON_DIR)/rc.tcl
 if {[string match 6_* $source_stage] && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
