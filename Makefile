@@ -196,6 +196,12 @@ top-synth-ci:
 	done
 	$(call orfs,smu_top) FLOW_VARIANT=ci SMU_ENGINE_ABSTRACT=$(CI_ABSTRACT) $(orfs_synth)
 
+# Slack of the requantizer's scale stage (kept at 500 ps for the B stepping)
+.PHONY: scale-stage-report
+scale-stage-report:
+	$(call orfs,smu_engine) run RUN_SCRIPT=$(ROOT)/flow/common/report_scale_stage.tcl \
+	  RUN_LOG_NAME_STEM=smu_scale_stage 2>&1 | tee $(FLOW)/smu_engine/scale_stage.log | grep "^scale stage"
+
 # The README's test command
 .PHONY: ci
 ci:
@@ -208,8 +214,8 @@ HANDOFF := $(FLOW)/handoff
 handoff: engine top
 	@for level in smu_engine smu_top; do \
 	  results=$(ORFS_WORK)/results/asap7/$$level/base; out=$(HANDOFF)/$$level; mkdir -p $$out; \
-	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.sdc $$out/ || exit 1; \
-	  cp $$results/6_final.spef $$out/ 2>/dev/null || true; \
+	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.sdc $$results/6_final.spef $$out/ || exit 1; \
+	  cp flow/sdc/$$level.sdc flow/sdc/$${level}_shift.sdc $$out/ || exit 1; \
 	  for corner in slow fast; do \
 	    $(call orfs,$$level) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=smu_handoff_$$corner \
 	      CORNERS=$$corner SMU_CORNERS_ALL="slow fast" ABSTRACT_SOURCE=6_final SMU_ABSTRACT_DIR=$$out \

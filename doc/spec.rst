@@ -567,11 +567,14 @@ slots in order, each beat with its row's tag.
 Floorplan and clocking
 ----------------------
 
-The engine is a rectangle of about 11,000 um2 (135 by 82 um) with its pins on
+The engine is a rectangle of 178.2 by 108.0 um with its pins on
 the west (``in_``, ``gb_``, ``st_``, ``ctl_``) and east (``out_``) edges. The
 four row banks stand along the north edge in two mirrored pairs, pin edges
 facing a shared channel. The register file stands next to the pass-1 logic and
-the requantizer. Signals and supplies stay on M1 to M6.
+the requantizer. Signals and supplies stay on M1 to M6. The plan's 135 by 82 um
+assumed 24,000 cells. The RTL synthesizes to about 60,000, so the outline was
+sized for the 56% standard-cell density from the synthesized area, and it is
+set again at RTL freeze from the routed area.
 
 The top stacks the four engines in one column, all in the same orientation, with
 channels of at most 10 um. A west strip holds the drain port, the distributor,
@@ -580,8 +583,7 @@ FIFO, and a south strip the register block and the reset synchronizers. The top
 routes on M1 to M7 and crosses the engines on M7 only.
 
 ``clk`` and ``reg_clk`` are asynchronous. In the ``shift`` mode ``scan_en`` is 1
-and both clocks run at 100 MHz. The clock and floorplan figures are derived in
-the flow's scripts and recorded in ``runs/``.
+and both clocks run at 100 MHz. The floorplan's sizes are derived in :doc:`floorplan`.
 
 Main sizes
 ----------

@@ -1,7 +1,7 @@
 # smu_engine: floorplan, placement and clock tree settings
 
 # Floorplan
-# 178.2 x 108.0 um, 392 rows in the core; sizing in runs/smu_engine_floorplan.md
+# 178.2 x 108.0 um, 392 rows in the core; sizing in the floorplan document
 export DIE_AREA = 0 0 178.2 108.0
 export CORE_AREA = 1.08 1.08 177.12 106.92
 export PLACE_DENSITY = 0.62

@@ -1,7 +1,7 @@
 # smu_engine power grid
 # M1 and M2 rails under every row, M5 straps up and M6 straps across at
 # 5.4 um, supply pins on the M6 straps for the top's M7 grid. The static drop
-# this gives is derived in runs/smu_engine_floorplan.md.
+# this gives is derived in the floorplan document.
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

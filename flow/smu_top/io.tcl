@@ -12,7 +12,18 @@ smu_place_edge_pins west M6 {clk rst_n} [expr {$middle - 2.0}] [expr {$middle + 
 smu_place_edge_pins west M6 {drn_data*} [expr {$middle - 120.0}] [expr {$middle - 32.0}]
 
 # East: the writeback stream
-smu_place_edge_pins east M4 {wb_valid wb_ready wb_data*} 10.0 [expr {$height - 10.0}]
+# A band centred on the die, with wb_valid and wb_ready in its middle, because
+# wb_ready enables the output registers and the FIFO from its pin and has only
+# 499 ps left after its 410 ps input delay.
+set writeback {}
+for {set bit 0} {$bit < 88} {incr bit} {
+  lappend writeback "wb_data\\\[$bit\\\]"
+}
+lappend writeback wb_valid wb_ready
+for {set bit 88} {$bit < 176} {incr bit} {
+  lappend writeback "wb_data\\\[$bit\\\]"
+}
+smu_place_edge_pins east M4 $writeback [expr {$middle - 110.0}] [expr {$middle + 110.0}]
 
 # South: the register port
 smu_place_edge_pins south M5 {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*} \

@@ -1,10 +1,10 @@
 # smu_top: floorplan, placement and clock tree settings
 
 # Floorplan
-# 215.46 x 454.68 um; sizing in runs/smu_top_floorplan.md
-export DIE_AREA = 0 0 215.46 454.68
-export CORE_AREA = 1.08 1.08 214.38 453.6
-export SMU_WEST_STRIP = 28.62
+# 226.26 x 454.68 um; sizing in the floorplan document
+export DIE_AREA = 0 0 226.26 454.68
+export CORE_AREA = 1.08 1.08 225.18 453.6
+export SMU_WEST_STRIP = 39.42
 export SMU_SOUTH_STRIP = 5.4
 export SMU_ENGINE_CHANNEL = 4.32
 export PLACE_DENSITY = 0.55

@@ -1,0 +1,491 @@
+Quelea-SMU floorplan
+====================
+
+Both levels are laid out along the data flow, which runs from west to east.
+Drain beats enter the top on its west edge, where the distributor, the
+gamma/beta store and the shared unit feed the four engines standing in one
+column. Each engine takes its row slot and gamma and beta on its west edge,
+keeps the row in four banks along its north edge and the block scales in a
+register file on its south edge, and sends the output slot out of its east
+edge. The top merges the four output slots on its east edge into the
+writeback stream. The register port is on the south edge of the top and the
+scan ports are on the north edge.
+
+The sizes below are those that the flow's layout settings and floorplan
+scripts set. Both levels use the ASAP7 rows of 0.27 um and leave a margin of
+1.08 um between die and core.
+
+Engine
+------
+
+Outline
+~~~~~~~
+
+The engine is 178.2 by 108.0 um, with a core of 176.04 by 105.84 um (392
+rows). This is larger than the plan's outline of about 135 by 82 um, because
+the plan estimated 24,000 cells for the engine and the first synthesis of the
+RTL gave 59,586 cells (5,565 flops) and 7,320 um2 at 909 ps in the slow corner.
+In the plan's outline these cells alone would fill 97% of the area that the
+macros leave free. ``LANES`` cannot be lowered to make up the difference. A
+4,096-element row must pass in 1,040 cycles, which needs four elements a
+cycle, and the 176-bit stream carries exactly four elements in each 44-bit
+slot. The outline keeps the plan's proportions and is 1.32 times the plan in
+each direction, rounded to whole pitches of the 5.4 um power straps (33 by
+20).
+
+.. list-table:: Cell area of the engine before placement
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - synthesized cells, first synthesis
+     - 7,320
+   * - scan flops, 5,565 at 0.073 um2 more than ``DFFHQNx1``
+     - 406
+   * - spares, 2% of the cell area
+     - 155
+   * - tap cells
+     - about 100
+   * - total
+     - 7,981
+
+.. list-table:: Engine area
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - core, 176.04 by 105.84 um
+     - 18,632
+   * - macros, 4 x 702.24 + 234.08
+     - 3,043
+   * - free area
+     - 15,589
+
+The target is 56% utilization after routing, by the definition in
+`Utilization`_. Buffering adds about 4% to the cell area of the netlist at
+placement, and repair, the clock tree and hold buffers bring the growth to 8
+to 24% by the end of routing, which gives the following estimate.
+
+.. list-table:: Expected utilization of the engine
+   :header-rows: 1
+
+   * - stage
+     - growth
+     - cell area (um2)
+     - utilization
+   * - placement
+     - 4%
+     - 8,300
+     - 53.2%
+   * - routed
+     - 8%
+     - 8,620
+     - 55.3%
+   * - routed
+     - 12%
+     - 8,940
+     - 57.3%
+   * - routed
+     - 24%
+     - 9,900
+     - 63.5%
+
+The outline is to be set at RTL freeze from the routed cell area of the first
+full pass, so that the routed engine lands at 56%. No engine has been routed
+yet, so the present outline rests on the estimate above.
+
+Macros
+~~~~~~
+
+.. list-table:: Engine macros (lower-left corner of the placed macro)
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - orientation
+     - x (um)
+     - y (um)
+   * - ``fakeram_256x64``, west pair
+     - 16.72 by 42.0
+     - MY, R0
+     - 14.08, 41.60
+     - 64.872
+   * - ``fakeram_256x64``, east pair
+     - 16.72 by 42.0
+     - MY, R0
+     - 119.88, 147.40
+     - 64.872
+   * - ``fakeregfile_64x64``
+     - 8.36 by 28.0
+     - R0
+     - 84.92
+     - 1.08
+
+The four row banks stand along the north edge in two pairs, 13 um in from the
+west and east edges of the core. The west bank of each pair is flipped (MY),
+so that the pin edges of both banks face the channel between them. The banks
+end 0.048 um (one M4 pitch) below the core's north edge, because
+``place_macro`` can lift a macro by half a pitch when it puts the pins on M4
+tracks. The 61.56 um between the pairs is open for logic.
+
+The register file is centred on the south edge with its pins facing west. It
+stands between pass 1, which the west pins draw to the west half, and the
+requantizer, which the east pins draw to the east half. No region is fenced.
+
+Every macro has a keep-out of 1.08 um in which no row is cut. The channel of a
+bank pair is 10.8 um wide and leaves 8.64 um of rows (363 um2). Each bank has
+139 signal pins (75 inputs and 64 outputs). Five ``BUFx2`` of hold repair on
+every input and a scan flop at every pin of both banks take about 156 um2,
+43% of the channel.
+
+Pins
+~~~~
+
+All signal pins are on M4, spread evenly over the west and east edges from
+1.5 um above the south edge to 1.5 um below the north edge. They are laid out
+in the order below, from south to north, with bus bits in order.
+
+.. list-table:: Engine pins
+   :header-rows: 1
+
+   * - edge
+     - pins, from south to north
+   * - west
+     - ``ctl_*``, ``st_valid``, ``st_kind``, ``st_nan``, ``st_blocks``,
+       ``st_ref``, ``st_sum``, ``st_sumsq``, ``st_factor``, ``st_mean``,
+       ``in_valid``, ``in_tag``, ``in_scale``, ``in_data``, ``gb_data``,
+       ``clk``, ``rst_n``, ``scan_en``, ``scan_in``
+   * - east
+     - ``out_valid``, ``out_tag``, ``out_scale``, ``out_data``, ``out_sat``,
+       ``scan_out``, ``spare_out``
+
+Signals route on M2 to M6, and the top crosses the engine on M7 only.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table:: Engine power grid
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - along the rows
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - north to south
+     - 0.12
+     - 5.4
+     - straps, offset 0.3 um
+   * - M6
+     - west to east
+     - 0.288
+     - 5.4
+     - straps, offset 0.513 um, supply pins
+
+The pitch is that of one net, and VDD and VSS straps stand side by side. The
+banks and the register file carry their supply on M4 stripes across the whole
+macro, which the M5 straps above them reach through vias. The macro grid keeps
+1.0 um clear around each macro.
+
+The engine's share of the static drop is 1.0% of the supply, 7.0 mV at the
+typical corner's 0.70 V and 6.3 mV at the slow corner's 0.63 V. We take every
+SRAM at 6 mW. The densest current is over a bank, 6 mW on 702 um2 at 0.70 V,
+or 12.2 uA/um2, and we apply it everywhere. Fed from the M6 pins, the drop is
+then as follows.
+
+.. list-table:: Static drop of the engine at bank current density
+   :header-rows: 1
+
+   * - path
+     - resistance
+     - current
+     - drop
+   * - M1 and M2 rails in parallel, 5.4 um between M5 straps
+     - 28 ohm/um
+     - 36 uA
+     - 0.7 mV
+   * - M5 strap, 5.4 um between M6 straps
+     - 3.9 ohm/um
+     - 356 uA
+     - 0.9 mV
+   * - vias from M2 to M6
+     -
+     -
+     - about 0.5 mV
+   * - total
+     -
+     -
+     - about 2.1 mV (0.33% of 0.63 V)
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+Every flop is swapped for the ``SDFH`` or ``SDFL`` of the same drive and Vt
+after the floorplan, with SE on ``scan_en``. After global placement the scan
+flops are cut into four bands by height, and chain ``k`` of the engine takes
+the ``k``-th band from the south. Each band is stitched in columns 6 um wide
+from west to east, with a buffer of its own at either end. No chain ends on
+the first stage of a synchronizer.
+
+Spare groups are placed after global placement on a grid of at most 24 um,
+without the points that fall on a macro, and a group is added for any flop
+further than 21 um from one, so that every flop is within 25 um of a group.
+Each group has rows of ``NAND2``, ``NOR2``, ``INV``, ``XOR2``, ``AOI21``,
+``OAI21`` and ``BUF``, each row with its own ``TIELO``, and enough rows for
+the spares to make up 2% of the cell area. The group's ``SDFHx1`` is clocked
+from the net of its nearest flop and is stitched into a chain. The logic
+spares and their ties are dont_touch. The flop is not, because the clock tree
+builder stops on a dont_touch sink.
+
+A cluster of 30 logic spares, eight of them ``XOR2`` or ``XNOR2``, stands at
+the centre of the requantizer's ``block_scale_q`` register, in rows of six
+cells. It is kept for the B stepping, whose scale increment needs about nine
+gate levels next to that register.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The top is 226.26 by 454.68 um, with a core of 224.1 by 452.52 um. Its height
+is set by the engine column. The east and south strips are made as thin as
+their contents allow, and the west strip is as wide as the shared unit's
+region needs.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - item
+     - size (um)
+   * - engine column, 4 x 108.0 + 3 x 4.32
+     - 444.96
+   * - south strip
+     - 5.4
+   * - north margin
+     - 2.16
+   * - core height
+     - 452.52
+   * - west strip, 16.72 + 1.08 + 20.54 + 1.08
+     - 39.42
+   * - engine width
+     - 178.2
+   * - east strip
+     - 6.48
+   * - core width
+     - 224.1
+
+.. list-table:: Top area
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - core
+     - 101,410
+   * - engines, 4 x 178.2 x 108.0
+     - 76,982
+   * - gamma/beta store, 4 x 16.72 x 84.0
+     - 5,618
+   * - free area
+     - 18,809
+
+The top's own logic synthesizes to 23,680 cells (3,742 flops) and 3,034 um2 at
+909 ps with the engine as a black box. The plan estimated 14,000 cells. The
+first placement of the top came to 3,802 um2 of cells, which is 20% of the
+present free area. The top's core follows the engine column and not its own
+logic, so the floorplan check holds it to a wider band than the engine.
+
+Engine column
+~~~~~~~~~~~~~
+
+The four engines stand in one column, all R0, at x = 40.50 um. ``u_engine0``
+is at the south end at y = 6.48 um and each engine above it is 112.32 um
+higher. The channels between them are 4.32 um wide and leave 2.16 um of rows
+inside the 1.08 um keep-outs. They carry the top's rails and the few nets that
+cross from west to east.
+
+West strip
+~~~~~~~~~~
+
+The four ``fakeram_256x128`` of the gamma/beta store stand in one column flush
+with the west edge of the core, flipped (MY) so that their pins face east. The
+column spans the height of the engine column with 36.32 um between the macros.
+Between the keep-outs of the store and of the engines, 20.54 um of rows run
+the height of the core. These rows and the gaps between the macros give about
+11,200 um2 for about 2,800 um2 of cells.
+
+.. list-table:: Logic of the west strip, after synthesis
+   :header-rows: 1
+
+   * - block
+     - area (um2)
+   * - shared unit
+     - 1,290
+   * - drain port
+     - 313
+   * - gamma/beta store logic
+     - 291
+   * - pass-2 controller
+     - 231
+   * - distributor
+     - 165
+
+The shared unit is held to an inclusive region of 20.54 by 160 um in these
+rows, centred on the middle of the core (y = 147.34 to 307.34 um), because its
+multiplier loop closes timing only when its cells stay together. The region
+is 3,286 um2, so the unit's synthesized cells fill 39% of it. The drain pins
+are on M6, so their wires pass over the store to the drain port.
+
+East and south strips
+~~~~~~~~~~~~~~~~~~~~~
+
+The east strip holds the writeback merge and FIFO in 5.4 um of rows. The south
+strip holds the register block and the reset synchronizers. It is 5.4 um high
+across the whole core, which leaves 4.32 um of rows under the macros.
+
+Pins
+~~~~
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+     - span along the edge (um)
+   * - ``drn_data``
+     - west
+     - M6
+     - 107.34 to 195.34
+   * - ``drn_valid``, ``drn_ready``
+     - west
+     - M6
+     - 197.34 to 201.34
+   * - ``clk``, ``rst_n``
+     - west
+     - M6
+     - 225.34 to 229.34
+   * - ``wb_data[87:0]``, ``wb_valid``, ``wb_ready``, ``wb_data[175:88]``
+     - east
+     - M4
+     - 117.34 to 337.34
+   * - ``reg_*``
+     - south
+     - M5
+     - 67.88 to 216.26
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - M5
+     - 67.88 to 216.26
+
+Spans on the west and east edges are measured from the south edge, and those
+on the south and north edges from the west edge. Pins are spread evenly over
+their span in the order given. ``clk`` and ``rst_n`` sit at the middle of the
+west edge. The writeback pins form a band centred on the die with
+``wb_valid`` and ``wb_ready`` at its middle, because ``wb_ready`` drives the
+enables of the output registers and the FIFO from its pin and has only the
+499 ps that its input delay leaves. Signals route on M2 to M7 and cross the
+engines on M7 only.
+
+Power grid
+~~~~~~~~~~
+
+The top repeats the engine's M1, M2, M5 and M6 layers in the strips and
+channels. M7 straps 0.544 um wide at a pitch of 10.8 um (offset 2.0 um) run
+north to south over the whole core and are the supply pins. Over each engine
+they land on the engine's M6 straps through V6 arrays at a cut pitch of
+0.34 um by 0.08 um, because the default arrays of pdngen break the V6 spacing
+rule. The same arrays join the top's own M6 and M7. The store's M4 stripes are
+reached from the M5 straps.
+
+The top's share of the static drop is 2.0% of the supply, 14 mV at 0.70 V,
+which with the engine's 1.0% makes 3.0% per rail. The top's rails and straps
+match the engine's, and a store draws 6 mW on 1,404 um2 (6.1 uA/um2), half
+the density of a bank, so the drop in the strips stays below the engine's
+2.1 mV.
+
+The top's grid must also carry the current of the four engines on its M7
+straps. Each engine draws 30 mW in its five SRAMs (43 mA at 0.70 V, 171 mA for
+four) plus the power of its logic, which has not been measured yet. Inside an
+engine this current runs on the M6 straps for at most 5.4 um to the nearest M7
+strap, about 1.3 mV at a bank's density (0.71 mA a strap on 1.32 ohm/um),
+and that drop falls in the top's share, because the engine's own analysis
+feeds it at its M6 pins. Sign-off's IR analysis loads each hardened engine at
+the top with the power of the engine's own run by default, and it feeds the
+top at its M7 pins. This run has not been made yet.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+The top's flops are swapped for scan flops in the same way, except the reset
+synchronizers, whose asynchronous reset no ASAP7 scan flop has. Chains 16 to
+18 are stitched over the ``clk`` flops in three bands by height and chain 19
+over the ``reg_clk`` flops. Chains 0 to 15 run through the engines, chains
+``4n`` to ``4n+3`` through ``u_engine<n>``.
+
+Spare groups follow the engine's rules. Grid points on the engines and the
+store are dropped, so the groups stand in the strips. A further cluster of 30
+logic spares, eight of them ``XOR2`` or ``XNOR2``, stands at the register
+block (``u_regs``).
+
+Utilization
+-----------
+
+Utilization is the area of every standard cell, taps and spares included and
+fill and decap left out, over the core area less the macro footprints. The
+floorplan check holds it to the bands below. The engine's band at placement
+ends near the 56% target once routing has added its growth. The top's band
+only guards against overfilled and oversized strips.
+
+.. list-table:: Utilization bands of the floorplan check
+   :header-rows: 1
+
+   * - level
+     - at placement
+     - later stages
+   * - engine
+     - 48 to 60%
+     - 50 to 64%
+   * - top
+     - 15 to 60%
+     - 18 to 64%
+
+.. list-table:: Measured utilization
+   :header-rows: 1
+
+   * - level and stage
+     - standard cells (um2)
+     - utilization
+     - report
+   * - engine, placement
+     - 7,843
+     - 50.3%
+     - ``runs/smu_engine_place.txt``
+   * - engine, clock tree
+     - 8,533
+     - 54.7%
+     - ``runs/smu_engine_cts.txt``
+   * - top, placement, on a core 10.8 um narrower
+     - 3,802
+     - 27.3%
+     - ``runs/smu_top_place.txt``
+
+Departures from the plan
+------------------------
+
+The engine is 178.2 by 108.0 um instead of about 135 by 82 um, because the RTL
+has about 60,000 cells against the plan's 24,000 (see the engine's outline
+above). The top grows with it to 226.26 by 454.68 um, and its own logic has
+23,680 cells against the plan's 14,000. The row banks, the register file, the
+engine column and the strips stand where the plan put them.
+
+The design review (fix of S3) asks for the top's grid to be sized for the four
+engines at their measured power plus 30 mW of SRAM each. No power run of the
+engine has been made, so the M7 straps have not yet been checked against that
+current.

@@ -1,0 +1,229 @@
+Quelea-SMU integration
+======================
+
+``smu_top`` is a hard macro of 226.26 by 454.68 um in ASAP7 that normalizes
+rows of MXFP8 matrix-engine output by softmax, LayerNorm or RMSNorm. It takes
+a 176-bit drain stream and returns a 176-bit writeback stream on ``clk`` at
+1.1 GHz, and it has a 32-bit register port on a clock of its own. It contains
+four hardened ``smu_engine`` blocks and 24 SRAM macros in all, uses M1 to M7,
+and leaves M8 and above to the chip. The behaviour of every port, the register
+map and the reset sequence are described in the Quelea-SMU interface, and the
+layout in the Quelea-SMU floorplan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - edge
+     - layer
+   * - core clock and reset
+     - ``clk``, ``rst_n``
+     -
+     - west, at the middle
+     - M6
+   * - drain stream
+     - ``drn_valid``, ``drn_ready``, ``drn_data[175:0]``
+     - ``clk``
+     - west
+     - M6
+   * - writeback stream
+     - ``wb_valid``, ``wb_ready``, ``wb_data[175:0]``
+     - ``clk``
+     - east
+     - M4
+   * - register port
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``,
+       ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
+       ``reg_rdata[31:0]``
+     - ``reg_clk``
+     - south
+     - M5
+   * - scan
+     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``, ``reg_clk``
+     - north
+     - M5
+   * - supply
+     - ``VDD``, ``VSS``
+     -
+     - straps over the core
+     - M7
+
+The pin spans along each edge are listed in the Quelea-SMU floorplan, section
+Pins of the top.
+
+Clocks and resets
+-----------------
+
+``clk`` has a period of 909 ps and ``reg_clk`` one of 5 ns. The two are
+asynchronous. Every path between them is bounded at one ``clk`` period
+(909 ps, clock latency ignored) and has no hold check, in both modes. The
+block's own clock trees are inside it, and its timing views include their
+latency.
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the register port. Both
+are asserted asynchronously and released through two-stage synchronizers, and
+their paths from the pin are bounded at 909 ps instead of being given a
+budget. ``rst_n`` must be held for at least three ``reg_clk`` cycles (15 ns)
+with both clocks running, and ``reg_rst_n`` for at least three ``reg_clk``
+cycles with ``reg_clk`` running. The interface sets no order between the two
+resets.
+
+Timing at the boundary
+----------------------
+
+The budgets below are the delays outside the block, measured from the mean
+arrival of the clock at the block's registers. Minimum delays are zero. Every
+input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - direction
+     - func
+     - shift
+   * - ``drn_valid``, ``drn_data``, ``wb_ready``
+     - ``clk``
+     - in
+     - 410 ps
+     - 2 ns
+   * - ``drn_ready``, ``wb_valid``, ``wb_data``
+     - ``clk``
+     - out
+     - 360 ps
+     - 2 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - in
+     - 2.5 ns
+     - 2.5 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - out
+     - 2.5 ns
+     - 2.5 ns
+   * - ``scan_in[18:0]``
+     - ``clk``
+     - in
+     - 410 ps
+     - 2 ns
+   * - ``scan_out[18:0]``
+     - ``clk``
+     - out
+     - 360 ps
+     - 2 ns
+   * - ``scan_in[19]``
+     - ``reg_clk``
+     - in
+     - 410 ps
+     - 2 ns
+   * - ``scan_out[19]``
+     - ``reg_clk``
+     - out
+     - 360 ps
+     - 2 ns
+
+Note that ``wb_ready`` is the one stream input that is not registered at its
+pin. It drives the enables of the writeback output registers and FIFO
+directly, and that logic has only the 499 ps that its budget leaves.
+
+Modes and scan
+--------------
+
+Two modes are constrained. In ``func`` the scan enable is 0, ``clk`` runs at
+1.1 GHz and ``reg_clk`` at 200 MHz. In ``shift`` the scan enable is 1 and both
+clocks run at 100 MHz. ``scan_en`` is a constant in the constraints of each
+mode and is not timed as a signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - clock
+   * - 0 to 15
+     - ``u_engine<n>`` holds chains ``4n`` to ``4n+3``
+     - ``clk``
+   * - 16 to 18
+     - the top's ``clk`` flops
+     - ``clk``
+   * - 19
+     - the top's ``reg_clk`` flops
+     - ``reg_clk``
+
+No chain crosses between the clocks. The flops of the reset synchronizers have
+an asynchronous reset, which no ASAP7 scan flop has, so they are on no chain.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. The supply pins are the M7
+straps, 0.544 um wide, which run north to south over the whole core with each
+net at a pitch of 10.8 um. The chip's grid must connect to them from M8.
+
+The static drop inside the block is budgeted at 3.0% of the supply per rail,
+counted from the M7 pins, of which 1.0% falls in the engines and 2.0% at the
+top. Each of the 24 SRAMs is taken at 6 mW, which makes 144 mW for the block
+before the logic. The power of the logic has not been measured yet.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels through their final stage and writes
+their views to ``build/flow/handoff/smu_top`` and
+``build/flow/handoff/smu_engine``. ``make engine`` and ``make top`` build the
+levels alone, and every stage is rerun only when its inputs have changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``6_final.gds``
+     - the kit's SRAMs have no GDS and are left as empty cells
+   * - abstract
+     - ``smu_top.lef``
+     - M1 to M7 over the block are obstructed
+   * - timing
+     - ``smu_top_slow.lib``, ``smu_top_fast.lib``
+     - ASAP7 SS at 0.63 V and FF at 0.77 V, the SRAMs with their typical
+       view in both
+   * - netlist
+     - ``6_final.v``
+     -
+   * - parasitics
+     - ``6_final.spef``
+     - copied when the final stage has written it
+   * - constraints
+     - ``6_final.sdc``
+     - ``func`` mode only
+
+The engine's directory holds the same views under the engine's name. Each
+Liberty corner is written in a session of its own, because with both
+corners loaded the fast view would get the slow clock-to-output. The models'
+inputs have an ideal drive, so the chip's timing must include its own drivers.
+The ``shift`` constraints are not part of the hand-off and are taken from
+``flow/sdc/smu_top_shift.sdc``, which needs the sign-off tool's SDC procedures.
+
+Not yet delivered
+-----------------
+
+No level has been routed or signed off, and no hand-off view has been
+produced yet. The engine has been run through clock tree synthesis and the top
+through placement, and both still miss setup at the slow corner
+(``runs/smu_engine_cts.txt`` and ``runs/smu_top_place.txt``). The top's
+placement was made on an outline 10.8 um narrower than the present one. No
+power, IR-drop, DRC or LVS run has been made. Sign-off has only been run
+early, on the constraints and tap cells.
+
+The outline is provisional. The engine's size is to be set at RTL freeze from
+its routed cell area, and the top's height and width follow from it.

@@ -1,0 +1,24 @@
+# Setup slack of the requantizer's scale stage, which the B stepping's scale
+# rule will lengthen by an 8-bit increment (500 ps of slack at SS are kept)
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage [expr {[info exists ::env(SMU_REPORT_STAGE)] ? $::env(SMU_REPORT_STAGE) : "4_cts"}]
+load_design $stage.odb $stage.sdc
+source $::env(SMU_COMMON_DIR)/rc.tcl
+estimate_parasitics -placement
+if {![string match 3_* $stage]} {
+  set_propagated_clock [all_clocks]
+}
+
+set ends [get_pins -hierarchical -filter "name == D" *block_scale_q*]
+if {[llength $ends] == 0} {
+  puts "scale stage: no register named block_scale_q"
+  exit 1
+}
+report_checks -to $ends -path_delay max -format full_clock_expanded -group_path_count 1
+set paths [find_timing_paths -to $ends -path_delay max -group_path_count 1]
+set slack [get_property [lindex $paths 0] slack]
+puts [format "scale stage: worst setup slack %.1f ps at %s" $slack $stage]
+if {$slack < 500.0} {
+  puts "scale stage: below the 500 ps kept for the B stepping"
+  exit 1
+}

@@ -1,0 +1,59 @@
+Engine timing at placement
+==========================
+
+Four placements of ``smu_engine`` led to the present RTL and settings. All
+figures are at the slow corner with the SDC's 5% derates and 27 ps uncertainty,
+ideal clocks, from ``runs/smu_engine_place.txt`` of each run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS (ps)
+     - TNS (ns)
+     - failing endpoints
+   * - E1
+     - first RTL, LVT and RVT
+     - -400.9
+     - -91.9
+     - 599
+   * - E3
+     - SLVT allowed
+     - -210.3
+     - -26.7
+     - 262
+   * - E4
+     - first pass-2 retiming
+     - -193.1
+     - -30.0
+     - 286
+   * - E5
+     - pass-1 and pass-2 RTL fixes, ABC at 750 ps, engine reset registered
+     - -50.2
+     - -1.5
+     - 81
+
+Cause. The worst paths of E1 to E4 were 27 to 31 cells deep and held long runs
+of ``MAJx2`` cells, that is ripple carries, in the gamma and factor multiply
+stages, the centring subtraction, the four-term sums of pass 1 and the input
+stage's compare tree. One tag register also fanned out to every lane. With
+SLVT the paths got faster, but ABC mapped against the full 909 ps and traded
+any freed slack back for area, so the logic of each stage grew to fill the
+period.
+
+Fix. Pass 1 compresses its four-term sums 4:2 into carry-save pairs, ranks the
+lanes on their element codes beside the scale add, and registers each lane's
+distance to ``Q`` before alignment. Pass 2 keeps per-lane copies of the kind
+decisions and the factor, splits the factor and gamma multiplies over two
+stages, and forms ``|xa - mean|`` from two parallel subtractions. ABC now maps
+against 750 ps, the share of the cycle left after uncertainty, flop overhead and
+derates. The SLVT share stayed near 20% (limit 35%).
+
+After the clock tree and the post-tree repair, E5 reads -4.8 ps with 11
+failing endpoints and +14.7 ps of hold (``runs/smu_engine_cts.txt``). The
+placement target of -45 ps is missed by 5 ps. The remaining paths are the
+operand select in front of the factor multiply and the gamma multiply.
+
+The requantizer's scale stage, which the B stepping lengthens, has 570 ps of
+setup slack after the tree (``make scale-stage-report``, at least 500 kept).

@@ -1,0 +1,23 @@
+Top placement and the engine abstract
+=====================================
+
+The first placement of ``smu_top`` read the engine's timing model written from
+its placed database, with ideal clocks. That model carried 2.4 ns of clock
+latency at the engine's pins, and the top read -2,411.6 ps at every engine input
+(``scan_in``, ``rst_n``, ``in_valid``, ``ctl_issue``). With the model written
+from the engine's clock-tree database, each corner in a session of its own, the
+top read -273.1 ps (TNS -24.3 ns, 492 failing endpoints, hold -110 ps with the
+top's clocks still ideal).
+
+The worst paths then lay in the shared unit's multiplier ring (-273 ps), whose
+cells had spread over the west strip, the east strip and the channels between
+the engines, on the ``wb_ready`` input to the writeback registers (-70 ps), whose
+pin stood at the south end of the east edge, and on two scan outputs in the
+functional mode (-188 and -104 ps), whose chains end far from the north edge.
+
+Fix. The engine abstract is written from the clock-tree database. The west strip
+was widened by 10.8 um, and the shared unit's cells are held to a region of
+160 um of rows in its middle. The writeback pins form a band in the middle of
+the east edge with ``wb_valid`` and ``wb_ready`` at its centre, and the
+writeback port selects with ``wb_ready`` last. The scan outputs are not yet
+fixed.
