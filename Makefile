@@ -125,7 +125,7 @@ engine-abstract: smu_engine-$(abstract_stage)
 	if [ -f $(ENGINE_ABSTRACT)/stamp ] && [ "$$(cat $(ENGINE_ABSTRACT)/stamp)" = "$$want" ]; then \
 	  echo "smu_engine abstract: up to date"; \
 	else \
-	  for corner in slow fast; do \
+	  for corner in slow fast typ; do \
 	    $(call orfs,smu_engine) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=smu_abstract_$$corner \
 	      CORNERS=$$corner SMU_CORNERS_ALL="slow fast" ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 	      SMU_ABSTRACT_DIR=$(ENGINE_ABSTRACT) > $(FLOW)/smu_engine/abstract_$$corner.log 2>&1 || exit 1; \
@@ -169,13 +169,14 @@ check-floorplan-selftest:
 	  grep -E "^(FAIL|check)" $(FLOW)/selftest/check.log; echo "selftest: the damaged copy failed as it should"; \
 	fi
 
-# CI: the engine through global placement, held to its constraints. The
+# CI: the engine through global and detailed placement, held to its
+# constraints after global placement. The
 # check fails on a constraint that matches nothing, an unconstrained endpoint,
 # an illegal macro or a supply pin off its net.
 .PHONY: ci-place
 ci-place:
 	$(MAKE) --no-print-directory smu_engine-floorplan
-	$(call orfs,smu_engine) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs,smu_engine) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
 	$(call orfs,smu_engine) run RUN_SCRIPT=$(ROOT)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=smu_ci_checks \
 	  2>&1 | tee $(FLOW)/smu_engine/ci_checks.log
 	@! grep -E "STA-[0-9]+\] ((port|pin|instance|net|clock|cell|lib cell|library) '.*' not found|no valid objects)" \
@@ -189,7 +190,7 @@ CI_ABSTRACT := $(FLOW)/abstract_ci/smu_engine
 .PHONY: top-synth-ci
 top-synth-ci:
 	@mkdir -p $(CI_ABSTRACT)
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	  $(call orfs,smu_engine) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=smu_abstract_ci_$$corner \
 	    CORNERS=$$corner SMU_CORNERS_ALL="slow fast" ABSTRACT_SOURCE=3_3_place_gp SMU_ABSTRACT_DIR=$(CI_ABSTRACT) \
 	    > $(FLOW)/smu_engine/abstract_ci_$$corner.log 2>&1 || exit 1; \

@@ -32,15 +32,16 @@ signoff run signoff/smu_top.toml -j 4 --only lock,design,bench,mutants --out bui
 function_top=$!
 
 step "model unit tests" python3 -m unittest discover -s model
-step "engine through global placement" make --no-print-directory ci-place NUM_CORES=8
-step "floorplan and scan targets" env SMU_ROOT="$PWD" SMU_LEVEL=smu_engine SMU_DB="$engine_results/3_3_place_gp.odb" \
+step "engine through placement" make --no-print-directory ci-place NUM_CORES=8
+step "floorplan and scan targets" env SMU_ROOT="$PWD" SMU_LEVEL=smu_engine SMU_DB="$engine_results/3_5_place_dp.odb" \
   openroad -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 step "floorplan check fails on a damaged copy" make --no-print-directory check-floorplan-selftest \
-  SMU_SELFTEST_DB="$engine_results/3_3_place_gp.odb"
-step "engine early sign-off" signoff run signoff/smu_engine.toml -j 4 --early "$engine_results/3_3_place_gp.odb" \
+  SMU_SELFTEST_DB="$engine_results/3_5_place_dp.odb"
+step "engine early sign-off" signoff run signoff/smu_engine.toml -j 4 --early "$engine_results/3_5_place_dp.odb" \
   --out build/signoff/ci_engine_early
 step "top synthesis" make --no-print-directory top-synth-ci NUM_CORES=4
-step "top early sign-off" signoff run signoff/smu_top.toml -j 4 --early "$top_ci_results/1_synth.v" \
+step "top early sign-off" signoff run signoff/smu_top.toml -j 4 -D engine_views=build/flow/abstract_ci/smu_engine \
+  --early "$top_ci_results/1_2_yosys.v" \
   --out build/signoff/ci_top_early
 
 wait $function_top

@@ -47,24 +47,3 @@ foreach inst [concat $engines $stores] {
   $inst setPlacementStatus LOCKED
 }
 
-# Shared unit region
-# Its multiplier ring closes only when its cells stay together, so they are
-# held to 160 um of rows east of the store, in the middle of the west strip.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set middle [expr {($core_bottom + $core_top) / 2.0}]
-set region [odb::dbRegion_create [smu_block] shared_unit]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region \
-  [expr {round(($core_left + 16.72 + 1.08) * $dbu)}] [expr {round(($middle - 80.0) * $dbu)}] \
-  [expr {round(($core_left + $west_strip - 1.08) * $dbu)}] [expr {round(($middle + 80.0) * $dbu)}]
-set group [odb::dbGroup_create $region shared_unit]
-set members 0
-foreach inst [[smu_block] getInsts] {
-  if {[string match u_shared/* [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-if {$members == 0} {
-  smu_fail "no instance of u_shared found for its region"
-}
