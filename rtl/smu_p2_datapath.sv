@@ -137,6 +137,7 @@ module smu_p2_datapath (
   logic signed [17:0] ref_r_1;
   logic signed  [9:0] ref_q_1;
   logic signed [20:0] mean_1;
+  logic signed [20:0] mean_2;
   logic        [33:0] factor_1;
   logic        [33:0] factor_2;
   logic        [33:0] factor_3;
@@ -147,6 +148,10 @@ module smu_p2_datapath (
     ref_q_1 <= in_ref_q;
     mean_1 <= 21'(in_mean);
     factor_1 <= in_factor;
+  end
+
+  always_ff @(posedge clk_align) begin
+    mean_2 <= mean_1;
   end
 
   always_ff @(posedge clk_stage[2]) begin
@@ -184,7 +189,7 @@ module smu_p2_datapath (
       .scale              (in_scale),
       .decode_ref_r       (ref_r_1),
       .decode_ref_q       (ref_q_1),
-      .decode_mean        (mean_1),
+      .align_mean         (mean_2),
       .align_rms          (tag_q[2][0]),
       .center_kind        (tag_q[3][1:0]),
       .center_factor      (factor_3[23:0]),

@@ -22,7 +22,7 @@ module smu_p2_lane (
   input  logic              [7:0] scale,
   input  logic signed      [17:0] decode_ref_r,
   input  logic signed       [9:0] decode_ref_q,
-  input  logic signed      [20:0] decode_mean,
+  input  logic signed      [20:0] align_mean,
   input  logic                    align_rms,
   input  logic              [1:0] center_kind,
   input  logic             [23:0] center_factor,
@@ -108,7 +108,6 @@ module smu_p2_lane (
   end
 
   logic signed [19:0] align_xa;
-  logic signed [20:0] align_mean;
   logic               align_rms_sign;
   logic               align_rms_zero;
   logic        [2:0]  align_rms_mant;
@@ -116,7 +115,6 @@ module smu_p2_lane (
 
   always_ff @(posedge clk_align) begin
     align_xa <= aligned;
-    align_mean <= decode_mean;
     align_rms_sign <= decode_sign;
     align_rms_zero <= decode_zero;
     align_rms_mant <= rms_fraction;
@@ -188,28 +186,19 @@ module smu_p2_lane (
   // kind and factor, one copy per lane
   logic        operand_softmax;
   logic        operand_empty;
-  logic        factor_zero;
-  logic [23:0] factor_softmax;
-  logic [23:0] factor_norm;
+  logic [23:0] operand_factor;
 
-  // The factor is kept twice, gated by the kind, so that the choice between
-  // the exponential and the normalized operand folds into the partial-product
-  // gates instead of a select in front of the multiply.
   always_ff @(posedge clk_select) begin
     operand_softmax <= center_kind == KIND_SOFTMAX;
     operand_empty <= center_kind == KIND_EMPTY;
-    factor_zero <= center_factor == 24'd0;
-    factor_softmax <= center_kind == KIND_SOFTMAX ? center_factor : 24'd0;
-    factor_norm <= center_kind == KIND_SOFTMAX ? 24'd0 : center_factor;
+    operand_factor <= center_factor;
   end
 
   // times the factor, in two halves
   logic               multiplier_sign;
   logic               multiplier_zero;
+  logic        [15:0] multiplier_mant;
   logic signed [10:0] multiplier_exp;
-  logic        [15:0] softmax_mant;
-  logic        [15:0] row_low [12];
-  logic        [15:0] row_high [12];
   logic        [27:0] partial_low;
   logic        [27:0] partial_high;
 
@@ -217,31 +206,18 @@ module smu_p2_lane (
     if (operand_softmax) begin
       multiplier_sign = 1'b0;
       multiplier_zero = exp_int < -18'sd64;
+      multiplier_mant = {exp_e12, 3'd0};
       multiplier_exp = 11'(exp_int);
     end else begin
       multiplier_sign = operand_sign;
       multiplier_zero = operand_zero || operand_empty;
+      multiplier_mant = operand_mant;
       multiplier_exp = operand_exp;
     end
   end
 
-  assign softmax_mant = {exp_e12, 3'd0};
-
-  always_comb begin
-    for (int j = 0; j < 12; j++) begin
-      row_low[j] = (softmax_mant & {16{factor_softmax[j]}}) | (operand_mant & {16{factor_norm[j]}});
-      row_high[j] = (softmax_mant & {16{factor_softmax[j+12]}}) | (operand_mant & {16{factor_norm[j+12]}});
-    end
-  end
-
-  always_comb begin
-    partial_low = 28'd0;
-    partial_high = 28'd0;
-    for (int j = 0; j < 12; j++) begin
-      partial_low = partial_low + (28'(row_low[j]) << j);
-      partial_high = partial_high + (28'(row_high[j]) << j);
-    end
-  end
+  assign partial_low = multiplier_mant * operand_factor[11:0];
+  assign partial_high = multiplier_mant * operand_factor[23:12];
 
   // The low twelve bits of the low half are dropped because no carry leaves
   // them.
@@ -253,7 +229,7 @@ module smu_p2_lane (
 
   always_ff @(posedge clk_product) begin
     product_sign <= multiplier_sign;
-    product_zero <= multiplier_zero || factor_zero;
+    product_zero <= multiplier_zero || operand_factor == 24'd0;
     product_low <= partial_low[27:12];
     product_high <= partial_high;
     product_exp <= multiplier_exp + 11'(operand_factor_exp);
@@ -289,78 +265,41 @@ module smu_p2_lane (
   logic        [7:0]  gamma_field;
   logic               gamma_sign;
   logic        [15:0] beta;
-  logic        [23:0] gamma_row [8];
+  logic        [19:0] gamma_high;
+  logic        [19:0] gamma_low;
 
   assign gamma_fraction = scaled_gamma ? gamma_beta[22:16] : 7'd0;
   assign gamma_field = scaled_gamma ? gamma_beta[30:23] : 8'd127;
   assign gamma_sign = scaled_gamma && gamma_beta[31];
   assign beta = scaled_beta ? gamma_beta[15:0] : 16'd0;
   assign gb_nan = (scaled_gamma && gamma_beta[30:23] == 8'hFF) || (scaled_beta && gamma_beta[14:7] == 8'hFF);
+  assign gamma_high = scaled_mant * {1'b1, gamma_fraction[6:4]};
+  assign gamma_low = scaled_mant * gamma_fraction[3:0];
 
-  always_comb begin
-    for (int j = 0; j < 7; j++) begin
-      gamma_row[j] = 24'(scaled_mant & {16{gamma_fraction[j]}}) << j;
-    end
-    gamma_row[7] = 24'(scaled_mant) << 7;
-  end
-
-  // The eight rows are reduced to a sum and a carry word by full adders and
-  // registered as they are, so that this stage holds no carry chain. Only the
-  // carry out of the seven bits below the kept ones is resolved here.
-  logic [23:0] tree_sum_1;
-  logic [23:0] tree_carry_1;
-  logic [23:0] tree_sum_2;
-  logic [23:0] tree_carry_2;
-  logic [23:0] tree_sum_3;
-  logic [23:0] tree_carry_3;
-  logic [23:0] tree_sum_4;
-  logic [23:0] tree_carry_4;
-  logic [23:0] tree_sum_5;
-  logic [23:0] tree_carry_5;
-  logic [23:0] tree_sum;
-  logic [23:0] tree_carry;
-  logic [7:0]  tree_low;
-
-  assign tree_sum_1 = gamma_row[0] ^ gamma_row[1] ^ gamma_row[2];
-  assign tree_carry_1 = ((gamma_row[0] & gamma_row[1]) | (gamma_row[0] & gamma_row[2]) | (gamma_row[1] & gamma_row[2])) << 1;
-  assign tree_sum_2 = gamma_row[3] ^ gamma_row[4] ^ gamma_row[5];
-  assign tree_carry_2 = ((gamma_row[3] & gamma_row[4]) | (gamma_row[3] & gamma_row[5]) | (gamma_row[4] & gamma_row[5])) << 1;
-
-  assign tree_sum_3 = tree_sum_1 ^ tree_carry_1 ^ tree_sum_2;
-  assign tree_carry_3 = ((tree_sum_1 & tree_carry_1) | (tree_sum_1 & tree_sum_2) | (tree_carry_1 & tree_sum_2)) << 1;
-  assign tree_sum_4 = tree_carry_2 ^ gamma_row[6] ^ gamma_row[7];
-  assign tree_carry_4 = ((tree_carry_2 & gamma_row[6]) | (tree_carry_2 & gamma_row[7]) | (gamma_row[6] & gamma_row[7])) << 1;
-
-  assign tree_sum_5 = tree_sum_3 ^ tree_carry_3 ^ tree_sum_4;
-  assign tree_carry_5 = ((tree_sum_3 & tree_carry_3) | (tree_sum_3 & tree_sum_4) | (tree_carry_3 & tree_sum_4)) << 1;
-
-  assign tree_sum = tree_sum_5 ^ tree_carry_5 ^ tree_carry_4;
-  assign tree_carry = ((tree_sum_5 & tree_carry_5) | (tree_sum_5 & tree_carry_4) | (tree_carry_5 & tree_carry_4)) << 1;
-
-  assign tree_low = {1'b0, tree_sum[6:0]} + {1'b0, tree_carry[6:0]};
-
+  // The product is kept as two halves. The low four bits of the low half are
+  // dropped for the same reason as above.
   logic               weighted_sign;
   logic               weighted_zero;
-  logic        [16:0] weighted_sum;
-  logic        [16:0] weighted_carry;
-  logic               weighted_carry_in;
+  logic        [19:0] weighted_high;
+  logic        [15:0] weighted_low;
   logic signed [10:0] weighted_exp;
   logic        [15:0] weighted_beta;
 
   always_ff @(posedge clk_gamma) begin
     weighted_sign <= scaled_sign ^ gamma_sign;
     weighted_zero <= scaled_zero || gamma_field == 8'd0;
-    weighted_sum <= tree_sum[23:7];
-    weighted_carry <= tree_carry[23:7];
-    weighted_carry_in <= tree_low[7];
+    weighted_high <= gamma_high;
+    weighted_low <= gamma_low[19:4];
     weighted_exp <= scaled_exp + 11'(gamma_field) - 11'sd127;
     weighted_beta <= beta;
   end
 
-  // add the two words and normalize
+  // add the halves and normalize
+  logic [19:0] weighted_sum;
   logic [16:0] weighted_top;
 
-  assign weighted_top = weighted_sum + weighted_carry + 17'(weighted_carry_in);
+  assign weighted_sum = weighted_high + 20'(weighted_low);
+  assign weighted_top = weighted_sum[19:3];
 
   logic               gamma_sign_q;
   logic               gamma_zero_q;
