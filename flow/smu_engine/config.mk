@@ -18,10 +18,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-# ABC maps against 750 ps, not the 909 ps period, because the uncertainty
-# (27 ps), the scan flops' setup and clock-to-output (about 60 ps), the 5%
-# derates (45 ps) and the wires all come out of the same cycle.
-export ABC_CLOCK_PERIOD_IN_PS = 750
+export ABC_CLOCK_PERIOD_IN_PS = 909
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \

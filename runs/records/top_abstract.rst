@@ -21,3 +21,11 @@ was widened by 10.8 um, and the shared unit's cells are held to a region of
 the east edge with ``wb_valid`` and ``wb_ready`` at its centre, and the
 writeback port selects with ``wb_ready`` last. The scan outputs are not yet
 fixed.
+
+Result. With the wider strip, the centred writeback pins and the engine model of
+run E7, the top placed at -41.2 ps (TNS -0.08 ns, 18 failing endpoints, run T7).
+The worst paths left are the scan outputs in the functional mode (-41.2 and
+-20.2 ps), one carry of the shared unit's multiplier (-5.1 ps) and the stall
+into the drain port (-2.3 ps). Hold reads -132.1 ps because the top's clocks are
+still ideal while the engine model carries its tree's latency. The top's own
+tree has not been built yet.
