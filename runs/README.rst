@@ -6,7 +6,7 @@ with the SDC's 5% derates and 27 ps uncertainty; placement runs use ideal
 clocks and the clock-tree runs propagated ones. Hold at placement is before any
 hold repair. Utilization is the standard-cell density of the specification
 (every standard cell, spares and taps in, over the core less the macros). No
-run has reached routing, so overflow and DRC columns are empty. The records in
+run has been routed in detail yet, so there are no DRC figures. The records in
 ``records/`` give the cause and fix of each step, and ``smu_*_place.txt`` and
 ``smu_*_cts.txt`` hold the latest reports.
 
@@ -163,6 +163,21 @@ run has reached routing, so overflow and DRC columns are empty. The records in
      - 31,177
      - 19.0%
      - 19.9%
+
+   * - E8
+     - engine
+     - place
+     - setup repair after detailed placement
+     - -2.5
+     - -0.007
+     - -10.3
+     - 62,301
+     - 50.3%
+     - 20.6%
+
+E7's clock-tree database also went through global routing with no overflow on
+any layer (367,901 um of wire, M2 at 45% usage). Its detailed routing had not
+finished when the results above were recorded.
 
 T3 stopped in detailed placement (DPL-0036 for 129 cells): a placement region
 keeps every other cell out of its rows, so spares and repair buffers that

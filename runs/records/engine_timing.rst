@@ -58,9 +58,12 @@ but the engine then placed at -173.1 ps (TNS -11.5 ns) in run E6, and the
 change was taken back. Run E7 repeats E5 on the same RTL and settings.
 
 After the clock tree and the post-tree repair, E5 reads -4.8 ps with 11
-failing endpoints and +14.7 ps of hold (``runs/smu_engine_cts.txt``). The
-placement target of -45 ps is missed by 5 ps. The remaining paths are the
-operand select in front of the factor multiply and the gamma multiply.
+failing endpoints and +14.7 ps of hold (``runs/smu_engine_cts.txt``). At
+placement it missed the -45 ps target by 5 ps, on the operand select in front
+of the factor multiply and the gamma multiply, because the flow repaired setup
+only after the clock tree. Run E8 adds a setup repair with ideal clocks after
+detailed placement (182 cells resized, most of them to a lower threshold, and
+7 buffers), and places at -2.5 ps with 6 failing endpoints and SLVT at 20.6%.
 
 The requantizer's scale stage, which the B stepping lengthens, has 570 ps of
 setup slack after the tree (``make scale-stage-report``, at least 500 kept).

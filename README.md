@@ -20,19 +20,19 @@ review (`design_review.rst`). Run records are in `runs/`.
 The design is **not signed off**. Both levels are synthesized, placed on their
 floorplans and checked against their constraints; the engine also has its
 clock tree. Nothing is routed yet, so no GDS, sign-off run or hand-off view
-exists. The figures below come from commit `b7d6398` unless a row says
-otherwise.
+exists. The figures below come from the RTL of commit `b7d6398`; run E8 adds the
+placement-stage setup repair of commit `@E8COMMIT@`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| engine setup slack after detailed placement (SS, OCV, uncertainty) | no worse than -45 ps | -50.2 ps (TNS -1.5 ns, 81 endpoints) | E7 (`runs/smu_engine_place.txt`) |
+| engine setup slack after detailed placement (SS, OCV, uncertainty) | no worse than -45 ps | -2.5 ps (TNS -7 ps, 6 endpoints) | E8 (`runs/smu_engine_place.txt`) |
 | engine setup slack after the clock tree | | -4.8 ps, hold +14.7 ps | E7 (`runs/smu_engine_cts.txt`) |
 | top setup slack after detailed placement | no worse than -45 ps | -41.2 ps (TNS -0.08 ns, 18 endpoints) | T7 (`runs/smu_top_place.txt`) |
 | requantizer scale stage slack at SS | at least 500 ps | 570 ps | E7, `make scale-stage-report` |
 | row period, 4,096-element rows | at most 1,040 cycles | 1,025 cycles | testbench `workload` |
 | row period, 256-element rows | stated, 80 cycles in the plan | 70 cycles | testbench `short` |
-| engine standard-cell density (spares and taps in) | 56% | 50.3% placed, 54.7% after the tree | E7, floorplan check |
-| SLVT share | at most 35% of cells | engine 19.6%, top 19.9% | E7, T7 |
+| engine standard-cell density (spares and taps in) | 56% | 50.3% placed (E8), 54.7% after the tree (E7) | floorplan check |
+| SLVT share | at most 35% of cells | engine 20.6% (E8), top 19.9% (T7) | |
 | engine cells | 24,000 planned, 48,000 locked | 59,586 synthesized | first synthesis |
 | channels between engines | at most 10 um | 4.32 um | floorplan |
 | routing layers | engine M1 to M6, top M1 to M7 | as set; not routed | floorplan check |
@@ -54,13 +54,13 @@ otherwise.
   sustained workload. Mutant check passes.
 - Constraints by mode and interface, early sign-off of both levels passing.
 - Floorplans, power grids, scan (four chains per engine, 6,015 flops) and spare
-  groups with the requantizer cluster, placed at both levels.
+  groups with the requantizer cluster, placed at both levels within 5% of the
+  period at SS (engine -2.5 ps, top -41.2 ps).
 
 ### Open
 
-- Engine placement misses the -45 ps target by a few picoseconds (after the
-  clock tree and its repair it is within it); the top's timing is listed
-  above.
+- Hold at the top is still unrepaired (its clocks are ideal at placement),
+  and the scan outputs miss their functional-mode budget by up to 41 ps.
 - Routing, GDS, full sign-off of both levels, flat timing, the B-stepping ECO
   scripts, IR drop, coverage in CI and RTL freeze are the next work. The
   pending items stand in `signoff/pending`.
