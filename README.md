@@ -21,7 +21,7 @@ The design is **not signed off**. Both levels are synthesized, placed on their
 floorplans and checked against their constraints; the engine also has its
 clock tree. Nothing is routed yet, so no GDS, sign-off run or hand-off view
 exists. The figures below come from the RTL of commit `b7d6398`; run E8 adds the
-placement-stage setup repair of commit `42b58f4`.
+placement-stage setup repair of commit `dc869db`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
