@@ -254,7 +254,9 @@ registers of the register map. ``reg_rst_n`` resets only the ``reg_clk`` side of
 the register port. The gamma and beta store is a memory and keeps its contents
 through both resets. Both resets pass two-stage synchronizers, so a reset must be held for at least
 three cycles of its clock with the clock running. A shorter ``rst_n`` pulse is
-stretched inside, so that the register map is reset on every assertion. ``rst_n`` must be held for
+stretched inside, so that the register map is reset on every assertion. At
+power-up ``rst_n`` must be held for at least 20 ``clk`` cycles, because the
+stretching counter itself starts from an unknown state and settles in 17. ``rst_n`` must be held for
 at least three ``reg_clk`` cycles as well, because the register port sees it
 through a synchronizer of its own.
 
