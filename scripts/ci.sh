@@ -32,6 +32,7 @@ signoff run signoff/smu_top.toml -j 4 --only lock,design,bench,mutants --out bui
 function_top=$!
 
 step "model unit tests" python3 -m unittest discover -s model
+step "four-state reset check" bash scripts/reset_xcheck.sh
 step "engine through placement" make --no-print-directory ci-place NUM_CORES=8
 step "floorplan and scan targets" env SMU_ROOT="$PWD" SMU_LEVEL=smu_engine SMU_DB="$engine_results/3_5_place_dp.odb" \
   openroad -no_splash -threads 4 -exit scripts/check_floorplan.tcl
