@@ -53,6 +53,8 @@ placement-stage setup repair of commit `dc869db`.
   including each review finding, each reset alone in mid-traffic and the
   sustained workload. Mutant check passes.
 - Constraints by mode and interface, early sign-off of both levels passing.
+- A four-state reset simulation in Icarus (`scripts/reset_xcheck.sh`): no
+  handshake output is unknown after reset.
 - Floorplans, power grids, scan (four chains per engine, 6,015 flops) and spare
   groups with the requantizer cluster, placed at both levels within 5% of the
   period at SS (engine -2.5 ps, top -41.2 ps).
@@ -76,6 +78,7 @@ The test command is
     make ci
 
 which `.ci/run` calls on every landing. It runs the model's unit tests, the
+four-state reset check, the
 function checks of sign-off (lock, design description, testbench and mutants),
 the engine through placement with its constraint checks, the floorplan check
 and its self-test on a damaged copy, and early sign-off of both levels. It
