@@ -176,8 +176,12 @@ run has been routed in detail yet, so there are no DRC figures. The records in
      - 20.6%
 
 E7's clock-tree database also went through global routing with no overflow on
-any layer (367,901 um of wire, M2 at 45% usage). Its detailed routing had not
-finished when the results above were recorded.
+any layer (367,901 um of wire, M2 at 45% usage). The repair after global
+routing (12 minutes) left -13.8 ps of setup on 9 endpoints (TNS -0.08 ns, all
+in the pass-2 lanes) and inserted 161 hold buffers, after which hold was met
+with +15.0 ps. Its detailed routing began with 16,401 violations after the
+first iteration (13 minutes on 8 threads, 18 GB) and had not finished when
+these results were recorded, so no routed figures exist yet.
 
 T3 stopped in detailed placement (DPL-0036 for 129 cells): a placement region
 keeps every other cell out of its rows, so spares and repair buffers that
