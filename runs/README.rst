@@ -179,9 +179,9 @@ E7's clock-tree database also went through global routing with no overflow on
 any layer (367,901 um of wire, M2 at 45% usage). The repair after global
 routing (12 minutes) left -13.8 ps of setup on 9 endpoints (TNS -0.08 ns, all
 in the pass-2 lanes) and inserted 161 hold buffers, after which hold was met
-with +15.0 ps. Its detailed routing began with 16,401 violations after the
-first iteration (13 minutes on 8 threads, 18 GB) and had not finished when
-these results were recorded, so no routed figures exist yet.
+with +15.0 ps. Its detailed routing had 16,401 violations after the first
+iteration (13 minutes on 8 threads, 18 GB) and 1,798 after the second, and had
+not finished when these results were recorded, so no routed figures exist yet.
 
 T3 stopped in detailed placement (DPL-0036 for 129 cells): a placement region
 keeps every other cell out of its rows, so spares and repair buffers that
