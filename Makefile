@@ -10,8 +10,11 @@ SHELL := /bin/bash
 
 ROOT := $(CURDIR)
 FLOW := $(ROOT)/build/flow
-ORFS_WORK := $(FLOW)/orfs
-ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(1)/base
+# Each level may run in a folder of its own, so that the top can be placed
+# while the engine routes.
+FLOW_smu_engine ?= $(FLOW)
+FLOW_smu_top ?= $(FLOW)
+ORFS_RESULTS = $(FLOW_$(1))/orfs/results/asap7/$(1)/base
 NUM_CORES ?= 8
 OPENROAD := openroad -no_splash -threads $(NUM_CORES)
 
@@ -40,7 +43,11 @@ smu_engine_cts_in := $(CTS_TCL)
 smu_engine_route_in :=
 smu_engine_final_in :=
 
-ENGINE_ABSTRACT := $(FLOW)/abstract/smu_engine
+# The top is built on the engine's views written from its final database.
+# An earlier source (4_cts) lets the top start sooner, with a clock latency
+# some tens of ps off the routed engine's.
+ABSTRACT_SOURCE ?= 6_final
+ENGINE_ABSTRACT := $(FLOW_smu_engine)/abstract/$(ABSTRACT_SOURCE)
 smu_top_synth_in = $(TOP_RTL) flow/sdc/smu_top.sdc flow/smu_top/config.mk \
                    $(wildcard $(ENGINE_ABSTRACT)/smu_engine*)
 smu_top_floorplan_in := flow/smu_top/layout.mk $(wildcard flow/smu_top/*.tcl) $(FLOORPLAN_TCL)
@@ -58,10 +65,10 @@ orfs_route := do-route
 orfs_final := do-finish do-gds
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_$(1))/orfs FLOW_VARIANT=base \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' SMU_ROOT=$(ROOT) \
   SMU_RTL_FILES='$(if $(filter smu_top,$(1)),$(TOP_RTL),$(ENGINE_RTL))' \
-  SMU_ENGINE_ABSTRACT=$(ENGINE_ABSTRACT)
+  SMU_ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) SMU_ENGINE_GDS=$(call ORFS_RESULTS,smu_engine)/6_final.gds
 
 # $(1) level, $(2) stage, $(3) stage before, $(4) stages after
 define stage_rule
@@ -69,12 +76,12 @@ $(1)_hash_$(2) = $$(call hash,$$($(1)_$(2)_in),$(2) $$($(1)_hash_$(3)) $(DONT_US
 
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(if $(3),$(1)-$(3))
-	@mkdir -p $(FLOW)/$(1)/stamps
-	@stamp=$(FLOW)/$(1)/stamps/$(2); want=$$($(1)_hash_$(2)); \
+	@mkdir -p $(FLOW_$(1))/$(1)/stamps
+	@stamp=$(FLOW_$(1))/$(1)/stamps/$(2); want=$$($(1)_hash_$(2)); \
 	if [ -f $$$$stamp ] && [ "$$$$(cat $$$$stamp)" = "$$$$want" ]; then \
 	  echo "$(1) $(2): up to date"; \
 	else \
-	  for later in $(2) $(4); do rm -f $(FLOW)/$(1)/stamps/$$$$later; done; \
+	  for later in $(2) $(4); do rm -f $(FLOW_$(1))/$(1)/stamps/$$$$later; done; \
 	  echo "$(1) $(2): running"; \
 	  $$(call orfs,$(1)) $(orfs_$(2)) && echo "$$$$want" > $$$$stamp; \
 	fi
@@ -112,23 +119,21 @@ top-route: top-cts smu_top-route
 top: top-route smu_top-final
 
 # Engine abstract for the top
-# Written from the engine's clock tree database for now, because a placed
-# database without a tree gives the model a clock latency of microseconds.
 # One corner a session: with both loaded, the fast view gets the slow
 # clock-to-output.
-ABSTRACT_SOURCE ?= 4_cts
-abstract_stage := $(if $(filter 3_%,$(ABSTRACT_SOURCE)),place,cts)
+abstract_stage := $(strip $(if $(filter 3_%,$(ABSTRACT_SOURCE)),place) $(if $(filter 4_%,$(ABSTRACT_SOURCE)),cts) \
+  $(if $(filter 5_%,$(ABSTRACT_SOURCE)),route) $(if $(filter 6_%,$(ABSTRACT_SOURCE)),final))
 .PHONY: engine-abstract
 engine-abstract: smu_engine-$(abstract_stage)
 	@mkdir -p $(ENGINE_ABSTRACT)
-	@want=$$(cat $(FLOW)/smu_engine/stamps/$(abstract_stage))-$(ABSTRACT_SOURCE); \
+	@want=$$(cat $(FLOW_smu_engine)/smu_engine/stamps/$(abstract_stage))-$(ABSTRACT_SOURCE); \
 	if [ -f $(ENGINE_ABSTRACT)/stamp ] && [ "$$(cat $(ENGINE_ABSTRACT)/stamp)" = "$$want" ]; then \
 	  echo "smu_engine abstract: up to date"; \
 	else \
 	  for corner in slow fast typ; do \
 	    $(call orfs,smu_engine) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=smu_abstract_$$corner \
 	      CORNERS=$$corner SMU_CORNERS_ALL="slow fast" ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
-	      SMU_ABSTRACT_DIR=$(ENGINE_ABSTRACT) > $(FLOW)/smu_engine/abstract_$$corner.log 2>&1 || exit 1; \
+	      SMU_ABSTRACT_DIR=$(ENGINE_ABSTRACT) > $(FLOW_smu_engine)/smu_engine/abstract_$$corner.log 2>&1 || exit 1; \
 	  done; \
 	  echo "$$want" > $(ENGINE_ABSTRACT)/stamp; \
 	fi
@@ -137,13 +142,13 @@ engine-abstract: smu_engine-$(abstract_stage)
 LEVEL ?= smu_engine
 .PHONY: place-report
 place-report:
-	@mkdir -p runs $(FLOW)/$(LEVEL)
+	@mkdir -p runs $(FLOW_$(LEVEL))/$(LEVEL)
 	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=smu_place_report \
-	  > $(FLOW)/$(LEVEL)/place_report.log 2>&1
+	  > $(FLOW_$(LEVEL))/$(LEVEL)/place_report.log 2>&1
 	@cat runs/$(LEVEL)_place.txt
-	SMU_ROOT=$(ROOT) SMU_DB=$(call ORFS_RESULTS,$(LEVEL))/3_place.odb SMU_BOXES=$(FLOW)/$(LEVEL)/place_boxes.txt \
-	  $(OPENROAD) -exit flow/common/image.tcl > $(FLOW)/$(LEVEL)/image.log 2>&1
-	klayout -b -r flow/common/image.py -rd boxes=$(FLOW)/$(LEVEL)/place_boxes.txt -rd out=runs/$(LEVEL)_place.png
+	SMU_ROOT=$(ROOT) SMU_DB=$(call ORFS_RESULTS,$(LEVEL))/3_place.odb SMU_BOXES=$(FLOW_$(LEVEL))/$(LEVEL)/place_boxes.txt \
+	  $(OPENROAD) -exit flow/common/image.tcl > $(FLOW_$(LEVEL))/$(LEVEL)/image.log 2>&1
+	klayout -b -r flow/common/image.py -rd boxes=$(FLOW_$(LEVEL))/$(LEVEL)/place_boxes.txt -rd out=runs/$(LEVEL)_place.png
 
 # Floorplan checks
 .PHONY: check-floorplan check-floorplan-selftest
@@ -211,18 +216,20 @@ ci:
 # Handoff of both levels from their final databases: GDS, abstract LEF,
 # Liberty per corner (each written in its own session), netlist, SPEF, SDC
 HANDOFF := $(FLOW)/handoff
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(call ORFS_RESULTS,$(1))/6_final.{gds,v,sdc,spef} $(HANDOFF)/$(1)/
+	cp flow/sdc/$(1).sdc flow/sdc/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	for corner in slow fast typ; do \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=smu_handoff_$$corner \
+	    CORNERS=$$corner SMU_CORNERS_ALL="slow fast" ABSTRACT_SOURCE=6_final SMU_ABSTRACT_DIR=$(HANDOFF)/$(1) \
+	    > $(FLOW_$(1))/$(1)/handoff_$$corner.log 2>&1 || exit 1; \
+	done
+endef
 .PHONY: handoff
 handoff: engine top
-	@for level in smu_engine smu_top; do \
-	  results=$(ORFS_WORK)/results/asap7/$$level/base; out=$(HANDOFF)/$$level; mkdir -p $$out; \
-	  cp $$results/6_final.gds $$results/6_final.v $$results/6_final.sdc $$results/6_final.spef $$out/ || exit 1; \
-	  cp flow/sdc/$$level.sdc flow/sdc/$${level}_shift.sdc $$out/ || exit 1; \
-	  for corner in slow fast; do \
-	    $(call orfs,$$level) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=smu_handoff_$$corner \
-	      CORNERS=$$corner SMU_CORNERS_ALL="slow fast" ABSTRACT_SOURCE=6_final SMU_ABSTRACT_DIR=$$out \
-	      > $(FLOW)/$$level/handoff_$$corner.log 2>&1 || exit 1; \
-	  done; \
-	done
+	$(call handoff_level,smu_engine)
+	$(call handoff_level,smu_top)
 
 .PHONY: clean-flow
 clean-flow:

@@ -27,7 +27,7 @@ engine_results=build/flow/orfs/results/asap7/smu_engine/base
 top_ci_results=build/flow/orfs/results/asap7/smu_top/ci
 
 # Function checks run beside the engine's flow, on four threads
-signoff run signoff/smu_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff/ci_top \
+signoff run signoff/smu_top.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/ci_top \
   > build/ci/function_top.log 2>&1 &
 function_top=$!
 
@@ -50,14 +50,14 @@ status=$?
 cat build/ci/function_top.log
 if [ $status -eq 0 ]; then
   passed=$((passed + 1))
-  echo "== top lock, design, bench, mutants: ok"
+  echo "== top lock, design, bench, mutants, coverage: ok"
 else
   failed=$((failed + 1))
-  failures+=("top lock, design, bench, mutants")
-  echo "== top lock, design, bench, mutants: FAILED"
+  failures+=("top lock, design, bench, mutants, coverage")
+  echo "== top lock, design, bench, mutants, coverage: FAILED"
 fi
 
-step "engine lock, design, bench" signoff run signoff/smu_engine.toml -j 4 --only lock,design,bench \
+step "engine lock, design, bench, coverage" signoff run signoff/smu_engine.toml -j 4 --only lock,design,bench,coverage \
   --out build/signoff/ci_engine
 
 for name in "${failures[@]}"; do

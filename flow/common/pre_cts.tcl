@@ -1,13 +1,15 @@
 # Before the clock tree
-# The tree builder would put the macros on a tree of their own and clock them
+# The tree builder would put the SRAMs on a tree of their own and clock them
 # well ahead of the registers, so their clock pins come off here and go on a
-# leaf of the register tree afterwards.
+# leaf of the register tree afterwards. Hardened engines stay on the tree,
+# which then allows for the insertion delay that their Liberty view gives.
 source $::env(SMU_COMMON_DIR)/util.tcl
 source $::env(SMU_COMMON_DIR)/rc.tcl
 
 set ::smu_macro_clocks {}
 foreach inst [[smu_block] getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
+  if {![string match {fake*} [[$inst getMaster] getName]]} { continue }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] ne "CLOCK" && [$mterm getName] ni {clk wclk rclk}} { continue }

@@ -26,6 +26,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(SMU_ENGINE_ABSTRACT)/smu_engine.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                          $(SMU_ENGINE_ABSTRACT)/smu_engine_slow.lib
+export ADDITIONAL_GDS = $(SMU_ENGINE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Corners
