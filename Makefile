@@ -40,7 +40,7 @@ smu_engine_synth_in := $(ENGINE_RTL) flow/sdc/smu_engine.sdc flow/smu_engine/con
 smu_engine_floorplan_in := flow/smu_engine/layout.mk $(wildcard flow/smu_engine/*.tcl) $(FLOORPLAN_TCL)
 smu_engine_place_in := $(PLACE_TCL)
 smu_engine_cts_in := $(CTS_TCL)
-smu_engine_route_in :=
+smu_engine_route_in := flow/common/route_eco.tcl
 smu_engine_final_in :=
 
 # The top is built on the engine's views written from its final database.
@@ -53,7 +53,7 @@ smu_top_synth_in = $(TOP_RTL) flow/sdc/smu_top.sdc flow/smu_top/config.mk \
 smu_top_floorplan_in := flow/smu_top/layout.mk $(wildcard flow/smu_top/*.tcl) $(FLOORPLAN_TCL)
 smu_top_place_in := $(PLACE_TCL)
 smu_top_cts_in := $(CTS_TCL)
-smu_top_route_in :=
+smu_top_route_in := flow/common/route_eco.tcl
 smu_top_final_in :=
 
 # ORFS targets of each stage
@@ -61,7 +61,8 @@ orfs_synth := do-yosys-canonicalize do-yosys do-1_synth
 orfs_floorplan := do-floorplan
 orfs_place := do-place
 orfs_cts := do-cts
-orfs_route := do-route
+# The routed database gets a timing repair on extracted parasitics.
+orfs_route := do-route run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 orfs_final := do-finish do-gds
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -208,6 +209,33 @@ scale-stage-report:
 	$(call orfs,smu_engine) run RUN_SCRIPT=$(ROOT)/flow/common/report_scale_stage.tcl \
 	  RUN_LOG_NAME_STEM=smu_scale_stage 2>&1 | tee $(FLOW)/smu_engine/scale_stage.log | grep "^scale stage"
 
+# Sign-off of both levels from a clean checkout: the flow to GDS, the views
+# of the engine for the top, every check of the sign-off command and the
+# project's own scripts. Each step runs even when one before it failed, and
+# the target fails at the end if any did.
+SIGNOFF_OUT := $(ROOT)/build/signoff
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@failed=0; \
+	for step in "engine" "engine-abstract" "top" \
+	    "signoff-run LEVEL_CONFIG=smu_engine" "signoff-run LEVEL_CONFIG=smu_top" \
+	    "reset-xcheck" "scan-sim" "check-layout" "clock-report" "flat-timing" \
+	    "eco-engine" "eco-top" "eco-xor" \
+	    "signoff-run LEVEL_CONFIG=smu_engine_b" "signoff-run LEVEL_CONFIG=smu_top_b"; do \
+	  echo "== make $$step"; \
+	  if ! $(MAKE) --no-print-directory $$step; then echo "== make $$step: FAILED"; failed=1; fi; \
+	done; \
+	exit $$failed
+
+.PHONY: signoff-run reset-xcheck
+signoff-run:
+	signoff run signoff/$(LEVEL_CONFIG).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(LEVEL_CONFIG) \
+	  2>&1 | tee $(SIGNOFF_OUT)/$(LEVEL_CONFIG).log
+
+reset-xcheck:
+	bash scripts/reset_xcheck.sh
+
 # The README's test command
 .PHONY: ci
 ci:
@@ -234,3 +262,269 @@ handoff: engine top
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(FLOW)
+
+# Layout checks
+# Spares, SLVT share and utilization of both levels, and the clock trees at
+# both corners, on the final databases unless CHECK_DB_<level> names others.
+# Scratch files go to build/checks, never into a flow folder.
+CHECKS := $(ROOT)/build/checks
+CHECK_DB_smu_engine ?= $(call ORFS_RESULTS,smu_engine)/6_final.odb
+CHECK_DB_smu_top ?= $(call ORFS_RESULTS,smu_top)/6_final.odb
+CHECK_OPENROAD := timeout 1800 openroad -no_splash -threads 2 -exit
+check_cells = SMU_ROOT=$(ROOT) SMU_LEVEL=$(1) SMU_DB=$(2) $(CHECK_OPENROAD) scripts/check_cells.tcl
+
+.PHONY: check-layout check-layout-selftest clock-report clock-report-selftest
+check-layout:
+	@status=0; \
+	$(call check_cells,smu_engine,$(CHECK_DB_smu_engine)) || status=1; \
+	$(call check_cells,smu_top,$(CHECK_DB_smu_top)) || status=1; \
+	exit $$status
+
+# A copy of each level without the spares around its cluster register and
+# with every RVT cell made SLVT must fail on reach, cluster and SLVT share.
+define layout_selftest
+	@mkdir -p $(CHECKS)/selftest/$(1)
+	SMU_ROOT=$(ROOT) SMU_DB=$(CHECK_DB_$(1)) SMU_DAMAGED=$(CHECKS)/selftest/$(1)/$(notdir $(CHECK_DB_$(1))) \
+	  $(CHECK_OPENROAD) scripts/damage_cells.tcl > $(CHECKS)/selftest/$(1)/damage.log 2>&1
+	@log=$(CHECKS)/selftest/$(1)/check.log; \
+	if $(call check_cells,$(1),$(CHECKS)/selftest/$(1)/$(notdir $(CHECK_DB_$(1)))) > $$log 2>&1; then \
+	  cat $$log; echo "selftest: the damaged $(1) passed the check"; exit 1; \
+	fi; \
+	for target in "spare reach" "spare cluster" "SLVT"; do \
+	  if ! grep -q "^FAIL: $$target" $$log; then \
+	    cat $$log; echo "selftest: the damaged $(1) did not fail on $$target"; exit 1; \
+	  fi; \
+	done; \
+	grep -E "^(FAIL|check_cells)" $$log; echo "selftest: the damaged $(1) failed as it should"
+endef
+check-layout-selftest:
+	$(call layout_selftest,smu_engine)
+	$(call layout_selftest,smu_top)
+
+# One corner a session, with the corner's own Liberty
+clock_report = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(CHECKS)/orfs FLOW_VARIANT=base NUM_CORES=2 SMU_ROOT=$(ROOT) SMU_ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) \
+  CORNERS=$(2) SMU_DB=$(3) SMU_REPORT=$(4) \
+  run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(2)
+clock-report:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for level in smu_engine smu_top; do \
+	  for corner in slow fast; do \
+	    rm -f $(CHECKS)/$${level}_clock_$$corner.txt; \
+	  done; \
+	done; \
+	for corner in slow fast; do \
+	  timeout 1800 $(call clock_report,smu_engine,$$corner,$(CHECK_DB_smu_engine),$(CHECKS)/smu_engine_clock_$$corner.txt) \
+	    > $(CHECKS)/smu_engine_clock_$$corner.log 2>&1 || status=1; \
+	  timeout 1800 $(call clock_report,smu_top,$$corner,$(CHECK_DB_smu_top),$(CHECKS)/smu_top_clock_$$corner.txt) \
+	    > $(CHECKS)/smu_top_clock_$$corner.log 2>&1 || status=1; \
+	done; \
+	for level in smu_engine smu_top; do \
+	  for corner in slow fast; do \
+	    if [ -s $(CHECKS)/$${level}_clock_$$corner.txt ]; then \
+	      cat $(CHECKS)/$${level}_clock_$$corner.txt; \
+	    else \
+	      tail -3 $(CHECKS)/$${level}_clock_$$corner.log; echo "clock_report: $$level $$corner not measured"; status=1; \
+	    fi; \
+	    echo; \
+	  done; \
+	done; \
+	exit $$status
+
+# The report must fail on a copy of the engine with one register taken off
+# its clock.
+CLOCK_SELFTEST = $(CHECKS)/selftest/clock/$(notdir $(CHECK_DB_smu_engine))
+clock-report-selftest:
+	@mkdir -p $(dir $(CLOCK_SELFTEST))
+	SMU_ROOT=$(ROOT) SMU_DB=$(CHECK_DB_smu_engine) SMU_DAMAGED=$(CLOCK_SELFTEST) \
+	  $(CHECK_OPENROAD) scripts/damage_clock.tcl > $(dir $(CLOCK_SELFTEST))damage.log 2>&1
+	@log=$(dir $(CLOCK_SELFTEST))report.log; \
+	if timeout 1800 $(call clock_report,smu_engine,slow,$(CLOCK_SELFTEST),$(dir $(CLOCK_SELFTEST))report.txt) > $$log 2>&1; then \
+	  cat $(dir $(CLOCK_SELFTEST))report.txt; echo "selftest: the damaged engine was measured"; exit 1; \
+	fi; \
+	if ! grep -q "^FAIL: clock pin .* is not connected" $$log; then \
+	  tail -5 $$log; echo "selftest: the damaged engine did not fail on its loose clock pin"; exit 1; \
+	fi; \
+	grep -E "^(FAIL|clock_report)" $$log; echo "selftest: the damaged engine failed as it should"
+
+# B stepping
+# The base sources and flow stay as they are. eco/b_step.patch is applied to
+# a copy of rtl, tb, tests and model, whose cases are generated again, and
+# the ECO scripts rewire spare cells of each level's base database into the
+# b_step variant under build/eco. Only V1 and M2 upwards may change.
+ECO := $(ROOT)/build/eco
+ECO_SOURCES := $(ECO)/sources
+ECO_RESULTS = $(ECO)/orfs/results/asap7/$(1)/b_step
+ECO_ENGINE_RTL = $(shell tclsh flow/common/rtl_files.tcl $(ECO_SOURCES)/rtl smu_engine)
+ECO_TOP_RTL = $(shell tclsh flow/common/rtl_files.tcl $(ECO_SOURCES)/rtl smu_top -stop smu_engine)
+ECO_ENGINE_VIEWS := $(ECO)/abstract/smu_engine
+eco_orfs = $(call orfs,$(1)) WORK_HOME=$(ECO)/orfs FLOW_VARIANT=b_step
+
+.PHONY: eco-sources eco-engine eco-top eco-xor eco-xor-selftest
+eco-sources:
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb tests model $(ECO_SOURCES)/
+	rm -rf $(ECO_SOURCES)/tests/cases
+	patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < eco/b_step.patch
+	python3 $(ECO_SOURCES)/tests/gen_cases.py
+
+# The patched RTL is synthesized for the equivalence proof, then the ECO
+# runs on a copy of the routed base database.
+eco-engine: eco-sources
+	@mkdir -p $(call ECO_RESULTS,smu_engine)
+	$(call eco_orfs,smu_engine) SMU_RTL_FILES='$(ECO_ENGINE_RTL)' do-yosys-canonicalize do-yosys
+	cp $(call ORFS_RESULTS,smu_engine)/6_final.odb $(call ECO_RESULTS,smu_engine)/base.odb
+	cp $(call ORFS_RESULTS,smu_engine)/6_final.sdc $(call ECO_RESULTS,smu_engine)/base.sdc
+	$(call eco_orfs,smu_engine) SMU_ECO_START=base run RUN_SCRIPT=$(ROOT)/eco/smu_engine_b.tcl RUN_LOG_NAME_STEM=eco_engine
+	$(call eco_orfs,smu_engine) do-6_report
+	cp $(call ECO_RESULTS,smu_engine)/6_1_fill.sdc $(call ECO_RESULTS,smu_engine)/6_final.sdc
+	$(call eco_orfs,smu_engine) do-gds
+	@grep "^eco:" $(ECO)/orfs/reports/asap7/smu_engine/b_step/eco_engine.txt
+
+# The top is synthesized against views of the B engine.
+eco-top: eco-engine
+	@mkdir -p $(ECO_ENGINE_VIEWS) $(call ECO_RESULTS,smu_top)
+	for corner in slow fast typ; do \
+	  $(call eco_orfs,smu_engine) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=eco_abstract_$$corner \
+	    CORNERS=$$corner SMU_CORNERS_ALL="slow fast" ABSTRACT_SOURCE=6_final SMU_ABSTRACT_DIR=$(ECO_ENGINE_VIEWS) \
+	    > $(ECO)/eco_abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	$(call eco_orfs,smu_top) SMU_RTL_FILES='$(ECO_TOP_RTL)' SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS) \
+	  do-yosys-canonicalize do-yosys
+	cp $(call ORFS_RESULTS,smu_top)/6_final.odb $(call ECO_RESULTS,smu_top)/base.odb
+	cp $(call ORFS_RESULTS,smu_top)/6_final.sdc $(call ECO_RESULTS,smu_top)/base.sdc
+	$(call eco_orfs,smu_top) SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS) SMU_ECO_START=base \
+	  run RUN_SCRIPT=$(ROOT)/eco/smu_top_b.tcl RUN_LOG_NAME_STEM=eco_top
+	$(call eco_orfs,smu_top) SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS) do-6_report
+	cp $(call ECO_RESULTS,smu_top)/6_1_fill.sdc $(call ECO_RESULTS,smu_top)/6_final.sdc
+	$(call eco_orfs,smu_top) SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS) \
+	  SMU_ENGINE_GDS=$(call ECO_RESULTS,smu_engine)/6_final.gds do-gds
+	@grep "^eco:" $(ECO)/orfs/reports/asap7/smu_top/b_step/eco_top.txt
+
+# Every layer but V1 and M2 upwards must be equal in the base and B GDS.
+eco-xor:
+	@status=0; \
+	for level in smu_engine smu_top; do \
+	  klayout -b -r eco/gds_xor.py -rd base=$(call ORFS_RESULTS,$$level)/6_final.gds \
+	    -rd respin=$(call ECO_RESULTS,$$level)/6_final.gds -rd out=$(ECO)/$${level}_xor.gds \
+	    > $(ECO)/$${level}_xor.log 2>&1 || status=1; \
+	  tail -2 $(ECO)/$${level}_xor.log; \
+	done; \
+	exit $$status
+
+# The XOR must pass on the base against itself and fail with one cell moved.
+eco-xor-selftest:
+	@mkdir -p $(ECO)/selftest
+	klayout -b -r eco/gds_move_cell.py -rd in=$(call ORFS_RESULTS,smu_engine)/6_final.gds \
+	  -rd out=$(ECO)/selftest/moved.gds
+	@if ! klayout -b -r eco/gds_xor.py -rd base=$(call ORFS_RESULTS,smu_engine)/6_final.gds \
+	    -rd respin=$(call ORFS_RESULTS,smu_engine)/6_final.gds > $(ECO)/selftest/same.log 2>&1; then \
+	  tail -3 $(ECO)/selftest/same.log; echo "selftest: the base failed against itself"; exit 1; \
+	fi
+	@if klayout -b -r eco/gds_xor.py -rd base=$(call ORFS_RESULTS,smu_engine)/6_final.gds \
+	    -rd respin=$(ECO)/selftest/moved.gds > $(ECO)/selftest/moved.log 2>&1; then \
+	  tail -3 $(ECO)/selftest/moved.log; echo "selftest: the copy with a moved cell passed"; exit 1; \
+	fi
+	@grep "FAIL" $(ECO)/selftest/moved.log; echo "selftest: the copy with a moved cell failed as it should"
+
+# Flat timing
+# The top's and the engine's final netlists are linked into one design, and
+# the engine's SPEF is read under each of its instances. Each corner and mode
+# gets a session of its own. The platform extracts a single RC corner, so the
+# same SPEF serves both.
+FLAT_DIR ?= $(ROOT)/build/flat
+FLAT_TOP_NETLIST ?= $(call ORFS_RESULTS,smu_top)/6_final.v
+FLAT_TOP_SPEF ?= $(call ORFS_RESULTS,smu_top)/6_final.spef
+FLAT_ENGINE_NETLIST ?= $(call ORFS_RESULTS,smu_engine)/6_final.v
+FLAT_ENGINE_SPEF ?= $(call ORFS_RESULTS,smu_engine)/6_final.spef
+FLAT_CLOCK_TREE ?= 1
+FLAT_TIMEOUT ?= 3h
+flat_env = SMU_ROOT=$(ROOT) SMU_TOP_NETLIST=$(FLAT_TOP_NETLIST) SMU_TOP_SPEF=$(FLAT_TOP_SPEF) \
+  SMU_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) SMU_ENGINE_SPEF='$(FLAT_ENGINE_SPEF)' SMU_CLOCK_TREE=$(FLAT_CLOCK_TREE)
+flat_sta = timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads 2 -exit $(ROOT)/scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/summary.txt
+	@echo "Flat timing in ps. Cross and inside give the worst slack across an engine boundary and inside an engine." > $(FLAT_DIR)/summary.txt
+	@status=0; \
+	for corner in slow fast; do \
+	  for mode in func shift; do \
+	    run=$(FLAT_DIR)/$${corner}_$$mode; \
+	    rm -f $$run.summary; \
+	    $(flat_env) SMU_CORNER=$$corner SMU_MODE=$$mode SMU_SUMMARY=$$run.summary SMU_REPORT=$$run.txt \
+	      $(flat_sta) > $$run.log 2>&1; \
+	    code=$$?; \
+	    if [ ! -s $$run.summary ]; then \
+	      printf "%-5s %-6s FAIL the session ended with status %d (see %s)\n" $$corner $$mode $$code $$run.log > $$run.summary; \
+	    fi; \
+	    if [ $$code -ne 0 ] || ! grep -q " pass " $$run.summary; then \
+	      status=1; \
+	    fi; \
+	    cat $$run.summary >> $(FLAT_DIR)/summary.txt; \
+	  done; \
+	done; \
+	cat $(FLAT_DIR)/summary.txt; \
+	exit $$status
+
+# Each damaged input must make a session fail for its own reason: a missing
+# SPEF, a cell that no library holds, one engine instance whose SPEF holds
+# only its port nets, and a clock period that no path meets.
+FLAT_SELFTEST := $(FLAT_DIR)/selftest
+flat-timing-selftest:
+	@mkdir -p $(FLAT_SELFTEST)
+	sed '0,/ BUFx2_ASAP7_75t_R /s// BUFx2_ASAP7_75t_Q /' $(FLAT_ENGINE_NETLIST) > $(FLAT_SELFTEST)/engine.v
+	grep -q " BUFx2_ASAP7_75t_Q " $(FLAT_SELFTEST)/engine.v
+	awk '/^\*D_NET/ {block = $$0 ORS; port = 0; net = 1; next} \
+	  net {block = block $$0 ORS; if ($$1 == "*P") port = 1; if ($$1 == "*END") {if (port) printf "%s", block; net = 0}; next} \
+	  {print}' $(FLAT_ENGINE_SPEF) > $(FLAT_SELFTEST)/engine_ports.spef
+	grep -q "^\*D_NET" $(FLAT_SELFTEST)/engine_ports.spef
+	sed 's/^set clk_period 909$$/set clk_period 300/' flow/sdc/smu_top.sdc > $(FLAT_SELFTEST)/smu_top.sdc
+	grep -q "^set clk_period 300$$" $(FLAT_SELFTEST)/smu_top.sdc
+	@status=0; \
+	damaged() { \
+	  name=$$1; reason=$$2; shift 2; \
+	  rm -f $(FLAT_SELFTEST)/$$name.summary; \
+	  if env $(flat_env) SMU_CORNER=slow SMU_MODE=func SMU_SUMMARY=$(FLAT_SELFTEST)/$$name.summary \
+	      SMU_REPORT=$(FLAT_SELFTEST)/$$name.txt "$$@" $(flat_sta) > $(FLAT_SELFTEST)/$$name.log 2>&1; then \
+	    echo "selftest $$name: the damaged input passed"; status=1; \
+	  elif grep -q "$$reason" $(FLAT_SELFTEST)/$$name.summary 2>/dev/null; then \
+	    echo "selftest $$name: failed as it should ($$reason)"; \
+	  else \
+	    tail -3 $(FLAT_SELFTEST)/$$name.log; echo "selftest $$name: did not fail on $$reason"; status=1; \
+	  fi; \
+	}; \
+	damaged missing_spef "FAIL missing $(FLAT_SELFTEST)/absent.spef" SMU_TOP_SPEF=$(FLAT_SELFTEST)/absent.spef; \
+	damaged unknown_cell "FAIL unresolved" SMU_ENGINE_NETLIST=$(FLAT_SELFTEST)/engine.v; \
+	damaged no_parasitics "FAIL u_engine3 has no parasitics" \
+	  SMU_ENGINE_SPEF="$(FLAT_ENGINE_SPEF) $(FLAT_ENGINE_SPEF) $(FLAT_ENGINE_SPEF) $(FLAT_SELFTEST)/engine_ports.spef"; \
+	damaged tight_clock "FAIL setup" SMU_SDC=$(FLAT_SELFTEST)/smu_top.sdc; \
+	exit $$status
+
+# Scan shift simulation
+# Each level's netlist is simulated in Icarus with scan_en high and every
+# other input but the clocks unknown. Every chain must carry a random pattern
+# from its scan_in to its scan_out with the length and polarity that the
+# netlist gives, and every scan flop must be on a chain.
+SCAN_SIM := $(ROOT)/build/scan_sim
+SCAN_NETLIST_smu_engine ?= $(call ORFS_RESULTS,smu_engine)/6_final.v
+SCAN_NETLIST_smu_top ?= $(call ORFS_RESULTS,smu_top)/6_final.v
+SCAN_SHIFT := python3 scripts/scan_shift.py
+
+.PHONY: scan-sim scan-sim-selftest
+scan-sim:
+	@status=0; \
+	$(SCAN_SHIFT) check --level smu_engine --netlist $(SCAN_NETLIST_smu_engine) \
+	  --work $(SCAN_SIM)/smu_engine || status=1; \
+	$(SCAN_SHIFT) check --level smu_top --netlist $(SCAN_NETLIST_smu_top) \
+	  --engine-netlist $(SCAN_NETLIST_smu_engine) --work $(SCAN_SIM)/smu_top || status=1; \
+	exit $$status
+
+# The check must fail on a copy of the engine whose chains 0 and 1 have the
+# scan inputs of their middle flops swapped, in the trace and in the
+# simulation of both chains.
+scan-sim-selftest:
+	$(SCAN_SHIFT) selftest --netlist $(SCAN_NETLIST_smu_engine) --work $(SCAN_SIM)/selftest

@@ -5,7 +5,7 @@ patience = 2
 [vars]
 flow = "build/flow/orfs/results/asap7/smu_top/base"
 engine = "build/flow/orfs/results/asap7/smu_engine/base"
-engine_views = "build/flow/abstract/smu_engine"
+engine_views = "build/flow/abstract/6_final"
 
 [files]
 synth = "$flow/1_2_yosys.v"

@@ -1,7 +1,8 @@
 # Abstract of a hardened level for the one corner in CORNERS
 # Each corner is written in a session of its own, because with both loaded the
-# fast view gets the slow clock-to-output. Inputs get an ideal drive, because
-# write_timing_model would count the SDC's driving cell into every arc.
+# fast view gets the slow clock-to-output. Every input, the clock too, gets an
+# ideal drive, because write_timing_model would count the SDC's driving cell
+# into every arc (about 25 ps from the clock's).
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_stage $::env(ABSTRACT_SOURCE)
 set sdc_stage [dict get {3 3_place.sdc 4 4_cts.sdc 5 5_route.sdc 6 6_final.sdc} [string index $source_stage 0]]
@@ -21,7 +22,7 @@ if {![string match 3_* $source_stage]} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
-set_drive 0 [lsearch -all -inline -not [all_inputs] [get_ports clk]]
+set_drive 0 [all_inputs]
 
 set corner $::env(CORNERS)
 set out $::env(SMU_ABSTRACT_DIR)
