@@ -40,7 +40,7 @@ smu_engine_synth_in := $(ENGINE_RTL) flow/sdc/smu_engine.sdc flow/smu_engine/con
 smu_engine_floorplan_in := flow/smu_engine/layout.mk $(wildcard flow/smu_engine/*.tcl) $(FLOORPLAN_TCL)
 smu_engine_place_in := $(PLACE_TCL)
 smu_engine_cts_in := $(CTS_TCL)
-smu_engine_route_in := flow/common/route_eco.tcl
+smu_engine_route_in :=
 smu_engine_final_in :=
 
 # The top is built on the engine's views written from its final database.
@@ -53,7 +53,7 @@ smu_top_synth_in = $(TOP_RTL) flow/sdc/smu_top.sdc flow/smu_top/config.mk \
 smu_top_floorplan_in := flow/smu_top/layout.mk $(wildcard flow/smu_top/*.tcl) $(FLOORPLAN_TCL)
 smu_top_place_in := $(PLACE_TCL)
 smu_top_cts_in := $(CTS_TCL)
-smu_top_route_in := flow/common/route_eco.tcl
+smu_top_route_in :=
 smu_top_final_in :=
 
 # ORFS targets of each stage
@@ -61,8 +61,7 @@ orfs_synth := do-yosys-canonicalize do-yosys do-1_synth
 orfs_floorplan := do-floorplan
 orfs_place := do-place
 orfs_cts := do-cts
-# The routed database gets a timing repair on extracted parasitics.
-orfs_route := do-route run RUN_SCRIPT=$(ROOT)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+orfs_route := do-route
 orfs_final := do-finish do-gds
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

@@ -585,6 +585,13 @@ routes on M1 to M7 and crosses the engines on M7 only.
 ``clk`` and ``reg_clk`` are asynchronous. In the ``shift`` mode ``scan_en`` is 1
 and both clocks run at 100 MHz. The floorplan's sizes are derived in :doc:`floorplan`.
 
+Each engine has its own ``clk`` tree, about 450 ps deep at SS, and its SRAM
+clock pins hang on leaves of that tree. At the top the engines are sinks of the
+``clk`` tree with that insertion delay, which the engine's Liberty view gives
+as its clock tree path, so the tree builder starts the top's register tree
+that much later and the registers of both levels are clocked together. The
+gamma/beta store's clock pins hang on leaves of the top's register tree.
+
 Main sizes
 ----------
 

@@ -3,11 +3,13 @@ design = "designs/smu_engine.json"
 
 [vars]
 flow = "build/flow/orfs/results/asap7/smu_engine/base"
+# the final database: base, or eco after the timing ECO
+final = "$flow"
 
 [files]
 synth = "$flow/1_2_yosys.v"
-odb = "$flow/6_final.odb"
-gds = "$flow/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,13 +4,15 @@ patience = 2
 
 [vars]
 flow = "build/flow/orfs/results/asap7/smu_top/base"
+# the final database: base, or eco after the timing ECO
+final = "$flow"
 engine = "build/flow/orfs/results/asap7/smu_engine/base"
 engine_views = "build/flow/abstract/6_final"
 
 [files]
 synth = "$flow/1_2_yosys.v"
-odb = "$flow/6_final.odb"
-gds = "$flow/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 [[mode]]
 name = "func"
