@@ -55,15 +55,21 @@ and resized cells touched, and detailed routing. Global routing reported
 congestion (GRT-0115), and detailed routing of the ECO started at 568,011
 violations. It was stopped, and the approach dropped.
 
-Fix. The timing ECO (``make smu_engine-timing-eco``,
-``flow/common/timing_eco.tcl``) reads the sign-off run's SS and FF SPEF and
-only swaps cells to a faster threshold voltage, which in ASAP7 keeps the
-footprint and the pins, so no wire changes. ``repair_timing`` restricted to
-``vt_swap`` swapped 72 cells (two size-ups it also made were undone), the
-cells left on paths within 5 ps were swapped to SLVT (15, and 3 more undone
-because they broke hold), and the leaf buffer of the worst clock pins went to
-SLVT. With the sign-off parasitics the ECO's own timing went from -28.1 to
-+6.0 ps of setup, and hold from +2.6 to +0.1 ps at FF.
+A timing ECO by threshold voltage was tried next. It read the sign-off run's
+SS and FF SPEF and let ``repair_timing`` swap cells only (``-sequence
+vt_swap -skip_pin_swap``), since ASAP7's LVT, RVT and SLVT cells share their
+footprint. It swapped 72 cells (two size-ups it also made were undone), the
+cells left on paths within 5 ps went to SLVT (15, and 3 more undone because
+they broke hold), and the leaf buffer of the worst clock pins went to SLVT.
+On the sign-off parasitics its own timing went from -28.1 to +6.0 ps of setup,
+with hold at +0.1 ps. The sign-off run on the result (TT clock slew 62.0 ps)
+then found 232 nets open in routing, LVS and parasitics: ``dbInst::swapMaster``
+on the routed database had changed the wires of the touched nets, in a
+session with the router's incremental mode on (without it the swap crashed in
+``GlobalRouter::addDirtyNet``) and in a plain session alike. The ECO was
+dropped, and the routed database before it stays the engine's final one. A
+swap that keeps the wires (in the DEF, from which the GDS is written) is the
+next thing to try.
 
 The IR drop needs more straps or vias at the register file, which is a change
 of the floorplan stage and a new run; it was not made in this session. The
