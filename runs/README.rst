@@ -3,12 +3,15 @@ Runs
 
 Every flow run that decided something, in order. Slack is at the slow corner
 with the SDC's 5% derates and 27 ps uncertainty; placement runs use ideal
-clocks and the clock-tree runs propagated ones. Hold at placement is before any
-hold repair. Utilization is the standard-cell density of the specification
-(every standard cell, spares and taps in, over the core less the macros). No
-run has been routed in detail yet, so there are no DRC figures. The records in
-``records/`` give the cause and fix of each step, and ``smu_*_place.txt`` and
-``smu_*_cts.txt`` hold the latest reports.
+clocks and the clock-tree runs propagated ones with placement parasitics.
+Routed runs (stage final) give the sign-off command's figures, with its own
+extraction, at SS for setup and at the worst corner for hold. Hold at
+placement is before any hold repair. Utilization is the standard-cell density
+of the specification (every standard cell, spares and taps in, over the core
+less the macros). DRC counts the violations of the sign-off deck. The records
+in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
+``smu_*_cts.txt`` hold the latest placement and tree reports, and
+``smu_*_route.png`` the routed layouts.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +23,8 @@ run has been routed in detail yet, so there are no DRC figures. The records in
      - WNS (ps)
      - TNS (ns)
      - hold (ps)
+     - overflow
+     - DRC
      - cells
      - density
      - SLVT
@@ -30,6 +35,8 @@ run has been routed in detail yet, so there are no DRC figures. The records in
      - -400.9
      - -91.9
      - -4.5
+     - -
+     - -
      - 70,092
      - 54.2%
      - 0%
@@ -39,20 +46,17 @@ run has been routed in detail yet, so there are no DRC figures. The records in
      - first pass-2 retiming
      - -368.8
      - -89.9
-     -
-     -
-     -
      - 0%
+     - -
+     - -
    * - E3
      - engine
      - place
      - SLVT allowed
      - -210.3
      - -26.7
-     -
-     -
-     -
-     -
+     - -
+     - -
    * - E4
      - engine
      - place
@@ -60,17 +64,20 @@ run has been routed in detail yet, so there are no DRC figures. The records in
      - -193.1
      - -30.0
      - -4.4
+     - -
+     - -
      - 68,118
      - 52.7%
      - 20.8%
    * - E4
      - engine
      - clock tree
-     -
      - -169.0
      - -23.8
      - +14.3
      - 74,944
+     - -
+     - -
      - 56.9%
      - 21.6%
    * - T1
@@ -78,10 +85,10 @@ run has been routed in detail yet, so there are no DRC figures. The records in
      - place
      - engine model from its placement
      - -2,411.6
-     -
-     -
      - 33,716
      - 27.9%
+     - -
+     - -
      - 23.2%
    * - T2
      - top
@@ -90,6 +97,8 @@ run has been routed in detail yet, so there are no DRC figures. The records in
      - -273.1
      - -24.3
      - -109.9
+     - -
+     - -
      - 33,212
      - 27.3%
      - 20.2%
@@ -100,17 +109,20 @@ run has been routed in detail yet, so there are no DRC figures. The records in
      - -50.2
      - -1.5
      - -10.3
+     - -
+     - -
      - 62,293
      - 50.3%
      - 20.4%
    * - E5
      - engine
      - clock tree
-     -
      - -4.8
      - -0.013
      - +14.7
      - 69,584
+     - -
+     - -
      - 54.7%
      - 19.6%
    * - T3
@@ -118,11 +130,8 @@ run has been routed in detail yet, so there are no DRC figures. The records in
      - place
      - shared unit in a region
      - failed
-     -
-     -
-     -
-     -
-     -
+     - -
+     - -
    * - E6
      - engine
      - place
@@ -130,6 +139,8 @@ run has been routed in detail yet, so there are no DRC figures. The records in
      - -173.1
      - -11.5
      - -11.2
+     - -
+     - -
      - 65,346
      - 52.8%
      - 20.1%
@@ -140,17 +151,20 @@ run has been routed in detail yet, so there are no DRC figures. The records in
      - -50.2
      - -1.5
      - -10.3
+     - -
+     - -
      - 62,293
      - 50.3%
      - 20.4%
    * - E7
      - engine
      - clock tree
-     -
      - -4.8
      - -0.013
      - +14.7
      - 69,584
+     - -
+     - -
      - 54.7%
      - 19.6%
    * - T7
@@ -160,10 +174,11 @@ run has been routed in detail yet, so there are no DRC figures. The records in
      - -41.2
      - -0.083
      - -132.1
+     - -
+     - -
      - 31,177
      - 19.0%
      - 19.9%
-
    * - E8
      - engine
      - place
@@ -171,17 +186,81 @@ run has been routed in detail yet, so there are no DRC figures. The records in
      - -2.5
      - -0.007
      - -10.3
+     - -
+     - -
      - 62,301
      - 50.3%
      - 20.6%
 
+   * - E9
+     - engine
+     - cts
+     - E8's placement, SRAM clocks on register leaves
+     - -5.7
+     - -0.006
+     - +15.0
+     - -
+     - -
+     - -
+     - 54.7%
+     - 19.3%
+   * - E9
+     - engine
+     - grt
+     - repair after global routing
+     - -36.6
+     - -0.208
+     - +15.0
+     - 0
+     - -
+     - -
+     - 56.1%
+     - -
+   * - E9
+     - engine
+     - final
+     - detailed routing; sign-off parasitics
+     - -28.1
+     - -0.087
+     - +2.6
+     - 0
+     - 0
+     - 67,418
+     - 56.0%
+     - 20.8%
+   * - T8
+     - top
+     - cts
+     - engines as macro sinks of the tree, E9's tree views
+     - -105.1
+     - -9.571
+     - -53.1
+     - -
+     - -
+     - -
+     - 22.6%
+     - 16.2%
+   * - T8
+     - top
+     - final
+     - detailed routing; sign-off parasitics
+     - TOP_SETUP
+     - TOP_TNS
+     - TOP_HOLD
+     - 0
+     - TOP_DRC
+     - 41,621
+     - 24.0%
+     - 15.5%
+
 E7's clock-tree database also went through global routing with no overflow on
-any layer (367,901 um of wire, M2 at 45% usage). The repair after global
-routing (12 minutes) left -13.8 ps of setup on 9 endpoints (TNS -0.08 ns, all
-in the pass-2 lanes) and inserted 161 hold buffers, after which hold was met
-with +15.0 ps. Its detailed routing had 16,401 violations after the first
-iteration (13 minutes on 8 threads, 18 GB) and 1,798 after the second, and had
-not finished when these results were recorded, so no routed figures exist yet.
+any layer (367,901 um of wire, M2 at 45% usage), and its detailed routing was
+stopped unfinished at 1,798 violations when the session ended. E9 repeated the
+route from E8's placement and is the engine's first routed run
+(``records/engine_route.rst``). T8 built the top on E9's clock-tree views and
+was routed with no violation (``records/top_clock_tree.rst``); its sign-off
+run read the views of E9's final database. The T8 clock-tree figures come from
+a timing session of our own on the tree database with placement parasitics.
 
 T3 stopped in detailed placement (DPL-0036 for 129 cells): a placement region
 keeps every other cell out of its rows, so spares and repair buffers that

@@ -8,6 +8,8 @@ flow = "build/flow/orfs/results/asap7/smu_top/base"
 final = "$flow"
 engine = "build/flow/orfs/results/asap7/smu_engine/base"
 engine_views = "build/flow/abstract/6_final"
+# the engine's LEF as the top's layout read it
+engine_lef = "$engine_views"
 
 [files]
 synth = "$flow/1_2_yosys.v"
@@ -25,7 +27,7 @@ sdc = ["flow/sdc/smu_top_shift.sdc"]
 # The row engine, hardened once and placed four times
 [[macro]]
 name = "smu_engine"
-lef = "$engine_views/smu_engine.lef"
+lef = "$engine_lef/smu_engine.lef"
 gds = "$engine/6_final.gds"
 lib = { slow = "$engine_views/smu_engine_slow.lib", typical = "$engine_views/smu_engine_typ.lib", fast = "$engine_views/smu_engine_fast.lib" }
 
@@ -52,12 +54,12 @@ reason = "the flow swaps the flops for scan flops after the floorplan and stitch
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.acknowledge"]
+from = ["u_regs.u_port.request", "u_regs.acknowledge"]
 reason = "the request and acknowledge levels of the four-phase handshake, each through a two-stage smu_sync"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.access_index", "u_regs.access_we", "u_regs.access_wdata", "u_regs.read_data"]
+from = ["u_regs.u_port.access_index", "u_regs.u_port.access_we", "u_regs.u_port.access_wdata", "u_regs.read_data"]
 reason = "loaded before the request rises (read data before the acknowledge rises) and held until the handshake closes. The core reads them only while its synchronized request is high, and the port takes read data only when its synchronized acknowledge arrives"
 
 # Resets

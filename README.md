@@ -8,7 +8,7 @@ one row each, under the top level `smu_top`, which feeds them, holds BF16
 gamma and beta for 4,096 columns and computes the shared reciprocals. The
 design is built in ASAP7 for a 1.1 GHz core clock with 24 SRAM macros.
 
-![Placed smu_engine](runs/smu_engine_place.png)
+![Routed smu_engine](runs/smu_engine_route.png)
 
 The documents are in `doc/`: the specification (`spec.rst`), the port and
 register behaviour (`interface.rst`), the floorplan and power plan
@@ -17,30 +17,44 @@ review (`design_review.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized, placed on their
-floorplans and checked against their constraints; the engine also has its
-clock tree. Nothing is routed yet, so no GDS, sign-off run or hand-off view
-exists. The figures below come from the RTL of commit `b7d6398`; run E8 adds the
-placement-stage setup repair of commit `dc869db`.
+The design is **not signed off**. Both levels have been routed to GDS and have
+had a whole sign-off run in both modes at SS, TT and FF. Neither passes: the
+misses below stand in `signoff/pending` with their figures. The RTL is frozen
+at commit `b7d6398`, and every figure below comes from that RTL with the flow
+scripts of commit `5b853fb` (engine run E9, top run T8, see `runs/`).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| engine setup slack after detailed placement (SS, OCV, uncertainty) | no worse than -45 ps | -2.5 ps (TNS -7 ps, 6 endpoints) | E8 (`runs/smu_engine_place.txt`) |
-| engine setup slack after the clock tree | | -4.8 ps, hold +14.7 ps | E7 (`runs/smu_engine_cts.txt`) |
-| top setup slack after detailed placement | no worse than -45 ps | -41.2 ps (TNS -0.08 ns, 18 endpoints) | T7 (`runs/smu_top_place.txt`) |
+| engine setup slack, SS, func | 0 or better | -28.1 ps (10 endpoints, TNS -0.087 ns) | E9, sign-off |
+| engine hold slack, worst corner | 0 or better | +2.6 ps (FF) | E9, sign-off |
+| engine DRC, LVS, antennas, routing | clean | clean (0 deck violations, 0 router violations) | E9, sign-off |
+| engine IR drop | 1.0% | VDD 2.65%, VSS 1.81% (at the register file) | E9, sign-off |
+| engine clock-pin slew at TT | at most 60 ps | 66.2 ps on 2 of 6,015 pins | E9, sign-off |
+| engine standard-cell density after routing | 56% | 56.0% (8,736 um2) | E9, `make check-layout` |
+| engine power, sustained workload | | 73.6 mW (48.5 mW of it SRAM) | E9, sign-off |
+| top setup slack, SS, func | 0 or better | -163.3 ps (217 endpoints, scan inputs) | T8, sign-off |
+| top hold slack | 0 or better | -63.2 ps (SS), -35.2 ps (FF) | T8, sign-off |
+| top DRC | clean | clean | T8, sign-off |
+| top LVS | clean | 3 shorts into the engines (layout on the engine's clock-tree abstract) | T8, sign-off |
+| top IR drop | 2.0% | VDD 2.93% (inside an engine) | T8, sign-off |
+| top port-register skew | at most 45.5 ps | 63.6 ps (writeback registers) | T8, sign-off |
 | requantizer scale stage slack at SS | at least 500 ps | 570 ps | E7, `make scale-stage-report` |
 | row period, 4,096-element rows | at most 1,040 cycles | 1,025 cycles | testbench `workload` |
 | row period, 256-element rows | stated, 80 cycles in the plan | 70 cycles | testbench `short` |
-| engine standard-cell density (spares and taps in) | 56% | 50.3% placed (E8), 54.7% after the tree (E7) | floorplan check |
-| SLVT share | at most 35% of cells | engine 20.6% (E8), top 19.9% (T7) | |
-| engine cells | 24,000 planned, 48,000 locked | 59,586 synthesized | first synthesis |
+| SLVT share | at most 35% of cells | engine 20.8%, top 15.5% | E9, T8, `make check-layout` |
+| spares | 1.5% of cell area, every flop within 25 um | engine 2.03%, 20.7 um; top 1.72%, 21.2 um | E9, T8, `make check-layout` |
+| engine cells | 24,000 planned, 48,000 locked | 56,734 synthesized (sign-off count) | E9 |
 | channels between engines | at most 10 um | 4.32 um | floorplan |
-| routing layers | engine M1 to M6, top M1 to M7 | as set; not routed | floorplan check |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | `signoff --only mutants` |
-| testbench runs | every run passes | 11 of 11 on RTL and on Yosys's reading of the top | `signoff --only bench` |
-| IR drop | 3% in all, 1.0% engine and 2.0% top | not run | |
-| spares | 1.5% of cell area, every flop within 25 um | 2.18% of the engine's cell area; distance not checked | E7 placement log |
-| setup and hold at SS and FF in both modes, DRC, LVS | clean | not run | |
+| coverage | 90% of lines and branches | engine 99.7% and 99.6%, top 99.8% and 99.7% | `signoff --only coverage` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | engine 30 of 30 and 19 of 20 | E9, sign-off |
+| testbench runs | every run passes | all eleven on the RTL, the synthesized and the final netlist | E9, sign-off |
+
+### RTL freeze
+
+The RTL is frozen at commit `b7d6398`. The routed engine's standard cells
+cover 8,736 um2, 56.0% of its core less the macros, which is the density the
+floorplan asks for, so the engine outline stays at 178.2 by 108.0 um. Later
+RTL changes need a reason from a report, a review or a failing test.
 
 ### Closed
 
@@ -51,25 +65,37 @@ placement-stage setup repair of commit `dc869db`.
 - Full-size RTL of both levels with every unit of the plan and all 24 macros.
 - Self-checking testbench written from the specification: eleven runs,
   including each review finding, each reset alone in mid-traffic and the
-  sustained workload. Mutant check passes.
-- Constraints by mode and interface, early sign-off of both levels passing.
-- A four-state reset simulation in Icarus (`scripts/reset_xcheck.sh`): no
-  handshake output is unknown after reset.
-- Floorplans, power grids, scan (four chains per engine, 6,015 flops) and spare
-  groups with the requantizer cluster, placed at both levels within 5% of the
-  period at SS (engine -2.5 ps, top -41.2 ps).
+  sustained workload. Mutants and coverage pass, and CI runs both.
+- Both levels placed, clock-tree built, routed with no router violation and
+  written to GDS. The engine passes DRC, LVS, antennas, placement, grid,
+  macros, crossings, structure, electrical, parasitics, corners, power and the
+  testbench on its final netlist.
+- The project's own checks, each with a self-test on a damaged input:
+  `make scan-sim` (every chain shifts, passes on the engine's final netlist),
+  `make check-layout` (spares, SLVT share, utilization; both levels pass),
+  `make clock-report`, `make flat-timing`, the floorplan check and the
+  four-state reset check (`scripts/reset_xcheck.sh`).
 
 ### Open
 
-- Hold at the top is still unrepaired (its clocks are ideal at placement),
-  and the scan outputs miss their functional-mode budget by up to 41 ps.
-- Routing, GDS, full sign-off of both levels, flat timing, the B-stepping ECO
-  scripts, IR drop, coverage in CI and RTL freeze are the next work. The
-  pending items stand in `signoff/pending`.
-- Four mutants over all modules and two in control logic survive; they are
-  listed in `runs/records/mutants.rst`.
-- The engine is about 2.5 times the planned cell count, so its outline is
-  178.2 by 108.0 um rather than the plan's 135 by 82 um.
+- Engine setup (-28.1 ps at SS), clock-pin slew at TT and IR drop at the
+  register file. A timing ECO by threshold-voltage swaps met setup in its own
+  timing but changed wires and was dropped (`runs/records/engine_route.rst`).
+- The `rtl` check finds 969 engine registers in the pass-2 lanes unmatched or
+  different from the RTL. The testbench passes on both netlists and the final
+  netlist equals the synthesized one; the cause is not found yet.
+- The top (T8) was laid out on the engine's clock-tree abstract, which gave
+  three shorts into the engines and hold misses against the routed engine. A
+  second pass on the final engine's views is the next run. The top's clock
+  tree is about 1 ns deep, because it starts the register tree after the
+  engines' 450 ps of insertion, and its writeback branch misses the port skew
+  (`runs/records/top_clock_tree.rst`). The scan inputs run 400 um from the
+  north edge to the engines and miss their functional-mode budget.
+- The B-stepping ECO scripts (`eco/`) are being tried on the routed base.
+- Flat timing across the levels and the scan shift simulation of the top's
+  final netlist are listed in `signoff/pending` until they have run.
+- One mutant in control logic survives at the engine, listed in
+  `runs/records/mutants.rst`.
 
 ## Building and testing
 
@@ -84,11 +110,20 @@ the engine through placement with its constraint checks, the floorplan check
 and its self-test on a damaged copy, and early sign-off of both levels. It
 prints a closing line `N passed, N failed`.
 
-Other targets: `make engine-place`, `make engine-cts`, `make top-place` run the
-flow stage by stage with databases saved under `build/flow/`. Each stage keeps
-a stamp with a hash of its inputs, so a fresh checkout reruns only what
-changed. `make engine`, `make top` and `make handoff` (GDS, LEF, Liberty per
-corner, netlist, SPEF, SDC) are written but have not been run.
+Other targets: `make engine-place`, `make engine-cts`, `make engine-route`,
+`make engine`, `make top-place` and `make top` run the flow stage by stage with
+databases saved under `build/flow/`. Each stage keeps a stamp with a hash of
+its inputs, so a fresh checkout reruns only what changed, and `FLOW_smu_engine`
+and `FLOW_smu_top` can put the levels in folders of their own. `make signoff`
+rebuilds both levels from a clean checkout to GDS, writes the engine's views,
+runs the sign-off command on both levels and then the project's scripts and the
+B-stepping ECOs; each step runs even when an earlier one failed. It has not yet
+run in one piece. Its parts took about 2.5 hours for the engine from its
+placement (clock tree 13 minutes, global routing with repair 45, detailed
+routing 69, sign-off 21, on 8 threads) and about 2 hours for the top to GDS
+(80 minutes of it detailed routing on 4 threads) plus 50 minutes of sign-off. `make handoff` writes GDS,
+LEF, Liberty per corner, netlist, SPEF and SDC of both levels; it has not been
+run.
 
 Required tools: the sign-off command `signoff`, which judges every check and
 is the project's only sign-off, OpenROAD with OpenROAD-flow-scripts and its
