@@ -8,7 +8,8 @@ Routed runs (stage final) give the sign-off command's figures, with its own
 extraction, at SS for setup and at the worst corner for hold. Hold at
 placement is before any hold repair. Utilization is the standard-cell density
 of the specification (every standard cell, spares and taps in, over the core
-less the macros). DRC counts the violations of the sign-off deck. The records
+less the macros), and cells count every standard cell, taps and spares in, as
+``make check-layout`` does. DRC counts the violations of the sign-off deck. The records
 in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
 ``smu_*_cts.txt`` hold the latest placement and tree reports, and
 ``smu_*_route.png`` the routed layouts.
@@ -225,7 +226,7 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - +2.6
      - 0
      - 0
-     - 67,418
+     - 70,626
      - 56.0%
      - 20.8%
    * - T8
@@ -244,11 +245,11 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - top
      - final
      - detailed routing; sign-off parasitics
-     - TOP_SETUP
-     - TOP_TNS
-     - TOP_HOLD
+     - -163.3
+     - -13.110
+     - -63.2
      - 0
-     - TOP_DRC
+     - 0
      - 41,621
      - 24.0%
      - 15.5%
