@@ -475,6 +475,14 @@ only guards against overfilled and oversized strips.
      - 3,802
      - 27.3%
      - ``runs/smu_top_place.txt``
+   * - engine, routed (run E9)
+     - 8,736
+     - 56.0%
+     - ``make check-layout``
+   * - top, routed (run T8)
+     - 4,516
+     - 24.0%
+     - ``make check-layout``
 
 Departures from the plan
 ------------------------
@@ -486,6 +494,9 @@ above). The top grows with it to 226.26 by 454.68 um, and its own logic has
 engine column and the strips stand where the plan put them.
 
 The design review (fix of S3) asks for the top's grid to be sized for the four
-engines at their measured power plus 30 mW of SRAM each. No power run of the
-engine has been made, so the M7 straps have not yet been checked against that
-current.
+engines at their measured power plus 30 mW of SRAM each. The engine's own
+sign-off run (E9) gives 73.6 mW on the sustained workload, 48.5 mW of it in
+its SRAMs, and a drop of 2.65% of VDD inside the engine, worst at the register
+file, against its share of 1.0%. The top's run (T8), with each engine loaded
+by that power, gives 2.93%, also worst inside an engine, so the engine's grid
+at the register file is what has to change first.
