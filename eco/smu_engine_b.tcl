@@ -1,0 +1,154 @@
+# B stepping of the engine, metal only
+# The scale rule and the NaN-scale flag are built from spare cells placed in
+# the base. No instance is added, moved or resized: spare inputs leave their
+# tie nets, the registers' D pins move to the new logic, and only the touched
+# nets are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SMU_ROOT)/eco/spare_eco.tcl
+load_design $::env(SMU_ECO_START).odb $::env(SMU_ECO_START).sdc
+
+set block [ord::get_db_block]
+set eco_report [open $::env(REPORTS_DIR)/eco_engine.txt w]
+set eco_is_routed [eco_routed]
+if {$eco_is_routed} {
+  global_route -start_incremental
+}
+eco_spares
+
+# 1. Scale rule
+# The clamped scale x on each block_scale_q D pin gets the carry-in
+# c0 = ovf & (block_max_q >= 0) & (x != 254), rippled through alternating
+# NAND/NOR stages. x == 254 is x[7:1] all ones, because x never reaches 255.
+set scale_regs {}
+set x {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set inst [eco_inst "u_requant/block_scale_q\\\[$bit\\\]"]
+  lappend scale_regs $inst
+  lappend x [eco_pin_net $inst D]
+}
+set max_sign [eco_inst {u_requant/block_max_q\[11\]}]
+set ovf_reg [eco_inst {u_requant/block_ovf_q}]
+set sat_reg [eco_inst {u_requant/block_sat_q}]
+set sign_n [eco_pin_net $max_sign QN]
+set ovf_n [eco_pin_net $ovf_reg QN]
+set sat [eco_pin_net $sat_reg D]
+set anchor [eco_center $scale_regs]
+eco_note [format "eco: scale registers at %.2f %.2f" {*}$anchor]
+
+lassign $x x0 x1 x2 x3 x4 x5 x6 x7
+set n17 [eco_gate NAND2 n17 [list $x1 $x7] $anchor]
+set n23 [eco_gate NAND2 n23 [list $x2 $x3] $anchor]
+set n45 [eco_gate NAND2 n45 [list $x4 $x5] $anchor]
+set n67 [eco_gate NAND2 n67 [list $x6 $x7] $anchor]
+set upper_a [eco_gate NOR2 upper_a [list $n17 $n23] $anchor]
+set upper_b [eco_gate NOR2 upper_b [list $n45 $n67] $anchor]
+set ovf [eco_gate INV ovf [list $ovf_n] $anchor]
+set no_carry [eco_gate NAND2 no_carry [list $ovf $sign_n] $anchor]
+set c0 [eco_gate AOI21 c0 [list $upper_a $upper_b $no_carry] $anchor]
+
+set x1_n [eco_gate INV x1_n [list $x1] $anchor]
+set x3_n [eco_gate INV x3_n [list $x3] $anchor]
+set x5_n [eco_gate INV x5_n [list $x5] $anchor]
+set c1_n [eco_gate NAND2 c1_n [list $c0 $x0] $anchor]
+set c2 [eco_gate NOR2 c2 [list $c1_n $x1_n] $anchor]
+set c3_n [eco_gate NAND2 c3_n [list $c2 $x2] $anchor]
+set c4 [eco_gate NOR2 c4 [list $c3_n $x3_n] $anchor]
+set c5_n [eco_gate NAND2 c5_n [list $c4 $x4] $anchor]
+set c6 [eco_gate NOR2 c6 [list $c5_n $x5_n] $anchor]
+set c7_n [eco_gate NAND2 c7_n [list $c6 $x6] $anchor]
+
+set sum {}
+lappend sum [eco_gate XOR2 s0 [list $x0 $c0] $anchor]
+lappend sum [eco_gate XNOR2 s1 [list $x1 $c1_n] $anchor]
+lappend sum [eco_gate XOR2 s2 [list $x2 $c2] $anchor]
+lappend sum [eco_gate XNOR2 s3 [list $x3 $c3_n] $anchor]
+lappend sum [eco_gate XOR2 s4 [list $x4 $c4] $anchor]
+lappend sum [eco_gate XNOR2 s5 [list $x5 $c5_n] $anchor]
+lappend sum [eco_gate XOR2 s6 [list $x6 $c6] $anchor]
+lappend sum [eco_gate XNOR2 s7 [list $x7 $c7_n] $anchor]
+
+# A raised block is no longer saturated.
+set sat_n [eco_gate INV sat_n [list $sat] $anchor]
+set sat_kept [eco_gate NOR2 sat_kept [list $sat_n $c0] $anchor]
+
+foreach inst $scale_regs net $sum {
+  eco_move_pin $inst D $net
+}
+eco_move_pin $sat_reg D $sat_kept
+
+# 2. NaN-scale flag
+# spare_out = reset_n & beat_valid & (beat_tag[1:0] != 0) & (beat_scale == 0xFF),
+# registered in a spare flop on the free clock next to the pin. The flop
+# holds the complement, so that its QN drives the pin.
+set scale_bits {}
+set scale_n {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set inst [eco_inst "^beat_scale\\\[$bit\\\]"]
+  lappend scale_bits $inst
+  lappend scale_n [eco_pin_net $inst QN]
+}
+set valid_n [eco_pin_net [eco_inst {^beat_valid\$}] QN]
+set tag0_n [eco_pin_net [eco_inst {^beat_tag\[0\]}] QN]
+set tag1_n [eco_pin_net [eco_inst {^beat_tag\[1\]}] QN]
+set reset_n_n [eco_pin_net [eco_inst {^reset_n\$}] QN]
+set west [eco_center $scale_bits]
+eco_note [format "eco: beat_scale registers at %.2f %.2f" {*}$west]
+
+lassign $scale_n s0 s1 s2 s3 s4 s5 s6 s7
+set a01 [eco_gate NOR2 a01 [list $s0 $s1] $west]
+set a23 [eco_gate NOR2 a23 [list $s2 $s3] $west]
+set a45 [eco_gate NOR2 a45 [list $s4 $s5] $west]
+set a67 [eco_gate NOR2 a67 [list $s6 $s7] $west]
+set b03_n [eco_gate NAND2 b03_n [list $a01 $a23] $west]
+set b47_n [eco_gate NAND2 b47_n [list $a45 $a67] $west]
+set all_ones [eco_gate NOR2 all_ones [list $b03_n $b47_n] $west]
+set kept [eco_gate AOI21 kept [list $tag0_n $tag1_n $reset_n_n] $west]
+set flag_n [eco_gate NAND2 flag_n [list $all_ones $kept] $west]
+set flag [eco_gate NOR2 flag [list $flag_n $valid_n] $west]
+
+# The flop: the nearest spare flop to the pin on the ungated clock
+set port [$block findBTerm spare_out]
+set flop [eco_flop [eco_pin_center $port] clk]
+
+set flag_d [eco_gate INV flag_d [list $flag] [smu_inst_center $flop]]
+eco_move_pin $flop D $flag_d
+
+# The pin leaves its tie cell and joins the flop's QN net, which also feeds
+# the next flop of the scan chain.
+set port_net [$port getNet]
+set output [eco_pin_net $flop QN]
+foreach iterm [$port_net getITerms] {
+  eco_note "eco: [[$iterm getInst] getName] leaves spare_out"
+  $iterm disconnect
+}
+$port disconnect
+$port connect $output
+odb::dbNet_destroy $port_net
+lappend eco_touched $output
+
+eco_route $::env(REPORTS_DIR)/eco_engine_drc.rpt
+
+# Timing of the new logic
+set_propagated_clock [all_clocks]
+set scale_ends [get_pins -hierarchical -filter "name == D" *u_requant/block_s*_q*]
+report_checks -corner slow -path_delay max -to $scale_ends -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/eco_engine_timing.rpt
+report_checks -corner slow -path_delay max -to [get_ports spare_out] -format full_clock_expanded -digits 1 \
+  >> $::env(REPORTS_DIR)/eco_engine_timing.rpt
+eco_slack "scale stage (block_scale_q, block_sat_q) at the slow corner" \
+  [find_timing_paths -corner slow -path_delay max -to $scale_ends]
+eco_slack "scale stage through the carry-in at the slow corner" \
+  [find_timing_paths -corner slow -path_delay max -through [get_nets eco_b_c0] -to $scale_ends]
+eco_slack "scale stage hold at the fast corner" \
+  [find_timing_paths -corner fast -path_delay min -to $scale_ends]
+eco_slack "NaN flag into [$flop getName] at the slow corner" \
+  [find_timing_paths -corner slow -path_delay max -to [get_pins [$flop getName]/D]]
+eco_slack "NaN flag hold at the fast corner" \
+  [find_timing_paths -corner fast -path_delay min -to [get_pins [$flop getName]/D]]
+eco_slack "spare_out at the slow corner" \
+  [find_timing_paths -corner slow -path_delay max -to [get_ports spare_out]]
+
+# B database, for the flow's final report and GDS
+close $eco_report
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

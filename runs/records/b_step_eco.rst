@@ -1,0 +1,60 @@
+First tries of the B-stepping ECOs
+==================================
+
+The two B-stepping changes are written as ``eco/b_step.patch`` (RTL, model,
+testbench and case generator) and as the spare-cell scripts
+``eco/smu_engine_b.tcl`` and ``eco/smu_top_b.tcl`` (``eco/README.rst``). With
+the patch applied to a copy of the sources, all eleven testbench runs pass
+(1,025 and 70 row cycles) and the model's 40 unit tests pass. The base RTL
+fails ``rms_small``, ``mixed`` and ``saturate`` against the B cases, so the
+testbench does see the B behaviour.
+
+Engine, on E9's clock-tree database with placement parasitics. The scale rule
+takes 29 spares, 22 of them from the cluster at ``block_scale_q`` and 7 from the
+group next to it, all within 3.2 um. The NaN flag takes 11 gates and the spare
+flop ``spare_g28_flop`` on the ungated clock, 62 um from ``spare_out``.
+
+.. list-table:: Patched paths at SS (setup) and FF (hold), placement parasitics
+   :header-rows: 1
+
+   * - path
+     - setup (ps)
+     - hold (ps)
+   * - scale stage, ``block_max_q`` to ``block_scale_q``
+     - +127.4
+     - +35.2
+   * - NaN flag
+     - +168.1
+     - +173.7
+   * - ``spare_out``
+     - +176.9
+     -
+
+The routed base keeps 542.1 ps on the scale stage, and with the increment
+127.4 ps remain on placement parasitics, so the base's reserve of at least
+500 ps holds the change; the routed figure is still to come. The ``frozen``
+check passes (8 of 8 items). ``equiv`` proves ``block_scale_q``,
+``block_sat_q`` and the flag's flop against the patched RTL; its register
+item fails on the same 20 unused spare flops as the base, and ``rtl`` on the
+same 969 pass-2 registers as the base, so neither comes from the ECO.
+
+Top, on T7's placed database with ideal clocks. The flag's OR into
+``STATUS`` bit 1 takes 29 spares and ``spare_g24_flop``. Setup slack is
++181.1 ps on ``NAN_SCALE`` and +132.2 ps on its read path, and ``equiv`` and
+``rtl`` pass. The ECO'd top against the base netlist fails on
+``u_regs.read_data[1]``, so the proof sees a missing change.
+
+On the routed engine (E9's ``5_route.odb``) the ECO's detailed routing ran over
+the whole die on two threads, 85 minutes for its first iteration (408
+violations), and had not finished when this was written. No routed slack, B
+GDS or XOR exists yet. On a small test block the same sequence let the
+detailed router move vias on nets that the ECO did not touch, which makes V1
+landing pads stick out of M1 pins and would break the XOR on M1. Holding every
+other net as fixed wiring while the ECO nets are routed is the likely fix and
+has not been written.
+
+Open points: the spare flops take the clock of their nearest flop, often a
+gated leaf, so the unused ones stay undecided in ``equiv``; no spares stand
+near the engines' east pins at the top (one OR gate is 52 um from its
+anchor); under the B rule no legal input saturates, so ``SAT_BLOCKS`` stays 0;
+and the ID register keeps revision 0x01 in the B stepping.

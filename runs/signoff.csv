@@ -1,0 +1,15 @@
+name,figure,value
+smu_engine,bench_row_cycles,1025
+smu_engine,bench_row_cycles_256,70
+smu_engine,cell_area_um2,8642.75
+smu_engine,core_area_um2,18632.1
+smu_engine,die_area_um2,19245.6
+smu_engine,excepted_endpoints,0
+smu_engine,exceptions,2
+smu_engine,hold_slack_ns,0.002583
+smu_engine,period_ns,0.909
+smu_engine,power_mw,73.5549
+smu_engine,setup_slack_ns,-0.028108
+smu_engine,synth_cells,56734
+smu_engine,timed_endpoints,25210
+smu_engine,wire_length_um,275549

@@ -1,0 +1,90 @@
+include = "signoff/smu_top.limits.toml"
+name = "smu_top-b"
+design = "eco/smu_top_b.json"
+patience = 2
+
+[vars]
+base = "build/flow/orfs/results/asap7/smu_top/base"
+flow = "build/eco/orfs/results/asap7/smu_top/b_step"
+engine = "build/eco/orfs/results/asap7/smu_engine/b_step"
+engine_views = "build/eco/abstract/smu_engine"
+
+# The B netlist is proved against the patched RTL, synthesized on its own
+# against the B engine's views.
+[files]
+synth = "$flow/1_2_yosys.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
+
+[frozen]
+start = "$base/6_final.odb"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1"]
+reason = "the B stepping is a metal-only respin: spare cells placed in the base are wired on V1 and M2 upwards"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/smu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/smu_top_shift.sdc"]
+
+# The B row engine, hardened once and placed four times
+[[macro]]
+name = "smu_engine"
+lef = "$engine_views/smu_engine.lef"
+gds = "$engine/6_final.gds"
+lib = { slow = "$engine_views/smu_engine_slow.lib", typical = "$engine_views/smu_engine_typ.lib", fast = "$engine_views/smu_engine_fast.lib" }
+
+# Memories inside the engine, for its RTL
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# Gamma/beta store
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches the top's four chains after global placement"
+
+# Register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge"]
+reason = "the request and acknowledge levels of the four-phase handshake, each through a two-stage smu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_index", "u_regs.access_we", "u_regs.access_wdata", "u_regs.read_data"]
+reason = "loaded before the request rises (read data before the acknowledge rises) and held until the handshake closes. The core reads them only while its synchronized request is high, and the port takes read data only when its synchronized acknowledge arrives"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-stage smu_reset_sync in each domain that uses them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers have asynchronous resets, which no ASAP7 scan flop has, so they stay out of the chains and keep their functional structure in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit words, and the two low bits are ignored"
+
+[power]
+workload = "+test=workload +cases=build/eco/sources/tests/cases/"

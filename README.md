@@ -71,7 +71,8 @@ RTL changes need a reason from a report, a review or a failing test.
   macros, crossings, structure, electrical, parasitics, corners, power and the
   testbench on its final netlist.
 - The project's own checks, each with a self-test on a damaged input:
-  `make scan-sim` (every chain shifts, passes on the engine's final netlist),
+  `make scan-sim` (every chain shifts; all 24 chains pass on both final
+  netlists),
   `make check-layout` (spares, SLVT share, utilization; both levels pass),
   `make clock-report`, `make flat-timing`, the floorplan check and the
   four-state reset check (`scripts/reset_xcheck.sh`).
@@ -91,13 +92,23 @@ RTL changes need a reason from a report, a review or a failing test.
   engines' 450 ps of insertion, and its writeback branch misses the port skew
   (`runs/records/top_clock_tree.rst`). The scan inputs run 400 um from the
   north edge to the engines and miss their functional-mode budget.
-- The B-stepping ECO scripts (`eco/`) are being tried on the routed base.
-- Flat timing across the levels and the scan shift simulation of the top's
-  final netlist are listed in `signoff/pending` until they have run.
+- The B-stepping ECO scripts (`eco/`) are written and tried on the placed
+  databases: the patched scale stage keeps +127.4 ps of setup at SS on
+  placement parasitics, the patched RTL passes every testbench run, and the
+  proofs hold for the changed registers. Their routed run on the engine had
+  not finished, so no B GDS, routed slack or XOR exists yet, and the router
+  may move vias of untouched nets, which the M1 XOR would catch
+  (`runs/records/b_step_eco.rst`).
+- Flat timing across the levels (`make flat-timing`) misses setup by 173.9 ps
+  at SS and hold by 127.5 ps (SS) and 68.8 ps (FF), all on paths across the
+  engine boundary; inside the engines it agrees with the engine's own run.
 - One mutant in control logic survives at the engine, listed in
   `runs/records/mutants.rst`.
 
 ## Building and testing
+
+Excerpts of the last reports are in `runs/`: `smu_top_signoff.txt`,
+`smu_engine_signoff.txt`, `clock_report.txt` and `project_checks.txt`.
 
 The test command is
 
