@@ -29,8 +29,10 @@ covers it. Test names are the testbench runs (``+test=NAME``) listed in
        least 500 ps of setup slack at SS, and a cluster of at least 30 logic
        spares (eight or more XOR/XNOR) stands within 10 um of the scale
        register.
-     - ``saturate``; the scale stage's slack in the placed timing report; the
-       B-stepping ECO script on the first routed database
+     - ``saturate``; the scale stage's slack (570 ps placed, 542 ps routed);
+       ``eco/smu_engine_b.tcl``, which builds the increment from 29 spares
+       within 3.2 um and keeps +127.4 ps at SS on the placed database; its
+       run on the routed database has not finished
    * - R2
      - Pass 2 reads a bank, ``wb_ready`` falls and the registered stall
        freezes the register after the bank one cycle later. The macro drives
