@@ -38,12 +38,12 @@ scripts of commit `5b853fb` (engine run E9, top run T8, see `runs/`).
 | top LVS | clean | 3 shorts into the engines (layout on the engine's clock-tree abstract) | T8, sign-off |
 | top IR drop | 2.0% | VDD 2.93% (inside an engine) | T8, sign-off |
 | top port-register skew | at most 45.5 ps | 63.6 ps (writeback registers) | T8, sign-off |
-| requantizer scale stage slack at SS | at least 500 ps | 570 ps | E7, `make scale-stage-report` |
+| requantizer scale stage slack at SS | at least 500 ps | 542.1 ps routed; 127.4 ps left with the B increment (placed) | E9, `eco/smu_engine_b.tcl` |
 | row period, 4,096-element rows | at most 1,040 cycles | 1,025 cycles | testbench `workload` |
 | row period, 256-element rows | stated, 80 cycles in the plan | 70 cycles | testbench `short` |
 | SLVT share | at most 35% of cells | engine 20.8%, top 15.5% | E9, T8, `make check-layout` |
 | spares | 1.5% of cell area, every flop within 25 um | engine 2.03%, 20.7 um; top 1.72%, 21.2 um | E9, T8, `make check-layout` |
-| engine cells | 24,000 planned, 48,000 locked | 56,734 synthesized (sign-off count) | E9 |
+| engine cells | 24,000 planned; the size check allows 1.5 times the locked 48,000 | 56,734 synthesized, size passes | E9, sign-off |
 | channels between engines | at most 10 um | 4.32 um | floorplan |
 | coverage | 90% of lines and branches | engine 99.7% and 99.6%, top 99.8% and 99.7% | `signoff --only coverage` |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | engine 30 of 30 and 19 of 20 | E9, sign-off |
