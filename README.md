@@ -27,7 +27,7 @@ scripts of commit `5b853fb` (engine run E9, top run T8, see `runs/`).
 | --- | --- | --- | --- |
 | engine setup slack, SS, func | 0 or better | -28.1 ps (10 endpoints, TNS -0.087 ns) | E9, sign-off |
 | engine hold slack, worst corner | 0 or better | +2.6 ps (FF) | E9, sign-off |
-| engine DRC, LVS, antennas, routing | clean | clean (0 deck violations, 0 router violations) | E9, sign-off |
+| engine DRC, LVS, routing | clean | clean (0 deck violations, 0 router violations); ASAP7 has no antenna rules | E9, sign-off |
 | engine IR drop | 1.0% | VDD 2.65%, VSS 1.81% (at the register file) | E9, sign-off |
 | engine clock-pin slew at TT | at most 60 ps | 66.2 ps on 2 of 6,015 pins | E9, sign-off |
 | engine standard-cell density after routing | 56% | 56.0% (8,736 um2) | E9, `make check-layout` |
@@ -67,7 +67,7 @@ RTL changes need a reason from a report, a review or a failing test.
   including each review finding, each reset alone in mid-traffic and the
   sustained workload. Mutants and coverage pass, and CI runs both.
 - Both levels placed, clock-tree built, routed with no router violation and
-  written to GDS. The engine passes DRC, LVS, antennas, placement, grid,
+  written to GDS. The engine passes DRC, LVS, routing, placement, grid,
   macros, crossings, structure, electrical, parasitics, corners, power and the
   testbench on its final netlist.
 - The project's own checks, each with a self-test on a damaged input:
@@ -85,6 +85,9 @@ RTL changes need a reason from a report, a review or a failing test.
 - The `rtl` check finds 969 engine registers in the pass-2 lanes unmatched or
   different from the RTL. The testbench passes on both netlists and the final
   netlist equals the synthesized one; the cause is not found yet.
+- `equiv` leaves 20 of the engine's 36 spare scan flops undecided. The spare
+  script gives each spare flop the clock of its nearest flop, often a gated
+  leaf, and the flops have no counterpart in the synthesized netlist.
 - The top (T8) was laid out on the engine's clock-tree abstract, which gave
   three shorts into the engines and hold misses against the routed engine. A
   second pass on the final engine's views is the next run. The top's clock
@@ -104,6 +107,13 @@ RTL changes need a reason from a report, a review or a failing test.
   engine boundary; inside the engines it agrees with the engine's own run.
 - One mutant in control logic survives at the engine, listed in
   `runs/records/mutants.rst`.
+- Weaknesses found and not yet mended: the top has no spare cells near the
+  engines' east pins (an OR gate of the B stepping's NaN flag stands 52 um from
+  its anchor); under the B scale rule no legal input saturates, so the
+  `saturate` run no longer exercises `SAT_BLOCKS` in the B stepping; the ID
+  register keeps revision 0x01 in the B stepping; the reading of the sticky
+  NaN flag (each engine pulses `spare_out`, the top holds a sticky bit that a
+  write of 1 clears) is our own.
 
 ## Building and testing
 
