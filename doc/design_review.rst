@@ -31,8 +31,8 @@ covers it. Test names are the testbench runs (``+test=NAME``) listed in
        register.
      - ``saturate``; the scale stage's slack (570 ps placed, 542 ps routed);
        ``eco/smu_engine_b.tcl``, which builds the increment from 29 spares
-       within 3.2 um and keeps +127.4 ps at SS on the placed database; its
-       run on the routed database has not finished
+       within 3.2 um and keeps +104.0 ps at SS on the routed database with
+       global-route parasitics; its detailed routing has not finished
    * - R2
      - Pass 2 reads a bank, ``wb_ready`` falls and the registered stall
        freezes the register after the bank one cycle later. The macro drives

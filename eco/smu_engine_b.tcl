@@ -150,5 +150,8 @@ eco_slack "spare_out at the slow corner" \
 
 # B database, for the flow's final report and GDS
 close $eco_report
+if {[info exists ::env(SMU_ECO_GLOBAL_ONLY)] && $::env(SMU_ECO_GLOBAL_ONLY)} {
+  exit
+}
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

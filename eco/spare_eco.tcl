@@ -231,6 +231,12 @@ proc eco_route {drc_report} {
     }
   }
   global_route -end_incremental
+  # A first look at the patched paths before the long detailed route
+  if {[info exists ::env(SMU_ECO_GLOBAL_ONLY)] && $::env(SMU_ECO_GLOBAL_ONLY)} {
+    eco_note "eco: timing from global routing, detailed routing left out"
+    estimate_parasitics -global_routing
+    return
+  }
   set route_args {}
   append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1

@@ -44,10 +44,30 @@ Top, on T7's placed database with ideal clocks. The flag's OR into
 ``rtl`` pass. The ECO'd top against the base netlist fails on
 ``u_regs.read_data[1]``, so the proof sees a missing change.
 
-On the routed engine (E9's ``5_route.odb``) the ECO's detailed routing ran over
-the whole die on two threads, 85 minutes for its first iteration (408
-violations), and had not finished when this was written. No routed slack, B
-GDS or XOR exists yet. On a small test block the same sequence let the
+On E9's final database the ECO used the same 40 spares and rewired 81 nets,
+40 of them new. With the new nets on global routes and the rest estimated the
+same way (``SMU_ECO_GLOBAL_ONLY=1``, no detailed routing), the patched paths
+read:
+
+.. list-table:: Patched paths on the routed engine, global-route parasitics
+   :header-rows: 1
+
+   * - path
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - scale stage, through the carry-in
+     - +104.0
+     - +35.5
+   * - NaN flag into ``spare_g28_flop``
+     - +209.2
+     - +157.7
+   * - ``spare_out``
+     - +172.7
+     -
+
+A run with detailed routing, on E9's ``5_route.odb`` and two threads, spent
+85 minutes on its first iteration (408 violations) and was stopped at the
+end of the session in its second (351), so no B GDS or XOR exists yet. On a small test block the same sequence let the
 detailed router move vias on nets that the ECO did not touch, which makes V1
 landing pads stick out of M1 pins and would break the XOR on M1. Holding every
 other net as fixed wiring while the ECO nets are routed is the likely fix and

@@ -38,7 +38,7 @@ scripts of commit `5b853fb` (engine run E9, top run T8, see `runs/`).
 | top LVS | clean | 3 shorts into the engines (layout on the engine's clock-tree abstract) | T8, sign-off |
 | top IR drop | 2.0% | VDD 2.93% (inside an engine) | T8, sign-off |
 | top port-register skew | at most 45.5 ps | 63.6 ps (writeback registers) | T8, sign-off |
-| requantizer scale stage slack at SS | at least 500 ps | 542.1 ps routed; 127.4 ps left with the B increment (placed) | E9, `eco/smu_engine_b.tcl` |
+| requantizer scale stage slack at SS | at least 500 ps | 542.1 ps routed; 104.0 ps left with the B increment (global-route parasitics) | E9, `eco/smu_engine_b.tcl` |
 | row period, 4,096-element rows | at most 1,040 cycles | 1,025 cycles | testbench `workload` |
 | row period, 256-element rows | stated, 80 cycles in the plan | 70 cycles | testbench `short` |
 | SLVT share | at most 35% of cells | engine 20.8%, top 15.5% | E9, T8, `make check-layout` |
@@ -95,12 +95,12 @@ RTL changes need a reason from a report, a review or a failing test.
   engines' 450 ps of insertion, and its writeback branch misses the port skew
   (`runs/records/top_clock_tree.rst`). The scan inputs run 400 um from the
   north edge to the engines and miss their functional-mode budget.
-- The B-stepping ECO scripts (`eco/`) are written and tried on the placed
-  databases: the patched scale stage keeps +127.4 ps of setup at SS on
-  placement parasitics, the patched RTL passes every testbench run, and the
-  proofs hold for the changed registers. Their routed run on the engine had
-  not finished, so no B GDS, routed slack or XOR exists yet, and the router
-  may move vias of untouched nets, which the M1 XOR would catch
+- The B-stepping ECO scripts (`eco/`) are written and tried. On the routed
+  engine the patched scale stage keeps +104.0 ps of setup at SS with
+  global-route parasitics, the patched RTL passes every testbench run, and
+  the proofs hold for the changed registers (on the placed database). The
+  ECO's detailed routing did not finish, so no B GDS or XOR exists yet, and
+  the router may move vias of untouched nets, which the M1 XOR would catch
   (`runs/records/b_step_eco.rst`).
 - Flat timing across the levels (`make flat-timing`) misses setup by 173.9 ps
   at SS and hold by 127.5 ps (SS) and 68.8 ps (FF), all on paths across the
