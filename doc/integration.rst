@@ -217,13 +217,16 @@ The ``shift`` constraints are not part of the hand-off and are taken from
 Not yet delivered
 -----------------
 
-No level has been routed or signed off, and no hand-off view has been
-produced yet. The engine has been run through clock tree synthesis and the top
-through placement, and both still miss setup at the slow corner
-(``runs/smu_engine_cts.txt`` and ``runs/smu_top_place.txt``). The top's
-placement was made on an outline 10.8 um narrower than the present one. No
-power, IR-drop, DRC or LVS run has been made. Sign-off has only been run
-early, on the constraints and tap cells.
+Both levels have been routed to GDS and have had a whole sign-off run, and
+neither is signed off. The engine misses setup by 28.1 ps at the slow corner,
+the clock-pin slew limit on two pins and its share of the IR drop at its
+register file. The top was laid out on the engine's clock-tree views, which
+left three shorts into the engines and hold misses at the boundary, and it
+misses setup on its scan inputs and the port skew of its writeback
+registers. The misses and their figures are listed in the README and in
+``signoff/pending``. ``make handoff`` has not been run, so no hand-off view
+exists yet.
 
-The outline is provisional. The engine's size is to be set at RTL freeze from
-its routed cell area, and the top's height and width follow from it.
+The engine's outline is set at RTL freeze: its routed standard cells fill
+56.0% of the core less the macros, so it stays at 178.2 by 108.0 um, and the
+top's height and width follow from it.
