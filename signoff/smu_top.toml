@@ -55,7 +55,8 @@ reason = "the flow swaps the flops for scan flops after the floorplan and stitch
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_port.request", "u_regs.acknowledge"]
-reason = "the request and acknowledge levels of the four-phase handshake, each through a two-stage smu_sync"
+gated_by = ["u_reset.register_rst_n"]
+reason = "the request and acknowledge levels of the four-phase handshake, each through a two-stage smu_sync. The core side's synchronizer is cleared by the register block's reset, which is released 20 clk edges after the core's own"
 
 [[crossing]]
 scheme = "qualified"
