@@ -125,11 +125,12 @@ The test command is
     make ci
 
 which `.ci/run` calls on every landing. It runs the model's unit tests, the
-four-state reset check, the
-function checks of sign-off (lock, design description, testbench and mutants),
-the engine through placement with its constraint checks, the floorplan check
-and its self-test on a damaged copy, and early sign-off of both levels. It
-prints a closing line `N passed, N failed`.
+four-state reset check, the function checks of sign-off (lock, design
+description, testbench, mutants and coverage), the engine through placement
+with its constraint checks, the floorplan check and its self-test on a damaged
+copy, and early sign-off of both levels. It prints a closing line
+`N passed, N failed`. In a fresh clone with an empty HOME it passed (10
+passed, 0 failed) in about 20 minutes at commit `7e504ae`.
 
 Other targets: `make engine-place`, `make engine-cts`, `make engine-route`,
 `make engine`, `make top-place` and `make top` run the flow stage by stage with
