@@ -403,14 +403,14 @@ eco-top: eco-engine
 	@grep "^eco:" $(ECO)/orfs/reports/asap7/smu_top/b_step/eco_top.txt
 
 # Every layer but V1 and M2 upwards must be equal in the base and B GDS.
+eco_xor = klayout -b -r eco/gds_xor.py -rd base=$(call ORFS_RESULTS,$(1))/6_final.gds \
+  -rd respin=$(call ECO_RESULTS,$(1))/6_final.gds -rd out=$(ECO)/$(1)_xor.gds > $(ECO)/$(1)_xor.log 2>&1
 eco-xor:
 	@status=0; \
-	for level in smu_engine smu_top; do \
-	  klayout -b -r eco/gds_xor.py -rd base=$(call ORFS_RESULTS,$$level)/6_final.gds \
-	    -rd respin=$(call ECO_RESULTS,$$level)/6_final.gds -rd out=$(ECO)/$${level}_xor.gds \
-	    > $(ECO)/$${level}_xor.log 2>&1 || status=1; \
-	  tail -2 $(ECO)/$${level}_xor.log; \
-	done; \
+	$(call eco_xor,smu_engine) || status=1; \
+	tail -2 $(ECO)/smu_engine_xor.log; \
+	$(call eco_xor,smu_top) || status=1; \
+	tail -2 $(ECO)/smu_top_xor.log; \
 	exit $$status
 
 # The XOR must pass on the base against itself and fail with one cell moved.
