@@ -13,3 +13,18 @@ smu_engine,setup_slack_ns,-0.028108
 smu_engine,synth_cells,56734
 smu_engine,timed_endpoints,25210
 smu_engine,wire_length_um,275549
+smu_top,bench_row_cycles,1025
+smu_top,bench_row_cycles_256,70
+smu_top,cell_area_um2,4311.55
+smu_top,core_area_um2,101410
+smu_top,die_area_um2,102876
+smu_top,excepted_endpoints,672
+smu_top,exceptions,18
+smu_top,hold_slack_ns,-0.063214
+smu_top,max_delays_ns,0.909
+smu_top,period_ns,0.909
+smu_top,power_mw,351.673
+smu_top,setup_slack_ns,-0.163335
+smu_top,synth_cells,22971
+smu_top,timed_endpoints,18554
+smu_top,wire_length_um,398403
