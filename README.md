@@ -18,8 +18,9 @@ review (`design_review.rst`). Run records are in `runs/`.
 ## Status
 
 The design is **not signed off**. Both levels have been routed to GDS and have
-had a whole sign-off run in both modes at SS, TT and FF. Neither passes: the
-misses below stand in `signoff/pending` with their figures. The RTL is frozen
+had a whole sign-off run in both modes at SS, TT and FF, recorded in
+`runs/signoff.csv`. Both are OPEN: every miss stands in `signoff/pending` with
+its figure. The RTL is frozen
 at commit `b7d6398`, and every figure below comes from that RTL with the flow
 scripts of commit `5b853fb` (engine run E9, top run T8, see `runs/`).
 
@@ -69,6 +70,8 @@ RTL changes need a reason from a report, a review or a failing test.
 - Both levels placed, clock-tree built, routed with no router violation and
   written to GDS. The engine passes DRC, LVS, routing, placement, grid,
   macros, crossings, structure, electrical, parasitics, corners, power and the
+  testbench on its final netlist. The top passes DRC, routing, placement,
+  grid, crossings, structure, equiv, rtl, parasitics, corners, power and the
   testbench on its final netlist.
 - The project's own checks, each with a self-test on a damaged input:
   `make scan-sim` (every chain shifts; all 24 chains pass on both final
