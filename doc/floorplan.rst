@@ -22,16 +22,24 @@ Outline
 ~~~~~~~
 
 The engine is 178.2 by 108.0 um, with a core of 176.04 by 105.84 um (392
-rows). This is larger than the plan's outline of about 135 by 82 um, because
-the plan estimated 24,000 cells for the engine and the first synthesis of the
-RTL gave 59,586 cells (5,565 flops) and 7,320 um2 at 909 ps in the slow corner.
-In the plan's outline these cells alone would fill 97% of the area that the
-macros leave free. ``LANES`` cannot be lowered to make up the difference. A
-4,096-element row must pass in 1,040 cycles, which needs four elements a
-cycle, and the 176-bit stream carries exactly four elements in each 44-bit
-slot. The outline keeps the plan's proportions and is 1.32 times the plan in
-each direction, rounded to whole pitches of the 5.4 um power straps (33 by
-20).
+rows). The plan's outline of about 135 by 82 um assumed 24,000 cells for the
+engine. The first synthesis of the RTL, at four lanes, gave 59,586 cells (5,565
+flops) and 7,320 um2 at 909 ps in the slow corner, which in the plan's outline
+would fill 97% of the area that the macros leave free. With the top's 23,680
+cells the unit would have about 4 x 59,586 + 23,680 = 262,000 cells against
+the plan's 110,000.
+
+``LANES`` was therefore lowered to 2. Each engine now takes two elements a
+cycle and the unit eight, so a 4,096-element row passes in about 2,080 cycles.
+The 176-bit stream still carries four elements in each 44-bit slot, and each
+engine takes its slot as two engine beats. Even if the engine shrank in
+proportion to its lanes, the unit would have about 4 x 29,800 + 23,680 =
+143,000 cells, at least 30% above the plan, so two lanes is the nearest value
+in the range and not an exact fit.
+
+The outline is derived from the two-lane netlist. It keeps the plan's
+proportions and is 1.32 times the plan in each direction, rounded to whole
+pitches of the 5.4 um power straps (33 by 20).
 
 .. list-table:: Cell area of the engine before placement
    :header-rows: 1
@@ -488,10 +496,11 @@ Departures from the plan
 ------------------------
 
 The engine is 178.2 by 108.0 um instead of about 135 by 82 um, because the RTL
-has about 60,000 cells against the plan's 24,000 (see the engine's outline
-above). The top grows with it to 226.26 by 454.68 um, and its own logic has
-23,680 cells against the plan's 14,000. The row banks, the register file, the
-engine column and the strips stand where the plan put them.
+has far more cells than the plan's 24,000, about 60,000 at four lanes and still
+more than the plan at two (see the engine's outline above). The top grows with
+it to 226.26 by 454.68 um, and its own logic has 23,680 cells against the
+plan's 14,000. The row banks, the register file, the engine column and the
+strips stand where the plan put them.
 
 The design review (fix of S3) asks for the top's grid to be sized for the four
 engines at their measured power plus 30 mW of SRAM each. The engine's own

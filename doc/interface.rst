@@ -2,7 +2,7 @@ Quelea-SMU interface
 ====================
 
 This is what is seen at the ports and registers of ``smu_top``. The stream
-layout, the arithmetic and the row timing are in :doc:`spec`.
+layout, the arithmetic and the row timing are in the specification.
 
 Ports
 -----
@@ -141,14 +141,29 @@ Streams
 
 Both streams transfer a beat on a rising ``clk`` edge at which valid and ready
 are both high. The drain keeps ``drn_valid`` and ``drn_data`` stable until the
-transfer, and the unit does the same with ``wb_valid`` and ``wb_data``. The unit
-may take a beat at any rate up to one a cycle. ``drn_ready`` is low while pass 1 of a group would overtake pass 2 of the
-group two before it in the same row buffer (at the start of a group, and in
-the middle of one while the writeback port stalls), while a load beat waits for earlier groups
-to finish, and in reset. ``wb_ready`` may be low for any number of cycles. The
-unit then holds its output, stalls pass 2 and, once both row buffers are full,
-stops taking beats. With ``wb_ready`` high and beats offered back to back, the
-unit sustains one 4,096-element group every 1,040 cycles or less.
+transfer, and the unit does the same with ``wb_valid`` and ``wb_data``.
+
+Each engine takes two elements a cycle, so a drain beat of four elements a slot
+occupies the engines for two cycles. In steady state the unit therefore takes
+at most one group beat every two cycles. A load beat is taken in one cycle.
+``drn_ready`` is also low while pass 1 of a group would overtake pass 2 of the
+group two before it in the same row buffer (at the start of a group, and in the
+middle of one while the writeback port stalls), while a load beat waits for
+earlier groups to finish, and in reset.
+
+The unit gathers two cycles of engine output into each writeback beat, so
+``wb_valid`` is high at most every other cycle in steady state. A beat is
+offered only when both of its halves are complete, and it is always
+transferred whole. If ``wb_ready`` falls after the first half of a beat has
+been produced, nothing is sent until the second half is present as well and
+``wb_ready`` is high. The gaps are not guaranteed, because complete beats held
+during a stall may leave in consecutive cycles.
+
+``wb_ready`` may be low for any number of cycles. The unit then holds its
+output, stalls pass 2 and, once both row buffers are full, stops taking beats.
+With ``wb_ready`` high and beats offered back to back, the unit sustains one
+4,096-element group every 2,080 cycles or less, which is eight elements a
+cycle. Shorter groups take the periods given in the specification.
 
 Output beats leave in the order of the input groups, and within a group in
 column order. A group's first output beat leaves after its last input beat.
@@ -185,8 +200,9 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x534D0104
-     - unit code 0x534D, revision 0x01, ``LANES`` in bits 7:0
+     - 0x534D0102
+     - unit code 0x534D in bits 31:16, revision in bits 15:8 (0x01), ``LANES``
+       (2) in bits 7:0
    * - 0x0004
      - ``EPSILON``
      - RW
@@ -213,6 +229,10 @@ Registers
 
 Other addresses read as zero and ignore writes. Writes to read-only registers
 are ignored, except as stated.
+
+The revision field of ``ID`` is driven from tie cells that a metal-only change
+on V1 and M2 can swap, so that a stepping made that way reads its own revision.
+The base reads 0x01 and the B stepping reads 0x02 (``ID`` = 0x534D0202).
 
 Requests that meet
 ------------------

@@ -6,17 +6,21 @@ RMSNorm and returns MXFP8. It runs on the core clock ``clk`` at 1.1 GHz (the
 8.8 Gb/s HBM3E pin rate divided by eight, a 909 ps period) in ASAP7. Four
 hardened row engines (``smu_engine``) work in lockstep, one row each, under the
 top level ``smu_top``, which feeds them, holds gamma and beta, computes the
-shared reciprocals and merges their outputs.
+shared reciprocals and merges their outputs. Each engine takes two elements a
+cycle, so the unit sustains eight elements a cycle.
 
 This document is the reference for the RTL, the reference model
 (``model/smu_model.py``) and the testbench. Where it gives an algorithm as code,
 the code is exact: every shift truncates toward minus infinity unless it says
 otherwise, and every width is the one given. Port-level behaviour, the register
-map and resets are in :doc:`interface`.
+map and resets are in the interface document.
 
 The sizing parameter is ``LANES`` (elements per engine per cycle, package
-``smu_pkg``). It is 4 in this revision and may be set from 2 to 8. Figures below
-are for ``LANES = 4`` unless a formula is given.
+``smu_pkg``). It is 2 in this revision and may be set from 2 to 8, with the
+throughput in proportion. Figures below are for ``LANES = 2`` unless a formula
+is given. The widths that the ports and the gamma/beta store fix do not follow
+``LANES``: the stream slot is 44 bits, the stream beat 176 bits, and the load
+beat and the store word carry 128 bits of gamma and beta.
 
 Formats
 -------
@@ -46,18 +50,19 @@ The stream
 ----------
 
 The drain and writeback streams are 176 bits wide and carry four row slots of
-``8*LANES + 12`` bits (44 bits). Slot ``s`` is ``data[44*s +: 44]``.
+44 bits, one for each engine. Slot ``s`` is ``data[44*s +: 44]``. A slot always
+holds four elements, whatever ``LANES`` is.
 
 .. list-table:: Row slot
    :header-rows: 1
 
    * - bits of the slot
      - field
-   * - ``[8*LANES-1:0]``
+   * - ``[31:0]``
      - elements, element ``j`` in ``[8*j +: 8]`` at column ``c + j``
-   * - ``[8*LANES+7:8*LANES]``
+   * - ``[39:32]``
      - block scale (E8M0)
-   * - ``[8*LANES+11:8*LANES+8]``
+   * - ``[43:40]``
      - tag
 
 .. list-table:: Tag
@@ -77,7 +82,7 @@ beat with ``first`` set to the beat with ``last`` set. All slots of a beat are
 at the same column, so the four rows of a group have the same length, and every
 slot carries the same ``first`` and ``last`` bits, empty slots included. A
 slot's kind is constant through the group. A row of ``n`` elements takes
-``n / LANES`` beats (eight beats per block), and ``first`` and ``last`` are
+``n / 4`` beats (eight beats per block), and ``first`` and ``last`` are
 never set on one row beat.
 
 A beat whose slot 0 tag has both ``first`` and ``last`` set is a load beat. Its
@@ -88,13 +93,59 @@ takes gamma from bits ``[32*j+31:32*j+16]`` of the 128 and beta from bits
 ``[32*j+15:32*j]``. Other slots' tags of a load beat are not read. A load beat
 is legal only between groups. One that arrives after a group's first beat and
 before its last is dropped and sets ``STATUS.LOAD_IN_GROUP`` (see
-:doc:`interface`). A legal load applies to every row after it in the stream and
+the interface document). A legal load applies to every row after it in the stream and
 to none before it.
 
 The writeback stream has the same layout. Each output slot carries its row's
 tag unchanged, the output elements of its columns and the E8M0 scale of the
 output block that those elements belong to. An empty slot is returned with
 elements and scale zero. No load beat is ever written back.
+
+Engine beats
+~~~~~~~~~~~~
+
+An engine takes ``LANES`` elements a cycle, so the distributor issues each
+slot to its engine as two engine beats, elements 0 and 1 first and then 2 and
+3. Both halves carry the slot's scale and kind. The row's ``first`` mark goes
+on the first half only and its ``last`` mark on the second half only, so that
+the engine sees the row start once and end once. A ``first`` on both halves
+would restart the row at the second half and drop elements 0 and 1 from its
+statistics (a softmax row of 448 followed by 31 ones would then be normalized
+without its maximum), and a ``last`` on both would send the statistics twice
+and swap the buffers twice. An ``n``-element row is ``n / LANES`` engine beats,
+a block is 16 and a 4,096-element row 2,048. Beat counts in the engines and the
+top are 12 bits wide, and block and word positions are taken from the beats per
+block (16) and per bank word (4).
+
+The split row keeps its marks as follows, for a row of eight stream beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream beat
+     - tag of the slot
+     - first half
+     - second half
+   * - 0
+     - ``first``
+     - ``first``
+     - none
+   * - 1 to 6
+     - none
+     - none
+     - none
+   * - 7
+     - ``last``
+     - none
+     - ``last``
+
+Because an engine beat takes a cycle, the drain port accepts at most one
+stream beat every two cycles in steady state. On the way out the writeback port
+gathers two consecutive output half slots of every engine into one 176-bit
+beat, so ``wb_valid`` is high at most every other cycle in steady state. A
+writeback beat is offered only once both of its halves are present, and it is
+taken whole, so ``wb_ready`` falling between the two halves delays the beat and
+never splits it. Load beats are not split. Each is taken in one cycle between groups.
 
 Operation
 ---------
@@ -125,6 +176,11 @@ Softmax works in the base-2 domain. For each element
 
 A NaN element or an element of a NaN block counts as zero here and in every sum
 below, and sets the row's NaN flag.
+
+Every formula below that works "for each beat" takes one engine beat of
+``LANES`` elements (two consecutive columns) at a time, not a stream beat. The
+truncations of the realigning sums depend on this grouping, so another value
+of ``LANES`` gives slightly different sums.
 
 The running maximum is kept as an element and its block scale, compared without
 dequantizing: two non-zero elements are ordered by sign, then by ``mexp``, then
@@ -187,8 +243,8 @@ taken at ``x' = x * 2^-Q``, which is below 2 in magnitude::
 bits, and so does the unsigned sum of squares. For each beat, with
 ``d = Q_beat - Q_prev``::
 
-    SUM'   = (SUM >> d if d < 32 else (-1 if SUM < 0 else 0)) + xa0 + xa1 + xa2 + xa3
-    SUMSQ  = carry-save as above, shifted by 2*d (zero when 2*d >= 32), T = sq0 + ... + sq3
+    SUM'   = (SUM >> d if d < 32 else (-1 if SUM < 0 else 0)) + xa0 + xa1
+    SUMSQ  = carry-save as above, shifted by 2*d (zero when 2*d >= 32), T = sq0 + sq1
 
 The sums keep 18 fraction bits of ``x'``, so the variance of a row whose values
 share a large common offset and spread by less than about 2^-7 of its maximum
@@ -250,7 +306,7 @@ ROMs in the RTL, generated from these formulas by ``model/gen_tables.py``.
 
 For each engine the unit computes a mean (a signed 32-bit integer in units of
 2^-18 of ``x'``) and a factor. ``INVB[B] = 2^30 // B`` for ``B`` = 1 to 128
-is a table. ``EPSILON`` is the FP32 register of :doc:`interface`, read when the
+is a table. ``EPSILON`` is the FP32 register of the interface document, read when the
 unit takes the engine's statistics. Its sign is ignored, and an exponent field
 of 0 or 255 reads as zero. Float addition of two positive values aligns the
 smaller significand to the larger exponent with truncation (``>> d``, zero when
@@ -323,8 +379,8 @@ operand with the larger ``(e, m)`` is ``big`` (``y`` on a tie), and
 Requantizer
 -----------
 
-Output values are collected a block (32 elements, eight beats) at a time in a
-block buffer, while the block before is rounded and emitted. The block's largest
+Output values are collected a block (32 elements, 16 engine beats) at a time in
+a block buffer, while the block before is rounded and emitted. The block's largest
 non-zero ``|y|`` by ``(e, m)`` sets its E8M0 scale by the OCP MX rule, and each
 element is rounded to E4M3 under it::
 
@@ -361,8 +417,9 @@ In this revision a saturated block keeps its scale and its maximum rounds to
 ±448. This is common: any block whose largest value lies above 1.8125 and
 below 2 times a power of two saturates. For example an RMSNorm row of equal elements
 gives values of 0.9997 before rounding, the scale is 2^-9, and every element
-reads 448 * 2^-9 = 0.875. The engine pulses ``out_sat`` with the first output beat of every
-saturated block (not of NaN or zero blocks), which the top counts in
+reads 448 * 2^-9 = 0.875. A softmax row of 448 followed by 31 ones does the
+same in column 0, which reads 0.875 and not 1.0. The engine pulses ``out_sat``
+with the first output beat of every saturated block (not of NaN or zero blocks), which the top counts in
 ``SAT_BLOCKS``. The scale is computed in a pipeline stage of its own, from the
 registered block maximum and overflow bit to the scale register, which the
 element rounding then reads. The B stepping will raise the scale by one instead
@@ -398,18 +455,19 @@ Memories
      - 4
      - gamma and beta of 4,096 columns, four columns a word
 
-Pass 1 packs ``8 / LANES`` beats into one 64-bit word and writes it when the
-word is full (every other cycle at ``LANES = 4``). Word ``w`` of buffer ``b``
-lies in bank ``2*b + w[8]`` at address ``w[7:0]``. Pass 2 reads one word every
-``8 / LANES`` cycles. Because pass 1 of a later group trails pass 2 in the same
-buffer (see "Timing of a row"), a bank can be asked for a pass-1 write and a
-pass-2 read in the same cycle. The write then waits one cycle in a one-word
-write buffer. Reads and writes each come at most every other cycle, so the
-cycle after is always free. Scale writes to the register file wait the same
-way when they meet a read of the same word. The scale of block ``k`` of buffer ``b``
+Pass 1 packs ``8 / LANES`` engine beats (four) into one 64-bit word of eight
+elements and writes it when the word is full, so each bank port sees a pass-1
+write at most every fourth cycle. Word ``w`` of buffer ``b`` lies in bank
+``2*b + w[8]`` at address ``w[7:0]``, and engine beat ``i`` of a row falls in
+word ``i / 4``. Pass 2 reads one word every four beats. Because pass 1 of a
+later group trails pass 2 in the same buffer (see "Timing of a row"), a bank can
+be asked for a pass-1 write and a pass-2 read in the same cycle. The write then
+waits one cycle in a one-word write buffer. Reads and writes each come at most
+every fourth cycle, so the cycle after is always free. Scale writes to the
+register file wait the same way when they meet a read of the same word. The scale of block ``k`` of buffer ``b``
 is byte ``k % 8`` of register-file word ``16*b + k / 8``, written under its byte
-mask at the block's first beat. The plan also kept each block's maximum in the
-register file. Pass 2 has no use for it, so it is not stored.
+mask at the block's first engine beat (beat ``16*k`` of the row). The plan also
+kept each block's maximum in the register file. Pass 2 has no use for it, so it is not stored.
 
 Read data of these macros is valid for one cycle after the read. The register
 after each macro loads in the cycle after every read and is never stalled, and a
@@ -427,39 +485,78 @@ and scale is then read before it is written again, whatever the stall does,
 because issues come at most one per unfrozen edge and each read follows its
 issue within ``READ_LAG`` unfrozen edges.
 
-Let ``T = n / LANES`` be the beats of an ``n``-element row, ``Rt`` the
-turnaround from the last input beat of a group at the engines to its first
-pass-2 issue, and ``m`` the few cycles from an issue to the first pass-1 beat
-that it releases (about six). In steady state a group then takes
+Let ``T = n / LANES`` be the engine beats of an ``n``-element row (``n / 2``),
+``Rt`` the turnaround from the last input beat of a group at the engines to its
+first pass-2 issue, and ``m`` the few cycles from an issue to the first pass-1
+beat that it releases (about six). The top holds one set of shared-unit
+results, so a group cannot finish its turnaround before the group ahead of it
+has started pass 2. In steady state a group then takes
 
 ::
 
-    period = max(T, (T + Rt + m) / 2)   cycles
-
-A 4,096-element row takes 1,024 cycles plus any bubble at group boundaries,
-within the 1,040 that the unit must sustain, and a 256-element row takes 64
-cycles while ``Rt + m <= 64``. The testbench's workload run measures the period
-of 4,096-element rows and prints it as ``FIGURE row_cycles``, and the short run
-prints the period of 256-element rows.
+    period = max(T, (T + Rt + m) / 2, Rt)   cycles
 
 The turnaround ``Rt`` is about 9 cycles for the pass-1 pipeline to drain, 2 for
 the statistics to reach the top, the shared unit's latency for four engines
-and 4 to return the results and start pass 2. The shared unit has one
-multiplier and serves the four engines in turn, so its latency (53
-cycles) sets the period of short rows. It does not affect 4,096-element rows.
-The top holds one set of shared-unit results, so a group shorter than about
-``Rt`` beats takes about ``Rt`` cycles.
+(53 cycles, one multiplier serving the engines in turn) and 4 to return the
+results and start pass 2, about 68 cycles in all. With ``m`` about 6 this gives
+the following periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - ``T``
+     - period (cycles)
+     - set by
+   * - 32 elements
+     - 16
+     - about 68
+     - ``Rt``
+   * - 64 elements
+     - 32
+     - about 68
+     - ``Rt``
+   * - 128 elements
+     - 64
+     - about 69
+     - ``(T + Rt + m) / 2``
+   * - 256 elements
+     - 128
+     - 128
+     - ``T``
+   * - 4,096 elements
+     - 2,048
+     - 2,048 plus bubbles at group boundaries
+     - ``T``
+
+Rows of 256 elements and more therefore run at eight elements a cycle, and
+shorter rows run below it. The unit must sustain 4,096-element rows in 2,080
+cycles or less, which leaves 32 cycles a group for bubbles at the boundaries.
+The testbench's workload run measures the period of 4,096-element rows and
+prints it as ``FIGURE row_cycles``, which must be at most 2,080. The short run
+prints the period of 256-element rows as ``FIGURE row_cycles_256``.
 
 Gamma and beta
 --------------
 
 The store holds 1,024 words of four columns. Word ``w`` lies in macro ``w[9:8]``
-at address ``w[7:0]``. In pass 2 the controller issues the gamma/beta address of
-each beat a fixed number of cycles after the beat's element read (the element
-path's depth to the gamma stage less the gamma/beta path's depth), so gamma and
-beta reach the lanes in the same cycle as their elements without extra storage.
-The path from the gamma/beta address register to the engine's lanes is at most
-five cycles, and the 128 bits are broadcast to all four engines.
+at address ``w[7:0]``. One word serves two engine beats, and it is read again
+for each of them: engine beat ``i`` of a row reads word ``i / 2`` and takes
+columns ``4*(i/2) + 2*(i%2)`` and the one after. In pass 2 the controller issues
+the gamma/beta address of each beat a fixed number of cycles after the beat's
+element read (the element path's depth to the gamma stage less the gamma/beta
+path's depth), so gamma and beta reach the lanes in the same cycle as their
+elements without extra storage. The store has no other traffic in pass 2, so
+the second read of a word costs nothing.
+
+Every beat takes the same path, four cycles from the gamma/beta address
+register to the engine's ``gb_data`` port register (``GB_PATH`` in
+``smu_pkg``), within the limit of five from address to lane. The top selects
+the beat's column pair from the 128-bit word on that path and broadcasts the
+pair to all four engines. A word must not be read once and held for both
+beats, because one beat of each pair would then be six cycles from its
+address.
 
 Stall
 -----
@@ -497,12 +594,13 @@ period on each side of the boundary.
    * - ``in_valid``, ``in_tag``, ``in_scale``, ``in_data``
      - in
      - 1, 4, 8, ``8*LANES``
-     - row slot from the distributor, one beat a cycle at most
+     - half a row slot from the distributor (``in_data[15:0]``, scale and
+       tag), one engine beat a cycle at most
    * - ``gb_data``
      - in
      - ``32*LANES``
      - gamma (bits ``[32*j+31:32*j+16]``) and beta (``[32*j+15:32*j]``) of
-       lane ``j``
+       lane ``j``, the beat's column pair
    * - ``st_valid``
      - out
      - 1
@@ -532,7 +630,8 @@ period on each side of the boundary.
    * - ``out_valid``, ``out_tag``, ``out_scale``, ``out_data``
      - out
      - 1, 4, 8, ``8*LANES``
-     - output slot
+     - half an output slot (``out_data[15:0]``), with the row marks of
+       ``in_tag``
    * - ``out_sat``
      - out
      - 1
@@ -542,10 +641,11 @@ period on each side of the boundary.
      - 1
      - reserved for the B stepping, low in this revision
 
-Pass 1 follows ``in_valid``. The engine counts the beats of the row, takes the
-block scale at each block's first beat, writes the row buffer and register file
-of its current pass-1 buffer and swaps buffers after the last beat. ``st_valid``
-follows the last beat after the pass-1 pipeline has drained.
+Pass 1 follows ``in_valid``. The engine counts the engine beats of the row in
+12 bits, takes the block scale at each block's first beat (every 16th), writes
+the row buffer and register file of its current pass-1 buffer and swaps buffers
+after the last beat. ``st_valid`` follows the last beat after the pass-1
+pipeline has drained.
 
 Pass 2 is driven by the top, and every pass-2 register in both levels is frozen
 in the cycles in which the registered stall (``ctl_stall`` after the engine's
@@ -556,13 +656,14 @@ least one cycle before the row's first ``ctl_issue``. It may come while the
 previous row's beats are still in the engine, so the engine keeps the
 constants of two rows (factor, mean, ``R``, ``Q``, kind, NaN flag) and sends
 each beat into the pass-2 datapath with its own row's. The top sends exactly
-as many ``ctl_issue`` pulses as the row had beats. The engine reads its row
-buffer and register file for a beat at most ``READ_LAG`` (3) edges after its
+as many ``ctl_issue`` pulses as the row had engine beats. The engine reads its
+row buffer and register file for a beat at most ``READ_LAG`` (3) edges after its
 ``ctl_issue`` port register takes the beat, and its ``gb_data`` port register
 takes that beat's gamma and beta exactly ``GB_LAG`` edges after. The top uses
 ``READ_LAG`` to let pass 1 of a later group trail pass 2 in the same buffer
-(see "Timing of a row"). Both figures live in ``smu_pkg``. The engines emit the row's output
-slots in order, each beat with its row's tag.
+(see "Timing of a row"). Both figures live in ``smu_pkg``. The engines emit the
+row's output half slots in order, each beat with its row's kind and the
+``first`` and ``last`` marks of its half.
 
 Floorplan and clocking
 ----------------------
@@ -572,9 +673,10 @@ the west (``in_``, ``gb_``, ``st_``, ``ctl_``) and east (``out_``) edges. The
 four row banks stand along the north edge in two mirrored pairs, pin edges
 facing a shared channel. The register file stands next to the pass-1 logic and
 the requantizer. Signals and supplies stay on M1 to M6. The plan's 135 by 82 um
-assumed 24,000 cells. The RTL synthesizes to about 60,000, so the outline was
-sized for the 56% standard-cell density from the synthesized area, and it is
-set again at RTL freeze from the routed area.
+assumed 24,000 cells. The four-lane RTL synthesized to 59,586 cells, which is
+why ``LANES`` is 2, and the outline is sized for the 56% standard-cell density
+from the two-lane netlist's area. It is set again at RTL freeze from the
+routed area.
 
 The top stacks the four engines in one column, all in the same orientation, with
 channels of at most 10 um. A west strip holds the drain port, the distributor,
@@ -583,7 +685,7 @@ FIFO, and a south strip the register block and the reset synchronizers. The top
 routes on M1 to M7 and crosses the engines on M7 only.
 
 ``clk`` and ``reg_clk`` are asynchronous. In the ``shift`` mode ``scan_en`` is 1
-and both clocks run at 100 MHz. The floorplan's sizes are derived in :doc:`floorplan`.
+and both clocks run at 100 MHz. The floorplan's sizes are derived in the floorplan document.
 
 Each engine has its own ``clk`` tree, about 450 ps deep at SS, and its SRAM
 clock pins hang on leaves of that tree. At the top the engines are sinks of the
@@ -612,10 +714,16 @@ Main sizes
      - 4,096 squares below 4
    * - softmax domain
      - ``|x * log2(e)| < 65536``
-          - ``U`` of 33 bits signed, 16 fraction bits
+     - ``U`` of 33 bits signed, 16 fraction bits
    * - factor
      - 24-bit significand, 10-bit exponent
-          - ``eps'`` spans 2^-396 to 2^401
-   * - row turnaround ``Rt``
-     - at most 32 cycles
-     - 1,040 cycles for 4,096 elements
+     - ``eps'`` spans 2^-396 to 2^401
+   * - engine beat
+     - ``LANES`` = 2 elements
+     - 2,080 cycles for 4,096 elements
+   * - beat counts
+     - 12 bits
+     - 2,048 engine beats in a 4,096-element row
+   * - boundary bubbles
+     - at most 32 cycles a group
+     - 2,080 less 2,048 cycles

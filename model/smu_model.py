@@ -3,7 +3,7 @@
 import math
 import struct
 
-LANES = 4
+LANES = 2
 L = 94548
 
 KIND_EMPTY = 0
@@ -18,11 +18,17 @@ BLOCK = 32
 MAX_ROW = 4096
 COLUMNS = 4096
 SLOTS = 4
+SLOT_ELEMENTS = 4
+SLOT_BITS = 8 * SLOT_ELEMENTS + 12
+BEAT_BITS = SLOTS * SLOT_BITS
+STORE_COLUMNS = 4
 MASK32 = (1 << 32) - 1
 Q_START = -137
 ZERO_RESULT = ((1 << 24) - 1, 255)
 
 EPSILON_RESET = 0x3727C5AC
+UNIT_CODE = 0x534D
+REVISION = 0x01
 STATUS_LOAD_IN_GROUP = 0x1
 
 REG_ID = 0x0000
@@ -142,6 +148,8 @@ def check_row(elements, scales):
 
 def pass1(elements, scales, kind, lanes=LANES):
     check_row(elements, scales)
+    if BLOCK % lanes:
+        raise ValueError("an engine beat of %d elements would straddle a block" % lanes)
     nan = False
     u_max = None
     R = 0
@@ -473,58 +481,67 @@ def normalize_row(kind, elements, scales, gb, epsilon_bits, lanes=LANES):
 
 # Beats
 
-def slot_width(lanes=LANES):
-    return 8 * lanes + 12
+# The stream slot always holds four elements. LANES only sets the engine beat.
 
-
-def make_slot(elements, scale, tag, lanes=LANES):
-    if len(elements) != lanes:
-        raise ValueError("a slot holds %d elements" % lanes)
+def make_slot(elements, scale, tag):
+    if len(elements) != SLOT_ELEMENTS:
+        raise ValueError("a slot holds %d elements" % SLOT_ELEMENTS)
     slot = 0
     for j, code in enumerate(elements):
         slot |= (code & 0xFF) << (8 * j)
-    slot |= (scale & 0xFF) << (8 * lanes)
-    slot |= (tag & 0xF) << (8 * lanes + 8)
+    slot |= (scale & 0xFF) << (8 * SLOT_ELEMENTS)
+    slot |= (tag & 0xF) << (8 * SLOT_ELEMENTS + 8)
     return slot
 
 
-def make_beat(slots, lanes=LANES):
+def make_beat(slots):
     if len(slots) != SLOTS:
         raise ValueError("a beat holds %d slots" % SLOTS)
-    width = slot_width(lanes)
     beat = 0
     for s, slot in enumerate(slots):
-        beat |= slot << (width * s)
+        beat |= slot << (SLOT_BITS * s)
     return beat
 
 
-def split_beat(beat, lanes=LANES):
-    width = slot_width(lanes)
+def split_beat(beat):
     slots = []
     for s in range(SLOTS):
-        slot = (beat >> (width * s)) & ((1 << width) - 1)
-        elements = [(slot >> (8 * j)) & 0xFF for j in range(lanes)]
-        scale = (slot >> (8 * lanes)) & 0xFF
-        tag = (slot >> (8 * lanes + 8)) & 0xF
+        slot = (beat >> (SLOT_BITS * s)) & ((1 << SLOT_BITS) - 1)
+        elements = [(slot >> (8 * j)) & 0xFF for j in range(SLOT_ELEMENTS)]
+        scale = (slot >> (8 * SLOT_ELEMENTS)) & 0xFF
+        tag = (slot >> (8 * SLOT_ELEMENTS + 8)) & 0xF
         slots.append((elements, scale, tag))
     return slots
 
 
-def make_load_beat(word, columns, lanes=LANES):
-    if len(columns) != lanes:
-        raise ValueError("a load word holds %d columns" % lanes)
+def engine_beats(elements, scale, tag, lanes=LANES):
+    # Only the first part may carry first and only the last part last. A first on a later part would
+    # restart the row, and a last on an earlier one would end it twice.
+    if SLOT_ELEMENTS % lanes:
+        raise ValueError("a slot of %d elements does not split into beats of %d" % (SLOT_ELEMENTS, lanes))
+    parts = SLOT_ELEMENTS // lanes
+    beats = []
+    for part in range(parts):
+        marks = tag & ((TAG_FIRST if part == 0 else 0) | (TAG_LAST if part == parts - 1 else 0))
+        beats.append((elements[lanes * part:lanes * (part + 1)], scale, (tag & 0x3) | marks))
+    return beats
+
+
+def make_load_beat(word, columns):
+    if len(columns) != STORE_COLUMNS:
+        raise ValueError("a load word holds %d columns" % STORE_COLUMNS)
     bits = 0
     for j, (gamma, beta) in enumerate(columns):
         bits |= ((gamma & 0xFFFF) << 16 | (beta & 0xFFFF)) << (32 * j)
     slots = []
     for s in range(SLOTS):
-        elements = [(bits >> (8 * (lanes * s + j))) & 0xFF for j in range(lanes)]
+        elements = [(bits >> (8 * (SLOT_ELEMENTS * s + j))) & 0xFF for j in range(SLOT_ELEMENTS)]
         scale = word & 0xFF if s == 0 else (word >> 8) & 0xFF if s == 1 else 0
-        slots.append(make_slot(elements, scale, TAG_FIRST | TAG_LAST, lanes))
-    return make_beat(slots, lanes)
+        slots.append(make_slot(elements, scale, TAG_FIRST | TAG_LAST))
+    return make_beat(slots)
 
 
-def make_group(rows, lanes=LANES, length=None):
+def make_group(rows, length=None):
     if len(rows) != SLOTS:
         raise ValueError("a group holds %d rows" % SLOTS)
     lengths = {len(row[1]) for row in rows if row is not None}
@@ -536,19 +553,19 @@ def make_group(rows, lanes=LANES, length=None):
     if n % BLOCK or not BLOCK <= n <= MAX_ROW:
         raise ValueError("row length %d is not 1 to 128 whole blocks" % n)
 
-    count = n // lanes
+    count = n // SLOT_ELEMENTS
     beats = []
     for index in range(count):
         position = (TAG_FIRST if index == 0 else 0) | (TAG_LAST if index == count - 1 else 0)
-        start = index * lanes
+        start = index * SLOT_ELEMENTS
         slots = []
         for row in rows:
             if row is None:
-                slots.append(make_slot([0] * lanes, 0, KIND_EMPTY | position, lanes))
+                slots.append(make_slot([0] * SLOT_ELEMENTS, 0, KIND_EMPTY | position))
                 continue
             kind, codes, scales = row
-            slots.append(make_slot(codes[start:start + lanes], scales[start // BLOCK], kind | position, lanes))
-        beats.append(make_beat(slots, lanes))
+            slots.append(make_slot(codes[start:start + SLOT_ELEMENTS], scales[start // BLOCK], kind | position))
+        beats.append(make_beat(slots))
     return beats
 
 
@@ -575,7 +592,7 @@ class SmuModel:
     def reg_read(self, address):
         address &= 0xFFFC
         if address == REG_ID:
-            return 0x534D0100 | self.lanes
+            return UNIT_CODE << 16 | REVISION << 8 | self.lanes
         if address == REG_EPSILON:
             return self.epsilon
         if address == REG_STATUS:
@@ -605,7 +622,7 @@ class SmuModel:
         return output
 
     def take_beat(self, beat):
-        slots = split_beat(beat, self.lanes)
+        slots = split_beat(beat)
         tag = slots[0][2]
         first = bool(tag & TAG_FIRST)
         last = bool(tag & TAG_LAST)
@@ -636,18 +653,18 @@ class SmuModel:
         bits = 0
         for s, (elements, scale, tag) in enumerate(slots):
             for j, code in enumerate(elements):
-                bits |= code << (8 * (self.lanes * s + j))
-        word = ((slots[1][1] << 8) | slots[0][1]) & (COLUMNS // self.lanes - 1)
-        for j in range(self.lanes):
+                bits |= code << (8 * (SLOT_ELEMENTS * s + j))
+        word = ((slots[1][1] << 8) | slots[0][1]) & (COLUMNS // STORE_COLUMNS - 1)
+        for j in range(STORE_COLUMNS):
             column_bits = (bits >> (32 * j)) & MASK32
-            self.gb[self.lanes * word + j] = (column_bits >> 16, column_bits & 0xFFFF)
+            self.gb[STORE_COLUMNS * word + j] = (column_bits >> 16, column_bits & 0xFFFF)
 
     def finish_group(self, group):
         count = len(group)
-        n = count * self.lanes
+        n = count * SLOT_ELEMENTS
         if n % BLOCK or n > MAX_ROW:
             raise ValueError("group of %d beats is not 1 to 128 whole blocks" % count)
-        beats_per_block = BLOCK // self.lanes
+        beats_per_block = BLOCK // SLOT_ELEMENTS
 
         self.rows = []
         for s in range(SLOTS):
@@ -659,13 +676,13 @@ class SmuModel:
         output = []
         for index in range(count):
             position = (TAG_FIRST if index == 0 else 0) | (TAG_LAST if index == count - 1 else 0)
-            start = index * self.lanes
+            start = index * SLOT_ELEMENTS
             slots = []
             for s, row in enumerate(self.rows):
                 kind = row["stats"]["kind"]
-                slots.append(make_slot(row["codes"][start:start + self.lanes], row["scales"][start // BLOCK],
-                                       kind | position, self.lanes))
-            output.append(make_beat(slots, self.lanes))
+                slots.append(make_slot(row["codes"][start:start + SLOT_ELEMENTS], row["scales"][start // BLOCK],
+                                       kind | position))
+            output.append(make_beat(slots))
 
         saturated = sum(sum(row["saturated"]) for row in self.rows)
         self.sat_blocks = min(self.sat_blocks + saturated, MASK32)

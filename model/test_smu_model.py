@@ -196,8 +196,8 @@ class Pass1Accumulators(unittest.TestCase):
         R = 0
         u_max = None
         realignments = 0
-        for start in range(0, 512, 4):
-            us = [smu.softmax_u(smu.element_fields(code, 127)) for code in codes[start:start + 4]]
+        for start in range(0, 512, smu.LANES):
+            us = [smu.softmax_u(smu.element_fields(code, 127)) for code in codes[start:start + smu.LANES]]
             u_max = max(us + ([u_max] if u_max is not None else []))
             R_beat = smu.reference(u_max)
             d = R_beat - R if start else 0
@@ -218,6 +218,48 @@ class Pass1Accumulators(unittest.TestCase):
         nan_scale = smu.pass1([CODE_0125] * 32, [0xFF], KIND_RMSNORM)
         self.assertTrue(nan_scale["nan"])
         self.assertEqual((nan_scale["SUMSQ"], nan_scale["Q"]), (0, -137))
+
+    def test_beats_of_two_elements(self):
+        self.assertEqual(smu.LANES, 2)
+        rng = random.Random(7)
+        differs = 0
+        for _ in range(40):
+            n = 32 * rng.randint(1, 4)
+            codes = [rng.getrandbits(8) for _ in range(n)]
+            codes = [code - 1 if code & 0x7F == 0x7F else code for code in codes]
+            scales = [rng.randint(110, 140) for _ in range(n // 32)]
+
+            # carry-propagate sums in beats of two, checked against the carry-save model below
+            Q = smu.Q_START
+            SUM = 0
+            u_max = None
+            for start in range(0, n, 2):
+                beat = [smu.element_fields(code, scales[start // 32]) for code in codes[start:start + 2]]
+                us = [smu.softmax_u(fields) for fields in beat]
+                u_max = max(us + ([u_max] if u_max is not None else []))
+                Q_beat = max([Q] + [fields["mexp"] for fields in beat if fields["mexp"] is not None])
+                SUM = smu.to_signed32(smu.signed_realign(SUM, Q_beat - Q)
+                                      + sum(smu.norm_terms(fields, Q_beat)[0] for fields in beat))
+                Q = Q_beat
+
+            two = smu.pass1(codes, scales, KIND_LAYERNORM)
+            self.assertEqual(two, smu.pass1(codes, scales, KIND_LAYERNORM, 2))
+            self.assertEqual((two["SUM"], two["Q"], two["R"]), (SUM, Q, smu.reference(u_max)))
+            four = smu.pass1(codes, scales, KIND_LAYERNORM, 4)
+            differs += (two["SUM"], two["SUMSQ"], two["EXPSUM"]) != (four["SUM"], four["SUMSQ"], four["EXPSUM"])
+        # the grouping shows in the truncations of some rows
+        self.assertGreater(differs, 0)
+
+    def test_model_groups_beats_by_lanes(self):
+        rng = random.Random(8)
+        rows = [(kind, [rng.getrandbits(7) % 0x7F for _ in range(256)], [rng.randint(115, 135) for _ in range(8)])
+                for kind in (KIND_SOFTMAX, KIND_LAYERNORM, KIND_RMSNORM, KIND_LAYERNORM)]
+        group = make_group(rows)
+        model = SmuModel()
+        load_all(model)
+        model.run(group)
+        for row, (kind, codes, scales) in zip(model.rows, rows):
+            self.assertEqual(row["stats"], smu.pass1(codes, scales, kind, 2))
 
     def test_stat_selection(self):
         codes = [0xB8] * 32
@@ -298,6 +340,51 @@ class Beats(unittest.TestCase):
         self.assertEqual(split_beat(beat)[1], ([1, 2, 3, 4], 0x85, 0x7))
         self.assertLess(beat, 1 << 176)
 
+    def test_slot_does_not_follow_lanes(self):
+        self.assertEqual(smu.LANES, 2)
+        self.assertEqual((smu.SLOT_ELEMENTS, smu.SLOT_BITS, smu.BEAT_BITS), (4, 44, 176))
+        with self.assertRaises(ValueError):
+            make_slot([0x01, 0x02], 0x85, TAG_FIRST | KIND_SOFTMAX)
+        slot = make_slot([0x11, 0x22, 0x33, 0x44], 0x7F, TAG_LAST | KIND_LAYERNORM)
+        self.assertEqual(slot >> 40, 0xA)
+        self.assertEqual((slot >> 32) & 0xFF, 0x7F)
+
+        # a 4,096-element row is 1,024 stream beats, 2,048 engine beats
+        beats = make_group([(KIND_SOFTMAX, [0x38] * 4096, [127] * 128), None, None, None])
+        self.assertEqual(len(beats), 1024)
+        self.assertTrue(all(beat < 1 << 176 for beat in beats))
+        self.assertEqual(sum(len(smu.engine_beats(*split_beat(beat)[0])) for beat in beats), 2048)
+
+        # the last load word reaches columns 4,092 to 4,095
+        model = SmuModel()
+        model.run([make_load_beat(1023, [(0x3F80 + j, 0x1000 + j) for j in range(4)])])
+        self.assertEqual(model.gb[4092:4096], [(0x3F80 + j, 0x1000 + j) for j in range(4)])
+        self.assertIsNone(model.gb[2046])
+
+    def test_split_slot_marks(self):
+        first, second = smu.engine_beats([1, 2, 3, 4], 0x85, TAG_FIRST | KIND_SOFTMAX)
+        self.assertEqual(first, ([1, 2], 0x85, TAG_FIRST | KIND_SOFTMAX))
+        self.assertEqual(second, ([3, 4], 0x85, KIND_SOFTMAX))
+        first, second = smu.engine_beats([1, 2, 3, 4], 0x85, TAG_LAST | KIND_RMSNORM)
+        self.assertEqual(first, ([1, 2], 0x85, KIND_RMSNORM))
+        self.assertEqual(second, ([3, 4], 0x85, TAG_LAST | KIND_RMSNORM))
+        self.assertEqual(len(smu.engine_beats([1, 2, 3, 4], 0, TAG_FIRST, 4)), 1)
+
+        # every row of a group, one block and longer, starts once and ends once
+        for n in (32, 64, 4096):
+            rows = [(KIND_SOFTMAX, [0x38] * n, [127] * (n // 32)), None,
+                    (KIND_LAYERNORM, [0x40] * n, [127] * (n // 32)), None]
+            halves = [[] for _ in range(4)]
+            for beat in make_group(rows):
+                for s, slot in enumerate(split_beat(beat)):
+                    halves[s] += smu.engine_beats(*slot)
+            for s in range(4):
+                tags = [tag for elements, scale, tag in halves[s]]
+                self.assertEqual(len(tags), n // 2)
+                self.assertEqual([index for index, tag in enumerate(tags) if tag & TAG_FIRST], [0])
+                self.assertEqual([index for index, tag in enumerate(tags) if tag & TAG_LAST], [n // 2 - 1])
+                self.assertEqual({tag & 0x3 for tag in tags}, {rows[s][0] if rows[s] else KIND_EMPTY})
+
     def test_load_beat_layout(self):
         beat = make_load_beat(0x2A5, [(0x1111, 0x2222), (0x3333, 0x4444), (0x5555, 0x6666), (0x7777, 0x8888)])
         slots = split_beat(beat)
@@ -366,6 +453,17 @@ class Rows(unittest.TestCase):
                 self.assertAlmostEqual(value_float(value) / want, 1.0, delta=0.01)
         self.assertLessEqual(max(quantization_errors(row, expected)), 1.0)
         self.assertAlmostEqual(sum(decoded_row(row)), 1.0, delta=0.05)
+
+    def test_softmax_row_led_by_448(self):
+        # elements 0 and 1 share the first engine beat, so a restart at the second half would lose both
+        codes = [CODE_448] + [0x38] * 31
+        self.model.run(make_group([(KIND_SOFTMAX, codes, [127]), None, None, None]))
+        row = self.model.rows[0]
+        self.assertEqual(row["stats"]["R"], 647)
+        self.assertAlmostEqual(value_float(row["values"][0]), 1.0, delta=0.01)
+        self.assertTrue(all(value[0] for value in row["values"][1:]))
+        # just below 1.0, so the block saturates to 448 * 2^-9 in this revision
+        self.assertEqual(decoded_row(row), [0.875] + [0.0] * 31)
 
     def test_layernorm_against_float_math(self):
         rng = random.Random(4)
@@ -555,10 +653,10 @@ class Stream(unittest.TestCase):
         self.assertEqual(len(self.model.run(group)), 16)
 
     def test_registers(self):
-        self.assertEqual(self.model.reg_read(smu.REG_ID), 0x534D0104)
+        self.assertEqual(self.model.reg_read(smu.REG_ID), 0x534D0102)
         self.assertEqual(self.model.reg_read(smu.REG_EPSILON), FP32_1E5)
         self.model.reg_write(smu.REG_ID, 0)
-        self.assertEqual(self.model.reg_read(smu.REG_ID), 0x534D0104)
+        self.assertEqual(self.model.reg_read(smu.REG_ID), 0x534D0102)
         self.model.sat_blocks = 7
         self.model.reg_write(smu.REG_SAT_BLOCKS, 0x1234)
         self.assertEqual(self.model.reg_read(smu.REG_SAT_BLOCKS), 0)

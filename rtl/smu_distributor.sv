@@ -1,8 +1,9 @@
 // Takes beats from the drain skid buffer and sends group beats through two
-// register stages to the engines' in_ ports, one slot each. A group whose row
-// buffer still holds an older group trails that group's pass 2, beat by beat.
-// A load beat waits until the earlier groups are done with the gamma/beta
-// store and then writes it, and a load beat inside a group is dropped.
+// register stages to the engines' in_ ports, one slot each, as two engine
+// beats of two elements. A group whose row buffer still holds an older group
+// trails that group's pass 2, engine beat by engine beat. A load beat waits
+// until the earlier groups are done with the gamma/beta store and then writes
+// it, and a load beat inside a group is dropped.
 module smu_distributor
   import smu_pkg::*;
 (
@@ -15,17 +16,17 @@ module smu_distributor
 
   input  logic                   buffer_release,
   input  logic                   release_buffer,
-  input  logic [21:0]            issues_taken,
+  input  logic [2*COUNT_BITS-1:0] issues_taken,
   input  logic                   issue_pending,
   input  logic                   read_pending,
 
   output logic [3:0]             in_valid,
   output logic [15:0]            in_tag,
   output logic [31:0]            in_scale,
-  output logic [4*8*LANES-1:0]   in_data,
+  output logic [4*ENGINE_DATA_BITS-1:0] in_data,
 
   output logic                   row_done,
-  output logic [10:0]            row_beats,
+  output logic [COUNT_BITS-1:0]  row_beats,
 
   output logic                   store_write,
   output logic [9:0]             store_word,
@@ -34,9 +35,8 @@ module smu_distributor
   output logic                   load_dropped
 );
 
-  localparam int ELEMENT_BITS = 8 * LANES;
-  localparam int FIRST_BIT = ELEMENT_BITS + 10;
-  localparam int LAST_BIT = ELEMENT_BITS + 11;
+  localparam int FIRST_BIT = SLOT_DATA_BITS + 10;
+  localparam int LAST_BIT = SLOT_DATA_BITS + 11;
 
   // Beat n may go once the engines have taken the older group's issue
   // n + READ_LAG + 1, which leaves its read of beat n behind.
@@ -49,8 +49,9 @@ module smu_distributor
   logic [1:0]           occupancy [2];
   logic                 fill_buffer;
   logic                 store_idle;
-  logic [10:0]          taken;
-  logic [10:0]          need;
+  logic                 half;
+  logic [COUNT_BITS-1:0] taken;
+  logic [COUNT_BITS-1:0] need;
   logic                 need_met;
   logic                 next_met;
   logic [1:0]           first_met;
@@ -61,6 +62,7 @@ module smu_distributor
   logic                 take_row;
 
   logic                 stage_valid;
+  logic                 stage_half;
   logic                 stage_load;
   logic [BEAT_BITS-1:0] stage_data;
 
@@ -75,13 +77,13 @@ module smu_distributor
   // The counts are compared a cycle ahead to keep them off head_pop. That is
   // safe because they only grow, and after a pop the head is the next beat,
   // or a first beat that has its own flag.
-  assign taken = fill_buffer ? issues_taken[21:11] : issues_taken[10:0];
+  assign taken = fill_buffer ? issues_taken[COUNT_BITS +: COUNT_BITS] : issues_taken[0 +: COUNT_BITS];
 
   always_ff @(posedge clk) begin
     need_met <= taken >= need;
     next_met <= taken > need;
-    first_met[0] <= issues_taken[10:0] >= 11'(TRAIL);
-    first_met[1] <= issues_taken[21:11] >= 11'(TRAIL);
+    first_met[0] <= issues_taken[0 +: COUNT_BITS] >= COUNT_BITS'(TRAIL);
+    first_met[1] <= issues_taken[COUNT_BITS +: COUNT_BITS] >= COUNT_BITS'(TRAIL);
   end
 
   assign older = in_group ? occupancy[fill_buffer][1] : (occupancy[fill_buffer] != 2'd0);
@@ -90,7 +92,7 @@ module smu_distributor
   always_comb begin
     if (!older || released)
       beat_clear = 1'b1;
-    else if (head_first)
+    else if (head_first && !half)
       beat_clear = first_met[fill_buffer];
     else if (stage_valid)
       beat_clear = next_met;
@@ -98,17 +100,18 @@ module smu_distributor
       beat_clear = need_met;
   end
 
+  // A row beat leaves the head with its second half.
   always_comb begin
     if (!head_valid)
       head_pop = 1'b0;
     else if (head_load)
       head_pop = in_group | store_idle;
     else
-      head_pop = beat_clear;
+      head_pop = beat_clear & half;
   end
 
   assign take_load = head_pop & head_load & ~in_group;
-  assign take_row = head_pop & ~head_load;
+  assign take_row = head_valid & ~head_load & beat_clear;
 
   // group and row buffer state
   always_ff @(posedge clk) begin
@@ -117,36 +120,40 @@ module smu_distributor
       occupancy[0] <= '0;
       occupancy[1] <= '0;
       fill_buffer <= 1'b0;
-      need <= 11'(TRAIL);
+      half <= 1'b0;
+      need <= COUNT_BITS'(TRAIL);
       row_done <= 1'b0;
       load_dropped <= 1'b0;
     end else begin
       for (int buffer = 0; buffer < 2; buffer++)
         occupancy[buffer] <= occupancy[buffer]
-                             + 2'(take_row && head_first && fill_buffer == 1'(buffer))
+                             + 2'(take_row && head_first && !half && fill_buffer == 1'(buffer))
                              - 2'(buffer_release && release_buffer == 1'(buffer));
+
+      if (take_row)
+        half <= ~half;
 
       if (take_row && head_first)
         in_group <= 1'b1;
 
-      if (take_row && head_last) begin
+      if (take_row && head_last && half) begin
         in_group <= 1'b0;
         fill_buffer <= ~fill_buffer;
       end
 
-      if (take_row && head_last)
-        need <= 11'(TRAIL);
+      if (take_row && head_last && half)
+        need <= COUNT_BITS'(TRAIL);
       else if (take_row)
-        need <= need + 11'd1;
+        need <= need + COUNT_BITS'(1);
 
-      row_done <= take_row & head_last;
+      row_done <= take_row & head_last & half;
       load_dropped <= head_pop & head_load & in_group;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_row && head_last)
-      row_beats <= need + 11'(1 - TRAIL);
+    if (take_row && head_last && half)
+      row_beats <= need + COUNT_BITS'(1 - TRAIL);
   end
 
   // first stage
@@ -161,10 +168,13 @@ module smu_distributor
   end
 
   always_ff @(posedge clk) begin
+    stage_half <= half;
     stage_data <= head_data;
   end
 
-  // second stage, one slot per engine
+  // second stage, half a slot per engine
+  // The row's first mark goes with the first half and its last mark with the
+  // second, so that every engine sees the row start and end once.
   always_ff @(posedge clk) begin
     if (!logic_rst_n)
       in_valid <= '0;
@@ -174,19 +184,21 @@ module smu_distributor
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
-      in_data[ELEMENT_BITS*slot +: ELEMENT_BITS] <= stage_data[SLOT_BITS*slot +: ELEMENT_BITS];
-      in_scale[8*slot +: 8] <= stage_data[SLOT_BITS*slot + ELEMENT_BITS +: 8];
-      in_tag[4*slot +: 4] <= stage_data[SLOT_BITS*slot + ELEMENT_BITS + 8 +: 4];
+      in_data[ENGINE_DATA_BITS*slot +: ENGINE_DATA_BITS] <= stage_data[SLOT_BITS*slot + ENGINE_DATA_BITS*stage_half +: ENGINE_DATA_BITS];
+      in_scale[8*slot +: 8] <= stage_data[SLOT_BITS*slot + SLOT_DATA_BITS +: 8];
+      in_tag[4*slot +: 4] <= {stage_data[SLOT_BITS*slot + LAST_BIT] & stage_half,
+                              stage_data[SLOT_BITS*slot + FIRST_BIT] & ~stage_half,
+                              stage_data[SLOT_BITS*slot + SLOT_DATA_BITS + 8 +: 2]};
     end
   end
 
   // store write from the first stage
   assign store_write = stage_load;
-  assign store_word = {stage_data[SLOT_BITS + ELEMENT_BITS +: 2], stage_data[ELEMENT_BITS +: 8]};
+  assign store_word = {stage_data[SLOT_BITS + SLOT_DATA_BITS +: 2], stage_data[SLOT_DATA_BITS +: 8]};
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++)
-      store_data[ELEMENT_BITS*slot +: ELEMENT_BITS] = stage_data[SLOT_BITS*slot +: ELEMENT_BITS];
+      store_data[SLOT_DATA_BITS*slot +: SLOT_DATA_BITS] = stage_data[SLOT_BITS*slot +: SLOT_DATA_BITS];
   end
 
 endmodule

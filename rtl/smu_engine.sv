@@ -20,7 +20,7 @@ module smu_engine
   input  logic           [7:0] in_scale,
   input  logic   [8*LANES-1:0] in_data,
 
-  input  logic     [GB_BITS-1:0] gb_data,
+  input  logic  [32*LANES-1:0] gb_data,
 
   output logic                 st_valid,
   output logic           [1:0] st_kind,
@@ -92,7 +92,7 @@ module smu_engine
   logic               issue;
   logic        [33:0] factor;
   logic        [31:0] mean;
-  logic [GB_BITS-1:0] gamma_beta;
+  logic [32*LANES-1:0] gamma_beta;
 
   always_ff @(posedge pass2_clk) begin
     if (!reset_n) begin

@@ -2,7 +2,11 @@
 // The first stage scales the significand by log2(e) and shifts it into the
 // 16-fraction-bit domain, the second forms the integer part and sets up the
 // SoftEx quadratic on the ten fraction bits, and the third multiplies it out.
-module smu_exp_unit (
+// Without OUTPUT_REGISTER the third stage's result is left to the user's own
+// register.
+module smu_exp_unit #(
+  parameter bit OUTPUT_REGISTER = 1'b1
+) (
   input  logic                    clk,
   input  logic                    sign,
   input  logic              [3:0] mant,
@@ -98,13 +102,20 @@ module smu_exp_unit (
   // stage 3: quadratic
   logic [26:0] quad;
   logic [12:0] term;
+  logic [12:0] e12_next;
 
   assign quad = factor_a_2 * factor_b_scaled_2;
   assign term = 13'(quad >> 14);
+  assign e12_next = lower_2 ? 13'd4096 + term : 13'(14'd8192 - 14'(term));
 
-  always_ff @(posedge clk) begin
-    int_part <= int_2;
-    e12 <= lower_2 ? 13'd4096 + term : 13'(14'd8192 - 14'(term));
+  if (OUTPUT_REGISTER) begin : g_output
+    always_ff @(posedge clk) begin
+      int_part <= int_2;
+      e12 <= e12_next;
+    end
+  end else begin : g_direct
+    assign int_part = int_2;
+    assign e12 = e12_next;
   end
 
 endmodule

@@ -1,8 +1,10 @@
 // Gamma/beta store of four macros, written by load beats and read once per
-// pass-2 beat. The address register and the spine register to the engines run
-// on the stall-gated clock. The capture register after the macros is never
-// frozen, so a one-word hold register keeps the word that a frozen spine has
-// not yet taken.
+// pass-2 engine beat. A word holds four columns and serves two engine beats,
+// and each beat reads it again and keeps its own column pair, so that both
+// take the same GB_PATH edges from the address register to the engines. The
+// address register and the spine register to the engines run on the
+// stall-gated clock. The capture register after the macros is never frozen,
+// so a hold register keeps the pair that a frozen spine has not yet taken.
 module smu_gb_store
   import smu_pkg::*;
 (
@@ -19,22 +21,24 @@ module smu_gb_store
   input  logic [9:0]         store_word,
   input  logic [GB_BITS-1:0] store_data,
 
-  output logic [GB_BITS-1:0] gb_data
+  output logic [ENGINE_GB_BITS-1:0] gb_data
 );
 
   logic               gclk;
   logic               run;
 
-  logic [9:0]         read_word;
-  logic               read;
-  logic               read_late;
-  logic [1:0]         read_macro;
-  logic [7:0]         address;
-  logic [GB_BITS-1:0] macro_data [4];
-  logic [GB_BITS-1:0] capture;
-  logic [GB_BITS-1:0] hold;
-  logic               held;
-  logic               advanced;
+  logic [POSITION_BITS-1:0] read_beat;
+  logic               [9:0] read_word;
+  logic                     read;
+  logic                     read_late;
+  logic               [1:0] read_macro;
+  logic                     read_pair;
+  logic               [7:0] address;
+  logic       [GB_BITS-1:0] macro_data [4];
+  logic [ENGINE_GB_BITS-1:0] capture;
+  logic [ENGINE_GB_BITS-1:0] hold;
+  logic                     held;
+  logic                     advanced;
 
   assign run = ~stall_q | ~logic_rst_n;
 
@@ -45,7 +49,7 @@ module smu_gb_store
     .gclk    (gclk)
   );
 
-  // address register, one word per beat
+  // address register, one read per beat
   always_ff @(posedge gclk) begin
     if (!logic_rst_n)
       read_pending <= 1'b0;
@@ -55,8 +59,10 @@ module smu_gb_store
 
   always_ff @(posedge gclk) begin
     if (gb_issue)
-      read_word <= gb_first ? '0 : read_word + 10'd1;
+      read_beat <= gb_first ? '0 : read_beat + POSITION_BITS'(1);
   end
+
+  assign read_word = read_beat[POSITION_BITS-1:1];
 
   // Reads happen only at unfrozen edges. Loads never meet a read, because a
   // load waits until every earlier beat has read the store.
@@ -92,17 +98,20 @@ module smu_gb_store
   end
 
   always_ff @(posedge clk) begin
-    if (read)
+    if (read) begin
       read_macro <= read_word[9:8];
+      read_pair <= read_beat[0];
+    end
   end
 
+  // column pair of the beat
   always_ff @(posedge clk) begin
     if (read_late)
-      capture <= macro_data[read_macro];
+      capture <= macro_data[read_macro][ENGINE_GB_BITS*read_pair +: ENGINE_GB_BITS];
   end
 
   // The capture register moves on at the first frozen edge after an unfrozen
-  // one, so we keep its old word until the spine takes it.
+  // one, so we keep its old pair until the spine takes it.
   always_ff @(posedge clk) begin
     if (!logic_rst_n)
       held <= 1'b0;

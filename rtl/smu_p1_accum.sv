@@ -1,6 +1,6 @@
 // Pass-1 sums of a row. The norm path finds each element's distance below the
 // beat's Q, then aligns the elements and their squares and compresses each
-// group of four into a carry-save pair. The softmax path runs the exponent units
+// beat's values into a carry-save pair. The softmax path runs the exponent units
 // against the beat's R and compresses the terms the same way. Every accumulator
 // first realigns to the beat's reference by the step that the running maximum
 // computed. The signed sum is resolved every beat, so its pair is added up one
@@ -326,7 +326,7 @@ module smu_p1_accum
 
   // statistics
   // The norm sums are final a few cycles before st_valid and are taken then.
-  // Rows are at least eight beats apart, so they hold until the pulse.
+  // Rows are at least a block of beats apart, so they hold until the pulse.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       st_valid <= 1'b0;

@@ -14,7 +14,7 @@ module smu_p2_ctrl
   input  logic         stall_q,
 
   input  logic         row_done,
-  input  logic [10:0]  row_beats,
+  input  logic [COUNT_BITS-1:0] row_beats,
 
   input  logic         st_valid,
   input  logic [7:0]   st_kind,
@@ -38,7 +38,7 @@ module smu_p2_ctrl
 
   output logic         buffer_release,
   output logic         release_buffer,
-  output logic [21:0]  issues_taken,
+  output logic [2*COUNT_BITS-1:0] issues_taken,
   output logic         gb_issue,
   output logic         gb_first,
   output logic         issue_pending
@@ -51,7 +51,7 @@ module smu_p2_ctrl
   logic              gclk;
   logic              run;
 
-  logic [10:0]       beats [2];
+  logic [COUNT_BITS-1:0] beats [2];
   logic              beats_write;
   logic              beats_read;
 
@@ -66,9 +66,9 @@ module smu_p2_ctrl
 
   logic              active;
   logic              issue_buffer;
-  logic [10:0]       taken [2];
+  logic [COUNT_BITS-1:0] taken [2];
   logic              first_pending;
-  logic [10:0]       remaining;
+  logic [COUNT_BITS-1:0] remaining;
   logic              issue_first;
   logic              issue_last;
 
@@ -165,7 +165,7 @@ module smu_p2_ctrl
       ctl_start <= launch;
       ctl_issue <= active;
       issue_first <= active & first_pending;
-      issue_last <= active & (remaining == 11'd1);
+      issue_last <= active & (remaining == COUNT_BITS'(1));
 
       if (launch) begin
         active <= 1'b1;
@@ -175,8 +175,8 @@ module smu_p2_ctrl
         issue_buffer <= ~issue_buffer;
       end else if (active) begin
         first_pending <= 1'b0;
-        remaining <= remaining - 11'd1;
-        if (remaining == 11'd1)
+        remaining <= remaining - COUNT_BITS'(1);
+        if (remaining == COUNT_BITS'(1))
           active <= 1'b0;
       end
     end
@@ -215,7 +215,7 @@ module smu_p2_ctrl
         if (last_line[FREE_TAP-1] && release_buffer == 1'(buffer))
           taken[buffer] <= '0;
         else if (ctl_issue && issue_buffer == 1'(buffer))
-          taken[buffer] <= taken[buffer] + 11'd1;
+          taken[buffer] <= taken[buffer] + COUNT_BITS'(1);
       end
 
       if (last_line[FREE_TAP-1])

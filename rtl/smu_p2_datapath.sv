@@ -91,19 +91,15 @@ module smu_p2_datapath (
   logic softmax_busy;
   logic norm_align;
   logic norm_center;
-  logic norm_operand;
 
   assign softmax_busy = (valid_q[1] && tag_q[1][1:0] == KIND_SOFTMAX)
-                     || (valid_q[2] && tag_q[2][1:0] == KIND_SOFTMAX)
-                     || (valid_q[3] && tag_q[3][1:0] == KIND_SOFTMAX);
+                     || (valid_q[2] && tag_q[2][1:0] == KIND_SOFTMAX);
   assign norm_align = valid_q[1] && tag_q[1][1];
   assign norm_center = valid_q[2] && tag_q[2][1];
-  assign norm_operand = valid_q[3] && tag_q[3][1];
 
   logic clk_exp;
   logic clk_align;
   logic clk_center;
-  logic clk_operand;
 
   smu_clock_gate u_gate_exp (
     .clk     (clk),
@@ -124,13 +120,6 @@ module smu_p2_datapath (
     .en      (!stall && norm_center),
     .test_en (test_en),
     .gclk    (clk_center)
-  );
-
-  smu_clock_gate u_gate_operand (
-    .clk     (clk),
-    .en      (!stall && norm_operand),
-    .test_en (test_en),
-    .gclk    (clk_operand)
   );
 
   // row constants, kept until their stage
@@ -176,7 +165,7 @@ module smu_p2_datapath (
       .clk_exp            (clk_exp),
       .clk_align          (clk_align),
       .clk_center         (clk_center),
-      .clk_operand        (clk_operand),
+      .clk_kind           (clk_stage[3]),
       .clk_select         (clk_stage[4]),
       .clk_product        (clk_stage[5]),
       .clk_scaled         (clk_stage[6]),
@@ -191,7 +180,7 @@ module smu_p2_datapath (
       .decode_ref_q       (ref_q_1),
       .align_mean         (mean_2),
       .align_rms          (tag_q[2][0]),
-      .center_kind        (tag_q[3][1:0]),
+      .kind               (tag_q[2][1:0]),
       .center_factor      (factor_3[23:0]),
       .operand_factor_exp (factor_exp_4),
       .product_kind       (tag_q[GAMMA_STAGE-1][1:0]),

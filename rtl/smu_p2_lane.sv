@@ -8,7 +8,7 @@ module smu_p2_lane (
   input  logic                    clk_exp,
   input  logic                    clk_align,
   input  logic                    clk_center,
-  input  logic                    clk_operand,
+  input  logic                    clk_kind,
   input  logic                    clk_select,
   input  logic                    clk_product,
   input  logic                    clk_scaled,
@@ -24,7 +24,7 @@ module smu_p2_lane (
   input  logic signed       [9:0] decode_ref_q,
   input  logic signed      [20:0] align_mean,
   input  logic                    align_rms,
-  input  logic              [1:0] center_kind,
+  input  logic              [1:0] kind,
   input  logic             [23:0] center_factor,
   input  logic signed       [9:0] operand_factor_exp,
   input  logic              [1:0] product_kind,
@@ -69,11 +69,13 @@ module smu_p2_lane (
     decode_mexp <= element_mexp;
   end
 
-  // softmax exponential, three stages
+  // softmax exponential, two stages and the operand register
   logic signed [17:0] exp_int;
   logic        [12:0] exp_e12;
 
-  smu_exp_unit u_exp (
+  smu_exp_unit #(
+    .OUTPUT_REGISTER (1'b0)
+  ) u_exp (
     .clk      (clk_exp),
     .sign     (decode_sign),
     .mant     (decode_mant),
@@ -164,34 +166,40 @@ module smu_p2_lane (
   assign center_mant = lead > 5'd15 ? 16'(center_abs >> (lead - 5'd15)) : 16'(center_abs << (5'd15 - lead));
   assign center_exp = 11'(lead) - 11'sd18;
 
+  // kind, one copy per lane
+  logic select_softmax;
+  logic select_empty;
+
+  always_ff @(posedge clk_kind) begin
+    select_softmax <= kind == KIND_SOFTMAX;
+    select_empty <= kind == KIND_EMPTY;
+  end
+
+  // multiplier operand
+  // The kind selects the operand here and the selection is registered, so
+  // that the factor multiply starts straight from registers.
   logic               operand_sign;
   logic               operand_zero;
   logic        [15:0] operand_mant;
   logic signed [10:0] operand_exp;
 
-  always_ff @(posedge clk_operand) begin
-    if (center_rms) begin
-      operand_sign <= center_rms_sign;
-      operand_zero <= center_rms_zero;
-      operand_mant <= {1'b1, center_rms_mant, 12'd0};
-      operand_exp <= center_rms_exp;
+  always_comb begin
+    if (select_softmax) begin
+      operand_sign = 1'b0;
+      operand_zero = exp_int < -18'sd64;
+      operand_mant = {exp_e12, 3'd0};
+      operand_exp = 11'(exp_int);
+    end else if (center_rms) begin
+      operand_sign = center_rms_sign;
+      operand_zero = center_rms_zero || select_empty;
+      operand_mant = {1'b1, center_rms_mant, 12'd0};
+      operand_exp = center_rms_exp;
     end else begin
-      operand_sign <= center_sign;
-      operand_zero <= center_abs == 21'd0;
-      operand_mant <= center_mant;
-      operand_exp <= center_exp;
+      operand_sign = center_sign;
+      operand_zero = center_abs == 21'd0 || select_empty;
+      operand_mant = center_mant;
+      operand_exp = center_exp;
     end
-  end
-
-  // kind and factor, one copy per lane
-  logic        operand_softmax;
-  logic        operand_empty;
-  logic [23:0] operand_factor;
-
-  always_ff @(posedge clk_select) begin
-    operand_softmax <= center_kind == KIND_SOFTMAX;
-    operand_empty <= center_kind == KIND_EMPTY;
-    operand_factor <= center_factor;
   end
 
   // times the factor, in two halves
@@ -199,21 +207,16 @@ module smu_p2_lane (
   logic               multiplier_zero;
   logic        [15:0] multiplier_mant;
   logic signed [10:0] multiplier_exp;
+  logic        [23:0] operand_factor;
   logic        [27:0] partial_low;
   logic        [27:0] partial_high;
 
-  always_comb begin
-    if (operand_softmax) begin
-      multiplier_sign = 1'b0;
-      multiplier_zero = exp_int < -18'sd64;
-      multiplier_mant = {exp_e12, 3'd0};
-      multiplier_exp = 11'(exp_int);
-    end else begin
-      multiplier_sign = operand_sign;
-      multiplier_zero = operand_zero || operand_empty;
-      multiplier_mant = operand_mant;
-      multiplier_exp = operand_exp;
-    end
+  always_ff @(posedge clk_select) begin
+    multiplier_sign <= operand_sign;
+    multiplier_zero <= operand_zero;
+    multiplier_mant <= operand_mant;
+    multiplier_exp <= operand_exp;
+    operand_factor <= center_factor;
   end
 
   assign partial_low = multiplier_mant * operand_factor[11:0];

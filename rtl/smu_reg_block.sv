@@ -26,7 +26,6 @@ module smu_reg_block
   output logic [31:0] epsilon
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h534D, 8'h01, 8'(LANES)};
   localparam logic [31:0] EPSILON_RESET = 32'h3727C5AC;
   localparam logic        STATUS_RESERVED = 1'b0;
 
@@ -47,6 +46,8 @@ module smu_reg_block
   logic        write;
   logic [31:0] read_value;
 
+  logic [7:0]  revision;
+  logic [31:0] id_value;
   logic        load_in_group;
   logic [31:0] sat_blocks;
   logic [32:0] sat_sum;
@@ -90,10 +91,19 @@ module smu_reg_block
       acknowledge <= 1'b0;
   end
 
+  // ID
+  smu_revision #(
+    .BASE (8'h01)
+  ) u_revision (
+    .revision (revision)
+  );
+
+  assign id_value = {16'h534D, revision, 8'(LANES)};
+
   // read mux
   always_comb begin
     case (access_index)
-      INDEX_ID:          read_value = ID_VALUE;
+      INDEX_ID:          read_value = id_value;
       INDEX_EPSILON:     read_value = epsilon;
       INDEX_STATUS:      read_value = {30'd0, STATUS_RESERVED, load_in_group};
       INDEX_SAT_BLOCKS:  read_value = sat_blocks;

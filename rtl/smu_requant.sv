@@ -1,7 +1,7 @@
 // Block requantizer. Values enter a two-bank block buffer one beat at a time
 // while the block maximum is reduced across the lanes and beats. After a block's
 // last beat the maximum is registered, the E8M0 scale is formed from it in a
-// stage of its own, and the eight beats are then rounded and emitted from the
+// stage of its own, and the block's beats are then rounded and emitted from the
 // buffer while the next block fills the other bank.
 module smu_requant (
   input  logic                     clk,

@@ -1,9 +1,10 @@
-// Row sequencer. In pass 1 we count the beats of a row, pack two beats into a
-// row-buffer word, write each block's scale into the register file and commit
-// the row's record (kind, blocks, NaN flag, R and Q) to its buffer once R is
-// final. ctl_start copies that record and the shared unit's results into one of
-// two sets of pass-2 constants, and pass 2 counts the issued beats against it,
-// reads the row back and loads the datapath inputs B_TO_C edges after each issue.
+// Row sequencer. In pass 1 we count the beats of a row, pack BEATS_PER_WORD
+// beats into a row-buffer word, write each block's scale into the register
+// file and commit the row's record (kind, blocks, NaN flag, R and Q) to its
+// buffer once R is final. ctl_start copies that record and the shared unit's
+// results into one of two sets of pass-2 constants, and pass 2 counts the
+// issued beats against it, reads the row back and loads the datapath inputs
+// B_TO_C edges after each issue.
 module smu_row_seq
   import smu_pkg::*;
 (
@@ -65,33 +66,42 @@ module smu_row_seq
   output logic                      p2_nan
 );
 
-  localparam int HALF = 8 * LANES;
+  localparam int BEAT_DATA = 8 * LANES;
+  localparam int WORD_SHIFT = $clog2(BEATS_PER_WORD);
+  localparam int BLOCK_SHIFT = $clog2(BEATS_PER_BLOCK);
+  localparam int LAST_PART = BEATS_PER_WORD - 1;
 
   // pass-1 beat position
-  logic [9:0] fill_count;
-  logic [9:0] fill_position;
-  logic       fill_buffer;
-  logic       fill_odd;
+  logic [POSITION_BITS-1:0] fill_count;
+  logic [POSITION_BITS-1:0] fill_position;
+  logic               [8:0] fill_word;
+  logic               [6:0] fill_block;
+  logic    [WORD_SHIFT-1:0] fill_part;
+  logic                     fill_buffer;
 
-  assign fill_position = beat_tag[2] ? 10'd0 : fill_count;
-  assign fill_odd = fill_position[0];
+  assign fill_position = beat_tag[2] ? '0 : fill_count;
+  assign fill_word = fill_position[POSITION_BITS-1:WORD_SHIFT];
+  assign fill_block = fill_position[POSITION_BITS-1:BLOCK_SHIFT];
+  assign fill_part = fill_position[WORD_SHIFT-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_count <= 10'd0;
+      fill_count <= '0;
       fill_buffer <= 1'b0;
     end else if (beat_valid) begin
-      fill_count <= fill_position + 10'd1;
+      fill_count <= fill_position + POSITION_BITS'(1);
       fill_buffer <= fill_buffer ^ beat_tag[3];
     end
   end
 
   // word packing
-  logic [HALF-1:0] even_half;
+  logic [LAST_PART*BEAT_DATA-1:0] packed_beats;
 
   always_ff @(posedge clk) begin
-    if (beat_valid && !fill_odd) begin
-      even_half <= beat_data;
+    for (int part = 0; part < LAST_PART; part++) begin
+      if (beat_valid && fill_part == WORD_SHIFT'(part)) begin
+        packed_beats[BEAT_DATA*part +: BEAT_DATA] <= beat_data;
+      end
     end
   end
 
@@ -102,7 +112,7 @@ module smu_row_seq
   always_ff @(posedge clk) begin
     if (beat_valid && beat_tag[3]) begin
       fill_kind <= beat_tag[1:0];
-      fill_blocks <= fill_position[9:3] + 8'd1;
+      fill_blocks <= {1'b0, fill_block} + 8'd1;
     end
   end
 
@@ -179,29 +189,32 @@ module smu_row_seq
   end
 
   // pass-2 issue
-  logic [9:0]  drain_count;
-  logic        drain_buffer;
-  logic [10:0] drain_next;
-  logic        drain_last;
+  logic [POSITION_BITS-1:0] drain_count;
+  logic                     drain_buffer;
+  logic    [COUNT_BITS-1:0] drain_next;
+  logic                     drain_last;
 
-  assign drain_next = {1'b0, drain_count} + 11'd1;
-  assign drain_last = drain_next == {drain_blocks, 3'd0};
+  assign drain_next = {1'b0, drain_count} + COUNT_BITS'(1);
+  assign drain_last = drain_next == {drain_blocks, BLOCK_SHIFT'(0)};
 
   always_ff @(posedge pass2_clk) begin
     if (!rst_n) begin
-      drain_count <= 10'd0;
+      drain_count <= '0;
       drain_buffer <= 1'b0;
     end else if (issue) begin
-      drain_count <= drain_last ? 10'd0 : drain_next[9:0];
+      drain_count <= drain_last ? '0 : drain_next[POSITION_BITS-1:0];
       drain_buffer <= drain_buffer ^ drain_last;
     end
   end
 
   // issue stage, reads leave from here
-  logic       issue_valid;
-  logic [9:0] issue_position;
-  logic       issue_buffer;
-  logic       issue_last;
+  logic                     issue_valid;
+  logic [POSITION_BITS-1:0] issue_position;
+  logic               [8:0] issue_word;
+  logic               [6:0] issue_block;
+  logic    [WORD_SHIFT-1:0] issue_part;
+  logic                     issue_buffer;
+  logic                     issue_last;
 
   always_ff @(posedge pass2_clk) begin
     if (!rst_n) begin
@@ -217,32 +230,39 @@ module smu_row_seq
     issue_last <= drain_last;
   end
 
+  assign issue_word = issue_position[POSITION_BITS-1:WORD_SHIFT];
+  assign issue_block = issue_position[POSITION_BITS-1:BLOCK_SHIFT];
+  assign issue_part = issue_position[WORD_SHIFT-1:0];
+
   // row buffer banks
   // Reads wait while pass 2 is frozen, so the register after the macros keeps
   // each word until its frozen consumer has taken it.
   logic       element_read;
   logic [1:0] read_bank;
 
-  assign element_read = issue_valid && !issue_position[0] && !stall;
-  assign read_bank = {issue_buffer, issue_position[9]};
+  assign element_read = issue_valid && issue_part == '0 && !stall;
+  assign read_bank = {issue_buffer, issue_word[8]};
 
   // last beat's position and data, for a held write
   logic            held_buffer;
-  logic      [9:1] held_position;
-  logic [HALF-1:0] held_half;
+  logic      [8:0] held_word;
+  logic      [6:0] held_block;
+  logic [BEAT_DATA-1:0] held_beat;
   logic      [7:0] held_scale;
 
   always_ff @(posedge clk) begin
     held_buffer <= fill_buffer;
-    held_position <= fill_position[9:1];
-    held_half <= beat_data;
+    held_word <= fill_word;
+    held_block <= fill_block;
+    held_beat <= beat_data;
     held_scale <= beat_scale;
   end
 
   // Pass 1 can fill the buffer that pass 2 is reading, so a word can fall due
   // in the bank and cycle of a read. We hold every write that meets a read for
-  // one cycle. Reads and writes each come at most every other cycle, so the
-  // next cycle has neither, and even_half still holds the word's first beat.
+  // one cycle. Reads and writes each come at most every BEATS_PER_WORD cycles,
+  // so the next cycle has neither, and packed_beats still holds the word's
+  // other beats.
   logic       word_ready;
   logic       write_held;
   logic       held;
@@ -250,7 +270,7 @@ module smu_row_seq
   logic [1:0] write_bank;
   logic [7:0] write_address;
 
-  assign word_ready = beat_valid && fill_odd;
+  assign word_ready = beat_valid && fill_part == WORD_SHIFT'(LAST_PART);
   assign write_held = word_ready && element_read;
 
   always_ff @(posedge clk) begin
@@ -262,8 +282,8 @@ module smu_row_seq
   end
 
   assign element_write = held || (word_ready && !element_read);
-  assign write_bank = held ? {held_buffer, held_position[9]} : {fill_buffer, fill_position[9]};
-  assign write_address = held ? held_position[8:1] : fill_position[8:1];
+  assign write_bank = held ? {held_buffer, held_word[8]} : {fill_buffer, fill_word[8]};
+  assign write_address = held ? held_word[7:0] : fill_word[7:0];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic writing;
@@ -273,23 +293,24 @@ module smu_row_seq
     assign reading = element_read && read_bank == 2'(bank);
     assign bank_ce[bank] = writing || reading;
     assign bank_we[bank] = writing;
-    assign bank_addr[bank] = writing ? write_address : issue_position[8:1];
+    assign bank_addr[bank] = writing ? write_address : issue_word[7:0];
   end
 
-  assign bank_wdata = {held ? held_half : beat_data, even_half};
+  assign bank_wdata = {held ? held_beat : beat_data, packed_beats};
 
   // register file, block scales
   // The two ports can meet on one word, the old row reading one scale while
   // the new row writes another. We do not count on the macro's behaviour in
   // that case, so a scale write that meets a read waits one cycle. Scale reads
-  // and writes each come at most every eighth cycle, so the next one is free.
+  // and writes each come at most every BEATS_PER_BLOCK cycles, so the next
+  // one is free.
   logic       scale_ready;
   logic       scale_wait;
   logic       scale_held;
   logic [2:0] scale_byte;
 
-  assign rf_ren = issue_valid && issue_position[2:0] == 3'd0 && !stall;
-  assign scale_ready = beat_valid && fill_position[2:0] == 3'd0;
+  assign rf_ren = issue_valid && issue_position[BLOCK_SHIFT-1:0] == '0 && !stall;
+  assign scale_ready = beat_valid && fill_position[BLOCK_SHIFT-1:0] == '0;
   assign scale_wait = scale_ready && rf_ren;
 
   always_ff @(posedge clk) begin
@@ -301,13 +322,13 @@ module smu_row_seq
   end
 
   assign rf_wen = scale_held || (scale_ready && !rf_ren);
-  assign rf_waddr = scale_held ? {1'b0, held_buffer, held_position[9:6]} : {1'b0, fill_buffer, fill_position[9:6]};
+  assign rf_waddr = scale_held ? {1'b0, held_buffer, held_block[6:3]} : {1'b0, fill_buffer, fill_block[6:3]};
   assign rf_wdata = {8{scale_held ? held_scale : beat_scale}};
-  assign scale_byte = scale_held ? held_position[5:3] : fill_position[5:3];
+  assign scale_byte = scale_held ? held_block[2:0] : fill_block[2:0];
 
   assign rf_wmask = 64'hFF << {scale_byte, 3'b000};
 
-  assign rf_raddr = {1'b0, issue_buffer, issue_position[9:6]};
+  assign rf_raddr = {1'b0, issue_buffer, issue_block[6:3]};
 
   // registers after the macros, never stalled
   logic        element_read_q;
@@ -329,7 +350,7 @@ module smu_row_seq
 
   always_ff @(posedge clk) begin
     read_bank_q <= read_bank;
-    scale_byte_q <= issue_position[5:3];
+    scale_byte_q <= issue_block[2:0];
     if (element_read_q) begin
       element_word <= bank_rdata[read_bank_q];
     end
@@ -339,18 +360,18 @@ module smu_row_seq
   end
 
   // two stages to the datapath
-  logic       read_valid;
-  logic       read_buffer;
-  logic       read_odd;
-  logic       read_block_first;
-  logic       read_first;
-  logic       read_last;
-  logic       word_valid;
-  logic       word_buffer;
-  logic       word_odd;
-  logic       word_block_first;
-  logic       word_first;
-  logic       word_last;
+  logic                  read_valid;
+  logic                  read_buffer;
+  logic [WORD_SHIFT-1:0] read_part;
+  logic                  read_block_first;
+  logic                  read_first;
+  logic                  read_last;
+  logic                  word_valid;
+  logic                  word_buffer;
+  logic [WORD_SHIFT-1:0] word_part;
+  logic                  word_block_first;
+  logic                  word_first;
+  logic                  word_last;
 
   always_ff @(posedge pass2_clk) begin
     if (!rst_n) begin
@@ -364,21 +385,31 @@ module smu_row_seq
 
   always_ff @(posedge pass2_clk) begin
     read_buffer <= issue_buffer;
-    read_odd <= issue_position[0];
-    read_block_first <= issue_position[2:0] == 3'd0;
-    read_first <= issue_position == 10'd0;
+    read_part <= issue_part;
+    read_block_first <= issue_position[BLOCK_SHIFT-1:0] == '0;
+    read_first <= issue_position == '0;
     read_last <= issue_last;
     word_buffer <= read_buffer;
-    word_odd <= read_odd;
+    word_part <= read_part;
     word_block_first <= read_block_first;
     word_first <= read_first;
     word_last <= read_last;
   end
 
   // datapath input registers, B_TO_C edges after the issue
-  // The second beat of a word is held apart because the next read can replace
-  // the word after the macros while that beat is frozen.
-  logic [HALF-1:0] odd_half;
+  // The later beats of a word are held apart because the next read can
+  // replace the word after the macros while one of them is frozen.
+  logic [LAST_PART*BEAT_DATA-1:0] later_beats;
+  logic           [BEAT_DATA-1:0] word_beat;
+
+  always_comb begin
+    word_beat = element_word[BEAT_DATA-1:0];
+    for (int part = 1; part <= LAST_PART; part++) begin
+      if (word_part == WORD_SHIFT'(part)) begin
+        word_beat = later_beats[BEAT_DATA*(part-1) +: BEAT_DATA];
+      end
+    end
+  end
 
   always_ff @(posedge pass2_clk) begin
     if (!rst_n) begin
@@ -391,7 +422,7 @@ module smu_row_seq
   always_ff @(posedge pass2_clk) begin
     p2_tag <= {word_last, word_first, row_kind[word_buffer]};
     p2_block_first <= word_block_first;
-    p2_data <= word_odd ? odd_half : element_word[HALF-1:0];
+    p2_data <= word_beat;
     p2_ref_r <= row_r[word_buffer];
     p2_ref_q <= row_q[word_buffer];
     p2_nan <= row_nan_flag[word_buffer];
@@ -400,8 +431,8 @@ module smu_row_seq
     if (word_valid && word_block_first) begin
       p2_scale <= scale_word;
     end
-    if (word_valid && !word_odd) begin
-      odd_half <= element_word[2*HALF-1:HALF];
+    if (word_valid && word_part == '0) begin
+      later_beats <= element_word[63:BEAT_DATA];
     end
   end
 

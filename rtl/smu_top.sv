@@ -1,7 +1,8 @@
 // Top level of the unit: the drain port and distributor feed four row engines
-// in lockstep, the pass-2 controller and the shared unit turn each group's
-// statistics into factors, and the writeback port merges the engines' output
-// slots. The register block sits on reg_clk behind a handshake crossing.
+// in lockstep, half a slot per engine beat. The pass-2 controller and the
+// shared unit turn each group's statistics into factors, and the writeback
+// port gathers the engines' half slots back into stream beats. The register
+// block sits on reg_clk behind a handshake crossing.
 module smu_top
   import smu_pkg::*;
 (
@@ -37,8 +38,6 @@ module smu_top
   output logic [19:0]          scan_out
 );
 
-  localparam int ELEMENT_BITS = 8 * LANES;
-
   // resets
   logic port_rst_n;
   logic logic_rst_n;
@@ -52,9 +51,9 @@ module smu_top
   logic [3:0]             in_valid;
   logic [15:0]            in_tag;
   logic [31:0]            in_scale;
-  logic [4*ELEMENT_BITS-1:0] in_data;
+  logic [4*ENGINE_DATA_BITS-1:0] in_data;
   logic                   row_done;
-  logic [10:0]            row_beats;
+  logic [COUNT_BITS-1:0]  row_beats;
   logic                   store_write;
   logic [9:0]             store_word;
   logic [GB_BITS-1:0]     store_data;
@@ -63,12 +62,12 @@ module smu_top
   // pass 2 and the shared unit
   logic                   buffer_release;
   logic                   release_buffer;
-  logic [21:0]            issues_taken;
+  logic [2*COUNT_BITS-1:0] issues_taken;
   logic                   issue_pending;
   logic                   read_pending;
   logic                   gb_issue;
   logic                   gb_first;
-  logic [GB_BITS-1:0]     gb_data;
+  logic [ENGINE_GB_BITS-1:0] gb_data;
   logic                   ctl_start;
   logic                   ctl_issue;
   logic                   stall;
@@ -101,7 +100,7 @@ module smu_top
   logic [31:0]            st_blocks;
   logic [15:0]            out_tag;
   logic [31:0]            out_scale;
-  logic [4*ELEMENT_BITS-1:0] out_data;
+  logic [4*ENGINE_DATA_BITS-1:0] out_data;
   logic [3:0]             out_sat;
 
   // writeback and registers
@@ -223,7 +222,7 @@ module smu_top
     .in_valid  (in_valid[0]),
     .in_tag    (in_tag[0+:4]),
     .in_scale  (in_scale[0+:8]),
-    .in_data   (in_data[0*ELEMENT_BITS+:ELEMENT_BITS]),
+    .in_data   (in_data[0*ENGINE_DATA_BITS+:ENGINE_DATA_BITS]),
     .gb_data   (gb_data),
     .st_valid  (st_valid[0]),
     .st_kind   (st_kind[0+:2]),
@@ -240,7 +239,7 @@ module smu_top
     .out_valid (out_valid[0]),
     .out_tag   (out_tag[0+:4]),
     .out_scale (out_scale[0+:8]),
-    .out_data  (out_data[0*ELEMENT_BITS+:ELEMENT_BITS]),
+    .out_data  (out_data[0*ENGINE_DATA_BITS+:ENGINE_DATA_BITS]),
     .out_sat   (out_sat[0]),
     .spare_out (spare_out[0])
   );
@@ -254,7 +253,7 @@ module smu_top
     .in_valid  (in_valid[1]),
     .in_tag    (in_tag[4+:4]),
     .in_scale  (in_scale[8+:8]),
-    .in_data   (in_data[1*ELEMENT_BITS+:ELEMENT_BITS]),
+    .in_data   (in_data[1*ENGINE_DATA_BITS+:ENGINE_DATA_BITS]),
     .gb_data   (gb_data),
     .st_valid  (st_valid[1]),
     .st_kind   (st_kind[2+:2]),
@@ -271,7 +270,7 @@ module smu_top
     .out_valid (out_valid[1]),
     .out_tag   (out_tag[4+:4]),
     .out_scale (out_scale[8+:8]),
-    .out_data  (out_data[1*ELEMENT_BITS+:ELEMENT_BITS]),
+    .out_data  (out_data[1*ENGINE_DATA_BITS+:ENGINE_DATA_BITS]),
     .out_sat   (out_sat[1]),
     .spare_out (spare_out[1])
   );
@@ -285,7 +284,7 @@ module smu_top
     .in_valid  (in_valid[2]),
     .in_tag    (in_tag[8+:4]),
     .in_scale  (in_scale[16+:8]),
-    .in_data   (in_data[2*ELEMENT_BITS+:ELEMENT_BITS]),
+    .in_data   (in_data[2*ENGINE_DATA_BITS+:ENGINE_DATA_BITS]),
     .gb_data   (gb_data),
     .st_valid  (st_valid[2]),
     .st_kind   (st_kind[4+:2]),
@@ -302,7 +301,7 @@ module smu_top
     .out_valid (out_valid[2]),
     .out_tag   (out_tag[8+:4]),
     .out_scale (out_scale[16+:8]),
-    .out_data  (out_data[2*ELEMENT_BITS+:ELEMENT_BITS]),
+    .out_data  (out_data[2*ENGINE_DATA_BITS+:ENGINE_DATA_BITS]),
     .out_sat   (out_sat[2]),
     .spare_out (spare_out[2])
   );
@@ -316,7 +315,7 @@ module smu_top
     .in_valid  (in_valid[3]),
     .in_tag    (in_tag[12+:4]),
     .in_scale  (in_scale[24+:8]),
-    .in_data   (in_data[3*ELEMENT_BITS+:ELEMENT_BITS]),
+    .in_data   (in_data[3*ENGINE_DATA_BITS+:ENGINE_DATA_BITS]),
     .gb_data   (gb_data),
     .st_valid  (st_valid[3]),
     .st_kind   (st_kind[6+:2]),
@@ -333,7 +332,7 @@ module smu_top
     .out_valid (out_valid[3]),
     .out_tag   (out_tag[12+:4]),
     .out_scale (out_scale[24+:8]),
-    .out_data  (out_data[3*ELEMENT_BITS+:ELEMENT_BITS]),
+    .out_data  (out_data[3*ENGINE_DATA_BITS+:ENGINE_DATA_BITS]),
     .out_sat   (out_sat[3]),
     .spare_out (spare_out[3])
   );

@@ -1,7 +1,8 @@
-// Writeback stream output. The engines' output slots are merged into one beat
-// and queued in a skid FIFO ahead of the wb_valid and wb_data registers. The
-// FIFO raises the registered stall when it is near full, and the merge
-// register and the push are frozen in the cycles in which pass 2 is frozen.
+// Writeback stream output. The engines' output slots come as two engine beats
+// each, which are gathered into one beat and queued in a skid FIFO ahead of the
+// wb_valid and wb_data registers. The FIFO raises the registered stall when it
+// is near full, and the gather and merge registers and the push are frozen in
+// the cycles in which pass 2 is frozen.
 module smu_wb_port
   import smu_pkg::*;
 (
@@ -13,7 +14,7 @@ module smu_wb_port
   input  logic                  out_valid,
   input  logic [15:0]           out_tag,
   input  logic [31:0]           out_scale,
-  input  logic [4*8*LANES-1:0]  out_data,
+  input  logic [4*ENGINE_DATA_BITS-1:0] out_data,
   input  logic [3:0]            out_sat,
 
   output logic                  wb_valid,
@@ -31,12 +32,15 @@ module smu_wb_port
   // and one more beat can arrive before pass 2 freezes.
   localparam int DEPTH = 2;
   localparam int STALL_LEVEL = 1;
-  localparam int ELEMENT_BITS = 8 * LANES;
-  localparam int LAST_BIT = ELEMENT_BITS + 11;
+  localparam int LAST_BIT = SLOT_DATA_BITS + 11;
 
   logic                 gclk;
   logic                 run;
 
+  logic                 half;
+  logic [4*ENGINE_DATA_BITS-1:0] first_data;
+  logic [3:0]           first_mark;
+  logic [3:0]           first_sat;
   logic                 merged_valid;
   logic [BEAT_BITS-1:0] merged;
   logic [3:0]           merged_sat;
@@ -58,18 +62,37 @@ module smu_wb_port
     .gclk    (gclk)
   );
 
-  // merge, frozen with pass 2
+  // gather and merge, frozen with pass 2
+  // Every row is an even number of engine beats, so the halves alternate.
+  // The first half brings the row's first mark and a block's saturation, the
+  // second its last mark, and both the same scale and kind.
   always_ff @(posedge gclk) begin
-    if (!logic_rst_n)
+    if (!logic_rst_n) begin
+      half <= 1'b0;
       merged_valid <= 1'b0;
-    else
-      merged_valid <= out_valid;
+    end else begin
+      if (out_valid)
+        half <= ~half;
+      merged_valid <= out_valid & half;
+    end
   end
 
   always_ff @(posedge gclk) begin
-    merged_sat <= out_sat;
+    if (out_valid && !half) begin
+      first_data <= out_data;
+      for (int slot = 0; slot < 4; slot++)
+        first_mark[slot] <= out_tag[4*slot + 2];
+      first_sat <= out_sat;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    merged_sat <= first_sat | out_sat;
     for (int slot = 0; slot < 4; slot++)
-      merged[SLOT_BITS*slot +: SLOT_BITS] <= {out_tag[4*slot +: 4], out_scale[8*slot +: 8], out_data[ELEMENT_BITS*slot +: ELEMENT_BITS]};
+      merged[SLOT_BITS*slot +: SLOT_BITS] <= {out_tag[4*slot + 3], first_mark[slot], out_tag[4*slot +: 2],
+                                              out_scale[8*slot +: 8],
+                                              out_data[ENGINE_DATA_BITS*slot +: ENGINE_DATA_BITS],
+                                              first_data[ENGINE_DATA_BITS*slot +: ENGINE_DATA_BITS]};
   end
 
   assign push = merged_valid & ~stall_q;
