@@ -30,7 +30,7 @@ TOP_RTL := $(shell tclsh flow/common/rtl_files.tcl $(ROOT)/rtl smu_top -stop smu
 
 FLOORPLAN_TCL := flow/common/util.tcl flow/common/rc.tcl flow/common/post_floorplan.tcl flow/scan/swap.tcl
 PLACE_TCL := flow/common/post_global_place.tcl flow/common/post_detail_place.tcl flow/scan/stitch.tcl $(wildcard flow/spares/*.tcl)
-CTS_TCL := flow/common/pre_cts.tcl flow/common/post_cts.tcl
+CTS_TCL := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/early_branch.tcl
 
 # hash of files' content and some text
 hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))

@@ -77,7 +77,7 @@ covers it. Test names are the testbench runs (``+test=NAME``) listed in
      - The 56% is standard-cell density over the core less the macro
        footprints, measured by the project's floorplan check. The outline is set
        at RTL freeze from the routed cell area of the first full pass.
-     - the floorplan check in CI; the outline derivation in :doc:`floorplan`
+     - the floorplan check in CI; the outline derivation in the floorplan document
    * - R7
      - At ``LANES = 8`` a 176-bit beat still carries four elements a row, so
        the unit cannot go faster.

@@ -47,15 +47,22 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - first pass-2 retiming
      - -368.8
      - -89.9
+     - -
+     - -
+     - -
+     - -
+     - -
      - 0%
-     - -
-     - -
    * - E3
      - engine
      - place
      - SLVT allowed
      - -210.3
      - -26.7
+     - -
+     - -
+     - -
+     - -
      - -
      - -
    * - E4
@@ -73,12 +80,13 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
    * - E4
      - engine
      - clock tree
+     - tree on the placement above
      - -169.0
      - -23.8
      - +14.3
+     - -
+     - -
      - 74,944
-     - -
-     - -
      - 56.9%
      - 21.6%
    * - T1
@@ -86,10 +94,12 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - place
      - engine model from its placement
      - -2,411.6
+     - -
+     - -
+     - -
+     - -
      - 33,716
      - 27.9%
-     - -
-     - -
      - 23.2%
    * - T2
      - top
@@ -118,12 +128,13 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
    * - E5
      - engine
      - clock tree
+     - tree on the placement above
      - -4.8
      - -0.013
      - +14.7
+     - -
+     - -
      - 69,584
-     - -
-     - -
      - 54.7%
      - 19.6%
    * - T3
@@ -131,6 +142,11 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - place
      - shared unit in a region
      - failed
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
      - -
    * - E6
@@ -160,12 +176,13 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
    * - E7
      - engine
      - clock tree
+     - tree on the placement above
      - -4.8
      - -0.013
      - +14.7
+     - -
+     - -
      - 69,584
-     - -
-     - -
      - 54.7%
      - 19.6%
    * - T7

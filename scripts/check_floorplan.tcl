@@ -35,10 +35,10 @@ foreach file {config.mk layout.mk} {
 # only the upper bound and a floor against oversized strips are held.
 set stage_limits [dict create smu_engine {0.48 0.60 0.50 0.64} smu_top {0.15 0.60 0.18 0.64}]
 set max_layer [dict create smu_engine M6 smu_top M7]
-set west_only [dict create smu_engine {in_* gb_* st_* ctl_*} smu_top {drn_* clk rst_n}]
-set east_only [dict create smu_engine {out_*} smu_top {wb_*}]
+set west_only [dict create smu_engine {in_* gb_* st_* ctl_* scan_in* scan_en} smu_top {drn_* clk rst_n scan_en}]
+set east_only [dict create smu_engine {out_* scan_out* spare_out} smu_top {wb_*}]
 set south_only [dict create smu_engine {} smu_top {reg_*}]
-set north_only [dict create smu_engine {} smu_top {scan_*}]
+set north_only [dict create smu_engine {} smu_top {}]
 set halo 1.0
 
 set die [$block getDieArea]
@@ -237,6 +237,55 @@ if {$level eq "smu_top"} {
       fail [format "pin %s at %.1f um is off the middle third of the west edge" $name $y]
       incr wrong
     }
+  }
+}
+# Scan pins of the top: engine k's chains 4k to 4k+3 enter on the west edge
+# and leave on the east edge within the engine's rows, the top's own chains
+# 16 to 18 stay on the west edge and chain 19 on the south edge.
+if {$level eq "smu_top"} {
+  set engine_rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "smu_engine"} {
+      regexp {(\d+)$} [$inst getName] -> index
+      set box [$inst getBBox]
+      dict set engine_rows $index [list [smu_um [$box yMin]] [smu_um [$box yMax]]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]} { continue }
+    set side [pin_side $bterm]
+    if {$chain < 16} {
+      set want [expr {$direction eq "in" ? "west" : "east"}]
+      set engine [expr {$chain / 4}]
+      if {![dict exists $engine_rows $engine]} {
+        fail "pin $name: no engine u_engine$engine placed"
+        incr wrong
+        continue
+      }
+      lassign [dict get $engine_rows $engine] low high
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set y [smu_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$y < $low || $y > $high} {
+        fail [format "pin %s at %.1f um is outside engine %d's rows (%.1f to %.1f um)" $name $y $engine $low $high]
+        incr wrong
+      }
+    } elseif {$chain < 19} {
+      set want west
+    } else {
+      set want south
+    }
+    if {$side ne $want} {
+      fail "pin $name on the $side edge, want $want"
+      incr wrong
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  if {[pin_side $bterm] eq "north"} {
+    fail "pin [$bterm getName] on the north edge, which carries no port"
+    incr wrong
   }
 }
 if {$wrong == 0} { pass "$counted signal pins on their edges" }

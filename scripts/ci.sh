@@ -32,6 +32,8 @@ signoff run signoff/smu_top.toml -j 4 --only lock,design,bench,mutants,coverage 
 function_top=$!
 
 step "model unit tests" python3 -m unittest discover -s model
+step "documents render" python3 scripts/check_docs.py
+step "document check fails on a broken table" python3 scripts/check_docs.py --selftest
 step "four-state reset check" bash scripts/reset_xcheck.sh
 step "engine through placement" make --no-print-directory ci-place NUM_CORES=8
 step "floorplan and scan targets" env SMU_ROOT="$PWD" SMU_LEVEL=smu_engine SMU_DB="$engine_results/3_5_place_dp.odb" \

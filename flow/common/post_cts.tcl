@@ -1,4 +1,5 @@
-# After the clock tree: macros onto the register tree, then timing repair
+# After the clock tree: macros onto the register tree, the blocks' early
+# branch, then timing repair
 source $::env(SMU_COMMON_DIR)/util.tcl
 
 set block [smu_block]
@@ -28,6 +29,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SMU_SDC)
 source $::env(SMU_COMMON_DIR)/rc.tcl
 estimate_parasitics -placement
+source $::env(SMU_COMMON_DIR)/early_branch.tcl
 
 # Shift paths get hold repair too, so scan_en is left free here.
 unset_case_analysis [get_ports scan_en]

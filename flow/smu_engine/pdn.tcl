@@ -19,9 +19,19 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macros
-# The banks and the register file have their supply on M4 stripes across the
-# whole macro, reached from the M5 straps that pass over them.
+# Register file
+# It is 8.36 um wide, so the core's 5.4 um M5 pitch put one VDD strap over it,
+# and that strap carried all 17 mA of the macro (2.65% of drop in run E9). Its
+# own M5 straps at 1.08 um give each M4 supply stripe four ways up to M6.
+define_pdn_grid -name scales -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid scales -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.36
+add_pdn_connect -grid scales -layers {M4 M5}
+add_pdn_connect -grid scales -layers {M5 M6}
+
+# Row banks
+# Their supply is on M4 stripes across the whole macro, reached from the M5
+# straps that pass over them.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -29,8 +29,40 @@ smu_place_edge_pins east M4 $writeback [expr {$middle - 110.0}] [expr {$middle +
 smu_place_edge_pins south M5 {reg_clk reg_rst_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*} \
   [expr {$width * 0.3}] [expr {$width - 10.0}]
 
-# North: scan
-smu_place_edge_pins north M5 {scan_en scan_in* scan_out*} [expr {$width * 0.3}] [expr {$width - 10.0}]
+# Scan
+# Each chain's pins stand on the edge nearest its flops, so no scan wire
+# crosses the die. Engine k takes chains 4k to 4k+3: scan_in on the west edge
+# and scan_out on the east edge, both level with the engine, on M4 because
+# the drain stream and the clock hold M6 on the west edge. The engine rows
+# are worked out as the macro placement script places them.
+smu_place_edge_pins west M4 {scan_en} [expr {$middle + 4.0}] [expr {$middle + 6.0}]
+set core [[smu_block] getCoreArea]
+set engine_master [[ord::get_db] findMaster smu_engine]
+set engine_height [smu_um [$engine_master getHeight]]
+set y [expr {[smu_um [$core yMin]] + $::env(SMU_SOUTH_STRIP)}]
+for {set engine 0} {$engine < 4} {incr engine} {
+  set chains {}
+  foreach chain {0 1 2 3} {
+    lappend chains [expr {4 * $engine + $chain}]
+  }
+  set low [expr {$y + $engine_height / 2.0 - 6.0}]
+  set high [expr {$y + $engine_height / 2.0 + 6.0}]
+  smu_place_edge_pins west M4 [lmap chain $chains {format "scan_in\\\[%d\\\]" $chain}] $low $high
+  smu_place_edge_pins east M6 [lmap chain $chains {format "scan_out\\\[%d\\\]" $chain}] $low $high
+  set y [expr {$y + $engine_height + $::env(SMU_ENGINE_CHANNEL)}]
+}
+
+# The top's own chains on clk are cut into bands by height over the west
+# strip, so their pins go on the west edge at the middle of each third. The
+# register port's chain on reg_clk stays beside the register block on the
+# south edge.
+foreach chain {16 17 18} third {0 1 2} {
+  set centre [expr {$height * (2 * $third + 1) / 6.0}]
+  smu_place_edge_pins west M4 [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"] \
+    [expr {$centre - 2.0}] [expr {$centre + 2.0}]
+}
+smu_place_edge_pins south M5 [list "scan_in\\\[19\\\]" "scan_out\\\[19\\\]"] \
+  [expr {$width * 0.3 - 4.0}] [expr {$width * 0.3}]
 
 foreach bterm [[smu_block] getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {

@@ -25,10 +25,12 @@ export SMU_SCAN_PLAN = clk {16 17 18} reg_clk {19}
 export SMU_SYNC_FIRST = *stage1*
 export SMU_SPARE_SHARE = 2.0
 export SMU_SPARE_CLUSTER = u_regs 30
+export SMU_SPARE_PINS = spare_out
 
 # Clock tree and timing repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SMU_COMMON_DIR)/pre_cts.tcl
+export SMU_EARLY_BLOCKS = smu_engine
 export POST_CTS_TCL = $(SMU_COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0

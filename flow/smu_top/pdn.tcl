@@ -22,8 +22,14 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Engines: their M6 straps under the top's M7
+# Engines
+# Sign-off loads each engine at its M6 supply pins, so an engine's whole
+# current runs along those straps to the nearest M7 strap. At the core's
+# 10.8 um pitch that left 2.9% of drop at the pins in run T8. Over the
+# engines the M7 straps stand at 2.7 um, which leaves more than half of the
+# M7 tracks there to the top's north-south wires.
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells smu_engine -halo {0 0 0 0}
+add_pdn_stripe -grid engines -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Gamma/beta store: M4 supply stripes under the M5 straps

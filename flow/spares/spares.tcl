@@ -1,10 +1,10 @@
 # Spare cells
 # Groups of NAND, NOR, inverter, XOR, AOI, OAI and buffer, each with its own
 # tie cell and one scan flop, on a grid that keeps every flop within reach
-# of a group. The flop is clocked from the leaf net of its nearest flop and
-# is stitched into a chain with the others. The logic spares and their ties
-# are dont_touch. The flop is not, because the tree builder stops on a
-# dont_touch sink.
+# of a group. The flop hangs on the ungated core clock, so that a respin flop
+# captures in every cycle, and the stitcher puts it in a chain with the
+# others. The logic spares and their ties are dont_touch. The flop is not,
+# because the tree builder stops on a dont_touch sink.
 source $::env(SMU_COMMON_DIR)/util.tcl
 
 set ::smu_spare_logic {
@@ -113,6 +113,28 @@ proc smu_spares {} {
       }
     }
   }
+  # a group just outside each named pin of a hardened block
+  if {[info exists ::env(SMU_SPARE_PINS)]} {
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} { continue }
+      foreach pin_name $::env(SMU_SPARE_PINS) {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL"} { continue }
+        set pin_box [$iterm getBBox]
+        set inst_box [$inst getBBox]
+        set px [smu_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        set py [smu_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+        if {abs($px - [smu_um [$inst_box xMax]]) < 1.0} {
+          set px [expr {$px + 3.5}]
+        } elseif {abs($px - [smu_um [$inst_box xMin]]) < 1.0} {
+          set px [expr {$px - 3.5 - 8.0}]
+        }
+        lappend points [list [expr {min(max($px, $cx0 + 1.0), $cx1 - 9.0)}] $py]
+        puts [format "spares: group at %s/%s (%.1f %.1f)" [$inst getName] $pin_name $px $py]
+      }
+    }
+  }
+
   set reach [expr {$::smu_spare_reach - 4.0}]
   foreach inst $flops {
     lassign [smu_inst_center $inst] x y
@@ -135,6 +157,9 @@ proc smu_spares {} {
   # stay a few microns long.
   set logic_masters [dict keys $::smu_spare_logic]
   set enable [$block findNet scan_en]
+  set clock_port [$block findBTerm clk]
+  if {$clock_port eq "NULL"} { smu_fail "spares: no clk port" }
+  set clock [$clock_port getNet]
   set created_logic 0
   set created_area 0.0
   set group 0
@@ -148,19 +173,9 @@ proc smu_spares {} {
     }
     set prefix spare_g$group
 
-    # the group's flop, clocked like its nearest flop
-    set nearest ""
-    set nearest_distance 1e9
-    foreach inst $flops {
-      lassign [smu_inst_center $inst] fx fy
-      set distance [expr {hypot($fx - $x, $fy - $y)}]
-      if {$distance < $nearest_distance} {
-        set nearest $inst
-        set nearest_distance $distance
-      }
-    }
+    # the group's flop, on the ungated clock
     set flop [smu_new_inst $::smu_spare_flop ${prefix}_flop $x [expr {$y + 0.27}]]
-    [$flop findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+    [$flop findITerm CLK] connect $clock
     [$flop findITerm D] connect $low
     [$flop findITerm SE] connect $enable
     incr group
