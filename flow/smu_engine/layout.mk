@@ -1,9 +1,9 @@
 # smu_engine: floorplan, placement and clock tree settings
 
 # Floorplan
-# 140.4 x 90.72 um, 328 rows in the core; sizing in the floorplan document
-export DIE_AREA = 0 0 140.4 90.72
-export CORE_AREA = 1.08 1.08 139.32 89.64
+# 140.4 x 93.15 um, 337 rows in the core; sizing in the floorplan document
+export DIE_AREA = 0 0 140.4 93.15
+export CORE_AREA = 1.08 1.08 139.32 92.07
 export PLACE_DENSITY = 0.62
 export MACRO_PLACEMENT_TCL = $(SMU_LEVEL_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -1,9 +1,9 @@
 # smu_top: floorplan, placement and clock tree settings
 
 # Floorplan
-# 226.26 x 454.68 um; sizing in the floorplan document
-export DIE_AREA = 0 0 226.26 454.68
-export CORE_AREA = 1.08 1.08 225.18 453.6
+# 188.46 x 395.28 um; sizing in the floorplan document
+export DIE_AREA = 0 0 188.46 395.28
+export CORE_AREA = 1.08 1.08 187.38 394.2
 export SMU_WEST_STRIP = 39.42
 export SMU_SOUTH_STRIP = 5.4
 export SMU_ENGINE_CHANNEL = 4.32
