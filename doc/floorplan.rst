@@ -21,13 +21,13 @@ Engine
 Outline
 ~~~~~~~
 
-The engine is 178.2 by 108.0 um, with a core of 176.04 by 105.84 um (392
-rows). The plan's outline of about 135 by 82 um assumed 24,000 cells for the
-engine. The first synthesis of the RTL, at four lanes, gave 59,586 cells (5,565
-flops) and 7,320 um2 at 909 ps in the slow corner, which in the plan's outline
-would fill 97% of the area that the macros leave free. With the top's 23,680
-cells the unit would have about 4 x 59,586 + 23,680 = 262,000 cells against
-the plan's 110,000.
+The engine is 140.4 by 93.15 um, with a core of 138.24 by 90.99 um (337 rows).
+The plan's outline of about 135 by 82 um assumed 24,000 cells for the engine.
+The first synthesis of the RTL, at four lanes, gave 59,586 cells (5,565 flops)
+and 7,320 um2 at 909 ps in the slow corner, which in the plan's outline would
+fill 97% of the area that the macros leave free. With the top's 23,680 cells the
+unit would have about 4 x 59,586 + 23,680 = 262,000 cells against the plan's
+110,000.
 
 ``LANES`` was therefore lowered to 2. Each engine now takes two elements a
 cycle and the unit eight, so a 4,096-element row passes in about 2,080 cycles.
@@ -37,70 +37,34 @@ proportion to its lanes, the unit would have about 4 x 29,800 + 23,680 =
 143,000 cells, at least 30% above the plan, so two lanes is the nearest value
 in the range and not an exact fit.
 
-The outline is derived from the two-lane netlist. It keeps the plan's
-proportions and is 1.32 times the plan in each direction, rounded to whole
-pitches of the 5.4 um power straps (33 by 20).
+The first synthesis at two lanes gave 34,264 cells (4,356 flops) and 4,311 um2
+of standard cells. These figures are the engine's planned size from here on,
+and the 24,000 cells stay as the original estimate. The record of both counts
+is ``runs/records/engine_size.rst``.
 
-.. list-table:: Cell area of the engine before placement
-   :header-rows: 1
-
-   * - item
-     - area (um2)
-   * - synthesized cells, first synthesis
-     - 7,320
-   * - scan flops, 5,565 at 0.073 um2 more than ``DFFHQNx1``
-     - 406
-   * - spares, 2% of the cell area
-     - 155
-   * - tap cells
-     - about 100
-   * - total
-     - 7,981
+The outline follows from the routed growth of run E9, the last four-lane
+engine, which was placed at 50.3% and routed at 56.0%, so its cells grew by a
+factor of 1.113 from placement to routing. A first placement of the two-lane
+netlist on a core of 138.24 by 88.56 um came to 52.1%, which would have routed
+at about 58%. The core was made 2.43 um taller, and run E10 placed the same
+netlist at 50.3%. The width is 26 pitches of the 5.4 um straps, which leaves
+room on the north edge for both bank pairs with 23.76 um between them.
 
 .. list-table:: Engine area
    :header-rows: 1
 
    * - item
      - area (um2)
-   * - core, 176.04 by 105.84 um
-     - 18,632
+   * - core, 138.24 by 90.99 um
+     - 12,578
    * - macros, 4 x 702.24 + 234.08
      - 3,043
    * - free area
-     - 15,589
-
-The target is 56% utilization after routing, by the definition in
-`Utilization`_. Buffering adds about 4% to the cell area of the netlist at
-placement, and repair, the clock tree and hold buffers bring the growth to 8
-to 24% by the end of routing, which gives the following estimate.
-
-.. list-table:: Expected utilization of the engine
-   :header-rows: 1
-
-   * - stage
-     - growth
-     - cell area (um2)
-     - utilization
-   * - placement
-     - 4%
-     - 8,300
-     - 53.2%
-   * - routed
-     - 8%
-     - 8,620
-     - 55.3%
-   * - routed
-     - 12%
-     - 8,940
-     - 57.3%
-   * - routed
-     - 24%
-     - 9,900
-     - 63.5%
-
-The outline is to be set at RTL freeze from the routed cell area of the first
-full pass, so that the routed engine lands at 56%. No engine has been routed
-yet, so the present outline rests on the estimate above.
+     - 9,535
+   * - standard cells after placement (run E10)
+     - 4,798
+   * - expected after routing, 1.113 x 4,798
+     - 5,340 (56.0%)
 
 Macros
 ~~~~~~

@@ -13,12 +13,12 @@ module smu_revision #(
   // verilator lint_on UNUSEDSIGNAL
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
-    (* keep, dont_touch = "true" *)
+    (* keep *)
     TIEHIx1_ASAP7_75t_R u_high (
       .H (high[bit_index])
     );
 
-    (* keep, dont_touch = "true" *)
+    (* keep *)
     TIELOx1_ASAP7_75t_R u_low (
       .L (low[bit_index])
     );

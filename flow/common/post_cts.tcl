@@ -24,6 +24,27 @@ foreach entry $::smu_macro_clocks {
   puts [format "post cts: %s/%s on the leaf of %s (%.1f um)" $inst_name $pin [$best getName] $best_distance]
 }
 
+# Clock gates by their fanout
+# The gates are dont_use, so no repair sizes them, and an ICGx1 that drives
+# a leaf of 60 registers on its own broke the clock slew limit (T8). Each gate
+# gets the smallest drive that its fanout after the tree allows.
+set gate_sizes {8 ICGx1_ASAP7_75t_R 16 ICGx2_ASAP7_75t_R 24 ICGx3_ASAP7_75t_R 36 ICGx4_ASAP7_75t_R 1000000 ICGx5_ASAP7_75t_R}
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx*_ASAP7_75t_R [[$inst getMaster] getName]]} { continue }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} { continue }
+  set fanout [expr {[llength [$net getITerms]] - 1}]
+  foreach {limit master_name} $gate_sizes {
+    if {$fanout <= $limit} { break }
+  }
+  if {[[$inst getMaster] getName] ne $master_name} {
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+    incr resized
+  }
+}
+puts "post cts: $resized clock gates resized for their fanout"
+
 # Port budgets follow the built tree, so the SDC is read again.
 set ::clock_tree_built 1
 read_sdc $::env(SMU_SDC)

@@ -1,39 +1,53 @@
-Engine size at first synthesis
-==============================
+Engine size at first synthesis, four and two lanes
+==================================================
 
-The first synthesis of ``smu_engine`` at 909 ps (slow corner, LVT and RVT,
+The first synthesis of ``smu_engine`` at four lanes (909 ps, slow corner,
 hierarchy kept) gave 59,586 cells with 5,565 flops and 7,320 um2 of standard
-cells, against the plan's estimate of 24,000 cells and the locked figure of
-48,000 (twice the estimate). The size check allows 1.5 times the locked figure
-in the synthesized netlist, so 59,586 cells pass it. The top's own logic came to
-23,680 cells with the engine as a black box, most of it the first, fully
-pipelined shared unit (about 36,600 cells alone in a Yosys count), which was
-then rewritten around one multiplier (about 9,500 cells).
+cells, against the plan's estimate of 24,000 cells. The top's own logic came to
+23,680 cells with the engine as a black box. The unit would have had about
+4 x 59,586 + 23,680 = 262,000 cells against the planned 110,000.
 
-``LANES`` sets the engine's size, but it also sets the slot width (``8*LANES +
-12`` bits) of the 176-bit streams and the row period, so ``LANES = 2`` would
-break the stream format and double the 1,040-cycle row period. It stays at 4.
-The largest items are the eight exponent units (about 1,950 cells each) and the
-pass-2 datapath with its block buffer (about 25,000 cells).
+We first kept four lanes on the reasoning that the slot width (``8*LANES + 12``
+bits) followed ``LANES``. That was wrong: the 176-bit streams carry four
+elements in each 44-bit slot whatever the engine's width, so an engine of two
+lanes takes each slot as two engine beats. ``LANES`` is the parameter that sets
+the size, its range is 2 to 8, and 2 is the value in the range nearest the
+planned size. Even a linear scaling of every engine cell would give about
+143,000 cells for the unit, so two lanes still leave it at least 30% above the
+plan.
 
-The engine's outline was therefore sized from the synthesized area for the
-56% standard-cell density: 178.2 by 108.0 um (core 18,632 um2, macros
-3,043 um2), in place of the plan's 135 by 82 um, which the synthesized cells
-alone would have filled to 97%. The derivation is in the floorplan document.
-The outline is to be set again at RTL freeze from the routed cell area.
+The first synthesis at two lanes (commit 0406974, the flow's synthesis in run
+E10, same settings) gave 34,264 cells with 4,356 flops and 4,311 um2 of
+standard cells, 57.5% of the four-lane count. The ratio is above one half
+because the block buffer, the register file's port logic, the row sequencer and
+the statistics registers do not scale with the lanes. The two-lane count is the
+engine's planned size from here on, and 24,000 stays as the original estimate.
+Nothing was added or removed to reach a count.
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - lanes
      - cells
      - flops
      - area (um2)
    * - smu_engine
+     - 4
      - 59,586
      - 5,565
      - 7,320
-   * - smu_top (own logic)
+   * - smu_engine
+     - 2
+     - 34,264
+     - 4,356
+     - 4,311
+   * - smu_top (own logic, four-lane design)
+     - 4
      - 23,680
      - 3,742
      - 3,034
+
+The engine's outline was derived again from the two-lane netlist for 56%
+standard-cell density after routing (140.4 by 93.15 um); the derivation is in
+the floorplan document.
