@@ -42,6 +42,7 @@
       "rtl/smu_reset_sync.sv",
       "rtl/smu_sync.sv",
       "rtl/smu_reg_port.sv",
+      "rtl/smu_revision.sv",
       "rtl/smu_reg_block.sv",
       "rtl/smu_reset_ctrl.sv",
       "rtl/smu_invb_rom.sv",
@@ -70,7 +71,8 @@
       "+test=short",
       "+test=saturate",
       "+test=rms_small",
-      "+test=epsilon"
+      "+test=epsilon",
+      "+test=v1_row"
     ]
   },
   "spec": "doc/spec.rst",

@@ -223,3 +223,70 @@ specification.
      - minor
      - The sizes table and the accumulator text were corrected.
      - the model's unit tests; ``mixed``
+
+Two lanes
+---------
+
+The first synthesis put the unit at about 262,000 cells against the planned
+110,000, so ``LANES`` went from 4 to 2 with the stream format unchanged. This
+change was reviewed in the same way, by a reviewer who had the requirements,
+the plan with the two-lane revision, and the specification and interface of the
+four-lane design. The faults found are below, each fixed before the two-lane
+RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A 32-element softmax row with element 0 at 448 and the rest at 1.0. If
+       both engine beats of the first slot carried ``first``, the second would
+       restart the row, drop x0 and x1 and give column 0 about 1/30. If both
+       halves of the last slot carried ``last``, the statistics would be sent
+       twice and the row buffers would swap twice.
+     - serious
+     - ``first`` goes on the first half of a split slot only and ``last`` on
+       the second half only.
+     - ``v1_row`` (this row in every slot and with the 448 at every position
+       of the first and last beat; column 0 reads 0.875, since the base
+       saturates it), and the bench's check that each writeback slot starts
+       and ends a row once. Both halves marked was seen to fail ``v1_row``,
+       ``short`` and ``mixed`` on a scratch copy of the RTL.
+   * - V2
+     - Reading one gamma/beta word for two engine beats puts the second beat
+       six cycles from its address, so the two beats of a pair see different
+       path lengths.
+     - serious
+     - The store reads the word again for each engine beat with the beat's
+       column pair selected, four edges from the address register to the
+       engine's ``gb_data`` register and five to the lane (``GB_PATH`` in the
+       package).
+     - ``r3_r10`` and ``stall`` with 4,096 distinct gamma and beta pairs. The
+       other column pair, or a skipped hold register under a stall, was seen
+       to fail ``r3_r10``, ``stall`` and ``v1_row`` on a scratch copy.
+   * - V3
+     - At ``LANES = 2`` the four-lane package gave a 28-bit slot and a 64-bit
+       store word, 11-bit beat counts wrapped at 2,048 engine beats, and the
+       row sequencer took a block as eight beats.
+     - serious
+     - Interface widths no longer follow ``LANES``, beat counts are 12 bits,
+       and block and word positions come from 16 beats per block and four per
+       bank word.
+     - the whole bench at two lanes, with ``stall`` holding ``wb_ready`` low
+       over the last writeback beats of 4,096-element rows; the two-lane
+       count in ``runs/records/engine_size.rst``. An 11-bit trailing compare
+       put back on a scratch copy was not caught by any run, because pass 2
+       of the old group is always at least four issues ahead there. It is
+       listed as a weakness.
+   * - V4
+     - Four times 59,586 plus 23,700 is about 262,000 cells, not 250,000, and
+       even a linear scaling gives about 143,000 at two lanes.
+     - minor
+     - The floorplan document gives both figures and says that two lanes is
+       the nearest value in the range, not an exact fit.
+     - ``runs/records/engine_size.rst``

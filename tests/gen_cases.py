@@ -13,8 +13,9 @@ from smu_model import SmuModel  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
-LANES = 4
-SLOT_BITS = 8 * LANES + 12
+LANES = 2
+ELEMENTS = 4
+SLOT_BITS = 8 * ELEMENTS + 12
 BLOCK = 32
 WORDS = 1024
 EMPTY, SOFTMAX, LAYERNORM, RMSNORM = range(4)
@@ -34,7 +35,7 @@ def pack_slot(codes, scale, tag):
     slot = 0
     for j, code in enumerate(codes):
         slot |= (code & 0xFF) << (8 * j)
-    return slot | (scale & 0xFF) << (8 * LANES) | (tag & 0xF) << (8 * LANES + 8)
+    return slot | (scale & 0xFF) << (8 * ELEMENTS) | (tag & 0xF) << (8 * ELEMENTS + 8)
 
 
 def pack_beat(slots):
@@ -49,21 +50,21 @@ def group_beats(rows, junk=None):
     length = {len(row[1]) for row in rows if row is not None}
     assert len(length) == 1
     n = length.pop()
-    count = n // LANES
+    count = n // ELEMENTS
     beats = []
     for index in range(count):
         position = (FIRST if index == 0 else 0) | (LAST if index == count - 1 else 0)
-        start = index * LANES
+        start = index * ELEMENTS
         slots = []
         for row in rows:
             if row is None:
                 # empty slots carry junk in some cases, which the unit must not read
-                codes = [junk.getrandbits(8) for _ in range(LANES)] if junk else [0] * LANES
+                codes = [junk.getrandbits(8) for _ in range(ELEMENTS)] if junk else [0] * ELEMENTS
                 scale = junk.getrandbits(8) if junk else 0
                 slots.append(pack_slot(codes, scale, EMPTY | position))
             else:
                 kind, codes, scales = row
-                slots.append(pack_slot(codes[start:start + LANES], scales[start // BLOCK], kind | position))
+                slots.append(pack_slot(codes[start:start + ELEMENTS], scales[start // BLOCK], kind | position))
         beats.append(pack_beat(slots))
     return beats
 
@@ -75,7 +76,7 @@ def load_beat(word, columns, junk=None):
         bits |= ((gamma & 0xFFFF) << 16 | (beta & 0xFFFF)) << (32 * j)
     slots = []
     for s in range(4):
-        codes = [(bits >> (8 * (LANES * s + j))) & 0xFF for j in range(LANES)]
+        codes = [(bits >> (8 * (ELEMENTS * s + j))) & 0xFF for j in range(ELEMENTS)]
         if s == 0:
             scale = word & 0xFF
             tag = FIRST | LAST | (junk.getrandbits(2) if junk else 0)
@@ -136,9 +137,11 @@ def plain_gb(rng):
 
 
 def distinct_gb(column):
-    """Gamma and beta that differ in every column, with beta dominant so that any column offset shows."""
+    """A gamma and beta pair of its own for each of the 4,096 columns. Gamma's mantissa gives the column modulo
+    128 and beta's the rest, and both change from one column to the next, with beta dominant so that any column
+    offset shows."""
     gamma = bf16(column >> 5 & 1, 124 - column % 3, (column * 53 + 17) % 128)
-    beta = bf16(column >> 2 & 1, 125 + (column * 11) % 5, (column * 37) % 128)
+    beta = bf16(column >> 2 & 1, 125 + (column * 11) % 5, (column * 37 + 5 * (column >> 7)) % 128)
     return gamma, beta
 
 
@@ -330,9 +333,10 @@ def stall():
         kinds = [LAYERNORM] * 4 if rng.random() < 0.6 else random_kinds(rng)
         beats += group(rng, kinds, n)
     case.phase(beats)
-    # full-length groups back to back while pass 2 is mostly frozen
+    # Full-length groups back to back while pass 2 is mostly frozen, so that pass 1 of each group trails pass 2
+    # of the group two before it. The bench adds long stalls over the last writeback beats of every row.
     beats = []
-    for kinds in ((2, 2, 3, 1), (2, 3, 2, 2), (3, 2, 1, 2)):
+    for kinds in ((2, 2, 3, 1), (2, 3, 2, 2), (3, 2, 1, 2), (1, 2, 2, 3), (2, 1, 3, 2)):
         beats += group(rng, kinds, 4096)
     case.phase(beats)
 
@@ -350,6 +354,13 @@ def stall():
     for index in range(6):
         kinds = [turns[(index + 2 * s) % len(turns)] for s in range(4)]
         beats += group(rng, kinds, 2048, wide_row)
+    case.phase(beats)
+
+    # one-block rows under stalls over their last beats
+    beats = []
+    for index in range(24):
+        kinds = [turns[(index + s) % len(turns)] for s in range(4)]
+        beats += group(rng, kinds, 32, wide_row)
     case.phase(beats)
     return case
 
@@ -454,6 +465,83 @@ def reset_core():
     # a write of EPSILON that is open through the third reset takes effect after it
     case.model.reg_write(REG_EPSILON, 0x40400000)
     case.phase(traffic(3, 2, 8))
+    # the fourth reset falls in the cycle after a writeback transfer
+    case.phase(traffic(3, 4, 10))
+    case.model.reset_core()
+    case.phase(traffic(3, 1, 6))
+    return case
+
+
+V1_ROW = [0x7E] + [0x38] * 31       # 448, then 31 elements of 1.0
+
+
+def v1_rows(rng):
+    """The softmax row of 448 and 31 ones in each slot, alone and beside other rows, then rows whose one large
+    element sits in every position of the first and the last beat."""
+    groups = [[(SOFTMAX, list(V1_ROW), [127])] * 4]
+    for slot in range(4):
+        rows = [plain_row(rng, kind, 32) for kind in random_kinds(rng)]
+        rows[slot] = (SOFTMAX, list(V1_ROW), [127])
+        groups.append(rows)
+    for positions in ((0, 1, 2, 3), (28, 29, 30, 31)):
+        rows = []
+        for slot, position in enumerate(positions):
+            codes = [0x38] * 32
+            codes[position] = 0x7E
+            rows.append((SOFTMAX, codes, [127]))
+        groups.append(rows)
+    return groups
+
+
+def block_walk(rng, junk):
+    """Rows of 1 to 9, 15 to 17 and 31 to 33 blocks, so that rows end at every block of a register-file word, with
+    a new scale in every block. A load beat right behind every third group rewrites gamma and beta of columns
+    that the next group reads."""
+    beats = []
+    lengths = list(range(1, 10)) + [15, 16, 17, 31, 32, 33]
+    for index, blocks in enumerate(lengths):
+        kinds = [(SOFTMAX, LAYERNORM, RMSNORM, LAYERNORM)[(index + s) % 4] for s in range(4)]
+        beats += group(rng, kinds, 32 * blocks, scaled_row, junk)
+        if index % 3 == 1:
+            words = rng.sample(range(8), 2)
+            beats += load_beats(lambda c: distinct_gb((c + 1024 * (index // 3 + 1)) % 4096), words, junk)
+    return beats
+
+
+def v1_row():
+    rng = random.Random(1212)
+    junk = random.Random(1213)
+    case = Case("v1_row")
+    case.phase(load_beats(distinct_gb, range(WORDS)))
+
+    start = len(case.outputs)
+    groups = v1_rows(rng)
+    case.phase([b for rows in groups for b in group_beats(rows)])
+
+    # The column of 448 reads about 1.0 and every other column zero. Its value lies just below 1.0, so in this
+    # revision the block saturates and it reads 0.875, as in rms_small.
+    for index, rows in enumerate(groups):
+        beats = case.outputs[start + 8 * index:start + 8 * index + 8]
+        for slot, (kind, codes, _) in enumerate(rows):
+            if sorted(codes) != sorted(V1_ROW):
+                continue
+            values = []
+            for beat in beats:
+                outputs, scale, _ = smu_model.split_beat(beat)[slot]
+                values += [smu_model.e4m3_value(code, scale) for code in outputs]
+            large = codes.index(0x7E)
+            if abs(values[large] - 1.0) > 0.13 or any(values[c] != 0.0 for c in range(32) if c != large):
+                sys.exit("v1_row: the model gives %r in slot %d of group %d" % (values[:4], slot, index))
+
+    # under wb_ready low one cycle in three, then for a sink that raises wb_ready only after it sees wb_valid
+    case.phase(block_walk(rng, junk))
+    case.phase(block_walk(rng, junk))
+    # one-block rows back to back under low spells of two cycles in five, then three in seven
+    beats = []
+    for _ in range(16):
+        beats += group(rng, random_kinds(rng, empty=0.1), 32, scaled_row, junk)
+    case.phase(beats)
+    case.phase(block_walk(rng, junk))
     return case
 
 
@@ -463,7 +551,7 @@ def reset_reg():
     case.phase(load_beats(lambda c: plain_gb(rng), range(64)))
     # softmax rows only, since EPSILON changes under this traffic
     beats = []
-    for _ in range(18):
+    for _ in range(24):
         kinds = [EMPTY if rng.random() < 0.15 else SOFTMAX for _ in range(4)]
         beats += group(rng, kinds, 32 * rng.randint(2, 8))
     case.phase(beats)
@@ -474,7 +562,8 @@ def short():
     rng = random.Random(808)
     case = Case("short")
     case.phase(load_beats(lambda c: plain_gb(rng), range(64)))
-    lengths = [32] * 4 + [64] * 4 + [rng.choice((32, 64, 256)) for _ in range(8)] + [256] * 6
+    # the bench measures the period over the first six groups of 32 elements and the last six of 256
+    lengths = [32] * 6 + [64] * 4 + [rng.choice((32, 64, 256)) for _ in range(8)] + [256] * 6
     beats = [b for n in lengths for b in group(rng, random_kinds(rng), n)]
     case.phase(beats, args=(len(lengths), 6))
 
@@ -690,7 +779,8 @@ def check_packing():
 
 def main():
     check_packing()
-    for make in (workload, mixed, stall, r3_r10, load, reset_core, reset_reg, short, saturate, rms_small, epsilon):
+    for make in (workload, mixed, stall, r3_r10, load, reset_core, reset_reg, short, saturate, rms_small, epsilon,
+                 v1_row):
         make().write()
 
 
