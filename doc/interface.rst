@@ -234,6 +234,19 @@ The revision field of ``ID`` is driven from tie cells that a metal-only change
 on V1 and M2 can swap, so that a stepping made that way reads its own revision.
 The base reads 0x01 and the B stepping reads 0x02 (``ID`` = 0x534D0202).
 
+In the B stepping, bit 1 of ``STATUS`` is ``NAN_SCALE``, which is read-only.
+Each engine keeps one flop with a sticky flag for its current row. The flag is
+set when a beat of a non-empty slot arrives with block scale 0xFF, and it stays
+set until the engine takes the first beat of its next row, which clears it
+unless that beat has a NaN scale too. ``rst_n`` clears it as well. The bit
+reads the OR of the four engines' flags, so after a group it tells whether any
+row of that group had a NaN scale, until the next group starts. Writes leave it
+unchanged. A read returns the flags as they stand in the ``clk`` cycle in which
+the register block carries out the access. If an engine's port register holds
+the first beat of a row in that cycle, the read still sees that engine's flag
+for the previous row. Software that needs the flag of every group reads
+``STATUS`` between groups, because a later row overwrites it.
+
 Requests that meet
 ------------------
 

@@ -665,6 +665,16 @@ takes that beat's gamma and beta exactly ``GB_LAG`` edges after. The top uses
 row's output half slots in order, each beat with its row's kind and the
 ``first`` and ``last`` marks of its half.
 
+In the B stepping ``spare_out`` carries the engine's NaN-scale flag, one flop
+on the ungated clock that holds a sticky flag for the row in pass 1. It is set
+by any beat of a non-empty slot whose scale is 0xFF, stays set to the end of the
+row, and is cleared by the first beat of the next row (set again if that beat
+has a NaN scale) and by reset. The flop is loaded from the port register, so
+in the cycle in which the port register holds a row's first beat
+``spare_out`` still shows the previous row's flag. The top's ``STATUS``
+bit 1 (``NAN_SCALE``) reads the OR of the four engines' flags, and the B
+stepping's ``ID`` register reads revision 0x02.
+
 Floorplan and clocking
 ----------------------
 

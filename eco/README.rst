@@ -1,10 +1,41 @@
 B stepping
 ==========
 
-The B stepping adds two changes that wait for the customer's model sign-off.
-Both are wired from spare cells that the base layout already holds, so the
-respin changes only V1 and M2 upwards. No instance is added, moved or
-resized, and the base RTL, flow and databases stay as they are.
+The B stepping is a metal-only respin of the two-lane base. It changes the
+requantizer's scale rule, adds a NaN-scale flag to ``STATUS`` and reads
+revision 0x02 in ``ID``. Every change is wired from cells that the base layout
+already holds, so only V1 and M2 upwards differ. No instance is added, moved
+or resized, new flops are spare flops that already sit on clock leaves and in
+scan chains, and the base RTL, flow and databases stay as they are.
+
+Where the cells come from
+-------------------------
+
+The base flow places its spares after global placement (``flow/spares``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - where
+     - used by
+   * - groups ``spare_g*`` of NAND2, NOR2, INV, XOR2, AOI21, OAI21 and BUF,
+       each copy with its own TIELO, and one scan flop a group
+     - on a grid about 24 um apart in both levels, and at the top also just
+       outside each engine's ``spare_out`` pin. The flop's clock pin is on
+       the ungated core clock.
+     - the NaN-scale flag, and the OR of the engines' flags
+   * - cluster ``spare_c_*`` of 30 cells, eight of them XOR2 or XNOR2
+     - by ``block_scale_q`` in the engine and by ``u_regs`` at the top
+     - the scale rule, and the ``STATUS`` read at the top
+   * - a TIEHI and a TIELO for each revision bit (``smu_revision``)
+     - inside the register block, kept by the floorplan step
+     - the revision swap
+
+A spare is free while its inputs sit on its tie net and its output is open.
+The scripts take for every gate the nearest free spare that makes its
+function. A NAND can also come from an OAI21 and a NOR from an AOI21 with two
+inputs joined, and an inverter from a NAND or NOR, each at a cost of 3 um.
 
 Scale rule
 ----------
@@ -25,22 +56,23 @@ change sits in the scale stage of ``smu_requant`` (``block_max_q`` to
 incremented by an 8-bit ripple of alternating NAND and NOR stages whose
 carry-in is ``block_ovf_q`` for a maximum of at least 0 with a clamped scale
 below 254. The same carry-in clears ``block_sat_q``, so a raised block is not
-counted in ``SAT_BLOCKS``. This takes 29 cells, 22 of them from the cluster
-by the scale register and seven from the spare group next to it.
+counted in ``SAT_BLOCKS``. This takes 29 cells. On the placed two-lane engine,
+28 came from the cluster and one inverter from the spare group next to it.
 
 Note that by the arithmetic of the specification no legal input saturates
 under this rule. The largest output value stays below 2^134 (a LayerNorm or
 RMSNorm row with one large element reaches 64 times the largest gamma), so
-no block needs a scale above 253 and ``SAT_BLOCKS`` stays at zero.
+no block needs a scale above 253 and ``SAT_BLOCKS`` stays at zero. The
+saturated case at scale 254 is tested only by the model's unit tests.
 
 NaN-scale flag
 --------------
 
-Each engine registers, on the ungated clock, whether the row beat that its
-port register holds has a NaN block scale (0xFF) in a non-empty slot, and
-drives it on ``spare_out``. The flop runs on the ungated clock because pass 1
-takes beats while pass 2 is stalled. The top ORs the four engines' flags into
-bit 1 of ``STATUS``.
+Each engine keeps a sticky flag for the row in pass 1 in one flop on the
+ungated clock, because pass 1 takes beats while pass 2 is stalled. The flag is
+set by a row beat of a non-empty slot whose scale is 0xFF, held to the end of
+the row and cleared by the first beat of the next row, and the engine drives
+it on ``spare_out``. The top ORs the four flags into bit 1 of ``STATUS``.
 
 .. list-table:: STATUS in the B stepping
    :header-rows: 1
@@ -55,27 +87,58 @@ bit 1 of ``STATUS``.
      - as in the base
    * - 1
      - ``NAN_SCALE``
-     - RW1C
-     - a row beat of some engine had a NaN block scale. A flag that arrives
-       in the cycle of a write of 1 keeps the bit set.
+     - RO
+     - a row now held in some engine's flag had a NaN block scale. Writes
+       leave it unchanged, and the next row of that engine clears it.
 
-In the engine the flag takes ten spare cells by the ``beat_scale`` registers,
-and an inverter and a spare scan flop of the ungated clock tree 62 um from
-the pin. The flop's QN drives the pin and the next flop of its scan chain. The pin's tie cell is
-left without a load. At the top, two NOR gates next to the engines, a
-decode of the ``STATUS`` access and the sticky bit take 29 spare cells and
-one spare flop by the register block, and ``read_data[1]`` of the register
-block takes the bit where ``STATUS`` is read.
+In the engine the flag is::
+
+    flag' = nan | (flag & keep)
+    nan   = reset_n & beat_valid & beat_tag[1:0] != 0 & beat_scale == 0xFF
+    keep  = reset_n & !(beat_valid & beat_tag[2])
+
+Both terms are formed from the port registers' QN outputs with 13 cells of the
+spare group by ``beat_scale``, and travel to the spare flop nearest to the pin
+(14 um on the placed engine), where three more cells close the loop. The flop
+holds the complement, so that its QN is the flag. It drives the pin and the
+next flop of its scan chain, and the pin's own tie cell is left without a
+load.
+
+At the top, the engines stand in a column about 100 um apart, and the
+register block lies at the south end, up to 420 um from the farthest
+``spare_out``. Each pair of engines is ORed beside its nearer engine's pin,
+and the far pair's result is buffered again at every pin it passes, so that
+no spare drives more than the run from one engine to the next. With the x1
+gates alone the slews on those runs reached 300 ps. A NAND by the register
+block joins the pairs, a decode of the ``STATUS`` access takes 16 cells, and
+three more cells OR the flag into the D pin of ``read_data[1]`` where
+``STATUS`` is read. That is 28 cells at the top and no flop.
+
+Revision
+--------
+
+``smu_revision`` gives each bit of the revision field a TIEHI and a TIELO, and
+the base wires each bit to the cell of its value. For 0x02 the top's script
+moves the loads of bit 0 from its TIEHI net to its TIELO output and those of
+bit 1 from its TIELO net to its TIEHI output. No cell changes.
 
 Applying it
 -----------
 
-``eco/b_step.patch`` holds the change to the RTL, the reference model, its
-unit tests, the case generator and the testbench. It applies with
-``patch -p1`` to a copy of ``rtl``, ``tb``, ``tests`` and ``model``. The
-testbench takes the folder of its cases from ``+cases=``, so that the
-patched copy runs with its own cases. ``eco/smu_engine_b.json`` and
-``eco/smu_top_b.json`` describe the patched design for sign-off.
+``eco/b_step.patch`` holds the change to the RTL (``smu_requant``,
+``smu_engine``, ``smu_reg_block``, ``smu_revision`` and ``smu_top``), the
+reference model, its unit tests, the case generator and the testbench. It
+applies with ``patch -p1`` to a copy of ``rtl``, ``tb``, ``tests`` and
+``model``. The testbench takes the folder of its cases from ``+cases=``, so
+that the patched copy runs with its own cases. ``eco/smu_engine_b.json`` and
+``eco/smu_top_b.json`` describe the patched design for sign-off. Their runs
+are the base runs with ``raise`` in place of ``saturate``, because the bench
+allows twelve. ``raise`` repeats the saturate traffic, under which nothing
+saturates now, and then loads gamma so that RMSNorm and softmax rows raise the
+scale at every value from 1 to 253. The generator stops if a value is missed
+or a block saturates. The ``mixed`` run ends with three groups that set the
+flag in a middle block, clear it with a row whose only NaN scale is in an
+empty slot, and set it from a row's first beat.
 
 .. list-table::
    :header-rows: 1
@@ -100,19 +163,65 @@ patched copy runs with its own cases. ``eco/smu_engine_b.json`` and
      - the XOR must pass on the base against itself and fail on a copy with
        one standard cell moved by a site (``eco/gds_move_cell.py``)
 
-The base databases are those of ``FLOW_smu_engine`` and ``FLOW_smu_top``.
-Each ECO script finds its registers and spares by name, takes for every gate
-the nearest free spare that makes its function (a NAND from an OAI21 with
-two inputs joined, a NOR from an AOI21, at a cost of 3 um), moves the spare's
-inputs from its tie net to the logic, and moves the D pins of the changed
-registers to the new nets. The global router's incremental mode is opened
-before the edits, every touched net loses its wires, and the global and
-detailed routers then route only those. The database is written as
-``6_1_fill.odb`` of the variant, from which the flow's final report and GDS
-steps run.
+``ECO=`` moves the whole ECO folder. The base databases are those of
+``FLOW_smu_engine`` and ``FLOW_smu_top``. Each script finds its registers,
+spares and tie cells by name, moves the spares' inputs from their tie nets to
+the logic and the changed D pins to the new nets. On a routed database the
+global router's incremental mode is opened before the edits, every touched
+net loses its wires, and the global and detailed routers then route only
+those. On a placed one the script times from placement. The database is
+written as ``6_1_fill.odb`` of the variant, from which the flow's final report
+and GDS steps run.
 
 ``signoff/smu_engine_b.toml`` and ``signoff/smu_top_b.toml`` include the
 locked limits of the base levels, take the patched RTL and its synthesized
 netlist as the reference, and name the base database under ``[frozen]``.
 The equivalence proof is ``signoff run signoff/smu_engine_b.toml --only
 equiv,rtl``.
+
+What was run
+------------
+
+On the two-lane base, with the patch applied to a copy of the sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - model unit tests, patched
+     - 45 pass
+   * - ``signoff run`` of both B configurations, ``--only lock,design,bench``
+     - pass, every run of the bench (``bench_row_cycles`` 2,049,
+       ``bench_row_cycles_32`` 59, ``bench_row_cycles_256`` 129)
+   * - the B bench on the base RTL, and on two wrong flags (not sticky, and
+       set by an empty slot)
+     - the base fails all twelve runs, and ``mixed`` fails on each flag
+   * - ``eco/smu_engine_b.tcl`` on the placed engine (``3_place``, unrouted)
+     - 45 spares and one flop used. From placement at the slow corner with
+       ideal clocks, the scale stage keeps +118.7 ps, the flag's flop
+       +282.7 ps and ``spare_out`` +251.3 ps. Hold at the fast corner
+       +42.6 ps and +85.5 ps.
+   * - ``equiv``, ``rtl`` and ``frozen`` on that ECO database, against the
+       patched engine's own synthesis and the placed start
+     - pass
+   * - ``eco/smu_top_b.tcl`` on a placed two-lane top, with views written
+       from the placed B engine
+     - 28 spares used, both revision bits moved (one load each)
+   * - ``equiv`` and ``frozen`` on that ECO database, against the patched
+       top synthesized on those views
+     - pass
+
+Neither database was routed, so ``frozen`` had no wiring to compare. On the
+placed top the OR of the flags takes 701 ps from the farthest engine's pin to
+the D pin of ``read_data[1]``, against 839.5 ps required with ideal clocks.
+The engine's own clock-to-output (about 160 ps in the base views) comes on
+top of that, so this path is tight and must be timed on the routed top. More
+spare buffers at the grid groups between the engines can be added if it
+fails. The B engine's views were written from a database without a clock tree and
+give ``spare_out`` a clock-to-output of about -4.6 ns, so the script's hold
+figure for that path (-1,877.5 ps) means nothing here.
+
+Not run yet: both scripts on routed databases (detailed routing, DRC,
+extracted timing), the top's ``rtl`` proof, gate-level simulation, power,
+the GDS XOR and the rest of sign-off.

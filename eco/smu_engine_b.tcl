@@ -1,8 +1,4 @@
-# B stepping of the engine, metal only
-# The scale rule and the NaN-scale flag are built from spare cells placed in
-# the base. No instance is added, moved or resized: spare inputs leave their
-# tie nets, the registers' D pins move to the new logic, and only the touched
-# nets are routed again.
+# B stepping of the engine, metal only: scale rule and NaN-scale flag
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SMU_ROOT)/eco/spare_eco.tcl
 load_design $::env(SMU_ECO_START).odb $::env(SMU_ECO_START).sdc
@@ -19,16 +15,17 @@ eco_spares
 # The clamped scale x on each block_scale_q D pin gets the carry-in
 # c0 = ovf & (block_max_q >= 0) & (x != 254), rippled through alternating
 # NAND/NOR stages. x == 254 is x[7:1] all ones, because x never reaches 255.
+set requant u_p2_datapath/u_requant
 set scale_regs {}
 set x {}
 for {set bit 0} {$bit < 8} {incr bit} {
-  set inst [eco_inst "u_requant/block_scale_q\\\[$bit\\\]"]
+  set inst [eco_inst "^$requant/block_scale_q\\\[$bit\\\]\\\$"]
   lappend scale_regs $inst
   lappend x [eco_pin_net $inst D]
 }
-set max_sign [eco_inst {u_requant/block_max_q\[11\]}]
-set ovf_reg [eco_inst {u_requant/block_ovf_q}]
-set sat_reg [eco_inst {u_requant/block_sat_q}]
+set max_sign [eco_inst "^$requant/block_max_q\\\[11\\\]\\\$"]
+set ovf_reg [eco_inst "^$requant/block_ovf_q\\\$"]
+set sat_reg [eco_inst "^$requant/block_sat_q\\\$"]
 set sign_n [eco_pin_net $max_sign QN]
 set ovf_n [eco_pin_net $ovf_reg QN]
 set sat [eco_pin_net $sat_reg D]
@@ -77,59 +74,70 @@ foreach inst $scale_regs net $sum {
 eco_move_pin $sat_reg D $sat_kept
 
 # 2. NaN-scale flag
-# spare_out = reset_n & beat_valid & (beat_tag[1:0] != 0) & (beat_scale == 0xFF),
-# registered in a spare flop on the free clock next to the pin. The flop
-# holds the complement, so that its QN drives the pin.
+# flag' = nan | (flag & keep), taken in every cycle, with
+# nan  = reset_n & beat_valid & (beat_tag[1:0] != 0) & (beat_scale == 0xFF)
+# keep = reset_n & !(beat_valid & beat_tag[2]).
+# Holding the flag through cycles without beat_valid is the RTL's enable.
+# Both terms are formed by the port registers and travel to a spare flop by
+# the pin, so that the output path stays short and no base net grows long.
+# The flop holds the complement, so that its QN is the flag.
 set scale_bits {}
 set scale_n {}
 for {set bit 0} {$bit < 8} {incr bit} {
-  set inst [eco_inst "^beat_scale\\\[$bit\\\]"]
+  set inst [eco_inst "^beat_scale\\\[$bit\\\]\\\$"]
   lappend scale_bits $inst
   lappend scale_n [eco_pin_net $inst QN]
 }
 set valid_n [eco_pin_net [eco_inst {^beat_valid\$}] QN]
-set tag0_n [eco_pin_net [eco_inst {^beat_tag\[0\]}] QN]
-set tag1_n [eco_pin_net [eco_inst {^beat_tag\[1\]}] QN]
+set tag0_n [eco_pin_net [eco_inst {^beat_tag\[0\]\$}] QN]
+set tag1_n [eco_pin_net [eco_inst {^beat_tag\[1\]\$}] QN]
+set tag2_n [eco_pin_net [eco_inst {^beat_tag\[2\]\$}] QN]
 set reset_n_n [eco_pin_net [eco_inst {^reset_n\$}] QN]
-set west [eco_center $scale_bits]
-eco_note [format "eco: beat_scale registers at %.2f %.2f" {*}$west]
+set inputs [eco_center $scale_bits]
+eco_note [format "eco: beat_scale registers at %.2f %.2f" {*}$inputs]
 
 lassign $scale_n s0 s1 s2 s3 s4 s5 s6 s7
-set a01 [eco_gate NOR2 a01 [list $s0 $s1] $west]
-set a23 [eco_gate NOR2 a23 [list $s2 $s3] $west]
-set a45 [eco_gate NOR2 a45 [list $s4 $s5] $west]
-set a67 [eco_gate NOR2 a67 [list $s6 $s7] $west]
-set b03_n [eco_gate NAND2 b03_n [list $a01 $a23] $west]
-set b47_n [eco_gate NAND2 b47_n [list $a45 $a67] $west]
-set all_ones [eco_gate NOR2 all_ones [list $b03_n $b47_n] $west]
-set kept [eco_gate AOI21 kept [list $tag0_n $tag1_n $reset_n_n] $west]
-set flag_n [eco_gate NAND2 flag_n [list $all_ones $kept] $west]
-set flag [eco_gate NOR2 flag [list $flag_n $valid_n] $west]
+set a01 [eco_gate NOR2 a01 [list $s0 $s1] $inputs]
+set a23 [eco_gate NOR2 a23 [list $s2 $s3] $inputs]
+set a45 [eco_gate NOR2 a45 [list $s4 $s5] $inputs]
+set a67 [eco_gate NOR2 a67 [list $s6 $s7] $inputs]
+set b03_n [eco_gate NAND2 b03_n [list $a01 $a23] $inputs]
+set b47_n [eco_gate NAND2 b47_n [list $a45 $a67] $inputs]
+set all_ones [eco_gate NOR2 all_ones [list $b03_n $b47_n] $inputs]
+set live [eco_gate NOR2 live [list $valid_n $reset_n_n] $inputs]
+set live_n [eco_gate INV live_n [list $live] $inputs]
+set kept [eco_gate AOI21 kept [list $tag0_n $tag1_n $live_n] $inputs]
+set nan_n [eco_gate NAND2 nan_n [list $all_ones $kept] $inputs]
+set first [eco_gate NOR2 first [list $valid_n $tag2_n] $inputs]
+set keep [eco_gate NOR2 keep [list $first $reset_n_n] $inputs]
 
-# The flop: the nearest spare flop to the pin on the ungated clock
 set port [$block findBTerm spare_out]
 set flop [eco_flop [eco_pin_center $port] clk]
-
-set flag_d [eco_gate INV flag_d [list $flag] [smu_inst_center $flop]]
-eco_move_pin $flop D $flag_d
+set near [smu_inst_center $flop]
+set flag [eco_pin_net $flop QN]
+set hold_n [eco_gate NAND2 hold_n [list $flag $keep] $near]
+set next [eco_gate NAND2 next [list $nan_n $hold_n] $near]
+set next_n [eco_gate INV next_n [list $next] $near]
+eco_move_pin $flop D $next_n
 
 # The pin leaves its tie cell and joins the flop's QN net, which also feeds
 # the next flop of the scan chain.
 set port_net [$port getNet]
-set output [eco_pin_net $flop QN]
 foreach iterm [$port_net getITerms] {
   eco_note "eco: [[$iterm getInst] getName] leaves spare_out"
   $iterm disconnect
 }
 $port disconnect
-$port connect $output
+$port connect $flag
 odb::dbNet_destroy $port_net
-lappend eco_touched $output
+lappend eco_touched $flag
 
 eco_route $::env(REPORTS_DIR)/eco_engine_drc.rpt
 
 # Timing of the new logic
-set_propagated_clock [all_clocks]
+if {$eco_is_routed} {
+  set_propagated_clock [all_clocks]
+}
 set scale_ends [get_pins -hierarchical -filter "name == D" *u_requant/block_s*_q*]
 report_checks -corner slow -path_delay max -to $scale_ends -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/eco_engine_timing.rpt

@@ -25,6 +25,7 @@
     "build/eco/sources/rtl/smu_reset_sync.sv",
     "build/eco/sources/rtl/smu_sync.sv",
     "build/eco/sources/rtl/smu_reg_port.sv",
+    "build/eco/sources/rtl/smu_revision.sv",
     "build/eco/sources/rtl/smu_reg_block.sv",
     "build/eco/sources/rtl/smu_reset_ctrl.sv",
     "build/eco/sources/rtl/smu_invb_rom.sv",
@@ -79,9 +80,10 @@
       "+test=reset_core +cases=build/eco/sources/tests/cases/",
       "+test=reset_reg +cases=build/eco/sources/tests/cases/",
       "+test=short +cases=build/eco/sources/tests/cases/",
-      "+test=saturate +cases=build/eco/sources/tests/cases/",
+      "+test=raise +cases=build/eco/sources/tests/cases/",
       "+test=rms_small +cases=build/eco/sources/tests/cases/",
-      "+test=epsilon +cases=build/eco/sources/tests/cases/"
+      "+test=epsilon +cases=build/eco/sources/tests/cases/",
+      "+test=v1_row +cases=build/eco/sources/tests/cases/"
     ]
   },
   "spec": "doc/spec.rst",

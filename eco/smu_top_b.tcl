@@ -1,7 +1,4 @@
-# B stepping of the top, metal only
-# The four engines' spare_out pins are ORed into a sticky STATUS.NAN_SCALE
-# (bit 1), held in a spare flop by the register block and cleared by a write
-# of 1. Its read joins the read data register of bit 1.
+# B stepping of the top, metal only: STATUS.NAN_SCALE and revision 0x02
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SMU_ROOT)/eco/spare_eco.tcl
 load_design $::env(SMU_ECO_START).odb $::env(SMU_ECO_START).sdc
@@ -13,14 +10,6 @@ if {$eco_is_routed} {
   global_route -start_incremental
 }
 eco_spares
-
-# nets by name, with the backslashes of escaped brackets removed
-proc eco_net_named {name} {
-  foreach net [$::block getNets] {
-    if {[string map {\\ ""} [$net getName]] eq $name} { return $net }
-  }
-  smu_fail "eco: no net $name"
-}
 
 # Engine pins
 set spare_out {}
@@ -35,17 +24,16 @@ for {set engine 0} {$engine < 4} {incr engine} {
 }
 
 # Register block
+# Every input of the decode is a register's QN, so the index bits come in
+# inverted and the request and acknowledge as request_n and acknowledge_n.
 set read_reg [eco_inst {^u_regs/read_data\[1\]\$}]
 set read_next [eco_pin_net $read_reg D]
 set acknowledge_n [eco_pin_net [eco_inst {^u_regs/acknowledge\$}] QN]
-set request [eco_net_named u_regs/request_seen]
-set write_enable [eco_net_named u_regs/access_we]
-set write_bit [eco_net_named {u_regs/access_wdata[1]}]
-set index {}
+set request_n [eco_pin_net [eco_inst {^u_regs/u_request_sync/q\$}] QN]
+set index_n {}
 for {set bit 0} {$bit < 14} {incr bit} {
-  lappend index [eco_net_named "u_regs/access_index\[$bit\]"]
+  lappend index_n [eco_pin_net [eco_inst "^u_regs/u_port/access_index\\\[$bit\\\]\\\$"] QN]
 }
-set reset_n [eco_net_named register_rst_n]
 set cluster {}
 foreach inst [$block getInsts] {
   if {[string match spare_c_* [$inst getName]]} { lappend cluster $inst }
@@ -53,52 +41,107 @@ foreach inst [$block getInsts] {
 set anchor [eco_center $cluster]
 eco_note [format "eco: spare cluster of the register block at %.2f %.2f" {*}$anchor]
 
-# OR of the four pins, a pair at a time next to the engines
-lassign $spare_out so0 so1 so2 so3
-lassign $pins p0 p1 p2 p3
-set low_pair [list [expr {([lindex $p0 0] + [lindex $p1 0]) / 2}] [expr {([lindex $p0 1] + [lindex $p1 1]) / 2}]]
-set high_pair [list [expr {([lindex $p2 0] + [lindex $p3 0]) / 2}] [expr {([lindex $p2 1] + [lindex $p3 1]) / 2}]]
-set none_low [eco_gate NOR2 none_low [list $so0 $so1] $low_pair]
-set none_high [eco_gate NOR2 none_high [list $so2 $so3] $high_pair]
-set scale_nan [eco_gate NAND2 scale_nan [list $none_low $none_high] $anchor]
+# OR of the four pins
+# The engines are taken from the farthest from the register block to the
+# nearest. Each pair is ORed beside its nearer engine's pin, and the far pair's
+# result is buffered again at every pin it passes, so that no spare drives
+# more than the run from one engine to the next. The x1 gates alone gave slews
+# of 300 ps on those runs.
+set order [lsort -real -decreasing -index 1 [lmap engine {0 1 2 3} {
+  lassign [lindex $pins $engine] x y
+  list $engine [expr {abs($x - [lindex $anchor 0]) + abs($y - [lindex $anchor 1])}]
+}]]
+set flags {}
+set near {}
+foreach item $order {
+  lappend flags [lindex $spare_out [lindex $item 0]]
+  lappend near [lindex $pins [lindex $item 0]]
+}
+lassign $flags f0 f1 f2 f3
+lassign $near p0 p1 p2 p3
+set f0_b [eco_gate BUF f0_b [list $f0] $p0]
+set none01 [eco_gate NOR2 none01 [list $f0_b $f1] $p1]
+set none01_b1 [eco_gate BUF none01_b1 [list $none01] $p1]
+set none01_b2 [eco_gate BUF none01_b2 [list $none01_b1] $p2]
+set none01_b3 [eco_gate BUF none01_b3 [list $none01_b2] $p3]
+set f2_b [eco_gate BUF f2_b [list $f2] $p2]
+set none23 [eco_gate NOR2 none23 [list $f2_b $f3] $p3]
+set none23_b [eco_gate BUF none23_b [list $none23] $p3]
+set scale_nan [eco_gate NAND2 scale_nan [list $none01_b3 $none23_b] $anchor]
 
-# STATUS access: request_seen & !acknowledge, index 2
-lassign $index i0 i1 i2 i3 i4 i5 i6 i7 i8 i9 i10 i11 i12 i13
-set z23 [eco_gate NOR2 z23 [list $i2 $i3] $anchor]
-set z45 [eco_gate NOR2 z45 [list $i4 $i5] $anchor]
-set z67 [eco_gate NOR2 z67 [list $i6 $i7] $anchor]
-set z89 [eco_gate NOR2 z89 [list $i8 $i9] $anchor]
-set z1011 [eco_gate NOR2 z1011 [list $i10 $i11] $anchor]
-set z1213 [eco_gate NOR2 z1213 [list $i12 $i13] $anchor]
-set y27_n [eco_gate NAND2 y27_n [list $z23 $z45] $anchor]
-set y811_n [eco_gate NAND2 y811_n [list $z67 $z89] $anchor]
-set y1213_n [eco_gate NAND2 y1213_n [list $z1011 $z1213] $anchor]
-set i0_n [eco_gate INV i0_n [list $i0] $anchor]
-set low_index_n [eco_gate NAND2 low_index_n [list $i1 $i0_n] $anchor]
-set access_n [eco_gate NAND2 access_n [list $request $acknowledge_n] $anchor]
-set upper_zero [eco_gate NOR2 upper_zero [list $y27_n $y811_n] $anchor]
-set rest_zero [eco_gate NOR2 rest_zero [list $y1213_n $low_index_n] $anchor]
-set index_match_n [eco_gate NAND2 index_match_n [list $upper_zero $rest_zero] $anchor]
-set status [eco_gate NOR2 status [list $index_match_n $access_n] $anchor]
-set status_n [eco_gate INV status_n [list $status] $anchor]
+# STATUS access: request_seen & !acknowledge & index == 2
+lassign $index_n i0 i1 i2 i3 i4 i5 i6 i7 i8 i9 i10 i11 i12 i13
+set z0 [eco_gate NAND2 z0 [list $i0 $acknowledge_n] $anchor]
+set z23 [eco_gate NAND2 z23 [list $i2 $i3] $anchor]
+set z45 [eco_gate NAND2 z45 [list $i4 $i5] $anchor]
+set z67 [eco_gate NAND2 z67 [list $i6 $i7] $anchor]
+set z89 [eco_gate NAND2 z89 [list $i8 $i9] $anchor]
+set z1011 [eco_gate NAND2 z1011 [list $i10 $i11] $anchor]
+set z1213 [eco_gate NAND2 z1213 [list $i12 $i13] $anchor]
+set y03 [eco_gate NOR2 y03 [list $z0 $z23] $anchor]
+set y47 [eco_gate NOR2 y47 [list $z45 $z67] $anchor]
+set y811 [eco_gate NOR2 y811 [list $z89 $z1011] $anchor]
+set y1213 [eco_gate NOR2 y1213 [list $z1213 $i1] $anchor]
+set x07_n [eco_gate NAND2 x07_n [list $y03 $y47] $anchor]
+set x813_n [eco_gate NAND2 x813_n [list $y811 $y1213] $anchor]
+set at_status [eco_gate NOR2 at_status [list $x07_n $x813_n] $anchor]
+set at_status_n [eco_gate INV at_status_n [list $at_status] $anchor]
+set status [eco_gate NOR2 status [list $at_status_n $request_n] $anchor]
 
-# Sticky bit: next = reset_n & (scale_nan | (q & !clear)), clear = status & we & wdata[1].
-# The flop holds next itself, so its QN is !q.
-set flop [eco_flop $anchor clk]
-set q_n [eco_pin_net $flop QN]
-set write_n [eco_gate NAND2 write_n [list $write_enable $write_bit] $anchor]
-set clear [eco_gate NOR2 clear [list $status_n $write_n] $anchor]
-set hold [eco_gate NOR2 hold [list $q_n $clear] $anchor]
-set keep_n [eco_gate NOR2 keep_n [list $scale_nan $hold] $anchor]
-set reset [eco_gate INV reset [list $reset_n] $anchor]
-set next [eco_gate NOR2 next [list $keep_n $reset] $anchor]
-eco_move_pin $flop D $next
-
-# Read: read_data[1] takes q where STATUS is read, and its old next value elsewhere.
-set read_bit [eco_gate NOR2 read_bit [list $status_n $q_n] $anchor]
-set read_next_n [eco_gate NOR2 read_next_n [list $read_next $read_bit] $anchor]
-set read_next_b [eco_gate INV read_next_b [list $read_next_n] $anchor]
+# Read: read_data[1] takes the flag where STATUS is read, and its old next
+# value elsewhere. STATUS bit 1 was zero in the base, so an OR is enough.
+set read_bit_n [eco_gate NAND2 read_bit_n [list $status $scale_nan] $anchor]
+set read_next_n [eco_gate INV read_next_n [list $read_next] $anchor]
+set read_next_b [eco_gate NAND2 read_next_b [list $read_next_n $read_bit_n] $anchor]
 eco_move_pin $read_reg D $read_next_b
+
+# Revision
+# Each changed bit's loads leave the nets of its tie cells for the output of
+# the bit's other tie cell. The floorplan's tie repair may have given every
+# load a copy of the original cell, so all cells of the bit are searched.
+set base_revision 0x01
+set revision 0x02
+for {set bit 0} {$bit < 8} {incr bit} {
+  if {!((($base_revision ^ $revision) >> $bit) & 1)} { continue }
+  set from [expr {($base_revision >> $bit) & 1 ? "u_high" : "u_low"}]
+  set to [expr {($base_revision >> $bit) & 1 ? "u_low" : "u_high"}]
+  set sources {}
+  set target ""
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp "u_revision/g_bit\\\[$bit\\\]\\.$from" $name]} { lappend sources $inst }
+    if {[regexp "u_revision/g_bit\\\[$bit\\\]\\.$to\$" $name]} { set target $inst }
+  }
+  if {$target eq "" || [llength $sources] == 0} {
+    smu_fail "eco: revision bit $bit has [llength $sources] $from cells and [expr {$target eq {} ? 0 : 1}] $to cell"
+  }
+  foreach iterm [$target getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [smu_new_net eco_b_revision_$bit]
+    $output connect $net
+  }
+  lappend eco_touched $net
+  set loads 0
+  foreach source $sources {
+    foreach iterm [$source getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          eco_move_pin [$load getInst] [[$load getMTerm] getName] $net
+          incr loads
+        }
+      }
+    }
+  }
+  if {$loads == 0} {
+    smu_fail "eco: revision bit $bit has no load on its $from cells"
+  }
+  eco_note [format "eco: revision bit %d, %d loads from %d %s cells to %s" $bit $loads [llength $sources] $from \
+    [$target getName]]
+}
 
 eco_route $::env(REPORTS_DIR)/eco_top_drc.rpt
 
@@ -106,16 +149,16 @@ eco_route $::env(REPORTS_DIR)/eco_top_drc.rpt
 if {$eco_is_routed} {
   set_propagated_clock [all_clocks]
 }
-report_checks -corner slow -path_delay max -to [get_pins [$flop getName]/D] -format full_clock_expanded \
+report_checks -corner slow -path_delay max -through [get_nets eco_b_scale_nan] -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/eco_top_timing.rpt
-report_checks -corner slow -path_delay max -to [get_pins -of_objects [get_cells -hierarchical *read_data*] -filter "name == D"] \
-  -format full_clock_expanded -digits 1 >> $::env(REPORTS_DIR)/eco_top_timing.rpt
-eco_slack "NAN_SCALE from the engines at the slow corner" \
-  [find_timing_paths -corner slow -path_delay max -to [get_pins [$flop getName]/D]]
-eco_slack "NAN_SCALE hold at the fast corner" \
-  [find_timing_paths -corner fast -path_delay min -to [get_pins [$flop getName]/D]]
+report_checks -corner slow -path_delay max -to [get_pins [$read_reg getName]/D] -format full_clock_expanded \
+  -digits 1 >> $::env(REPORTS_DIR)/eco_top_timing.rpt
+eco_slack "NAN_SCALE from the engines to read_data at the slow corner" \
+  [find_timing_paths -corner slow -path_delay max -through [get_nets eco_b_scale_nan]]
 eco_slack "read data at the slow corner" \
   [find_timing_paths -corner slow -path_delay max -through [get_nets eco_b_read_next_b]]
+eco_slack "read data hold at the fast corner" \
+  [find_timing_paths -corner fast -path_delay min -through [get_nets eco_b_read_next_b]]
 
 # B database, for the flow's final report and GDS
 close $eco_report

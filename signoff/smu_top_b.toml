@@ -60,12 +60,13 @@ reason = "the flow swaps the flops for scan flops after the floorplan and stitch
 # Register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request", "u_regs.acknowledge"]
-reason = "the request and acknowledge levels of the four-phase handshake, each through a two-stage smu_sync"
+from = ["u_regs.u_port.request", "u_regs.acknowledge"]
+gated_by = ["u_reset.register_rst_n"]
+reason = "the request and acknowledge levels of the four-phase handshake, each through a two-stage smu_sync. The core side's synchronizer is cleared by the register block's reset, which is released 20 clk edges after the core's own"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.access_index", "u_regs.access_we", "u_regs.access_wdata", "u_regs.read_data"]
+from = ["u_regs.u_port.access_index", "u_regs.u_port.access_we", "u_regs.u_port.access_wdata", "u_regs.read_data"]
 reason = "loaded before the request rises (read data before the acknowledge rises) and held until the handshake closes. The core reads them only while its synchronized request is high, and the port takes read data only when its synchronized acknowledge arrives"
 
 # Resets
