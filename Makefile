@@ -30,7 +30,7 @@ TOP_RTL := $(shell tclsh flow/common/rtl_files.tcl $(ROOT)/rtl smu_top -stop smu
 
 FLOORPLAN_TCL := flow/common/util.tcl flow/common/rc.tcl flow/common/post_floorplan.tcl flow/scan/swap.tcl
 PLACE_TCL := flow/common/post_global_place.tcl flow/common/post_detail_place.tcl flow/scan/stitch.tcl $(wildcard flow/spares/*.tcl)
-CTS_TCL := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/early_branch.tcl
+CTS_TCL := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/early_branch.tcl flow/common/gate_balance.tcl
 
 # hash of files' content and some text
 hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))
@@ -527,3 +527,13 @@ scan-sim:
 # simulation of both chains.
 scan-sim-selftest:
 	$(SCAN_SHIFT) selftest --netlist $(SCAN_NETLIST_smu_engine) --work $(SCAN_SIM)/selftest
+
+# Stage hashes of a level, as the stamps hold them
+.PHONY: stage-hashes
+stage-hashes:
+	@echo "$(LEVEL) synth $($(LEVEL)_hash_synth)"
+	@echo "$(LEVEL) floorplan $($(LEVEL)_hash_floorplan)"
+	@echo "$(LEVEL) place $($(LEVEL)_hash_place)"
+	@echo "$(LEVEL) cts $($(LEVEL)_hash_cts)"
+	@echo "$(LEVEL) route $($(LEVEL)_hash_route)"
+	@echo "$(LEVEL) final $($(LEVEL)_hash_final)"

@@ -50,7 +50,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SMU_SDC)
 source $::env(SMU_COMMON_DIR)/rc.tcl
 estimate_parasitics -placement
+source $::env(SMU_COMMON_DIR)/gate_balance.tcl
 source $::env(SMU_COMMON_DIR)/early_branch.tcl
+estimate_parasitics -placement
 
 # Shift paths get hold repair too, so scan_en is left free here.
 unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,116 @@
+# Clock-gate branches balanced after the tree
+# The tree builder balances the clock gates' inputs against the ungated
+# registers coarsely. In run E10 the registers behind one pass-2 stage gate
+# arrived 26 ps after those of the next stage, on the engine's worst path. Each
+# gate's registers are brought to the mean arrival of all registers: a gate
+# that is early gets delay buffers at its clock input, and one that is late
+# loses a buffer that drives only that gate. The target is the mean before
+# any change, and a gate moves only when it is off by more than 0.7 of a
+# buffer's delay, so that the rounds converge.
+source $::env(SMU_COMMON_DIR)/util.tcl
+
+set ::smu_balance_buffer BUFx4_ASAP7_75t_L
+set ::smu_balance_step 20.0
+
+# the clock gate that a register's clock pin hangs under, or an empty string
+proc smu_gate_above {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate; break }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc smu_gate_offsets {} {
+  set groups {}
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} { continue }
+    set clocks [lmap clock [get_property $pin clocks] { get_property $clock name }]
+    if {$clocks ne "clk"} { continue }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} { continue }
+    set total [expr {$total + $arrival}]
+    incr count
+    set gate [smu_gate_above [$inst findITerm CLK]]
+    if {$gate ne ""} { dict lappend groups [$gate getName] $arrival }
+  }
+  if {$count == 0} { smu_fail "gate balance: no register on clk" }
+  set mean [expr {$total / $count}]
+  set offsets {}
+  dict for {name values} $groups {
+    dict set offsets $name [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+  }
+  return [list $mean $offsets]
+}
+
+proc smu_gate_balance {} {
+  set block [smu_block]
+  set serial 0
+  set target ""
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    lassign [smu_gate_offsets] mean offsets
+    if {$target eq ""} { set target $mean }
+    dict for {name offset} $offsets {
+      dict set offsets $name [expr {$offset + $mean - $target}]
+    }
+    set early 0
+    set late 0
+    set worst 0.0
+    dict for {name offset} $offsets {
+      set worst [expr {max($worst, abs($offset))}]
+      if {abs($offset) <= $::smu_balance_step * 0.7} { continue }
+      set gate [$block findInst $name]
+      set clock_pin [$gate findITerm CLK]
+      set net [$clock_pin getNet]
+      if {$offset < -$::smu_balance_step * 0.7} {
+        set count [expr {max(1, int(round(-$offset / $::smu_balance_step)))}]
+        lassign [smu_inst_center $gate] x y
+        set source $net
+        for {set index 0} {$index < $count} {incr index} {
+          set buffer [smu_new_inst $::smu_balance_buffer clk_gate_pad_$serial $x $y]
+          set out [smu_new_net clk_gate_pad_${serial}_out]
+          incr serial
+          [$buffer findITerm A] connect $source
+          [$buffer findITerm Y] connect $out
+          set source $out
+        }
+        $clock_pin disconnect
+        $clock_pin connect $source
+        incr early
+      } elseif {$offset > $::smu_balance_step * 0.7} {
+        # the buffer ahead of the gate, if it drives the gate alone
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq "" || [llength [$net getITerms]] != 2} { continue }
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} { continue }
+        set upstream [[$buffer findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upstream
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr late
+      }
+    }
+    puts [format "gate balance: round %d, register mean %.1f ps (target %.1f), worst gate %.1f ps off, %d padded, %d shortened" \
+      $round $mean $target $worst $early $late]
+    if {$early == 0 && $late == 0} { break }
+  }
+}
+
+smu_gate_balance
