@@ -41,7 +41,16 @@ module smu_exp_unit #(
   logic        [9:0]  fraction_1;
   logic signed [17:0] ref_1;
 
-  assign product = mant * LOG2E;
+  // The significand has four bits, so the product is looked up from sixteen
+  // constants rather than built as an adder chain.
+  always_comb begin
+    product = '0;
+    for (int m = 1; m < 16; m++) begin
+      if (mant == 4'(m)) begin
+        product = 21'(m * LOG2E);
+      end
+    end
+  end
 
   always_comb begin
     lead = 5'd16;
@@ -73,13 +82,18 @@ module smu_exp_unit #(
   logic signed [17:0] high_signed;
   logic signed [17:0] int_value;
   logic               lower;
-  logic        [9:0]  factor_a;
   logic        [11:0] factor_b;
   logic        [16:0] factor_b_scaled;
+  logic        [10:0] fraction_window;
+  logic        [4:0]  digit_one;
+  logic        [4:0]  digit_two;
+  logic        [4:0]  digit_negative;
 
   logic signed [17:0] int_2;
   logic               lower_2;
-  logic        [9:0]  factor_a_2;
+  logic        [4:0]  factor_a_one_2;
+  logic        [4:0]  factor_a_two_2;
+  logic        [4:0]  factor_a_negative_2;
   logic        [16:0] factor_b_scaled_2;
 
   assign high_signed = sign_1 ? $signed(~{2'b00, high_1}) + $signed({17'd0, low_zero_1}) : $signed({2'b00, high_1});
@@ -88,25 +102,78 @@ module smu_exp_unit #(
   // A negative element takes the fraction of its negated magnitude.
   assign fraction = sign_1 ? ~fraction_1 + {9'd0, round_zero_1} : fraction_1;
   assign lower = !fraction[9];
-  assign factor_a = lower ? fraction : 10'd0 - fraction;
   assign factor_b = {2'b00, fraction} + (lower ? GAMMA1 : GAMMA2);
   assign factor_b_scaled = lower ? factor_b * ALPHA : factor_b * BETA;
+
+  // The first factor is the fraction on the lower branch and 1024 minus it on
+  // the upper one, where the quadratic is also subtracted. Both cases are the
+  // fraction read as a signed number, so its Booth digits are registered and
+  // the negation disappears.
+  assign fraction_window = {fraction, 1'b0};
+
+  always_comb begin
+    for (int d = 0; d < 5; d++) begin
+      digit_one[d] = fraction_window[2*d+1] ^ fraction_window[2*d];
+      digit_two[d] = fraction_window[2*d+2] ? !fraction_window[2*d+1] && !fraction_window[2*d]
+                                            : fraction_window[2*d+1] && fraction_window[2*d];
+      digit_negative[d] = fraction_window[2*d+2];
+    end
+  end
 
   always_ff @(posedge clk) begin
     int_2 <= int_value;
     lower_2 <= lower;
-    factor_a_2 <= factor_a;
+    factor_a_one_2 <= digit_one;
+    factor_a_two_2 <= digit_two;
+    factor_a_negative_2 <= digit_negative;
     factor_b_scaled_2 <= factor_b_scaled;
   end
 
   // stage 3: quadratic
+  // The sum is taken modulo 2^27 and e12 is its top thirteen bits. The last
+  // row adds 2^26 on the lower branch (the 4096 of the result) and
+  // 2^14 + 2^8 - 1 on the upper one. Of that, 2^14 - 1 turns the truncation of
+  // the negative product into the negated truncation of the positive one, and
+  // 2^8 is the +1 of the top digit, which is negative exactly there.
+  logic [26:0] booth_row [6];
+
+  always_comb begin
+    for (int d = 0; d < 5; d++) begin
+      logic [17:0] multiple;
+
+      multiple = ({18{factor_a_one_2[d]}} & {1'b0, factor_b_scaled_2})
+                | ({18{factor_a_two_2[d]}} & {factor_b_scaled_2, 1'b0});
+      multiple = multiple ^ {18{factor_a_negative_2[d]}};
+      if (d == 0) begin
+        booth_row[d] = 27'({!factor_a_negative_2[d], factor_a_negative_2[d], factor_a_negative_2[d], multiple});
+      end else begin
+        booth_row[d] = 27'({1'b1, !factor_a_negative_2[d], multiple, 1'b0, factor_a_negative_2[d-1]}) << (2*d - 2);
+      end
+    end
+    booth_row[5] = {lower_2, 11'd0, !lower_2, 6'd0, {8{!lower_2}}};
+  end
+
+  function automatic logic [53:0] compress(input logic [26:0] a, input logic [26:0] b, input logic [26:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  logic [26:0] level_1 [4];
+  logic [26:0] level_2 [3];
+  logic [26:0] quad_sum;
+  logic [26:0] quad_carry;
   logic [26:0] quad;
-  logic [12:0] term;
   logic [12:0] e12_next;
 
-  assign quad = factor_a_2 * factor_b_scaled_2;
-  assign term = 13'(quad >> 14);
-  assign e12_next = lower_2 ? 13'd4096 + term : 13'(14'd8192 - 14'(term));
+  always_comb begin
+    {level_1[1], level_1[0]} = compress(booth_row[0], booth_row[1], booth_row[2]);
+    {level_1[3], level_1[2]} = compress(booth_row[3], booth_row[4], booth_row[5]);
+    {level_2[1], level_2[0]} = compress(level_1[0], level_1[1], level_1[2]);
+    level_2[2] = level_1[3];
+    {quad_carry, quad_sum} = compress(level_2[0], level_2[1], level_2[2]);
+  end
+
+  assign quad = quad_sum + quad_carry;
+  assign e12_next = quad[26:14];
 
   if (OUTPUT_REGISTER) begin : g_output
     always_ff @(posedge clk) begin

@@ -135,12 +135,14 @@ module smu_p2_lane (
   logic signed [10:0] center_rms_exp;
 
   // Both differences are formed side by side and the sign of the first picks
-  // one, to avoid a negation in series with the subtraction.
+  // one, to avoid a negation in series with the subtraction. The pick is
+  // written as and-or because synthesis turns a mux of the two into one
+  // subtractor behind muxed operands, which puts the sign in series again.
   assign centered = 21'(align_xa) - align_mean;
   assign centered_negative = align_mean - 21'(align_xa);
 
   always_ff @(posedge clk_center) begin
-    center_abs <= centered[20] ? centered_negative : centered;
+    center_abs <= ({21{centered[20]}} & centered_negative) | ({21{!centered[20]}} & centered);
     center_rms <= align_rms;
     center_sign <= centered[20];
     center_rms_sign <= align_rms_sign;
@@ -202,50 +204,130 @@ module smu_p2_lane (
     end
   end
 
-  // times the factor, in two halves
+  // times the factor
+  // The factor is recoded into radix-4 Booth digits as it is registered, so
+  // that the product stage starts from the digit selects. The factor is
+  // unsigned, so its top bit adds a thirteenth row of the plain multiplicand.
   logic               multiplier_sign;
   logic               multiplier_zero;
   logic        [15:0] multiplier_mant;
   logic signed [10:0] multiplier_exp;
-  logic        [23:0] operand_factor;
-  logic        [27:0] partial_low;
-  logic        [27:0] partial_high;
+  logic               factor_zero;
+  logic        [11:0] factor_one;
+  logic        [11:0] factor_two;
+  logic        [11:0] factor_negative;
+  logic               factor_top;
+  logic        [24:0] factor_window;
+  logic        [11:0] digit_one;
+  logic        [11:0] digit_two;
+  logic        [11:0] digit_negative;
+
+  assign factor_window = {center_factor, 1'b0};
+
+  always_comb begin
+    for (int d = 0; d < 12; d++) begin
+      digit_one[d] = factor_window[2*d+1] ^ factor_window[2*d];
+      digit_two[d] = factor_window[2*d+2] ? !factor_window[2*d+1] && !factor_window[2*d]
+                                          : factor_window[2*d+1] && factor_window[2*d];
+      digit_negative[d] = factor_window[2*d+2];
+    end
+  end
 
   always_ff @(posedge clk_select) begin
     multiplier_sign <= operand_sign;
     multiplier_zero <= operand_zero;
     multiplier_mant <= operand_mant;
     multiplier_exp <= operand_exp;
-    operand_factor <= center_factor;
+    factor_zero <= center_factor == 24'd0;
+    factor_one <= digit_one;
+    factor_two <= digit_two;
+    factor_negative <= digit_negative;
+    factor_top <= center_factor[23];
   end
 
-  assign partial_low = multiplier_mant * operand_factor[11:0];
-  assign partial_high = multiplier_mant * operand_factor[23:12];
+  // Booth rows
+  // Each row is its digit times the multiplicand, inverted when negative.
+  // The missing +1 of a negative row sits two places up in the next row, and
+  // the sign extensions are folded into the usual leading constant bits
+  // (s s ~s on the first row, ~s 1 on the others). Every sum is taken modulo
+  // 2^40, which holds the whole product.
+  logic [39:0] booth_row [13];
 
-  // The low twelve bits of the low half are dropped because no carry leaves
-  // them.
+  always_comb begin
+    for (int d = 0; d < 12; d++) begin
+      logic [16:0] multiple;
+
+      multiple = ({17{factor_one[d]}} & {1'b0, multiplier_mant})
+                | ({17{factor_two[d]}} & {multiplier_mant, 1'b0});
+      multiple = multiple ^ {17{factor_negative[d]}};
+      if (d == 0) begin
+        booth_row[d] = 40'({!factor_negative[d], factor_negative[d], factor_negative[d], multiple});
+      end else begin
+        booth_row[d] = 40'({1'b1, !factor_negative[d], multiple, 1'b0, factor_negative[d-1]}) << (2*d - 2);
+      end
+    end
+    booth_row[12] = {{16{factor_top}} & multiplier_mant, 1'b0, factor_negative[11], 22'd0};
+  end
+
+  // carry-save tree, five levels of 3:2 compressors
+  function automatic logic [79:0] compress(input logic [39:0] a, input logic [39:0] b, input logic [39:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  logic [39:0] level_1 [9];
+  logic [39:0] level_2 [6];
+  logic [39:0] level_3 [4];
+  logic [39:0] level_4 [3];
+  logic [39:0] tree_sum;
+  logic [39:0] tree_carry;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      {level_1[2*g+1], level_1[2*g]} = compress(booth_row[3*g], booth_row[3*g+1], booth_row[3*g+2]);
+    end
+    level_1[8] = booth_row[12];
+
+    for (int g = 0; g < 3; g++) begin
+      {level_2[2*g+1], level_2[2*g]} = compress(level_1[3*g], level_1[3*g+1], level_1[3*g+2]);
+    end
+
+    for (int g = 0; g < 2; g++) begin
+      {level_3[2*g+1], level_3[2*g]} = compress(level_2[3*g], level_2[3*g+1], level_2[3*g+2]);
+    end
+
+    {level_4[1], level_4[0]} = compress(level_3[0], level_3[1], level_3[2]);
+    level_4[2] = level_3[3];
+
+    {tree_carry, tree_sum} = compress(level_4[0], level_4[1], level_4[2]);
+  end
+
+  // The product leaves this stage as a sum and carry pair, and the next stage
+  // makes the one carry-propagate add. Only bits 39 to 23 of the product are
+  // kept after it.
   logic               product_sign;
   logic               product_zero;
-  logic        [15:0] product_low;
-  logic        [27:0] product_high;
+  logic        [39:0] product_sum;
+  logic        [39:0] product_carry;
   logic signed [10:0] product_exp;
-
-  always_ff @(posedge clk_product) begin
-    product_sign <= multiplier_sign;
-    product_zero <= multiplier_zero || operand_factor == 24'd0;
-    product_low <= partial_low[27:12];
-    product_high <= partial_high;
-    product_exp <= multiplier_exp + 11'(operand_factor_exp);
-  end
-
-  // sum the halves and normalize
-  logic        [27:0] product_sum;
-  logic        [16:0] product_top;
   logic signed [10:0] product_exp_next;
 
-  assign product_sum = product_high + 28'(product_low);
-  assign product_top = product_sum[27:11];
-  assign product_exp_next = product_exp + 11'sd1;
+  // Both exponents are registered, to keep the increment out of the path
+  // from the top product bit.
+  always_ff @(posedge clk_product) begin
+    product_sign <= multiplier_sign;
+    product_zero <= multiplier_zero || factor_zero;
+    product_sum <= tree_sum;
+    product_carry <= tree_carry;
+    product_exp <= multiplier_exp + 11'(operand_factor_exp);
+    product_exp_next <= multiplier_exp + 11'(operand_factor_exp) + 11'sd1;
+  end
+
+  // add and normalize
+  logic        [39:0] product_total;
+  logic        [16:0] product_top;
+
+  assign product_total = product_sum + product_carry;
+  assign product_top = product_total[39:23];
 
   logic               scaled_sign;
   logic               scaled_zero;
@@ -268,41 +350,70 @@ module smu_p2_lane (
   logic        [7:0]  gamma_field;
   logic               gamma_sign;
   logic        [15:0] beta;
-  logic        [19:0] gamma_high;
-  logic        [19:0] gamma_low;
 
   assign gamma_fraction = scaled_gamma ? gamma_beta[22:16] : 7'd0;
   assign gamma_field = scaled_gamma ? gamma_beta[30:23] : 8'd127;
   assign gamma_sign = scaled_gamma && gamma_beta[31];
   assign beta = scaled_beta ? gamma_beta[15:0] : 16'd0;
   assign gb_nan = (scaled_gamma && gamma_beta[30:23] == 8'hFF) || (scaled_beta && gamma_beta[14:7] == 8'hFF);
-  assign gamma_high = scaled_mant * {1'b1, gamma_fraction[6:4]};
-  assign gamma_low = scaled_mant * gamma_fraction[3:0];
 
-  // The product is kept as two halves. The low four bits of the low half are
-  // dropped for the same reason as above.
+  // The gamma significand is a leading one over seven fraction bits, so the
+  // product is eight shifted copies of scaled_mant, reduced in four levels.
+  logic [39:0] gamma_row [8];
+  logic [39:0] gamma_level_1 [6];
+  logic [39:0] gamma_level_2 [4];
+  logic [39:0] gamma_level_3 [3];
+  logic [39:0] gamma_sum;
+  logic [39:0] gamma_carry;
+
+  always_comb begin
+    gamma_row[0] = 40'(scaled_mant) << 7;
+    for (int k = 0; k < 7; k++) begin
+      gamma_row[k+1] = 40'(gamma_fraction[k] ? scaled_mant : 16'd0) << k;
+    end
+
+    for (int g = 0; g < 2; g++) begin
+      {gamma_level_1[2*g+1], gamma_level_1[2*g]} = compress(gamma_row[3*g], gamma_row[3*g+1], gamma_row[3*g+2]);
+    end
+    gamma_level_1[4] = gamma_row[6];
+    gamma_level_1[5] = gamma_row[7];
+
+    for (int g = 0; g < 2; g++) begin
+      {gamma_level_2[2*g+1], gamma_level_2[2*g]} = compress(gamma_level_1[3*g], gamma_level_1[3*g+1], gamma_level_1[3*g+2]);
+    end
+
+    {gamma_level_3[1], gamma_level_3[0]} = compress(gamma_level_2[0], gamma_level_2[1], gamma_level_2[2]);
+    gamma_level_3[2] = gamma_level_2[3];
+
+    {gamma_carry, gamma_sum} = compress(gamma_level_3[0], gamma_level_3[1], gamma_level_3[2]);
+  end
+
+  // The 24-bit product is kept as a sum and carry pair, as in the factor
+  // multiply, and the exponent for a carry into bit 23 is made here.
   logic               weighted_sign;
   logic               weighted_zero;
-  logic        [19:0] weighted_high;
-  logic        [15:0] weighted_low;
+  logic        [23:0] weighted_sum;
+  logic        [23:0] weighted_carry;
   logic signed [10:0] weighted_exp;
+  logic signed [10:0] weighted_exp_next;
   logic        [15:0] weighted_beta;
 
   always_ff @(posedge clk_gamma) begin
     weighted_sign <= scaled_sign ^ gamma_sign;
     weighted_zero <= scaled_zero || gamma_field == 8'd0;
-    weighted_high <= gamma_high;
-    weighted_low <= gamma_low[19:4];
+    weighted_sum <= gamma_sum[23:0];
+    weighted_carry <= gamma_carry[23:0];
     weighted_exp <= scaled_exp + 11'(gamma_field) - 11'sd127;
+    weighted_exp_next <= scaled_exp + 11'(gamma_field) - 11'sd126;
     weighted_beta <= beta;
   end
 
-  // add the halves and normalize
-  logic [19:0] weighted_sum;
+  // add and normalize
+  logic [23:0] weighted_total;
   logic [16:0] weighted_top;
 
-  assign weighted_sum = weighted_high + 20'(weighted_low);
-  assign weighted_top = weighted_sum[19:3];
+  assign weighted_total = weighted_sum + weighted_carry;
+  assign weighted_top = weighted_total[23:7];
 
   logic               gamma_sign_q;
   logic               gamma_zero_q;
@@ -314,7 +425,7 @@ module smu_p2_lane (
     gamma_sign_q <= weighted_sign;
     gamma_zero_q <= weighted_zero;
     gamma_mant_q <= weighted_top[16] ? weighted_top[16:1] : weighted_top[15:0];
-    gamma_exp_q <= weighted_top[16] ? weighted_exp + 11'sd1 : weighted_exp;
+    gamma_exp_q <= weighted_top[16] ? weighted_exp_next : weighted_exp;
     beta_q <= weighted_beta;
   end
 
@@ -335,7 +446,8 @@ module smu_p2_lane (
   assign value_big = beta_zero || (!gamma_zero_q && value_larger);
   assign value_gap = gamma_exp_q - beta_exp;
   assign beta_gap = beta_exp - gamma_exp_q;
-  assign gap = value_big ? value_gap : beta_gap;
+  // and-or for the same reason as at the center
+  assign gap = ({11{value_big}} & value_gap) | ({11{!value_big}} & beta_gap);
 
   logic               order_sign;
   logic               order_zero;
