@@ -30,7 +30,7 @@ TOP_RTL := $(shell tclsh flow/common/rtl_files.tcl $(ROOT)/rtl smu_top -stop smu
 
 FLOORPLAN_TCL := flow/common/util.tcl flow/common/rc.tcl flow/common/post_floorplan.tcl flow/scan/swap.tcl
 PLACE_TCL := flow/common/post_global_place.tcl flow/common/post_detail_place.tcl flow/scan/stitch.tcl $(wildcard flow/spares/*.tcl)
-CTS_TCL := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/early_branch.tcl flow/common/gate_balance.tcl
+CTS_TCL := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/early_branch.tcl flow/common/gate_balance.tcl flow/common/hold_mend.tcl
 
 # hash of files' content and some text
 hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))
@@ -53,7 +53,7 @@ smu_top_synth_in = $(TOP_RTL) flow/sdc/smu_top.sdc flow/smu_top/config.mk \
 smu_top_floorplan_in := flow/smu_top/layout.mk $(wildcard flow/smu_top/*.tcl) $(FLOORPLAN_TCL)
 smu_top_place_in := $(PLACE_TCL)
 smu_top_cts_in := $(CTS_TCL)
-smu_top_route_in :=
+smu_top_route_in := flow/common/hold_mend.tcl
 smu_top_final_in :=
 
 # ORFS targets of each stage

@@ -226,32 +226,32 @@ Top
 Outline
 ~~~~~~~
 
-The top is 226.26 by 454.68 um, with a core of 224.1 by 452.52 um. Its height
+The top is 188.46 by 395.28 um, with a core of 186.3 by 393.12 um. Its height
 is set by the engine column. The east and south strips are made as thin as
-their contents allow, and the west strip is as wide as the shared unit's
-region needs.
+their contents allow, and the west strip holds the store column and the top's
+logic.
 
 .. list-table:: Top outline
    :header-rows: 1
 
    * - item
      - size (um)
-   * - engine column, 4 x 108.0 + 3 x 4.32
-     - 444.96
+   * - engine column, 4 x 93.15 + 3 x 4.32
+     - 385.56
    * - south strip
      - 5.4
    * - north margin
      - 2.16
    * - core height
-     - 452.52
+     - 393.12
    * - west strip, 16.72 + 1.08 + 20.54 + 1.08
      - 39.42
    * - engine width
-     - 178.2
+     - 140.4
    * - east strip
      - 6.48
    * - core width
-     - 224.1
+     - 186.3
 
 .. list-table:: Top area
    :header-rows: 1
@@ -259,25 +259,24 @@ region needs.
    * - item
      - area (um2)
    * - core
-     - 101,410
-   * - engines, 4 x 178.2 x 108.0
-     - 76,982
+     - 73,238
+   * - engines, 4 x 140.4 x 93.15
+     - 52,313
    * - gamma/beta store, 4 x 16.72 x 84.0
      - 5,618
    * - free area
-     - 18,809
+     - 15,307
 
-The top's own logic synthesizes to 23,680 cells (3,742 flops) and 3,034 um2 at
-909 ps with the engine as a black box. The plan estimated 14,000 cells. The
-first placement of the top came to 3,802 um2 of cells, which is 20% of the
-present free area. The top's core follows the engine column and not its own
-logic, so the floorplan check holds it to a wider band than the engine.
+The top's own logic synthesized to 23,680 cells at four lanes. The two-lane
+top adds the half-slot split, the writeback gather and the per-beat column
+select, and a trial placement on the two-lane engine's views came to
+3,555 um2 of cells, 23% of the free area.
 
 Engine column
 ~~~~~~~~~~~~~
 
 The four engines stand in one column, all R0, at x = 40.50 um. ``u_engine0``
-is at the south end at y = 6.48 um and each engine above it is 112.32 um
+is at the south end at y = 6.48 um and each engine above it is 97.47 um
 higher. The channels between them are 4.32 um wide and leave 2.16 um of rows
 inside the 1.08 um keep-outs. They carry the top's rails and the few nets that
 cross from west to east.
@@ -287,32 +286,10 @@ West strip
 
 The four ``fakeram_256x128`` of the gamma/beta store stand in one column flush
 with the west edge of the core, flipped (MY) so that their pins face east. The
-column spans the height of the engine column with 36.32 um between the macros.
+column spans the height of the engine column with 16.52 um between the macros.
 Between the keep-outs of the store and of the engines, 20.54 um of rows run
-the height of the core. These rows and the gaps between the macros give about
-11,200 um2 for about 2,800 um2 of cells.
-
-.. list-table:: Logic of the west strip, after synthesis
-   :header-rows: 1
-
-   * - block
-     - area (um2)
-   * - shared unit
-     - 1,290
-   * - drain port
-     - 313
-   * - gamma/beta store logic
-     - 291
-   * - pass-2 controller
-     - 231
-   * - distributor
-     - 165
-
-The shared unit is held to an inclusive region of 20.54 by 160 um in these
-rows, centred on the middle of the core (y = 147.34 to 307.34 um), because its
-multiplier loop closes timing only when its cells stay together. The region
-is 3,286 um2, so the unit's synthesized cells fill 39% of it. The drain pins
-are on M6, so their wires pass over the store to the drain port.
+the height of the core. The drain pins are on M6, so their wires pass over
+the store to the drain port.
 
 East and south strips
 ~~~~~~~~~~~~~~~~~~~~~
@@ -334,63 +311,79 @@ Pins
    * - ``drn_data``
      - west
      - M6
-     - 107.34 to 195.34
+     - 77.64 to 165.64
    * - ``drn_valid``, ``drn_ready``
      - west
      - M6
-     - 197.34 to 201.34
+     - 167.64 to 171.64
    * - ``clk``, ``rst_n``
      - west
      - M6
-     - 225.34 to 229.34
+     - 195.64 to 199.64
+   * - ``scan_en``
+     - west
+     - M4
+     - 201.64 to 203.64
+   * - ``scan_in[4n+3:4n]`` of ``u_engine<n>``
+     - west
+     - M4
+     - 12 um centred on the engine
+   * - ``scan_out[4n+3:4n]`` of ``u_engine<n>``
+     - east
+     - M6
+     - 12 um centred on the engine
+   * - ``scan_in[16+k]``, ``scan_out[16+k]``, k = 0 to 2
+     - west
+     - M4
+     - 4 um centred on a sixth, a half and five sixths of the height
    * - ``wb_data[87:0]``, ``wb_valid``, ``wb_ready``, ``wb_data[175:88]``
      - east
      - M4
-     - 117.34 to 337.34
+     - 87.64 to 307.64
    * - ``reg_*``
      - south
      - M5
-     - 67.88 to 216.26
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - north
+     - 56.54 to 178.46
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - south
      - M5
-     - 67.88 to 216.26
+     - 52.54 to 56.54
 
 Spans on the west and east edges are measured from the south edge, and those
-on the south and north edges from the west edge. Pins are spread evenly over
-their span in the order given. ``clk`` and ``rst_n`` sit at the middle of the
-west edge. The writeback pins form a band centred on the die with
-``wb_valid`` and ``wb_ready`` at its middle, because ``wb_ready`` drives the
-enables of the output registers and the FIFO from its pin and has only the
-499 ps that its input delay leaves. Signals route on M2 to M7 and cross the
-engines on M7 only.
+on the south edge from the west edge. Pins are spread evenly over their span
+in the order given. ``clk`` and ``rst_n`` sit at the middle of the west edge.
+The writeback pins form a band centred on the die with ``wb_valid`` and
+``wb_ready`` at its middle, because ``wb_ready`` drives the enables of the
+output registers and the FIFO from its pin and has only the 499 ps that its
+input delay leaves.
+
+Each scan chain's pins stand on the edge nearest its flops, so no scan wire
+crosses the die: an engine's chains enter on the west edge level with it and
+leave on the east edge level with it, the top's three ``clk`` chains, which
+are cut into bands by height over the west strip, stay on the west edge, and
+the register port's chain sits beside the register block. The north edge has
+no pins. In run T8 the scan pins stood on the north edge, and ``scan_in[1]``
+reached ``u_engine0`` over 400 um with 650 ps of slew.
 
 Power grid
 ~~~~~~~~~~
 
 The top repeats the engine's M1, M2, M5 and M6 layers in the strips and
 channels. M7 straps 0.544 um wide at a pitch of 10.8 um (offset 2.0 um) run
-north to south over the whole core and are the supply pins. Over each engine
-they land on the engine's M6 straps through V6 arrays at a cut pitch of
-0.34 um by 0.08 um, because the default arrays of pdngen break the V6 spacing
-rule. The same arrays join the top's own M6 and M7. The store's M4 stripes are
-reached from the M5 straps.
+north to south over the strips and are the supply pins. Over the engines the
+M7 straps stand at 2.7 um and land on the engine's M6 straps through V6 arrays
+at a cut pitch of 0.34 um by 0.08 um, because the default arrays of pdngen
+break the V6 spacing rule. The same arrays join the top's own M6 and M7. The
+store's M4 stripes are reached from the M5 straps.
 
-The top's share of the static drop is 2.0% of the supply, 14 mV at 0.70 V,
-which with the engine's 1.0% makes 3.0% per rail. The top's rails and straps
-match the engine's, and a store draws 6 mW on 1,404 um2 (6.1 uA/um2), half
-the density of a bank, so the drop in the strips stays below the engine's
-2.1 mV.
-
-The top's grid must also carry the current of the four engines on its M7
-straps. Each engine draws 30 mW in its five SRAMs (43 mA at 0.70 V, 171 mA for
-four) plus the power of its logic, which has not been measured yet. Inside an
-engine this current runs on the M6 straps for at most 5.4 um to the nearest M7
-strap, about 1.3 mV at a bank's density (0.71 mA a strap on 1.32 ohm/um),
-and that drop falls in the top's share, because the engine's own analysis
-feeds it at its M6 pins. Sign-off's IR analysis loads each hardened engine at
-the top with the power of the engine's own run by default, and it feeds the
-top at its M7 pins. This run has not been made yet.
+The static drop is shared out as 1.0% inside the engine and 2.0% at the top,
+3.0% per rail in all. Sign-off loads each engine at the top at its M6 supply
+pins with the power of the engine's own run, and feeds the top at its M7 pins,
+so the top's figure ends at the engine's pins and the engine's own figure adds
+to it. ``scripts/ir_total.py`` adds the two sign-off figures per rail. In run
+T8, with M7 at 10.8 um over the engines, the top read 2.93% at the engines'
+pins, because each engine's current ran up to 5.4 um along its M6 straps to
+the nearest M7 strap; the 2.7 um pitch cuts that run to 1.35 um.
 
 Scan and spares
 ~~~~~~~~~~~~~~~
@@ -402,9 +395,10 @@ over the ``reg_clk`` flops. Chains 0 to 15 run through the engines, chains
 ``4n`` to ``4n+3`` through ``u_engine<n>``.
 
 Spare groups follow the engine's rules. Grid points on the engines and the
-store are dropped, so the groups stand in the strips. A further cluster of 30
-logic spares, eight of them ``XOR2`` or ``XNOR2``, stands at the register
-block (``u_regs``).
+store are dropped, so the groups stand in the strips. A group also stands
+beside each engine's ``spare_out`` pin in the east strip, for the B stepping's
+flag logic. A further cluster of 30 logic spares, eight of them ``XOR2`` or
+``XNOR2``, stands at the register block (``u_regs``).
 
 Utilization
 -----------

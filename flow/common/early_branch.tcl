@@ -1,15 +1,18 @@
 # Early clock branch for hardened blocks
-# Each block's clk pin gets its own pair of buffers from the clock port: one
-# beside the port and one beside the pin. The pair is then padded with
-# buffers until the block's registers, at the pin's arrival plus the block's
-# own insertion delay from its Liberty view, meet the mean arrival of the
-# top's registers. If the blocks come out late even without padding, the
-# padding goes ahead of the top's tree instead.
+# Each block's clk pin gets its own branch from the clock port: a buffer
+# beside the port and repeaters every 40 um to the pin. The branch is then
+# padded with buffers until the block's registers, at the pin's arrival plus
+# the block's own insertion delay from its Liberty view, meet the mean arrival
+# of the top's registers. Blocks that come out late even on bare branches
+# delay the top's tree instead, by the latest block's lead.
 source $::env(SMU_COMMON_DIR)/util.tcl
 
 set ::smu_branch_buffer BUFx12_ASAP7_75t_L
 set ::smu_delay_buffer BUFx4_ASAP7_75t_L
 set ::smu_branch_tolerance 8.0
+set ::smu_repeater_pitch 60.0
+set ::smu_repeater_buffer BUFx16f_ASAP7_75t_L
+set ::smu_pad_step 20.0
 
 # mean of the rising min and max clock_tree_path values of a block's view
 proc smu_block_insertion {lib_file} {
@@ -72,6 +75,45 @@ proc smu_pad_net {net count prefix x y} {
   }
 }
 
+# a buffer chain from x0 y0 to x1 y1, one buffer every smu_repeater_pitch
+# um; returns the chain's output net
+proc smu_repeater_chain {name input x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(2, int(ceil($length / $::smu_repeater_pitch)) + 1)}]
+  set source $input
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {$index / double($count - 1)}]
+    # along x first, then y, as a router would go
+    set along [expr {$fraction * $length}]
+    set dx [expr {abs($x1 - $x0)}]
+    if {$along <= $dx} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]
+    }
+    set buffer [smu_new_inst $::smu_repeater_buffer ${name}_$index $x $y]
+    set out [smu_new_net ${name}_${index}_out]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $out
+    set source $out
+  }
+  return $source
+}
+
+# arrivals: the blocks' registers (pin plus insertion) and the top's registers
+proc smu_branch_arrivals {branches insertion} {
+  estimate_parasitics -placement
+  set top [smu_register_arrival]
+  set blocks {}
+  foreach branch $branches {
+    lassign $branch inst_name -
+    dict set blocks $inst_name [expr {[smu_pin_arrival $inst_name/clk] + $insertion}]
+  }
+  return [list $top $blocks]
+}
+
 proc smu_early_branch {} {
   set block [smu_block]
   set port [$block findBTerm clk]
@@ -82,75 +124,102 @@ proc smu_early_branch {} {
   set port_y [smu_um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
   set ::smu_pad_serial 0
 
-  # the pair of buffers for each block
+  # A repeated branch from the port to each block's clock pin, with a short
+  # stub for padding at its start.
   set branches {}
   foreach entry $::smu_early_clocks {
     lassign $entry inst_name -
     set inst [$block findInst $inst_name]
     set pin [$inst findITerm clk]
     set pin_box [$pin getBBox]
-    set pin_x [expr {[smu_um [$pin_box xMin]] - 4.0}]
+    set pin_x [expr {[smu_um [$pin_box xMin]] - 3.0}]
     set pin_y [smu_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    set name [string map {/ _} $inst_name]
-    set root [smu_new_inst $::smu_branch_buffer clk_early_${name}_root $port_x $port_y]
-    set wire [smu_new_net clk_early_${name}_wire]
+    set name clk_early_[string map {/ _} $inst_name]
+    set root [smu_new_inst $::smu_branch_buffer ${name}_root $port_x $port_y]
+    set stub [smu_new_net ${name}_stub]
     [$root findITerm A] connect $port_net
-    [$root findITerm Y] connect $wire
-    set leaf [smu_new_inst $::smu_branch_buffer clk_early_${name}_leaf $pin_x $pin_y]
-    set leaf_net [smu_new_net clk_early_${name}]
-    [$leaf findITerm A] connect $wire
-    [$leaf findITerm Y] connect $leaf_net
-    $pin connect $leaf_net
-    lappend branches [list $inst_name $wire]
+    [$root findITerm Y] connect $stub
+    set end [smu_repeater_chain $name $stub [expr {$port_x + 2.0}] $port_y $pin_x $pin_y]
+    $pin connect $end
+    lappend branches [list $inst_name $stub]
   }
 
   set insertion [smu_block_insertion $::env(SMU_ENGINE_ABSTRACT)/smu_engine_slow.lib]
   puts [format "early branch: block insertion %.1f ps from its slow view" $insertion]
 
-  # Pad, measure and pad again: a buffer's delay depends on where it lands.
+  lassign [smu_branch_arrivals $branches $insertion] top blocks
+  dict for {name arrival} $blocks {
+    puts [format "early branch: %s registers %.1f ps, top registers %.1f ps" $name $arrival $top]
+  }
+
+  # Blocks late even on their bare branches: delay the top's tree to the
+  # latest of them, in rounds that undershoot, since a buffer's delay
+  # depends on its load.
+  set tree_net ""
   for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set top [smu_register_arrival]
-    set late 0.0
-    set offsets {}
-    foreach branch $branches {
-      lassign $branch inst_name wire
-      set arrival [smu_pin_arrival $inst_name/clk]
-      set offset [expr {$arrival + $insertion - $top}]
-      lappend offsets $offset
-      set late [expr {max($late, $offset)}]
-      puts [format "early branch: round %d %s pin %.1f registers %.1f top %.1f offset %+.1f ps" \
-        $round $inst_name $arrival [expr {$arrival + $insertion}] $top $offset]
-    }
-    if {[tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]] <= $::smu_branch_tolerance} {
-      break
-    }
-    if {$late > $::smu_branch_tolerance} {
-      # blocks late: delay the top's tree by the latest block's lead
-      set count [expr {max(1, int(round($late / 20.0)))}]
+    set latest [tcl::mathfunc::max {*}[dict values $blocks]]
+    set need [expr {$latest - $top}]
+    if {$need <= $::smu_branch_tolerance} { break }
+    if {$tree_net eq ""} {
       set tree_loads [lmap iterm [$port_net getITerms] {
         if {[string match clk_early_* [[$iterm getInst] getName]]} { continue }
         set iterm
       }]
-      set tree_net [smu_new_net clk_tree_entry_$round]
+      set tree_net [smu_new_net clk_tree_entry]
       foreach iterm $tree_loads {
         $iterm disconnect
         $iterm connect $tree_net
       }
-      set pad [smu_new_inst $::smu_delay_buffer clk_tree_pad_$round $port_x $port_y]
+      set pad [smu_new_inst $::smu_delay_buffer clk_tree_pad $port_x $port_y]
       [$pad findITerm A] connect $port_net
       [$pad findITerm Y] connect $tree_net
-      smu_pad_net $tree_net [expr {$count - 1}] clk_tree_pad_${round}_chain [expr {$port_x + 1.0}] $port_y
-      puts "early branch: $count buffers ahead of the top's tree"
+      set count 0
+    } else {
+      set count [expr {max(1, int($need / 25.0))}]
+      smu_pad_net $tree_net $count clk_tree_pad_$round [expr {$port_x + 1.0}] $port_y
+    }
+    lassign [smu_branch_arrivals $branches $insertion] top blocks
+    puts [format "early branch: tree round %d, %d more buffers, top registers %.1f ps, latest block %.1f ps" \
+      $round [expr {$count + ($count == 0)}] $top $latest]
+  }
+
+  # Each block's branch padded up to the top's registers, again with the
+  # delay of one buffer learned first.
+  for {set round 0} {$round < 3} {incr round} {
+    lassign [smu_branch_arrivals $branches $insertion] top blocks
+    set changed 0
+    foreach branch $branches {
+      lassign $branch inst_name stub
+      set offset [expr {[dict get $blocks $inst_name] - $top}]
+      puts [format "early branch: round %d %s offset %+.1f ps" $round $inst_name $offset]
+      if {$offset >= -$::smu_branch_tolerance} { continue }
+      set count [expr {$round == 0 ? 1 : int(round(-$offset / $::smu_pad_step))}]
+      if {$count < 1} { continue }
+      smu_pad_net $stub $count clk_early_pad [expr {$port_x + 2.0}] $port_y
+      incr changed
+    }
+    if {$round == 0} {
+      # learn a padding buffer's delay from the first round
+      lassign [smu_branch_arrivals $branches $insertion] after_top after_blocks
+      set steps {}
+      foreach branch $branches {
+        lassign $branch inst_name -
+        set before [dict get $blocks $inst_name]
+        set delta [expr {[dict get $after_blocks $inst_name] - $before}]
+        if {$delta > 2.0} { lappend steps $delta }
+      }
+      if {[llength $steps] > 0} {
+        set ::smu_pad_step [expr {[tcl::mathop::+ {*}$steps] / [llength $steps]}]
+      }
+      puts [format "early branch: a padding buffer gives %.1f ps" $::smu_pad_step]
       continue
     }
-    foreach branch $branches offset $offsets {
-      lassign $branch inst_name wire
-      if {$offset >= -$::smu_branch_tolerance} { continue }
-      set count [expr {max(1, int(round(-$offset / 20.0)))}]
-      smu_pad_net $wire $count clk_early_pad [expr {$port_x + 2.0}] $port_y
-      puts "early branch: $count buffers on the branch of $inst_name"
-    }
+    if {$changed == 0} { break }
+  }
+  lassign [smu_branch_arrivals $branches $insertion] top blocks
+  dict for {name arrival} $blocks {
+    puts [format "early branch: final %s registers %.1f ps, top registers %.1f ps (%+.1f)" \
+      $name $arrival $top [expr {$arrival - $top}]]
   }
 }
 

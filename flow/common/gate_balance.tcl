@@ -63,6 +63,7 @@ proc smu_gate_balance {} {
     estimate_parasitics -placement
     lassign [smu_gate_offsets] mean offsets
     if {$target eq ""} { set target $mean }
+    set ::smu_balance_target $target
     dict for {name offset} $offsets {
       dict set offsets $name [expr {$offset + $mean - $target}]
     }
@@ -113,4 +114,60 @@ proc smu_gate_balance {} {
   }
 }
 
+# Early leaves lifted to the same target, where SMU_LEAF_BALANCE asks for it
+# A leaf buffer whose registers arrive early by more than 0.7 of a buffer's
+# delay gets delay buffers at its input. Late leaves stay as they are, so the
+# spread shrinks from below. In the top's trial tree the writeback registers
+# in the thin east strip spread over 158 ps at FF, 127 ps of hold to repair.
+proc smu_leaf_balance {target} {
+  set block [smu_block]
+  estimate_parasitics -placement
+  set leaves {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} { continue }
+    set clocks [lmap clock [get_property $pin clocks] { get_property $clock name }]
+    if {$clocks ne "clk"} { continue }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} { continue }
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend leaves [$net getName] $arrival
+  }
+  set padded 0
+  set serial 0
+  dict for {net_name values} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set offset [expr {$mean - $target}]
+    if {$offset >= -$::smu_balance_step * 0.7} { continue }
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { continue }
+    set leaf [$driver getInst]
+    set input [$leaf findITerm A]
+    if {$input eq "NULL"} { set input [$leaf findITerm CLK] }
+    if {$input eq "NULL"} { continue }
+    set count [expr {max(1, int(round(-$offset / $::smu_balance_step)))}]
+    lassign [smu_inst_center $leaf] x y
+    set source [$input getNet]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [smu_new_inst $::smu_balance_buffer clk_leaf_pad_$serial $x $y]
+      set out [smu_new_net clk_leaf_pad_${serial}_out]
+      incr serial
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $out
+      set source $out
+    }
+    $input disconnect
+    $input connect $source
+    incr padded
+  }
+  puts [format "leaf balance: %d of %d leaves padded towards %.1f ps" $padded [dict size $leaves] $target]
+}
+
 smu_gate_balance
+if {[info exists ::env(SMU_LEAF_BALANCE)] && $::env(SMU_LEAF_BALANCE)} {
+  smu_leaf_balance $::smu_balance_target
+}

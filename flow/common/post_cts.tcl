@@ -58,6 +58,10 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 
 repair_timing_helper
+if {[info exists ::env(SMU_HOLD_MEND)] && $::env(SMU_HOLD_MEND)} {
+  source $::env(SMU_COMMON_DIR)/hold_mend.tcl
+  smu_hold_mend [expr {$::env(HOLD_SLACK_MARGIN) * 0.5}]
+}
 detailed_placement
 check_placement -verbose
 global_connect

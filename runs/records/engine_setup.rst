@@ -1,0 +1,76 @@
+Engine setup at two lanes: the pass-2 multiply and the gated branches
+=====================================================================
+
+Run E9, the last four-lane engine, missed setup by 28.1 ps at sign-off on
+``u_p2_datapath/g_lane[0].u_lane`` from ``operand_softmax`` to
+``product_high``. The first two-lane netlist took the operand select out of
+the multiply's cycle, and run E10 placed it at -1.8 ps with ideal clocks. After
+the clock tree it read -47.0 ps, and global routing ended at -64.5 ps with the
+repair stuck on the same register, so E10 was stopped in detailed routing.
+
+Diagnosis
+---------
+
+The path after the tree, slow corner (E10, placement parasitics)::
+
+    446.1 ^ u_p2_datapath/g_lane[1].u_lane/operand_factor[15]$_DFF_P_/CLK
+   1299.6 v u_p2_datapath/g_lane[1].u_lane/product_high[26]$_DFF_P_/D   (26 cells)
+   1274.3 ^ u_p2_datapath/g_lane[1].u_lane/product_high[26]$_DFF_P_/CLK (909 + 365.3)
+    -48.4   slack (VIOLATED)
+
+Two causes add up. The logic is a 16 by 12 array multiply of 26 cells, about
+784 ps at SS, because synthesis turns an array multiply into chains of
+majority cells. And the clock reaches the launch register 81 ps after the
+capture register at the two corners of OCV: the registers behind the stage-4
+gate arrived 26 ps after those behind the stage-5 gate on average (445.6
+against 419.2 ps), because the tree builder balanced the gated branches
+coarsely, and the 5% derate on some 250 ps of unshared tree gives the rest.
+
+Fixes
+-----
+
+The multiply was rewritten in the RTL. The row's factor is constant for a
+whole row, so its radix-4 Booth digits are recoded a stage earlier, and the
+product stage selects the partial products and reduces them in an explicit
+carry-save tree, registered as a sum and a carry. The next stage, which adds
+the two halves anyway, does one two-operand add. The gamma multiply and the
+exponential unit's quadratic were built the same way. Latency is unchanged
+and every bench run stays bit-exact. On the synthesized netlist (SS, no
+wires), the product stage went from 138.4 and -17.9 ps to 290.7 and 292.8 ps
+in the two lanes, and no lane stage got worse. The engine has 33,257 cells
+after the change against 34,269 before.
+
+The clock-gate branches are now balanced after the tree
+(``flow/common/gate_balance.tcl``). Each gate's registers are brought to the
+mean arrival of all registers: an early gate gets delay buffers at its clock
+input and a late one loses a buffer that drives only it. On E10's repaired
+tree alone this took the worst path from -48.4 to -29.3 ps, and a clock-tree
+run on E10's placement with the balance (E10b) ended its repair at -23.5 ps
+against E10's -47.0 ps.
+
+.. list-table:: Worst setup slack at SS (ps)
+   :header-rows: 1
+
+   * - run
+     - change
+     - placement
+     - clock tree
+     - global route
+   * - E10
+     - two lanes, operand select a stage earlier
+     - -1.8
+     - -47.0
+     - -64.5
+   * - E10b
+     - E10's placement, gate branches balanced
+     - -1.8
+     - -23.5
+     - not run
+   * - E11
+     - Booth carry-save multiplies, gate branches balanced
+     - +39.0
+     - +1.3
+     - +1.2
+
+E10b's tree was built on four threads, E10's and E11's on eight, so their
+trees differ in more than the balance.
