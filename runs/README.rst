@@ -270,6 +270,90 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - 41,621
      - 24.0%
      - 15.5%
+   * - E10
+     - engine
+     - place
+     - two lanes, outline 140.4 x 93.15 um
+     - -1.8
+     - -0.005
+     - -4.1
+     - -
+     - -
+     - 37,793
+     - 50.3%
+     - 20.3%
+   * - E10
+     - engine
+     - clock tree
+     - tree on the placement above
+     - -47.0
+     - -0.153
+     - +15.0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - E10
+     - engine
+     - grt
+     - repair after global routing; stopped in detailed routing
+     - -64.5
+     - -0.487
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - E10b
+     - engine
+     - clock tree
+     - E10's placement, clock-gate branches balanced (4 threads)
+     - -23.5
+     - -0.089
+     - +15.0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - E11
+     - engine
+     - place
+     - Booth carry-save multiplies in the pass-2 lanes and the exponential unit
+     - +39.0
+     - 0.000
+     - -14.7
+     - -
+     - -
+     - 35,572
+     - 48.9%
+     - 17.5%
+   * - E11
+     - engine
+     - clock tree
+     - gate branches balanced, 4,674 hold buffers
+     - +1.3
+     - 0.000
+     - +15.0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - E11
+     - engine
+     - grt
+     - repair after global routing
+     - +1.2
+     - 0.000
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
 
 E7's clock-tree database also went through global routing with no overflow on
 any layer (367,901 um of wire, M2 at 45% usage), and its detailed routing was

@@ -20,8 +20,36 @@ foreach entry $::smu_macro_clocks {
     }
   }
   if {$best eq ""} { smu_fail "post cts: no leaf for $inst_name/$pin" }
-  [$inst findITerm $pin] connect [[$best findITerm CLK] getNet]
-  puts [format "post cts: %s/%s on the leaf of %s (%.1f um)" $inst_name $pin [$best getName] $best_distance]
+  # The macro's clock pin gets a leaf buffer of its own beside it, fed from
+  # the net above the nearest register's leaf, so that it arrives with that
+  # leaf and adds no load to it. On a shared leaf the bank's pin and two
+  # spare flops 35 um away read 60.05 ps of slew at TT (E11).
+  set leaf_net [[$best findITerm CLK] getNet]
+  set leaf_driver ""
+  foreach candidate [$leaf_net getITerms] {
+    if {[$candidate isOutputSignal]} { set leaf_driver [$candidate getInst] }
+  }
+  set feed ""
+  if {$leaf_driver ne "" && [$leaf_driver findITerm A] ne "NULL"} {
+    set feed [[$leaf_driver findITerm A] getNet]
+  }
+  if {$feed eq "" || $feed eq "NULL"} {
+    [$inst findITerm $pin] connect $leaf_net
+    puts [format "post cts: %s/%s on the leaf of %s (%.1f um)" $inst_name $pin [$best getName] $best_distance]
+    continue
+  }
+  set iterm [$inst findITerm $pin]
+  set pin_box [$iterm getBBox]
+  set px [smu_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set py [smu_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set name clk_macro_[string map {/ _ \\ {} [ _ ] _} $inst_name]_$pin
+  set buffer [smu_new_inst [[$leaf_driver getMaster] getName] $name $px $py]
+  set net [smu_new_net ${name}_net]
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "post cts: %s/%s on a leaf buffer of its own beside %s's leaf (%.1f um)" \
+    $inst_name $pin [$best getName] $best_distance]
 }
 
 # Clock gates by their fanout
