@@ -165,6 +165,13 @@ banks and the register file carry their supply on M4 stripes across the whole
 macro, which the M5 straps above them reach through vias. The macro grid keeps
 1.0 um clear around each macro.
 
+The register file is only 8.36 um wide, so at the core's 5.4 um pitch one VDD
+strap crossed it, and in run E9 that strap carried all 17 mA of the macro
+(12 mW in sign-off's power). Its M4 stripes took the current 1.1 um sideways
+to the macro's centre, and sign-off read 2.65% of drop there. The register
+file now has M5 straps of its own at 1.08 um, four of each net over it, and
+run E11 read 0.63% (VDD) and 0.67% (VSS) for the whole engine.
+
 The engine's share of the static drop is 1.0% of the supply, 7.0 mV at the
 typical corner's 0.70 V and 6.3 mV at the slow corner's 0.63 V. We take every
 SRAM at 6 mW. The densest current is over a bank, 6 mW on 702 um2 at 0.70 V,
@@ -210,15 +217,37 @@ without the points that fall on a macro, and a group is added for any flop
 further than 21 um from one, so that every flop is within 25 um of a group.
 Each group has rows of ``NAND2``, ``NOR2``, ``INV``, ``XOR2``, ``AOI21``,
 ``OAI21`` and ``BUF``, each row with its own ``TIELO``, and enough rows for
-the spares to make up 2% of the cell area. The group's ``SDFHx1`` is clocked
-from the net of its nearest flop and is stitched into a chain. The logic
-spares and their ties are dont_touch. The flop is not, because the clock tree
-builder stops on a dont_touch sink.
+the spares to make up 2% of the cell area. The group's ``SDFHx1`` hangs on
+the ungated clock, because a flop of the B stepping must capture in every
+cycle, and is stitched into a chain. The logic spares and their ties are
+dont_touch. The flop is not, because the clock tree builder stops on a
+dont_touch sink.
 
 A cluster of 30 logic spares, eight of them ``XOR2`` or ``XNOR2``, stands at
 the centre of the requantizer's ``block_scale_q`` register, in rows of six
 cells. It is kept for the B stepping, whose scale increment needs about nine
 gate levels next to that register.
+
+Clock
+~~~~~
+
+The engine's tree is built by the tree builder from the ``clk`` pin, with
+BUFx12, BUFx8 and BUFx4 (LVT) and wires estimated on M5. The SRAM clock pins
+are taken off before the tree and hung after it on a leaf buffer of their own,
+fed from the net above the nearest register's leaf. The branches behind the
+54 clock gates are then balanced to the mean arrival of all registers:
+a gate whose registers arrive more than 14 ps early gets delay buffers at its
+clock input, and one that is as late loses a buffer that drives only it. In
+run E11 the registers arrive 0.39 ns after the pin at SS (the view's
+``min_clock_tree_path`` and ``max_clock_tree_path`` average 393.8 ps), and the
+272 port registers within 17.3 ps of their mean.
+
+The engine's port budgets follow that tree. Every port is registered at its
+pin, and the SDC gives each side half a period from the mean arrival of the
+engine's registers (``at_mean_arrival``), 454.5 ps of input and output delay.
+The top balances its own registers to the engines' registers (see the top's
+clock below), so a path across the boundary sees about the same clock at both
+ends and the whole period less the two register delays.
 
 Top
 ---
@@ -399,6 +428,27 @@ store are dropped, so the groups stand in the strips. A group also stands
 beside each engine's ``spare_out`` pin in the east strip, for the B stepping's
 flag logic. A further cluster of 30 logic spares, eight of them ``XOR2`` or
 ``XNOR2``, stands at the register block (``u_regs``).
+
+Clock
+~~~~~
+
+The engines' own trees put their registers about 0.39 ns after their
+``clk`` pins, while the top's tree from the port reaches its registers in
+about 0.42 ns at SS. The tree builder, given the engines as sinks with that
+insertion delay, had put 20 delay buffers ahead of the top's tree and made it
+about 1 ns deep (run T8). Now the engines' ``clk`` pins come off the tree
+before it is built. After the tree each engine gets a branch of its own from
+the port: a BUFx12 beside the port and a BUFx16f every 60 um to the pin. The
+top's tree is then padded ahead of its root until its registers reach the
+latest engine's registers (pin arrival plus the insertion of the engine's
+slow view), and each engine's branch is padded up to the top's registers. The
+top's SRAMs and clock gates are treated as in the engine, and early leaves of
+the top are lifted to the registers' mean, because the writeback registers in
+the thin east strip spread over 158 ps on a trial tree.
+
+In run T9 the engines' registers arrive 4 to 12 ps before the top's, whose
+mean is 0.64 ns at SS. Every top port that faces an engine is registered, so
+these paths see the engines' half-period budgets with that much skew.
 
 Utilization
 -----------

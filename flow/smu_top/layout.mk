@@ -33,6 +33,7 @@ export PRE_CTS_TCL = $(SMU_COMMON_DIR)/pre_cts.tcl
 export SMU_EARLY_BLOCKS = smu_engine
 export SMU_LEAF_BALANCE = 1
 export SMU_HOLD_MEND = 1
+export PRE_GLOBAL_ROUTE_TCL = $(SMU_LEVEL_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SMU_LEVEL_DIR)/post_global_route.tcl
 export POST_CTS_TCL = $(SMU_COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
