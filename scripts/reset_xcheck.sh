@@ -5,7 +5,9 @@ set -u
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 OUT=$ROOT/build/xsim/reset_xcheck
 BENCH=$ROOT/tests/reset_xcheck/smu_reset_xcheck_tb.sv
-CELLS=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+CELLS=$CELL_DIR/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TIES=$CELL_DIR/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 fail() {
   echo "reset_xcheck: FAIL $*"
@@ -27,7 +29,7 @@ cd "$ROOT" || fail "no repository at $ROOT"
 mapfile -t rtl < <(python3 scripts/design_files.py | sed -n '/^smu_top:$/,/^smu_top bench:$/s/^  //p')
 [ ${#rtl[@]} -gt 0 ] || fail "no RTL list from scripts/design_files.py"
 
-sources=("${rtl[@]}" rtl/macros/*.v "$CELLS" "$BENCH")
+sources=("${rtl[@]}" rtl/macros/*.v "$CELLS" "$TIES" "$BENCH")
 for file in "${sources[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done

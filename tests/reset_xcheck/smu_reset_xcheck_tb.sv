@@ -7,7 +7,7 @@ module smu_reset_xcheck_tb;
   localparam int CLK_HIGH = 454;
   localparam int CLK_LOW = 455;
   localparam int REG_HALF = 2500;
-  localparam logic [31:0] ID_VALUE = 32'h534D0104;
+  localparam logic [31:0] ID_VALUE = 32'h534D0102;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
