@@ -1,7 +1,7 @@
 Quelea-SMU integration
 ======================
 
-``smu_top`` is a hard macro of 226.26 by 454.68 um in ASAP7 that normalizes
+``smu_top`` is a hard macro of 188.46 by 395.28 um in ASAP7 that normalizes
 rows of MXFP8 matrix-engine output by softmax, LayerNorm or RMSNorm. It takes
 a 176-bit drain stream and returns a 176-bit writeback stream on ``clk`` at
 1.1 GHz, and it has a 32-bit register port on a clock of its own. It contains
@@ -43,11 +43,21 @@ Ports
      - ``reg_clk``
      - south
      - M5
-   * - scan
-     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
-     - ``clk``, ``reg_clk``
-     - north
-     - M5
+   * - scan enable
+     - ``scan_en``
+     -
+     - west, beside ``clk``
+     - M4
+   * - scan chains of ``u_engine<n>``
+     - ``scan_in[4n+3:4n]``, ``scan_out[4n+3:4n]``
+     - ``clk``
+     - in on the west and out on the east edge, level with the engine
+     - M4 (in), M6 (out)
+   * - scan chains of the top
+     - ``scan_in[18:16]``, ``scan_out[18:16]``; ``scan_in[19]``, ``scan_out[19]``
+     - ``clk``; ``reg_clk``
+     - west; south, beside the register port
+     - M4; M5
    * - supply
      - ``VDD``, ``VSS``
      -
@@ -146,16 +156,16 @@ mode and is not timed as a signal.
    :header-rows: 1
 
    * - chains
-     - flops
+     - flops (runs E12 and T10)
      - clock
    * - 0 to 15
-     - ``u_engine<n>`` holds chains ``4n`` to ``4n+3``
+     - ``u_engine<n>`` holds chains ``4n`` to ``4n+3``, 1,119 flops each
      - ``clk``
    * - 16 to 18
-     - the top's ``clk`` flops
+     - the top's ``clk`` flops, 1,176, 1,176 and 1,175
      - ``clk``
    * - 19
-     - the top's ``reg_clk`` flops
+     - the top's ``reg_clk`` flops, 86
      - ``reg_clk``
 
 No chain crosses between the clocks. The flops of the reset synchronizers have
@@ -165,8 +175,9 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. The supply pins are the M7
-straps, 0.544 um wide, which run north to south over the whole core with each
-net at a pitch of 10.8 um. The chip's grid must connect to them from M8.
+straps, 0.544 um wide, which run north to south with each net at a pitch of
+10.8 um over the strips. Over the engines the M7 straps stand at 2.7 um. The
+chip's grid must connect to them from M8.
 
 The static drop inside the block is budgeted at 3.0% of the supply per rail,
 counted from the M7 pins, of which 1.0% falls in the engines and 2.0% at the

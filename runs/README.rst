@@ -354,6 +354,90 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - E12
+     - engine
+     - clock tree
+     - E11's placement, SRAM clock pins on leaf buffers of their own
+     - +1.3
+     - 0.000
+     - +15.0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - E12
+     - engine
+     - grt
+     - repair after global routing
+     - +7.4
+     - 0.000
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - E12
+     - engine
+     - final
+     - detailed routing; sign-off parasitics
+     - -26.6
+     - -0.179
+     - +9.3
+     - 0
+     - 0
+     - 41,807
+     - 55.8%
+     - 15.3%
+   * - T9
+     - top
+     - grt
+     - E11's views, early engine branches; GRT-0228, then NDRs off
+     - -11.3
+     - -
+     - +15.0
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - T10
+     - top
+     - clock tree
+     - E12's views, early engine branches, leaves balanced
+     - +0.6
+     - 0.000
+     - +15.0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - T10
+     - top
+     - grt
+     - repair after global routing, NDRs off
+     - -12.6
+     - -0.079
+     - +15.0
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - T10
+     - top
+     - final
+     - routed with 0 violations; final report stopped (PSM-0069)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
 
 E7's clock-tree database also went through global routing with no overflow on
 any layer (367,901 um of wire, M2 at 45% usage), and its detailed routing was

@@ -1,6 +1,6 @@
 # smu_top power grid
 # M1 and M2 rails, M5 and M6 straps in the strips and channels, M7 straps
-# over everything with the supply pins. The engines' M6 straps are reached
+# over everything at 5.4 um with the supply pins. The engines' M6 straps are reached
 # from M7 through vias at a cut pitch of 0.34 um, because pdngen's default
 # V6 arrays break the deck's spacing.
 
@@ -16,20 +16,19 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Engines
+# Engines: their M6 straps under the top's M7
 # Sign-off loads each engine at its M6 supply pins, so an engine's whole
-# current runs along those straps to the nearest M7 strap. At the core's
-# 10.8 um pitch that left 2.9% of drop at the pins in run T8. Over the
-# engines the M7 straps stand at 2.7 um, which leaves more than half of the
-# M7 tracks there to the top's north-south wires.
+# current runs along those straps to the nearest M7 strap. At a 10.8 um M7
+# pitch that left 2.9% of drop at the pins in run T8, so the M7 straps stand
+# at 5.4 um. Straps of the engines' own grid at a finer pitch were cut off
+# from the top's pins by pdngen and left the engines unconnected (T10).
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells smu_engine -halo {0 0 0 0}
-add_pdn_stripe -grid engines -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Gamma/beta store: M4 supply stripes under the M5 straps
