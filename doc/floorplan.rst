@@ -503,10 +503,10 @@ only guards against overfilled and oversized strips.
 Departures from the plan
 ------------------------
 
-The engine is 178.2 by 108.0 um instead of about 135 by 82 um, because the RTL
-has far more cells than the plan's 24,000, about 60,000 at four lanes and still
-more than the plan at two (see the engine's outline above). The top grows with
-it to 226.26 by 454.68 um, and its own logic has 23,680 cells against the
+The engine is 140.4 by 93.15 um instead of about 135 by 82 um, because the RTL
+has far more cells than the plan's 24,000, about 60,000 at four lanes and
+34,264 at two (see the engine's outline above). The top follows it at 188.46
+by 395.28 um, and its own logic had 23,680 cells at four lanes against the
 plan's 14,000. The row banks, the register file, the engine column and the
 strips stand where the plan put them.
 

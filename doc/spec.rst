@@ -678,15 +678,14 @@ stepping's ``ID`` register reads revision 0x02.
 Floorplan and clocking
 ----------------------
 
-The engine is a rectangle of 178.2 by 108.0 um with its pins on
+The engine is a rectangle of 140.4 by 93.15 um with its pins on
 the west (``in_``, ``gb_``, ``st_``, ``ctl_``) and east (``out_``) edges. The
 four row banks stand along the north edge in two mirrored pairs, pin edges
 facing a shared channel. The register file stands next to the pass-1 logic and
 the requantizer. Signals and supplies stay on M1 to M6. The plan's 135 by 82 um
 assumed 24,000 cells. The four-lane RTL synthesized to 59,586 cells, which is
 why ``LANES`` is 2, and the outline is sized for the 56% standard-cell density
-from the two-lane netlist's area. It is set again at RTL freeze from the
-routed area.
+from the two-lane netlist's area. At RTL freeze the routed engine filled 55.8%.
 
 The top stacks the four engines in one column, all in the same orientation, with
 channels of at most 10 um. A west strip holds the drain port, the distributor,
@@ -697,12 +696,13 @@ routes on M1 to M7 and crosses the engines on M7 only.
 ``clk`` and ``reg_clk`` are asynchronous. In the ``shift`` mode ``scan_en`` is 1
 and both clocks run at 100 MHz. The floorplan's sizes are derived in the floorplan document.
 
-Each engine has its own ``clk`` tree, about 450 ps deep at SS, and its SRAM
-clock pins hang on leaves of that tree. At the top the engines are sinks of the
-``clk`` tree with that insertion delay, which the engine's Liberty view gives
-as its clock tree path, so the tree builder starts the top's register tree
-that much later and the registers of both levels are clocked together. The
-gamma/beta store's clock pins hang on leaves of the top's register tree.
+Each engine has its own ``clk`` tree, about 390 ps deep at SS, and its SRAM
+clock pins hang on leaf buffers of their own beside that tree's leaves. At the
+top each engine's ``clk`` pin has a branch of its own from the port, and the
+top's tree and the branches are padded so that the registers of both levels
+are clocked together, at about 0.63 ns at SS. The gamma/beta store's clock
+pins are treated as the engine's SRAMs. The floorplan document gives the
+figures.
 
 Main sizes
 ----------

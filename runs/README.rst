@@ -438,6 +438,47 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - T11
+     - top
+     - clock tree
+     - T10 with M7 at 5.4 um over the core
+     - +5.5
+     - 0.000
+     - +15.0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - T11
+     - top
+     - grt
+     - repair after global routing, NDRs off
+     - +0.0
+     - 0.000
+     - +15.0
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - T11
+     - top
+     - final
+     - detailed routing; sign-off parasitics (DRC separately)
+     - -48.8
+     - -1.707
+     - -22.5
+     - 0
+     - see README
+     - 40,385
+     - 28.8%
+     - 15.2%
+
+E12 and T11 are the runs of the README's table; T11's database had its
+revision ties' supply pins connected after the run (see the README). E13 is
+E12's placement routed again with 20 ps of setup margin and 10% of slew
+margin in the flow's repairs.
 
 E7's clock-tree database also went through global routing with no overflow on
 any layer (367,901 um of wire, M2 at 45% usage), and its detailed routing was

@@ -3,7 +3,9 @@ source $::env(SMU_ROOT)/flow/scan/swap.tcl
 
 # Revision tie cells
 # Both cells of each revision bit stay, so that a metal-only respin can move
-# the bit from one to the other. No repair may remove or merge them.
+# the bit from one to the other. No repair may remove or merge them. Their
+# supplies go on first, because global_connect skips dont_touch cells (T11).
+global_connect
 set revision_ties 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *u_revision/g_bit* [$inst getName]]} {

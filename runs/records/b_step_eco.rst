@@ -78,3 +78,24 @@ gated leaf, so the unused ones stay undecided in ``equiv``; no spares stand
 near the engines' east pins at the top (one OR gate is 52 um from its
 anchor); under the B rule no legal input saturates, so ``SAT_BLOCKS`` stays 0;
 and the ID register keeps revision 0x01 in the B stepping.
+
+On the two-lane engine (E12)
+----------------------------
+
+The patch and the scripts were brought to the two-lane base: the scale rule,
+the sticky per-row NaN flag on the ungated clock, the top's OR of the four
+flags into ``STATUS`` bit 1 and the revision moved from 0x01 to 0x02 by two
+tie-cell swaps. Both B benches pass on the patched sources, and on placed
+databases the scripts' netlists pass ``equiv``, ``rtl`` and ``frozen`` against
+the patched RTL (``eco/README.rst``). On E12's routed database ``make
+eco-engine`` used 45 spares and routed 85 nets (45 of them new); the scale
+stage's cells came from the cluster within 2.7 um of ``block_scale_q``. The
+detailed router again worked on the whole block: 497 violations after its
+first iteration and 417 after its second, about 10 minutes each on three
+threads, and the run was stopped there. No B GDS, XOR or B sign-off exists
+for the two-lane design.
+
+The spare flops now hang on the ungated clock and the top has spare groups
+beside the engines' ``spare_out`` pins, which closes three of the open points
+above; the revision now moves by metal. What stays open is the ECO's detailed
+routing, with its risk to the vias of untouched nets.
