@@ -474,6 +474,42 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - 40,385
      - 28.8%
      - 15.2%
+   * - E13
+     - engine
+     - clock tree
+     - E12's placement, 20 ps setup and 10% slew margin in the repairs (7 threads)
+     - +23.6
+     - 0.000
+     - +15.0
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - E13
+     - engine
+     - grt
+     - repair after global routing
+     - +22.2
+     - 0.000
+     - +15.0
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - E13
+     - engine
+     - final
+     - detailed routing; sign-off parasitics
+     - -4.0
+     - -0.012
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
 
 E12 and T11 are the runs of the README's table; T11's database had its
 revision ties' supply pins connected after the run (see the README). E13 is

@@ -74,3 +74,42 @@ against E10's -47.0 ps.
 
 E10b's tree was built on four threads, E10's and E11's on eight, so their
 trees differ in more than the balance.
+
+After routing
+-------------
+
+Sign-off read E11 at +6.4 ps. E12 repeated E11 from its placement with the
+SRAMs' clock pins on leaf buffers of their own, and sign-off read -26.6 ps on
+8 endpoints, all from ``u_requant/emit_slot_q`` through the select of the
+emitted slot to ``out_data``, where it also read 328 ps of slew against 320 on
+the select's net, which the flow had estimated below the limit. The two runs
+differ only in their clock trees and what followed them, so the flow's own
+slack is not a safe guide to sign-off's there. E13 repeated E12 from its
+placement with 20 ps of setup margin and 10% of slew margin in the flow's
+repairs (on seven threads): global routing ended at +22.2 ps, and sign-off read
+-4.0 ps on 5 endpoints with the slew within its limit.
+
+.. list-table:: Sign-off setup at SS after routing (ps)
+   :header-rows: 1
+
+   * - run
+     - setup
+     - failing endpoints
+     - slew on the emit select (limit 320 ps)
+   * - E11
+     - +6.4
+     - 0
+     - within the limit
+   * - E12
+     - -26.6
+     - 8
+     - 328
+   * - E13
+     - -4.0
+     - 5
+     - within the limit
+
+The emit select is what is left: one registered slot index drives a 32-way
+choice of 17-bit values for two lanes. Registering the selected slot a cycle
+earlier, or splitting the select by lane, would take it off the critical
+path; neither has been tried.
