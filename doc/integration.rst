@@ -181,8 +181,13 @@ chip's grid must connect to them from M8.
 
 The static drop inside the block is budgeted at 3.0% of the supply per rail,
 counted from the M7 pins, of which 1.0% falls in the engines and 2.0% at the
-top. Each of the 24 SRAMs is taken at 6 mW, which makes 144 mW for the block
-before the logic. The power of the logic has not been measured yet.
+top. The plan takes each of the 24 SRAMs at 6 mW. Sign-off's power run on the
+sustained workload at TT read 316.4 mW for the block (run T11), 64.9 mW of it
+in each engine (run E12, 48.4 mW of that in the engine's SRAMs, whose Liberty
+gives more than the plan's 6 mW). The top's drop is 1.44% (VDD) and 1.08%
+(VSS) at the engines' pins and the engine's own 0.76% and 0.75%, so 2.20% and
+1.82% in all. These figures rest on the SRAMs' typical-only views and are
+estimates.
 
 Hand-off views
 --------------
@@ -228,16 +233,15 @@ The ``shift`` constraints are not part of the hand-off and are taken from
 Not yet delivered
 -----------------
 
-Both levels have been routed to GDS and have had a whole sign-off run, and
-neither is signed off. The engine misses setup by 28.1 ps at the slow corner,
-the clock-pin slew limit on two pins and its share of the IR drop at its
-register file. The top was laid out on the engine's clock-tree views, which
-left three shorts into the engines and hold misses at the boundary, and it
-misses setup on its scan inputs and the port skew of its writeback
-registers. The misses and their figures are listed in the README and in
-``signoff/pending``. ``make handoff`` has not been run, so no hand-off view
-exists yet.
+Both levels of the two-lane design have been routed to GDS (engine run E12,
+top run T11) and have had sign-off runs, and neither is signed off. The engine
+misses setup at SS by 26.6 ps on 8 endpoints and the slew limit on one select
+net. The top misses setup at SS on the gamma/beta store's SRAM addresses, hold
+at FF in the drain port, the port-register skew of its writeback registers and
+the slew of the drain's input buffers. The misses and their figures are
+listed in the README and in ``signoff/pending``. ``make handoff`` has not been
+run, so no hand-off view exists yet, and the B stepping has no database yet.
 
-The engine's outline is set at RTL freeze: its routed standard cells fill
-56.0% of the core less the macros, so it stays at 178.2 by 108.0 um, and the
-top's height and width follow from it.
+The engine's outline is set at RTL freeze (commit ``628cbad``): its routed
+standard cells fill 55.8% of the core less the macros, so it stays at 140.4 by
+93.15 um, and the top's 188.46 by 395.28 um follows from it.

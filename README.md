@@ -3,137 +3,171 @@
 Quelea-SMU is the softmax and normalization unit of a data-center inference
 accelerator. It takes rows of MXFP8 matrix-engine output (E4M3 elements with
 one E8M0 scale per 32), normalizes each row by softmax, LayerNorm or RMSNorm
-and returns MXFP8. Four hardened row engines (`smu_engine`) run in lockstep,
-one row each, under the top level `smu_top`, which feeds them, holds BF16
-gamma and beta for 4,096 columns and computes the shared reciprocals. The
-design is built in ASAP7 for a 1.1 GHz core clock with 24 SRAM macros.
+and returns MXFP8. Four hardened row engines (`smu_engine`, two lanes each)
+run in lockstep, one row each, under the top level `smu_top`, which feeds
+them, holds BF16 gamma and beta for 4,096 columns and computes the shared
+reciprocals. The design is built in ASAP7 for a 1.1 GHz core clock with 24
+SRAM macros.
 
-![Routed smu_engine](runs/smu_engine_route.png)
+![Routed smu_top](runs/smu_top_route.png)
 
 The documents are in `doc/`: the specification (`spec.rst`), the port and
-register behaviour (`interface.rst`), the floorplan and power plan
+register behaviour (`interface.rst`), the floorplan, clock and power plan
 (`floorplan.rst`), integration notes (`integration.rst`) and the design
 review (`design_review.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Both levels have been routed to GDS and have
-had a whole sign-off run in both modes at SS, TT and FF, recorded in
-`runs/signoff.csv`. Both are OPEN: every miss stands in `signoff/pending` with
-its figure. The RTL is frozen
-at commit `b7d6398`, and every figure below comes from that RTL with the flow
-scripts of commit `5b853fb` (engine run E9, top run T8, see `runs/`).
+The design is **not signed off**. Both levels of the two-lane design have been
+routed to GDS. The engine (run E12) had a whole sign-off run in both modes at
+SS, TT and FF, and misses only its setup at SS by 26.6 ps on 8 endpoints and
+the slew limit on 20 pins of one select net. The top (run T11, laid out on
+E12's final views) had every check but mutants and coverage, with DRC in a
+run of its own. It passes routing, LVS, equiv, rtl, the testbench on its
+netlists, crossings, grid, IR and power, and misses setup at SS by 48.8 ps on
+the gamma/beta store's SRAM addresses, hold at FF by 22.5 ps, the writeback
+port-register skew and the slew limit on the drain's input buffers. Every miss
+stands in `signoff/pending` with its figure.
+
+The RTL is frozen at commit `628cbad`. The figures below come from that RTL
+and the flow of commit `e194249` (runs E12 and T11, see `runs/`), except that
+T11's database had its revision ties' supply pins connected afterwards, as the
+flow now does itself (see Open). The B stepping has not been rebuilt on these
+databases.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| engine setup slack, SS, func | 0 or better | -28.1 ps (10 endpoints, TNS -0.087 ns) | E9, sign-off |
-| engine hold slack, worst corner | 0 or better | +2.6 ps (FF) | E9, sign-off |
-| engine DRC, LVS, routing | clean | clean (0 deck violations, 0 router violations); ASAP7 has no antenna rules | E9, sign-off |
-| engine IR drop | 1.0% | VDD 2.65%, VSS 1.81% (at the register file) | E9, sign-off |
-| engine clock-pin slew at TT | at most 60 ps | 66.2 ps on 2 of 6,015 pins | E9, sign-off |
-| engine standard-cell density after routing | 56% | 56.0% (8,736 um2) | E9, `make check-layout` |
-| engine power, sustained workload | | 73.6 mW (48.5 mW of it SRAM) | E9, sign-off |
-| top setup slack, SS, func | 0 or better | -163.3 ps (217 endpoints, scan inputs) | T8, sign-off |
-| top hold slack | 0 or better | -63.2 ps (SS), -35.2 ps (FF) | T8, sign-off |
-| top DRC | clean | clean | T8, sign-off |
-| top LVS | clean | 3 shorts into the engines (layout on the engine's clock-tree abstract) | T8, sign-off |
-| top IR drop | 2.0% | VDD 2.93% (inside an engine) | T8, sign-off |
-| top port-register skew | at most 45.5 ps | 63.6 ps (writeback registers) | T8, sign-off |
-| requantizer scale stage slack at SS | at least 500 ps | 542.1 ps routed; 104.0 ps left with the B increment (global-route parasitics) | E9, `eco/smu_engine_b.tcl` |
-| row period, 4,096-element rows | at most 1,040 cycles | 1,025 cycles | testbench `workload` |
-| row period, 256-element rows | stated, 80 cycles in the plan | 70 cycles | testbench `short` |
-| SLVT share | at most 35% of cells | engine 20.8%, top 15.5% | E9, T8, `make check-layout` |
-| spares | 1.5% of cell area, every flop within 25 um | engine 2.03%, 20.7 um; top 1.72%, 21.2 um | E9, T8, `make check-layout` |
-| engine cells | 24,000 planned; the size check allows 1.5 times the locked 48,000 | 56,734 synthesized, size passes | E9, sign-off |
+| engine setup slack, SS, func | 0 or better | -26.6 ps (8 of 9,420 endpoints, TNS -0.179 ns); TT +190.3 ps | E12, sign-off |
+| engine hold slack, worst corner | 0 or better | +9.3 ps (FF) | E12, sign-off |
+| engine clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 58.8 ps, 16.4 ps (SS) | E12, sign-off |
+| engine electrical (slew) | at most 320 ps | 328 ps at SS on 20 pins of `u_requant`'s emit select | E12, sign-off |
+| engine DRC, LVS, routing | clean | clean (0 deck violations, 0 router violations) | E12, sign-off |
+| engine IR drop | 1.0% | 0.76% | E12, sign-off |
+| engine equiv and rtl | proved | pass, every register | E12, sign-off |
+| engine standard-cell density after routing | 56% | 55.8% (5,318 um2 over 9,535 um2) | E12, `check_cells.tcl` |
+| engine outline | from the two-lane netlist | 140.4 by 93.15 um (13,078 um2) | E12 |
+| engine power, sustained workload, TT | | 64.9 mW (48.4 mW of it SRAM) | E12, sign-off |
+| top setup slack, SS, func | 0 or better | -48.8 ps (136 of 8,375 endpoints, TNS -1.707 ns); TT +83.9 ps, FF +135.2 ps | T11, sign-off |
+| top hold slack | 0 or better | -22.5 ps (FF, 68 endpoints), -1.2 ps (TT, 1), +15.5 ps (SS) | T11, sign-off |
+| top routing, LVS | clean | 0 router violations; LVS passes | T11, sign-off |
+| top DRC | clean | run not finished in this pass | T11 |
+| top clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 52.8 ps; 65.9 ps on 35 of 363 writeback registers | T11, sign-off |
+| top electrical (slew) | at most 320 ps | 454 ps at SS on 48 pins (drain input buffers) | T11, sign-off |
+| top IR drop | 2.0% at the top, 3.0% in all | top 1.44% (VDD) and 1.08% (VSS) at the engines' pins; with the engine's own 0.76% and 0.75%, 2.20% and 1.82% in all (`scripts/ir_total.py`) | T11, sign-off |
+| top clock insertion at SS | as low as the engines allow | 0.63 ns, engines within 7 ps (about 1 ns in T8) | T11, clock tree |
+| flat timing across the levels, func | 0 or better | setup -77.4 ps at SS across the boundary (-26.5 ps inside the engines); hold -39.2 ps at SS and -39.8 ps at FF | E12 and T11, `make flat-timing` |
+| top power, sustained workload, TT | | 316.4 mW (296.1 mW of it in the engines and SRAMs) | T11, sign-off |
+| requantizer scale stage slack at SS | at least 500 ps | 564.7 ps (clock-tree database, placement parasitics) | E12 |
+| row period, 4,096-element rows | at most 2,080 cycles | 2,049 cycles | testbench `workload` |
+| row period, 32- and 256-element rows | stated in the specification | 59 and 129 cycles | testbench `short` |
+| SLVT share | at most 35% of cells | engine 15.3%, top 15.2% | E12, T11 |
+| spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um; top 1.68%, 24.4 um | E12, T11 |
+| engine cells | planned at the first two-lane synthesis | 33,252 synthesized (34,264 at the first two-lane synthesis) | E12, sign-off |
 | channels between engines | at most 10 um | 4.32 um | floorplan |
-| coverage | 90% of lines and branches | engine 99.7% and 99.6%, top 99.8% and 99.7% | `signoff --only coverage` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | engine 30 of 30 and 19 of 20 | E9, sign-off |
-| testbench runs | every run passes | all eleven on the RTL, the synthesized and the final netlist | E9, sign-off |
+| coverage | 90% of lines and branches | engine 99.8% and 99.6% (E12, sign-off); top 99.8% and 99.7% (`--only coverage` on the two-lane RTL before the multiply rewrite) | E12 |
+| mutants caught | 85%, and 70% in control logic | engine 29 of 30 and 20 of 20 (E12, sign-off); top 26 of 30 and 19 of 20 (`--only mutants` on the two-lane RTL before the multiply rewrite) | E12 |
+| testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | E12, sign-off |
 
 ### RTL freeze
 
-The RTL is frozen at commit `b7d6398`. The routed engine's standard cells
-cover 8,736 um2, 56.0% of its core less the macros, which is the density the
-floorplan asks for, so the engine outline stays at 178.2 by 108.0 um. Later
-RTL changes need a reason from a report, a review or a failing test.
+The two-lane RTL is frozen at commit `628cbad`. The routed engine's standard
+cells cover 55.8% of its core less the macros (run E12), against the 56% the
+floorplan asks for, so the outline of 140.4 by 93.15 um (13,078 um2) stands.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ### Closed
 
-- Specification, interface and register map, written before the RTL, with
-  the review table of the plan's ten faults, three further cases and seven
-  faults found in the review of the specification's own changes.
-- Bit-exact reference model with 39 unit tests.
-- Full-size RTL of both levels with every unit of the plan and all 24 macros.
-- Self-checking testbench written from the specification: eleven runs,
-  including each review finding, each reset alone in mid-traffic and the
-  sustained workload. Mutants and coverage pass, and CI runs both.
-- Both levels placed, clock-tree built, routed with no router violation and
-  written to GDS. The engine passes DRC, LVS, routing, placement, grid,
-  macros, crossings, structure, electrical, parasitics, corners, power and the
-  testbench on its final netlist. The top passes DRC, routing, placement,
-  grid, crossings, structure, equiv, rtl, parasitics, corners, power and the
-  testbench on its final netlist.
+- Two lanes per engine: specification, interface, register map, reference
+  model and its unit tests, RTL and testbench, with the review rows V1 to V4
+  and a run for each (`v1_row`, distinct gamma and beta in every column,
+  stalls at the ends of 4,096-element rows, resets in the middle of a
+  gathered beat). Cell counts at four and two lanes are in
+  `runs/records/engine_size.rst`.
+- Engine setup at its cause: the pass-2 lanes' and the exponential unit's
+  multiplies are Booth carry-save trees with the row factor's digits recoded
+  a stage earlier (same latency), and the clock-gate branches are balanced
+  after the tree (`runs/records/engine_setup.rst`). E10 missed by 64.5 ps at
+  global routing; E11 passed sign-off setup at +6.4 ps.
+- Engine IR at its cause: the register file has M5 straps of its own
+  (2.65% in E9, 0.76% in E12; `runs/records/engine_ir.rst`).
+- Engine equiv and rtl: spare flops on the ungated clock; both checks pass
+  (`runs/records/engine_proofs.rst`).
+- Engine clock slew: the SRAMs' clock pins get leaf buffers of their own.
+- Scan pins by engine: no scan wire crosses the die and the north edge has no
+  port; the floorplan check holds the new sides.
+- Top clock: the engines get early branches from the port, the top's tree is
+  padded to them, and its insertion falls from about 1 ns to 0.63 ns
+  (`runs/records/top_clock_tree.rst`).
+- The top is laid out and signed off on the final engine's views by make
+  dependency.
+- The runs table renders again, and CI renders every document with docutils
+  (`scripts/check_docs.py`, with a self-test on a broken table).
 - The project's own checks, each with a self-test on a damaged input:
-  `make scan-sim` (every chain shifts; all 24 chains pass on both final
-  netlists),
-  `make check-layout` (spares, SLVT share, utilization; both levels pass),
-  `make clock-report`, `make flat-timing`, the floorplan check and the
-  four-state reset check (`scripts/reset_xcheck.sh`).
+  `make scan-sim`, `make check-layout`, `make clock-report`,
+  `make flat-timing`, the floorplan check, the four-state reset check and
+  `scripts/ir_total.py` (the two levels' drop per rail).
 
 ### Open
 
-- Engine setup (-28.1 ps at SS), clock-pin slew at TT and IR drop at the
-  register file. A timing ECO by threshold-voltage swaps met setup in its own
-  timing but changed wires and was dropped (`runs/records/engine_route.rst`).
-- The `rtl` check finds 969 engine registers in the pass-2 lanes unmatched or
-  different from the RTL. The testbench passes on both netlists and the final
-  netlist equals the synthesized one; the cause is not found yet.
-- `equiv` leaves 20 of the engine's 36 spare scan flops undecided. The spare
-  script gives each spare flop the clock of its nearest flop, often a gated
-  leaf, and the flops have no counterpart in the synthesized netlist.
-- The top (T8) was laid out on the engine's clock-tree abstract, which gave
-  three shorts into the engines and hold misses against the routed engine. A
-  second pass on the final engine's views is the next run. The top's clock
-  tree is about 1 ns deep, because it starts the register tree after the
-  engines' 450 ps of insertion, and its writeback branch misses the port skew
-  (`runs/records/top_clock_tree.rst`). The scan inputs run 400 um from the
-  north edge to the engines and miss their functional-mode budget.
-- The B-stepping ECO scripts (`eco/`) are written and tried. On the routed
-  engine the patched scale stage keeps +104.0 ps of setup at SS with
-  global-route parasitics, the patched RTL passes every testbench run, and
-  the proofs hold for the changed registers (on the placed database). The
-  ECO's detailed routing did not finish, so no B GDS or XOR exists yet, and
-  the router may move vias of untouched nets, which the M1 XOR would catch
-  (`runs/records/b_step_eco.rst`).
-- Flat timing across the levels (`make flat-timing`) misses setup by 173.9 ps
-  at SS and hold by 127.5 ps (SS) and 68.8 ps (FF), all on paths across the
-  engine boundary; inside the engines it agrees with the engine's own run.
-- One mutant in control logic survives at the engine, listed in
-  `runs/records/mutants.rst`.
-- Weaknesses found and not yet mended: the top has no spare cells near the
-  engines' east pins (an OR gate of the B stepping's NaN flag stands 52 um from
-  its anchor); under the B scale rule no legal input saturates, so the
-  `saturate` run no longer exercises `SAT_BLOCKS` in the B stepping; the ID
-  register keeps revision 0x01 in the B stepping; the reading of the sticky
-  NaN flag (each engine pulses `spare_out`, the top holds a sticky bit that a
-  write of 1 clears) is our own.
+- Engine setup at SS (-26.6 ps on 8 endpoints of `u_requant`'s emit select)
+  and slew on the same net (328 ps against 320). E11, the same netlist and
+  placement with another clock tree, passed both (+6.4 ps); the flow's margin
+  to sign-off is thinner than the spread between trees. A run with 20 ps of
+  setup margin and 10% of slew margin in the flow's repairs (E13) was routed
+  at the end of this pass and read -4.0 ps on 5 endpoints (TNS -0.012 ns), with
+  the slew within its limit; its sign-off run had not ended when this pass
+  stopped, and the top was not laid out on it. The margins are now in the
+  engine's settings, so the next engine run repeats E13's repairs. Three
+  attempts (the select moved with the multiply's rewrite, the gate balance,
+  the margins) have narrowed the miss from -64.5 ps at global routing (E10)
+  to -4.0 ps at sign-off; the cause left is the emit select's fanout in
+  `u_requant` (`runs/records/engine_setup.rst`).
+- Top setup at SS (-48.8 ps) on the gamma/beta store's per-beat read address
+  into its SRAMs, whose typical-only views carry a 10% derate; hold at FF
+  (-22.5 ps) in the drain port; the writeback port-register skew (65.9 ps);
+  the slew of the drain's input buffers (454 ps). The top's tree is 0.63 ns
+  deep, because the engines' bare branches already take 150 to 280 ps and the
+  engines add 390 ps inside.
+- The top's database T11 was written before the flow connected the revision
+  tie cells' supplies ahead of their dont_touch mark (global_connect skips
+  dont_touch cells). Its 32 supply pins were connected on the database by a
+  one-off script, and the grid and IR checks were run again on it; the flow
+  now does this itself and has not been run again.
+- Top DRC: the deck run on T11 (152 windows on three threads) had finished
+  36 windows when this pass stopped, so T11's DRC is not known. E12's deck
+  run passes.
+- The top's own chains 16 to 18 end in the east strip but leave on the west
+  edge, so their scan outputs cross the die.
+- Flat timing misses setup by 77.4 ps at SS across the engine boundary and
+  hold by 39.2 ps; at FF hold misses by 39.8 ps from the engines' statistics outputs into `u_p2_ctrl`, where the top's own run on the engines' views reads +15.5 ps at SS and -22.5 ps at FF elsewhere. The setup miss is the gamma/beta broadcast to the farthest engine (`u_engine3`).
+- The B stepping: patch, scripts and B configurations are up to date for two
+  lanes and pass the B benches, but the ECO's detailed routing on E12 did not
+  converge in the time given (417 violations after two iterations) and was
+  stopped, so no B GDS, XOR or B sign-off exists (`runs/records/b_step_eco.rst`).
+- `make handoff` and `make signoff` in one piece have not been run; the README's
+  figures come from the runs named in the table.
+- Weaknesses: one top control mutant (`valid_a` stuck at 1 in `level_step`)
+  survives and may be equivalent; an 11-bit trailing compare put back on a
+  scratch copy of the RTL was caught by no run; the engine's E9 rtl mismatch
+  was not reproduced and its cause not found (`runs/records/engine_proofs.rst`);
+  the top clock nets route without the tree builder's double-spacing rule,
+  because with it the global router stopped (GRT-0228).
 
 ## Building and testing
-
-Excerpts of the last reports are in `runs/`: `smu_top_signoff.txt`,
-`smu_engine_signoff.txt`, `clock_report.txt` and `project_checks.txt`.
 
 The test command is
 
     make ci
 
 which `.ci/run` calls on every landing. It runs the model's unit tests, the
-four-state reset check, the function checks of sign-off (lock, design
-description, testbench, mutants and coverage), the engine through placement
-with its constraint checks, the floorplan check and its self-test on a damaged
-copy, and early sign-off of both levels. It prints a closing line
-`N passed, N failed`. In a fresh clone with an empty HOME it passed (10
-passed, 0 failed) in about 20 minutes at commit `7e504ae`.
+document render check and its self-test, the four-state reset check, the
+function checks of sign-off (lock, design description, testbench, mutants and
+coverage), the engine through placement with its constraint checks, the
+floorplan check and its self-test on a damaged copy, and early sign-off of
+both levels. It prints a closing line `N passed, N failed`. It passed in a
+fresh clone with an empty HOME (10 passed, 0 failed, about 20 minutes) at
+commit `7e504ae`, before the two-lane change; it has not been run in a fresh
+clone since.
 
 Other targets: `make engine-place`, `make engine-cts`, `make engine-route`,
 `make engine`, `make top-place` and `make top` run the flow stage by stage with
@@ -143,15 +177,13 @@ and `FLOW_smu_top` can put the levels in folders of their own. `make signoff`
 rebuilds both levels from a clean checkout to GDS, writes the engine's views,
 runs the sign-off command on both levels and then the project's scripts and the
 B-stepping ECOs; each step runs even when an earlier one failed. It has not yet
-run in one piece. Its parts took about 2.5 hours for the engine from its
-placement (clock tree 13 minutes, global routing with repair 45, detailed
-routing 69, sign-off 21, on 8 threads) and about 2 hours for the top to GDS
-(80 minutes of it detailed routing on 4 threads) plus 50 minutes of sign-off. `make handoff` writes GDS,
-LEF, Liberty per corner, netlist, SPEF and SDC of both levels; it has not been
-run.
+run in one piece. Its parts took about 1 hour for the engine (8 threads), 1
+hour for the top and 20 to 40 minutes for each sign-off run. `make handoff`
+writes GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels; it
+has not been run.
 
 Required tools: the sign-off command `signoff`, which judges every check and
 is the project's only sign-off, OpenROAD with OpenROAD-flow-scripts and its
-ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, KLayout,
-Python 3.11 and GNU make. `build/` may be a link to a cache folder; it is not
-committed.
+ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus
+Verilog, KLayout, Python 3.11 with docutils and GNU make. `build/` may be a
+link to a cache folder; it is not committed.
