@@ -53,7 +53,7 @@ smu_top_synth_in = $(TOP_RTL) flow/sdc/smu_top.sdc flow/smu_top/config.mk \
 smu_top_floorplan_in := flow/smu_top/layout.mk $(wildcard flow/smu_top/*.tcl) $(FLOORPLAN_TCL)
 smu_top_place_in := $(PLACE_TCL)
 smu_top_cts_in := $(CTS_TCL)
-smu_top_route_in := flow/common/hold_mend.tcl
+smu_top_route_in := flow/common/hold_mend.tcl flow/common/gate_balance.tcl flow/common/balance_route.tcl
 smu_top_final_in :=
 
 # ORFS targets of each stage
@@ -126,7 +126,7 @@ abstract_stage := $(strip $(if $(filter 3_%,$(ABSTRACT_SOURCE)),place) $(if $(fi
 .PHONY: engine-abstract
 engine-abstract: smu_engine-$(abstract_stage)
 	@mkdir -p $(ENGINE_ABSTRACT)
-	@want=$$(cat $(FLOW_smu_engine)/smu_engine/stamps/$(abstract_stage))-$(ABSTRACT_SOURCE); \
+	@want=$$(cat $(FLOW_smu_engine)/smu_engine/stamps/$(abstract_stage))-$(ABSTRACT_SOURCE)-$$(sha256sum < flow/common/abstract.tcl | cut -c1-16); \
 	if [ -f $(ENGINE_ABSTRACT)/stamp ] && [ "$$(cat $(ENGINE_ABSTRACT)/stamp)" = "$$want" ]; then \
 	  echo "smu_engine abstract: up to date"; \
 	else \
@@ -352,7 +352,7 @@ clock-report-selftest:
 # a copy of rtl, tb, tests and model, whose cases are generated again, and
 # the ECO scripts rewire spare cells of each level's base database into the
 # b_step variant under build/eco. Only V1 and M2 upwards may change.
-ECO := $(ROOT)/build/eco
+ECO ?= $(ROOT)/build/eco
 ECO_SOURCES := $(ECO)/sources
 ECO_RESULTS = $(ECO)/orfs/results/asap7/$(1)/b_step
 ECO_ENGINE_RTL = $(shell tclsh flow/common/rtl_files.tcl $(ECO_SOURCES)/rtl smu_engine)
@@ -382,8 +382,12 @@ eco-engine: eco-sources
 	$(call eco_orfs,smu_engine) do-gds
 	@grep "^eco:" $(ECO)/orfs/reports/asap7/smu_engine/b_step/eco_engine.txt
 
-# The top is synthesized against views of the B engine.
-eco-top: eco-engine
+# The top is synthesized against views of the B engine. An engine already
+# finished under $(ECO) is taken as it is.
+$(call ECO_RESULTS,smu_engine)/6_final.gds:
+	$(MAKE) --no-print-directory eco-engine
+
+eco-top: $(call ECO_RESULTS,smu_engine)/6_final.gds
 	@mkdir -p $(ECO_ENGINE_VIEWS) $(call ECO_RESULTS,smu_top)
 	for corner in slow fast typ; do \
 	  $(call eco_orfs,smu_engine) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=eco_abstract_$$corner \
@@ -471,7 +475,8 @@ flat-timing:
 
 # Each damaged input must make a session fail for its own reason: a missing
 # SPEF, a cell that no library holds, one engine instance whose SPEF holds
-# only its port nets, and a clock period that no path meets.
+# only its port nets, one whose SPEF lacks its clock port net, and a clock
+# period that no path meets.
 FLAT_SELFTEST := $(FLAT_DIR)/selftest
 flat-timing-selftest:
 	@mkdir -p $(FLAT_SELFTEST)
@@ -481,6 +486,11 @@ flat-timing-selftest:
 	  net {block = block $$0 ORS; if ($$1 == "*P") port = 1; if ($$1 == "*END") {if (port) printf "%s", block; net = 0}; next} \
 	  {print}' $(FLAT_ENGINE_SPEF) > $(FLAT_SELFTEST)/engine_ports.spef
 	grep -q "^\*D_NET" $(FLAT_SELFTEST)/engine_ports.spef
+	awk '/^\*D_NET/ {block = $$0 ORS; clock = 0; net = 1; next} \
+	  net {block = block $$0 ORS; if ($$1 == "*P" && $$2 == "clk") clock = 1; if ($$1 == "*END") {if (!clock) printf "%s", block; net = 0}; next} \
+	  {print}' $(FLAT_ENGINE_SPEF) > $(FLAT_SELFTEST)/engine_no_clock.spef
+	grep -q "^\*D_NET" $(FLAT_SELFTEST)/engine_no_clock.spef
+	! grep -q "^\*P clk " $(FLAT_SELFTEST)/engine_no_clock.spef
 	sed 's/^set clk_period 909$$/set clk_period 300/' flow/sdc/smu_top.sdc > $(FLAT_SELFTEST)/smu_top.sdc
 	grep -q "^set clk_period 300$$" $(FLAT_SELFTEST)/smu_top.sdc
 	@status=0; \
@@ -500,6 +510,8 @@ flat-timing-selftest:
 	damaged unknown_cell "FAIL unresolved" SMU_ENGINE_NETLIST=$(FLAT_SELFTEST)/engine.v; \
 	damaged no_parasitics "FAIL u_engine3 has no parasitics" \
 	  SMU_ENGINE_SPEF="$(FLAT_ENGINE_SPEF) $(FLAT_ENGINE_SPEF) $(FLAT_ENGINE_SPEF) $(FLAT_SELFTEST)/engine_ports.spef"; \
+	damaged port_net "FAIL partly annotated nets (1," \
+	  SMU_ENGINE_SPEF="$(FLAT_ENGINE_SPEF) $(FLAT_ENGINE_SPEF) $(FLAT_ENGINE_SPEF) $(FLAT_SELFTEST)/engine_no_clock.spef"; \
 	damaged tight_clock "FAIL setup" SMU_SDC=$(FLAT_SELFTEST)/smu_top.sdc; \
 	exit $$status
 

@@ -237,8 +237,13 @@ are taken off before the tree and hung after it on a leaf buffer of their own,
 fed from the net above the nearest register's leaf. The branches behind the
 54 clock gates are then balanced to the mean arrival of all registers:
 a gate whose registers arrive more than 14 ps early gets delay buffers at its
-clock input, and one that is as late loses a buffer that drives only it. In
-run E11 the registers arrive 0.39 ns after the pin at SS (the view's
+clock input, and one that is as late loses a buffer that drives only it.
+A move trades setup between the paths that the gate's registers launch and
+those they capture, so a gate is padded only while the worst slack it
+launches stays at or above the worst slack it captures after the move and
+50 ps, and it is shortened on the same rule the other way round. In run E12
+the requantizer's control gate was padded by 55 ps, and the emit select
+that it launches missed sign-off by 26.6 ps. In run E11 the registers arrive 0.39 ns after the pin at SS (the view's
 ``min_clock_tree_path`` and ``max_clock_tree_path`` average 393.8 ps), and the
 272 port registers within 17.3 ps of their mean.
 
@@ -248,6 +253,17 @@ engine's registers (``at_mean_arrival``), 454.5 ps of input and output delay.
 The top balances its own registers to the engines' registers (see the top's
 clock below), so a path across the boundary sees about the same clock at both
 ends and the whole period less the two register delays.
+
+The top reads the engine through timing views written from the routed
+database, one corner a session, from a copy of the SDC without its driving
+cells. The timing model counts an input's driving cell into every arc from
+that input, so the BUFx2 on ``clk`` made E12's fast view read the engine's
+outputs 24 ps late, which hid hold misses at the top. The model's setup and
+hold values do not follow the input's transition either, so every input of
+the view carries a ``max_transition`` of 150 ps, and the top's repairs keep
+the engine's inputs near the 60 ps that its own BUFx2 drivers give. In T11
+one long top wire reached ``u_engine3``'s gamma/beta inputs at 652 ps, where
+the engine's first buffer took 122 ps instead of 31.
 
 Top
 ---
@@ -394,6 +410,12 @@ the register port's chain sits beside the register block. The north edge has
 no pins. In run T8 the scan pins stood on the north edge, and ``scan_in[1]``
 reached ``u_engine0`` over 400 um with 650 ps of slew.
 
+Each port's buffer is moved to its pin after global placement, out of any
+macro, and the resizer then buffers the net that runs on from it. Global
+placement pulls a port buffer towards its loads, so in T11 the buffer of
+``drn_data[147]`` stood 142 um from its pin, and the port net read 454 ps of
+slew.
+
 Power grid
 ~~~~~~~~~~
 
@@ -445,6 +467,15 @@ slow view), and each engine's branch is padded up to the top's registers. The
 top's SRAMs and clock gates are treated as in the engine, and early leaves of
 the top are lifted to the registers' mean, because the writeback registers in
 the thin east strip spread over 158 ps on a trial tree.
+
+The tree is built on the placement estimate, which ignores the engines,
+although they block M1 to M6 over most of the die. Branches that cross the
+engine column therefore come out longer once routed: in T11 the root wire of
+the gated branches grew from 17.8 fF to 44.2 fF and its buffer from 52 to
+158 ps at SS, and the registers' skew from 93 ps after the tree to 184 ps at
+global routing. Before the flow's own global routing and its hold repair, a
+first global route is made, and the clock gates and early leaves are
+balanced again on its parasitics.
 
 In run T9 the engines' registers arrive 4 to 12 ps before the top's, whose
 mean is 0.64 ns at SS. Every top port that faces an engine is registered, so

@@ -510,11 +510,37 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - E14
+     - engine
+     - grt
+     - from the floorplan with E13's margins; gates padded only as setup allows
+     - +25.4
+     - 0.000
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - E14
+     - engine
+     - final
+     - detailed routing; sign-off parasitics (SIGNOFF PASS)
+     - +27.1
+     - 0.000
+     - +8.0
+     - 0
+     - 0
+     - -
+     - -
+     - -
 
-E12 and T11 are the runs of the README's table; T11's database had its
-revision ties' supply pins connected after the run (see the README). E13 is
-E12's placement routed again with 20 ps of setup margin and 10% of slew
-margin in the flow's repairs.
+E14 and T12 are the runs of the README's table. E12 and T11 were the runs
+of the previous table; T11's database had its revision ties' supply pins
+connected after the run. E13 is E12's placement routed again with 20 ps of
+setup margin and 10% of slew margin in the flow's repairs. E14 ran the
+committed flow from the floorplan on eight threads, with those margins and
+the clock gates padded only as far as setup allows.
 
 E7's clock-tree database also went through global routing with no overflow on
 any layer (367,901 um of wire, M2 at 45% usage), and its detailed routing was

@@ -2,18 +2,18 @@ name,figure,value
 smu_engine,bench_row_cycles,2049
 smu_engine,bench_row_cycles_256,129
 smu_engine,bench_row_cycles_32,59
-smu_engine,cell_area_um2,5243.14
+smu_engine,cell_area_um2,5241.36
 smu_engine,core_area_um2,12578.5
 smu_engine,die_area_um2,13078.3
 smu_engine,excepted_endpoints,0
 smu_engine,exceptions,2
-smu_engine,hold_slack_ns,0.00932
+smu_engine,hold_slack_ns,0.007969
 smu_engine,period_ns,0.909
-smu_engine,power_mw,64.9193
-smu_engine,setup_slack_ns,-0.02659
+smu_engine,power_mw,64.9087
+smu_engine,setup_slack_ns,0.027142
 smu_engine,synth_cells,33252
 smu_engine,timed_endpoints,19080
-smu_engine,wire_length_um,162007
+smu_engine,wire_length_um,161998
 smu_top,bench_row_cycles,1025
 smu_top,bench_row_cycles_256,70
 smu_top,cell_area_um2,4311.55

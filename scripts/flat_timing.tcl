@@ -93,6 +93,9 @@ if {[llength $engine_spefs] != 4} {
   finish "FAIL [llength $engine_spefs] engine SPEF files for 4 instances"
 }
 
+# The top's SPEF goes first. A port net then gets the engine's own segment
+# added at the instance pin, whereas an engine read before the top would see
+# its segment replaced.
 set messages [captured {read_spef $::env(SMU_TOP_SPEF)}]
 foreach engine $engines spef $engine_spefs {
   append messages [captured {read_spef -path $engine $spef}]
@@ -101,8 +104,8 @@ if {[regexp -line {^(Warning|Error).*} $messages first]} {
   finish "FAIL SPEF does not match the netlists ($first)"
 }
 
-# Nets on an engine port carry the top's extraction, so only the nets inside
-# an engine tell whether its own SPEF was read.
+# Port nets take part of their parasitics from the top's SPEF, so only the
+# nets inside an engine tell whether its own SPEF was read.
 set scene [sta::cmd_scene]
 set annotation {}
 foreach engine $engines {
@@ -125,6 +128,25 @@ foreach engine $engines {
   if {$annotated == 0} {
     finish "FAIL $engine has no parasitics"
   }
+}
+
+# Port nets
+# A port net whose segment is missing from either SPEF leaves its driver with
+# some loads outside the RC network, which OpenSTA counts as partly annotated.
+set messages [captured {report_parasitic_annotation}]
+if {![regexp {Found (\d+) partially unannotated drivers} $messages -> partial]} {
+  finish "FAIL no parasitic annotation report"
+}
+if {$partial > 0} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set listing [sta::redirect_string_end]
+  set first "see the log"
+  regexp {partially unannotated drivers\.\n\s*(\S+)\n\s*(\S+)} $listing -> driver load
+  if {[info exists load]} {
+    set first "$driver to $load"
+  }
+  finish "FAIL partly annotated nets ($partial, first $first)"
 }
 
 # Constraints
@@ -204,6 +226,7 @@ puts $report "engine $::env(SMU_ENGINE_NETLIST)"
 puts $report "    [join [lsort -unique $engine_spefs] {, }]"
 puts $report "constraints $sdc"
 puts $report "annotated nets inside the engines: [join $annotation {, }]"
+puts $report "partly annotated nets: $partial"
 
 set failed {}
 set results {}

@@ -7,10 +7,29 @@
 # loses a buffer that drives only that gate. The target is the mean before
 # any change, and a gate moves only when it is off by more than 0.7 of a
 # buffer's delay, so that the rounds converge.
+# A move also trades setup between the paths that the gate's registers launch
+# and those they capture. In E12 the requantizer's control gate was padded by
+# two buffers (55 ps), and the emit select launched there missed sign-off by
+# 26.6 ps. So a gate is padded only as far as the worst slack it launches
+# stays at or above both the worst slack it captures after the move and
+# smu_balance_keep, and shortened on the same rule the other way round.
 source $::env(SMU_COMMON_DIR)/util.tcl
 
 set ::smu_balance_buffer BUFx4_ASAP7_75t_L
 set ::smu_balance_step 20.0
+set ::smu_balance_keep 50.0
+
+# Parasitics for the balance: the placement estimate, unless a script sourced
+# before this one defines its own (flow/common/balance_route.tcl).
+if {[info commands smu_balance_estimate] eq ""} {
+  proc smu_balance_estimate {} { estimate_parasitics -placement }
+  proc smu_balance_finish {} {}
+}
+
+proc smu_slack_value {value} {
+  if {![string is double -strict $value] || $value > 1e6} { return 1e6 }
+  return $value
+}
 
 # the clock gate that a register's clock pin hangs under, or an empty string
 proc smu_gate_above {iterm} {
@@ -32,6 +51,7 @@ proc smu_gate_above {iterm} {
 
 proc smu_gate_offsets {} {
   set groups {}
+  set ::smu_gate_slacks {}
   set total 0.0
   set count 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -44,7 +64,27 @@ proc smu_gate_offsets {} {
     set total [expr {$total + $arrival}]
     incr count
     set gate [smu_gate_above [$inst findITerm CLK]]
-    if {$gate ne ""} { dict lappend groups [$gate getName] $arrival }
+    if {$gate ne ""} {
+      set name [$gate getName]
+      dict lappend groups $name $arrival
+      # worst setup slack launched (outputs) and captured (D) by the register
+      set launch 1e6
+      set capture 1e6
+      foreach reg_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+        set direction [get_property $reg_pin direction]
+        if {$direction eq "output"} {
+          set launch [expr {min($launch, [smu_slack_value [get_property $reg_pin slack_max]])}]
+        } elseif {[get_property $reg_pin lib_pin_name] eq "D"} {
+          set capture [expr {min($capture, [smu_slack_value [get_property $reg_pin slack_max]])}]
+        }
+      }
+      if {[dict exists $::smu_gate_slacks $name]} {
+        lassign [dict get $::smu_gate_slacks $name] old_launch old_capture
+        set launch [expr {min($launch, $old_launch)}]
+        set capture [expr {min($capture, $old_capture)}]
+      }
+      dict set ::smu_gate_slacks $name [list $launch $capture]
+    }
   }
   if {$count == 0} { smu_fail "gate balance: no register on clk" }
   set mean [expr {$total / $count}]
@@ -60,7 +100,7 @@ proc smu_gate_balance {} {
   set serial 0
   set target ""
   for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
+    smu_balance_estimate
     lassign [smu_gate_offsets] mean offsets
     if {$target eq ""} { set target $mean }
     set ::smu_balance_target $target
@@ -69,6 +109,7 @@ proc smu_gate_balance {} {
     }
     set early 0
     set late 0
+    set held 0
     set worst 0.0
     dict for {name offset} $offsets {
       set worst [expr {max($worst, abs($offset))}]
@@ -76,11 +117,22 @@ proc smu_gate_balance {} {
       set gate [$block findInst $name]
       set clock_pin [$gate findITerm CLK]
       set net [$clock_pin getNet]
+      lassign [dict get $::smu_gate_slacks $name] launch capture
+      set step $::smu_balance_step
       if {$offset < -$::smu_balance_step * 0.7} {
         set count [expr {max(1, int(round(-$offset / $::smu_balance_step)))}]
+        while {$count > 0 && $launch - $count * $step < min($capture + $count * $step, $::smu_balance_keep)} {
+          incr count -1
+        }
+        if {$count == 0} {
+          puts [format "gate balance: %s held (launches at %.1f ps, captures at %.1f ps)" $name $launch $capture]
+          incr held
+          continue
+        }
         lassign [smu_inst_center $gate] x y
         set source $net
         for {set index 0} {$index < $count} {incr index} {
+          while {[$block findInst clk_gate_pad_$serial] ne "NULL"} { incr serial }
           set buffer [smu_new_inst $::smu_balance_buffer clk_gate_pad_$serial $x $y]
           set out [smu_new_net clk_gate_pad_${serial}_out]
           incr serial
@@ -92,6 +144,11 @@ proc smu_gate_balance {} {
         $clock_pin connect $source
         incr early
       } elseif {$offset > $::smu_balance_step * 0.7} {
+        if {$capture - $step < min($launch + $step, $::smu_balance_keep)} {
+          puts [format "gate balance: %s held (launches at %.1f ps, captures at %.1f ps)" $name $launch $capture]
+          incr held
+          continue
+        }
         # the buffer ahead of the gate, if it drives the gate alone
         set driver ""
         foreach candidate [$net getITerms] {
@@ -108,8 +165,8 @@ proc smu_gate_balance {} {
         incr late
       }
     }
-    puts [format "gate balance: round %d, register mean %.1f ps (target %.1f), worst gate %.1f ps off, %d padded, %d shortened" \
-      $round $mean $target $worst $early $late]
+    puts [format "gate balance: round %d, register mean %.1f ps (target %.1f), worst gate %.1f ps off, %d padded, %d shortened, %d held for setup" \
+      $round $mean $target $worst $early $late $held]
     if {$early == 0 && $late == 0} { break }
   }
 }
@@ -121,7 +178,7 @@ proc smu_gate_balance {} {
 # in the thin east strip spread over 158 ps at FF, 127 ps of hold to repair.
 proc smu_leaf_balance {target} {
   set block [smu_block]
-  estimate_parasitics -placement
+  smu_balance_estimate
   set leaves {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -153,6 +210,7 @@ proc smu_leaf_balance {target} {
     lassign [smu_inst_center $leaf] x y
     set source [$input getNet]
     for {set index 0} {$index < $count} {incr index} {
+      while {[$block findInst clk_leaf_pad_$serial] ne "NULL"} { incr serial }
       set buffer [smu_new_inst $::smu_balance_buffer clk_leaf_pad_$serial $x $y]
       set out [smu_new_net clk_leaf_pad_${serial}_out]
       incr serial
@@ -171,3 +229,4 @@ smu_gate_balance
 if {[info exists ::env(SMU_LEAF_BALANCE)] && $::env(SMU_LEAF_BALANCE)} {
   smu_leaf_balance $::smu_balance_target
 }
+smu_balance_finish

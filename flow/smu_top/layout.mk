@@ -19,6 +19,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(SMU_COMMON_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(SMU_LEVEL_DIR)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(SMU_COMMON_DIR)/post_detail_place.tcl
 export LAYER_PARASITICS_FILE = $(SMU_COMMON_DIR)/rc.tcl
 export SMU_SCAN_PLAN = clk {16 17 18} reg_clk {19}

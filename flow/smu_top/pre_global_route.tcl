@@ -10,3 +10,18 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "pre global route: non-default rules taken off $cleared nets"
+
+
+# Clock balance on global routing
+# The estimate after the tree ignores the engines, which block M1 to M6 over
+# most of the die, so branches that cross the engine column came out longer
+# once routed. In T11 the root wire of the gated branches grew from 17.8 fF
+# to 44.2 fF and its buffer from 52 to 158 ps at SS, and the registers' skew
+# from 93 ps after the tree to 184 ps at global routing. The gates and early
+# leaves are balanced again here on a first global route, ahead of the flow's
+# own routing and its hold repair.
+source $::env(SMU_COMMON_DIR)/rc.tcl
+set_propagated_clock [all_clocks]
+global_route -congestion_iterations 30
+source $::env(SMU_COMMON_DIR)/balance_route.tcl
+source $::env(SMU_COMMON_DIR)/gate_balance.tcl

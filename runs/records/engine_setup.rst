@@ -109,7 +109,42 @@ repairs (on seven threads): global routing ended at +22.2 ps, and sign-off read
      - 5
      - within the limit
 
-The emit select is what is left: one registered slot index drives a 32-way
-choice of 17-bit values for two lanes. Registering the selected slot a cycle
-earlier, or splitting the select by lane, would take it off the critical
-path; neither has been tried.
+E13's emit select was launched late. Its register ``emit_slot_q`` hangs
+behind the requantizer's control gate, which the gate balance had padded by
+two buffers (55 ps) to bring its registers to the mean, while the
+``out_data`` registers that capture the select sit on the early side. The
+balance looked only at arrival times, so it traded the select's setup for a
+tidier spread. It now weighs setup as well: a gate is padded only while the
+worst slack its registers launch stays at or above both the worst slack they
+capture after the move and 50 ps, and a late gate is shortened on the mirror
+rule. In E14 the control gate was held (it launched at +49.9 ps against
++388.1 ps captured, before repair), and every other gate moved as before.
+
+E14 ran the committed flow from the floorplan on eight threads with E13's
+margins. Global routing ended at +25.4 ps, and the whole sign-off run passed
+(SIGNOFF PASS): setup +27.1 ps at SS on the same emit select, hold +8.0 ps,
+the worst slew 286 ps against 320, clock slew 45.4 ps at TT and port-register
+skew 17.7 ps.
+
+.. list-table:: Sign-off setup at SS after routing (ps)
+   :header-rows: 1
+
+   * - run
+     - setup
+     - failing endpoints
+     - slew on the emit select (limit 320 ps)
+   * - E13
+     - -4.0
+     - 5
+     - within the limit
+   * - E14
+     - +27.1
+     - 0
+     - within the limit (worst pin of the engine 286 ps)
+
+E14's clock-tree database in the build cache is not the one E14 routed: the
+tree step was run once more on four threads after the balance script gained
+the hook that the top uses, and was stopped at global routing. The routed
+database, its views and the sign-off run are E14's own. The select itself
+was left as it is; registering the selected slot a cycle earlier, or
+splitting the select by lane, remains open if the margin is wanted back.
