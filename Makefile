@@ -240,23 +240,32 @@ reset-xcheck:
 ci:
 	bash scripts/ci.sh
 
-# Handoff of both levels from their final databases: GDS, abstract LEF,
-# Liberty per corner (each written in its own session), netlist, SPEF, SDC
+# Handoff of both levels and both revisions from their final databases: GDS,
+# netlist, abstract LEF, Liberty per corner (each written in a session of its
+# own), the sign-off run's SPEF per corner and the SDC per mode. The B
+# stepping's views come from the ECO's databases and B sign-off runs.
 HANDOFF := $(FLOW)/handoff
+# $(1) level, $(2) revision, $(3) flow call, $(4) results folder, $(5) sign-off folder
 define handoff_level
-	@mkdir -p $(HANDOFF)/$(1)
-	cp $(call ORFS_RESULTS,$(1))/6_final.{gds,v,sdc,spef} $(HANDOFF)/$(1)/
-	cp flow/sdc/$(1).sdc flow/sdc/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	@mkdir -p $(HANDOFF)/$(2)/$(1)
+	cp $(4)/6_final.gds $(4)/6_final.v $(HANDOFF)/$(2)/$(1)/
+	for corner in SS TT FF; do \
+	  cp $(5)/parasitics/$$corner.spef $(HANDOFF)/$(2)/$(1)/$(1)_$$corner.spef || exit 1; \
+	done
+	cp flow/sdc/$(1).sdc flow/sdc/$(1)_shift.sdc $(HANDOFF)/$(2)/$(1)/
 	for corner in slow fast typ; do \
-	  $(call orfs,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=smu_handoff_$$corner \
-	    CORNERS=$$corner SMU_CORNERS_ALL="slow fast" ABSTRACT_SOURCE=6_final SMU_ABSTRACT_DIR=$(HANDOFF)/$(1) \
-	    > $(FLOW_$(1))/$(1)/handoff_$$corner.log 2>&1 || exit 1; \
+	  $(3) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=smu_handoff_$$corner \
+	    CORNERS=$$corner SMU_CORNERS_ALL="slow fast" ABSTRACT_SOURCE=6_final SMU_ABSTRACT_DIR=$(HANDOFF)/$(2)/$(1) \
+	    > $(HANDOFF)/$(2)/$(1)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 endef
 .PHONY: handoff
 handoff: engine top
-	$(call handoff_level,smu_engine)
-	$(call handoff_level,smu_top)
+	$(call handoff_level,smu_engine,base,$(call orfs,smu_engine),$(call ORFS_RESULTS,smu_engine),$(SIGNOFF_OUT)/smu_engine)
+	$(call handoff_level,smu_top,base,$(call orfs,smu_top),$(call ORFS_RESULTS,smu_top),$(SIGNOFF_OUT)/smu_top)
+	$(call handoff_level,smu_engine,b_step,$(call eco_orfs,smu_engine),$(call ECO_RESULTS,smu_engine),$(SIGNOFF_OUT)/smu_engine_b)
+	$(call handoff_level,smu_top,b_step,$(call eco_orfs,smu_top) SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS),$(call ECO_RESULTS,smu_top),$(SIGNOFF_OUT)/smu_top_b)
+	find $(HANDOFF) -type f ! -name '*.log' | sort
 
 .PHONY: clean-flow
 clean-flow:

@@ -193,9 +193,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds both levels through their final stage and writes
-their views to ``build/flow/handoff/smu_top`` and
-``build/flow/handoff/smu_engine``. ``make engine`` and ``make top`` build the
-levels alone, and every stage is rerun only when its inputs have changed.
+the views of both revisions to ``build/flow/handoff/base`` and
+``build/flow/handoff/b_step``, one folder for each level. The B stepping's
+views come from the ECO's databases, so its B sign-off runs must have run.
 
 .. list-table::
    :header-rows: 1
@@ -210,25 +210,26 @@ levels alone, and every stage is rerun only when its inputs have changed.
      - ``smu_top.lef``
      - M1 to M7 over the block are obstructed
    * - timing
-     - ``smu_top_slow.lib``, ``smu_top_fast.lib``
-     - ASAP7 SS at 0.63 V and FF at 0.77 V, the SRAMs with their typical
-       view in both
+     - ``smu_top_slow.lib``, ``smu_top_typ.lib``, ``smu_top_fast.lib``
+     - ASAP7 SS, TT and FF, the SRAMs with their typical view in each
    * - netlist
      - ``6_final.v``
      -
    * - parasitics
-     - ``6_final.spef``
-     - copied when the final stage has written it
+     - ``smu_top_SS.spef``, ``smu_top_TT.spef``, ``smu_top_FF.spef``
+     - the sign-off run's extraction at each corner
    * - constraints
-     - ``6_final.sdc``
-     - ``func`` mode only
+     - ``smu_top.sdc``, ``smu_top_shift.sdc``
+     - ``func`` and ``shift`` modes; the shift mode needs the sign-off
+       tool's SDC procedures
 
-The engine's directory holds the same views under the engine's name. Each
+The engine's folder holds the same views under the engine's name. Each
 Liberty corner is written in a session of its own, because with both
-corners loaded the fast view would get the slow clock-to-output. The models'
-inputs have an ideal drive, so the chip's timing must include its own drivers.
-The ``shift`` constraints are not part of the hand-off and are taken from
-``flow/sdc/smu_top_shift.sdc``, which needs the sign-off tool's SDC procedures.
+corners loaded the fast view would get the slow clock-to-output. The models
+are written without driving cells on their inputs, because the timing model
+counts an input's driving cell into every arc from it, so the chip's timing
+must include its own drivers. The models' setup and hold values do not follow
+the input transition, so every input carries a ``max_transition`` of 150 ps.
 
 Not yet delivered
 -----------------

@@ -166,12 +166,90 @@ empty slot, and set it from a row's first beat.
 ``ECO=`` moves the whole ECO folder. The base databases are those of
 ``FLOW_smu_engine`` and ``FLOW_smu_top``. Each script finds its registers,
 spares and tie cells by name, moves the spares' inputs from their tie nets to
-the logic and the changed D pins to the new nets. On a routed database the
-global router's incremental mode is opened before the edits, every touched
-net loses its wires, and the global and detailed routers then route only
-those. On a placed one the script times from placement. The database is
-written as ``6_1_fill.odb`` of the variant, from which the flow's final report
-and GDS steps run.
+the logic and the changed D pins to the new nets. On a routed database only
+the touched nets are routed again (see below). On a placed one the script
+times from placement. The database is written as ``6_1_fill.odb`` of the
+variant, from which the flow's final report and GDS steps run.
+
+Routing the change
+------------------
+
+The routing step is ``eco_route`` in ``eco/spare_eco.tcl``, and both levels
+use it. The global router's incremental mode is opened before the edits, and
+every net that the ECO touched (the new ``eco_b_*`` nets, the spares' old
+tie nets and the nets that lost a D pin) loses its wires. The incremental
+global route then gives guides to those nets only.
+
+For the detailed route, every other routed net is held. Its wire is set
+aside, its shapes are copied into special wiring of the same net, its guides
+are saved and its instance pins leave the net. The router treats special
+wiring as fixed metal, so it routes the touched nets around the base's wires
+and never rips one of them up. After the route we put back each held net's
+own wire, pins, guides and ``dont_touch`` flags, so every untouched net keeps
+its base wiring exactly, shape for shape. Two things in the router force the
+detour through the pins. It stops with DRT-0218 on the guides of a special
+net, and it crashes while writing the access points of an instance pin on a
+special net. A port left without a net crashes it as well, so the ports stay
+on their held nets.
+
+A held net can lie where a new net must reach its pin. On T11 the output of
+the spare that drives ``eco_b_read_bit_n`` is reached only through the M2 of
+a clock leaf (``clknet_3_7__leaf_reg_clk``), and that one short stayed for
+44 passes. The detailed route now stops after ten passes, and the script
+names the nets of any violation left in its report. A second round that
+routes those nets again, the held clock leaf included, stopped with
+DRT-0218 on the leaf's guides as we had put them back. Guides made afresh
+by an incremental global route of those nets should serve, but that has not
+been tried.
+
+The M1 mask is the base's, so a V1 via on the new wiring must not add M1 and
+an old one must not take any away. Each V1 via has an M1 pad of 18 by 22 nm,
+and where a via sits at the end of a pin bar the pad reaches up to 11 nm past
+the pin. The detailed route is therefore run with via-in-pin on M1, and the
+pads of the old vias on the touched nets are written back as short M1
+segments on whatever net now holds their pin. The router still lands a few
+new vias at the end of a pin bar. The script lists those pads in
+``eco_engine.txt`` or ``eco_top.txt``, and ``make eco-xor`` shows them as
+differences on M1.
+
+We hold the other nets because a plain ``detailed_route`` after the
+incremental global route works on the whole block. On E12 its first pass cost
+as much as the base route's first pass (47 against 45 CPU minutes) and it did
+not converge (497 violations after the first pass, 417 after the second),
+and in the third it stopped with DRT-1231 on a pin of an untouched net. The
+DRC report after the second pass shows where the violations were:
+
+.. list-table:: Plain detailed route on E12, violations after two passes
+   :header-rows: 1
+
+   * - nets
+     - kind and layer
+     - count
+   * - clock-tree roots (``clknet_0_*``, which carry the tree's non-default
+       rules) against VDD and VSS
+     - metal spacing, M1 and M2
+     - 234
+   * - other clock nets against VDD and VSS
+     - metal spacing, M1 and M2
+     - 15
+   * - untouched signal nets against VDD and VSS
+     - metal spacing, M1 and M2
+     - 82
+   * - untouched nets against each other
+     - metal spacing, M1 and M2
+     - 63
+   * - ``eco_b_nan_n`` (14) and ``_006_`` (5)
+     - cut spacing, V5
+     - 19
+   * - untouched signal nets
+     - end of line, M3
+     - 4
+
+So 394 of the 417 were on M1 and M2 of nets that the ECO never touched, and
+only 14 involved an ECO net. We did not find out why the router cannot clear
+them again, since the base route ended with none. Rerouting every signal
+net from its guides would also converge, but it takes about as long as the
+base route and moves every V1 via.
 
 ``signoff/smu_engine_b.toml`` and ``signoff/smu_top_b.toml`` include the
 locked limits of the base levels, take the patched RTL and its synthesized
@@ -212,8 +290,49 @@ On the two-lane base, with the patch applied to a copy of the sources:
        top synthesized on those views
      - pass
 
-Neither database was routed, so ``frozen`` had no wiring to compare. On the
-placed top the OR of the flags takes 701 ps from the farthest engine's pin to
+On the routed base databases (E12 and T11), with ``make eco-engine`` and
+``make eco-top`` on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ECO of E12
+     - 45 spares used and 85 nets routed, 45 of them new. 38,365 nets held
+       (706,178 shapes). Detailed routing took 4.3 minutes with its pin
+       access, with 72, 7, 1 and 0 violations after its four passes. 251 M1
+       pads of old vias kept.
+   * - patched paths of the B engine, extracted, propagated clocks
+     - scale stage +191.9 ps at SS (the same through the carry-in), hold
+       +31.8 ps at FF. NaN flag +607.8 ps at SS, hold +40.8 ps at FF.
+       ``spare_out`` +250.8 ps at SS.
+   * - final report of the B engine
+     - worst setup slack -26.59 ps, TNS -179.01 ps, which are E12's own
+       figures
+   * - ``make eco-xor``, engine
+     - every layer up to M1 equal but M1 itself, where 23 new V1 pads of
+       18 by 11 nm reach past the end of an output pin bar
+   * - ECO of T11
+     - 28 spares used and 65 nets routed, 28 of them new. 34,747 nets held
+       (628,456 shapes). 77, 13 and then 1 violation for 44 passes
+       (24.9 minutes), the M2 short of ``eco_b_read_bit_n`` against the held
+       clock leaf described above. 203 M1 pads of old vias kept.
+       ``NAN_SCALE`` +396.2 ps and the read data +468.3 ps at SS, hold
+       +38.1 ps at FF. The final report reads -50.79 ps of setup, TNS
+       -577.26 ps.
+   * - ``make eco-xor``, top
+     - every layer up to M1 equal but M1, with 110 differences: the 18 new
+       pads of the top and the engine's 23 in each of its four instances
+
+Still open: the one short at the top, the new V1 pads that reach past their
+pins (the XOR on M1 is not empty yet), and the B sign-off runs. Routing the new pins' nets again with
+M1 blocked just past the pads was tried on the engine. The blockages gave
+hundreds of M1 shorts and minimum-area violations against the pins they
+touch, and it was dropped.
+
+Before the routed runs, neither database was routed, so ``frozen`` had no
+wiring to compare. On the placed top the OR of the flags takes 701 ps from the farthest engine's pin to
 the D pin of ``read_data[1]``, against 839.5 ps required with ideal clocks.
 The engine's own clock-to-output (about 160 ps in the base views) comes on
 top of that, so this path is tight and must be timed on the routed top. More
@@ -222,6 +341,5 @@ fails. The B engine's views were written from a database without a clock tree an
 give ``spare_out`` a clock-to-output of about -4.6 ns, so the script's hold
 figure for that path (-1,877.5 ps) means nothing here.
 
-Not run yet: both scripts on routed databases (detailed routing, DRC,
-extracted timing), the top's ``rtl`` proof, gate-level simulation, power,
-the GDS XOR and the rest of sign-off.
+Not run yet: the top's ``rtl`` proof, gate-level simulation, power and the
+rest of sign-off on the routed B databases.

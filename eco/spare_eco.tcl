@@ -58,6 +58,7 @@ proc eco_pin_center {term} {
 proc eco_spares {} {
   set ::eco_pool {}
   set ::eco_used {}
+  set ::eco_moved {}
   set ::eco_touched {}
   foreach inst [[smu_block] getInsts] {
     set name [$inst getName]
@@ -152,6 +153,7 @@ proc eco_gate {function name inputs anchor} {
 
 # A register pin leaves its net for another; the old net keeps its other pins.
 proc eco_move_pin {inst pin net} {
+  lappend ::eco_moved $inst
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   if {$old ne "NULL"} { lappend ::eco_touched $old }
@@ -202,9 +204,7 @@ proc eco_flop {point port} {
   return $flop
 }
 
-# Routing: the global router's listener starts before the edits, and every
-# touched net loses its wires before the incremental global and the
-# detailed route.
+# Routing
 proc eco_routed {} {
   foreach net [[smu_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { return 1 }
@@ -212,6 +212,295 @@ proc eco_routed {} {
   return 0
 }
 
+# Patches of a wire (RECT entries), as {layer x1 y1 x2 y2}. The decoder gives
+# their layer and the last point before them, the raw entries their offsets.
+proc eco_wire_patches {wire} {
+  set raw {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 31) == 14} { lappend raw $index }
+  }
+  if {[llength $raw] == 0} { return {} }
+  set decoder $::eco_decoder
+  odb::dbWireDecoder_begin $decoder $wire
+  set point -1
+  set patches {}
+  while {[set opcode [odb::dbWireDecoder_next $decoder]] != 12} {
+    switch -- $opcode {
+      4 - 5 { set point [odb::dbWireDecoder_getJunctionId $decoder] }
+      8 {
+        set index [lindex $raw [llength $patches]]
+        lassign [$wire getCoord $point] x y
+        lappend patches [list [odb::dbWireDecoder_getLayer $decoder] \
+          [expr {$x + [$wire getData $index]}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
+          [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]]
+      }
+    }
+  }
+  if {[llength $patches] != [llength $raw]} {
+    smu_fail "eco: [[$wire getNet] getName] has [llength $raw] patches, decoded [llength $patches]"
+  }
+  return $patches
+}
+
+# Hold every routed net outside the ECO. Its wire is set aside and its
+# shapes stand as special wiring, which the detailed router neither rips up
+# nor routes.
+proc eco_hold {reroute} {
+  set skip [dict create]
+  foreach net $reroute { dict set skip $net 1 }
+  set ::eco_decoder [odb::dbWireDecoder]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set held {}
+  set shapes 0
+  set ::eco_kept_insts [dict create]
+  foreach net [[smu_block] getNets] {
+    if {[dict exists $skip $net] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set patches [eco_wire_patches $wire]
+    set special [odb::dbSWire_create $net ROUTED]
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+      while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          odb::dbSBox_create $special $via [$point x] [$point y] NONE
+        } else {
+          odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+      }
+    }
+    foreach patch $patches {
+      odb::dbSBox_create $special {*}$patch NONE
+      incr shapes
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    # The router stops on the guides of a special net (DRT-0218), and it
+    # crashes while writing the access points of a special net's instance
+    # pins, so those leave the net until the route is done. Ports stay, since
+    # it crashes on a port without a net as well.
+    $net clearGuides
+    set terms [$net getITerms]
+    set net_kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach term $terms {
+      set inst [$term getInst]
+      if {[$inst isDoNotTouch]} {
+        dict set ::eco_kept_insts $inst 1
+        $inst setDoNotTouch 0
+      }
+      $term disconnect
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $special $guides $terms $net_kept]
+  }
+  eco_note "eco: [llength $held] nets held as special wiring ($shapes shapes)"
+  return $held
+}
+
+proc eco_release {held} {
+  foreach item $held {
+    lassign $item net wire special guides terms net_kept
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+    $wire attach $net
+    foreach term $terms {
+      $term connect $net
+    }
+    $net setDoNotTouch $net_kept
+    foreach guide_item $guides {
+      lassign $guide_item layer via_layer box congested jumper connected
+      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $connected
+    }
+  }
+  foreach inst [dict keys $::eco_kept_insts] {
+    $inst setDoNotTouch 1
+  }
+}
+
+# M1 pads of the V1 vias on the touched nets' old wires, as {x y box}.
+# Where a via sits at the end of an M1 pin its pad reaches past the pin, so
+# dropping the via would change M1.
+proc eco_landings {nets} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set landings {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+      while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {![$shape isVia]} { continue }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {[[$via getBottomLayer] getName] ne "M1"} { continue }
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M1" && [$box xMax] - [$box xMin] == [[$box getTechLayer] getWidth]} {
+            lappend landings [list [$point x] [$point y] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+          }
+        }
+      }
+    }
+  }
+  return $landings
+}
+
+# Each old pad goes back as an M1 rectangle on the net that now holds its
+# pin, so that the M1 mask stays the base's.
+proc eco_keep_landings {landings} {
+  set insts [lsort -unique [concat $::eco_used $::eco_moved $::eco_landing_insts]]
+  set iterms {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} { lappend iterms $iterm }
+    }
+  }
+  set m1 [[ord::get_db_tech] findLayer M1]
+  set encoder [odb::dbWireEncoder]
+  set kept 0
+  set lost 0
+  foreach landing $landings {
+    lassign $landing x y box
+    set found ""
+    foreach iterm $iterms {
+      set bounds [$iterm getBBox]
+      if {$x < [$bounds xMin] || $x > [$bounds xMax] || $y < [$bounds yMin] || $y > [$bounds yMax]} { continue }
+      foreach geometry [$iterm getGeometries] {
+        set rect [lindex $geometry end]
+        if {[$rect xMin] <= $x && $x <= [$rect xMax] && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+          set found $iterm
+          break
+        }
+      }
+      if {$found ne ""} { break }
+    }
+    if {$found eq "" || [$found getNet] eq "NULL"} {
+      incr lost
+      continue
+    }
+    set net [$found getNet]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      set wire [odb::dbWire_create $net]
+      odb::dbWireEncoder_begin $encoder $wire
+    } else {
+      odb::dbWireEncoder_append $encoder $wire
+    }
+    # A short M1 segment of the default width covers the pad exactly. A lone
+    # point with a rectangle would crash the extractor's wire ordering.
+    lassign $box x1 y1 x2 y2
+    set half [expr {($x2 - $x1) / 2}]
+    odb::dbWireEncoder_newPath $encoder $m1 ROUTED
+    odb::dbWireEncoder_addPoint $encoder [expr {$x + ($x1 + $x2) / 2}] [expr {$y + $y1 + $half}]
+    odb::dbWireEncoder_addPoint $encoder [expr {$x + ($x1 + $x2) / 2}] [expr {$y + $y2 - $half}]
+    odb::dbWireEncoder_end $encoder
+    incr kept
+  }
+  eco_note "eco: $kept M1 pads of old V1 vias kept, $lost left out for want of a pin on a net"
+}
+
+# Parts of rectangle a outside rectangle b
+proc eco_rect_minus {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  if {$bx1 >= $ax2 || $bx2 <= $ax1 || $by1 >= $ay2 || $by2 <= $ay1} { return [list $a] }
+  set parts {}
+  if {$ay1 < $by1} { lappend parts [list $ax1 $ay1 $ax2 $by1] }
+  if {$by2 < $ay2} { lappend parts [list $ax1 $by2 $ax2 $ay2] }
+  set y1 [expr {max($ay1, $by1)}]
+  set y2 [expr {min($ay2, $by2)}]
+  if {$ax1 < $bx1} { lappend parts [list $ax1 $y1 $bx1 $y2] }
+  if {$bx2 < $ax2} { lappend parts [list $bx2 $y1 $ax2 $y2] }
+  return $parts
+}
+
+# M1 that the new V1 vias add: the parts of their pads outside the M1 of
+# their net's pins and outside the old pads, as {net rect}
+proc eco_new_m1 {nets landings} {
+  set old_pads [lmap landing $landings {
+    lassign $landing x y box
+    lassign $box x1 y1 x2 y2
+    list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+  }]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set cover $old_pads
+    foreach iterm [$net getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        if {[[lindex $geometry 0] getName] ne "M1"} { continue }
+        set rect [lindex $geometry end]
+        lappend cover [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+      while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {![$shape isVia]} { continue }
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} { continue }
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] ne "M1"} { continue }
+          set rest [list [list [expr {[$point x] + [$box xMin]}] [expr {[$point y] + [$box yMin]}] \
+            [expr {[$point x] + [$box xMax]}] [expr {[$point y] + [$box yMax]}]]]
+          foreach covering $cover {
+            set rest [concat {*}[lmap part $rest { eco_rect_minus $part $covering }]]
+            if {[llength $rest] == 0} { break }
+          }
+          foreach part $rest { lappend found [list $net $part] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Signal nets named in a detailed-route violation report
+proc eco_drc_nets {report} {
+  set nets {}
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*srcs:(.*)} $line -> sources]} { continue }
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      set net [[smu_block] findNet $name]
+      if {$net eq "NULL"} { set net [[smu_block] findNet [string map {\\/ /} $name]] }
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+      lappend nets $net
+    }
+  }
+  close $channel
+  return [lsort -unique $nets]
+}
+
+# The global router's listener starts before the edits, and every touched
+# net loses its wires before the incremental global route. A plain detailed
+# route after that works on the whole block and moves untouched nets (on E12
+# it did not converge), so everything else is held while the touched nets
+# are routed.
 proc eco_route {drc_report} {
   set new_nets {}
   foreach net [[smu_block] getNets] {
@@ -224,7 +513,10 @@ proc eco_route {drc_report} {
     estimate_parasitics -placement
     return
   }
+  set landings [eco_landings $reroute]
+  set ::eco_landing_insts {}
   foreach net $reroute {
+    foreach iterm [$net getITerms] { lappend ::eco_landing_insts [$iterm getInst] }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -237,11 +529,32 @@ proc eco_route {drc_report} {
     estimate_parasitics -global_routing
     return
   }
+
+  # New V1 vias should lie wholly inside their M1 pins, because the respin
+  # keeps the M1 mask. The router still lands some at the end of a pin bar,
+  # and those are listed. Ten passes are enough where the route converges at
+  # all; a violation against a held net stays however long it runs.
+  set held [eco_hold $reroute]
   set route_args {}
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  detailed_route -output_drc $drc_report {*}$route_args -verbose 1
+  set start [clock seconds]
+  detailed_route -output_drc $drc_report -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+    -droute_end_iter 10 {*}$route_args -verbose 1
+  eco_note [format "eco: detailed routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+  eco_release $held
+  set left [eco_drc_nets $drc_report]
+  if {[llength $left]} {
+    eco_note "eco: violations left on [join [lmap net $left { $net getName }] {, }]"
+  }
+  set found [eco_new_m1 $reroute $landings]
+  eco_note "eco: [llength $found] new V1 pads reach past the M1 of their pins"
+  foreach item $found {
+    lassign [lindex $item 1] x1 y1 x2 y2
+    eco_note [format "eco:   %s, M1 from %.3f %.3f to %.3f %.3f" [[lindex $item 0] getName] \
+      [smu_um $x1] [smu_um $y1] [smu_um $x2] [smu_um $y2]]
+  }
+  eco_keep_landings $landings
+
   if {![design_is_routed]} {
     smu_fail "eco: nets left unrouted"
   }
