@@ -259,8 +259,12 @@ define handoff_level
 	    > $(HANDOFF)/$(2)/$(1)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 endef
-.PHONY: handoff
+# handoff-views writes from the final databases as they stand.
+.PHONY: handoff handoff-views
 handoff: engine top
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
 	$(call handoff_level,smu_engine,base,$(call orfs,smu_engine),$(call ORFS_RESULTS,smu_engine),$(SIGNOFF_OUT)/smu_engine)
 	$(call handoff_level,smu_top,base,$(call orfs,smu_top),$(call ORFS_RESULTS,smu_top),$(SIGNOFF_OUT)/smu_top)
 	$(call handoff_level,smu_engine,b_step,$(call eco_orfs,smu_engine),$(call ECO_RESULTS,smu_engine),$(SIGNOFF_OUT)/smu_engine_b)

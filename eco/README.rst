@@ -325,7 +325,43 @@ On the routed base databases (E12 and T11), with ``make eco-engine`` and
      - every layer up to M1 equal but M1, with 110 differences: the 18 new
        pads of the top and the engine's 23 in each of its four instances
 
-Still open: the one short at the top, the new V1 pads that reach past their
+The same scripts were then run on the signed-off engine E14 and on T12,
+with ``make eco-engine``, ``make eco-top`` and ``make eco-xor`` on four
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ECO of E14
+     - 45 spares used and 85 nets routed, 45 of them new; detailed routing
+       4.7 minutes, no violation left. Scale stage +191.9 ps at SS, hold
+       +31.8 ps at FF; NaN flag +607.8 ps at SS, hold +40.8 ps at FF.
+       27 new V1 pads reach past their pins.
+   * - ECO of T12
+     - 28 spares used and 65 nets routed, 28 of them new; the revision bits
+       0 and 1 moved to the other tie cell. Detailed routing 7.9 minutes
+       (168, 20, 4 and 0 violations). ``NAN_SCALE`` +372.8 ps and read data
+       +458.0 ps at SS, hold +33.5 ps at FF. 21 new V1 pads.
+   * - ``make eco-xor``
+     - fails: 27 polygons on M1 in the engine, 129 at the top (its own 21
+       and the engine's 27 in each of the four instances)
+   * - B sign-off of the engine
+     - equiv against the patched RTL, the testbench's B runs, slack at SS,
+       TT and FF in both modes (36 of 36), clocks, grid and crossings pass.
+       ``frozen`` fails on M1 (86 changes: the new V1 pads and the old pads
+       written back as M1 wires), ``lvs`` finds 7 M2 shapes of the database
+       missing from the GDS, ``routing`` reads some 3,100 corner-spacing
+       and 8,700 minimum-area violations on M2 to M6 of nets that the ECO
+       did not touch, and ``electrical`` one spare input at 376 ps and
+       ``spare_out`` driven without a buffer. So the held nets do not come
+       back as they were: their wires or patches change on the way through
+       special wiring, which the router's own check did not see.
+
+The B sign-off of the top was not run.
+
+Still open: the held nets' wiring after the route, the new V1 pads that reach past their
 pins (the XOR on M1 is not empty yet), and the B sign-off runs. Routing the new pins' nets again with
 M1 blocked just past the pads was tried on the engine. The blockages gave
 hundreds of M1 shorts and minimum-area violations against the pins they

@@ -534,6 +534,42 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - T12
+     - top
+     - clock tree
+     - E14's views without driving cells; port buffers at their pins
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - T12
+     - top
+     - grt
+     - clock gates and leaves balanced again on a first global route
+     - +3.1
+     - 0.000
+     - +15.0
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - T12
+     - top
+     - final
+     - detailed routing; sign-off parasitics
+     - -40.3
+     - -1.649
+     - -9.3
+     - 0
+     - see README
+     - -
+     - -
+     - -
 
 E14 and T12 are the runs of the README's table. E12 and T11 were the runs
 of the previous table; T11's database had its revision ties' supply pins

@@ -14,18 +14,19 @@ smu_engine,setup_slack_ns,0.027142
 smu_engine,synth_cells,33252
 smu_engine,timed_endpoints,19080
 smu_engine,wire_length_um,161998
-smu_top,bench_row_cycles,1025
-smu_top,bench_row_cycles_256,70
-smu_top,cell_area_um2,4311.55
-smu_top,core_area_um2,101410
-smu_top,die_area_um2,102876
+smu_top,bench_row_cycles,2049
+smu_top,bench_row_cycles_256,129
+smu_top,bench_row_cycles_32,59
+smu_top,cell_area_um2,4094.97
+smu_top,core_area_um2,73238.3
+smu_top,die_area_um2,74494.5
 smu_top,excepted_endpoints,672
 smu_top,exceptions,18
-smu_top,hold_slack_ns,-0.063214
+smu_top,hold_slack_ns,-0.009309
 smu_top,max_delays_ns,0.909
 smu_top,period_ns,0.909
-smu_top,power_mw,351.673
-smu_top,setup_slack_ns,-0.163335
-smu_top,synth_cells,22971
-smu_top,timed_endpoints,18554
-smu_top,wire_length_um,398403
+smu_top,power_mw,315.76
+smu_top,setup_slack_ns,-0.040264
+smu_top,synth_cells,23075
+smu_top,timed_endpoints,17224
+smu_top,wire_length_um,330421

@@ -35,5 +35,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
                         $(SMU_ENGINE_ABSTRACT)/smu_engine_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                         $(SMU_ENGINE_ABSTRACT)/smu_engine_fast.lib
+# typical view for the hand-off
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                       $(SMU_ENGINE_ABSTRACT)/smu_engine_typ.lib
 
 include $(SMU_LEVEL_DIR)/layout.mk

@@ -8,6 +8,23 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 
+# Revision ties
+# global_connect skips dont_touch cells, and the revision ties are marked
+# after the floorplan, before any connection rule exists, so T11 and T12 left
+# their 32 supply pins open. They are tied here by hand.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match *u_revision/g_bit* [$inst getName]]} { continue }
+  $inst setDoNotTouch 0
+  foreach pin {VDD VSS} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      $iterm connect [$block findNet $pin]
+    }
+  }
+  $inst setDoNotTouch 1
+}
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells

@@ -124,7 +124,9 @@ E14 ran the committed flow from the floorplan on eight threads with E13's
 margins. Global routing ended at +25.4 ps, and the whole sign-off run passed
 (SIGNOFF PASS): setup +27.1 ps at SS on the same emit select, hold +8.0 ps,
 the worst slew 286 ps against 320, clock slew 45.4 ps at TT and port-register
-skew 17.7 ps.
+skew 17.7 ps. The held gate leaves its registers early, so the spread of
+all the engine's registers grew from 38.5 ps (E12) to 69.5 ps at SS
+(``make clock-report``); hold still passes at every corner (+8.0 ps at FF).
 
 .. list-table:: Sign-off setup at SS after routing (ps)
    :header-rows: 1

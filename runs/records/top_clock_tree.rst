@@ -124,3 +124,61 @@ The top's insertion falls from about 1 ns (T8) to 0.63 ns, and the engines sit
 280 ps from the port (about 100 ps of it the port's BUFx2 driving model), so
 the top's tree is padded by about 0.2 ns; a faster branch would take that
 off.
+
+Balance on global routing (T12)
+-------------------------------
+
+T11's registers spread over 93 ps at SS after the tree with placement
+parasitics, 184 ps at global routing and 191 ps at sign-off. The estimate
+after the tree draws each net as a Steiner tree across the die, but the
+engines block M1 to M6 over most of it, so a branch that crosses the engine
+column is routed around them or up to M7. The root wire of the gated branches
+(``wire5776`` to ``clkbuf_0_clk``) read 17.8 fF and 52 ps at SS on the
+estimate and 44.2 fF and 158 ps on the global route, and the writeback
+registers behind their gate came out late by the difference. The flow's hold
+repair at global routing then saw -101.6 ps and put in 3,723 hold buffers, and
+those buffers cost setup elsewhere.
+
+T12 makes a first global route before the flow's own and balances the clock
+gates and early leaves again on its parasitics
+(``flow/common/balance_route.tcl``, sourced ahead of ``gate_balance.tcl`` in
+the top's pre-routing hook). Each round routes the nets it changed
+incrementally. T12 also has the engine views without driving cells, the port
+buffers at their pins and the gate balance that weighs setup.
+
+.. list-table:: Top at global routing, SS
+   :header-rows: 1
+
+   * - run
+     - setup WNS after repair
+     - hold WNS before repair
+     - hold buffers added
+     - setup WNS at sign-off
+   * - T11
+     - +0.0 ps
+     - -101.6 ps (814 endpoints)
+     - 3,723
+     - -48.8 ps
+   * - T12
+     - +3.1 ps
+     - -29.1 ps (938 endpoints)
+     - 419
+     - -40.3 ps
+
+The spread of the top's registers as a whole did not shrink: 184.6 ps at SS
+on T12's routed database (190.7 ps in T11, ``make clock-report``), with the
+register block in the south strip the latest. What changed is where the
+hold repair had to work: the worst hold before repair fell from -101.6 to
+-29.1 ps and the hold buffers from 3,723 to 419, and the gamma/beta store's
+address path and the drain's hold at FF, T11's worst misses, are met.
+
+The gate balance can lift an early gate but can shorten a late one only by
+removing a buffer that drives that gate alone. The writeback gate hangs on
+the tree's shared branch, so it stays about 55 ps after the registers' mean
+(worst gate 55.8 ps off after three rounds), and 192 of 306 leaves were lifted
+towards it instead. That is what is left in T12: the writeback port registers
+spread by 70.3 ps at SS against 45.5, and ``wb_ready``, whose input hold
+against those late registers took five hold buffers, misses setup by 40.3 ps
+into the writeback enables. The fix that follows is to give the writeback
+gate an early branch of its own from the port, as the engines have, and pad
+it to the registers' mean; it has not been tried.

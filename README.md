@@ -18,140 +18,143 @@ review (`design_review.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. Both levels of the two-lane design have been
-routed to GDS. The engine (run E12) had a whole sign-off run in both modes at
-SS, TT and FF, and misses only its setup at SS by 26.6 ps on 8 endpoints and
-the slew limit on 20 pins of one select net. The top (run T11, laid out on
-E12's final views) had every check but mutants and coverage, with DRC in a
-run of its own. It passes routing, LVS, equiv, rtl, the testbench on its
-netlists, crossings, grid, IR and power, and misses setup at SS by 48.8 ps on
-the gamma/beta store's SRAM addresses, hold at FF by 22.5 ps, the writeback
-port-register skew and the slew limit on the drain's input buffers. Every miss
-stands in `signoff/pending` with its figure.
+The design is **not signed off** as a whole. The engine is: its routed
+database (run E14) passes every check of a whole sign-off run in both modes
+at SS, TT and FF (`SIGNOFF PASS smu_engine`). The top (run T12, laid out on
+E14's final views) had a whole sign-off run too and misses four classes:
+setup at SS by 40.3 ps on the `wb_ready` input into the writeback enables,
+hold at FF by 9.3 ps on 16 scan inputs, the writeback port-register skew
+(70.3 ps against 45.5) and the slew limit on 14 pins in `u_shared`. Its DRC,
+LVS, routing, equivalence, rtl, gate-level simulation, coverage, mutants and
+power checks pass. Its revision tie cells have their supply pins open, so the
+grid and IR checks fail on the database as routed; with the 32 pins
+connected on the database by a one-off script, both pass. Flat timing of E14 and T12
+meets every path across the engine boundary at SS and FF, and fails on the
+same top paths. Every miss stands in `signoff/pending` with its figure.
+
+The B stepping is rewired at both levels on E14 and T12, and its patched
+paths meet timing, but it is not clean: the nets that the ECO holds while it
+routes do not come back unchanged, and its XOR on M1 is not empty (27 new V1
+vias in the engine and 21 at the top land at the end of a spare's pin bar,
+and their M1 pads reach past it). `make handoff` has written the base views only (see Open).
 
 The RTL is frozen at commit `628cbad`. The figures below come from that RTL
-and the flow of commit `e194249` (runs E12 and T11, see `runs/`), except that
-T11's database had its revision ties' supply pins connected afterwards, as the
-flow now does itself (see Open). The B stepping has not been rebuilt on these
-databases.
+and the flow of commit `4e3d7f8` for the engine (run E14) and of commit
+`6c9eeb3` for the top (run T12); see `runs/`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| engine setup slack, SS, func | 0 or better | -26.6 ps (8 of 9,420 endpoints, TNS -0.179 ns); TT +190.3 ps | E12, sign-off |
-| engine hold slack, worst corner | 0 or better | +9.3 ps (FF) | E12, sign-off |
-| engine clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 58.8 ps, 16.4 ps (SS) | E12, sign-off |
-| engine electrical (slew) | at most 320 ps | 328 ps at SS on 20 pins of `u_requant`'s emit select | E12, sign-off |
-| engine DRC, LVS, routing | clean | clean (0 deck violations, 0 router violations) | E12, sign-off |
-| engine IR drop | 1.0% | 0.76% | E12, sign-off |
-| engine equiv and rtl | proved | pass, every register | E12, sign-off |
-| engine standard-cell density after routing | 56% | 55.8% (5,318 um2 over 9,535 um2) | E12, `check_cells.tcl` |
-| engine outline | from the two-lane netlist | 140.4 by 93.15 um (13,078 um2) | E12 |
-| engine power, sustained workload, TT | | 64.9 mW (48.4 mW of it SRAM) | E12, sign-off |
-| top setup slack, SS, func | 0 or better | -48.8 ps (136 of 8,375 endpoints, TNS -1.707 ns); TT +83.9 ps, FF +135.2 ps | T11, sign-off |
-| top hold slack | 0 or better | -22.5 ps (FF, 68 endpoints), -1.2 ps (TT, 1), +15.5 ps (SS) | T11, sign-off |
-| top routing, LVS | clean | 0 router violations; LVS passes | T11, sign-off |
-| top DRC | clean | run not finished in this pass | T11 |
-| top clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 52.8 ps; 65.9 ps on 35 of 363 writeback registers | T11, sign-off |
-| top electrical (slew) | at most 320 ps | 454 ps at SS on 48 pins (drain input buffers) | T11, sign-off |
-| top IR drop | 2.0% at the top, 3.0% in all | top 1.44% (VDD) and 1.08% (VSS) at the engines' pins; with the engine's own 0.76% and 0.75%, 2.20% and 1.82% in all (`scripts/ir_total.py`) | T11, sign-off |
-| top clock insertion at SS | as low as the engines allow | 0.63 ns, engines within 7 ps (about 1 ns in T8) | T11, clock tree |
-| flat timing across the levels, func | 0 or better | setup -77.4 ps at SS across the boundary (-26.5 ps inside the engines); hold -39.2 ps at SS and -39.8 ps at FF | E12 and T11, `make flat-timing` |
-| top power, sustained workload, TT | | 316.4 mW (296.1 mW of it in the engines and SRAMs) | T11, sign-off |
-| requantizer scale stage slack at SS | at least 500 ps | 564.7 ps (clock-tree database, placement parasitics) | E12 |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed, 7 not applicable) | E14, sign-off |
+| engine setup slack, SS, func | 0 or better | +27.1 ps (`u_requant`'s emit select); TT +234.7 ps, FF +287.5 ps | E14, sign-off |
+| engine hold slack, worst corner | 0 or better | +8.0 ps (FF) | E14, sign-off |
+| engine clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 45.4 ps, 17.7 ps (SS) | E14, sign-off |
+| engine electrical (slew) | at most 320 ps | 286 ps worst (SS) | E14, sign-off |
+| engine DRC, LVS, routing | clean | clean (0 deck violations, 0 router violations) | E14, sign-off |
+| engine IR drop | 1.0% | 0.76% (VDD), 0.75% (VSS) | E14, sign-off |
+| engine equiv and rtl | proved | pass, every register | E14, sign-off |
+| engine standard-cell density after routing | 56% | 55.8% (5,316 um2 over 9,535 um2) | E14, `check_cells.tcl` |
+| engine outline | from the two-lane netlist | 140.4 by 93.15 um (13,078 um2) | E14 |
+| engine power, sustained workload, TT | | 64.9 mW (48.4 mW of it SRAM) | E14, sign-off |
+| top setup slack, SS, func | 0 or better | -40.3 ps (102 of 8,377 endpoints, TNS -1.649 ns), `wb_ready` to the writeback enables | T12, sign-off |
+| top hold slack | 0 or better | -9.3 ps (FF, 16 scan-input endpoints) | T12, sign-off |
+| top routing, LVS | clean | 0 router violations; LVS passes | T12, sign-off |
+| top DRC | clean | clean (258 rules, 0 violations) | T12, sign-off |
+| top clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | slew passes; skew 70.3 ps on 54 of 364 port registers | T12, sign-off |
+| top electrical (slew) | at most 320 ps; 150 ps at the engines' inputs | 408 ps at SS on 14 pins in `u_shared`; 158 ps at TT on `u_engine3`'s `gb_data` | T12, sign-off |
+| top IR drop | 2.0% at the top, 3.0% in all | top 1.44% (VDD) and 1.08% (VSS) at the engines' pins; with the engine's own 0.76% and 0.75%, 2.20% and 1.82% in all (`scripts/ir_total.py`), with the revision ties' supplies connected on the database | T12, sign-off |
+| flat timing across the levels, func | 0 or better | across the boundary +54.0 ps setup (SS) and +8.3 ps hold (FF); inside the top -29.3 ps setup (SS) and -9.3 ps hold (FF) | E14 and T12, `make flat-timing` |
+| top power, sustained workload, TT | | 315.8 mW (296.0 mW of it in the engines and SRAMs) | T12, sign-off |
+| requantizer scale stage slack at SS | at least 500 ps | 564.7 ps in E12's tree database (placement parasitics); the B stepping's rewired stage reads +191.9 ps routed | E12, B ECO of E14 |
 | row period, 4,096-element rows | at most 2,080 cycles | 2,049 cycles | testbench `workload` |
 | row period, 32- and 256-element rows | stated in the specification | 59 and 129 cycles | testbench `short` |
-| SLVT share | at most 35% of cells | engine 15.3%, top 15.2% | E12, T11 |
-| spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um; top 1.68%, 24.4 um | E12, T11 |
-| engine cells | planned at the first two-lane synthesis | 33,252 synthesized (34,264 at the first two-lane synthesis) | E12, sign-off |
+| SLVT share | at most 35% of cells | engine 15.2%, top 15.9% | E14, T12 |
+| spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um; top 1.82%, 23.1 um | E14, T12 |
+| engine cells | planned at the first two-lane synthesis | 33,252 synthesized (34,264 at the first two-lane synthesis) | E14, sign-off |
 | channels between engines | at most 10 um | 4.32 um | floorplan |
-| coverage | 90% of lines and branches | engine 99.8% and 99.6% (E12, sign-off); top 99.8% and 99.7% (`--only coverage` on the two-lane RTL before the multiply rewrite) | E12 |
-| mutants caught | 85%, and 70% in control logic | engine 29 of 30 and 20 of 20 (E12, sign-off); top 26 of 30 and 19 of 20 (`--only mutants` on the two-lane RTL before the multiply rewrite) | E12 |
-| testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | E12, sign-off |
+| coverage | 90% of lines and branches | engine 99.8% and 99.6%; top 99.8% and 99.7% | E14, T12, sign-off |
+| mutants caught | 85%, and 70% in control logic | engine 29 of 30 and 20 of 20; top 26 of 30 (2 more proved equivalent) and 19 of 20 | E14, T12, sign-off |
+| testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | E14, T12, sign-off |
+| B stepping, routing | metal only, clean | the router ends with 0 violations at both levels (engine 45 spares, 85 nets; top 28 spares, 65 nets), but sign-off's routing check on the B engine reads about 3,100 corner-spacing and 8,700 minimum-area violations on nets the ECO did not touch | B ECO of E14 and T12; B sign-off of the engine |
+| B stepping, engine sign-off | SIGNOFF PASS | fails routing, frozen (M1), lvs (7 M2 shapes missing from the GDS) and electrical (one spare input, 376 ps); equiv against the patched RTL, the B testbench runs and slack at every corner pass | B sign-off of the engine |
+| B stepping, XOR on M1 and below | empty | not empty: 27 M1 pads in the engine, 129 at the top (21 of its own and the engine's in four instances) | `make eco-xor` |
 
 ### RTL freeze
 
 The two-lane RTL is frozen at commit `628cbad`. The routed engine's standard
-cells cover 55.8% of its core less the macros (run E12), against the 56% the
-floorplan asks for, so the outline of 140.4 by 93.15 um (13,078 um2) stands.
-Later RTL changes need a reason from a report, a review or a failing test.
+cells cover 55.8% of its core less the macros (runs E12 and E14), against the
+56% the floorplan asks for, so the outline of 140.4 by 93.15 um (13,078 um2)
+stands. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 ### Closed
 
+- The engine: E14 passes a whole sign-off run (`runs/records/engine_setup.rst`).
+  The last misses of E12 (setup -26.6 ps and slew 328 ps on `u_requant`'s
+  emit select) came from the gate balance padding the gate that launches the
+  select; the balance now weighs launched against captured slack.
 - Two lanes per engine: specification, interface, register map, reference
   model and its unit tests, RTL and testbench, with the review rows V1 to V4
-  and a run for each (`v1_row`, distinct gamma and beta in every column,
-  stalls at the ends of 4,096-element rows, resets in the middle of a
-  gathered beat). Cell counts at four and two lanes are in
+  and a run for each. Cell counts at four and two lanes are in
   `runs/records/engine_size.rst`.
-- Engine setup at its cause: the pass-2 lanes' and the exponential unit's
-  multiplies are Booth carry-save trees with the row factor's digits recoded
-  a stage earlier (same latency), and the clock-gate branches are balanced
-  after the tree (`runs/records/engine_setup.rst`). E10 missed by 64.5 ps at
-  global routing; E11 passed sign-off setup at +6.4 ps.
-- Engine IR at its cause: the register file has M5 straps of its own
-  (2.65% in E9, 0.76% in E12; `runs/records/engine_ir.rst`).
-- Engine equiv and rtl: spare flops on the ungated clock; both checks pass
-  (`runs/records/engine_proofs.rst`).
-- Engine clock slew: the SRAMs' clock pins get leaf buffers of their own.
-- Scan pins by engine: no scan wire crosses the die and the north edge has no
-  port; the floorplan check holds the new sides.
-- Top clock: the engines get early branches from the port, the top's tree is
-  padded to them, and its insertion falls from about 1 ns to 0.63 ns
-  (`runs/records/top_clock_tree.rst`).
-- The top is laid out and signed off on the final engine's views by make
-  dependency.
-- The runs table renders again, and CI renders every document with docutils
-  (`scripts/check_docs.py`, with a self-test on a broken table).
+- Engine IR at its cause (register-file straps, `runs/records/engine_ir.rst`),
+  equiv and rtl (spare flops on the ungated clock,
+  `runs/records/engine_proofs.rst`), and clock slew.
+- Views and build order: the top is laid out and signed off on the final
+  engine's views by make dependency. The views are written without driving
+  cells, which had made the engine's outputs read 24 ps late at the top and
+  hid hold misses there, and every input carries a 150 ps transition limit.
+  Flat timing and the top's own run now agree: the engine-to-top hold that
+  flat timing read at -39.8 ps (E12, T11) is met in both (+8.3 ps flat).
+- Clocking across the hierarchy: every path across the engine boundary meets
+  setup and hold in flat timing at SS and FF (E14 and T12). The top's tree is
+  0.56 ns deep at SS (1 ns in T8), with the engines 5 to 13 ps before it.
+- Top setup on the gamma/beta store's SRAM addresses (-48.8 ps in T11) and
+  the drain's hold at FF (-22.5 ps in T11) and input slew (454 ps): fixed by
+  the gate balance that weighs setup, the port buffers moved to their pins and
+  the clock balance on global routing (`runs/records/top_clock_tree.rst`).
+- Scan pins by engine; the floorplan check holds the new sides.
+- The runs table renders, and CI renders every document with docutils.
 - The project's own checks, each with a self-test on a damaged input:
   `make scan-sim`, `make check-layout`, `make clock-report`,
-  `make flat-timing`, the floorplan check, the four-state reset check and
-  `scripts/ir_total.py` (the two levels' drop per rail).
+  `make flat-timing` (which now also fails on a port net that lacks either
+  level's parasitics), the floorplan check, the four-state reset check and
+  `scripts/ir_total.py`.
 
 ### Open
 
-- Engine setup at SS (-26.6 ps on 8 endpoints of `u_requant`'s emit select)
-  and slew on the same net (328 ps against 320). E11, the same netlist and
-  placement with another clock tree, passed both (+6.4 ps); the flow's margin
-  to sign-off is thinner than the spread between trees. A run with 20 ps of
-  setup margin and 10% of slew margin in the flow's repairs (E13) was routed
-  at the end of this pass and read -4.0 ps on 5 endpoints (TNS -0.012 ns), with
-  the slew within its limit; its sign-off run had not ended when this pass
-  stopped, and the top was not laid out on it. The margins are now in the
-  engine's settings, so the next engine run repeats E13's repairs. Three
-  attempts (the select moved with the multiply's rewrite, the gate balance,
-  the margins) have narrowed the miss from -64.5 ps at global routing (E10)
-  to -4.0 ps at sign-off; the cause left is the emit select's fanout in
-  `u_requant` (`runs/records/engine_setup.rst`).
-- Top setup at SS (-48.8 ps) on the gamma/beta store's per-beat read address
-  into its SRAMs, whose typical-only views carry a 10% derate; hold at FF
-  (-22.5 ps) in the drain port; the writeback port-register skew (65.9 ps);
-  the slew of the drain's input buffers (454 ps). The top's tree is 0.63 ns
-  deep, because the engines' bare branches already take 150 to 280 ps and the
-  engines add 390 ps inside.
-- The top's database T11 was written before the flow connected the revision
-  tie cells' supplies ahead of their dont_touch mark (global_connect skips
-  dont_touch cells). Its 32 supply pins were connected on the database by a
-  one-off script, and the grid and IR checks were run again on it; the flow
-  now does this itself and has not been run again.
-- Top DRC: the deck run on T11 (152 windows on three threads) had finished
-  36 windows when this pass stopped, so T11's DRC is not known. E12's deck
-  run passes.
-- The top's own chains 16 to 18 end in the east strip but leave on the west
-  edge, so their scan outputs cross the die.
-- Flat timing misses setup by 77.4 ps at SS across the engine boundary and
-  hold by 39.2 ps; at FF hold misses by 39.8 ps from the engines' statistics outputs into `u_p2_ctrl`, where the top's own run on the engines' views reads +15.5 ps at SS and -22.5 ps at FF elsewhere. The setup miss is the gamma/beta broadcast to the farthest engine (`u_engine3`).
-- The B stepping: patch, scripts and B configurations are up to date for two
-  lanes and pass the B benches, but the ECO's detailed routing on E12 did not
-  converge in the time given (417 violations after two iterations) and was
-  stopped, so no B GDS, XOR or B sign-off exists (`runs/records/b_step_eco.rst`).
-- `make handoff` and `make signoff` in one piece have not been run; the README's
-  figures come from the runs named in the table.
+- Top setup at SS (-40.3 ps) from `wb_ready` into the writeback enables, the
+  writeback port-register skew (70.3 ps) and, through the hold buffers on
+  `wb_ready`, part of the setup miss share one cause: the writeback gate's
+  branch crosses the engine column and arrives about 55 ps after the
+  registers' mean at global routing, and the gate balance can only shorten a
+  gate that a buffer of its own drives. An early branch from the port for that
+  gate, as the engines have, is the next step; it has not been tried.
+- Top hold at FF (-9.3 ps on 16 scan inputs) and slew (408 ps on 14 pins of
+  `u_shared`): small enough for a scripted ECO on the routed database, which
+  has not been written.
+- The top's revision tie cells have their 32 supply pins open in T12 as in
+  T11: the connection after the floorplan ran before any connection rule
+  existed, so it did nothing. The top's power-grid script now ties them; it
+  has not run in a flow.
+- The B stepping: the ECO holds every untouched net as fixed wiring while it
+  routes the changed ones, and the router ends clean at both levels, but the
+  held nets do not come back as they were: the B engine's sign-off reads
+  thousands of spacing and minimum-area violations on them and 7 M2 shapes
+  missing from the GDS. The XOR on M1 is not empty either (new V1 pads past
+  the ends of spares' pin bars). The B top's sign-off has not been run
+  (`eco/README.rst`).
+- `make handoff` wrote the base views; the B views need the B sign-off runs'
+  SPEF, which the top lacks. `make signoff` in one piece from a clean
+  checkout has not been run, and v1.0 is not tagged.
+- E14's clock-tree database in the build cache is a later rerun of that
+  stage, stopped at global routing; the routed database, its views and its
+  sign-off run are E14's own (`runs/records/engine_setup.rst`).
 - Weaknesses: one top control mutant (`valid_a` stuck at 1 in `level_step`)
   survives and may be equivalent; an 11-bit trailing compare put back on a
   scratch copy of the RTL was caught by no run; the engine's E9 rtl mismatch
-  was not reproduced and its cause not found (`runs/records/engine_proofs.rst`);
-  the top clock nets route without the tree builder's double-spacing rule,
-  because with it the global router stopped (GRT-0228).
+  was not reproduced and its cause not found; the top clock nets route without
+  the tree builder's double-spacing rule (GRT-0228 with it); the top's own
+  chains 16 to 18 end in the east strip but leave on the west edge.
 
 ## Building and testing
 
@@ -165,9 +168,8 @@ function checks of sign-off (lock, design description, testbench, mutants and
 coverage), the engine through placement with its constraint checks, the
 floorplan check and its self-test on a damaged copy, and early sign-off of
 both levels. It prints a closing line `N passed, N failed`. It passed in a
-fresh clone with an empty HOME (10 passed, 0 failed, about 20 minutes) at
-commit `7e504ae`, before the two-lane change; it has not been run in a fresh
-clone since.
+fresh clone with an empty HOME in 938 s on the landing of commit `5c7a462`;
+the changes since have not been through it.
 
 Other targets: `make engine-place`, `make engine-cts`, `make engine-route`,
 `make engine`, `make top-place` and `make top` run the flow stage by stage with
@@ -179,8 +181,11 @@ runs the sign-off command on both levels and then the project's scripts and the
 B-stepping ECOs; each step runs even when an earlier one failed. It has not yet
 run in one piece. Its parts took about 1 hour for the engine (8 threads), 1
 hour for the top and 20 to 40 minutes for each sign-off run. `make handoff`
-writes GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels; it
-has not been run.
+builds both levels and writes, for both levels and both revisions, GDS, LEF,
+Liberty at SS, TT and FF, the final netlist, the sign-off run's SPEF at each
+corner and the SDC of each mode under `build/flow/handoff/`;
+`make handoff-views` writes them from the databases as they stand. It has
+written the base views of E14 and T12; see Open for the B views.
 
 Required tools: the sign-off command `signoff`, which judges every check and
 is the project's only sign-off, OpenROAD with OpenROAD-flow-scripts and its
