@@ -156,13 +156,13 @@ mode and is not timed as a signal.
    :header-rows: 1
 
    * - chains
-     - flops (runs E12 and T10)
+     - flops (runs E14 and T12)
      - clock
    * - 0 to 15
      - ``u_engine<n>`` holds chains ``4n`` to ``4n+3``, 1,119 flops each
      - ``clk``
    * - 16 to 18
-     - the top's ``clk`` flops, 1,176, 1,176 and 1,175
+     - the top's ``clk`` flops, 1,178, 1,178 and 1,176
      - ``clk``
    * - 19
      - the top's ``reg_clk`` flops, 86
@@ -182,10 +182,10 @@ chip's grid must connect to them from M8.
 The static drop inside the block is budgeted at 3.0% of the supply per rail,
 counted from the M7 pins, of which 1.0% falls in the engines and 2.0% at the
 top. The plan takes each of the 24 SRAMs at 6 mW. Sign-off's power run on the
-sustained workload at TT read 316.4 mW for the block (run T11), 64.9 mW of it
-in each engine (run E12, 48.4 mW of that in the engine's SRAMs, whose Liberty
-gives more than the plan's 6 mW). The top's drop is 1.44% (VDD) and 1.08%
-(VSS) at the engines' pins and the engine's own 0.76% and 0.75%, so 2.20% and
+sustained workload at TT read 315.8 mW for the block (run T12), 64.9 mW of it
+in each engine (run E14, 48.4 mW of that in the engine's SRAMs, whose Liberty
+gives more than the plan's 6 mW). The top's drop (T12, with its revision
+ties' supplies connected) is 1.44% (VDD) and 1.08% (VSS) at the engines' pins and the engine's own 0.76% and 0.75%, so 2.20% and
 1.82% in all. These figures rest on the SRAMs' typical-only views and are
 estimates.
 
@@ -234,14 +234,16 @@ the input transition, so every input carries a ``max_transition`` of 150 ps.
 Not yet delivered
 -----------------
 
-Both levels of the two-lane design have been routed to GDS (engine run E12,
-top run T11) and have had sign-off runs, and neither is signed off. The engine
-misses setup at SS by 26.6 ps on 8 endpoints and the slew limit on one select
-net. The top misses setup at SS on the gamma/beta store's SRAM addresses, hold
-at FF in the drain port, the port-register skew of its writeback registers and
-the slew of the drain's input buffers. The misses and their figures are
-listed in the README and in ``signoff/pending``. ``make handoff`` has not been
-run, so no hand-off view exists yet, and the B stepping has no database yet.
+The engine (run E14) is signed off. The top (run T12, on E14's views) had a
+whole sign-off run and is not: it misses setup at SS on ``wb_ready`` into the
+writeback enables, hold at FF on 16 scan inputs, the port-register skew of
+its writeback registers and the slew limit on 14 pins of ``u_shared``. Its
+revision tie cells have their supply pins open in the routed database, which
+the top's grid script now prevents. The misses and their figures are listed
+in the README and in ``signoff/pending``. The base views of E14 and T12 have
+been written by ``make handoff-views``. The B stepping has routed databases
+at both levels, but they are not clean and its XOR on M1 is not empty, so its
+views are not for use.
 
 The engine's outline is set at RTL freeze (commit ``628cbad``): its routed
 standard cells fill 55.8% of the core less the macros, so it stays at 140.4 by

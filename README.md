@@ -39,8 +39,11 @@ vias in the engine and 21 at the top land at the end of a spare's pin bar,
 and their M1 pads reach past it). `make handoff` has written the base views only (see Open).
 
 The RTL is frozen at commit `628cbad`. The figures below come from that RTL
-and the flow of commit `4e3d7f8` for the engine (run E14) and of commit
-`6c9eeb3` for the top (run T12); see `runs/`.
+and the flow of commit `4e3d7f8` (runs E14 and T12), and the B stepping's
+from the ECO scripts of commit `6c9eeb3`; see `runs/`. Since then the top's
+grid script ties the revision cells' supplies and its configuration names a
+typical view for the hand-off, so the next top run starts again from the
+floorplan.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -154,7 +157,10 @@ test.
   scratch copy of the RTL was caught by no run; the engine's E9 rtl mismatch
   was not reproduced and its cause not found; the top clock nets route without
   the tree builder's double-spacing rule (GRT-0228 with it); the top's own
-  chains 16 to 18 end in the east strip but leave on the west edge.
+  chains 16 to 18 end in the east strip but leave on the west edge; the
+  supply connection in `flow/common/post_floorplan.tcl` runs before any
+  connection rule exists and does nothing (left until the engine is rerun,
+  since editing it reruns the engine's floorplan).
 
 ## Building and testing
 
