@@ -355,9 +355,13 @@ threads:
        missing from the GDS, ``routing`` reads some 3,100 corner-spacing
        and 8,700 minimum-area violations on M2 to M6 of nets that the ECO
        did not touch, and ``electrical`` one spare input at 376 ps and
-       ``spare_out`` driven without a buffer. So the held nets do not come
-       back as they were: their wires or patches change on the way through
-       special wiring, which the router's own check did not see.
+       ``spare_out`` driven without a buffer. The deck (36 of 150 windows)
+       reads 10,253 V1 enclosures by M2 too short, 772 M3 and 96 M2
+       corner spacings and 2 M4 spacings. So the held nets do not come back
+       as they were: their wires lose the M2 extensions and patches on the
+       way through special wiring, which the router's own check did not
+       see. The verdict is SIGNOFF FAIL (23 checks passed; frozen, routing,
+       drc, lvs, electrical and record failed).
 
 The B sign-off of the top was not run.
 

@@ -36,7 +36,7 @@ The B stepping is rewired at both levels on E14 and T12, and its patched
 paths meet timing, but it is not clean: the nets that the ECO holds while it
 routes do not come back unchanged, and its XOR on M1 is not empty (27 new V1
 vias in the engine and 21 at the top land at the end of a spare's pin bar,
-and their M1 pads reach past it). `make handoff` has written the base views only (see Open).
+and their M1 pads reach past it). `make handoff-views` has written the base views (see Open).
 
 The RTL is frozen at commit `628cbad`. The figures below come from that RTL
 and the flow of commit `4e3d7f8` (runs E14 and T12), and the B stepping's
@@ -78,7 +78,7 @@ floorplan.
 | mutants caught | 85%, and 70% in control logic | engine 29 of 30 and 20 of 20; top 26 of 30 (2 more proved equivalent) and 19 of 20 | E14, T12, sign-off |
 | testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | E14, T12, sign-off |
 | B stepping, routing | metal only, clean | the router ends with 0 violations at both levels (engine 45 spares, 85 nets; top 28 spares, 65 nets), but sign-off's routing check on the B engine reads about 3,100 corner-spacing and 8,700 minimum-area violations on nets the ECO did not touch | B ECO of E14 and T12; B sign-off of the engine |
-| B stepping, engine sign-off | SIGNOFF PASS | fails routing, frozen (M1), lvs (7 M2 shapes missing from the GDS) and electrical (one spare input, 376 ps); equiv against the patched RTL, the B testbench runs and slack at every corner pass | B sign-off of the engine |
+| B stepping, engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc (10,253 V1 enclosures by M2), frozen (M1), lvs (7 M2 shapes missing from the GDS) and electrical (one spare input, 376 ps) fail; equiv and rtl against the patched RTL, the B testbench runs, slack at every corner, IR and power pass | B sign-off of the engine |
 | B stepping, XOR on M1 and below | empty | not empty: 27 M1 pads in the engine, 129 at the top (21 of its own and the engine's in four instances) | `make eco-xor` |
 
 ### RTL freeze
@@ -142,12 +142,13 @@ test.
 - The B stepping: the ECO holds every untouched net as fixed wiring while it
   routes the changed ones, and the router ends clean at both levels, but the
   held nets do not come back as they were: the B engine's sign-off reads
-  thousands of spacing and minimum-area violations on them and 7 M2 shapes
-  missing from the GDS. The XOR on M1 is not empty either (new V1 pads past
+  thousands of spacing, minimum-area and V1-enclosure violations on them and
+  7 M2 shapes missing from the GDS. The XOR on M1 is not empty either (new V1 pads past
   the ends of spares' pin bars). The B top's sign-off has not been run
   (`eco/README.rst`).
-- `make handoff` wrote the base views; the B views need the B sign-off runs'
-  SPEF, which the top lacks. `make signoff` in one piece from a clean
+- `make handoff-views` wrote the base views of both levels and the B engine's
+  (`build/flow/handoff/`); it stops at the B top, whose sign-off run and so
+  its SPEF do not exist, and the B views are not for use. `make signoff` in one piece from a clean
   checkout has not been run, and v1.0 is not tagged.
 - E14's clock-tree database in the build cache is a later rerun of that
   stage, stopped at global routing; the routed database, its views and its
@@ -185,8 +186,9 @@ and `FLOW_smu_top` can put the levels in folders of their own. `make signoff`
 rebuilds both levels from a clean checkout to GDS, writes the engine's views,
 runs the sign-off command on both levels and then the project's scripts and the
 B-stepping ECOs; each step runs even when an earlier one failed. It has not yet
-run in one piece. Its parts took about 1 hour for the engine (8 threads), 1
-hour for the top and 20 to 40 minutes for each sign-off run. `make handoff`
+run in one piece. Its parts took about 75 minutes for each level on 8
+threads (E14, T12) and 20 to 30 minutes for each sign-off run, the top's
+deck run included. `make handoff`
 builds both levels and writes, for both levels and both revisions, GDS, LEF,
 Liberty at SS, TT and FF, the final netlist, the sign-off run's SPEF at each
 corner and the SDC of each mode under `build/flow/handoff/`;
