@@ -172,13 +172,16 @@ hold repair had to work: the worst hold before repair fell from -101.6 to
 -29.1 ps and the hold buffers from 3,723 to 419, and the gamma/beta store's
 address path and the drain's hold at FF, T11's worst misses, are met.
 
-The gate balance can lift an early gate but can shorten a late one only by
-removing a buffer that drives that gate alone. The writeback gate hangs on
-the tree's shared branch, so it stays about 55 ps after the registers' mean
-(worst gate 55.8 ps off after three rounds), and 192 of 306 leaves were lifted
-towards it instead. That is what is left in T12: the writeback port registers
-spread by 70.3 ps at SS against 45.5, and ``wb_ready``, whose input hold
-against those late registers took five hold buffers, misses setup by 40.3 ps
-into the writeback enables. The fix that follows is to give the writeback
-gate an early branch of its own from the port, as the engines have, and pad
-it to the registers' mean; it has not been tried.
+That is what is left in T12: the writeback port registers spread by 70.3 ps
+at SS against 45.5 (``u_wb/wb_data[32]`` at 0.628 ns, their mean 0.558 ns),
+and ``wb_ready``, whose input hold against the latest of them took five hold
+buffers on its shared net, misses setup by 40.3 ps into the earlier ones.
+The late registers sit on leaves that long repeated wires reach across the
+die, and the leaf balance lifts early leaves only. The writeback gate itself
+is not late as a whole: on a trial global route after T12, with every gate
+more than 30 ps after the registers' mean hung on a branch of its own from
+the port, only the gamma/beta store's gate qualified (32.1 ps), and the
+second balance then overshot it by 323 ps and needed four rounds to come
+back. The trial was stopped and the code dropped. Balancing the port
+registers as one group at their leaves, late leaves included, is the next
+step; it has not been tried.

@@ -125,13 +125,18 @@ test.
 
 ### Open
 
-- Top setup at SS (-40.3 ps) from `wb_ready` into the writeback enables, the
-  writeback port-register skew (70.3 ps) and, through the hold buffers on
-  `wb_ready`, part of the setup miss share one cause: the writeback gate's
-  branch crosses the engine column and arrives about 55 ps after the
-  registers' mean at global routing, and the gate balance can only shorten a
-  gate that a buffer of its own drives. An early branch from the port for that
-  gate, as the engines have, is the next step; it has not been tried.
+- Top setup at SS (-40.3 ps) from `wb_ready` into the writeback enables and
+  the writeback port-register skew (70.3 ps) share one cause: the writeback
+  registers in the east strip spread over about 70 ps behind their gate
+  (`u_wb/wb_data[32]` at 0.628 ns against the port registers' mean of
+  0.558 ns at SS), on leaves that long repeated wires reach across the die.
+  The leaf balance lifts early leaves only, and the hold buffers that the
+  latest of these registers needed sit on `wb_ready`'s shared net, where they
+  cost the earlier ones their setup. The gate itself is within 30 ps of the
+  registers' mean at global routing (checked on a trial after T12), so
+  hanging it on a branch of its own, which was tried there, moved the wrong
+  gate and was dropped. Balancing the port registers as a group at their
+  leaves is the next step; it has not been tried.
 - Top hold at FF (-9.3 ps on 16 scan inputs) and slew (408 ps on 14 pins of
   `u_shared`): small enough for a scripted ECO on the routed database, which
   has not been written.
