@@ -566,7 +566,7 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -1.649
      - -9.3
      - 0
-     - see README
+     - 0
      - -
      - -
      - -
