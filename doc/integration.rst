@@ -189,6 +189,18 @@ ties' supplies connected) is 1.44% (VDD) and 1.08% (VSS) at the engines' pins an
 1.82% in all. These figures rest on the SRAMs' typical-only views and are
 estimates.
 
+Spares
+------
+
+Each engine has 22 spare groups and the top 40, each with NAND, NOR, INV,
+XOR, AOI, OAI and BUF cells and one scan flop on the ungated clock, so that
+a metal-only respin can add logic near any flop (every flop within 25 um of
+a group). The engine's spares are 2.06% of its standard-cell area and the
+top's 1.82% (runs E14 and T12). The ECO scripts report 954 free logic spares
+in the engine and 590 at the top, and the B stepping uses 45 spare cells in
+each engine (the NaN flag's flop among them) and 28 at the top, so the rest
+stay free for a later respin.
+
 Hand-off views
 --------------
 
