@@ -363,7 +363,15 @@ threads:
        see. The verdict is SIGNOFF FAIL (23 checks passed; frozen, routing,
        drc, lvs, electrical and record failed).
 
-The B sign-off of the top was not run.
+The B sign-off of the top (on T12's ECO, a whole run) passes equiv and rtl
+against the patched RTL, the B testbench runs, gate-level simulation,
+crossings and power. It fails on what the ECO started from (T12's setup,
+hold and port skew, and its revision ties' open supplies for grid and IR),
+on the held nets as in the engine (about 2,800 corner-spacing and 14,000
+minimum-area violations, 32,749 V1 enclosures by M2 in the deck, 3 M2 shapes
+missing from the GDS), on 65 M1 changes, on slew up to 978 ps at ``u_regs``
+inputs that the new status wiring drives, and on mutants (25 of 30 caught on
+the patched RTL, against 85%).
 
 Still open: the held nets' wiring after the route, the new V1 pads that reach past their
 pins (the XOR on M1 is not empty yet), and the B sign-off runs. Routing the new pins' nets again with

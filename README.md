@@ -79,6 +79,7 @@ floorplan.
 | testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | E14, T12, sign-off |
 | B stepping, routing | metal only, clean | the router ends with 0 violations at both levels (engine 45 spares, 85 nets; top 28 spares, 65 nets), but sign-off's routing check on the B engine reads about 3,100 corner-spacing and 8,700 minimum-area violations on nets the ECO did not touch | B ECO of E14 and T12; B sign-off of the engine |
 | B stepping, engine sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, drc (10,253 V1 enclosures by M2), frozen (M1), lvs (7 M2 shapes missing from the GDS) and electrical (one spare input, 376 ps) fail; equiv and rtl against the patched RTL, the B testbench runs, slack at every corner, IR and power pass | B sign-off of the engine |
+| B stepping, top sign-off | SIGNOFF PASS | SIGNOFF FAIL: the base's setup, hold and port skew carried over; slew up to 978 ps on `u_regs` inputs that the ECO's status wiring drives; routing and deck (V1 enclosures, corner spacing) on the held nets; frozen M1 (65 changes); 3 M2 shapes missing from the GDS; grid and IR (the base's open tie supplies); mutants 25 of 30 on the patched RTL (83.3% against 85%). equiv, rtl, the B testbench runs, gate-level simulation, crossings and power pass | B sign-off of the top |
 | B stepping, XOR on M1 and below | empty | not empty: 27 M1 pads in the engine, 129 at the top (21 of its own and the engine's in four instances) | `make eco-xor` |
 
 ### RTL freeze
@@ -152,8 +153,9 @@ test.
   the ends of spares' pin bars). The B top's sign-off has not been run
   (`eco/README.rst`).
 - `make handoff-views` wrote the base views of both levels and the B engine's
-  (`build/flow/handoff/`); it stops at the B top, whose sign-off run and so
-  its SPEF do not exist, and the B views are not for use. `make signoff` in one piece from a clean
+  (`build/flow/handoff/`); it stopped at the B top, whose sign-off run had
+  not yet written its SPEF, and was not run again; the B views are not for
+  use. `make signoff` in one piece from a clean
   checkout has not been run, and v1.0 is not tagged.
 - E14's clock-tree database in the build cache is a later rerun of that
   stage, stopped at global routing; the routed database, its views and its
