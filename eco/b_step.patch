@@ -214,7 +214,7 @@
    // Accesses to every register back to back, each starting in the reg_clk cycle after reg_ack fell
    task automatic register_burst();
      logic [15:0] addresses [6] = '{ADDR_ID, ADDR_EPSILON, ADDR_STATUS, ADDR_SAT_BLOCKS, ADDR_GROUPS_DONE, 16'h0014};
-@@ -839,8 +858,12 @@
+@@ -857,8 +876,12 @@
      cur_epsilon = value;
    endtask
  
@@ -228,7 +228,7 @@
      $readmemh({folder, "in.hex"}, in_beats);
      $readmemh({folder, "out.hex"}, out_beats);
      $readmemh({folder, "meta.hex"}, meta);
-@@ -894,6 +917,7 @@
+@@ -912,6 +935,7 @@
        "rms_small": test_rms_small();
        "epsilon": test_epsilon();
        "v1_row": test_v1_row();
@@ -600,7 +600,7 @@
  def epsilon():
      rng = random.Random(1111)
      case = Case("epsilon")
-@@ -780,7 +860,7 @@
+@@ -924,7 +1004,7 @@
  def main():
      check_packing()
      for make in (workload, mixed, stall, r3_r10, load, reset_core, reset_reg, short, saturate, rms_small, epsilon,

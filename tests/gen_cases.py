@@ -662,6 +662,9 @@ def epsilon():
     beats = load_beats(lambda c: gb[c], range(WORDS))
     beats += [b for rows in seed_rows(rng, gb) for b in group_beats(rows)]
     case.phase(beats, epsilon=EPSILON_RESET)
+
+    # each in all four slots, since the products are made in the engines
+    case.phase([b for row in factor_rows(rng) for b in group_beats([row] * 4)])
     return case
 
 
@@ -764,6 +767,147 @@ def seed_rows(rng, gb, limit=150):
     while len(kept) % 4:
         kept.append(statistics_row(rng, RMSNORM))
     return [kept[index:index + 4] for index in range(0, len(kept), 4)]
+
+
+def stuck_recip_seed(bit, value):
+    return [seed | 1 << bit if value else seed & ~(1 << bit) for seed in smu_model.RECIP_SEED]
+
+
+def softmax_factor(S, table):
+    good = smu_model.RECIP_SEED
+    smu_model.RECIP_SEED = table
+    try:
+        return smu_model.recip(*smu_model.renorm(S, 4))
+    finally:
+        smu_model.RECIP_SEED = good
+
+
+def radix4_digit(mant, digit):
+    """Digit of the factor mantissa in radix-4 signed-digit form, from -2 to 2."""
+    window = (mant << 1) >> (2 * digit) & 7
+    return (window >> 1 & 1) + (window & 1) - 2 * (window >> 2)
+
+
+def product_error(mant, digit, size):
+    """The factor that a product would see if it lost the factor's digit of magnitude size."""
+    value = radix4_digit(mant, digit)
+    return mant - value * 4 ** digit if abs(value) == size else mant
+
+
+def exp_of(code, scale):
+    """Integer part, 2^f and pass-1 term of an element's exponential, below a row maximum of zero."""
+    i, _, E12, term = smu_model.exp_unit(smu_model.softmax_u(smu_model.element_fields(code, scale)), 0)
+    return i, E12, term
+
+
+def softmax_blocks(codes, scales, factors):
+    """Output blocks of a softmax row whose even and odd columns take their own factor."""
+    stats = smu_model.pass1(codes, scales, SOFTMAX)
+    values = [smu_model.pass2_value(SOFTMAX, code, scales[column // BLOCK], stats["R"], stats["Q"],
+                                    factors[column % 2], 0, 0, 0) for column, code in enumerate(codes)]
+    return [smu_model.requantize_block(values[start:start + BLOCK], stats["nan"])[:2]
+            for start in range(0, len(codes), BLOCK)]
+
+
+def factor_rows(rng, n=256):
+    """Softmax rows that show every bit of the reciprocal seed stuck at 0 or 1, and the loss of any of the
+    low five radix-4 digits of the factor in the product of either lane. Both errors move an output by a
+    few units of the factor's 24-bit mantissa, which changes its code only at a rounding step (two Newton
+    steps leave a wrong seed's factor within two units of the right one). We build each row around one
+    probe element in the first beat, beside a zero. R is then 0 from the first beat, nothing is realigned,
+    and the sum of exponentials is exactly zeros * 2^19 plus the terms of the probe and of a few tuning
+    elements, which we choose to put the sum where the right and the wrong factor round the probe
+    differently."""
+    good = smu_model.RECIP_SEED
+    tables = {(bit, value): stuck_recip_seed(bit, value) for bit in range(9) for value in (0, 1)}
+    seeds = [fault for fault in tables if tables[fault] != good]
+    # A softmax factor is even, because 1 / S lies below 1 and renorm shifts it up, so digit 0 is never 1 or -1.
+    products = [(lane, digit, size) for lane in (0, 1) for digit in range(5) for size in (1, 2)
+                if digit or size == 2]
+
+    def wrong(fault, S, factor):
+        if fault in tables:
+            return softmax_factor(S, tables[fault])
+        return product_error(factor[0], *fault[1:]), factor[1]
+
+    # probes lie 1 to 12 binades below the zeros of block 0
+    probes = []
+    for scale in range(118, 131):
+        for code in range(0x88, 0xFF):
+            i, E12, term = exp_of(code, scale)
+            if -12 <= i <= -1:
+                probes.append((code, scale, E12, term))
+
+    # tuning elements at scale 127, largest term first
+    tuning = sorted({(exp_of(code, 127)[2], code) for code in range(0x81, 0xFF)}, reverse=True)
+    tuning = [(term, code) for term, code in tuning if term > 0]
+
+    # factor mantissas that put the probe's 16-bit product next to a rounding step of E4M3
+    targets = []
+    for code, scale, E12, term in probes:
+        for q in range(8, 16):
+            step = q << 12 | 0x800 | (~q & 1)
+            for shift in (23, 24):
+                base = (step << shift) // (E12 << 3)
+                targets += [(code, scale, term, mant, lane) for mant in range(base - 1, base + 3)
+                            for lane in (0, 1)]
+    rng.shuffle(targets)
+
+    seen = dict.fromkeys(seeds + products, 0)
+    kept = []
+    for code, scale, term, mant, lane in targets:
+        if all(seen.values()) or len(kept) >= 24:
+            break
+        # sums whose factor has this mantissa and a wrong one under some open fault of the probe's lane
+        open_faults = [fault for fault in seen if not seen[fault] and (fault in tables or fault[0] == lane)]
+        guess = (1 << 47) // mant
+        sums = [s for s in range(guess - 3, guess + 4) if 1 << 23 <= s < 1 << 24]
+        sums = [s for s in sums if softmax_factor(s, good)[0] == mant]
+        sums = [s for s in sums if any(wrong(fault, s, (mant, 0))[0] != mant for fault in open_faults)]
+        if not sums:
+            continue
+
+        # Zeros, then tuning elements down to a remainder that the sum's truncation drops. A sum of 2^25 or
+        # more needs at least 63 zeros, so block 0 holds only zeros and the probe.
+        shift = 2
+        total = sums[0] << shift
+        zeros = (total - term) // (1 << 19) - 1
+        rest = total - term - (zeros << 19)
+        tuners = []
+        for value, tuner in tuning:
+            while rest >= value:
+                tuners.append(tuner)
+                rest -= value
+        if rest >> shift or zeros + 1 + len(tuners) > n:
+            continue
+        codes = ([code, 0x00] if lane == 0 else [0x00, code]) + [0x00] * (zeros - 1) + tuners
+        codes += [0xFE] * (n - len(codes))
+        scales = [scale] + [127] * (n // BLOCK - 1)
+
+        stats = smu_model.pass1(codes, scales, SOFTMAX)
+        assert stats["S"] >> shift == sums[0], "factor_rows: the row misses its sum"
+        factor = softmax_factor(stats["S"], good)
+        right = softmax_blocks(codes, scales, (factor, factor))
+        row = smu_model.normalize_row(SOFTMAX, codes, scales, None, EPSILON_RESET)
+        assert right == list(zip(row["scales"], [row["codes"][k:k + BLOCK] for k in range(0, n, BLOCK)]))
+        shows = []
+        for fault in seen:
+            factors = [factor, factor]
+            if fault in tables:
+                factors = [wrong(fault, stats["S"], factor)] * 2
+            else:
+                factors[fault[0]] = wrong(fault, stats["S"], factor)
+            if softmax_blocks(codes, scales, factors) != right:
+                shows.append(fault)
+        if any(not seen[fault] for fault in shows):
+            for fault in shows:
+                seen[fault] += 1
+            kept.append((SOFTMAX, codes, scales))
+
+    missed = [fault for fault in seen if not seen[fault]]
+    if missed:
+        sys.exit("factor_rows: no row shows the faults %s" % missed)
+    return kept
 
 
 def check_packing():
