@@ -52,8 +52,9 @@ smu_top_synth_in = $(TOP_RTL) flow/sdc/smu_top.sdc flow/smu_top/config.mk \
                    $(wildcard $(ENGINE_ABSTRACT)/smu_engine*)
 smu_top_floorplan_in := flow/smu_top/layout.mk $(wildcard flow/smu_top/*.tcl) $(FLOORPLAN_TCL)
 smu_top_place_in := $(PLACE_TCL)
-smu_top_cts_in := $(CTS_TCL)
-smu_top_route_in := flow/common/hold_mend.tcl flow/common/gate_balance.tcl flow/common/balance_route.tcl
+smu_top_cts_in := $(CTS_TCL) $(wildcard flow/smu_top/cts/*.tcl)
+smu_top_route_in := flow/common/hold_mend.tcl flow/common/gate_balance.tcl flow/common/balance_route.tcl \
+                    $(wildcard flow/smu_top/cts/*.tcl) $(wildcard flow/smu_top/route/*.tcl)
 smu_top_final_in :=
 
 # ORFS targets of each stage
@@ -220,7 +221,7 @@ signoff:
 	for step in "engine" "engine-abstract" "top" \
 	    "signoff-run LEVEL_CONFIG=smu_engine" "signoff-run LEVEL_CONFIG=smu_top" \
 	    "reset-xcheck" "scan-sim" "check-layout" "clock-report" "flat-timing" \
-	    "eco-engine" "eco-top" "eco-xor" \
+	    "eco-engine" "eco-top" "eco-xor" "eco-untouched" \
 	    "signoff-run LEVEL_CONFIG=smu_engine_b" "signoff-run LEVEL_CONFIG=smu_top_b"; do \
 	  echo "== make $$step"; \
 	  if ! $(MAKE) --no-print-directory $$step; then echo "== make $$step: FAILED"; failed=1; fi; \
@@ -373,7 +374,7 @@ ECO_TOP_RTL = $(shell tclsh flow/common/rtl_files.tcl $(ECO_SOURCES)/rtl smu_top
 ECO_ENGINE_VIEWS := $(ECO)/abstract/smu_engine
 eco_orfs = $(call orfs,$(1)) WORK_HOME=$(ECO)/orfs FLOW_VARIANT=b_step
 
-.PHONY: eco-sources eco-engine eco-top eco-xor eco-xor-selftest
+.PHONY: eco-sources eco-engine eco-top eco-xor eco-xor-selftest eco-untouched eco-untouched-selftest
 eco-sources:
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
@@ -444,6 +445,24 @@ eco-xor-selftest:
 	  tail -3 $(ECO)/selftest/moved.log; echo "selftest: the copy with a moved cell passed"; exit 1; \
 	fi
 	@grep "FAIL" $(ECO)/selftest/moved.log; echo "selftest: the copy with a moved cell failed as it should"
+
+# Every net that the ECO left alone must keep the base DEF's routing text.
+eco_untouched = python3 eco/untouched_nets.py $(call ORFS_RESULTS,$(1))/6_final.def $(call ECO_RESULTS,$(1))/6_final.def
+eco-untouched:
+	@status=0; \
+	$(call eco_untouched,smu_engine) || status=1; \
+	$(call eco_untouched,smu_top) || status=1; \
+	exit $$status
+
+# The check must fail on a copy of the B engine's DEF with one such net moved.
+eco-untouched-selftest:
+	@mkdir -p $(ECO)/selftest
+	$(call eco_untouched,smu_engine) --alter $(ECO)/selftest/altered.def
+	@if python3 eco/untouched_nets.py $(call ORFS_RESULTS,smu_engine)/6_final.def $(ECO)/selftest/altered.def \
+	    > $(ECO)/selftest/altered.log 2>&1; then \
+	  cat $(ECO)/selftest/altered.log; echo "selftest: the altered DEF passed"; exit 1; \
+	fi
+	@tail -3 $(ECO)/selftest/altered.log; echo "selftest: the altered DEF failed as it should"
 
 # Flat timing
 # The top's and the engine's final netlists are linked into one design, and

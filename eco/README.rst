@@ -98,11 +98,13 @@ In the engine the flag is::
     keep  = reset_n & !(beat_valid & beat_tag[2])
 
 Both terms are formed from the port registers' QN outputs with 13 cells of the
-spare group by ``beat_scale``, and travel to the spare flop nearest to the pin
-(14 um on the placed engine), where three more cells close the loop. The flop
-holds the complement, so that its QN is the flag. It drives the pin and the
-next flop of its scan chain, and the pin's own tie cell is left without a
-load.
+spare group by ``beat_scale``, and travel to the spare flop nearest to the pin,
+where three more cells close the loop. On E14 that run is about 135 um, which
+a x1 gate drives with 376 ps of slew at SS, so each term is repeated by a
+spare buffer every 40 um (three each). The flop holds the complement, so
+that its QN is the flag. Its QN feeds the next flop of its scan chain and a
+spare buffer that drives the pin, because sign-off wants a buffer at every
+port that switches. The pin's own tie cell is left without a load.
 
 At the top, the engines stand in a column about 100 um apart, and the
 register block lies at the south end, up to 420 um from the farthest
@@ -118,9 +120,13 @@ Revision
 --------
 
 ``smu_revision`` gives each bit of the revision field a TIEHI and a TIELO, and
-the base wires each bit to the cell of its value. For 0x02 the top's script
-moves the loads of bit 0 from its TIEHI net to its TIELO output and those of
-bit 1 from its TIELO net to its TIEHI output. No cell changes.
+the base wires each bit to the cell of its value. For 0x02 each load of bits
+0 and 1 moves to the nearest revision tie cell of its new value. A bit's
+unloaded cell can lie anywhere, because the placer had nothing to pull it
+(on T12 bit 0's TIELO sits about 370 um from ``u_regs``, and wiring the load
+there gave 978 ps of slew). The cells that carried a value in the base sit
+by the register block, so on T12 bit 1 takes bit 0's TIEHI and bit 0 takes
+the TIELO of bit 3, each within 1.3 um of its load. No cell changes.
 
 Applying it
 -----------
@@ -162,6 +168,13 @@ empty slot, and set it from a row's first beat.
    * - ``make eco-xor-selftest``
      - the XOR must pass on the base against itself and fail on a copy with
        one standard cell moved by a site (``eco/gds_move_cell.py``)
+   * - ``make eco-untouched``
+     - every net whose pins the ECO left alone must have the base DEF's
+       routing text in the B DEF, byte for byte, and the base's via
+       definitions and special nets must stand (``eco/untouched_nets.py``)
+   * - ``make eco-untouched-selftest``
+     - the check must fail on a copy of the B engine's DEF in which one such
+       net's first point is moved by a database unit
 
 ``ECO=`` moves the whole ECO folder. The base databases are those of
 ``FLOW_smu_engine`` and ``FLOW_smu_top``. Each script finds its registers,
@@ -177,79 +190,73 @@ Routing the change
 The routing step is ``eco_route`` in ``eco/spare_eco.tcl``, and both levels
 use it. The global router's incremental mode is opened before the edits, and
 every net that the ECO touched (the new ``eco_b_*`` nets, the spares' old
-tie nets and the nets that lost a D pin) loses its wires. The incremental
-global route then gives guides to those nets only.
+tie nets and the nets that gained or lost a pin) loses its wires. The
+incremental global route then gives guides to those nets only.
 
 For the detailed route, every other routed net is held. Its wire is set
 aside, its shapes are copied into special wiring of the same net, its guides
 are saved and its instance pins leave the net. The router treats special
 wiring as fixed metal, so it routes the touched nets around the base's wires
-and never rips one of them up. After the route we put back each held net's
-own wire, pins, guides and ``dont_touch`` flags, so every untouched net keeps
-its base wiring exactly, shape for shape. Two things in the router force the
-detour through the pins. It stops with DRT-0218 on the guides of a special
-net, and it crashes while writing the access points of an instance pin on a
-special net. A port left without a net crashes it as well, so the ports stay
-on their held nets.
+and never rips one of them up. After the route we attach each held net's own
+wire object again, with its pins, guides and ``dont_touch`` flags. The wire
+is never decoded and encoded again, so the DEF writer gives exactly the
+base's text for it. Two things in the router force the detour through the
+pins. It stops with DRT-0218 on the guides of a special net, and it crashes
+while writing the access points of an instance pin on a special net. A port
+left without a net crashes it as well, so the ports stay on their held nets.
 
-A held net can lie where a new net must reach its pin. On T11 the output of
-the spare that drives ``eco_b_read_bit_n`` is reached only through the M2 of
-a clock leaf (``clknet_3_7__leaf_reg_clk``), and that one short stayed for
-44 passes. The detailed route now stops after ten passes, and the script
-names the nets of any violation left in its report. A second round that
-routes those nets again, the held clock leaf included, stopped with
-DRT-0218 on the leaf's guides as we had put them back. Guides made afresh
-by an incremental global route of those nets should serve, but that has not
-been tried.
+The database is written before the script extracts parasitics for its own
+timing report. Extraction orders every wire of the block again (odb's
+``orderWires``), and that drops the router's patches (the ``RECT`` entries of
+the DEF) and moves wire ends. This was why the first B databases of E14 and
+T12 read thousands of corner-spacing, minimum-area and V1 enclosure
+violations on nets that the ECO never touched, and why some M2 shapes were
+missing from their GDS. On E14 the base DEF holds 60,679 patches, and after
+extraction 297 were left. The flow's own final report writes its DEF before
+it extracts, which is why the base was clean. ``make eco-untouched`` now
+compares every untouched net of both levels with the base DEF.
 
 The M1 mask is the base's, so a V1 via on the new wiring must not add M1 and
-an old one must not take any away. Each V1 via has an M1 pad of 18 by 22 nm,
-and where a via sits at the end of a pin bar the pad reaches up to 11 nm past
-the pin. The detailed route is therefore run with via-in-pin on M1, and the
-pads of the old vias on the touched nets are written back as short M1
-segments on whatever net now holds their pin. The router still lands a few
-new vias at the end of a pin bar. The script lists those pads in
-``eco_engine.txt`` or ``eco_top.txt``, and ``make eco-xor`` shows them as
-differences on M1.
+an old one must not take any away. Each V1 via has an M1 pad of 18 by 22 nm.
+Where the via sits at the end of a pin bar, or centred on the edge of an
+18 nm stub, the pad reaches up to 11 nm past the pin. The base router landed
+a third of the old vias on the touched nets that way (108 of 329 on E14), and
+they vanish with their nets' wires. The detailed route runs with via-in-pin
+on M1, which still lets some new vias land like that. The script lists both
+kinds as M1 changes, and ``make eco-xor`` shows them.
+
+Three ways to keep M1 were tried on E14 and dropped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - writing the old pads back as short M1 wires on the net now holding
+       their pin
+     - the XOR then differs only at the new pads (27), but the database gains
+       M1 wires, which ``frozen`` counts as changes (86 in all)
+   * - V1 blockages over the ends of the pin bars and along the stubs, and
+       over each pin with an old landing but for that landing
+     - the router's pin access ignores design blockages, so its vias stayed
+       where they were and 234 V1 spacings and shorts against the blockages
+       were left after ten passes
+   * - the same shapes as V1 obstructions inside a copy of each touched
+       cell's master, swapped in for the route
+     - 47 of 229 cells found no access point on some pin and went back to
+       their own master. The rest came out with 93 of 108 old landings back
+       and 38 M1 changes, but six M2 shorts against held nets stayed for
+       the last five passes.
 
 We hold the other nets because a plain ``detailed_route`` after the
 incremental global route works on the whole block. On E12 its first pass cost
 as much as the base route's first pass (47 against 45 CPU minutes) and it did
 not converge (497 violations after the first pass, 417 after the second),
-and in the third it stopped with DRT-1231 on a pin of an untouched net. The
-DRC report after the second pass shows where the violations were:
-
-.. list-table:: Plain detailed route on E12, violations after two passes
-   :header-rows: 1
-
-   * - nets
-     - kind and layer
-     - count
-   * - clock-tree roots (``clknet_0_*``, which carry the tree's non-default
-       rules) against VDD and VSS
-     - metal spacing, M1 and M2
-     - 234
-   * - other clock nets against VDD and VSS
-     - metal spacing, M1 and M2
-     - 15
-   * - untouched signal nets against VDD and VSS
-     - metal spacing, M1 and M2
-     - 82
-   * - untouched nets against each other
-     - metal spacing, M1 and M2
-     - 63
-   * - ``eco_b_nan_n`` (14) and ``_006_`` (5)
-     - cut spacing, V5
-     - 19
-   * - untouched signal nets
-     - end of line, M3
-     - 4
-
-So 394 of the 417 were on M1 and M2 of nets that the ECO never touched, and
-only 14 involved an ECO net. We did not find out why the router cannot clear
-them again, since the base route ended with none. Rerouting every signal
-net from its guides would also converge, but it takes about as long as the
-base route and moves every V1 via.
+and in the third it stopped with DRT-1231 on a pin of an untouched net. Of
+the 417, 394 were on M1 and M2 of nets that the ECO never touched, mostly
+clock-tree roots against VDD and VSS, and only 14 involved an ECO net.
+Rerouting every signal net from its guides would also converge, but it takes
+about as long as the base route and moves every V1 via.
 
 ``signoff/smu_engine_b.toml`` and ``signoff/smu_top_b.toml`` include the
 locked limits of the base levels, take the patched RTL and its synthesized
@@ -316,8 +323,9 @@ On the routed base databases (E12 and T11), with ``make eco-engine`` and
    * - ECO of T11
      - 28 spares used and 65 nets routed, 28 of them new. 34,747 nets held
        (628,456 shapes). 77, 13 and then 1 violation for 44 passes
-       (24.9 minutes), the M2 short of ``eco_b_read_bit_n`` against the held
-       clock leaf described above. 203 M1 pads of old vias kept.
+       (24.9 minutes), an M2 short of ``eco_b_read_bit_n`` against a held
+       clock leaf (``clknet_3_7__leaf_reg_clk``), the only way to the pin of
+       its spare. 203 M1 pads of old vias kept.
        ``NAN_SCALE`` +396.2 ps and the read data +468.3 ps at SS, hold
        +38.1 ps at FF. The final report reads -50.79 ps of setup, TNS
        -577.26 ps.
@@ -357,11 +365,12 @@ threads:
        did not touch, and ``electrical`` one spare input at 376 ps and
        ``spare_out`` driven without a buffer. The deck (36 of 150 windows)
        reads 10,253 V1 enclosures by M2 too short, 772 M3 and 96 M2
-       corner spacings and 2 M4 spacings. So the held nets do not come back
-       as they were: their wires lose the M2 extensions and patches on the
-       way through special wiring, which the router's own check did not
-       see. The verdict is SIGNOFF FAIL (23 checks passed; frozen, routing,
+       corner spacings and 2 M4 spacings. The verdict is SIGNOFF FAIL (23 checks passed; frozen, routing,
        drc, lvs, electrical and record failed).
+
+The violations on the held nets came from the script's own extraction, which
+re-encoded every wire before the database was written (see above), not from
+the route itself.
 
 The B sign-off of the top (on T12's ECO, a whole run) passes equiv and rtl
 against the patched RTL, the B testbench runs, gate-level simulation,
@@ -373,11 +382,67 @@ missing from the GDS), on 65 M1 changes, on slew up to 978 ps at ``u_regs``
 inputs that the new status wiring drives, and on mutants (25 of 30 caught on
 the patched RTL, against 85%).
 
-Still open: the held nets' wiring after the route, the new V1 pads that reach past their
-pins (the XOR on M1 is not empty yet), and the B sign-off runs. Routing the new pins' nets again with
-M1 blocked just past the pads was tried on the engine. The blockages gave
-hundreds of M1 shorts and minimum-area violations against the pins they
-touch, and it was dropped.
+With the database written before extraction, the repeated flag terms, the
+buffer at ``spare_out`` and the revision loads on the nearest tie cells, the
+scripts were run again on E14 and T12 (``make eco-engine`` with four
+threads, ``make eco-top`` with two):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ECO of E14
+     - 52 spares used (45 and seven buffers) and 98 nets routed, 52 of them
+       new. 38,434 nets held (705,038 shapes). Detailed routing took 6.5
+       minutes, with 84, 12, 17 and 0 violations. Scale stage +191.9 ps at
+       SS, hold +31.8 ps at FF. NaN flag +548.1 ps at SS, hold +45.0 ps at
+       FF. ``spare_out`` +250.6 ps at SS.
+   * - M1 of the E14 ECO
+     - 34 of 108 old landings past their pins came back, 105 M1 changes in
+       all (74 old landings gone, 31 new pads past their pins)
+   * - ``make eco-untouched``, engine
+     - pass: 38,445 nets routed exactly as in the base, 47 with other pins,
+       52 new. The selftest fails on a copy with one point moved by a unit.
+   * - XOR of the engine's GDS (``eco/gds_xor.py``)
+     - every layer up to M1 equal but M1 (19/0), with 105 polygons
+   * - B sign-off of the engine, ``--only routing,frozen,lvs,slack,electrical``
+     - ``slack`` passes (36 of 36; setup +27.1 ps at SS, hold +8.0 ps at
+       FF). ``lvs`` and ``electrical`` pass every item (worst slew 286 ps
+       at SS, every switching port buffered) and fail only on their pending
+       rows, which nothing fails under now. ``routing`` has no open and no
+       short, and 9 corner spacings (5 on M2, 4 on M3) between rerouted and
+       held nets. ``frozen`` reads 98 changes on M1. ``drc`` was not run.
+   * - ECO of T12
+     - 28 spares used and 64 nets routed, 28 of them new. The loads of
+       revision bits 0 and 1 moved to tie cells 0.8 and 1.3 um away.
+       32,687 nets held (610,962 shapes). Detailed routing took 8.0 minutes
+       on two threads and left no violation. ``NAN_SCALE`` +347.2 ps and read
+       data +458.0 ps at SS, hold +33.5 ps at FF.
+   * - M1 of the T12 ECO
+     - 31 of 75 old landings came back, 65 M1 changes
+   * - ``make eco-untouched``, top
+     - pass: 32,707 nets routed exactly as in the base, 36 with other pins,
+       30 new. The supply nets' wiring is equal, and their pin lists differ
+       because T12's database had the revision ties' supply pins connected
+       after its DEF was written.
+   * - ``make eco-xor``
+     - fails on M1 only: 105 polygons in the engine, 485 at the top (its own
+       65 and the engine's 105 in each of the four instances)
+   * - B sign-off of the top, ``--only frozen,lvs,electrical,routing``
+     - ``lvs`` passes every item and fails only on its pending row.
+       ``electrical`` reads 14 pins at SS, the worst 408.5 ps in
+       ``u_shared``, which are T12's own. The revision wiring is no longer
+       among them. ``routing`` has one M3 corner spacing between a rerouted
+       net (``u_regs/u_port/_079_``) and a held clock leaf. ``frozen`` reads
+       61 changes on M1. Timing, ``drc`` and the rest were not run.
+
+Still open: M1. The old landings past their pins that do not come back and
+the new pads past their pins keep ``frozen`` and the XOR on M1 from passing
+at both levels. The E14 trial with V1 obstructions in copies of the touched
+masters came closest (38 changes) but left M2 shorts against held nets. The
+router's own check does not see the corner spacings that sign-off reads
+between rerouted and held nets (9 on E14, 1 on T12).
 
 Before the routed runs, neither database was routed, so ``frozen`` had no
 wiring to compare. On the placed top the OR of the flags takes 701 ps from the farthest engine's pin to

@@ -114,25 +114,38 @@ set keep [eco_gate NOR2 keep [list $first $reset_n_n] $inputs]
 set port [$block findBTerm spare_out]
 set flop [eco_flop [eco_pin_center $port] clk]
 set near [smu_inst_center $flop]
+
+# Both terms cross the block from the port registers (some 135 um), which a
+# x1 gate drives with 376 ps of slew at SS, so they are repeated every 40 um.
+set nan_n [eco_repeat nan_n $nan_n $near 40]
+set keep [eco_repeat keep $keep $near 40]
+
 set flag [eco_pin_net $flop QN]
 set hold_n [eco_gate NAND2 hold_n [list $flag $keep] $near]
 set next [eco_gate NAND2 next [list $nan_n $hold_n] $near]
 set next_n [eco_gate INV next_n [list $next] $near]
 eco_move_pin $flop D $next_n
 
-# The pin leaves its tie cell and joins the flop's QN net, which also feeds
-# the next flop of the scan chain.
+# The pin leaves its tie cell for a spare buffer by the pin, fed from the
+# flop's QN net, which also feeds the next flop of the scan chain.
 set port_net [$port getNet]
 foreach iterm [$port_net getITerms] {
   eco_note "eco: [[$iterm getInst] getName] leaves spare_out"
   $iterm disconnect
 }
 $port disconnect
-$port connect $flag
 odb::dbNet_destroy $port_net
-lappend eco_touched $flag
+$port connect [eco_gate BUF spare_out [list $flag] [eco_pin_center $port]]
 
 eco_route $::env(REPORTS_DIR)/eco_engine_drc.rpt
+
+# B database, for the flow's final report and GDS
+set global_only [expr {[info exists ::env(SMU_ECO_GLOBAL_ONLY)] && $::env(SMU_ECO_GLOBAL_ONLY)}]
+if {!$global_only} {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  eco_extract
+}
 
 # Timing of the new logic
 if {$eco_is_routed} {
@@ -156,10 +169,4 @@ eco_slack "NaN flag hold at the fast corner" \
 eco_slack "spare_out at the slow corner" \
   [find_timing_paths -corner slow -path_delay max -to [get_ports spare_out]]
 
-# B database, for the flow's final report and GDS
 close $eco_report
-if {[info exists ::env(SMU_ECO_GLOBAL_ONLY)] && $::env(SMU_ECO_GLOBAL_ONLY)} {
-  exit
-}
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

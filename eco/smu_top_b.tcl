@@ -96,41 +96,31 @@ set read_next_b [eco_gate NAND2 read_next_b [list $read_next_n $read_bit_n] $anc
 eco_move_pin $read_reg D $read_next_b
 
 # Revision
-# Each changed bit's loads leave the nets of its tie cells for the output of
-# the bit's other tie cell. The floorplan's tie repair may have given every
-# load a copy of the original cell, so all cells of the bit are searched.
+# Each load of a changed bit takes the nearest revision tie cell of its new
+# value. A bit's unloaded cell can lie anywhere (on T12 bit 0's TIELO is
+# about 370 um from u_regs, which gave 978 ps of slew), while the bit that
+# changes the other way has one by the register block. All loads are listed
+# before any is moved, so that such a swap does not move a load twice.
 set base_revision 0x01
 set revision 0x02
+set ties [dict create 0 {} 1 {}]
+foreach inst [$block getInsts] {
+  if {[regexp {u_revision/g_bit\[\d+\]\.u_(high|low)} [string map {\\ ""} [$inst getName]] -> kind]} {
+    dict lappend ties [expr {$kind eq "high"}] $inst
+  }
+}
+set moves {}
 for {set bit 0} {$bit < 8} {incr bit} {
   if {!((($base_revision ^ $revision) >> $bit) & 1)} { continue }
   set from [expr {($base_revision >> $bit) & 1 ? "u_high" : "u_low"}]
-  set to [expr {($base_revision >> $bit) & 1 ? "u_low" : "u_high"}]
-  set sources {}
-  set target ""
-  foreach inst [$block getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    if {[regexp "u_revision/g_bit\\\[$bit\\\]\\.$from" $name]} { lappend sources $inst }
-    if {[regexp "u_revision/g_bit\\\[$bit\\\]\\.$to\$" $name]} { set target $inst }
-  }
-  if {$target eq "" || [llength $sources] == 0} {
-    smu_fail "eco: revision bit $bit has [llength $sources] $from cells and [expr {$target eq {} ? 0 : 1}] $to cell"
-  }
-  foreach iterm [$target getITerms] {
-    if {[$iterm isOutputSignal]} { set output $iterm }
-  }
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    set net [smu_new_net eco_b_revision_$bit]
-    $output connect $net
-  }
-  lappend eco_touched $net
   set loads 0
-  foreach source $sources {
-    foreach iterm [$source getITerms] {
+  foreach inst [$block getInsts] {
+    if {![regexp "u_revision/g_bit\\\[$bit\\\]\\.$from" [string map {\\ ""} [$inst getName]]]} { continue }
+    foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
       foreach load [[$iterm getNet] getITerms] {
         if {[$load isInputSignal]} {
-          eco_move_pin [$load getInst] [[$load getMTerm] getName] $net
+          lappend moves [list $load [expr {($revision >> $bit) & 1}] $bit]
           incr loads
         }
       }
@@ -139,11 +129,39 @@ for {set bit 0} {$bit < 8} {incr bit} {
   if {$loads == 0} {
     smu_fail "eco: revision bit $bit has no load on its $from cells"
   }
-  eco_note [format "eco: revision bit %d, %d loads from %d %s cells to %s" $bit $loads [llength $sources] $from \
-    [$target getName]]
+}
+foreach move $moves {
+  lassign $move load value bit
+  lassign [smu_inst_center [$load getInst]] lx ly
+  set tie ""
+  set tie_distance 1e9
+  foreach inst [dict get $ties $value] {
+    lassign [smu_inst_center $inst] tx ty
+    set distance [expr {abs($tx - $lx) + abs($ty - $ly)}]
+    if {$distance < $tie_distance} {
+      set tie $inst
+      set tie_distance $distance
+    }
+  }
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [smu_new_net eco_b_revision_$bit]
+    $output connect $net
+  }
+  eco_move_pin [$load getInst] [[$load getMTerm] getName] $net
+  eco_note [format "eco: revision bit %d, %s/%s to %s (%d), %.1f um" $bit [[$load getInst] getName] \
+    [[$load getMTerm] getName] [$tie getName] $value $tie_distance]
 }
 
 eco_route $::env(REPORTS_DIR)/eco_top_drc.rpt
+
+# B database, for the flow's final report and GDS
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+eco_extract
 
 # Timing of the new logic
 if {$eco_is_routed} {
@@ -160,7 +178,4 @@ eco_slack "read data at the slow corner" \
 eco_slack "read data hold at the fast corner" \
   [find_timing_paths -corner fast -path_delay min -through [get_nets eco_b_read_next_b]]
 
-# B database, for the flow's final report and GDS
 close $eco_report
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -331,91 +331,6 @@ proc eco_release {held} {
   }
 }
 
-# M1 pads of the V1 vias on the touched nets' old wires, as {x y box}.
-# Where a via sits at the end of an M1 pin its pad reaches past the pin, so
-# dropping the via would change M1.
-proc eco_landings {nets} {
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set landings {}
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { continue }
-    odb::dbWirePathItr_begin $paths $wire
-    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
-      while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {![$shape isVia]} { continue }
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        if {[[$via getBottomLayer] getName] ne "M1"} { continue }
-        set point [odb::dbWirePathShape_point_get $path_shape]
-        foreach box [$via getBoxes] {
-          if {[[$box getTechLayer] getName] eq "M1" && [$box xMax] - [$box xMin] == [[$box getTechLayer] getWidth]} {
-            lappend landings [list [$point x] [$point y] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-          }
-        }
-      }
-    }
-  }
-  return $landings
-}
-
-# Each old pad goes back as an M1 rectangle on the net that now holds its
-# pin, so that the M1 mask stays the base's.
-proc eco_keep_landings {landings} {
-  set insts [lsort -unique [concat $::eco_used $::eco_moved $::eco_landing_insts]]
-  set iterms {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ni {POWER GROUND}} { lappend iterms $iterm }
-    }
-  }
-  set m1 [[ord::get_db_tech] findLayer M1]
-  set encoder [odb::dbWireEncoder]
-  set kept 0
-  set lost 0
-  foreach landing $landings {
-    lassign $landing x y box
-    set found ""
-    foreach iterm $iterms {
-      set bounds [$iterm getBBox]
-      if {$x < [$bounds xMin] || $x > [$bounds xMax] || $y < [$bounds yMin] || $y > [$bounds yMax]} { continue }
-      foreach geometry [$iterm getGeometries] {
-        set rect [lindex $geometry end]
-        if {[$rect xMin] <= $x && $x <= [$rect xMax] && [$rect yMin] <= $y && $y <= [$rect yMax]} {
-          set found $iterm
-          break
-        }
-      }
-      if {$found ne ""} { break }
-    }
-    if {$found eq "" || [$found getNet] eq "NULL"} {
-      incr lost
-      continue
-    }
-    set net [$found getNet]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      set wire [odb::dbWire_create $net]
-      odb::dbWireEncoder_begin $encoder $wire
-    } else {
-      odb::dbWireEncoder_append $encoder $wire
-    }
-    # A short M1 segment of the default width covers the pad exactly. A lone
-    # point with a rectangle would crash the extractor's wire ordering.
-    lassign $box x1 y1 x2 y2
-    set half [expr {($x2 - $x1) / 2}]
-    odb::dbWireEncoder_newPath $encoder $m1 ROUTED
-    odb::dbWireEncoder_addPoint $encoder [expr {$x + ($x1 + $x2) / 2}] [expr {$y + $y1 + $half}]
-    odb::dbWireEncoder_addPoint $encoder [expr {$x + ($x1 + $x2) / 2}] [expr {$y + $y2 - $half}]
-    odb::dbWireEncoder_end $encoder
-    incr kept
-  }
-  eco_note "eco: $kept M1 pads of old V1 vias kept, $lost left out for want of a pin on a net"
-}
-
 # Parts of rectangle a outside rectangle b
 proc eco_rect_minus {a b} {
   lassign $a ax1 ay1 ax2 ay2
@@ -431,51 +346,147 @@ proc eco_rect_minus {a b} {
   return $parts
 }
 
-# M1 that the new V1 vias add: the parts of their pads outside the M1 of
-# their net's pins and outside the old pads, as {net rect}
-proc eco_new_m1 {nets landings} {
-  set old_pads [lmap landing $landings {
-    lassign $landing x y box
-    lassign $box x1 y1 x2 y2
-    list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
-  }]
+proc eco_covered {box rects} {
+  set rest [list $box]
+  foreach rect $rects {
+    set rest [concat {*}[lmap part $rest { eco_rect_minus $part $rect }]]
+    if {[llength $rest] == 0} { return 1 }
+  }
+  return 0
+}
+
+proc eco_pin_m1 {iterm} {
+  set rects {}
+  foreach geometry [$iterm getGeometries] {
+    if {[[lindex $geometry 0] getName] ne "M1"} { continue }
+    set rect [lindex $geometry end]
+    lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+  return $rects
+}
+
+# V1 vias of a wire, as {x y pad} with the via's M1 pad
+proc eco_v1_vias {wire} {
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
-  set found {}
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { continue }
-    set cover $old_pads
-    foreach iterm [$net getITerms] {
-      foreach geometry [$iterm getGeometries] {
-        if {[[lindex $geometry 0] getName] ne "M1"} { continue }
-        set rect [lindex $geometry end]
-        lappend cover [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-      }
-    }
-    odb::dbWirePathItr_begin $paths $wire
-    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
-      while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {![$shape isVia]} { continue }
-        set via [$shape getTechVia]
-        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} { continue }
-        set point [odb::dbWirePathShape_point_get $path_shape]
-        foreach box [$via getBoxes] {
-          if {[[$box getTechLayer] getName] ne "M1"} { continue }
-          set rest [list [list [expr {[$point x] + [$box xMin]}] [expr {[$point y] + [$box yMin]}] \
-            [expr {[$point x] + [$box xMax]}] [expr {[$point y] + [$box yMax]}]]]
-          foreach covering $cover {
-            set rest [concat {*}[lmap part $rest { eco_rect_minus $part $covering }]]
-            if {[llength $rest] == 0} { break }
-          }
-          foreach part $rest { lappend found [list $net $part] }
-        }
+  set vias {}
+  odb::dbWirePathItr_begin $paths $wire
+  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+    while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} { continue }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      if {[[$via getBottomLayer] getName] ne "M1"} { continue }
+      set point [odb::dbWirePathShape_point_get $path_shape]
+      set x [$point x]
+      set y [$point y]
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M1"} { continue }
+        lappend vias [list $x $y [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
       }
     }
   }
-  return $found
+  return $vias
+}
+
+# Instance pins of the nets to route, as {iterm rects}
+proc eco_route_pins {nets} {
+  set pins {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} { continue }
+      set rects [eco_pin_m1 $iterm]
+      if {[llength $rects]} { lappend pins [list $iterm $rects] }
+    }
+  }
+  return $pins
+}
+
+# Old V1 vias of the nets to route whose M1 pad reaches past the pin, as
+# {iterm x y pad}. The base router often lands at the end of a pin bar, and
+# the pad then sticks out by half its height. Unless a via comes back at the
+# same place, on whatever net now holds the pin, M1 changes there.
+proc eco_landings {nets pins} {
+  set landings {}
+  set total 0
+  set lost 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    foreach via [eco_v1_vias $wire] {
+      lassign $via x y pad
+      incr total
+      set found ""
+      foreach item $pins {
+        lassign $item iterm rects
+        foreach rect $rects {
+          lassign $rect x1 y1 x2 y2
+          if {$x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
+            set found $item
+            break
+          }
+        }
+        if {$found ne ""} { break }
+      }
+      if {$found eq ""} {
+        incr lost
+        eco_note [format "eco:   old V1 via of %s at %.3f %.3f lands on no pin that is routed again" \
+          [$net getName] [smu_um $x] [smu_um $y]]
+        continue
+      }
+      lassign $found iterm rects
+      if {![eco_covered $pad $rects]} {
+        lappend landings [list $iterm $x $y $pad]
+      }
+    }
+  }
+  eco_note "eco: $total old V1 vias on the nets to route, [llength $landings] of them past their pin, $lost on no routed pin"
+  return $landings
+}
+
+# M1 that the route changed: new V1 pads outside the pins of their net, and
+# old landings that did not come back
+proc eco_m1_changes {nets landings} {
+  set old [dict create]
+  foreach landing $landings {
+    lassign $landing iterm x y pad
+    dict set old [list $x $y $pad] $iterm
+  }
+  set changes {}
+  set back [dict create]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set rects {}
+    foreach iterm [$net getITerms] { lappend rects {*}[eco_pin_m1 $iterm] }
+    foreach via [eco_v1_vias $wire] {
+      if {[dict exists $old $via]} {
+        dict set back $via 1
+        continue
+      }
+      lassign $via x y pad
+      if {![eco_covered $pad $rects]} {
+        lappend changes [list [$net getName] "new V1 pad past its pin" $pad]
+      }
+    }
+  }
+  dict for {via iterm} $old {
+    if {![dict exists $back $via]} {
+      lassign $via x y pad
+      lappend changes [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" "old landing gone" $pad]
+    }
+  }
+  eco_note "eco: [dict size $back] of [dict size $old] old landings came back, [llength $changes] M1 changes"
+  foreach change $changes {
+    lassign $change name kind pad
+    lassign $pad x1 y1 x2 y2
+    eco_note [format "eco:   %s, %s, M1 %.3f %.3f to %.3f %.3f" $name $kind \
+      [smu_um $x1] [smu_um $y1] [smu_um $x2] [smu_um $y2]]
+  }
+  return [llength $changes]
 }
 
 # Signal nets named in a detailed-route violation report
@@ -506,17 +517,19 @@ proc eco_route {drc_report} {
   foreach net [[smu_block] getNets] {
     if {[string match eco_b_* [$net getName]]} { lappend new_nets $net }
   }
-  set reroute [lsort -unique [concat $::eco_touched $new_nets]]
+  # by name, since the handles' order follows memory addresses
+  set reroute [lmap item [lsort -unique -index 0 [lmap net [concat $::eco_touched $new_nets] {
+    list [$net getName] $net
+  }]] { lindex $item 1 }]
   eco_note "eco: [llength $::eco_used] spares used, [llength $reroute] nets to route, [llength $new_nets] of them new"
   if {!$::eco_is_routed} {
     eco_note "eco: the start database has no routing; timing from placement"
     estimate_parasitics -placement
     return
   }
-  set landings [eco_landings $reroute]
-  set ::eco_landing_insts {}
+  set pins [eco_route_pins $reroute]
+  set landings [eco_landings $reroute $pins]
   foreach net $reroute {
-    foreach iterm [$net getITerms] { lappend ::eco_landing_insts [$iterm getInst] }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -530,10 +543,9 @@ proc eco_route {drc_report} {
     return
   }
 
-  # New V1 vias should lie wholly inside their M1 pins, because the respin
-  # keeps the M1 mask. The router still lands some at the end of a pin bar,
-  # and those are listed. Ten passes are enough where the route converges at
-  # all; a violation against a held net stays however long it runs.
+  # The router still lands some new vias with their pad past the end of a
+  # pin bar, and the old landings past their pins do not come back. Both are
+  # listed. Ten passes are enough where the route converges at all.
   set held [eco_hold $reroute]
   set route_args {}
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
@@ -546,20 +558,37 @@ proc eco_route {drc_report} {
   if {[llength $left]} {
     eco_note "eco: violations left on [join [lmap net $left { $net getName }] {, }]"
   }
-  set found [eco_new_m1 $reroute $landings]
-  eco_note "eco: [llength $found] new V1 pads reach past the M1 of their pins"
-  foreach item $found {
-    lassign [lindex $item 1] x1 y1 x2 y2
-    eco_note [format "eco:   %s, M1 from %.3f %.3f to %.3f %.3f" [[lindex $item 0] getName] \
-      [smu_um $x1] [smu_um $y1] [smu_um $x2] [smu_um $y2]]
-  }
-  eco_keep_landings $landings
-
+  eco_m1_changes $reroute $landings
   if {![design_is_routed]} {
     smu_fail "eco: nets left unrouted"
   }
+}
+
+# Extraction orders every wire again (odb's orderWires), which drops the
+# router's patches (RECT) and rewrites the held nets, so it runs only after
+# the database is written.
+proc eco_extract {} {
+  if {!$::eco_is_routed} { return }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+# A net that must cross far gets a spare buffer every step um on the
+# straight line from its driver to the far end.
+proc eco_repeat {name net to step} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  lassign [smu_inst_center $driver] x1 y1
+  lassign $to x2 y2
+  set count [expr {int(ceil((abs($x2 - $x1) + abs($y2 - $y1)) / $step)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set point [list [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}]]
+    set net [eco_gate BUF ${name}_r$index [list $net] $point]
+  }
+  return $net
 }
 
 proc eco_slack {label paths} {
