@@ -14,6 +14,21 @@ smu_engine,setup_slack_ns,0.027142
 smu_engine,synth_cells,33252
 smu_engine,timed_endpoints,19080
 smu_engine,wire_length_um,161998
+smu_engine-b,bench_row_cycles,2049
+smu_engine-b,bench_row_cycles_256,129
+smu_engine-b,bench_row_cycles_32,59
+smu_engine-b,cell_area_um2,5241.36
+smu_engine-b,core_area_um2,12578.5
+smu_engine-b,die_area_um2,13078.3
+smu_engine-b,excepted_endpoints,0
+smu_engine-b,exceptions,2
+smu_engine-b,hold_slack_ns,0.007968
+smu_engine-b,period_ns,0.909
+smu_engine-b,power_mw,64.9105
+smu_engine-b,setup_slack_ns,0.02714
+smu_engine-b,synth_cells,32999
+smu_engine-b,timed_endpoints,19084
+smu_engine-b,wire_length_um,162579
 smu_top,bench_row_cycles,2049
 smu_top,bench_row_cycles_256,129
 smu_top,bench_row_cycles_32,59
