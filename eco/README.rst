@@ -175,6 +175,9 @@ empty slot, and set it from a row's first beat.
    * - ``make eco-untouched-selftest``
      - the check must fail on a copy of the B engine's DEF in which one such
        net's first point is moved by a database unit
+   * - ``make eco-corners``
+     - no net that the ECO routed may have a corner closer than 20 nm to
+       other metal on M2 or M3 (``eco/corner_check.tcl``, see below)
 
 ``ECO=`` moves the whole ECO folder. The base databases are those of
 ``FLOW_smu_engine`` and ``FLOW_smu_top``. Each script finds its registers,
@@ -204,6 +207,40 @@ base's text for it. Two things in the router force the detour through the
 pins. It stops with DRT-0218 on the guides of a special net, and it crashes
 while writing the access points of an instance pin on a special net. A port
 left without a net crashes it as well, so the ports stay on their held nets.
+
+Corner spacing
+--------------
+
+M2 and M3 carry a rule of 20 nm between convex corners whose edges do not
+face each other (``M2.S.6`` and ``M3.S.6`` of the deck). Two line ends on
+neighbouring tracks are 18 nm apart, so they break it unless they overlap
+along the track or end at least 8.7 nm apart. The detailed router keeps
+the rule between the nets it routes, but it flags none against the held
+special wiring. On E14 the first route of the ECO left no router violation
+and nine such corners, each at 18.1 or 18.2 nm.
+
+After the route, ``eco_corners`` in ``eco/spare_eco.tcl`` measures every M2
+and M3 shape of the routed nets (wires, via pads, patches and pins) against
+all other metal of the block, power included, but not against obstructions
+inside cells and macros. A pair counts when the two
+shapes overlap in neither direction and lie closer than 20 nm, and both
+corners are convex corners of their own net's metal. The pairs go to
+``eco_engine_corners.txt`` (``eco_top_corners.txt`` at the top) in the
+reports folder. ``eco/corner_route.tcl`` then routes only the nets named
+there again, with every other net held, and puts a blockage over the 20 by
+20 nm square beyond the other net's corner on that layer. The blockage also
+shuts that piece of the neighbouring track to wires that would pass the
+corner legally, which costs little for a handful of nets. Blockages of the
+earlier passes stay, the database is written without them, and the check
+runs again. The Makefile repeats this up to pass 5.
+
+Each pass runs in a process of its own. A second ``detailed_route`` in the
+same session ignores blockages created after the first one (on E14 it put
+the same wires back through them), and it still routes nets of its first
+call that were held since. On E14 such a second pass started from 991
+violations and stayed above 900. In a smaller trial most of the second
+call's violations lay on nets that it had routed first and that were held
+for the second.
 
 The database is written before the script extracts parasitics for its own
 timing report. Extraction orders every wire of the block again (odb's
@@ -437,12 +474,71 @@ threads, ``make eco-top`` with two):
        net (``u_regs/u_port/_079_``) and a held clock leaf. ``frozen`` reads
        61 changes on M1. Timing, ``drc`` and the rest were not run.
 
+With the corner passes, the engine's ECO was run again on E14 (``make
+eco-engine`` on four threads, 17.1 minutes in all with synthesis, the final
+report and the GDS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - nets routed
+     - blockages
+     - detailed routing
+     - router violations by iteration
+     - corner spacings after it
+   * - 1
+     - 98
+     - 0
+     - 5.2 min
+     - 84, 12, 17, 0
+     - 9 (5 on M2, 4 on M3), the nine of sign-off
+   * - 2
+     - 8
+     - 9
+     - 1.7 min
+     - 54, 6, 10, 0
+     - 1 (``eco_b_c2`` against ``u_requant/_0121_`` on M3, one track
+       from its first place)
+   * - 3
+     - 1
+     - 10
+     - 0.4 min
+     - 1, 0
+     - 0
+
+Each check takes about 20 seconds. Pass 1 found the same nine corners on
+two runs. The script's path slacks (scale stage +191.9 ps, NaN flag
++548.1 ps, ``spare_out`` +250.6 ps at SS) and its list of M1 changes are
+taken after pass 1, before the nine nets were routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``eco/corner_check.tcl`` on the earlier B database of E14, with the
+       same 98 nets
+     - fails with the nine corners of sign-off, at the same places
+   * - ``eco/untouched_nets.py``, engine
+     - pass: 38,445 nets routed exactly as in the base, 47 with other pins,
+       52 new
+   * - ``make eco-corners``
+     - the engine passes (98 nets). The top was not run.
+   * - B sign-off of the engine, ``--only
+       routing,drc,lvs,slack,electrical,frozen``
+     - ``routing`` has no violation left (no open, no short, 0 corner
+       spacings) and ``drc`` none on its 36 windows, and both fail only on
+       their pending rows. ``slack`` passes (36 of 36, setup +27.1 ps at SS,
+       hold +8.0 ps at FF), as do ``lvs`` and ``electrical``. ``frozen``
+       reads 98 changes on M1, as before.
+
 Still open: M1. The old landings past their pins that do not come back and
 the new pads past their pins keep ``frozen`` and the XOR on M1 from passing
 at both levels. The E14 trial with V1 obstructions in copies of the touched
 masters came closest (38 changes) but left M2 shorts against held nets. The
-router's own check does not see the corner spacings that sign-off reads
-between rerouted and held nets (9 on E14, 1 on T12).
+corner passes have not been run on the top, where T12's ECO had one corner
+spacing.
 
 Before the routed runs, neither database was routed, so ``frozen`` had no
 wiring to compare. On the placed top the OR of the flags takes 701 ps from the farthest engine's pin to

@@ -137,7 +137,7 @@ $port disconnect
 odb::dbNet_destroy $port_net
 $port connect [eco_gate BUF spare_out [list $flag] [eco_pin_center $port]]
 
-eco_route $::env(REPORTS_DIR)/eco_engine_drc.rpt
+eco_route $::env(REPORTS_DIR)/eco_engine
 
 # B database, for the flow's final report and GDS
 set global_only [expr {[info exists ::env(SMU_ECO_GLOBAL_ONLY)] && $::env(SMU_ECO_GLOBAL_ONLY)}]

@@ -156,7 +156,7 @@ foreach move $moves {
     [[$load getMTerm] getName] [$tie getName] $value $tie_distance]
 }
 
-eco_route $::env(REPORTS_DIR)/eco_top_drc.rpt
+eco_route $::env(REPORTS_DIR)/eco_top
 
 # B database, for the flow's final report and GDS
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -507,12 +507,202 @@ proc eco_drc_nets {report} {
   return [lsort -unique $nets]
 }
 
+proc eco_drc_count {report} {
+  set channel [open $report r]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Corner spacing of the deck (M2.S.6, M3.S.6)
+set ::eco_corner_layers {M2 M3}
+set ::eco_corner_um 0.020
+
+# Metal of a net on some layers, as {layer x1 y1 x2 y2}: wire segments, via
+# pads, patches, special wiring and pins
+proc eco_net_rects {net layers} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+      while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          lappend rects {*}[eco_via_rects $via [$point x] [$point y] $layers]
+        } elseif {[[$shape getTechLayer] getName] in $layers} {
+          lappend rects [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach patch [eco_wire_patches $wire] {
+      lassign $patch layer x1 y1 x2 y2
+      if {[$layer getName] in $layers} { lappend rects [list [$layer getName] $x1 $y1 $x2 $y2] }
+    }
+  }
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        lappend rects {*}[eco_via_rects $via {*}[$box getViaXY] $layers]
+      } elseif {[[$box getTechLayer] getName] in $layers} {
+        lappend rects [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] in $layers} {
+        lappend rects [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] in $layers} {
+          lappend rects [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $rects
+}
+
+proc eco_via_rects {via x y layers} {
+  set rects {}
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {[$layer getName] ni $layers} { continue }
+    lappend rects [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+  }
+  return $rects
+}
+
+# Whether the corner x y of a net's metal is convex and open towards ux uy:
+# no rect of the net fills the unit square beside the corner on the far side
+# or on either flank.
+proc eco_open_corner {rects x y ux uy} {
+  foreach {sx sy} [list $ux $uy $ux [expr {-$uy}] [expr {-$ux}] $uy] {
+    set qx [expr {$sx > 0 ? $x : $x - 1}]
+    set qy [expr {$sy > 0 ? $y : $y - 1}]
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if {$x1 <= $qx && $x2 >= $qx + 1 && $y1 <= $qy && $y2 >= $qy + 1} { return 0 }
+    }
+  }
+  return 1
+}
+
+# Corner-to-corner spacings of the nets against any other metal, as {layer
+# net other x y distance corner other_corner direction}. The point x y (um)
+# lies between the corners, and the direction points from the net's corner
+# to the other's. The rule holds between convex corners whose edges do not
+# face each other.
+proc eco_corners {nets} {
+  set layers $::eco_corner_layers
+  set spacing [expr {round($::eco_corner_um * [smu_dbu])}]
+  set cell [expr {[smu_dbu] / 2}]
+  set ::eco_decoder [odb::dbWireDecoder]
+  array set bucket {}
+  array set rects_of {}
+  set shapes {}
+  set mine [dict create]
+  foreach net $nets {
+    dict set mine $net 1
+    foreach rect [eco_net_rects $net $layers] {
+      lassign $rect layer x1 y1 x2 y2
+      lappend rects_of($net,$layer) [lrange $rect 1 end]
+      set id [llength $shapes]
+      lappend shapes [list $net {*}$rect]
+      for {set ix [expr {($x1 - $spacing) / $cell}]} {$ix <= ($x2 + $spacing) / $cell} {incr ix} {
+        for {set iy [expr {($y1 - $spacing) / $cell}]} {$iy <= ($y2 + $spacing) / $cell} {incr iy} {
+          lappend bucket($layer,$ix,$iy) $id
+        }
+      }
+    }
+  }
+
+  set found [dict create]
+  foreach other [[smu_block] getNets] {
+    set other_rects [eco_net_rects $other $layers]
+    if {[llength $other_rects] == 0} { continue }
+    array unset own
+    foreach rect $other_rects {
+      lappend own([lindex $rect 0]) [lrange $rect 1 end]
+    }
+    foreach rect $other_rects {
+      lassign $rect layer bx1 by1 bx2 by2
+      set seen [dict create]
+      for {set ix [expr {$bx1 / $cell}]} {$ix <= $bx2 / $cell} {incr ix} {
+        for {set iy [expr {$by1 / $cell}]} {$iy <= $by2 / $cell} {incr iy} {
+          if {![info exists bucket($layer,$ix,$iy)]} { continue }
+          foreach id $bucket($layer,$ix,$iy) { dict set seen $id 1 }
+        }
+      }
+      foreach id [dict keys $seen] {
+        lassign [lindex $shapes $id] net - ax1 ay1 ax2 ay2
+        if {$net eq $other} { continue }
+        set dx [expr {max($bx1 - $ax2, $ax1 - $bx2)}]
+        set dy [expr {max($by1 - $ay2, $ay1 - $by2)}]
+        if {$dx < 0 || $dy < 0 || $dx * $dx + $dy * $dy >= $spacing * $spacing} { continue }
+        set ux [expr {$bx1 >= $ax2 ? 1 : -1}]
+        set uy [expr {$by1 >= $ay2 ? 1 : -1}]
+        set x [expr {$ux > 0 ? $ax2 : $ax1}]
+        set y [expr {$uy > 0 ? $ay2 : $ay1}]
+        set other_x [expr {$ux > 0 ? $bx1 : $bx2}]
+        set other_y [expr {$uy > 0 ? $by1 : $by2}]
+        if {![eco_open_corner $rects_of($net,$layer) $x $y $ux $uy]} { continue }
+        if {![eco_open_corner $own($layer) $other_x $other_y [expr {-$ux}] [expr {-$uy}]]} { continue }
+        # a pair of two ECO nets is found from both sides
+        set names [list [$net getName] [$other getName]]
+        if {[dict exists $mine $other] && [string compare {*}$names] > 0} {
+          set names [lreverse $names]
+          lassign [list $other_x $other_y $x $y [expr {-$ux}] [expr {-$uy}]] x y other_x other_y ux uy
+        }
+        dict set found [list $layer {*}$names $x $y $other_x $other_y $ux $uy] \
+          [expr {sqrt($dx * $dx + $dy * $dy) / [smu_dbu]}]
+      }
+    }
+  }
+
+  set corners {}
+  dict for {key distance} $found {
+    lassign $key layer name other_name x y other_x other_y ux uy
+    lappend corners [list $layer $name $other_name [smu_um [expr {($x + $other_x) / 2.0}]] \
+      [smu_um [expr {($y + $other_y) / 2.0}]] $distance $x $y $other_x $other_y $ux $uy]
+  }
+  return [lsort -index 1 [lsort -real -index 3 [lsort -real -index 4 $corners]]]
+}
+
+# A blockage over the rule's reach beyond the other net's corner, towards
+# the net that is routed again. It also keeps out wires that would pass the
+# corner legally, which costs little for a few nets.
+proc eco_corner_blockage {corner} {
+  lassign $corner layer - - - - - - - other_x other_y ux uy
+  set reach [expr {round($::eco_corner_um * [smu_dbu])}]
+  set x [expr {$other_x - $ux * $reach}]
+  set y [expr {$other_y - $uy * $reach}]
+  return [odb::dbObstruction_create [smu_block] [[ord::get_db_tech] findLayer $layer] \
+    [expr {min($x, $other_x)}] [expr {min($y, $other_y)}] [expr {max($x, $other_x)}] [expr {max($y, $other_y)}]]
+}
+
 # The global router's listener starts before the edits, and every touched
 # net loses its wires before the incremental global route. A plain detailed
 # route after that works on the whole block and moves untouched nets (on E12
 # it did not converge), so everything else is held while the touched nets
 # are routed.
-proc eco_route {drc_report} {
+proc eco_route {stem} {
   set new_nets {}
   foreach net [[smu_block] getNets] {
     if {[string match eco_b_* [$net getName]]} { lappend new_nets $net }
@@ -522,6 +712,10 @@ proc eco_route {drc_report} {
     list [$net getName] $net
   }]] { lindex $item 1 }]
   eco_note "eco: [llength $::eco_used] spares used, [llength $reroute] nets to route, [llength $new_nets] of them new"
+  set channel [open ${stem}_nets.txt w]
+  foreach net $reroute { puts $channel [$net getName] }
+  close $channel
+  file delete ${stem}_corners.txt ${stem}_blocked.txt
   if {!$::eco_is_routed} {
     eco_note "eco: the start database has no routing; timing from placement"
     estimate_parasitics -placement
@@ -545,23 +739,62 @@ proc eco_route {drc_report} {
 
   # The router still lands some new vias with their pad past the end of a
   # pin bar, and the old landings past their pins do not come back. Both are
-  # listed. Ten passes are enough where the route converges at all.
-  set held [eco_hold $reroute]
-  set route_args {}
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  set start [clock seconds]
-  detailed_route -output_drc $drc_report -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
-    -droute_end_iter 10 {*}$route_args -verbose 1
-  eco_note [format "eco: detailed routing took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
-  eco_release $held
-  set left [eco_drc_nets $drc_report]
-  if {[llength $left]} {
-    eco_note "eco: violations left on [join [lmap net $left { $net getName }] {, }]"
-  }
+  # listed.
+  eco_detail $reroute ${stem}_drc.rpt 1
   eco_m1_changes $reroute $landings
   if {![design_is_routed]} {
     smu_fail "eco: nets left unrouted"
   }
+
+  # The router flags no corner spacing against the held wiring, so corners
+  # are measured here, and eco/corner_route.tcl routes the nets at fault
+  # again in a process of its own.
+  eco_corner_list $reroute ${stem}_corners.txt
+}
+
+# Route the nets with every other net held. Ten iterations are enough where
+# the route converges at all; a caller with more nets can set
+# ::eco_route_iterations.
+proc eco_detail {nets report pass} {
+  set held [eco_hold $nets]
+  set route_args {}
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  set iterations 10
+  if {[info exists ::eco_route_iterations]} { set iterations $::eco_route_iterations }
+  set start [clock seconds]
+  detailed_route -output_drc $report -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+    -droute_end_iter $iterations {*}$route_args -verbose 1
+  set minutes [expr {([clock seconds] - $start) / 60.0}]
+  eco_release $held
+  eco_note [format "eco: pass %d routed %d nets in %.1f min, %d router violations left" \
+    $pass [llength $nets] $minutes [eco_drc_count $report]]
+  set left [eco_drc_nets $report]
+  if {[llength $left]} {
+    eco_note "eco: violations left on [join [lmap net $left { $net getName }] {, }]"
+  }
+}
+
+# Corner spacings of the routed nets, noted and written one a line for the
+# next pass
+proc eco_corner_list {nets file} {
+  set corners [eco_corners $nets]
+  eco_note "eco: [llength $corners] corner spacings on [join $::eco_corner_layers { and }]"
+  set channel [open $file w]
+  foreach corner $corners {
+    lassign $corner layer name other x y distance
+    eco_note [format "eco:   %s, %s and %s at %.3f %.3f um, %.1f nm" $layer $name $other $x $y [expr {$distance * 1000}]]
+    puts $channel $corner
+  }
+  close $channel
+  return $corners
+}
+
+proc eco_read_lines {file} {
+  if {![file exists $file]} { return {} }
+  set channel [open $file r]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  return [lsearch -all -inline -not -exact $lines ""]
 }
 
 # Extraction orders every wire again (odb's orderWires), which drops the
