@@ -50,11 +50,12 @@ ABSTRACT_SOURCE ?= 6_final
 ENGINE_ABSTRACT := $(FLOW_smu_engine)/abstract/$(ABSTRACT_SOURCE)
 smu_top_synth_in = $(TOP_RTL) flow/sdc/smu_top.sdc flow/smu_top/config.mk \
                    $(wildcard $(ENGINE_ABSTRACT)/smu_engine*)
-smu_top_floorplan_in := flow/smu_top/layout.mk $(wildcard flow/smu_top/*.tcl) $(FLOORPLAN_TCL)
-smu_top_place_in := $(PLACE_TCL)
+smu_top_floorplan_in := flow/smu_top/layout.mk flow/smu_top/floorplan.tcl flow/smu_top/io.tcl flow/smu_top/pdn.tcl \
+                        $(FLOORPLAN_TCL)
+smu_top_place_in := $(PLACE_TCL) flow/smu_top/pre_resize.tcl
 smu_top_cts_in := $(CTS_TCL) $(wildcard flow/smu_top/cts/*.tcl)
 smu_top_route_in := flow/common/hold_mend.tcl flow/common/gate_balance.tcl flow/common/balance_route.tcl \
-                    $(wildcard flow/smu_top/cts/*.tcl) $(wildcard flow/smu_top/route/*.tcl)
+                    flow/smu_top/pre_global_route.tcl flow/smu_top/post_global_route.tcl $(wildcard flow/smu_top/cts/*.tcl)
 smu_top_final_in :=
 
 # ORFS targets of each stage
@@ -117,7 +118,42 @@ top-place: top-floorplan smu_top-place
 	$(MAKE) --no-print-directory place-report LEVEL=smu_top
 top-cts: top-place smu_top-cts
 top-route: top-cts smu_top-route
-top: top-route smu_top-final
+top: top-route smu_top-fix
+
+# Last fixes on the routed top
+# flow/smu_top/fix.tcl mends the few misses left on the routed parasitics
+# and routes only the nets it changed, then the final report and GDS are
+# written again. The final stage's own database is kept as routed.odb, so
+# that the fixes always start from it.
+smu_top_fix_in := flow/smu_top/fix.tcl eco/spare_eco.tcl eco/corner_route.tcl
+smu_top_hash_fix = $(call hash,$(smu_top_fix_in),fix $(smu_top_hash_final) $(smu_top_fix_in))
+FIX_RESULTS = $(call ORFS_RESULTS,smu_top)
+FIX_REPORTS = $(FLOW_smu_top)/orfs/reports/asap7/smu_top/base
+.PHONY: smu_top-fix
+smu_top-fix: smu_top-final
+	@stamp=$(FLOW_smu_top)/smu_top/stamps/fix; want=$(smu_top_hash_fix); \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$want" ]; then \
+	  echo "smu_top fix: up to date"; \
+	else \
+	  echo "smu_top fix: running"; \
+	  final=$$(cat $(FLOW_smu_top)/smu_top/stamps/final); \
+	  if [ ! -f $(FIX_RESULTS)/routed.stamp ] || [ "$$(cat $(FIX_RESULTS)/routed.stamp)" != "$$final" ]; then \
+	    for kind in odb sdc spef gds; do cp $(FIX_RESULTS)/6_final.$$kind $(FIX_RESULTS)/routed.$$kind || exit 1; done; \
+	    echo "$$final" > $(FIX_RESULTS)/routed.stamp; \
+	  fi; \
+	  rm -f $(FIX_REPORTS)/eco_fix_top_corners.txt $(FIX_REPORTS)/eco_fix_top_blocked.txt; \
+	  $(call orfs,smu_top) SMU_FIX_START=routed run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix.tcl RUN_LOG_NAME_STEM=fix_top || exit 1; \
+	  for pass in 2 3 4 5; do \
+	    test -s $(FIX_REPORTS)/eco_fix_top_corners.txt || break; \
+	    $(call orfs,smu_top) SMU_ECO_LEVEL=fix_top SMU_ECO_PASS=$$pass \
+	      run RUN_SCRIPT=$(ROOT)/eco/corner_route.tcl RUN_LOG_NAME_STEM=fix_top_pass$$pass || exit 1; \
+	  done; \
+	  $(call orfs,smu_top) do-6_report || exit 1; \
+	  cp $(FIX_RESULTS)/6_1_fill.sdc $(FIX_RESULTS)/6_final.sdc; \
+	  $(call orfs,smu_top) do-gds || exit 1; \
+	  grep "^fix:\|^eco:" $(FIX_REPORTS)/eco_fix_top.txt; \
+	  echo "$$want" > $$stamp; \
+	fi
 
 # Engine abstract for the top
 # One corner a session: with both loaded, the fast view gets the slow
@@ -229,8 +265,10 @@ signoff:
 	exit $$failed
 
 .PHONY: signoff-run reset-xcheck
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff-run:
-	signoff run signoff/$(LEVEL_CONFIG).toml -j $(NUM_CORES) --out $(SIGNOFF_OUT)/$(LEVEL_CONFIG) \
+	signoff run signoff/$(LEVEL_CONFIG).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(LEVEL_CONFIG) \
 	  2>&1 | tee $(SIGNOFF_OUT)/$(LEVEL_CONFIG).log
 
 reset-xcheck:
@@ -374,7 +412,7 @@ ECO_TOP_RTL = $(shell tclsh flow/common/rtl_files.tcl $(ECO_SOURCES)/rtl smu_top
 ECO_ENGINE_VIEWS := $(ECO)/abstract/smu_engine
 eco_orfs = $(call orfs,$(1)) WORK_HOME=$(ECO)/orfs FLOW_VARIANT=b_step
 
-.PHONY: eco-sources eco-engine eco-top eco-xor eco-xor-selftest eco-untouched eco-untouched-selftest
+.PHONY: eco-sources eco-engine eco-top eco-xor eco-xor-selftest eco-untouched eco-untouched-selftest eco-corners
 eco-sources:
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
@@ -382,6 +420,17 @@ eco-sources:
 	rm -rf $(ECO_SOURCES)/tests/cases
 	patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < eco/b_step.patch
 	python3 $(ECO_SOURCES)/tests/gen_cases.py
+
+# The detailed router does not check corner spacing against held wiring, so
+# while the ECO's nets keep some, those nets are routed again with blockages
+# at the corners, up to pass 5. Every pass runs in a new process, because a
+# second route in one session ignores new blockages and still routes nets of
+# its first call that were held since.
+eco_corner_passes = for pass in 2 3 4 5; do \
+    test -s $(ECO)/orfs/reports/asap7/$(1)/b_step/eco_$(2)_corners.txt || break; \
+    $(call eco_orfs,$(1)) $(3) SMU_ECO_LEVEL=$(2) SMU_ECO_PASS=$$pass \
+      run RUN_SCRIPT=$(ROOT)/eco/corner_route.tcl RUN_LOG_NAME_STEM=eco_$(2)_pass$$pass || exit 1; \
+  done
 
 # The patched RTL is synthesized for the equivalence proof, then the ECO
 # runs on a copy of the routed base database.
@@ -391,6 +440,7 @@ eco-engine: eco-sources
 	cp $(call ORFS_RESULTS,smu_engine)/6_final.odb $(call ECO_RESULTS,smu_engine)/base.odb
 	cp $(call ORFS_RESULTS,smu_engine)/6_final.sdc $(call ECO_RESULTS,smu_engine)/base.sdc
 	$(call eco_orfs,smu_engine) SMU_ECO_START=base run RUN_SCRIPT=$(ROOT)/eco/smu_engine_b.tcl RUN_LOG_NAME_STEM=eco_engine
+	$(call eco_corner_passes,smu_engine,engine)
 	$(call eco_orfs,smu_engine) do-6_report
 	cp $(call ECO_RESULTS,smu_engine)/6_1_fill.sdc $(call ECO_RESULTS,smu_engine)/6_final.sdc
 	$(call eco_orfs,smu_engine) do-gds
@@ -414,6 +464,7 @@ eco-top: $(call ECO_RESULTS,smu_engine)/6_final.gds
 	cp $(call ORFS_RESULTS,smu_top)/6_final.sdc $(call ECO_RESULTS,smu_top)/base.sdc
 	$(call eco_orfs,smu_top) SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS) SMU_ECO_START=base \
 	  run RUN_SCRIPT=$(ROOT)/eco/smu_top_b.tcl RUN_LOG_NAME_STEM=eco_top
+	$(call eco_corner_passes,smu_top,top,SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS))
 	$(call eco_orfs,smu_top) SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS) do-6_report
 	cp $(call ECO_RESULTS,smu_top)/6_1_fill.sdc $(call ECO_RESULTS,smu_top)/6_final.sdc
 	$(call eco_orfs,smu_top) SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS) \
@@ -452,6 +503,19 @@ eco-untouched:
 	@status=0; \
 	$(call eco_untouched,smu_engine) || status=1; \
 	$(call eco_untouched,smu_top) || status=1; \
+	exit $$status
+
+# No net that the ECO routed may keep a corner within 20 nm of other metal on
+# M2 or M3, which the detailed router does not check against held wiring.
+eco_corners = SMU_ROOT=$(ROOT) SMU_COMMON_DIR=$(ROOT)/flow/common ECO_DB=$(call ECO_RESULTS,$(1))/6_final.odb \
+  ECO_NETS=$(ECO)/orfs/reports/asap7/$(1)/b_step/eco_$(2)_nets.txt openroad -no_splash -threads 1 -exit eco/corner_check.tcl \
+  > $(ECO)/$(1)_corners.log 2>&1
+eco-corners:
+	@status=0; \
+	$(call eco_corners,smu_engine,engine) || status=1; \
+	tail -1 $(ECO)/smu_engine_corners.log; \
+	$(call eco_corners,smu_top,top) || status=1; \
+	tail -1 $(ECO)/smu_top_corners.log; \
 	exit $$status
 
 # The check must fail on a copy of the B engine's DEF with one such net moved.

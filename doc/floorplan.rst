@@ -477,6 +477,26 @@ global routing. Before the flow's own global routing and its hold repair, a
 first global route is made, and the clock gates and early leaves are
 balanced again on its parasitics.
 
+The east strip is 6.5 um wide and about 300 um tall, and the tree builder
+reached all of its registers from the west strip through the middle channel.
+In T12 the writeback registers therefore arrived from 568 to 670 ps at SS,
+the ends of the strip latest. From T13 on, every ungated leaf buffer in the
+strip is driven from a branch of its own channel instead: a BUFx16f every
+60 um from the register tree's root to the east mouth of each of the three
+channels between the engines, with each leaf on the branch of its nearest
+channel. Each branch is padded at its head (BUFx4) to the mean arrival of
+the other registers, after the tree and again on the first global route.
+Gated leaves stay behind their gates. The register block's leaves in the
+south strip are handled the same way from T14 on. They had been clocked over
+engine 0 from the channel above it, and hang now on a repeated trunk that
+runs from the root down the west strip and along the south strip, each
+cluster of leaves (at most 40 um wide) on a padded branch of its own. A
+register that the tree builder hung straight on a branch above the leaves,
+more than 15 um from its driver, gets a leaf buffer of its own beside it. On
+the first global route a clock gate whose registers are still late by more
+than 30 ps moves up the tree, its clock pin onto the net above its driver,
+before the gate balance.
+
 In run T9 the engines' registers arrive 4 to 12 ps before the top's, whose
 mean is 0.64 ns at SS. Every top port that faces an engine is registered, so
 these paths see the engines' half-period budgets with that much skew.

@@ -1,3 +1,9 @@
+# Slew margin of the global route's repairs
+# The earlier stages repair to 40% below the slew limits. At 40% here,
+# repair_design stopped FastRoute with GRT-0228 (an edge usage of 65535) on
+# run T14; 20% routed.
+set ::env(SLEW_MARGIN) 20
+
 # Before global routing: the clock nets' non-default rules come off
 # FastRoute stopped in the repair after global routing with GRT-0228 (an edge
 # usage of 65535 near the clock port) on run T9, whose clock nets near the
@@ -24,4 +30,7 @@ source $::env(SMU_COMMON_DIR)/rc.tcl
 set_propagated_clock [all_clocks]
 global_route -congestion_iterations 30
 source $::env(SMU_COMMON_DIR)/balance_route.tcl
+source $::env(SMU_LEVEL_DIR)/cts/east_spine.tcl
+smu_east_spine_balance
+smu_gate_hoist
 source $::env(SMU_COMMON_DIR)/gate_balance.tcl

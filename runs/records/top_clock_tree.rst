@@ -185,3 +185,69 @@ second balance then overshot it by 323 ps and needed four rounds to come
 back. The trial was stopped and the code dropped. Balancing the port
 registers as one group at their leaves, late leaves included, is the next
 step; it has not been tried.
+
+Branches of their own for the east strip (T13)
+----------------------------------------------
+
+Reading T12's routed database at SS showed where the writeback spread came
+from. Every writeback register sat on an ungated leaf of the register tree,
+not behind the writeback gate, and every leaf in the east strip was fed from
+the west strip through the middle channel. Leaves at the strip's south end
+then ran another 100 um down the strip:
+
+.. code-block:: text
+
+   u_wb/wb_data[107] 568.2  clkbuf_leaf_200 (185,221) <- wire6485 (115,200) <- clkbuf_5_29 (38,214)
+   u_wb/wb_data[11]  668.6  clkbuf_leaf_222 (185,104) <- wire6480 (129,198) <- wire6481 (87,198)
+
+T13 takes every ungated leaf east of the engines off the tree after it is
+built and drives it from one of three repeated branches, one to the east
+mouth of each channel between the engines, each leaf on the branch of its
+nearest channel (``flow/smu_top/cts/east_spine.tcl``). Each branch is padded
+at its head to the other registers' mean, after the tree and again on the
+first global route. On that global route the three clock gates came out 67
+to 89 ps late, so a late gate now also moves up the tree before the gate
+balance; after both, the worst gate was 25 ps off.
+
+.. list-table:: Port registers on clk at SS, own timing sessions
+   :header-rows: 1
+
+   * - run and parasitics
+     - earliest (ps)
+     - latest (ps)
+     - mean (ps)
+   * - T12, routed (OpenRCX SPEF of the flow)
+     - 568.2
+     - 672.1
+     - 602.1
+   * - T13, after the tree (placement)
+     - 543.4
+     - 586.4
+     - 553.8
+   * - T13, global route
+     - 553.5
+     - 599.3
+     - 573.9
+
+T13's sign-off run passed the port-register skew. It was stopped before its
+end, because its routing and LVS checks failed on thousands of minimum-area
+and corner-spacing violations and three M2 shapes missing from the GDS: a
+hook after detailed routing that extracted parasitics for a timing report
+re-encoded every wire before the database was written, and dropped the
+router's patches, the same fault that the B stepping's ECO had. The hook was
+removed. Its timing figures are those of its own extraction:
+
+* setup -14.6 ps at SS on 8 endpoints (``u_drain/count[0]`` through the
+  distributor to ``u_drain/entry``), where the flow's repairs had no setup
+  margin;
+* hold -27.5 ps at FF on 22 endpoints, ``u_regs/sat_blocks`` in the south
+  strip, whose leaves were clocked over engine 0 through 210 um of wire that
+  read 109 ps at FF;
+* 113 ps of clock slew at TT on ``u_p2_ctrl/shared_blocks[11]``, which the
+  tree builder had hung on a BUFx8 62 um away;
+* slew up to 173 ps at SS on ``u_engine3/gb_data`` (limit 150), 96 um runs
+  of M3 from a BUFx10.
+
+T14 adds the south strip trunk and leaf buffers for registers hung above the
+leaves (``doc/floorplan.rst``), and sets the flow's setup margin to 20 ps and
+its slew margin to 40%.

@@ -1,0 +1,175 @@
+# Last timing fixes on the routed top
+# The routed top keeps a few misses that no earlier stage saw: in T14, hold
+# at FF by 4.7 ps on two scan inputs, setup at SS by 4.8 ps on one path in
+# u_shared, and slew on seven pins (u_engine3's gb_data inputs at 175 ps
+# against the view's 150). They are fixed here on the flow's routed
+# parasitics: delay buffers at hold endpoints, a buffer beside each pin over
+# its slew limit, and faster threshold flavors of the same footprint on
+# failing setup paths. Only nets whose pins changed are routed again, with
+# every other net held, as in the B stepping's ECO.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SMU_ROOT)/eco/spare_eco.tcl
+load_design $::env(SMU_FIX_START).odb $::env(SMU_FIX_START).sdc
+
+set stem $::env(REPORTS_DIR)/eco_fix_top
+set eco_report [open $stem.txt w]
+set eco_is_routed 1
+set ::eco_used {}
+set ::eco_moved {}
+# The fixes touch some 120 nets in crowded rows, and ten iterations left
+# five violations on T14.
+set ::eco_route_iterations 30
+
+set hold_buffer BUFx2_ASAP7_75t_R
+set slew_buffer BUFx4_ASAP7_75t_R
+set hold_margin 10.0
+set hold_step 10.0
+set setup_margin 10.0
+set slew_share 0.9
+
+proc fix_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(SMU_FIX_START).spef
+  }
+  set_propagated_clock [all_clocks]
+  catch { unset_case_analysis [get_ports scan_en] }
+}
+
+proc fix_signatures {} {
+  set signatures [dict create]
+  foreach net [[smu_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getWidth]
+    }]]
+  }
+  return $signatures
+}
+
+proc fix_worst {kind} {
+  set path [lindex [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] 0]
+  return [get_property $path slack]
+}
+
+proc fix_pin {name} {
+  return [get_pins [string map {[ \[ ] \]} $name]]
+}
+
+fix_parasitics
+eco_note [format "fix: start, setup %.1f ps, hold %.1f ps" [fix_worst max] [fix_worst min]]
+set before [fix_signatures]
+set masters [dict create]
+foreach inst [[smu_block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+set serial 0
+
+# Setup: every cell on a failing path goes to the fastest flavor of its
+# footprint
+set swapped 0
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 50 \
+                -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} { continue }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} { continue }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> family flavor]} { continue }
+    if {[string match {DFF*} $master] || [string match {SDF*} $master] || [string match {ICG*} $master]} { continue }
+    set faster [[ord::get_db] findMaster ${family}SL]
+    if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} { continue }
+    replace_cell $cell ${family}SL
+    incr swapped
+  }
+}
+eco_note "fix: $swapped cells on paths below $setup_margin ps of setup swapped to SLVT"
+
+# Slew: a buffer beside each load pin over its limit, or over 90% of 320 ps.
+# The design's limit is lowered for the report only.
+set_max_transition [expr {$slew_share * 320}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set_max_transition 1000 [current_design]
+set slew_pins {}
+foreach line [split $report "\n"] {
+  if {[regexp {^\s*(\S+/\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+    lappend slew_pins $name
+  }
+}
+set slew_pins [lsort -unique $slew_pins]
+foreach name $slew_pins {
+  set pin [fix_pin $name]
+  if {[get_property $pin direction] ne "input"} { continue }
+  set slash [string last / $name]
+  set iterm [[[smu_block] findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+  set box [$iterm getBBox]
+  insert_buffer -buffer_cell $slew_buffer -load_pins $pin \
+    -buffer_name eco_b_fix_slew_$serial -net_name eco_b_fix_slew_net_$serial
+  set buffer ""
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} { set buffer [$candidate getInst] }
+  }
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  incr serial
+}
+eco_note "fix: [llength $slew_pins] load pins over their slew limit given a buffer"
+
+# Hold: delay buffers ahead of each endpoint, within its setup slack
+set targets {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 500 \
+                -endpoint_path_count 1 -sort_by_slack] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} { continue }
+  lappend targets [list [get_full_name $pin] [get_property $path slack]]
+}
+set inserted 0
+foreach target $targets {
+  lassign $target name slack
+  set count [expr {max(1, int(ceil(($hold_margin - $slack) / $hold_step)))}]
+  set setup_path [find_timing_paths -path_delay max -to [fix_pin $name] -group_path_count 1]
+  if {[llength $setup_path] > 0} {
+    set room [get_property [lindex $setup_path 0] slack]
+    set count [expr {min($count, int(floor(($room - $setup_margin) / 45.0)))}]
+  }
+  if {$count < 1} { continue }
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $hold_buffer -load_pins [fix_pin $name] \
+      -buffer_name eco_b_fix_hold_$serial -net_name eco_b_fix_hold_net_$serial
+    incr serial
+    incr inserted
+  }
+}
+eco_note "fix: [llength $targets] endpoints below $hold_margin ps of hold, $inserted delay buffers"
+
+# Only the new cells move in legalisation
+set locked {}
+foreach inst [[smu_block] getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters [$inst getName]]} { continue }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets whose pins changed are routed again
+set ::eco_touched {}
+dict for {name terms} [fix_signatures] {
+  if {[string match eco_b_* $name]} { continue }
+  if {[dict exists $before $name] && [dict get $before $name] eq $terms} { continue }
+  lappend ::eco_touched [[smu_block] findNet $name]
+}
+eco_route $stem
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+close $eco_report
