@@ -28,20 +28,20 @@ smu_engine-b,power_mw,64.9105
 smu_engine-b,setup_slack_ns,0.02714
 smu_engine-b,synth_cells,32999
 smu_engine-b,timed_endpoints,19084
-smu_engine-b,wire_length_um,162579
+smu_engine-b,wire_length_um,162580
 smu_top,bench_row_cycles,2049
 smu_top,bench_row_cycles_256,129
 smu_top,bench_row_cycles_32,59
-smu_top,cell_area_um2,4094.97
+smu_top,cell_area_um2,3927.94
 smu_top,core_area_um2,73238.3
 smu_top,die_area_um2,74494.5
 smu_top,excepted_endpoints,672
 smu_top,exceptions,18
-smu_top,hold_slack_ns,-0.009309
+smu_top,hold_slack_ns,-0.00472
 smu_top,max_delays_ns,0.909
 smu_top,period_ns,0.909
-smu_top,power_mw,315.76
-smu_top,setup_slack_ns,-0.040264
+smu_top,power_mw,314.354
+smu_top,setup_slack_ns,-0.004777
 smu_top,synth_cells,23075
 smu_top,timed_endpoints,17224
-smu_top,wire_length_um,330421
+smu_top,wire_length_um,325336
