@@ -571,8 +571,45 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
 
-E14 and T12 are the runs of the README's table. E12 and T11 were the runs
-of the previous table; T11's database had its revision ties' supply pins
+   * - T13
+     - top
+     - grt
+     - east strip on branches of its own; late gates moved up the tree
+     - -
+     - -
+     - -36.2
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - T13
+     - top
+     - final
+     - routed; a timing report in the route stage dropped the router's patches
+     - -14.6
+     - -0.047
+     - -27.5
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - T14
+     - top
+     - final
+     - south strip trunk, own leaves for registers above the leaves, setup margin 20 ps, slew margin 40%
+     - -4.8
+     - -0.005
+     - -4.7
+     - 0
+     - 0
+     - 36,354
+     - 26.8%
+     - 16.9%
+
+E14 and T14 are the runs of the README's table; T12 and, before it, E12
+and T11 were the runs of earlier tables; T11's database had its revision ties' supply pins
 connected after the run. E13 is E12's placement routed again with 20 ps of
 setup margin and 10% of slew margin in the flow's repairs. E14 ran the
 committed flow from the floorplan on eight threads, with those margins and

@@ -41,7 +41,7 @@ proc fix_signatures {} {
     if {[$net getSigType] in {POWER GROUND}} { continue }
     dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] {
       set inst [$iterm getInst]
-      list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getWidth]
+      list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
     }]]
   }
   return $signatures
@@ -68,7 +68,8 @@ global_route -start_incremental
 set serial 0
 
 # Setup: every cell on a failing path goes to the fastest flavor of its
-# footprint
+# footprint. The swap rewrites the cell's wires in this OpenROAD, so the
+# cell's nets count as changed and are routed again.
 set swapped 0
 foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 50 \
                 -endpoint_path_count 1] {
@@ -89,8 +90,9 @@ foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_
 }
 eco_note "fix: $swapped cells on paths below $setup_margin ps of setup swapped to SLVT"
 
-# Slew: a buffer beside each load pin over its limit, or over 90% of 320 ps.
-# The design's limit is lowered for the report only.
+# Slew: a buffer 2 um from each load pin over its limit (or over 90% of
+# 320 ps), towards the driver. Right at an engine pin it broke the spacing to
+# the engine's obstruction. The design's limit is lowered for the report only.
 set_max_transition [expr {$slew_share * 320}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -109,13 +111,22 @@ foreach name $slew_pins {
   set slash [string last / $name]
   set iterm [[[smu_block] findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
   set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal]} { lassign [[$candidate getInst] getLocation] driver_x driver_y }
+  }
+  set length [expr {max(1, abs($driver_x - $x) + abs($driver_y - $y))}]
+  set step [expr {min(1.0, 2000.0 / $length)}]
+  set x [expr {round($x + ($driver_x - $x) * $step)}]
+  set y [expr {round($y + ($driver_y - $y) * $step)}]
   insert_buffer -buffer_cell $slew_buffer -load_pins $pin \
     -buffer_name eco_b_fix_slew_$serial -net_name eco_b_fix_slew_net_$serial
   set buffer ""
   foreach candidate [[$iterm getNet] getITerms] {
     if {[$candidate isOutputSignal]} { set buffer [$candidate getInst] }
   }
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setLocation $x $y
   incr serial
 }
 eco_note "fix: [llength $slew_pins] load pins over their slew limit given a buffer"

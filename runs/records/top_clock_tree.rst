@@ -251,3 +251,55 @@ removed. Its timing figures are those of its own extraction:
 T14 adds the south strip trunk and leaf buffers for registers hung above the
 leaves (``doc/floorplan.rst``), and sets the flow's setup margin to 20 ps and
 its slew margin to 40%.
+
+South strip trunk and the last misses (T14)
+-------------------------------------------
+
+T14 adds the trunk for the register block's clk leaves in the south strip
+and a leaf of their own for three registers that hung on branches above the
+leaves. A first try put the register port's reg_clk leaves on the clk trunk
+as well, which the global route's setup repair showed at once (-1.7 ns on
+``reg_rdata``); the leaves are now taken only where their root is the clk
+port. With a 40% slew margin at global routing, repair_design stopped
+FastRoute with GRT-0228 (an edge usage of 65535); the global route's repairs
+therefore keep 20%, and the stages before it use 40%.
+
+.. list-table:: Top at sign-off, whole runs
+   :header-rows: 1
+
+   * - figure
+     - T12
+     - T14
+   * - setup at SS
+     - -40.3 ps (102 endpoints)
+     - -4.8 ps (1 endpoint)
+   * - hold at FF
+     - -9.3 ps (16 endpoints)
+     - -4.7 ps (2 endpoints)
+   * - port-register skew at SS
+     - 70.3 ps
+     - 16.5 ps
+   * - clock slew at TT
+     - pass
+     - 51.7 ps
+   * - register skew at SS (``make clock-report``)
+     - 184.6 ps
+     - 55.2 ps
+   * - worst slew at SS
+     - 408 ps (``u_shared``)
+     - 175 ps at ``u_engine3/gb_data[48]`` (limit 150)
+   * - hold buffers at global routing
+     - 419
+     - 1,350
+
+The last misses are for ``flow/smu_top/fix.tcl``, a stage on the routed
+database that puts delay buffers at hold endpoints, a buffer beside each
+pin over its slew limit and SLVT flavors on failing setup paths, and routes
+only the nets whose pins changed, holding every other net as the B
+stepping's ECO does. Its first run on T14 met setup (+13.9 ps), hold
+(+6.0 ps) and every slew limit in a partial sign-off run, but the routing
+check found 41 corner spacings and 5 spacing violations in ``u_shared`` and
+beside ``u_engine0``: the threshold swap rewrites a cell's wires in this
+OpenROAD, and the swapped cells' nets had been held, and the slew buffer at
+an engine pin crowded the engine's obstruction. The nets of swapped cells
+are now routed again and the buffers stand 2 um from the pin.
