@@ -104,7 +104,7 @@ $(eval $(call stage_rule,smu_top,final,route,))
 
 # Short names
 .PHONY: engine-synth engine-floorplan engine-place engine-cts engine-route engine
-.PHONY: top-synth top-floorplan top-place top-cts top-route top top-fix
+.PHONY: top-synth top-floorplan top-place top-cts top-route top
 engine-synth: smu_engine-synth
 engine-floorplan: smu_engine-floorplan
 engine-place: smu_engine-place
@@ -118,8 +118,7 @@ top-place: top-floorplan smu_top-place
 	$(MAKE) --no-print-directory place-report LEVEL=smu_top
 top-cts: top-place smu_top-cts
 top-route: top-cts smu_top-route
-top: top-route smu_top-final
-top-fix: top smu_top-fix
+top: top-route smu_top-fix
 
 # Last fixes on the routed top
 # flow/smu_top/fix.tcl mends the few misses left on the routed parasitics

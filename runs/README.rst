@@ -607,6 +607,18 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - 36,354
      - 26.8%
      - 16.9%
+   * - T14
+     - top
+     - fix
+     - delay buffers at 46 hold endpoints, 18 slew buffers, 2 SLVT swaps; 125 nets routed again (SIGNOFF PASS)
+     - +14.1
+     - 0.000
+     - +6.0
+     - 0
+     - 0
+     - -
+     - -
+     - -
 
 E14 and T14 are the runs of the README's table; T12 and, before it, E12
 and T11 were the runs of earlier tables; T11's database had its revision ties' supply pins

@@ -32,16 +32,16 @@ smu_engine-b,wire_length_um,162580
 smu_top,bench_row_cycles,2049
 smu_top,bench_row_cycles_256,129
 smu_top,bench_row_cycles_32,59
-smu_top,cell_area_um2,3927.94
+smu_top,cell_area_um2,3933.28
 smu_top,core_area_um2,73238.3
 smu_top,die_area_um2,74494.5
 smu_top,excepted_endpoints,672
 smu_top,exceptions,18
-smu_top,hold_slack_ns,-0.00472
+smu_top,hold_slack_ns,0.006007
 smu_top,max_delays_ns,0.909
 smu_top,period_ns,0.909
-smu_top,power_mw,314.354
-smu_top,setup_slack_ns,-0.004777
+smu_top,power_mw,314.362
+smu_top,setup_slack_ns,0.014089
 smu_top,synth_cells,23075
 smu_top,timed_endpoints,17224
-smu_top,wire_length_um,325336
+smu_top,wire_length_um,325465

@@ -69,9 +69,11 @@ set serial 0
 
 # Setup: every cell on a failing path goes to the fastest flavor of its
 # footprint. The swap rewrites the cell's wires in this OpenROAD, so the
-# cell's nets count as changed and are routed again.
+# cell's nets count as changed and are routed again. Cells on nets of more
+# than eight pins stay, because rerouting such a net among held ones left
+# spacing violations on T14 (a 58-pin net in u_invb_rom).
 set swapped 0
-foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 50 \
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 \
                 -endpoint_path_count 1] {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -82,17 +84,24 @@ foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> family flavor]} { continue }
     if {[string match {DFF*} $master] || [string match {SDF*} $master] || [string match {ICG*} $master]} { continue }
+    set crowded 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] > 8} { set crowded 1 }
+    }
+    if {$crowded} { continue }
     set faster [[ord::get_db] findMaster ${family}SL]
     if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} { continue }
     replace_cell $cell ${family}SL
     incr swapped
   }
 }
-eco_note "fix: $swapped cells on paths below $setup_margin ps of setup swapped to SLVT"
+eco_note "fix: $swapped cells on failing setup paths swapped to SLVT"
 
-# Slew: a buffer 2 um from each load pin over its limit (or over 90% of
-# 320 ps), towards the driver. Right at an engine pin it broke the spacing to
-# the engine's obstruction. The design's limit is lowered for the report only.
+# Slew: a buffer halfway between the driver and each load pin over its
+# limit (or over 90% of 320 ps), so that both halves of the run are short.
+# Beside the pin, the buffer's own input read 331 ps on T14. The design's
+# limit is lowered for the report only.
 set_max_transition [expr {$slew_share * 320}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
@@ -116,10 +125,8 @@ foreach name $slew_pins {
   foreach candidate [[$iterm getNet] getITerms] {
     if {[$candidate isOutputSignal]} { lassign [[$candidate getInst] getLocation] driver_x driver_y }
   }
-  set length [expr {max(1, abs($driver_x - $x) + abs($driver_y - $y))}]
-  set step [expr {min(1.0, 2000.0 / $length)}]
-  set x [expr {round($x + ($driver_x - $x) * $step)}]
-  set y [expr {round($y + ($driver_y - $y) * $step)}]
+  set x [expr {round(($x + $driver_x) / 2.0)}]
+  set y [expr {round(($y + $driver_y) / 2.0)}]
   insert_buffer -buffer_cell $slew_buffer -load_pins $pin \
     -buffer_name eco_b_fix_slew_$serial -net_name eco_b_fix_slew_net_$serial
   set buffer ""

@@ -302,4 +302,29 @@ check found 41 corner spacings and 5 spacing violations in ``u_shared`` and
 beside ``u_engine0``: the threshold swap rewrites a cell's wires in this
 OpenROAD, and the swapped cells' nets had been held, and the slew buffer at
 an engine pin crowded the engine's obstruction. The nets of swapped cells
-are now routed again and the buffers stand 2 um from the pin.
+are now routed again, cells on nets of more than eight pins are not swapped,
+and each slew buffer stands halfway between driver and pin (beside the pin,
+its own input read 331 ps). That run routed 125 nets with no violation left
+(corner passes 4, then 0) and the top passes its whole sign-off run:
+
+.. list-table:: T14 after the fix stage, whole sign-off run
+   :header-rows: 1
+
+   * - figure
+     - before the fix
+     - after
+   * - setup at SS
+     - -4.8 ps
+     - +14.1 ps
+   * - hold at FF
+     - -4.7 ps
+     - +6.0 ps
+   * - worst slew at the engines' inputs (SS)
+     - 175 ps
+     - 146.5 ps
+   * - port-register skew at SS
+     - 16.5 ps
+     - 17.1 ps
+   * - verdict
+     - SIGNOFF FAIL (slack, electrical)
+     - SIGNOFF PASS

@@ -18,32 +18,22 @@ review (`design_review.rst`). Run records are in `runs/`.
 
 ## Status
 
-The design is **not signed off** as a whole. The engine is: its routed
-database (run E14) passes every check of a whole sign-off run in both modes
-at SS, TT and FF (`SIGNOFF PASS smu_engine`). The top (run T14, laid out on
-E14's final views) had a whole sign-off run and passes every check but two:
-setup at SS misses by 4.8 ps on one path in `u_shared` and hold at FF by
-4.7 ps on two scan inputs of the register block, and slew reaches 175 ps at SS
-on seven of `u_engine3`'s `gb_data` inputs against the views' 150 ps limit.
-The port-register skew that T12 missed by 25 ps is met (16.5 ps against
-45.5), and so are clock slew, DRC (258 rules), LVS, routing, the power grid,
-IR drop, equivalence, rtl, the testbench at every level, coverage and
-mutants. Flat timing of E14 and T14 meets every path across the engine
-boundary at SS and FF and fails on the same two top paths. Every miss stands
-in `signoff/pending` with its figure.
-
-The B stepping's engine (ECO on E14) passes its whole sign-off run except
-the frozen M1 mask: 98 V1 pads differ on M1, because rerouted nets lose the
-pads of old vias that reached past their pins and a few new pads reach past
-theirs. The XOR on M1 and below is therefore not empty. The B top was last
-built on T12 and has not been rebuilt on T14. `make signoff` in one piece
-from a clean checkout has not run, and v1.0 is not tagged.
+The base revision is **signed off at both levels**. The engine's routed
+database (run E14) and the top's (run T14, laid out on E14's final views and
+finished by the fix stage) each pass every check of a whole sign-off run in
+both modes at SS, TT and FF (`SIGNOFF PASS smu_engine`, `SIGNOFF PASS
+smu_top`). Flat timing of E14 and T14 meets every path at SS and FF in both
+modes. The B stepping is **not signed off**: its engine (ECO on E14) passes
+every check but the frozen M1 mask, where 98 V1 pads differ on M1, so the XOR
+on M1 and below is not empty, and the B top has not been rebuilt on T14.
+`make signoff` in one piece from a clean checkout has not run, and v1.0 is
+not tagged.
 
 The RTL is frozen at commit `628cbad`. The engine's figures come from that
-RTL and the flow of commit `4e3d7f8` (run E14); the top's from the flow of
-commit `6ef17d0` with the stage inputs and `make top` of the commit that
-carries this README (run T14, the fix stage left out), and the B engine's
-from the ECO scripts of commit `eed1d9f`; see `runs/`.
+RTL and the flow of commit `4e3d7f8` (run E14); the top's from `make top` of
+the commit that carries this README (run T14: the flow to GDS, then the fix
+stage of `flow/smu_top/fix.tcl`), and the B engine's from the ECO scripts of
+commit `eed1d9f`; see `runs/`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -58,14 +48,14 @@ from the ECO scripts of commit `eed1d9f`; see `runs/`.
 | engine standard-cell density after routing | 56% | 55.8% (5,316 um2 over 9,535 um2) | E14, `check_cells.tcl` |
 | engine outline | from the two-lane netlist | 140.4 by 93.15 um (13,078 um2) | E14 |
 | engine power, sustained workload, TT | | 64.9 mW (48.4 mW of it SRAM) | E14, sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack and electrical open, every other check passes | T14, sign-off |
-| top setup slack, SS, func | 0 or better | -4.8 ps on 1 of 8,377 endpoints (`u_shared/ctx_aux[0][1]` to `u_shared/mul_b[21]`) | T14, sign-off |
-| top hold slack | 0 or better | -4.7 ps (FF) on 2 endpoints (`u_wb/sat_count[2]` to `u_regs/sat_blocks[25]`'s scan input) | T14, sign-off |
-| top clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 51.7 ps, 16.5 ps (SS) | T14, sign-off |
-| top electrical (slew) | at most 320 ps; 150 ps at the engines' inputs | 175 ps at SS on 7 of `u_engine3`'s `gb_data` inputs; 335 ps on one pin in `u_shared` | T14, sign-off |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS | T14, sign-off |
+| top setup slack, SS, func | 0 or better | +14.1 ps (`u_shared/ctx_aux[3][2]` to `ctx_wide[0][15]`); TT +137.4 ps, FF +178.0 ps | T14, sign-off |
+| top hold slack | 0 or better | +6.0 ps (FF, `drn_data[87]` to `u_drain/taken_data[87]`) | T14, sign-off |
+| top clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 51.7 ps, 17.1 ps (SS) | T14, sign-off |
+| top electrical (slew) | at most 320 ps; 150 ps at the engines' inputs | every pin within its limit; worst at the engines' inputs 146.5 ps (`u_engine3/gb_data[25]`, SS) | T14, sign-off |
 | top DRC, LVS, routing | clean | clean (258 rules, 0 violations; 0 router violations) | T14, sign-off |
 | top IR drop | 2.0% at the top, 3.0% in all | top 1.44% (VDD) and 1.07% (VSS) at the engines' pins; with the engine's own 0.76% and 0.75%, 2.20% and 1.82% in all (`scripts/ir_total.py`) | T14 and E14, sign-off |
-| flat timing across the levels, func | 0 or better | across the boundary +60.2 ps setup (SS) and +10.2 ps hold (FF); inside the top -4.8 ps setup and -4.7 ps hold | E14 and T14, `make flat-timing` |
+| flat timing, func and shift | 0 or better | passes at SS and FF in both modes: func setup +14.1 ps (SS), hold +8.0 ps (FF); across the engine boundary +58.4 ps and +10.2 ps | E14 and T14, `make flat-timing` |
 | top power, sustained workload, TT | | 314.4 mW | T14, sign-off |
 | requantizer scale stage slack at SS | at least 500 ps | 564.7 ps in E12's tree database (placement parasitics); the B stepping's rewired stage reads +191.9 ps routed | E12, B ECO of E14 |
 | row period, 4,096-element rows | at most 2,080 cycles | 2,049 cycles | testbench `workload` |
@@ -113,6 +103,14 @@ test.
 - The top's revision ties have their supplies connected by the grid script,
   so the grid and IR checks pass on the database as routed (T14).
 - Top DRC, LVS and routing clean (T14).
+- Top setup, hold and slew: the last misses of T14's flow (setup -4.8 ps,
+  hold -4.7 ps, 175 ps on seven of `u_engine3`'s `gb_data` inputs) are
+  mended by the fix stage on the routed database (`flow/smu_top/fix.tcl`,
+  part of `make top`): delay buffers at 46 hold endpoints, a buffer halfway
+  along each run over its slew limit, SLVT flavors for two cells of the
+  failing path, and only the 125 changed nets routed again with every other
+  net held, then corner passes. The top then passes its whole sign-off run
+  (`SIGNOFF PASS smu_top`), and flat timing passes at SS and FF.
 - The B stepping's held nets: the ECO wrote its database after extraction,
   which re-encoded every wire and dropped the router's patches; it now
   writes first, and `make eco-untouched` shows every untouched net of the B
@@ -131,16 +129,6 @@ test.
 
 ### Open
 
-- Top setup at SS (-4.8 ps, one path in `u_shared`), hold at FF (-4.7 ps,
-  two scan inputs of `u_regs`) and slew (175 ps on seven of `u_engine3`'s
-  `gb_data` inputs, 96 um runs of M3 from one buffer; 335 ps on one pin of
-  `u_shared`). `flow/smu_top/fix.tcl` (`make top-fix`) mends them on the
-  routed database with delay buffers, a buffer beside each pin over its slew
-  limit and SLVT flavors on the failing path, and routes only the nets it
-  changed with every other net held. Its one run on T14 changed 122 nets and
-  left 5 router violations (a new net against `u_engine0`'s obstruction, and
-  an end-of-line spacing between two held nets beside a swapped cell), so it
-  is not part of `make top` yet.
 - The B stepping's M1 mask: rerouted nets lose the M1 pads of old V1 vias
   that reached past their pins, and some new pads reach past theirs (98
   changes in the engine). Writing the old pads back as M1 wires, V1
@@ -154,7 +142,11 @@ test.
 - E14's clock-tree database in the build cache is a later rerun of that
   stage, stopped at global routing; the routed database, its views and its
   sign-off run are E14's own (`runs/records/engine_setup.rst`).
-- Weaknesses: T13's routed database was written after a timing report had
+- Weaknesses: T14's flow and fix stage ran in a flow folder of their own
+  (`FLOW_smu_top`) and were copied into `build/flow/` with their stamps for
+  sign-off. The fix stage swaps threshold flavors, which rewrites the cells'
+  wires in this OpenROAD, so their nets are routed again; it leaves out cells
+  on nets of more than eight pins. T13's routed database was written after a timing report had
   extracted parasitics, which dropped the router's patches (its routing and
   LVS failed); T14 reran the route without it. The gate hoist left the
   gamma/beta store's gate 38 ps late at global routing. The global route's
@@ -194,7 +186,7 @@ B-stepping ECOs; each step runs even when an earlier one failed. It has not yet
 run in one piece. Its parts took about 75 minutes for each level on 8
 threads (E14, T14), 15 to 20 minutes for each B-stepping ECO, and 12 to 40
 minutes for each sign-off run, the top's 25-minute deck run included.
-`make top-fix` adds the fix stage after `make top`. `SIGNOFF_ARGS=--record`
+`make top` ends with the top's fix stage. `SIGNOFF_ARGS=--record`
 makes `make signoff-run` write the run's figures to `runs/signoff.csv`.
 `make handoff`
 builds both levels and writes, for both levels and both revisions, GDS, LEF,
