@@ -30,9 +30,9 @@ on M1 and below is not empty, and the B top has not been rebuilt on T14.
 not tagged.
 
 The RTL is frozen at commit `628cbad`. The engine's figures come from that
-RTL and the flow of commit `4e3d7f8` (run E14); the top's from `make top` of
-the commit that carries this README (run T14: the flow to GDS, then the fix
-stage of `flow/smu_top/fix.tcl`), and the B engine's from the ECO scripts of
+RTL and the flow of commit `4e3d7f8` (run E14); the top's from `make top` at
+commit `5b8b497` (run T14: the flow to GDS, then the fix stage of
+`flow/smu_top/fix.tcl`), and the B engine's from the ECO scripts of
 commit `eed1d9f`; see `runs/`.
 
 | target | specification | measured | run |
@@ -60,8 +60,8 @@ commit `eed1d9f`; see `runs/`.
 | requantizer scale stage slack at SS | at least 500 ps | 564.7 ps in E12's tree database (placement parasitics); the B stepping's rewired stage reads +191.9 ps routed | E12, B ECO of E14 |
 | row period, 4,096-element rows | at most 2,080 cycles | 2,049 cycles | testbench `workload` |
 | row period, 32- and 256-element rows | stated in the specification | 59 and 129 cycles | testbench `short` |
-| SLVT share | at most 35% of cells | engine 15.2% | E14 |
-| spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um | E14 |
+| SLVT share | at most 35% of cells | engine 15.2%, top 16.8% | E14, T14 |
+| spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um; top 1.89%, 23.2 um | E14, T14 |
 | engine cells | planned at the first two-lane synthesis | 33,252 synthesized (34,264 at the first two-lane synthesis) | E14, sign-off |
 | channels between engines | at most 10 um | 4.32 um | floorplan |
 | coverage | 90% of lines and branches | engine 99.8% and 99.6%; top 99.8% and 99.7% | E14, T14, sign-off |
