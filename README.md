@@ -172,8 +172,8 @@ function checks of sign-off (lock, design description, testbench, mutants and
 coverage), the engine through placement with its constraint checks, the
 floorplan check and its self-test on a damaged copy, and early sign-off of
 both levels. It prints a closing line `N passed, N failed`. It passed in a
-fresh clone with an empty HOME in 899 s on the landing of commit `ede1319`;
-the changes since have not been through it.
+fresh clone with an empty HOME in about 865 s at commit `fd1ac17` (12 passed,
+0 failed); the README changes after it have not been through it.
 
 Other targets: `make engine-place`, `make engine-cts`, `make engine-route`,
 `make engine`, `make top-place` and `make top` run the flow stage by stage with
