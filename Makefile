@@ -245,30 +245,26 @@ scale-stage-report:
 	$(call orfs,smu_engine) run RUN_SCRIPT=$(ROOT)/flow/common/report_scale_stage.tcl \
 	  RUN_LOG_NAME_STEM=smu_scale_stage 2>&1 | tee $(FLOW)/smu_engine/scale_stage.log | grep "^scale stage"
 
-# Sign-off of both levels from a clean checkout: the flow to GDS, the views
-# of the engine for the top, every check of the sign-off command and the
-# project's own scripts. Each step runs even when one before it failed, and
-# the target fails at the end if any did.
+# Sign-off of both levels and both revisions from a clean checkout: the flow
+# to GDS, the views of the engine for the top, every check of the sign-off
+# command, the project's own scripts and the B-stepping ECOs. Independent
+# steps run side by side (scripts/signoff_all.sh gives the order). Each step
+# runs even when one before it failed, and the target fails at the end if any
+# did. The sign-off runs then take SIGNOFF_ALL_JOBS threads each.
 SIGNOFF_OUT := $(ROOT)/build/signoff
+SIGNOFF_ALL_JOBS ?= 4
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	@failed=0; \
-	for step in "engine" "engine-abstract" "top" \
-	    "signoff-run LEVEL_CONFIG=smu_engine" "signoff-run LEVEL_CONFIG=smu_top" \
-	    "reset-xcheck" "scan-sim" "check-layout" "clock-report" "flat-timing" \
-	    "eco-engine" "eco-top" "eco-xor" "eco-untouched" \
-	    "signoff-run LEVEL_CONFIG=smu_engine_b" "signoff-run LEVEL_CONFIG=smu_top_b"; do \
-	  echo "== make $$step"; \
-	  if ! $(MAKE) --no-print-directory $$step; then echo "== make $$step: FAILED"; failed=1; fi; \
-	done; \
-	exit $$failed
+	SIGNOFF_OUT=$(SIGNOFF_OUT) MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_ALL_JOBS) bash scripts/signoff_all.sh
 
 .PHONY: signoff-run reset-xcheck
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+# Threads of one sign-off run; make signoff runs them beside flow stages.
+SIGNOFF_JOBS ?= $(NUM_CORES)
 signoff-run:
-	signoff run signoff/$(LEVEL_CONFIG).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(LEVEL_CONFIG) \
+	signoff run signoff/$(LEVEL_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(LEVEL_CONFIG) \
 	  2>&1 | tee $(SIGNOFF_OUT)/$(LEVEL_CONFIG).log
 
 reset-xcheck:

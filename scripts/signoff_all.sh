@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# make signoff: both levels and both revisions from a clean checkout.
+#
+# The steps run in the order their inputs allow, with independent branches
+# side by side so that the whole takes about the critical path of
+#   engine -> engine views -> top -> B top -> B top sign-off
+# rather than the sum of every step:
+#
+#   engine, engine-abstract
+#   then, side by side:
+#     branch E: signoff-run smu_engine, eco-engine, signoff-run smu_engine_b
+#     branch T: top, then side by side
+#                 signoff-run smu_top (after branch E's first run)
+#                 reset-xcheck, scan-sim, check-layout, clock-report, flat-timing
+#                 eco-top (after eco-engine), eco-xor, eco-untouched,
+#                 signoff-run smu_top_b (after smu_engine_b's run)
+#
+# Every step runs even when one before it failed, and the script fails at the
+# end if any did. Each step's output goes to $SIGNOFF_OUT/steps/<step>.log;
+# this script prints one line as each step starts and ends. The flow stages
+# keep NUM_CORES threads (the count at which they repeat exactly); the sign-off
+# runs get SIGNOFF_JOBS each and run one at a time (flock), because each
+# writes its figures to runs/signoff.csv.
+set -u
+out=${SIGNOFF_OUT:?SIGNOFF_OUT is not set}
+make_cmd=${MAKE:-make}
+steps=$out/steps
+mkdir -p "$steps"
+rm -f "$steps"/*.log "$steps"/*.done "$steps"/failed
+
+step() {
+  local tag
+  tag=$(echo "$*" | tr ' =' '_-')
+  echo "== $(date -u +%H:%M:%S) make $*"
+  local start=$SECONDS
+  if [ "$1" = signoff-run ]; then
+    flock "$steps/signoff.lock" $make_cmd --no-print-directory "$@" > "$steps/$tag.log" 2>&1
+  else
+    $make_cmd --no-print-directory "$@" > "$steps/$tag.log" 2>&1
+  fi
+  local code=$?
+  local took=$(( (SECONDS - start) / 60 ))
+  if [ $code -eq 0 ]; then
+    echo "== $(date -u +%H:%M:%S) make $*: passed ($took min)"
+  else
+    echo "== $(date -u +%H:%M:%S) make $*: FAILED ($took min, see $steps/$tag.log)"
+    echo "$*" >> "$steps/failed"
+  fi
+  touch "$steps/$tag.done"
+}
+
+# Waits until a step of another branch has ended, whatever its outcome.
+after() {
+  local tag
+  tag=$(echo "$*" | tr ' =' '_-')
+  while [ ! -f "$steps/$tag.done" ]; do sleep 20; done
+}
+
+step engine
+step engine-abstract
+
+(
+  step signoff-run LEVEL_CONFIG=smu_engine
+  step eco-engine
+  step signoff-run LEVEL_CONFIG=smu_engine_b
+) &
+branch_e=$!
+
+(
+  step top
+  (
+    after signoff-run LEVEL_CONFIG=smu_engine
+    step signoff-run LEVEL_CONFIG=smu_top
+  ) &
+  (
+    for check in reset-xcheck scan-sim check-layout clock-report flat-timing; do
+      step $check
+    done
+  ) &
+  (
+    after eco-engine
+    step eco-top
+    step eco-xor
+    step eco-untouched
+    after signoff-run LEVEL_CONFIG=smu_engine_b
+    step signoff-run LEVEL_CONFIG=smu_top_b
+  ) &
+  wait
+) &
+branch_t=$!
+
+wait $branch_e $branch_t
+
+if [ -s "$steps/failed" ]; then
+  echo "== signoff: these steps failed:"
+  sed 's/^/   make /' "$steps/failed"
+  exit 1
+fi
+echo "== signoff: every step passed"
