@@ -141,10 +141,11 @@ smu_top-fix: smu_top-final
 	    for kind in odb sdc spef gds; do cp $(FIX_RESULTS)/6_final.$$kind $(FIX_RESULTS)/routed.$$kind || exit 1; done; \
 	    echo "$$final" > $(FIX_RESULTS)/routed.stamp; \
 	  fi; \
-	  rm -f $(FIX_REPORTS)/eco_fix_top_corners.txt $(FIX_REPORTS)/eco_fix_top_blocked.txt; \
+	  rm -f $(FIX_REPORTS)/eco_fix_top_corners.txt $(FIX_REPORTS)/eco_fix_top_blocked.txt \
+	    $(FIX_REPORTS)/eco_fix_top_violations.txt $(FIX_REPORTS)/eco_fix_top_violations_blocked.txt; \
 	  $(call orfs,smu_top) SMU_FIX_START=routed run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix.tcl RUN_LOG_NAME_STEM=fix_top || exit 1; \
 	  for pass in 2 3 4 5; do \
-	    test -s $(FIX_REPORTS)/eco_fix_top_corners.txt || break; \
+	    test -s $(FIX_REPORTS)/eco_fix_top_corners.txt || test -s $(FIX_REPORTS)/eco_fix_top_violations.txt || break; \
 	    $(call orfs,smu_top) SMU_ECO_LEVEL=fix_top SMU_ECO_PASS=$$pass \
 	      run RUN_SCRIPT=$(ROOT)/eco/corner_route.tcl RUN_LOG_NAME_STEM=fix_top_pass$$pass || exit 1; \
 	  done; \
@@ -423,7 +424,8 @@ eco-sources:
 # second route in one session ignores new blockages and still routes nets of
 # its first call that were held since.
 eco_corner_passes = for pass in 2 3 4 5; do \
-    test -s $(ECO)/orfs/reports/asap7/$(1)/b_step/eco_$(2)_corners.txt || break; \
+    test -s $(ECO)/orfs/reports/asap7/$(1)/b_step/eco_$(2)_corners.txt || \
+      test -s $(ECO)/orfs/reports/asap7/$(1)/b_step/eco_$(2)_violations.txt || break; \
     $(call eco_orfs,$(1)) $(3) SMU_ECO_LEVEL=$(2) SMU_ECO_PASS=$$pass \
       run RUN_SCRIPT=$(ROOT)/eco/corner_route.tcl RUN_LOG_NAME_STEM=eco_$(2)_pass$$pass || exit 1; \
   done

@@ -8,6 +8,7 @@ set pass $::env(SMU_ECO_PASS)
 set eco_report [open $stem.txt a]
 set reroute [lmap name [eco_read_lines ${stem}_nets.txt] { eco_net $name }]
 set corners [eco_read_lines ${stem}_corners.txt]
+set violations [eco_read_lines ${stem}_violations.txt]
 
 # Blockages of the earlier passes stay, so that no net goes back to a
 # corner it has left.
@@ -17,8 +18,16 @@ foreach corner $blocked { puts $channel $corner }
 close $channel
 set blockages [lmap corner $blocked { eco_corner_blockage $corner }]
 
+set violations_blocked [concat [eco_read_lines ${stem}_violations_blocked.txt] $violations]
+set channel [open ${stem}_violations_blocked.txt w]
+foreach violation $violations_blocked { puts $channel $violation }
+close $channel
+foreach violation $violations_blocked {
+  lappend blockages [eco_violation_blockage $violation]
+}
+
 set nets [dict create]
-foreach corner $corners {
+foreach corner [concat $corners $violations] {
   dict set nets [lindex $corner 1] [eco_net [lindex $corner 1]]
 }
 set nets [dict values $nets]
@@ -30,6 +39,7 @@ if {![design_is_routed]} {
   smu_fail "eco: nets left unrouted"
 }
 eco_corner_list $reroute ${stem}_corners.txt
+eco_violation_list $reroute ${stem}_drc_$pass.rpt ${stem}_violations.txt
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 close $eco_report

@@ -507,6 +507,48 @@ proc eco_drc_nets {report} {
   return [lsort -unique $nets]
 }
 
+# Router violations left on routed nets, one a line as {layer net x1 y1 x2 y2}
+# in um, for the next pass to route those nets again with the box blocked
+proc eco_violation_list {nets report file} {
+  set routed [lmap net $nets { $net getName }]
+  set lines {}
+  set names {}
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
+      set names [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
+      continue
+    }
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      continue
+    }
+    foreach name $names {
+      set net [[smu_block] findNet $name]
+      if {$net eq "NULL"} { set net [[smu_block] findNet [string map {\\/ /} $name]] }
+      if {$net ne "NULL" && [$net getName] in $routed} {
+        lappend lines [list $layer [$net getName] $x1 $y1 $x2 $y2]
+      }
+    }
+  }
+  close $channel
+  set lines [lsort -unique $lines]
+  set channel [open $file w]
+  foreach line $lines { puts $channel $line }
+  close $channel
+  eco_note "eco: [llength $lines] router violations on routed nets listed for another pass"
+}
+
+# A violation's box grown by a spacing on each side, as an obstruction on its
+# layer
+proc eco_violation_blockage {violation} {
+  lassign $violation layer - x1 y1 x2 y2
+  set grow 0.020
+  set dbu [smu_dbu]
+  return [odb::dbObstruction_create [smu_block] [[ord::get_db_tech] findLayer $layer] \
+    [expr {round(($x1 - $grow) * $dbu)}] [expr {round(($y1 - $grow) * $dbu)}] \
+    [expr {round(($x2 + $grow) * $dbu)}] [expr {round(($y2 + $grow) * $dbu)}]]
+}
+
 proc eco_drc_count {report} {
   set channel [open $report r]
   set count [regexp -all -line {^\s*violation type} [read $channel]]
@@ -703,9 +745,10 @@ proc eco_corner_blockage {corner} {
 # it did not converge), so everything else is held while the touched nets
 # are routed.
 proc eco_route {stem} {
+  # Nets of earlier fixes on the base keep the prefix and their wires.
   set new_nets {}
   foreach net [[smu_block] getNets] {
-    if {[string match eco_b_* [$net getName]]} { lappend new_nets $net }
+    if {[string match eco_b_* [$net getName]] && [$net getWire] eq "NULL"} { lappend new_nets $net }
   }
   # by name, since the handles' order follows memory addresses
   set reroute [lmap item [lsort -unique -index 0 [lmap net [concat $::eco_touched $new_nets] {
@@ -715,7 +758,7 @@ proc eco_route {stem} {
   set channel [open ${stem}_nets.txt w]
   foreach net $reroute { puts $channel [$net getName] }
   close $channel
-  file delete ${stem}_corners.txt ${stem}_blocked.txt
+  file delete ${stem}_corners.txt ${stem}_blocked.txt ${stem}_violations.txt ${stem}_violations_blocked.txt
   if {!$::eco_is_routed} {
     eco_note "eco: the start database has no routing; timing from placement"
     estimate_parasitics -placement
@@ -750,6 +793,7 @@ proc eco_route {stem} {
   # are measured here, and eco/corner_route.tcl routes the nets at fault
   # again in a process of its own.
   eco_corner_list $reroute ${stem}_corners.txt
+  eco_violation_list $reroute ${stem}_drc.rpt ${stem}_violations.txt
 }
 
 # Route the nets with every other net held. Ten iterations are enough where
