@@ -265,6 +265,7 @@ SIGNOFF_ARGS ?=
 # Threads of one sign-off run; make signoff runs them beside flow stages.
 SIGNOFF_JOBS ?= $(NUM_CORES)
 signoff-run:
+	@mkdir -p $(SIGNOFF_OUT)
 	signoff run signoff/$(LEVEL_CONFIG).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(LEVEL_CONFIG) \
 	  2>&1 | tee $(SIGNOFF_OUT)/$(LEVEL_CONFIG).log
 
@@ -407,7 +408,7 @@ ECO_RESULTS = $(ECO)/orfs/results/asap7/$(1)/b_step
 ECO_ENGINE_RTL = $(shell tclsh flow/common/rtl_files.tcl $(ECO_SOURCES)/rtl smu_engine)
 ECO_TOP_RTL = $(shell tclsh flow/common/rtl_files.tcl $(ECO_SOURCES)/rtl smu_top -stop smu_engine)
 ECO_ENGINE_VIEWS := $(ECO)/abstract/smu_engine
-eco_orfs = $(call orfs,$(1)) WORK_HOME=$(ECO)/orfs FLOW_VARIANT=b_step
+eco_orfs = $(call orfs,$(1)) WORK_HOME=$(ECO)/orfs FLOW_VARIANT=b_step SMU_ECO_KEEP_M1=1
 
 .PHONY: eco-sources eco-engine eco-top eco-xor eco-xor-selftest eco-untouched eco-untouched-selftest eco-corners
 eco-sources:

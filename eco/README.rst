@@ -253,16 +253,68 @@ extraction 297 were left. The flow's own final report writes its DEF before
 it extracts, which is why the base was clean. ``make eco-untouched`` now
 compares every untouched net of both levels with the base DEF.
 
+Keeping M1
+----------
+
 The M1 mask is the base's, so a V1 via on the new wiring must not add M1 and
 an old one must not take any away. Each V1 via has an M1 pad of 18 by 22 nm.
 Where the via sits at the end of a pin bar, or centred on the edge of an
 18 nm stub, the pad reaches up to 11 nm past the pin. The base router landed
 a third of the old vias on the touched nets that way (108 of 329 on E14), and
-they vanish with their nets' wires. The detailed route runs with via-in-pin
-on M1, which still lets some new vias land like that. The script lists both
-kinds as M1 changes, and ``make eco-xor`` shows them.
+they vanish with their nets' wires.
 
-Three ways to keep M1 were tried on E14 and dropped:
+We keep M1 by steering the detailed router's pin access. The router lands a
+pin on one of the access points of the pin's class, which every instance of
+a master with the same orientation and track offset shares, and the V1 pad
+goes wherever that point lies. Before the route, ``eco_access_plan`` in
+``eco/spare_eco.tcl`` picks the points of every pin on M1 of the nets to
+route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - access points
+   * - its old V1 pad reaches past it
+     - that via's point and via definition, and no other
+   * - it had an old V1 via inside it
+     - that point first, then every point inside the pin (below)
+   * - no old V1 via
+     - its own preferred point if the pad stays inside the pin or the point
+       lies above M1, then every point inside the pin
+
+A point inside the pin lies on the centre line of a bar at least 18 nm wide,
+on an M2 track or half track, where the whole pad is covered by the pin's M1
+shapes. The old via is the one of the base route, whatever net held the pin
+then, so a spare input whose tie net is gone keeps the tie net's via.
+
+``eco_access_set`` then gives each instance with such a pin a class of its
+own, numbered above the flow's classes, with exactly these points, and
+``detailed_route`` runs with ``-no_pin_access`` so that it reads them from
+the database. Afterwards the flow's classes and preferred points are put
+back and the points made for the route are removed. The router keeps to the
+class but not to the preferred point within it. In a trial that routed
+E14's 46 old nets again on the flow's own classes, 192 of 331 V1 vias landed
+on other points than the preferred ones. With a class per instance and one
+point a pin (its old via, or its preferred point where it had none), all 364
+V1 vias of the same nets landed on their points. Held nets need no points of their own, because their pins
+leave their nets for the route.
+
+A net left with one pin, such as a tie net whose spares are all used, is
+not routed, and its wires would go with the via on that pin. Where that
+via's pad reaches past the pin, ``eco_stubs`` keeps the via on a short M2
+stub: the M2 segment it stood on in the base, or 40 nm along the track where
+the base stacked a V2 on it (M2's minimum area is 666 nm2 and the via's own
+pad has 504). The stubs are written after the incremental global route,
+which drops the wires of every net it was told of. On E14 the tie cells of
+cluster rows r0 and r1 keep their vias this way.
+
+Note that ``dbAccessPoint_create`` cannot take a plain number from Tcl. It is
+overloaded, and SWIG checks its index as a pointer but converts it as an
+integer. ``eco_index`` defines a command named after the number, which
+passes both, because SWIG asks a command for its pointer.
+
+Three earlier ways to keep M1 were tried on E14 and dropped:
 
 .. list-table::
    :header-rows: 1
@@ -533,12 +585,83 @@ taken after pass 1, before the nine nets were routed again.
        hold +8.0 ps at FF), as do ``lvs`` and ``electrical``. ``frozen``
        reads 98 changes on M1, as before.
 
-Still open: M1. The old landings past their pins that do not come back and
-the new pads past their pins keep ``frozen`` and the XOR on M1 from passing
-at both levels. The E14 trial with V1 obstructions in copies of the touched
-masters came closest (38 changes) but left M2 shorts against held nets. The
-corner passes have not been run on the top, where T12's ECO had one corner
-spacing.
+With the steered pin access (see Keeping M1), the engine's ECO was run again
+on E14 (the ECO script and the corner passes on four threads, from the
+synthesis of the run before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - nets routed
+     - access points
+     - detailed routing
+     - router violations by iteration
+     - corner spacings after it
+   * - 1
+     - 96, and two tie nets kept as stubs
+     - 436 pins: 108 on their old via past the pin, 221 from their old via
+       inside it, 49 from their own point, 58 from points inside the pin.
+       227 instances in classes of their own, 3,206 points.
+     - 4.6 min
+     - 88, 15, 17, 3, 3, 0
+     - 9 (4 on M2, 5 on M3)
+   * - 2
+     - 8
+     - 70 pins, 17 fixed
+     - 2.0 min
+     - 3 left, all on ``_176_``
+     - 2
+   * - 3 to 5
+     - 2, then 1
+     - 8 pins, then 1 net
+     - 1.2 min each
+     - 6 to 12 left on ``_176_``, against the blockages
+     - 1
+
+All 108 old landings past their pins came back and no new pad reaches past
+its pin, so ``eco_m1_changes`` lists no M1 change. The script's path slacks
+are those of the run before (scale stage +191.9 ps, NaN flag +548.1 ps,
+``spare_out`` +250.6 ps at SS, hold +31.8 ps and +45.0 ps at FF).
+
+One corner spacing is left on M2: ``_176_`` against ``net2136`` at 2.688
+51.093 um, 18.2 nm. It is the M2 pad of the old via on
+``beat_scale[3]$_DFF_P_/QN`` at 2.709 51.075 um, whose M1 pad reaches 11 nm
+past the pin, so it must stay where it is. The base left that via westwards
+on M2, which covers the corner. The new route leaves it another way, and a
+blockage cannot help because the pad itself lies in the blocked square. A
+fix would keep the base's M2 piece next to such a via on the routed net, or
+block the track on the far side of the pad so that the router leaves it
+towards the other net. Neither was tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make eco-xor``, engine
+     - pass: every layer up to M1 equal, M1 (19/0) included
+   * - ``make eco-untouched``, engine
+     - pass: 38,445 nets routed exactly as in the base, 47 with other pins,
+       52 new
+   * - B sign-off of the engine, ``--only frozen,routing,lvs``
+     - ``lvs`` passes (7 of 7). ``frozen`` still fails on M1 with 91
+       changes, every one a V1 via (for example ``_005_``, VIA12 new at
+       3.753 60.093). The check counts V1 vias as M1 objects, so a via at a
+       new place counts even where its pad lies wholly inside the pin and
+       the M1 mask is unchanged. ``routing`` passes 5 of 6 items (no open,
+       no short) and fails on the one M2 corner spacing of ``_176_``.
+
+``frozen`` can pass on M1 only if every V1 via of the B stepping stands where
+a V1 via stood in the base. That cannot hold for the outputs of the spares,
+which had no net in the base, so the check needs to leave V1 vias out of its
+M1 layer (the XOR above covers the M1 mask).
+
+Still open: ``frozen`` as above, the corner spacing above, and the top. ``eco/smu_top_b.tcl``
+uses ``eco_route`` and so takes the same scheme, but it has not been run with
+it. Its engine instances have no pins on M1 and keep the flow's classes.
+The final databases also keep the router's preferred points only on the nets
+it routed, as before.
 
 Before the routed runs, neither database was routed, so ``frozen`` had no
 wiring to compare. On the placed top the OR of the flags takes 701 ps from the farthest engine's pin to

@@ -32,8 +32,9 @@ foreach corner [concat $corners $violations] {
 }
 set nets [dict values $nets]
 eco_note "eco: pass $pass, [llength $nets] nets routed again, [llength $blockages] blockages"
+set plan [expr {$::eco_keep_m1 ? [eco_access_plan $nets] : {}}]
 foreach net $nets { odb::dbWire_destroy [$net getWire] }
-eco_detail $nets ${stem}_drc_$pass.rpt $pass
+eco_detail $nets $plan ${stem}_drc_$pass.rpt $pass
 foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 if {![design_is_routed]} {
   smu_fail "eco: nets left unrouted"

@@ -1,6 +1,10 @@
 # Procedures of the metal-only ECO: find spares, wire them, route the change
 source $::env(SMU_COMMON_DIR)/util.tcl
 
+# The B stepping routes on access points that keep M1 as in the base. The
+# top's fix stage on the base routes with the router's own pin access.
+set ::eco_keep_m1 [expr {[info exists ::env(SMU_ECO_KEEP_M1)] && $::env(SMU_ECO_KEEP_M1)}]
+
 proc eco_note {text} {
   puts $text
   puts $::eco_report $text
@@ -365,7 +369,7 @@ proc eco_pin_m1 {iterm} {
   return $rects
 }
 
-# V1 vias of a wire, as {x y pad} with the via's M1 pad
+# V1 vias of a wire, as {x y pad via} with the via's M1 pad
 proc eco_v1_vias {wire} {
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -385,7 +389,7 @@ proc eco_v1_vias {wire} {
       foreach box [$via getBoxes] {
         if {[[$box getTechLayer] getName] ne "M1"} { continue }
         lappend vias [list $x $y [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
+          [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] $via]
       }
     }
   }
@@ -463,11 +467,12 @@ proc eco_m1_changes {nets landings} {
     set rects {}
     foreach iterm [$net getITerms] { lappend rects {*}[eco_pin_m1 $iterm] }
     foreach via [eco_v1_vias $wire] {
-      if {[dict exists $old $via]} {
-        dict set back $via 1
+      lassign $via x y pad
+      set key [list $x $y $pad]
+      if {[dict exists $old $key]} {
+        dict set back $key 1
         continue
       }
-      lassign $via x y pad
       if {![eco_covered $pad $rects]} {
         lappend changes [list [$net getName] "new V1 pad past its pin" $pad]
       }
@@ -487,6 +492,330 @@ proc eco_m1_changes {nets landings} {
       [smu_um $x1] [smu_um $y1] [smu_um $x2] [smu_um $y2]]
   }
   return [llength $changes]
+}
+
+# Pin access
+# The router lands on any access point of a pin's class, which instances of
+# one master and orientation share, and takes its V1 pad where the point
+# lies. So every instance with a pin to route gets a class of its own, with
+# one point on each such pin: the pin's old V1 via where it had one, and
+# otherwise a point whose pad stays inside the pin. The route then runs with
+# -no_pin_access.
+
+# dbAccessPoint_create is overloaded, and SWIG checks its uint32_t index as a
+# pointer but converts it as an integer. A command named after the index
+# passes both, because SWIG asks a command for its pointer.
+proc eco_index {value} {
+  if {[info commands ::$value] eq ""} {
+    proc ::$value {args} { return _0000000000000000_p_uint32_t }
+  }
+  return $value
+}
+
+proc eco_m1_via {} {
+  foreach via [[ord::get_db_tech] getVias] {
+    if {[[$via getBottomLayer] getName] eq "M1"} { return $via }
+  }
+  smu_fail "eco: no via from M1"
+}
+
+proc eco_via_pad {via x y} {
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M1"} {
+      return [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+}
+
+# Points on a pin whose pad stays inside it, nearest to x y first: on the
+# centre line of a bar at least as wide as the pad, on M2 tracks and half
+# tracks
+proc eco_inner_points {rects via x y} {
+  set tech [ord::get_db_tech]
+  set tracks [[[smu_block] findTrackGrid [$tech findLayer M2]] getGridY]
+  set first [lindex $tracks 0]
+  set step [expr {([lindex $tracks 1] - $first) / 2}]
+  set pad [eco_via_pad $via 0 0]
+  set width [expr {[lindex $pad 2] - [lindex $pad 0]}]
+  set points {}
+  foreach rect $rects {
+    lassign $rect x1 y1 x2 y2
+    if {$x2 - $x1 < $width} { continue }
+    set px [expr {($x1 + $x2) / 2}]
+    for {set py [expr {$first + (($y1 - $first + $step - 1) / $step) * $step}]} {$py <= $y2} {incr py $step} {
+      if {[eco_covered [eco_via_pad $via $px $py] $rects]} {
+        lappend points [list [expr {abs($px - $x) + abs($py - $y)}] $px $py]
+      }
+    }
+  }
+  return [lmap point [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $points]]] {
+    lrange $point 1 2
+  }]
+}
+
+# Access points for each pin on M1 of the nets, as {iterm points kind} with
+# points {layer x y via directions}, taken before their wires go. A pin
+# whose old V1 pad reaches past it gets that one point. Any other pin gets
+# every point whose pad stays inside it, after its old via or its own
+# preferred point, and the router picks one.
+proc eco_access_plan {nets} {
+  set tech [ord::get_db_tech]
+  set m1_via [eco_m1_via]
+  set pins [eco_route_pins $nets]
+  set old [dict create]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    foreach via [eco_v1_vias $wire] {
+      lassign $via x y pad def
+      foreach item $pins {
+        lassign $item iterm rects
+        set on 0
+        foreach rect $rects {
+          lassign $rect x1 y1 x2 y2
+          if {$x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} { set on 1 }
+        }
+        if {!$on} { continue }
+        # of two old vias on a pin, keep the one whose pad is past the pin
+        if {![dict exists $old $iterm] || ![eco_covered $pad $rects]} {
+          dict set old $iterm [list M1 $x $y $def UP]
+        }
+        break
+      }
+    }
+  }
+
+  set plan {}
+  set counts [dict create past 0 old 0 kept 0 inner 0]
+  foreach item $pins {
+    lassign $item iterm rects
+    set points {}
+    set access [lindex [$iterm getPrefAccessPoints] 0]
+    if {[dict exists $old $iterm]} {
+      set point [dict get $old $iterm]
+      lassign $point - x y
+      if {![eco_covered [eco_via_pad [lindex $point 3] $x $y] $rects]} {
+        lappend plan [list $iterm [list $point] past]
+        dict incr counts past
+        continue
+      }
+      lappend points $point
+    } elseif {$access eq ""} {
+      lassign [lindex $rects 0] x1 y1 x2 y2
+      set x [expr {($x1 + $x2) / 2}]
+      set y [expr {($y1 + $y2) / 2}]
+    } else {
+      lassign [[$iterm getInst] getLocation] ix iy
+      lassign [$access getPoint] x y
+      set x [expr {$ix + $x}]
+      set y [expr {$iy + $y}]
+      set layer [[$access getLayer] getName]
+      set directions {}
+      foreach direction {NORTH SOUTH EAST WEST UP DOWN} {
+        if {[$access hasAccess $direction]} { lappend directions $direction }
+      }
+      if {$layer ne "M1"} {
+        set up ""
+        foreach via [$tech getVias] {
+          if {[[$via getBottomLayer] getName] eq $layer} { set up $via }
+        }
+        lappend points [list $layer $x $y $up $directions]
+      } elseif {[eco_covered [eco_via_pad $m1_via $x $y] $rects]} {
+        lappend points [list M1 $x $y $m1_via UP]
+      }
+    }
+    set kind [expr {[dict exists $old $iterm] ? "old" : [llength $points] ? "kept" : "inner"}]
+    foreach point [eco_inner_points $rects $m1_via $x $y] {
+      lassign $point px py
+      if {[llength $points] && $px == [lindex $points 0 1] && $py == [lindex $points 0 2]} { continue }
+      lappend points [list M1 $px $py $m1_via UP]
+    }
+    if {[llength $points] == 0} {
+      smu_fail "eco: no V1 pad fits inside [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend plan [list $iterm $points $kind]
+    dict incr counts $kind
+  }
+  eco_note "eco: [llength $plan] pins on M1 to route: [dict get $counts past] on their old V1 via past\
+    the pin, [dict get $counts old] from their old via inside it, [dict get $counts kept] from their\
+    own point and [dict get $counts inner] from other points inside the pin"
+  return $plan
+}
+
+# A net left with one pin, such as a tie net whose spares are all used,
+# is not routed, and its wires would go with their V1 via. Where that via's
+# pad reaches past the pin, the net keeps the via on a short M2 stub instead:
+# the M2 segment that the via stood on, or else 40 nm along the track, which
+# meets M2's minimum area. The stubs are listed as {net x y via ends}.
+proc eco_stubs {nets} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set stubs {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [llength [$net getBTerms]]} { continue }
+    set iterms {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} { lappend iterms $iterm }
+    }
+    if {[llength $iterms] != 1} { continue }
+    set rects [eco_pin_m1 [lindex $iterms 0]]
+    set landing ""
+    foreach via [eco_v1_vias $wire] {
+      lassign $via x y pad
+      foreach rect $rects {
+        lassign $rect x1 y1 x2 y2
+        if {$x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2 && ![eco_covered $pad $rects]} {
+          set landing $via
+        }
+      }
+    }
+    if {$landing eq ""} { continue }
+    lassign $landing x y pad via
+    set m2 [$via getTopLayer]
+    set width [$m2 getWidth]
+    set segment [list [expr {$x - 20}] [expr {$y - $width / 2}] [expr {$x + 20}] [expr {$y + $width / 2}]]
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+      while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia] || [$shape getTechLayer] ne $m2} { continue }
+        if {[$shape xMin] <= $x && $x <= [$shape xMax] && [$shape yMin] <= $y && $y <= [$shape yMax]} {
+          set segment [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+
+    # ends of the segment's centre line
+    lassign $segment x1 y1 x2 y2
+    if {$x2 - $x1 >= $y2 - $y1} {
+      set half [expr {($y2 - $y1) / 2}]
+      set ends [list [expr {$x1 + $half}] $y [expr {$x2 - $half}] $y]
+    } else {
+      set half [expr {($x2 - $x1) / 2}]
+      set ends [list $x [expr {$y1 + $half}] $x [expr {$y2 - $half}]]
+    }
+    lappend stubs [list $net $x $y $via $ends]
+  }
+  return $stubs
+}
+
+# The incremental global route drops the wires of every net it was told of,
+# so the stubs are written after it.
+proc eco_stub_wires {stubs} {
+  set m1 [[ord::get_db_tech] findLayer M1]
+  foreach stub $stubs {
+    lassign $stub net x y via ends
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [$via getTopLayer] ROUTED
+    $encoder addPoint {*}[lrange $ends 0 1]
+    $encoder addPoint {*}[lrange $ends 2 3]
+    $encoder newPath $m1 ROUTED
+    $encoder addPoint $x $y
+    $encoder addTechVia $via
+    $encoder end
+    eco_note [format "eco: %s keeps its V1 via at %.3f %.3f on M2 from %.3f %.3f to %.3f %.3f" \
+      [$net getName] [smu_um $x] [smu_um $y] {*}[lmap value $ends { smu_um $value }]]
+  }
+}
+
+# Classes above every index in use, so that the flow's own stay as they are.
+# Every other pin of the master that has access points gets an unused class
+# too, so that its list of classes reaches the new ones.
+proc eco_access_set {plan} {
+  set block [smu_block]
+  set tech [ord::get_db_tech]
+  set undo [dict create aps [dict create] insts {} iterms {}]
+  set top 0
+  set has_points [dict create]
+  foreach access [$block getAccessPoints] {
+    dict set undo aps $access 1
+    if {[$access getMPin] ne "NULL"} { dict set has_points [$access getMPin] 1 }
+  }
+  foreach inst [$block getInsts] {
+    set top [expr {max($top, [$inst getPinAccessIdx])}]
+  }
+  set next [dict create]
+  set class [dict create]
+  set created 0
+  foreach item $plan {
+    lassign $item iterm points
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![dict exists $class $inst]} {
+      set index [expr {[dict exists $next $master] ? [dict get $next $master] : $top + 1}]
+      dict set next $master [expr {$index + 1}]
+      dict set class $inst $index
+      dict lappend undo insts [list $inst [$inst getPinAccessIdx]]
+      $inst setPinAccessIdx $index
+    }
+    dict lappend undo iterms [list $iterm [$iterm getPrefAccessPoints]]
+    lassign [$inst getLocation] ix iy
+    set mpins [[$iterm getMTerm] getMPins]
+    if {[llength $mpins] != 1} {
+      smu_fail "eco: [$master getName]/[[$iterm getMTerm] getName] has [llength $mpins] pins"
+    }
+    set mpin [lindex $mpins 0]
+    set preferred ""
+    foreach point $points {
+      lassign $point layer x y via directions
+      set access [odb::dbAccessPoint_create $block $mpin [eco_index [dict get $class $inst]]]
+      $access setPoint [odb::new_Point [expr {$x - $ix}] [expr {$y - $iy}]]
+      $access setLayer [$tech findLayer $layer]
+      foreach direction $directions {
+        $access setAccess 1 $direction
+      }
+      if {"UP" in $directions} {
+        $access addTechVia 1 $via
+      }
+      if {$preferred eq ""} { set preferred $access }
+      incr created
+    }
+    $iterm setAccessPoint $mpin $preferred
+    dict set has_points $mpin 1
+  }
+  dict for {master index} $next {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        if {![dict exists $has_points $mpin]} { continue }
+        set access [odb::dbAccessPoint_create $block $mpin [eco_index $index]]
+        $access setLayer [$tech findLayer M1]
+      }
+    }
+  }
+  eco_note "eco: [dict size $class] instances in classes of their own from index [expr {$top + 1}],\
+    $created access points"
+  return $undo
+}
+
+# The flow's classes and preferred points come back, and the access points
+# of instance pins created since go. The router writes the ports' points
+# again, and those stay.
+proc eco_access_restore {undo} {
+  foreach item [dict get $undo insts] {
+    lassign $item inst index
+    $inst setPinAccessIdx $index
+  }
+  foreach item [dict get $undo iterms] {
+    lassign $item iterm points
+    $iterm clearPrefAccessPoints
+    foreach access $points {
+      $iterm setAccessPoint [$access getMPin] $access
+    }
+  }
+  set kept [dict get $undo aps]
+  set dropped 0
+  foreach access [[smu_block] getAccessPoints] {
+    if {[$access getMPin] ne "NULL" && ![dict exists $kept $access]} {
+      odb::dbAccessPoint_destroy $access
+      incr dropped
+    }
+  }
+  return $dropped
 }
 
 # Signal nets named in a detailed-route violation report
@@ -515,8 +844,10 @@ proc eco_violation_list {nets report file} {
   set names {}
   set channel [open $report r]
   foreach line [split [read $channel] "\n"] {
+    # Violations against the pass's own blockages go with them.
     if {[regexp {^\s*srcs:(.*)} $line -> sources]} {
       set names [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
+      if {[string match *obstruction* $sources]} { set names {} }
       continue
     }
     if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
@@ -766,6 +1097,21 @@ proc eco_route {stem} {
   }
   set pins [eco_route_pins $reroute]
   set landings [eco_landings $reroute $pins]
+  set plan {}
+  set stubs {}
+  if {$::eco_keep_m1} {
+    set plan [eco_access_plan $reroute]
+    set stubs [eco_stubs $reroute]
+  }
+  set stub_nets [lmap stub $stubs { lindex $stub 0 }]
+  set routed {}
+  foreach net $reroute {
+    if {$net ni $stub_nets} { lappend routed $net }
+  }
+  set plan [lmap item $plan {
+    if {[[lindex $item 0] getNet] in $stub_nets} { continue }
+    set item
+  }]
   foreach net $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -773,6 +1119,7 @@ proc eco_route {stem} {
     }
   }
   global_route -end_incremental
+  eco_stub_wires $stubs
   # A first look at the patched paths before the long detailed route
   if {[info exists ::env(SMU_ECO_GLOBAL_ONLY)] && $::env(SMU_ECO_GLOBAL_ONLY)} {
     eco_note "eco: timing from global routing, detailed routing left out"
@@ -780,10 +1127,9 @@ proc eco_route {stem} {
     return
   }
 
-  # The router still lands some new vias with their pad past the end of a
-  # pin bar, and the old landings past their pins do not come back. Both are
-  # listed.
-  eco_detail $reroute ${stem}_drc.rpt 1
+  # M1 changes if a new V1 pad reaches past its pin or an old landing past
+  # its pin does not come back. Both are listed.
+  eco_detail $routed $plan ${stem}_drc.rpt 1
   eco_m1_changes $reroute $landings
   if {![design_is_routed]} {
     smu_fail "eco: nets left unrouted"
@@ -796,10 +1142,15 @@ proc eco_route {stem} {
   eco_violation_list $reroute ${stem}_drc.rpt ${stem}_violations.txt
 }
 
-# Route the nets with every other net held. Ten iterations are enough where
-# the route converges at all; a caller with more nets can set
-# ::eco_route_iterations.
-proc eco_detail {nets report pass} {
+# Route the nets with every other net held, on the access points of the
+# plan. Ten iterations are enough where the route converges at all; a caller
+# with more nets can set ::eco_route_iterations.
+proc eco_detail {nets plan report pass} {
+  set access_args {}
+  if {$::eco_keep_m1} {
+    set undo [eco_access_set $plan]
+    set access_args -no_pin_access
+  }
   set held [eco_hold $nets]
   set route_args {}
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
@@ -807,9 +1158,12 @@ proc eco_detail {nets report pass} {
   if {[info exists ::eco_route_iterations]} { set iterations $::eco_route_iterations }
   set start [clock seconds]
   detailed_route -output_drc $report -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
-    -droute_end_iter $iterations {*}$route_args -verbose 1
+    -droute_end_iter $iterations {*}$route_args {*}$access_args -verbose 1
   set minutes [expr {([clock seconds] - $start) / 60.0}]
   eco_release $held
+  if {$::eco_keep_m1} {
+    eco_access_restore $undo
+  }
   eco_note [format "eco: pass %d routed %d nets in %.1f min, %d router violations left" \
     $pass [llength $nets] $minutes [eco_drc_count $report]]
   set left [eco_drc_nets $report]
