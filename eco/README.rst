@@ -654,14 +654,51 @@ towards the other net. Neither was tried.
 
 ``frozen`` can pass on M1 only if every V1 via of the B stepping stands where
 a V1 via stood in the base. That cannot hold for the outputs of the spares,
-which had no net in the base, so the check needs to leave V1 vias out of its
-M1 layer (the XOR above covers the M1 mask).
+which had no net in the base. The check counts a V1 via as an object on M1,
+so this item stands in ``signoff/pending`` as a ``tool:`` row, and ``make
+eco-xor``, which compares the masks of every layer up to M1, stands in for
+it.
 
-Still open: ``frozen`` as above, the corner spacing above, and the top. ``eco/smu_top_b.tcl``
-uses ``eco_route`` and so takes the same scheme, but it has not been run with
-it. Its engine instances have no pins on M1 and keep the flow's classes.
-The final databases also keep the router's preferred points only on the nets
-it routed, as before.
+The scheme then went into ``make eco-engine`` and ``make eco-top``, only for
+the B stepping (``SMU_ECO_KEEP_M1``, set by the Makefile's ECO calls), so
+that the top's fix stage on the base routes as before. A corner pass whose
+corner spacings and router violations (those against its own blockages left
+out) are no fewer than it found is dropped, and the passes stop there. On
+eight threads, on E14 and T14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ECO of E14
+     - 96 nets routed and two tie nets kept as stubs, 108 of 108 old
+       landings back, 0 M1 changes. Corner spacings 9, 2, then 1 after
+       passes 1 to 3; pass 4 left as many and was dropped.
+   * - ECO of T14
+     - 28 spares used, 63 nets routed (the fix stage's nets held), 94 of 94
+       old landings back, 0 M1 changes. 7 corner spacings after pass 1; pass
+       2 left one corner spacing and three M2 end-of-line violations of
+       ``u_regs/revision[0]`` against ``u_regs/_0365_``; pass 3 left more
+       and was dropped.
+   * - ``make eco-xor``
+     - pass at both levels: no difference on M1 and below
+   * - ``make eco-untouched``
+     - pass at both levels (engine 38,445 nets, top 30,779)
+   * - B engine, ``--only frozen,routing,drc``
+     - ``drc`` passes (36 of 150 windows). ``frozen`` fails only on its
+       ``tool:`` row (layer/M1) and ``routing`` only on the corner spacing
+       of ``_176_``.
+
+The end-of-line violations at the top sit on the new load of revision bit
+1, pin A1 of ``u_regs/_0853_``, which lies between that cell's A2
+(``_0280_``) and C (``_0365_``). The route lands on the pin's old via, as
+planned, but leaves it towards a neighbour that the base route did not
+face. Keeping the base's M2 piece beside such a via, as for the corner of
+``_176_``, would serve both, and has not been tried.
+
+The final databases keep the router's preferred points only on the nets it
+routed, as before.
 
 Before the routed runs, neither database was routed, so ``frozen`` had no
 wiring to compare. On the placed top the OR of the flags takes 701 ps from the farthest engine's pin to
