@@ -18,7 +18,7 @@ proc finish {result} {
   puts $summary [format "%s %s  %d s %.1f GB" $label $result $seconds [expr {$peak / 1048576.0}]]
   close $summary
   puts "flat timing: $label $result"
-  exit [expr {[string match pass* $result] ? 0 : 1}]
+  exit [expr {[string match *pass $result] ? 0 : 1}]
 }
 
 # Output of a command, kept for the log and returned with its status
