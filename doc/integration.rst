@@ -156,7 +156,7 @@ mode and is not timed as a signal.
    :header-rows: 1
 
    * - chains
-     - flops (runs E14 and T12)
+     - flops (runs E14 and T14)
      - clock
    * - 0 to 15
      - ``u_engine<n>`` holds chains ``4n`` to ``4n+3``, 1,119 flops each
@@ -182,12 +182,12 @@ chip's grid must connect to them from M8.
 The static drop inside the block is budgeted at 3.0% of the supply per rail,
 counted from the M7 pins, of which 1.0% falls in the engines and 2.0% at the
 top. The plan takes each of the 24 SRAMs at 6 mW. Sign-off's power run on the
-sustained workload at TT read 315.8 mW for the block (run T12), 64.9 mW of it
+sustained workload at TT read 314.4 mW for the block (run T14), 64.9 mW of it
 in each engine (run E14, 48.4 mW of that in the engine's SRAMs, whose Liberty
-gives more than the plan's 6 mW). The top's drop (T12, with its revision
-ties' supplies connected) is 1.44% (VDD) and 1.08% (VSS) at the engines' pins and the engine's own 0.76% and 0.75%, so 2.20% and
-1.82% in all. These figures rest on the SRAMs' typical-only views and are
-estimates.
+gives more than the plan's 6 mW). The top's drop (T14) is 1.44% (VDD) and
+1.07% (VSS) at the engines' pins, and with the engine's own 0.76% and 0.75%
+it comes to 2.20% and 1.82% in all. These figures rest on the SRAMs'
+typical-only views and are estimates.
 
 Spares
 ------
@@ -196,10 +196,11 @@ Each engine has 22 spare groups and the top 40, each with NAND, NOR, INV,
 XOR, AOI, OAI and BUF cells and one scan flop on the ungated clock, so that
 a metal-only respin can add logic near any flop (every flop within 25 um of
 a group). The engine's spares are 2.06% of its standard-cell area and the
-top's 1.82% (runs E14 and T12). The ECO scripts report 954 free logic spares
-in the engine and 590 at the top, and the B stepping uses 45 spare cells in
-each engine (the NaN flag's flop among them) and 28 at the top, so the rest
-stay free for a later respin.
+top's 1.89% (runs E14 and T14). The ECO scripts report 954 free logic spares
+in the engine and 590 at the top. The B stepping uses 52 spare cells in each
+engine (45 logic cells, the NaN flag's flop among them, and seven buffers)
+and 28 at the top, about one in twenty of the free spares at each level, so
+the rest stay free for a later respin.
 
 Hand-off views
 --------------
@@ -246,16 +247,13 @@ the input transition, so every input carries a ``max_transition`` of 150 ps.
 Not yet delivered
 -----------------
 
-The engine (run E14) is signed off. The top (run T12, on E14's views) had a
-whole sign-off run and is not: it misses setup at SS on ``wb_ready`` into the
-writeback enables, hold at FF on 16 scan inputs, the port-register skew of
-its writeback registers and the slew limit on 14 pins of ``u_shared``. Its
-revision tie cells have their supply pins open in the routed database, which
-the top's grid script now prevents. The misses and their figures are listed
-in the README and in ``signoff/pending``. The base views of E14 and T12 have
-been written by ``make handoff-views``. The B stepping has routed databases
-at both levels, but they are not clean and its XOR on M1 is not empty, so its
-views are not for use.
+The base revision of both levels is signed off (runs E14 and T14, rebuilt by
+``make signoff`` for release 1.0), and its views are for use. The B stepping
+is not signed off. Its M1 and the layers below are the base's at both
+levels, but the B engine keeps one M2 corner spacing and the B top one
+corner spacing and three end-of-line spacings on M2, and ``frozen`` on M1
+stands on a ``tool:`` row (see the README and ``signoff/pending``). Its views
+are written for checking and are not for tape-out.
 
 The engine's outline is set at RTL freeze (commit ``628cbad``): its routed
 standard cells fill 55.8% of the core less the macros, so it stays at 140.4 by

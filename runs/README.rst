@@ -619,8 +619,34 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - B-E14
+     - engine
+     - ECO
+     - B stepping on E14: spare rewiring routed on access points that keep M1, with every untouched net held, three corner passes (SIGNOFF OPEN)
+     - +27.1
+     - 0.000
+     - +8.0
+     - 0
+     - 0
+     - -
+     - -
+     - -
+   * - B-T14
+     - top
+     - ECO
+     - B stepping on T14, on B-E14's views, the same scheme, two corner passes (SIGNOFF OPEN)
+     - +11.3
+     - 0.000
+     - +6.1
+     - 0
+     - 1
+     - -
+     - -
+     - -
 
-E14 and T14 are the runs of the README's table; T12 and, before it, E12
+E14 and T14 are the runs of the README's table. The release run (``make
+signoff`` in a clean checkout at ``fabbc29``) rebuilt both, with DEFs equal
+byte for byte and the same sign-off figures, and made B-E14 and B-T14. T12 and, before it, E12
 and T11 were the runs of earlier tables; T11's database had its revision ties' supply pins
 connected after the run. E13 is E12's placement routed again with 20 ps of
 setup margin and 10% of slew margin in the flow's repairs. E14 ran the

@@ -22,13 +22,13 @@ smu_engine-b,core_area_um2,12578.5
 smu_engine-b,die_area_um2,13078.3
 smu_engine-b,excepted_endpoints,0
 smu_engine-b,exceptions,2
-smu_engine-b,hold_slack_ns,0.007968
+smu_engine-b,hold_slack_ns,0.007967
 smu_engine-b,period_ns,0.909
 smu_engine-b,power_mw,64.9105
 smu_engine-b,setup_slack_ns,0.02714
 smu_engine-b,synth_cells,32999
 smu_engine-b,timed_endpoints,19084
-smu_engine-b,wire_length_um,162580
+smu_engine-b,wire_length_um,162581
 smu_top,bench_row_cycles,2049
 smu_top,bench_row_cycles_256,129
 smu_top,bench_row_cycles_32,59
@@ -45,3 +45,19 @@ smu_top,setup_slack_ns,0.014089
 smu_top,synth_cells,23075
 smu_top,timed_endpoints,17224
 smu_top,wire_length_um,325465
+smu_top-b,bench_row_cycles,2049
+smu_top-b,bench_row_cycles_256,129
+smu_top-b,bench_row_cycles_32,59
+smu_top-b,cell_area_um2,3933.28
+smu_top-b,core_area_um2,73238.3
+smu_top-b,die_area_um2,74494.5
+smu_top-b,excepted_endpoints,672
+smu_top-b,exceptions,18
+smu_top-b,hold_slack_ns,0.006124
+smu_top-b,max_delays_ns,0.909
+smu_top-b,period_ns,0.909
+smu_top-b,power_mw,314.375
+smu_top-b,setup_slack_ns,0.011262
+smu_top-b,synth_cells,23049
+smu_top-b,timed_endpoints,17224
+smu_top-b,wire_length_um,326976

@@ -99,3 +99,70 @@ The spare flops now hang on the ungated clock and the top has spare groups
 beside the engines' ``spare_out`` pins, which closes three of the open points
 above; the revision now moves by metal. What stays open is the ECO's detailed
 routing, with its risk to the vias of untouched nets.
+
+On the signed-off bases (E14 and T14), release run
+--------------------------------------------------
+
+``make signoff`` ran ``make eco-engine`` and ``make eco-top`` on its own
+rebuilt bases, whose DEFs are identical to E14's and T14's, on eight
+threads. The ECO routes with every untouched net held, on access points that
+put each V1 via either on its base landing or wholly inside its pin
+(``eco/README.rst``, Keeping M1), and then runs corner passes.
+
+.. list-table:: B stepping, release run
+   :header-rows: 1
+
+   * - figure
+     - engine (ECO of E14)
+     - top (ECO of T14)
+   * - spare cells used
+     - 52 (45 logic, seven buffers), 954 free before
+     - 28, 590 free before
+   * - nets rewired
+     - 98, 52 of them new
+     - 65, 28 of them new
+   * - old V1 landings past their pins kept
+     - 108 of 108
+     - 94 of 94
+   * - M1 changes listed by the script
+     - 0
+     - 0
+   * - setup at SS, routed parasitics
+     - scale stage +191.9 ps, NaN flag +548.1 ps, ``spare_out`` +250.6 ps
+     - ``NAN_SCALE`` to the read data +347.6 ps, read data +458.5 ps
+   * - hold at FF, routed parasitics
+     - scale stage +31.8 ps, NaN flag +45.0 ps
+     - read data +28.8 ps
+   * - corner passes
+     - 9, 2, then 1 corner spacing; pass 4 dropped
+     - 7 corner spacings, then 1 and three end-of-line spacings; pass 3
+       dropped
+   * - ``make eco-xor``
+     - pass, no difference on M1 and below
+     - pass, no difference on M1 and below
+   * - ``make eco-untouched``
+     - pass, 38,445 nets
+     - pass, 30,779 nets
+
+The script's slacks are taken after the first pass. The scale stage keeps
++191.9 ps at SS after the rule's increment, which is the 500 ps reserve of
+the base at work.
+
+The B engine's whole sign-off run is SIGNOFF OPEN: 26 checks pass, among
+them equiv and rtl against the patched RTL, slack at every corner in both
+modes, clocks, electrical, IR, DRC, LVS, the B testbench runs, gate-level
+simulation and mutants. ``frozen`` fails only on layer M1, which counts each
+of the 91 V1 vias at a new place as a change on M1 although every pad lies
+inside its pin (a ``tool:`` row, with the XOR standing in), and ``routing``
+on one M2 corner spacing of ``_176_``, at the M2 pad of a kept landing.
+
+The B top's whole run is SIGNOFF OPEN as well: 26 checks pass, with slack
+at every corner (setup +11.3 ps at SS on ``u_engine3/spare_out`` into
+``u_regs/read_data[1]``, hold +6.1 ps), electrical, IR, LVS, equiv and rtl
+against the patched RTL and mutants (27 of 30). Open are ``frozen`` on the
+same ``tool:`` row (57 V1 vias at new places), ``routing`` and ``drc`` on
+one M2 corner spacing between the spare tie nets ``spare_g19_0_low`` and
+``spare_g19_1_low``, ``routing`` on three M2 end-of-line spacings of
+``u_regs/revision[0]`` against the untouched ``u_regs/_0365_``, and
+``levels`` on the B engine's verdict. Run summaries:
+``runs/smu_engine_b_signoff.txt`` and ``runs/smu_top_b_signoff.txt``.

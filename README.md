@@ -18,58 +18,74 @@ review (`design_review.rst`). Run records are in `runs/`.
 
 ## Status
 
-The base revision is **signed off at both levels**. The engine's routed
-database (run E14) and the top's (run T14, laid out on E14's final views and
-finished by the fix stage) each pass every check of a whole sign-off run in
-both modes at SS, TT and FF (`SIGNOFF PASS smu_engine`, `SIGNOFF PASS
-smu_top`). Flat timing of E14 and T14 meets every path at SS and FF in both
-modes. The B stepping is **not signed off**: its engine (ECO on E14) passes
-every check but the frozen M1 mask, where 98 V1 pads differ on M1, so the XOR
-on M1 and below is not empty, and the B top has not been rebuilt on T14.
-`make signoff` in one piece from a clean checkout has not run, and v1.0 is
-not tagged.
+Release 1.0. The base revision is **signed off at both levels**. `make
+signoff` ran in one piece in a clean checkout (`build/` a link to an empty
+cache folder) from 22:21 on 21 December to 02:23 UTC on 22 December,
+and gave `SIGNOFF PASS smu_engine` and `SIGNOFF PASS smu_top` in whole
+sign-off runs at SS, TT and FF in both modes. On its databases the scan
+shift simulation (20 of 20 chains), the layout, floorplan and four-state
+reset checks and flat timing at SS and FF in both modes pass. The rebuilt
+databases are those of runs E14 and T14 exactly (their DEFs are equal byte
+for byte), so E14 and T14 name them below.
 
-The RTL is frozen at commit `628cbad`. The engine's figures come from that
-RTL and the flow of commit `4e3d7f8` (run E14); the top's from `make top` at
-commit `5b8b497` (run T14: the flow to GDS, then the fix stage of
-`flow/smu_top/fix.tcl`), and the B engine's from the ECO scripts of
-commit `eed1d9f`; see `runs/`.
+The B stepping is **not signed off**. Its M1 and every layer below are those
+of the base at both levels (`make eco-xor` finds no difference), every net
+that the ECO left alone is routed as in the base, and the B engine passes
+every check but two: `frozen` counts each V1 via at a new place as a change
+on M1 although its pad lies inside the pin (a `tool:` row, with the XOR
+standing in), and one M2 corner spacing is left by the ECO's corner passes
+(SIGNOFF OPEN). The B top has the same `frozen` row, one M2 corner spacing
+(which the deck flags too) and three M2 end-of-line spacings on the new
+revision wiring. Its run is SIGNOFF OPEN with 26 checks passed, and it also
+reads the B engine's verdict, which is open.
+
+The run started at commit `fb3850b`. Four commits that change only the B
+stepping's ECO scripts, the Makefile's B-stepping block, the B pending rows
+and one line that makes `signoff-run` create its output folder (`f2bfa0f`,
+`c59c000`, `90e8705`, `fabbc29`) were pulled into that checkout during the
+run, each before any step whose outcome it could change, so the run is that
+of `fabbc29`. Its flat-timing step failed on the script's exit status
+although all four sessions passed, and the floorplan check was not among its
+steps; both were fixed in `650db67` and run again on its databases. The
+figures below come from that run, and the release is tagged `v1.0`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed, 7 not applicable) | E14, sign-off |
-| engine setup slack, SS, func | 0 or better | +27.1 ps (`u_requant`'s emit select); TT +234.7 ps, FF +287.5 ps | E14, sign-off |
-| engine hold slack, worst corner | 0 or better | +8.0 ps (FF) | E14, sign-off |
-| engine clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 45.4 ps, 17.7 ps (SS) | E14, sign-off |
-| engine electrical (slew) | at most 320 ps | 286 ps worst (SS) | E14, sign-off |
-| engine DRC, LVS, routing | clean | clean (0 deck violations, 0 router violations) | E14, sign-off |
-| engine IR drop | 1.0% | 0.76% (VDD), 0.75% (VSS) | E14, sign-off |
-| engine equiv and rtl | proved | pass, every register | E14, sign-off |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed, 7 not applicable) | E14, release |
+| engine setup slack, SS, func | 0 or better | +27.1 ps (`u_requant`'s emit select); TT +234.7 ps, FF +287.5 ps | E14, release |
+| engine hold slack, worst corner | 0 or better | +8.0 ps (FF) | E14, release |
+| engine clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 45.4 ps, 17.7 ps (SS) | E14, release |
+| engine electrical (slew) | at most 320 ps | 286 ps worst (SS) | E14, release |
+| engine DRC, LVS, routing | clean | clean (258 rules, 0 deck violations, 0 router violations) | E14, release |
+| engine IR drop | 1.0% | 0.76% (VDD), 0.75% (VSS) | E14, release |
+| engine equiv and rtl | proved | pass, every register | E14, release |
 | engine standard-cell density after routing | 56% | 55.8% (5,316 um2 over 9,535 um2) | E14, `check_cells.tcl` |
 | engine outline | from the two-lane netlist | 140.4 by 93.15 um (13,078 um2) | E14 |
-| engine power, sustained workload, TT | | 64.9 mW (48.4 mW of it SRAM) | E14, sign-off |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS | T14, sign-off |
-| top setup slack, SS, func | 0 or better | +14.1 ps (`u_shared/ctx_aux[3][2]` to `ctx_wide[0][15]`); TT +137.4 ps, FF +178.0 ps | T14, sign-off |
-| top hold slack | 0 or better | +6.0 ps (FF, `drn_data[87]` to `u_drain/taken_data[87]`) | T14, sign-off |
-| top clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 51.7 ps, 17.1 ps (SS) | T14, sign-off |
-| top electrical (slew) | at most 320 ps; 150 ps at the engines' inputs | every pin within its limit; worst at the engines' inputs 146.5 ps (`u_engine3/gb_data[25]`, SS) | T14, sign-off |
-| top DRC, LVS, routing | clean | clean (258 rules, 0 violations; 0 router violations) | T14, sign-off |
-| top IR drop | 2.0% at the top, 3.0% in all | top 1.44% (VDD) and 1.07% (VSS) at the engines' pins; with the engine's own 0.76% and 0.75%, 2.20% and 1.82% in all (`scripts/ir_total.py`) | T14 and E14, sign-off |
+| engine power, sustained workload, TT | | 64.9 mW (48.4 mW of it SRAM) | E14, release |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable) | T14, release |
+| top setup slack, SS, func | 0 or better | +14.1 ps (`u_shared/ctx_aux[3][2]` to `ctx_wide[0][15]`); TT +137.4 ps, FF +178.0 ps | T14, release |
+| top hold slack | 0 or better | +6.0 ps (FF, `drn_data[87]` to `u_drain/taken_data[87]`) | T14, release |
+| top clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 51.7 ps, 17.1 ps (SS) | T14, release |
+| top electrical (slew) | at most 320 ps; 150 ps at the engines' inputs | every pin within its limit; worst at the engines' inputs 146.5 ps (`u_engine3/gb_data[25]`, SS) | T14, release |
+| top DRC, LVS, routing | clean | clean (258 rules, 0 violations; 0 router violations) | T14, release |
+| top IR drop | 2.0% at the top, 3.0% in all | top 1.44% (VDD) and 1.07% (VSS) at the engines' pins; with the engine's own 0.76% and 0.75%, 2.20% and 1.82% in all (`scripts/ir_total.py`) | T14 and E14, release |
 | flat timing, func and shift | 0 or better | passes at SS and FF in both modes: func setup +14.1 ps (SS), hold +8.0 ps (FF); across the engine boundary +58.4 ps and +10.2 ps | E14 and T14, `make flat-timing` |
-| top power, sustained workload, TT | | 314.4 mW | T14, sign-off |
-| requantizer scale stage slack at SS | at least 500 ps | 564.7 ps in E12's tree database (placement parasitics); the B stepping's rewired stage reads +191.9 ps routed | E12, B ECO of E14 |
+| top power, sustained workload, TT | | 314.4 mW | T14, release |
+| requantizer scale stage slack at SS | at least 500 ps in the base | 564.7 ps in E12's tree database (placement parasitics); +191.9 ps left after the B rule's increment, routed | E12; B ECO of E14, release |
 | row period, 4,096-element rows | at most 2,080 cycles | 2,049 cycles | testbench `workload` |
 | row period, 32- and 256-element rows | stated in the specification | 59 and 129 cycles | testbench `short` |
-| SLVT share | at most 35% of cells | engine 15.2%, top 16.8% | E14, T14 |
-| spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um; top 1.89%, 23.2 um | E14, T14 |
-| engine cells | planned at the first two-lane synthesis | 33,252 synthesized (34,264 at the first two-lane synthesis) | E14, sign-off |
+| SLVT share | at most 35% of cells | engine 15.2%, top 16.8% | E14, T14, `make check-layout` |
+| spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um; top 1.89%, 23.2 um | E14, T14, `make check-layout` |
+| engine cells | planned at the first two-lane synthesis | 33,252 synthesized (34,264 at the first two-lane synthesis) | E14, release |
 | channels between engines | at most 10 um | 4.32 um | floorplan |
-| coverage | 90% of lines and branches | engine 99.8% and 99.6%; top 99.8% and 99.7% | E14, T14, sign-off |
-| mutants caught | 85%, and 70% in control logic | engine 29 of 30 and 20 of 20; top 27 of 30 (2 more proved equivalent) and 19 of 20 | E14, T14, sign-off |
-| testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | E14, T14, sign-off |
-| B stepping, engine sign-off | SIGNOFF PASS | SIGNOFF OPEN: frozen M1 (98 changes) open; equiv and rtl against the patched RTL, routing, DRC, LVS, slack at every corner, electrical, IR, the B testbench runs, gate-level simulation and mutants pass | B ECO of E14, sign-off |
-| B stepping, untouched nets | routed as in the base | 38,445 nets compared, every untouched net's routing equal to the base DEF's | `make eco-untouched` |
-| B stepping, XOR on M1 and below | empty | not empty: 105 M1 polygons in the engine | `make eco-xor` |
+| coverage | 90% of lines and branches | engine 99.8% and 99.6%; top 99.8% and 99.7% | E14, T14, release |
+| mutants caught | 85%, and 70% in control logic | engine 29 of 30 and 20 of 20; top 27 of 30 (2 more proved equivalent) and 19 of 20 | E14, T14, release |
+| testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | E14, T14, release |
+| B engine sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 checks passed): `frozen` on its `tool:` row (91 V1 vias at new places, pads inside their pins) and one M2 corner spacing; equiv and rtl against the patched RTL, slack at every corner (setup +27.1 ps, hold +8.0 ps), clocks, electrical, IR, DRC, LVS, B testbench runs, gate-level simulation and mutants pass | B ECO of E14, release |
+| B top sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 checks passed): `frozen` on its `tool:` row (57 V1 vias at new places, pads inside their pins), one M2 corner spacing (the deck's M2.S.6 too), three M2 end-of-line spacings and the B engine's verdict; slack at every corner (setup +11.3 ps on the NaN flag's read path, hold +6.1 ps), clocks, electrical, IR, LVS, equiv and rtl against the patched RTL, B testbench runs, gate-level simulation and mutants (27 of 30) pass | B ECO of T14, release |
+| B stepping, XOR on M1 and below | empty | empty at both levels | `make eco-xor`, release |
+| B stepping, untouched nets | routed as in the base | equal to the base DEF's routing at both levels (38,445 and 30,779 nets) | `make eco-untouched`, release |
+| B stepping, cells and nets | spare cells only | engine 52 spares, 98 nets (52 new); top 28 spares, 65 nets (28 new) | B ECOs, release |
 
 ### RTL freeze
 
@@ -81,11 +97,12 @@ test.
 
 ### Closed
 
-- The engine: E14 passes a whole sign-off run (`runs/records/engine_setup.rst`).
-- Two lanes per engine: specification, interface, register map, reference
-  model and its unit tests, RTL and testbench, with the review rows V1 to V4
-  and a run for each. Cell counts at four and two lanes are in
-  `runs/records/engine_size.rst`.
+- Both levels of the base revision, from `make signoff` in one piece from a
+  clean checkout (see above), with flat timing, the scan shift, layout,
+  floorplan and reset checks passing on its databases.
+- The engine's figures (`runs/records/engine_setup.rst`), two lanes per
+  engine with the review rows V1 to V4, and the cell counts at four and two
+  lanes (`runs/records/engine_size.rst`).
 - Engine IR at its cause (register-file straps, `runs/records/engine_ir.rst`),
   equiv and rtl (spare flops on the ungated clock,
   `runs/records/engine_proofs.rst`), and clock slew.
@@ -93,72 +110,67 @@ test.
   engine's views by make dependency, written without driving cells and with
   a 150 ps transition limit on every input.
 - Clocking across the hierarchy: every path across the engine boundary meets
-  setup and hold in flat timing at SS and FF (E14 and T14).
-- Top port-register skew and clock slew (T14, 16.5 ps and 51.7 ps): the
-  writeback registers in the east strip and the register block's clk leaves
-  in the south strip hang on repeated branches of their own, padded to the
-  other registers' mean, and late clock gates move up the tree on the first
-  global route (`runs/records/top_clock_tree.rst`). The `wb_ready` setup miss
-  of T12 went with the skew.
-- The top's revision ties have their supplies connected by the grid script,
-  so the grid and IR checks pass on the database as routed (T14).
-- Top DRC, LVS and routing clean (T14).
-- Top setup, hold and slew: the last misses of T14's flow (setup -4.8 ps,
-  hold -4.7 ps, 175 ps on seven of `u_engine3`'s `gb_data` inputs) are
-  mended by the fix stage on the routed database (`flow/smu_top/fix.tcl`,
-  part of `make top`): delay buffers at 46 hold endpoints, a buffer halfway
-  along each run over its slew limit, SLVT flavors for two cells of the
-  failing path, and only the 125 changed nets routed again with every other
-  net held, then corner passes. The top then passes its whole sign-off run
-  (`SIGNOFF PASS smu_top`), and flat timing passes at SS and FF.
-- The B stepping's held nets: the ECO wrote its database after extraction,
-  which re-encoded every wire and dropped the router's patches; it now
-  writes first, and `make eco-untouched` shows every untouched net of the B
-  engine routed exactly as in the base. Corner spacings between rerouted and
-  held nets, which the router does not check, are measured and routed again
-  in passes of their own (`eco/README.rst`). The B engine's routing, DRC,
-  LVS and electrical checks pass.
-- Mutants: new runs catch the register port's acknowledge and the reciprocal
-  seed survivors (top 27 of 30, B top 27 of 30 on the patched RTL); the
-  others are listed with their reasons in `tb/README.rst`.
+  setup and hold in flat timing at SS and FF.
+- Top port-register skew and clock slew (`runs/records/top_clock_tree.rst`):
+  the writeback registers in the east strip and the register block's clk
+  leaves in the south strip hang on repeated branches of their own, padded
+  to the other registers' mean, and late clock gates move up the tree on the
+  first global route.
+- Top setup, hold and slew: the last misses of the flow are mended by the
+  fix stage on the routed database (`flow/smu_top/fix.tcl`, part of `make
+  top`), which routes only the nets it changed.
+- The B stepping's M1: the ECO routes each touched instance on access points
+  of its own, on the base's V1 landing where that pad reached past the pin
+  and elsewhere wholly inside it, so every old landing comes back and no new
+  pad reaches past its pin (`eco/README.rst`, Keeping M1). `make eco-xor` is
+  empty on M1 and below at both levels. The three earlier trials that did
+  not keep M1 are listed there.
+- The B stepping's held nets: every untouched net is routed exactly as in
+  the base (`make eco-untouched`), and the nets of the base's fix stage stay
+  held in the B top's ECO.
+- Mutants: the survivors are listed with their reasons in `tb/README.rst`.
 - The runs table renders, and CI renders every document with docutils.
 - The project's own checks, each with a self-test on a damaged input:
   `make scan-sim`, `make check-layout`, `make clock-report`,
-  `make flat-timing`, `make eco-untouched`, the floorplan check, the
-  four-state reset check and `scripts/ir_total.py`.
+  `make flat-timing`, `make eco-untouched`, `make eco-xor`, the floorplan
+  check, the four-state reset check and `scripts/ir_total.py`.
 
 ### Open
 
-- The B stepping's M1 mask: rerouted nets lose the M1 pads of old V1 vias
-  that reached past their pins, and some new pads reach past theirs (98
-  changes in the engine). Writing the old pads back as M1 wires, V1
-  blockages over the pin ends and obstructed copies of the spare masters did
-  not clear it (`eco/README.rst`), so the XOR on M1 is not empty.
-- The B top is built on T12, not on T14, and its whole sign-off run is from
-  T12 (`smu_top-b:*` rows).
-- `make handoff-views` wrote the base views of E14 and T12 and the B
-  engine's earlier ECO; it has not been run on T14. `make signoff` in one
-  piece from a clean checkout has not been run, and v1.0 is not tagged.
-- E14's clock-tree database in the build cache is a later rerun of that
-  stage, stopped at global routing; the routed database, its views and its
-  sign-off run are E14's own (`runs/records/engine_setup.rst`).
-- Weaknesses: T14's flow and fix stage ran in a flow folder of their own
-  (`FLOW_smu_top`) and were copied into `build/flow/` with their stamps for
-  sign-off. The fix stage swaps threshold flavors, which rewrites the cells'
-  wires in this OpenROAD, so their nets are routed again; it leaves out cells
-  on nets of more than eight pins. T13's routed database was written after a timing report had
-  extracted parasitics, which dropped the router's patches (its routing and
-  LVS failed); T14 reran the route without it. The gate hoist left the
+- B engine: one M2 corner spacing (18.2 nm against 20 nm) of `_176_` at the
+  M2 pad of a kept V1 landing; the corner passes cannot move it because the
+  pad must stay. Keeping the base's M2 piece beside such a landing has not
+  been tried.
+- B top: the same kind of corner spacing between two spare tie nets
+  (`spare_g19_0_low`, `spare_g19_1_low`), which the deck's M2.S.6 flags too,
+  and three M2 end-of-line spacings of `u_regs/revision[0]` against the
+  untouched `u_regs/_0365_` at the new load of revision bit 1. Further
+  corner passes made them worse and were dropped.
+- `frozen` on M1 at both B levels stands as a `tool:` row: the check counts
+  a V1 via at a new place as a change on M1, so no ECO that wires a spare's
+  output (which had no net in the base) can pass it. `make eco-xor`, the GDS
+  XOR of every layer up to and including M1, stands in and is empty.
+- Weaknesses: the release run's checkout took four B-stepping commits while
+  it ran (see above). `make flat-timing` exited 1 on every pass until
+  `650db67`, so earlier notes that it passed rested on its summary lines,
+  which did pass. The fix stage swaps threshold flavors, which rewrites the
+  cells' wires in this OpenROAD, so their nets are routed again; it leaves
+  out cells on nets of more than eight pins. The gate hoist left the
   gamma/beta store's gate 38 ps late at global routing. The global route's
   repairs run at a 20% slew margin, because 40% stopped FastRoute with
-  GRT-0228. The surviving top mutants and why no short run reaches them are
-  in `tb/README.rst`; the new register-port runs slow `clk` below its rating,
-  because the interface bounds `reg_ack` in `reg_clk` cycles alone. The
-  engine's E9 rtl mismatch was not reproduced; the top clock nets route
-  without the tree builder's double-spacing rule (GRT-0228 with it); the
-  top's own chains 16 to 18 end in the east strip but leave on the west
-  edge; the supply connection in `flow/common/post_floorplan.tcl` runs
-  before any connection rule exists and does nothing.
+  GRT-0228. The new register-port runs slow `clk` below its rating, because
+  the interface bounds `reg_ack` in `reg_clk` cycles alone. The engine's E9
+  rtl mismatch was not reproduced; the top clock nets route without the
+  tree builder's double-spacing rule (GRT-0228 with it); the top's own
+  chains 16 to 18 end in the east strip but leave on the west edge; the
+  supply connection in `flow/common/post_floorplan.tcl` runs before any
+  connection rule exists and does nothing. The access-point scheme gives
+  `dbAccessPoint_create` its index through a Tcl command named after the
+  number, because the Tcl binding will not take a plain integer there.
+  `duplicates` lists repeated lines between `flow/smu_top/cts/east_spine.tcl`
+  and `flow/common/early_branch.tcl` and `gate_balance.tcl`, one repeat inside
+  `east_spine.tcl` and one inside `eco/spare_eco.tcl`; the common files were
+  left alone because they feed the signed-off engine's clock tree.
 
 ## Building and testing
 
@@ -172,8 +184,8 @@ function checks of sign-off (lock, design description, testbench, mutants and
 coverage), the engine through placement with its constraint checks, the
 floorplan check and its self-test on a damaged copy, and early sign-off of
 both levels. It prints a closing line `N passed, N failed`. It passed in a
-fresh clone with an empty HOME in about 865 s at commit `fd1ac17` (12 passed,
-0 failed); the README changes after it have not been through it.
+fresh clone with an empty HOME in about 22 minutes at commit `650db67` (12 passed,
+0 failed), beside the release run; only documents changed after it.
 
 Other targets: `make engine-place`, `make engine-cts`, `make engine-route`,
 `make engine`, `make top-place` and `make top` run the flow stage by stage with
@@ -181,19 +193,24 @@ databases saved under `build/flow/`. Each stage keeps a stamp with a hash of
 its inputs, so a fresh checkout reruns only what changed, and `FLOW_smu_engine`
 and `FLOW_smu_top` can put the levels in folders of their own. `make signoff`
 rebuilds both levels from a clean checkout to GDS, writes the engine's views,
-runs the sign-off command on both levels and then the project's scripts and the
-B-stepping ECOs; each step runs even when an earlier one failed. It has not yet
-run in one piece. Its parts took about 75 minutes for each level on 8
-threads (E14, T14), 15 to 20 minutes for each B-stepping ECO, and 12 to 40
-minutes for each sign-off run, the top's 25-minute deck run included.
+runs the sign-off command on both levels, the project's scripts and the
+B-stepping ECOs with their sign-off runs. Independent steps run side by side
+(`scripts/signoff_all.sh` gives the order and writes one log a step under
+`build/signoff/steps/`), each step runs even when an earlier one failed, and
+the target fails at the end if any did. The release run took about four
+hours on 15 cores: 73 minutes for the engine and 80 for the top on 8
+threads, 13 to 15 minutes for each B-stepping ECO, and 16 to 44 minutes for
+each sign-off run on 4 threads, the top's deck run included.
 `make top` ends with the top's fix stage. `SIGNOFF_ARGS=--record`
 makes `make signoff-run` write the run's figures to `runs/signoff.csv`.
 `make handoff`
 builds both levels and writes, for both levels and both revisions, GDS, LEF,
 Liberty at SS, TT and FF, the final netlist, the sign-off run's SPEF at each
-corner and the SDC of each mode under `build/flow/handoff/`;
-`make handoff-views` writes them from the databases as they stand. It has
-written the base views of E14 and T12; see Open for the B views.
+corner and the SDC of each mode under `build/flow/handoff/` (11 files for
+each level and revision); `make handoff-views` writes them from the databases
+as they stand. Both ran on the release run's databases and wrote the 44
+files. The B views are for checking, since the B stepping is not signed off
+(`doc/integration.rst`).
 
 Required tools: the sign-off command `signoff`, which judges every check and
 is the project's only sign-off, OpenROAD with OpenROAD-flow-scripts and its
