@@ -167,6 +167,8 @@ test.
   connection rule exists and does nothing. The access-point scheme gives
   `dbAccessPoint_create` its index through a Tcl command named after the
   number, because the Tcl binding will not take a plain integer there.
+  The B engine's `frozen` figures read one cell removed while its placement
+  and base layers show no change; this was not traced.
   `duplicates` lists repeated lines between `flow/smu_top/cts/east_spine.tcl`
   and `flow/common/early_branch.tcl` and `gate_balance.tcl`, one repeat inside
   `east_spine.tcl` and one inside `eco/spare_eco.tcl`; the common files were
