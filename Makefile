@@ -422,25 +422,33 @@ eco-sources:
 # The detailed router does not check corner spacing against held wiring, so
 # while the ECO's nets keep some, those nets are routed again with blockages
 # at the corners, up to pass 5; nets with router violations left are routed
-# again in the same way. Every pass runs in a new process, because a second
+# again in the same way, each pin that had a V1 via in the base on that via
+# alone (eco/b_pass.tcl). Every pass runs in a new process, because a second
 # route in one session ignores new blockages and still routes nets of its
 # first call that were held since. A pass that leaves no fewer corners and
-# violations than it found is dropped, and the passes stop there.
+# violations than it found is dropped with its lists, and the passes stop
+# there. Line ends at the corners left are then extended past each other.
+eco_pass = $(call eco_orfs,$(1)) $(3) SMU_ECO_LEVEL=$(2) SMU_ECO_PASS=$(4) SMU_ECO_STEP=$(5) \
+  run RUN_SCRIPT=$(ROOT)/eco/b_pass.tcl RUN_LOG_NAME_STEM=eco_$(2)_pass$(4)
 eco_corner_passes = stem=$(ECO)/orfs/reports/asap7/$(1)/b_step/eco_$(2); results=$(call ECO_RESULTS,$(1)); \
   for pass in 2 3 4 5; do \
     before=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
     test $$before -gt 0 || break; \
     cp $$results/6_1_fill.odb $$results/6_1_fill_before.odb; \
-    $(call eco_orfs,$(1)) $(3) SMU_ECO_LEVEL=$(2) SMU_ECO_PASS=$$pass \
-      run RUN_SCRIPT=$(ROOT)/eco/corner_route.tcl RUN_LOG_NAME_STEM=eco_$(2)_pass$$pass || exit 1; \
+    for list in corners violations; do cp $${stem}_$$list.txt $${stem}_$${list}_before.txt; done; \
+    $(call eco_pass,$(1),$(2),$(3),$$pass,route) || exit 1; \
     after=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
     if [ $$after -ge $$before ]; then \
       mv $$results/6_1_fill_before.odb $$results/6_1_fill.odb; \
+      for list in corners violations; do mv $${stem}_$${list}_before.txt $${stem}_$$list.txt; done; \
       echo "eco: pass $$pass dropped, $$after corner spacings and router violations left against $$before" | tee -a $$stem.txt; \
       break; \
     fi; \
-    rm -f $$results/6_1_fill_before.odb; \
-  done
+    rm -f $$results/6_1_fill_before.odb $${stem}_*_before.txt; \
+  done; \
+  if [ -s $${stem}_corners.txt ]; then \
+    $(call eco_pass,$(1),$(2),$(3),ends,extend) || exit 1; \
+  fi
 
 # The patched RTL is synthesized for the equivalence proof, then the ECO
 # runs on a copy of the routed base database.

@@ -226,13 +226,47 @@ inside cells and macros. A pair counts when the two
 shapes overlap in neither direction and lie closer than 20 nm, and both
 corners are convex corners of their own net's metal. The pairs go to
 ``eco_engine_corners.txt`` (``eco_top_corners.txt`` at the top) in the
-reports folder. ``eco/corner_route.tcl`` then routes only the nets named
+reports folder. A pass of ``eco/b_pass.tcl`` then routes only the nets named
 there again, with every other net held, and puts a blockage over the 20 by
 20 nm square beyond the other net's corner on that layer. The blockage also
 shuts that piece of the neighbouring track to wires that would pass the
-corner legally, which costs little for a handful of nets. Blockages of the
-earlier passes stay, the database is written without them, and the check
-runs again. The Makefile repeats this up to pass 5.
+corner legally, which costs little for a handful of nets. Nets with router
+violations left (other than those against the pass's own blockages) are
+routed again in the same way, under a blockage over the violation grown by
+20 nm. Blockages of the earlier passes stay, the database is written without
+them, and the check runs again. The Makefile repeats this up to pass 5. A
+pass that leaves no fewer corner spacings and violations than it found is
+dropped with its lists, and the passes stop there.
+
+In these passes a pin that had a V1 via in the base lands on that via and
+nowhere else. The points are read from the routed base database, because
+the wires of the route before are those of the first route, which may have
+taken another point inside the pin. On T14 it did so at the new load of
+revision bit 0 (pin A1 of ``u_regs/_0853_``, whose base via stands at
+141.021 3.357): the point it took, 36 nm higher, left a line end 26 nm from
+the end of ``u_regs/_0365_`` on the same track, three end-of-line
+violations that two more passes of the first kind did not clear.
+
+A corner spacing that the passes leave sits where a line end of one net and
+a line end of another meet on neighbouring tracks, 3 nm short of passing
+each other along the track. On E14 the ECO net ``_176_`` ends at the M2
+pad of a base via that must stay (18.2 nm from ``net2136``), so no route
+can move that end. The last step (``SMU_ECO_STEP=extend``) lengthens such a
+line end along its own track by a patch of the track's width, to one wire
+width past the other corner, so that the two wires run side by side at the
+track spacing as elsewhere in the block. A patch is drawn only where no
+metal of another net (or a blockage) lies on the track within the 31 nm
+end-to-end spacing ahead of the new end, or closer than the spacing beside
+the patch; the net's own line end is tried first, then the other's if that
+net was routed by the ECO too. Held nets are never patched. The patch joins
+the wire as a ``RECT`` of its own, as the router writes its patches. It
+adds no V1 via, so M1 stays as it is.
+
+The base top's fix stage (``flow/smu_top/fix.tcl``) routes its own corner
+passes with ``eco/corner_route.tcl`` and the procedures of
+``eco/spare_eco.tcl``. Both are inputs of that stage's stamp, so the B
+stepping's own passes and line-end step live in ``eco/b_pass.tcl`` and
+``eco/b_route.tcl``, and the base stays as it was signed off.
 
 Each pass runs in a process of its own. A second ``detailed_route`` in the
 same session ignores blockages created after the first one (on E14 it put
