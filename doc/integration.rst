@@ -250,9 +250,10 @@ Not yet delivered
 The base revision of both levels is signed off (runs E14 and T14, rebuilt by
 ``make signoff`` for release 1.0), and its views are for use. The B stepping
 is not signed off. Its M1 and the layers below are the base's at both
-levels, but the B engine keeps one M2 corner spacing and the B top one
-corner spacing and three end-of-line spacings on M2, and ``frozen`` on M1
-stands on a ``tool:`` row (see the README and ``signoff/pending``). Its views
+levels, and routing, DRC, LVS and timing pass at both (runs B-E14.2 and
+B-T14.2), but ``frozen`` on M1 stands on a ``tool:`` row, which counts every
+V1 via at a new place as a change on M1, and the B top's ``levels`` reads the
+B engine's open verdict (see the README and ``signoff/pending``). Its views
 are written for checking and are not for tape-out.
 
 The engine's outline is set at RTL freeze (commit ``628cbad``): its routed

@@ -241,11 +241,12 @@ dropped with its lists, and the passes stop there.
 In these passes a pin that had a V1 via in the base lands on that via and
 nowhere else. The points are read from the routed base database, because
 the wires of the route before are those of the first route, which may have
-taken another point inside the pin. On T14 it did so at the new load of
-revision bit 0 (pin A1 of ``u_regs/_0853_``, whose base via stands at
+taken another point inside the pin. On T14 it did so at pin A1 of
+``u_regs/_0853_``, a load of revision bit 1 that moves from the net
+``u_regs/revision[1]`` to ``u_regs/revision[0]`` (its base via stands at
 141.021 3.357): the point it took, 36 nm higher, left a line end 26 nm from
 the end of ``u_regs/_0365_`` on the same track, three end-of-line
-violations that two more passes of the first kind did not clear.
+violations that the release run's passes did not clear.
 
 A corner spacing that the passes leave sits where a line end of one net and
 a line end of another meet on neighbouring tracks, 3 nm short of passing
@@ -726,13 +727,57 @@ eight threads, on E14 and T14:
 
 The end-of-line violations at the top sit on the new load of revision bit
 1, pin A1 of ``u_regs/_0853_``, which lies between that cell's A2
-(``_0280_``) and C (``_0365_``). The route lands on the pin's old via, as
-planned, but leaves it towards a neighbour that the base route did not
-face. Keeping the base's M2 piece beside such a via, as for the corner of
-``_176_``, would serve both, and has not been tried.
+(``_0280_``) and C (``_0365_``). (This run's record first said that the
+route kept the pin's old via there. It did not: it landed on another point
+inside the pin; see below.)
 
 The final databases keep the router's preferred points only on the nets it
 routed, as before.
+
+Base landings in the passes and the line-end step
+-------------------------------------------------
+
+Two causes were read from the release run's databases. At the top, pin A1
+of ``u_regs/_0853_`` did not land on its base via (141.021 3.357) but on
+another point inside the pin, 36 nm higher, because the passes took their
+"old" vias from the first route's wires; its line end then stood 26 nm from
+the end of ``u_regs/_0365_`` on the same track. In the base, the net on that
+pin left the via along the lower track. The corner spacings that stayed (of
+``_176_`` in the engine and of ``spare_g19_0_low`` at the top) were line ends
+3 nm short of passing a neighbour's end on the next track; the base route
+had run ``_176_`` on past ``net2136`` from the same via. The passes now read
+each pin's base via from the base database, and the line-end step extends
+such ends (see Corner spacing). On eight threads, with the first route as in
+the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - trial on the release run's B databases (a copy): the line-end step on
+       the B engine; one pass on the base landings and the line-end step on
+       the B top
+     - ``_176_`` extended by 21 nm, and ``u_regs/_0853_/A1`` back on its base
+       via, ``spare_g19_0_low`` extended by 21 nm. ``routing`` passes at both
+       levels, ``drc`` at both (the top's M2.S.6 marker gone), ``lvs`` at both
+   * - ECO of E14
+     - first route as before (9 corner spacings). Pass 2 on the base landings
+       (41 pins on their base via alone, 20 of them moved back from the
+       first route): 4; pass 3: 2; pass 4 left 2 and was dropped. The line
+       ends of ``_176_`` and ``spare_g13_5_low`` were extended, 0 corner
+       spacings left
+   * - ECO of T14
+     - first route as before (7 corner spacings, 3 router violations on
+       ``u_regs/revision[0]``). Pass 2 (14 pins on their base via alone, 6
+       moved back, ``u_regs/_0853_/A1`` among them): 2 corner spacings and
+       no router violation on a routed net; pass 3 left 2 and was dropped.
+       The line ends of ``spare_g19_0_low`` and ``u_regs/revision[0]`` were
+       extended, 0 corner spacings left
+   * - ``--only routing`` on both B levels
+     - no violation at either level
+   * - ``make eco-xor``, ``make eco-untouched``, ``make eco-corners``
+     - pass at both levels
 
 Before the routed runs, neither database was routed, so ``frozen`` had no
 wiring to compare. On the placed top the OR of the flags takes 701 ps from the farthest engine's pin to

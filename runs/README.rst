@@ -643,10 +643,37 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - B-E14.2
+     - engine
+     - ECO
+     - B-E14's first route; passes with each pin on its base V1 via, then two line ends extended at corner spacings (SIGNOFF OPEN on the frozen tool row alone)
+     - +27.1
+     - 0.000
+     - +8.0
+     - 0
+     - 0
+     - -
+     - -
+     - -
+   * - B-T14.2
+     - top
+     - ECO
+     - B-T14's first route on B-E14.2's views; the same passes, two line ends extended (SIGNOFF OPEN on the frozen tool row and the engine's verdict)
+     - +11.2
+     - 0.000
+     - +6.1
+     - 0
+     - 0
+     - -
+     - -
+     - -
 
 E14 and T14 are the runs of the README's table. The release run (``make
 signoff`` in a clean checkout at ``fabbc29``) rebuilt both, with DEFs equal
-byte for byte and the same sign-off figures, and made B-E14 and B-T14. T12 and, before it, E12
+byte for byte and the same sign-off figures, and made B-E14 and B-T14.
+B-E14.2 and B-T14.2 come from ``make signoff`` at ``896e434`` on a copy of
+the release run's build folder, whose base stages were up to date
+(``records/b_step_eco.rst``). T12 and, before it, E12
 and T11 were the runs of earlier tables; T11's database had its revision ties' supply pins
 connected after the run. E13 is E12's placement routed again with 20 ps of
 setup margin and 10% of slew margin in the flow's repairs. E14 ran the

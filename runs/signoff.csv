@@ -28,7 +28,7 @@ smu_engine-b,power_mw,64.9105
 smu_engine-b,setup_slack_ns,0.02714
 smu_engine-b,synth_cells,32999
 smu_engine-b,timed_endpoints,19084
-smu_engine-b,wire_length_um,162581
+smu_engine-b,wire_length_um,162582
 smu_top,bench_row_cycles,2049
 smu_top,bench_row_cycles_256,129
 smu_top,bench_row_cycles_32,59
@@ -56,8 +56,8 @@ smu_top-b,exceptions,18
 smu_top-b,hold_slack_ns,0.006124
 smu_top-b,max_delays_ns,0.909
 smu_top-b,period_ns,0.909
-smu_top-b,power_mw,314.375
-smu_top-b,setup_slack_ns,0.011262
+smu_top-b,power_mw,314.376
+smu_top-b,setup_slack_ns,0.011191
 smu_top-b,synth_cells,23049
 smu_top-b,timed_endpoints,17224
 smu_top-b,wire_length_um,326976

@@ -164,5 +164,64 @@ same ``tool:`` row (57 V1 vias at new places), ``routing`` and ``drc`` on
 one M2 corner spacing between the spare tie nets ``spare_g19_0_low`` and
 ``spare_g19_1_low``, ``routing`` on three M2 end-of-line spacings of
 ``u_regs/revision[0]`` against the untouched ``u_regs/_0365_``, and
-``levels`` on the B engine's verdict. Run summaries:
-``runs/smu_engine_b_signoff.txt`` and ``runs/smu_top_b_signoff.txt``.
+``levels`` on the B engine's verdict. (The run summaries of this run were
+replaced by those of the run below.)
+
+Base landings and line ends (B-E14.2 and B-T14.2)
+-------------------------------------------------
+
+The routing misses of the release run were read on its databases: at the
+top, a pin that the passes should have landed on its base via had taken
+another point inside it, and the corner spacings left were line ends 3 nm
+short of passing a neighbour's end on the next track. The passes after the
+first route now land every pin that had a V1 via in the base on that via
+alone, read from the base database, and a last step extends a line end left
+at a corner spacing along its own track past the other end
+(``eco/README.rst``, Corner spacing). The first route is unchanged.
+
+``make signoff`` ran at commit ``896e434`` in a clean checkout whose
+``build/`` was a copy of the release run's build folder: the base stages were
+up to date by their stamps and did not run again, and every other step ran,
+the four sign-off runs on eight threads each. The B engine's DEF is the same
+byte for byte as that of the same ECO run in the working build. The run took
+56 minutes (03:43 to 04:39 UTC on 22 December). Its base sign-off runs gave
+the same verdicts and figures as the release run's (``runs/signoff.csv``
+changed only in its B rows).
+
+.. list-table:: B stepping, B-E14.2 and B-T14.2
+   :header-rows: 1
+
+   * - figure
+     - engine (ECO of E14)
+     - top (ECO of T14)
+   * - spares and nets
+     - as in the release run (52 spares, 98 nets)
+     - as in the release run (28 spares, 65 nets)
+   * - passes
+     - 9 corner spacings after the first route; 4 after pass 2 (41 pins on
+       their base via alone, 20 of them moved back), 2 after pass 3; pass 4
+       dropped
+     - 7 corner spacings and three router violations after the first route;
+       2 corner spacings and no violation after pass 2 (14 pins on their
+       base via alone, 6 moved back); pass 3 dropped
+   * - line ends extended
+     - ``_176_`` and ``spare_g13_5_low``, 21 nm each; 0 corner spacings left
+     - ``spare_g19_0_low`` and ``u_regs/revision[0]``, 21 nm each; 0 left
+   * - V1 vias at new places (``frozen`` layer/M1)
+     - 91
+     - 55 (57 in the release run)
+   * - ``make eco-xor``, ``make eco-untouched``
+     - pass (38,445 nets as in the base)
+     - pass (30,779 nets as in the base)
+   * - sign-off
+     - SIGNOFF OPEN, 27 checks passed; open: ``frozen`` (its ``tool:`` row)
+       alone. Setup +27.1 ps at SS, hold +8.0 ps at FF; routing, DRC and LVS
+       clean
+     - SIGNOFF OPEN, 28 checks passed; open: ``frozen`` (its ``tool:`` row)
+       and ``levels``, which reads the B engine's open verdict. Setup
+       +11.2 ps at SS (``u_engine3/spare_out`` into
+       ``u_regs/read_data[1]``), hold +6.1 ps at FF; routing, DRC (the
+       deck's M2.S.6 included) and LVS clean
+
+Run summaries: ``runs/smu_engine_b_signoff.txt`` and
+``runs/smu_top_b_signoff.txt``.

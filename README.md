@@ -28,16 +28,20 @@ reset checks and flat timing at SS and FF in both modes pass. The rebuilt
 databases are those of runs E14 and T14 exactly (their DEFs are equal byte
 for byte), so E14 and T14 name them below.
 
-The B stepping is **not signed off**. Its M1 and every layer below are those
-of the base at both levels (`make eco-xor` finds no difference), every net
-that the ECO left alone is routed as in the base, and the B engine passes
-every check but two: `frozen` counts each V1 via at a new place as a change
-on M1 although its pad lies inside the pin (a `tool:` row, with the XOR
-standing in), and one M2 corner spacing is left by the ECO's corner passes
-(SIGNOFF OPEN). The B top has the same `frozen` row, one M2 corner spacing
-(which the deck flags too) and three M2 end-of-line spacings on the new
-revision wiring. Its run is SIGNOFF OPEN with 26 checks passed, and it also
-reads the B engine's verdict, which is open.
+The B stepping is **not signed off**, and now stands on a `tool:` row
+alone. A second `make signoff` ran at commit `896e434` (03:43 to 04:39 UTC
+on 22 December) in a clean checkout whose `build/` was a copy of the
+release run's build folder, so the base stages were up to date by their
+stamps and everything else ran again: the two ECOs, the project's checks and
+all four sign-off runs (runs B-E14.2 and B-T14.2). Its base runs gave the
+same verdicts and figures as the release run. The B engine is SIGNOFF OPEN
+with 27 checks passed and `frozen` open, and the B top SIGNOFF OPEN with 28
+passed and `frozen` and `levels` open. `frozen` counts each V1 via at a new
+place as a change on M1 although its pad lies inside the pin (a `tool:` row,
+with `make eco-xor` standing in), and the top's `levels` reads the B
+engine's verdict. Routing, DRC, LVS and timing pass at both B levels, M1
+and every layer below are those of the base (`make eco-xor` finds no
+difference), and every net that the ECO left alone is routed as in the base.
 
 The run started at commit `fb3850b`. Four commits that change only the B
 stepping's ECO scripts, the Makefile's B-stepping block, the B pending rows
@@ -47,7 +51,8 @@ run, each before any step whose outcome it could change, so the run is that
 of `fabbc29`. Its flat-timing step failed on the script's exit status
 although all four sessions passed, and the floorplan check was not among its
 steps; both were fixed in `650db67` and run again on its databases. The
-figures below come from that run, and the release is tagged `v1.0`.
+base figures below come from that run, and the release is tagged `v1.0`.
+The B figures come from the second run at `896e434` (B-E14.2, B-T14.2).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -81,11 +86,11 @@ figures below come from that run, and the release is tagged `v1.0`.
 | coverage | 90% of lines and branches | engine 99.8% and 99.6%; top 99.8% and 99.7% | E14, T14, release |
 | mutants caught | 85%, and 70% in control logic | engine 29 of 30 and 20 of 20; top 27 of 30 (2 more proved equivalent) and 19 of 20 | E14, T14, release |
 | testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | E14, T14, release |
-| B engine sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 checks passed): `frozen` on its `tool:` row (91 V1 vias at new places, pads inside their pins) and one M2 corner spacing; equiv and rtl against the patched RTL, slack at every corner (setup +27.1 ps, hold +8.0 ps), clocks, electrical, IR, DRC, LVS, B testbench runs, gate-level simulation and mutants pass | B ECO of E14, release |
-| B top sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 checks passed): `frozen` on its `tool:` row (57 V1 vias at new places, pads inside their pins), one M2 corner spacing (the deck's M2.S.6 too), three M2 end-of-line spacings and the B engine's verdict; slack at every corner (setup +11.3 ps on the NaN flag's read path, hold +6.1 ps), clocks, electrical, IR, LVS, equiv and rtl against the patched RTL, B testbench runs, gate-level simulation and mutants (27 of 30) pass | B ECO of T14, release |
-| B stepping, XOR on M1 and below | empty | empty at both levels | `make eco-xor`, release |
-| B stepping, untouched nets | routed as in the base | equal to the base DEF's routing at both levels (38,445 and 30,779 nets) | `make eco-untouched`, release |
-| B stepping, cells and nets | spare cells only | engine 52 spares, 98 nets (52 new); top 28 spares, 65 nets (28 new) | B ECOs, release |
+| B engine sign-off | SIGNOFF PASS | SIGNOFF OPEN (27 checks passed): `frozen` alone, on its `tool:` row (91 V1 vias at new places, pads inside their pins); equiv and rtl against the patched RTL, slack at every corner (setup +27.1 ps, hold +8.0 ps), clocks, electrical, IR, routing, DRC, LVS, B testbench runs, gate-level simulation and mutants pass | B-E14.2, `896e434` |
+| B top sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 checks passed): `frozen` on its `tool:` row (55 V1 vias at new places, pads inside their pins) and `levels` on the B engine's verdict; slack at every corner (setup +11.2 ps on the NaN flag's read path `u_engine3/spare_out` to `u_regs/read_data[1]`, hold +6.1 ps), clocks, electrical, IR, routing, DRC, LVS, equiv and rtl against the patched RTL, B testbench runs, gate-level simulation and mutants (27 of 30) pass | B-T14.2, `896e434` |
+| B stepping, XOR on M1 and below | empty | empty at both levels | `make eco-xor`, release and `896e434` |
+| B stepping, untouched nets | routed as in the base | equal to the base DEF's routing at both levels (38,445 and 30,779 nets) | `make eco-untouched`, release and `896e434` |
+| B stepping, cells and nets | spare cells only | engine 52 spares, 98 nets (52 new); top 28 spares, 65 nets (28 new); two line ends extended at each level | B ECOs, release and `896e434` |
 
 ### RTL freeze
 
@@ -128,6 +133,13 @@ test.
 - The B stepping's held nets: every untouched net is routed exactly as in
   the base (`make eco-untouched`), and the nets of the base's fix stage stay
   held in the B top's ECO.
+- The B stepping's routing: the passes after the first route land each pin
+  that had a V1 via in the base on that via alone, read from the base
+  database, and a last step extends a line end left at a corner spacing
+  along its own track past the other end (`eco/README.rst`, Corner
+  spacing). Routing, DRC and LVS are clean at both B levels (B-E14.2,
+  B-T14.2); the release run's one corner spacing at the engine and the top's
+  corner spacing, three end-of-line spacings and deck marker are gone.
 - Mutants: the survivors are listed with their reasons in `tb/README.rst`.
 - The runs table renders, and CI renders every document with docutils.
 - The project's own checks, each with a self-test on a damaged input:
@@ -137,19 +149,13 @@ test.
 
 ### Open
 
-- B engine: one M2 corner spacing (18.2 nm against 20 nm) of `_176_` at the
-  M2 pad of a kept V1 landing; the corner passes cannot move it because the
-  pad must stay. Keeping the base's M2 piece beside such a landing has not
-  been tried.
-- B top: the same kind of corner spacing between two spare tie nets
-  (`spare_g19_0_low`, `spare_g19_1_low`), which the deck's M2.S.6 flags too,
-  and three M2 end-of-line spacings of `u_regs/revision[0]` against the
-  untouched `u_regs/_0365_` at the new load of revision bit 1. Further
-  corner passes made them worse and were dropped.
 - `frozen` on M1 at both B levels stands as a `tool:` row: the check counts
   a V1 via at a new place as a change on M1, so no ECO that wires a spare's
   output (which had no net in the base) can pass it. `make eco-xor`, the GDS
-  XOR of every layer up to and including M1, stands in and is empty.
+  XOR of every layer up to and including M1, stands in and is empty. It was
+  tried again this session with the same `signoff` (1.6d) and fails as
+  before (91 vias at the engine, 55 at the top). The B top's `levels` is open
+  only because it reads the B engine's verdict.
 - Weaknesses: the release run's checkout took four B-stepping commits while
   it ran (see above). `make flat-timing` exited 1 on every pass until
   `650db67`, so earlier notes that it passed rested on its summary lines,
@@ -168,11 +174,24 @@ test.
   `dbAccessPoint_create` its index through a Tcl command named after the
   number, because the Tcl binding will not take a plain integer there.
   The B engine's `frozen` figures read one cell removed while its placement
-  and base layers show no change; this was not traced.
+  and base layers show no change. The check's own start and final instance
+  lists hold the same 80,010 cells at the same places once the escaped
+  separator of 373 clock-tree cell names (`\/` in the base, `/` in the B
+  database) is read alike; whether that gives the figure was not traced.
+  The second run's checkout took its build folder from the release run, so
+  its base stages did not run again; the release run is the one that built
+  them from nothing. The line-end step draws its patches where no other
+  metal lies on the track within 31 nm ahead or closer than the spacing
+  beside, and does not look at obstructions inside cells or macros; its four
+  patches (two at each level) are on M2, and routing and DRC pass on them.
   `duplicates` lists repeated lines between `flow/smu_top/cts/east_spine.tcl`
   and `flow/common/early_branch.tcl` and `gate_balance.tcl`, one repeat inside
   `east_spine.tcl` and one inside `eco/spare_eco.tcl`; the common files were
-  left alone because they feed the signed-off engine's clock tree.
+  left alone because they feed the signed-off engine's clock tree. It also
+  pairs the first eight lines of `eco/b_pass.tcl` with those of
+  `eco/corner_route.tcl` (loading the pass's database and lists); the shared
+  part was not moved into `eco/spare_eco.tcl`, because that file and
+  `corner_route.tcl` are inputs of the signed-off top's fix stage.
 
 ## Building and testing
 
@@ -202,7 +221,9 @@ B-stepping ECOs with their sign-off runs. Independent steps run side by side
 the target fails at the end if any did. The release run took about four
 hours on 15 cores: 73 minutes for the engine and 80 for the top on 8
 threads, 13 to 15 minutes for each B-stepping ECO, and 16 to 44 minutes for
-each sign-off run on 4 threads, the top's deck run included.
+each sign-off run on 4 threads, the top's deck run included. The second
+run at `896e434`, on a copy of that build folder with the base stages up to
+date, took 56 minutes with 8 threads for each sign-off run.
 `make top` ends with the top's fix stage. `SIGNOFF_ARGS=--record`
 makes `make signoff-run` write the run's figures to `runs/signoff.csv`.
 `make handoff`
@@ -211,8 +232,9 @@ Liberty at SS, TT and FF, the final netlist, the sign-off run's SPEF at each
 corner and the SDC of each mode under `build/flow/handoff/` (11 files for
 each level and revision); `make handoff-views` writes them from the databases
 as they stand. Both ran on the release run's databases and wrote the 44
-files. The B views are for checking, since the B stepping is not signed off
-(`doc/integration.rst`).
+files, and `make handoff` ran again after the second run at `896e434`, whose
+B databases it took (44 files). The B views are for checking, since the B
+stepping is not signed off (`doc/integration.rst`).
 
 Required tools: the sign-off command `signoff`, which judges every check and
 is the project's only sign-off, OpenROAD with OpenROAD-flow-scripts and its
