@@ -182,8 +182,8 @@ at a corner spacing along its own track past the other end
 ``make signoff`` ran at commit ``896e434`` in a clean checkout whose
 ``build/`` was a copy of the release run's build folder: the base stages were
 up to date by their stamps and did not run again, and every other step ran,
-the four sign-off runs on eight threads each. The B engine's DEF is the same
-byte for byte as that of the same ECO run in the working build. The run took
+the four sign-off runs on eight threads each. The B DEFs of both levels are the
+same byte for byte as those of the same ECO runs in the working build. The run took
 56 minutes (03:43 to 04:39 UTC on 22 December). Its base sign-off runs gave
 the same verdicts and figures as the release run's (``runs/signoff.csv``
 changed only in its B rows).
