@@ -202,6 +202,14 @@ engine (45 logic cells, the NaN flag's flop among them, and seven buffers)
 and 28 at the top, about one in twenty of the free spares at each level, so
 the rest stay free for a later respin.
 
+A spare's output is open in the base, so a respin that uses it adds a V1 via
+on the output pin. Its pad lies inside the pin and the M1 mask stays as it
+is (``make eco-xor``), but the sign-off command's ``frozen`` check counts
+every V1 via at a new place as a change on M1, which is why the B stepping
+is not signed off (README, ``signoff/pending``). A later base that brought
+each spare's output up to a short M2 stub of its own net would give a respin
+old vias to land on; this base does not, and it was not tried.
+
 Hand-off views
 --------------
 
