@@ -33,7 +33,7 @@ alone. A second `make signoff` ran at commit `896e434` (03:43 to 04:39 UTC
 on 22 December) in a clean checkout whose `build/` was a copy of the
 release run's build folder, so the base stages were up to date by their
 stamps and everything else ran again: the two ECOs, the project's checks and
-all four sign-off runs (runs B-E14.2 and B-T14.2). Its base runs gave the
+all four sign-off runs (runs B-E14.2 and B-T14.2); every step passed. Its base runs gave the
 same verdicts and figures as the release run. The B engine is SIGNOFF OPEN
 with 27 checks passed and `frozen` open, and the B top SIGNOFF OPEN with 28
 passed and `frozen` and `levels` open. `frozen` counts each V1 via at a new
@@ -43,7 +43,7 @@ engine's verdict. Routing, DRC, LVS and timing pass at both B levels, M1
 and every layer below are those of the base (`make eco-xor` finds no
 difference), and every net that the ECO left alone is routed as in the base.
 
-The run started at commit `fb3850b`. Four commits that change only the B
+The release run started at commit `fb3850b`. Four commits that change only the B
 stepping's ECO scripts, the Makefile's B-stepping block, the B pending rows
 and one line that makes `signoff-run` create its output folder (`f2bfa0f`,
 `c59c000`, `90e8705`, `fabbc29`) were pulled into that checkout during the
