@@ -33,7 +33,7 @@ alone. A second `make signoff` ran at commit `896e434` (03:43 to 04:39 UTC
 on 22 December) in a clean checkout whose `build/` was a copy of the
 release run's build folder, so the base stages were up to date by their
 stamps and everything else ran again: the two ECOs, the project's checks and
-all four sign-off runs (runs B-E14.2 and B-T14.2); every step passed. Its base runs gave the
+all four sign-off runs (runs B-E14.2 and B-T14.2), and no step failed (an OPEN verdict exits 0). Its base runs gave the
 same verdicts and figures as the release run. The B engine is SIGNOFF OPEN
 with 27 checks passed and `frozen` open, and the B top SIGNOFF OPEN with 28
 passed and `frozen` and `levels` open. `frozen` counts each V1 via at a new
