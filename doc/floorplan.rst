@@ -8,8 +8,12 @@ column. Each engine takes its row slot and gamma and beta on its west edge,
 keeps the row in four banks along its north edge and the block scales in a
 register file on its south edge, and sends the output slot out of its east
 edge. The top merges the four output slots on its east edge into the
-writeback stream. The register port is on the south edge of the top and the
-scan ports are on the north edge.
+writeback stream. The register port is on the south edge of the top. The
+scan ports stand on the edges nearest their flops: each engine's chains
+enter on the west edge and leave on the east edge level with it, the top's
+three ``clk`` chains have both pins on the west edge, and the register
+port's chain is on the south edge (see the two Pins sections). No pin is on the north
+edge.
 
 The sizes below are those that the flow's layout settings and floorplan
 scripts set. Both levels use the ASAP7 rows of 0.27 um and leave a margin of
@@ -442,7 +446,11 @@ Scan and spares
 The top's flops are swapped for scan flops in the same way, except the reset
 synchronizers, whose asynchronous reset no ASAP7 scan flop has. Chains 16 to
 18 are stitched over the ``clk`` flops in three bands by height and chain 19
-over the ``reg_clk`` flops. Chains 0 to 15 run through the engines, chains
+over the ``reg_clk`` flops. A ``clk`` band spans the die from the west strip
+to the east strip, and its two pins stand on the west edge, so each of these
+chains walks the southern half of its band from west to east and the
+northern half back from east to west (``SMU_SCAN_RETURN`` in the top's
+layout settings) and ends in the west strip by its ``scan_out`` pin. Chains 0 to 15 run through the engines, chains
 ``4n`` to ``4n+3`` through ``u_engine<n>``.
 
 Spare groups follow the engine's rules. Grid points on the engines and the

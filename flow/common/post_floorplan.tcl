@@ -3,9 +3,10 @@ source $::env(SMU_ROOT)/flow/scan/swap.tcl
 
 # Revision tie cells
 # Both cells of each revision bit stay, so that a metal-only respin can move
-# the bit from one to the other. No repair may remove or merge them. Their
-# supplies go on first, because global_connect skips dont_touch cells (T11).
-global_connect
+# the bit from one to the other. No repair may remove or merge them. No
+# supply rule exists yet at this point, and global_connect skips dont_touch
+# cells, so the top's grid script (flow/smu_top/pdn.tcl) ties their supply
+# pins by hand.
 set revision_ties 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *u_revision/g_bit* [$inst getName]]} {

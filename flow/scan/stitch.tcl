@@ -1,8 +1,8 @@
 # Scan stitch by location
 # SMU_SCAN_PLAN pairs each clock port with its chain numbers. The scan flops
 # of a clock are cut into bands by height, one band a chain, and each band is
-# walked in columns from west to east. Ports get their own buffers, because
-# every switching port must have one.
+# walked in columns from west to east (or out and back, below). Ports get
+# their own buffers, because every switching port must have one.
 source $::env(SMU_COMMON_DIR)/util.tcl
 
 proc smu_scan_order {flops column} {
@@ -15,6 +15,22 @@ proc smu_scan_order {flops column} {
   }
   set ordered [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
   return [lmap item $ordered { lindex $item 2 }]
+}
+
+# A chain whose two pins stand on the same edge goes out and comes back:
+# the southern half of its band is walked from west to east, the northern
+# half from east to west, so that it ends by its scan_out pin on the west
+# edge. SMU_SCAN_RETURN names such chains.
+proc smu_scan_order_return {flops column} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list [lindex [smu_inst_center $inst] 1] $inst]
+  }
+  set sorted [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  set out [smu_scan_order [lrange $sorted 0 [expr {$half - 1}]] $column]
+  set back [lreverse [smu_scan_order [lrange $sorted $half end] $column]]
+  return [concat $out $back]
 }
 
 # No chain may end on the first stage of a synchronizer: move it inward.
@@ -86,7 +102,13 @@ proc smu_scan_stitch {} {
         smu_fail "scan stitch: no scan_in/scan_out\[$chain_id\] port"
       }
 
-      set chain [smu_scan_fix_tail [smu_scan_order $band 6.0]]
+      set returns {}
+      if {[info exists ::env(SMU_SCAN_RETURN)]} { set returns $::env(SMU_SCAN_RETURN) }
+      if {$chain_id in $returns} {
+        set chain [smu_scan_fix_tail [smu_scan_order_return $band 6.0]]
+      } else {
+        set chain [smu_scan_fix_tail [smu_scan_order $band 6.0]]
+      }
 
       # scan_in port, buffer, first flop
       set port_net [$in_port getNet]

@@ -23,6 +23,8 @@ export PRE_RESIZE_TCL = $(SMU_LEVEL_DIR)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(SMU_COMMON_DIR)/post_detail_place.tcl
 export LAYER_PARASITICS_FILE = $(SMU_COMMON_DIR)/rc.tcl
 export SMU_SCAN_PLAN = clk {16 17 18} reg_clk {19}
+# chains 16 to 18 have both pins on the west edge, so they end there
+export SMU_SCAN_RETURN = 16 17 18
 export SMU_SYNC_FIRST = *stage1*
 export SMU_SPARE_SHARE = 2.0
 export SMU_SPARE_CLUSTER = u_regs 30
