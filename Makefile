@@ -111,14 +111,14 @@ engine-place: smu_engine-place
 	$(MAKE) --no-print-directory place-report LEVEL=smu_engine
 engine-cts: smu_engine-cts
 engine-route: smu_engine-route
-engine: smu_engine-final
+engine: smu_engine-land
 top-synth: engine-abstract smu_top-synth
 top-floorplan: top-synth smu_top-floorplan
 top-place: top-floorplan smu_top-place
 	$(MAKE) --no-print-directory place-report LEVEL=smu_top
 top-cts: top-place smu_top-cts
 top-route: top-cts smu_top-route
-top: top-route smu_top-fix
+top: top-route smu_top-land
 
 # Last fixes on the routed top
 # flow/smu_top/fix.tcl mends the few misses left on the routed parasitics
@@ -156,11 +156,63 @@ smu_top-fix: smu_top-final
 	  echo "$$want" > $$stamp; \
 	fi
 
+# Landings for the metal-only respin
+# flow/common/landings.tcl lands every pin of the spare and revision tie
+# cells on one V1 via inside the pin, gives each open spare output a net and
+# an M2 stub of its own, and routes only the nets it changed, with every
+# other net held. Corner passes follow as in the fix stage, and the line-end
+# step of the B stepping where corner spacings are left, then its check,
+# and the final report and GDS are written again. The database before it is
+# kept as unlanded.odb, so that the stage always starts from it. It is the
+# last stage of each level, after the engine's final stage and the top's fix.
+land_in := flow/common/landings.tcl eco/spare_eco.tcl eco/corner_route.tcl eco/b_pass.tcl eco/b_route.tcl
+smu_engine_hash_land = $(call hash,$(land_in),land $(smu_engine_hash_final) $(land_in))
+smu_top_hash_land = $(call hash,$(land_in),land $(smu_top_hash_fix) $(land_in))
+land_orfs = $(call orfs,$(1)) SMU_ECO_LEVEL=land_$(1) SMU_ECO_KEEP_M1=1
+define land_recipe
+@stamp=$(FLOW_$(1))/$(1)/stamps/land; want=$($(1)_hash_land); \
+results=$(call ORFS_RESULTS,$(1)); stem=$(FLOW_$(1))/orfs/reports/asap7/$(1)/base/eco_land_$(1); \
+if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$want" ]; then \
+  echo "$(1) land: up to date"; \
+else \
+  echo "$(1) land: running"; \
+  before=$$(cat $(FLOW_$(1))/$(1)/stamps/$(2)); \
+  if [ ! -f $$results/unlanded.stamp ] || [ "$$(cat $$results/unlanded.stamp)" != "$$before" ]; then \
+    for kind in odb sdc spef gds; do cp $$results/6_final.$$kind $$results/unlanded.$$kind || exit 1; done; \
+    echo "$$before" > $$results/unlanded.stamp; \
+  fi; \
+  rm -f $${stem}_corners.txt $${stem}_blocked.txt $${stem}_violations.txt $${stem}_violations_blocked.txt; \
+  $(call land_orfs,$(1)) SMU_LAND_STEP=land SMU_LAND_START=unlanded \
+    run RUN_SCRIPT=$(ROOT)/flow/common/landings.tcl RUN_LOG_NAME_STEM=land || exit 1; \
+  for pass in 2 3 4 5; do \
+    test -s $${stem}_corners.txt || test -s $${stem}_violations.txt || break; \
+    $(call land_orfs,$(1)) SMU_ECO_PASS=$$pass \
+      run RUN_SCRIPT=$(ROOT)/eco/corner_route.tcl RUN_LOG_NAME_STEM=land_pass$$pass || exit 1; \
+  done; \
+  if [ -s $${stem}_corners.txt ]; then \
+    $(call land_orfs,$(1)) SMU_ECO_PASS=ends SMU_ECO_STEP=extend \
+      run RUN_SCRIPT=$(ROOT)/eco/b_pass.tcl RUN_LOG_NAME_STEM=land_ends || exit 1; \
+  fi; \
+  $(call land_orfs,$(1)) SMU_LAND_STEP=check \
+    run RUN_SCRIPT=$(ROOT)/flow/common/landings.tcl RUN_LOG_NAME_STEM=land_check || exit 1; \
+  $(call orfs,$(1)) do-6_report || exit 1; \
+  cp $$results/6_1_fill.sdc $$results/6_final.sdc; \
+  $(call orfs,$(1)) do-gds || exit 1; \
+  grep "^land:\|^eco: pass" $$stem.txt; \
+  echo "$$want" > $$stamp; \
+fi
+endef
+.PHONY: smu_engine-land smu_top-land
+smu_engine-land: smu_engine-final
+	$(call land_recipe,smu_engine,final)
+smu_top-land: smu_top-fix
+	$(call land_recipe,smu_top,fix)
+
 # Engine abstract for the top
 # One corner a session: with both loaded, the fast view gets the slow
 # clock-to-output.
 abstract_stage := $(strip $(if $(filter 3_%,$(ABSTRACT_SOURCE)),place) $(if $(filter 4_%,$(ABSTRACT_SOURCE)),cts) \
-  $(if $(filter 5_%,$(ABSTRACT_SOURCE)),route) $(if $(filter 6_%,$(ABSTRACT_SOURCE)),final))
+  $(if $(filter 5_%,$(ABSTRACT_SOURCE)),route) $(if $(filter 6_%,$(ABSTRACT_SOURCE)),land))
 .PHONY: engine-abstract
 engine-abstract: smu_engine-$(abstract_stage)
 	@mkdir -p $(ENGINE_ABSTRACT)
@@ -211,6 +263,25 @@ check-floorplan-selftest:
 	else \
 	  grep -E "^(FAIL|check)" $(FLOW)/selftest/check.log; echo "selftest: the damaged copy failed as it should"; \
 	fi
+
+# Landings for the respin: every signal pin of the spare and revision tie
+# cells on one V1 via inside the pin, and no stub at a corner spacing
+# (flow/common/landings.tcl, the last step of each level's land stage). The
+# self-test reads the engine's database from before that stage, which must
+# fail.
+land_check = SMU_ROOT=$(ROOT) SMU_COMMON_DIR=$(ROOT)/flow/common SMU_LAND_STEP=check SMU_DB=$(1) \
+  $(OPENROAD) -exit flow/common/landings.tcl
+.PHONY: check-landings check-landings-selftest
+check-landings:
+	$(call land_check,$(call ORFS_RESULTS,smu_engine)/6_final.odb) 2>&1 | grep "^land:"
+	$(call land_check,$(call ORFS_RESULTS,smu_top)/6_final.odb) 2>&1 | grep "^land:"
+check-landings-selftest:
+	@mkdir -p $(FLOW)/selftest
+	@if $(call land_check,$(call ORFS_RESULTS,smu_engine)/unlanded.odb) > $(FLOW)/selftest/landings.log 2>&1; then \
+	  tail -3 $(FLOW)/selftest/landings.log; echo "selftest: the engine before its land stage passed"; exit 1; \
+	fi
+	@grep "^land: check\|SMU-ERROR" $(FLOW)/selftest/landings.log; \
+	  echo "selftest: the engine before its land stage failed as it should"
 
 # CI: the engine through global and detailed placement, held to its
 # constraints after global placement. The

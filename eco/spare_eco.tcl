@@ -57,8 +57,15 @@ proc eco_pin_center {term} {
   return [list [smu_um [expr {([$box xMin] + [$box xMax]) / 2}]] [smu_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Free spares: logic cells named spare_* whose output is open and whose
-# inputs all sit on a tie net
+# A net that holds only a spare's output pin and the landing wire that the
+# base gave it (flow/common/landings.tcl)
+proc eco_landing_net {net} {
+  if {$net eq "NULL" || ![string match land_* [$net getName]]} { return 0 }
+  return [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
+}
+
+# Free spares: logic cells named spare_* whose output is open or on its
+# landing net and whose inputs all sit on a tie net
 proc eco_spares {} {
   set ::eco_pool {}
   set ::eco_used {}
@@ -72,7 +79,7 @@ proc eco_spares {} {
       if {[$iterm getSigType] in {POWER GROUND}} { continue }
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
-        if {$net ne "NULL"} { set free 0 }
+        if {$net ne "NULL" && ![eco_landing_net $net]} { set free 0 }
       } elseif {$net eq "NULL" || ![string match *_low [$net getName]]} {
         set free 0
       }
@@ -145,7 +152,14 @@ proc eco_gate {function name inputs anchor} {
   }
   set out [smu_new_net eco_b_$name]
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { $iterm connect $out }
+    if {![$iterm isOutputSignal]} { continue }
+    # the landing net keeps its wire until the route, so that the new net
+    # finds the output's V1 via there
+    if {[$iterm getNet] ne "NULL"} {
+      lappend ::eco_touched [$iterm getNet]
+      $iterm disconnect
+    }
+    $iterm connect $out
   }
   $inst setDoNotTouch 1
   lappend ::eco_used $inst
@@ -555,9 +569,9 @@ proc eco_inner_points {rects via x y} {
 
 # Access points for each pin on M1 of the nets, as {iterm points kind} with
 # points {layer x y via directions}, taken before their wires go. A pin
-# whose old V1 pad reaches past it gets that one point. Any other pin gets
-# every point whose pad stays inside it, after its old via or its own
-# preferred point, and the router picks one.
+# with an old V1 via gets that one point (kind past where its pad reaches
+# past the pin, else old). A pin without one gets every point whose pad
+# stays inside it, after its own preferred point, and the router picks one.
 proc eco_access_plan {nets} {
   set tech [ord::get_db_tech]
   set m1_via [eco_m1_via]
@@ -592,14 +606,13 @@ proc eco_access_plan {nets} {
     set points {}
     set access [lindex [$iterm getPrefAccessPoints] 0]
     if {[dict exists $old $iterm]} {
+      # a pin lands on its old via and nowhere else, so that V1 and M1 stay
       set point [dict get $old $iterm]
       lassign $point - x y
-      if {![eco_covered [eco_via_pad [lindex $point 3] $x $y] $rects]} {
-        lappend plan [list $iterm [list $point] past]
-        dict incr counts past
-        continue
-      }
-      lappend points $point
+      set kind [expr {[eco_covered [eco_via_pad [lindex $point 3] $x $y] $rects] ? "old" : "past"}]
+      lappend plan [list $iterm [list $point] $kind]
+      dict incr counts $kind
+      continue
     } elseif {$access eq ""} {
       lassign [lindex $rects 0] x1 y1 x2 y2
       set x [expr {($x1 + $x2) / 2}]
@@ -637,14 +650,14 @@ proc eco_access_plan {nets} {
     dict incr counts $kind
   }
   eco_note "eco: [llength $plan] pins on M1 to route: [dict get $counts past] on their old V1 via past\
-    the pin, [dict get $counts old] from their old via inside it, [dict get $counts kept] from their\
+    the pin, [dict get $counts old] on their old via inside it, [dict get $counts kept] from their\
     own point and [dict get $counts inner] from other points inside the pin"
   return $plan
 }
 
 # A net left with one pin, such as a tie net whose spares are all used,
-# is not routed, and its wires would go with their V1 via. Where that via's
-# pad reaches past the pin, the net keeps the via on a short M2 stub instead:
+# is not routed, and its wires would go with their V1 via. The net keeps the
+# via on a short M2 stub instead, so that V1 stays as in the base:
 # the M2 segment that the via stood on, or else 40 nm along the track, which
 # meets M2's minimum area. The stubs are listed as {net x y via ends}.
 proc eco_stubs {nets} {
@@ -666,7 +679,7 @@ proc eco_stubs {nets} {
       lassign $via x y pad
       foreach rect $rects {
         lassign $rect x1 y1 x2 y2
-        if {$x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2 && ![eco_covered $pad $rects]} {
+        if {$x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
           set landing $via
         }
       }

@@ -11,7 +11,8 @@
 #     branch E: signoff-run smu_engine, eco-engine, signoff-run smu_engine_b
 #     branch T: top, then side by side
 #                 signoff-run smu_top (after branch E's first run)
-#                 reset-xcheck, scan-sim, check-layout, check-floorplan, clock-report,
+#                 reset-xcheck, scan-sim, check-layout, check-floorplan, check-landings,
+#                 clock-report,
 #                 flat-timing
 #                 eco-top (after eco-engine), eco-xor, eco-untouched,
 #                 signoff-run smu_top_b (after smu_engine_b's run)
@@ -74,7 +75,7 @@ branch_e=$!
     step signoff-run LEVEL_CONFIG=smu_top
   ) &
   (
-    for check in reset-xcheck scan-sim check-layout check-floorplan clock-report flat-timing; do
+    for check in reset-xcheck scan-sim check-layout check-floorplan check-landings clock-report flat-timing; do
       step $check
     done
   ) &

@@ -1,0 +1,409 @@
+# Landings for the metal-only respin, on the routed base
+#
+# A respin that wires a spare must not add a V1 via on M1, the lowest layer
+# that it keeps. So every pin that a respin may rewire lands in the base on
+# exactly one V1 via whose M1 pad lies inside the pin, with an M2 landing
+# above it:
+#   - every signal pin of every spare cell (spare_*: logic, flops and their
+#     tie cells, outputs included) and of the revision tie cells;
+#   - a spare's open output gets a net of its own, land_<cell>_<pin>, whose
+#     wire is that via and a 40 nm M2 stub on the via's track, which meets
+#     M2's minimum area. The stub goes where no metal of another net breaks
+#     the spacing, end-to-end, line-end or corner rules of M2 or the V1
+#     spacing; where every place inside the pin is taken, the nets in the way
+#     are routed again around it;
+#   - a pin whose via pad reaches past it, that has no via, or that has more
+#     than one, has its net routed again with that pin on points inside it
+#     and every other pin of the net on its own via.
+# Only the nets named are routed, with every other net held (eco/spare_eco.tcl),
+# and the flow's corner passes follow (eco/corner_route.tcl).
+#
+# SMU_LAND_STEP=land writes 6_1_fill.odb from $SMU_LAND_START; =check reads
+# a database (SMU_DB, or 6_1_fill.odb in a flow run) and fails unless every
+# such pin lands as above.
+source $::env(SMU_ROOT)/eco/spare_eco.tcl
+set ::eco_keep_m1 1
+
+# M2 spacings kept around a stub (nm): end to end along the track (the
+# rule's 31 and a margin), line end to the neighbouring tracks' ends (the
+# end-of-line spacing of 25, which also keeps the 20 nm corner rule), and
+# the V1 cut spacing
+set ::land_end_to_end 36
+set ::land_line_end 25
+set ::land_cut 18
+set ::land_stub 40
+
+# Cells whose pins a respin may rewire
+proc land_insts {} {
+  set found {}
+  foreach inst [[smu_block] getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match spare_* $name] || [string match *u_revision/g_bit* $name]} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  return [lmap name [lsort [dict keys $found]] { dict get $found $name }]
+}
+
+# Their signal pins on M1, as {iterm rects}
+proc land_pins {} {
+  set pins {}
+  foreach inst [land_insts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} { continue }
+      set rects [eco_pin_m1 $iterm]
+      if {[llength $rects] == 0} {
+        smu_fail "land: [$inst getName]/[[$iterm getMTerm] getName] has no M1 shape"
+      }
+      lappend pins [list $iterm $rects]
+    }
+  }
+  return $pins
+}
+
+proc land_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# V1 vias of the pin's net that stand on the pin, as {x y pad via}
+proc land_vias {iterm rects} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} { return {} }
+  set on {}
+  foreach via [eco_v1_vias [$net getWire]] {
+    lassign $via x y
+    foreach rect $rects {
+      lassign $rect x1 y1 x2 y2
+      if {$x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
+        lappend on $via
+        break
+      }
+    }
+  }
+  return $on
+}
+
+# inside: one via, pad inside the pin; open: no net; else what is wrong
+proc land_state {iterm rects} {
+  if {[$iterm getNet] eq "NULL"} { return open }
+  set vias [land_vias $iterm $rects]
+  if {[llength $vias] == 0} { return "no via" }
+  if {[llength $vias] > 1} { return "[llength $vias] vias" }
+  lassign [lindex $vias 0] x y pad
+  if {![eco_covered $pad $rects]} { return "pad past the pin" }
+  return inside
+}
+
+# M2 shapes and V1 cuts of every net and M2 obstructions, bucketed by 1 um
+# squares, as {owner x1 y1 x2 y2}; the owner is a net or NULL
+proc land_index {} {
+  array set ::land_m2 {}
+  array set ::land_v1 {}
+  set cell [smu_dbu]
+  set ::eco_decoder [odb::dbWireDecoder]
+  foreach net [[smu_block] getNets] {
+    foreach rect [eco_net_rects $net {M2 V1}] {
+      land_index_add $net $rect
+    }
+  }
+  foreach obstruction [[smu_block] getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {$layer in {M2 V1}} {
+      land_index_add NULL [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc land_index_add {owner rect} {
+  lassign $rect layer x1 y1 x2 y2
+  set cell [smu_dbu]
+  set var [expr {$layer eq "M2" ? "::land_m2" : "::land_v1"}]
+  for {set ix [expr {$x1 / $cell}]} {$ix <= $x2 / $cell} {incr ix} {
+    for {set iy [expr {$y1 / $cell}]} {$iy <= $y2 / $cell} {incr iy} {
+      lappend ${var}($ix,$iy) [list $owner $x1 $y1 $x2 $y2]
+    }
+  }
+}
+
+proc land_near {var x1 y1 x2 y2 reach} {
+  set cell [smu_dbu]
+  set found [dict create]
+  for {set ix [expr {($x1 - $reach) / $cell}]} {$ix <= ($x2 + $reach) / $cell} {incr ix} {
+    for {set iy [expr {($y1 - $reach) / $cell}]} {$iy <= ($y2 + $reach) / $cell} {incr iy} {
+      upvar #0 ${var}($ix,$iy) items
+      if {![info exists items]} { continue }
+      foreach item $items { dict set found $item 1 }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Owners of metal that a stub (M2 rect) and its V1 cut would stand too close
+# to: a list of nets, and NULL for special wiring, ports or obstructions
+proc land_conflicts {net stub cut} {
+  lassign $stub x1 y1 x2 y2
+  set owners [dict create]
+  foreach item [land_near ::land_m2 $x1 $y1 $x2 $y2 $::land_end_to_end] {
+    lassign $item owner sx1 sy1 sx2 sy2
+    if {$owner eq $net} { continue }
+    set dx [expr {max($sx1 - $x2, $x1 - $sx2)}]
+    set dy [expr {max($sy1 - $y2, $y1 - $sy2)}]
+    if {$dy < 0} {
+      set bad [expr {$dx < $::land_end_to_end}]
+    } elseif {$dy < 18} {
+      set bad [expr {$dx < $::land_end_to_end}]
+    } elseif {$dy < 36} {
+      set bad [expr {$dx >= 0 && $dx < $::land_line_end}]
+    } else {
+      set bad 0
+    }
+    if {$bad} { dict set owners [land_owner $owner] 1 }
+  }
+  lassign $cut x1 y1 x2 y2
+  foreach item [land_near ::land_v1 $x1 $y1 $x2 $y2 $::land_cut] {
+    lassign $item owner sx1 sy1 sx2 sy2
+    if {$owner eq $net} { continue }
+    set dx [expr {max($sx1 - $x2, $x1 - $sx2)}]
+    set dy [expr {max($sy1 - $y2, $y1 - $sy2)}]
+    if {$dx < $::land_cut && $dy < $::land_cut} { dict set owners [land_owner $owner] 1 }
+  }
+  return [dict keys $owners]
+}
+
+# A net that may be routed again: a routed signal net of instance pins alone
+proc land_owner {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { return NULL }
+  if {[llength [$net getBTerms]] || [$net getWire] eq "NULL"} { return NULL }
+  if {[string match land_* [$net getName]]} { return NULL }
+  return $net
+}
+
+proc land_box {via x y layer} {
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq $layer} {
+      return [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+  }
+  smu_fail "land: via [$via getName] has no $layer shape"
+}
+
+# The place of a stub: {x y via ends stub conflicts}, the first without
+# conflicts among the points inside the pin on full M2 tracks (nearest to
+# the pin's centre first) and stub offsets along the track; else the one
+# with the fewest nets in the way and none that cannot be routed again.
+proc land_stub_place {net iterm rects} {
+  set via [eco_m1_via]
+  set m2 [$via getTopLayer]
+  set half_width [expr {[$m2 getWidth] / 2}]
+  set tracks [[[smu_block] findTrackGrid $m2] getGridY]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  lassign [land_center $rects] cx cy
+  set best ""
+  foreach point [eco_inner_points $rects $via $cx $cy] {
+    lassign $point x y
+    if {($y - $first) % $pitch != 0} { continue }
+    lassign [land_box $via $x $y M2] px1 - px2 -
+    lassign [land_box $via $x $y V1] vx1 vy1 vx2 vy2
+    foreach shift {0 -9 9 -18 18} {
+      set x1 [expr {$x - $::land_stub / 2 + $shift}]
+      set x2 [expr {$x1 + $::land_stub}]
+      if {$x1 > $px1 || $x2 < $px2} { continue }
+      set stub [list $x1 [expr {$y - $half_width}] $x2 [expr {$y + $half_width}]]
+      set owners [land_conflicts $net $stub [list $vx1 $vy1 $vx2 $vy2]]
+      set ends [list [expr {$x1 + $half_width}] $y [expr {$x2 - $half_width}] $y]
+      if {[llength $owners] == 0} {
+        return [list $x $y $via $ends $stub {}]
+      }
+      if {"NULL" in $owners} { continue }
+      if {$best eq "" || [llength $owners] < [llength [lindex $best 5]]} {
+        set best [list $x $y $via $ends $stub $owners]
+      }
+    }
+  }
+  if {$best eq ""} {
+    smu_fail "land: no place for a stub on [land_name $iterm]"
+  }
+  return $best
+}
+
+# centre of a pin's bounding box
+proc land_center {rects} {
+  set x1 1e12; set y1 1e12; set x2 -1e12; set y2 -1e12
+  foreach rect $rects {
+    lassign $rect a b c d
+    set x1 [expr {min($x1, $a)}]; set y1 [expr {min($y1, $b)}]
+    set x2 [expr {max($x2, $c)}]; set y2 [expr {max($y2, $d)}]
+  }
+  return [list [expr {round(($x1 + $x2) / 2.0)}] [expr {round(($y1 + $y2) / 2.0)}]]
+}
+
+# Report of the pins' states; returns the pins not landed as they must be
+proc land_survey {pins label} {
+  set counts [dict create]
+  set wrong {}
+  foreach item $pins {
+    lassign $item iterm rects
+    set state [land_state $iterm $rects]
+    dict incr counts $state
+    if {$state ne "inside"} { lappend wrong [list $iterm $rects $state] }
+  }
+  set text [join [lmap state [lsort [dict keys $counts]] { format "%s %d" $state [dict get $counts $state] }] ", "]
+  eco_note "land: $label: [llength $pins] pins on [llength [land_insts]] cells: $text"
+  return $wrong
+}
+
+proc land_step_land {} {
+  set stem $::env(REPORTS_DIR)/eco_$::env(SMU_ECO_LEVEL)
+  foreach kind {corners blocked violations violations_blocked} {
+    file delete ${stem}_$kind.txt
+  }
+  set pins [land_pins]
+  set wrong [land_survey $pins "before"]
+  set ::eco_used {}
+  set ::eco_moved {}
+
+  # nets to route again, and open outputs
+  set reroute [dict create]
+  set needs [dict create]
+  set open {}
+  foreach item $wrong {
+    lassign $item iterm rects state
+    if {$state eq "open"} {
+      if {![$iterm isOutputSignal]} {
+        smu_fail "land: input [land_name $iterm] has no net"
+      }
+      lappend open [list $iterm $rects]
+      continue
+    }
+    dict set reroute [[$iterm getNet] getName] [$iterm getNet]
+    dict set needs $iterm $rects
+    eco_note "land:   [land_name $iterm] on [[$iterm getNet] getName]: $state"
+  }
+
+  # stubs of the open outputs, each on the metal as it stands with the
+  # stubs placed before it
+  land_index
+  global_route -start_incremental
+  set stubs {}
+  foreach item $open {
+    lassign $item iterm rects
+    set name [string map {/ _ \\ "" [ _ ] _ . _} "land_[land_name $iterm]"]
+    set net [smu_new_net $name]
+    $iterm connect $net
+    lassign [land_stub_place $net $iterm $rects] x y via ends stub owners
+    lappend stubs [list $net $x $y $via $ends]
+    land_index_add $net [list M2 {*}$stub]
+    land_index_add $net [list V1 {*}[land_box $via $x $y V1]]
+    foreach owner $owners {
+      dict set reroute [$owner getName] $owner
+    }
+    eco_note [format "land:   %s: stub at %.3f %.3f%s" $name [smu_um $x] [smu_um $y] \
+      [expr {[llength $owners] ? ", [join [lmap owner $owners { $owner getName }] {, }] routed again" : ""}]]
+  }
+
+  set nets [lmap name [lsort [dict keys $reroute]] { dict get $reroute $name }]
+  set channel [open ${stem}_nets.txt w]
+  foreach net $nets { puts $channel [$net getName] }
+  close $channel
+  eco_note "land: [llength $stubs] stubs, [llength $nets] nets to route again"
+
+  # pins to land: every point inside the pin; the others keep their via
+  set plan {}
+  if {[llength $nets]} {
+    foreach item [eco_access_plan $nets] {
+      lassign $item iterm points kind
+      if {[dict exists $needs $iterm]} {
+        set rects [dict get $needs $iterm]
+        lassign [land_center $rects] cx cy
+        set points [lmap point [eco_inner_points $rects [eco_m1_via] $cx $cy] {
+          list M1 {*}$point [eco_m1_via] UP
+        }]
+        if {[llength $points] == 0} {
+          smu_fail "land: no V1 pad fits inside [land_name $iterm]"
+        }
+        set item [list $iterm $points inner]
+      }
+      lappend plan $item
+    }
+    foreach net $nets { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  eco_stub_wires $stubs
+  if {[llength $nets]} {
+    eco_detail $nets $plan ${stem}_drc.rpt 1
+    if {![design_is_routed]} {
+      smu_fail "land: nets left unrouted"
+    }
+  }
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  if {[llength $nets]} {
+    eco_corner_list $nets ${stem}_corners.txt
+    eco_violation_list $nets ${stem}_drc.rpt ${stem}_violations.txt
+  }
+  land_survey [land_pins] "after the first route"
+}
+
+# Every pin lands inside, and no stub keeps a corner spacing.
+proc land_step_check {} {
+  set pins [land_pins]
+  set wrong [land_survey $pins "check"]
+  foreach item $wrong {
+    lassign $item iterm rects state
+    eco_note "land: FAIL [land_name $iterm]: $state"
+  }
+  set stub_nets {}
+  foreach net [[smu_block] getNets] {
+    if {[string match land_* [$net getName]]} { lappend stub_nets $net }
+  }
+  set corners [eco_corners $stub_nets]
+  foreach corner $corners {
+    lassign $corner layer name other x y distance
+    eco_note [format "land: FAIL corner spacing %s, %s and %s at %.3f %.3f um, %.1f nm" \
+      $layer $name $other $x $y [expr {$distance * 1000}]]
+  }
+  # in the flow, the corner spacings and router violations that the passes
+  # left on the nets routed again
+  set left 0
+  if {![info exists ::env(SMU_DB)]} {
+    set stem $::env(REPORTS_DIR)/eco_$::env(SMU_ECO_LEVEL)
+    foreach kind {corners violations} {
+      foreach line [eco_read_lines ${stem}_$kind.txt] {
+        eco_note "land: FAIL $kind left: $line"
+        incr left
+      }
+    }
+  }
+  if {[llength $wrong] || [llength $corners] || $left} {
+    smu_fail "land: [llength $wrong] pins not landed inside, [llength $corners] stub corners,\
+      $left corner spacings and router violations left on nets routed again"
+  }
+  eco_note "land: PASS, [llength $pins] pins each on one V1 via inside the pin, [llength $stub_nets] stubs"
+}
+
+switch -- $::env(SMU_LAND_STEP) {
+  land {
+    source $::env(SCRIPTS_DIR)/load.tcl
+    load_design $::env(SMU_LAND_START).odb $::env(SMU_LAND_START).sdc
+    set eco_report [open $::env(REPORTS_DIR)/eco_$::env(SMU_ECO_LEVEL).txt w]
+    land_step_land
+    close $eco_report
+  }
+  check {
+    if {[info exists ::env(SMU_DB)]} {
+      read_db $::env(SMU_DB)
+      set eco_report [open /dev/null w]
+    } else {
+      source $::env(SCRIPTS_DIR)/load.tcl
+      load_design 6_1_fill.odb 6_1_fill.sdc
+      set eco_report [open $::env(REPORTS_DIR)/eco_$::env(SMU_ECO_LEVEL).txt a]
+    }
+    land_step_check
+    close $eco_report
+  }
+  default {
+    smu_fail "land: SMU_LAND_STEP is land or check, not $::env(SMU_LAND_STEP)"
+  }
+}
