@@ -260,6 +260,8 @@ check-floorplan-selftest:
 	@if SMU_ROOT=$(ROOT) SMU_LEVEL=smu_engine SMU_DB=$(FLOW)/selftest/damaged_3_place.odb \
 	    $(OPENROAD) -exit scripts/check_floorplan.tcl > $(FLOW)/selftest/check.log 2>&1; then \
 	  cat $(FLOW)/selftest/check.log; echo "selftest: the damaged copy passed the check"; exit 1; \
+	elif ! grep -q "^FAIL: chain 0 ends at" $(FLOW)/selftest/check.log; then \
+	  cat $(FLOW)/selftest/check.log; echo "selftest: the damaged copy failed, but not on chain 0's end"; exit 1; \
 	else \
 	  grep -E "^(FAIL|check)" $(FLOW)/selftest/check.log; echo "selftest: the damaged copy failed as it should"; \
 	fi

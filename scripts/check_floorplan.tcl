@@ -405,6 +405,28 @@ dict for {clock chains} $plan {
     incr chain_count
     incr on_chains $length
     if {!$ends_at_port} { fail "chain $chain_id: does not reach scan_out\[$chain_id\]" }
+    # A chain ends on its scan_out pin's side of the die: its last flop lies
+    # within half the die's width (or height, for a pin on the south edge)
+    # of the pin, so that no chain's last wire crosses the die.
+    set out_port [$block findBTerm "scan_out\[$chain_id\]"]
+    if {$out_port ne "NULL" && [llength [$out_port getBPins]]} {
+      set box [[lindex [$out_port getBPins] 0] getBBox]
+      set px [smu_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set py [smu_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      lassign [smu_inst_center $last] lx ly
+      set side [pin_side $out_port]
+      if {$side in {west east}} {
+        set apart [expr {abs($lx - $px)}]
+        set bound [expr {$die_width / 2.0}]
+      } else {
+        set apart [expr {abs($ly - $py)}]
+        set bound [expr {$die_height / 2.0}]
+      }
+      if {$apart > $bound} {
+        fail [format "chain %d ends at %s (%.1f %.1f um), %.1f um across from its scan_out pin on the %s edge" \
+          $chain_id [$last getName] $lx $ly $apart $side]
+      }
+    }
     if {[dict keys $clocks] ne [list $clock]} {
       fail "chain $chain_id: clocks [dict keys $clocks], want $clock only"
     }
