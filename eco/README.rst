@@ -310,13 +310,21 @@ route:
 
    * - pin
      - access points
-   * - its old V1 pad reaches past it
-     - that via's point and via definition, and no other
-   * - it had an old V1 via inside it
-     - that point first, then every point inside the pin (below)
+   * - it had an old V1 via
+     - that via's point and via definition, and no other, whether its pad
+       lies inside the pin or reaches past it
    * - no old V1 via
      - its own preferred point if the pad stays inside the pin or the point
        lies above M1, then every point inside the pin
+
+Since release 1.1 every pin that the B stepping rewires had a V1 via in the
+base: the base's land stage gives one to every pin of the spare and revision
+tie cells (below, "Landings in the base"), and the functional pins on the
+touched nets were routed in the base. So the first route, like the passes
+after it, lands every pin on its base via alone, and no V1 via moves. Up to
+release 1.0 a pin whose old via lay inside it could take any other point
+inside it in the first route, and the spares' outputs, which had no net in
+the base, took new points; ``frozen`` counted both as changes on M1.
 
 A point inside the pin lies on the centre line of a bar at least 18 nm wide,
 on an M2 track or half track, where the whole pad is covered by the pin's M1
@@ -336,9 +344,9 @@ V1 vias of the same nets landed on their points. Held nets need no points of the
 leave their nets for the route.
 
 A net left with one pin, such as a tie net whose spares are all used, is
-not routed, and its wires would go with the via on that pin. Where that
-via's pad reaches past the pin, ``eco_stubs`` keeps the via on a short M2
-stub: the M2 segment it stood on in the base, or 40 nm along the track where
+not routed, and its wires would go with the via on that pin. ``eco_stubs``
+keeps that via on a short M2 stub (up to release 1.0 only where its pad
+reached past the pin): the M2 segment it stood on in the base, or 40 nm along the track where
 the base stacked a V2 on it (M2's minimum area is 666 nm2 and the via's own
 pad has 504). The stubs are written after the incremental global route,
 which drops the wires of every net it was told of. On E14 the tie cells of
@@ -387,6 +395,54 @@ locked limits of the base levels, take the patched RTL and its synthesized
 netlist as the reference, and name the base database under ``[frozen]``.
 The equivalence proof is ``signoff run signoff/smu_engine_b.toml --only
 equiv,rtl``.
+
+Landings in the base
+--------------------
+
+A metal-only respin keeps M1 and every layer below, and ``frozen`` reads a
+V1 via at a new place as a change on M1. So the base is laid out for the
+respin: its last flow stage at each level, ``flow/common/landings.tcl`` (the
+land stage of the Makefile, after the engine's final stage and after the
+top's fix stage), finds by name every cell that a respin may rewire, the
+spare cells (``spare_*``: logic, flops and the tie cells of their groups and
+clusters) and the revision tie cells, and lands every signal pin of them on
+exactly one V1 via whose M1 pad lies inside the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin as routed
+     - what the stage does
+   * - one V1 via, pad inside the pin
+     - nothing
+   * - an output without a net (a spare's output, an unloaded revision tie)
+     - gives it a net of its own, ``land_<cell>_<pin>``, whose wire is one
+       V1 via on a point inside the pin on a full M2 track and a 40 nm M2
+       stub along that track (720 nm2, above M2's minimum area of 666 nm2)
+   * - a via pad past the pin, no via, or more than one via
+     - routes its net again with that pin on points inside it and every
+       other pin of the net on its own via
+
+A stub goes to the first point inside the pin, nearest the pin's centre,
+and the first of five offsets along the track, where no metal of another
+net stands closer than 36 nm end to end on the same track (the rule's
+31 nm and a margin), 25 nm line end to line end on the neighbouring tracks
+(the end-of-line spacing, which also keeps the 20 nm corner rule), or
+18 nm from its V1 cut to another V1 cut. Supply rails, ports and
+obstructions are never moved. Where every place inside a pin is taken, the
+stub takes the place with the fewest signal nets in the way, and those
+nets are routed again around it. The nets are routed with every other net
+held, as in the B stepping, and the corner passes and the line-end step
+follow. The stage ends with its check: every such pin on one via inside
+it, no corner spacing at a stub, and no corner spacing or router violation
+left on the nets routed again. ``make check-landings`` runs the same check
+on the final databases of both levels, and its self-test must fail on the
+engine's database from before the stage.
+
+The B stepping then finds a spare free when its inputs sit on its tie net
+and its output is open or on its landing net. Its output leaves the landing
+net for the new net, and the landing net, left without a pin, is routed
+with nothing; the new net lands on the landing's via.
 
 What was run
 ------------

@@ -1099,9 +1099,6 @@ proc eco_route {stem} {
     list [$net getName] $net
   }]] { lindex $item 1 }]
   eco_note "eco: [llength $::eco_used] spares used, [llength $reroute] nets to route, [llength $new_nets] of them new"
-  set channel [open ${stem}_nets.txt w]
-  foreach net $reroute { puts $channel [$net getName] }
-  close $channel
   file delete ${stem}_corners.txt ${stem}_blocked.txt ${stem}_violations.txt ${stem}_violations_blocked.txt
   if {!$::eco_is_routed} {
     eco_note "eco: the start database has no routing; timing from placement"
@@ -1116,6 +1113,21 @@ proc eco_route {stem} {
     set plan [eco_access_plan $reroute]
     set stubs [eco_stubs $reroute]
   }
+  # A landing net whose spare output went to a new net has no pin left. Its
+  # via came back in the plan of the new net, and the net goes.
+  set empty 0
+  set reroute [lmap net $reroute {
+    if {[string match land_* [$net getName]] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      incr empty
+      continue
+    }
+    set net
+  }]
+  if {$empty} { eco_note "eco: $empty landing nets left without a pin removed" }
+  set channel [open ${stem}_nets.txt w]
+  foreach net $reroute { puts $channel [$net getName] }
+  close $channel
   set stub_nets [lmap stub $stubs { lindex $stub 0 }]
   set routed {}
   foreach net $reroute {

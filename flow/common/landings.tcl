@@ -5,7 +5,9 @@
 # exactly one V1 via whose M1 pad lies inside the pin, with an M2 landing
 # above it:
 #   - every signal pin of every spare cell (spare_*: logic, flops and their
-#     tie cells, outputs included) and of the revision tie cells;
+#     tie cells, outputs included) and of the revision tie cells; a pin with
+#     an M2 shape of its own (its V1 inside the cell) may instead have no V1
+#     via, since the router lands on its M2;
 #   - a spare's open output gets a net of its own, land_<cell>_<pin>, whose
 #     wire is that via and a 40 nm M2 stub on the via's track, which meets
 #     M2's minimum area. The stub goes where no metal of another net breaks
@@ -83,11 +85,25 @@ proc land_vias {iterm rects} {
   return $on
 }
 
-# inside: one via, pad inside the pin; open: no net; else what is wrong
+# whether the pin has a shape on M2: such a pin (the XOR2 and XNOR2 inputs,
+# the scan flop's SE and SI) holds its own V1 inside the cell, and the
+# router lands on its M2 shape without a V1 via
+proc land_on_m2 {iterm} {
+  foreach geometry [$iterm getGeometries] {
+    if {[[lindex $geometry 0] getName] eq "M2"} { return 1 }
+  }
+  return 0
+}
+
+# inside: one via, pad inside the pin; on M2: a pin with an M2 shape and no
+# V1 via, open on M2: such a pin without a net; open: no net; else what is
+# wrong
+set ::land_good {inside {on M2} {open on M2}}
 proc land_state {iterm rects} {
-  if {[$iterm getNet] eq "NULL"} { return open }
+  set m2 [land_on_m2 $iterm]
+  if {[$iterm getNet] eq "NULL"} { return [expr {$m2 ? "open on M2" : "open"}] }
   set vias [land_vias $iterm $rects]
-  if {[llength $vias] == 0} { return "no via" }
+  if {[llength $vias] == 0} { return [expr {$m2 ? "on M2" : "no via"}] }
   if {[llength $vias] > 1} { return "[llength $vias] vias" }
   lassign [lindex $vias 0] x y pad
   if {![eco_covered $pad $rects]} { return "pad past the pin" }
@@ -247,7 +263,7 @@ proc land_survey {pins label} {
     lassign $item iterm rects
     set state [land_state $iterm $rects]
     dict incr counts $state
-    if {$state ne "inside"} { lappend wrong [list $iterm $rects $state] }
+    if {$state ni $::land_good} { lappend wrong [list $iterm $rects $state] }
   }
   set text [join [lmap state [lsort [dict keys $counts]] { format "%s %d" $state [dict get $counts $state] }] ", "]
   eco_note "land: $label: [llength $pins] pins on [llength [land_insts]] cells: $text"
@@ -291,7 +307,11 @@ proc land_step_land {} {
     lassign $item iterm rects
     set name [string map {/ _ \\ "" [ _ ] _ . _} "land_[land_name $iterm]"]
     set net [smu_new_net $name]
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm connect $net
+    $inst setDoNotTouch $kept
     lassign [land_stub_place $net $iterm $rects] x y via ends stub owners
     lappend stubs [list $net $x $y $via $ends]
     land_index_add $net [list M2 {*}$stub]
