@@ -158,9 +158,10 @@ smu_top-fix: smu_top-final
 
 # Landings for the metal-only respin
 # flow/common/landings.tcl lands every pin of the spare and revision tie
-# cells on one V1 via inside the pin, gives each open spare output a net and
-# an M2 stub of its own, and routes only the nets it changed, with every
-# other net held. Corner passes follow as in the fix stage, and the line-end
+# cells on one V1 via inside the pin (step land), then gives each open spare
+# output a net and an M2 stub of its own (step stubs, in a process of its
+# own), each step routing only the nets it changed, with every other net
+# held. Corner passes follow as in the fix stage, and the line-end
 # step of the B stepping where corner spacings are left, then its check,
 # and the final report and GDS are written again. The database before it is
 # kept as unlanded.odb, so that the stage always starts from it. It is the
@@ -184,6 +185,8 @@ else \
   rm -f $${stem}_corners.txt $${stem}_blocked.txt $${stem}_violations.txt $${stem}_violations_blocked.txt; \
   $(call land_orfs,$(1)) SMU_LAND_STEP=land SMU_LAND_START=unlanded \
     run RUN_SCRIPT=$(ROOT)/flow/common/landings.tcl RUN_LOG_NAME_STEM=land || exit 1; \
+  $(call land_orfs,$(1)) SMU_LAND_STEP=stubs \
+    run RUN_SCRIPT=$(ROOT)/flow/common/landings.tcl RUN_LOG_NAME_STEM=land_stubs || exit 1; \
   for pass in 2 3 4 5; do \
     test -s $${stem}_corners.txt || test -s $${stem}_violations.txt || break; \
     $(call land_orfs,$(1)) SMU_ECO_PASS=$$pass \

@@ -526,6 +526,46 @@ proc eco_index {value} {
   return $value
 }
 
+# Shapes of a pin on a layer, as {x1 y1 x2 y2}
+proc eco_pin_layer {iterm layer} {
+  set rects {}
+  foreach geometry [$iterm getGeometries] {
+    if {[[lindex $geometry 0] getName] ne $layer} { continue }
+    set rect [lindex $geometry end]
+    lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  }
+  return $rects
+}
+
+# V2 vias of a wire, as {x y via}
+proc eco_m2_vias {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set vias {}
+  odb::dbWirePathItr_begin $paths $wire
+  while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+    while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} { continue }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} { set via [$shape getVia] }
+      if {[[$via getBottomLayer] getName] ne "M2"} { continue }
+      set point [odb::dbWirePathShape_point_get $path_shape]
+      lappend vias [list [$point x] [$point y] $via]
+    }
+  }
+  return $vias
+}
+
+proc eco_m2_via {} {
+  set tech [ord::get_db_tech]
+  foreach via [$tech getVias] {
+    if {[[$via getBottomLayer] getName] eq "M2"} { return $via }
+  }
+  smu_fail "eco: no via from M2"
+}
+
 proc eco_m1_via {} {
   foreach via [[ord::get_db_tech] getVias] {
     if {[[$via getBottomLayer] getName] eq "M1"} { return $via }
@@ -599,12 +639,55 @@ proc eco_access_plan {nets} {
     }
   }
 
+  # A pin with an M2 shape of its own (XOR2 and XNOR2 inputs, some flop
+  # pins) holds its V1 inside the cell, and the base route landed on its M2
+  # through a V2 via or an M2 wire. Such a pin without an old V1 via keeps to
+  # M2: its old V2 via, else its preferred point where that is on M2, else
+  # the middle of its M2 shape.
+  set old_m2 [dict create]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    foreach via [eco_m2_vias $wire] {
+      lassign $via x y def
+      foreach item $pins {
+        lassign $item iterm
+        foreach rect [eco_pin_layer $iterm M2] {
+          lassign $rect x1 y1 x2 y2
+          if {$x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
+            dict set old_m2 $iterm [list M2 $x $y $def UP]
+          }
+        }
+      }
+    }
+  }
+
   set plan {}
-  set counts [dict create past 0 old 0 kept 0 inner 0]
+  set counts [dict create past 0 old 0 kept 0 inner 0 m2 0]
   foreach item $pins {
     lassign $item iterm rects
     set points {}
     set access [lindex [$iterm getPrefAccessPoints] 0]
+    set m2_rects [eco_pin_layer $iterm M2]
+    if {![dict exists $old $iterm] && [llength $m2_rects]} {
+      if {[dict exists $old_m2 $iterm]} {
+        set point [dict get $old_m2 $iterm]
+      } elseif {$access ne "" && [[$access getLayer] getName] eq "M2"} {
+        lassign [[$iterm getInst] getLocation] ix iy
+        lassign [$access getPoint] x y
+        set directions {}
+        foreach direction {NORTH SOUTH EAST WEST UP DOWN} {
+          if {[$access hasAccess $direction]} { lappend directions $direction }
+        }
+        set point [list M2 [expr {$ix + $x}] [expr {$iy + $y}] [eco_m2_via] $directions]
+      } else {
+        lassign [lindex $m2_rects 0] x1 y1 x2 y2
+        set point [list M2 [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] [eco_m2_via] {EAST WEST UP}]
+      }
+      lappend plan [list $iterm [list $point] m2]
+      dict incr counts m2
+      continue
+    }
     if {[dict exists $old $iterm]} {
       # a pin lands on its old via and nowhere else, so that V1 and M1 stay
       set point [dict get $old $iterm]
@@ -650,8 +733,9 @@ proc eco_access_plan {nets} {
     dict incr counts $kind
   }
   eco_note "eco: [llength $plan] pins on M1 to route: [dict get $counts past] on their old V1 via past\
-    the pin, [dict get $counts old] on their old via inside it, [dict get $counts kept] from their\
-    own point and [dict get $counts inner] from other points inside the pin"
+    the pin, [dict get $counts old] on their old via inside it, [dict get $counts m2] on their own M2,\
+    [dict get $counts kept] from their own point and [dict get $counts inner] from other points inside\
+    the pin"
   return $plan
 }
 

@@ -1,10 +1,11 @@
-# Sorts the V1 vias that sign-off's frozen check lists on M1 by the pin they
-# land on, and says whether that pin had a V1 via in the base.
-# Run: SMU_ROOT=. SMU_COMMON_DIR=flow/common FROZEN_VIAS=list.txt B_DB=b.odb
-#      BASE_DB=base.odb openroad -exit scripts/frozen_vias.tcl
-# FROZEN_VIAS holds one via a line: its net and x y in um, as the check
-# prints them (scripts/frozen_vias.py writes it from report.json). Prints one
-# row a via and a count of each class; fails on a via that lands on no pin.
+# Sorts the V1 vias that differ between a base and a respin database by the
+# pin they land on, and says whether that pin had a V1 via in the base.
+# Sign-off's frozen check counts such vias on M1 but prints only the first
+# five, so the vias are found here by comparing the two databases' wires.
+# Run: SMU_ROOT=. SMU_COMMON_DIR=flow/common B_DB=b.odb BASE_DB=base.odb
+#      openroad -exit scripts/frozen_vias.tcl
+# Prints one row a via and a count of each class; fails on a via that lands
+# on no pin.
 source $::env(SMU_ROOT)/eco/spare_eco.tcl
 source $::env(SMU_ROOT)/eco/b_route.tcl
 set ::eco_report [open /dev/null w]
@@ -15,7 +16,7 @@ set dbu [smu_dbu]
 # instances by 2 um squares
 array set bucket {}
 foreach inst [[smu_block] getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} { continue }
+  if {![string match CORE* [[$inst getMaster] getType]]} { continue }
   set box [$inst getBBox]
   for {set ix [expr {[$box xMin] / (2 * $dbu)}]} {$ix <= [$box xMax] / (2 * $dbu)} {incr ix} {
     for {set iy [expr {[$box yMin] / (2 * $dbu)}]} {$iy <= [$box yMax] / (2 * $dbu)} {incr iy} {
@@ -52,18 +53,38 @@ proc pin_class {iterm} {
   return "functional cell pin"
 }
 
-set channel [open $::env(FROZEN_VIAS) r]
-set lines [split [string trim [read $channel]] "\n"]
-close $channel
+# V1 vias of every net, as {x y via} keys
+proc all_v1 {block} {
+  set found [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    foreach via [eco_v1_vias $wire] {
+      lassign $via x y pad def
+      dict set found [list $x $y [$def getName]] [$net getName]
+    }
+  }
+  return $found
+}
+set old [all_v1 $base]
+set new [all_v1 [smu_block]]
+set lines {}
+dict for {key net} $new {
+  if {![dict exists $old $key]} { lappend lines [list new $net {*}$key] }
+}
+dict for {key net} $old {
+  if {![dict exists $new $key]} { lappend lines [list gone $net {*}$key] }
+}
 set counts [dict create]
 set lost 0
-foreach line $lines {
-  lassign $line net xu yu
-  set x [expr {round($xu * $dbu)}]
-  set y [expr {round($yu * $dbu)}]
+foreach line [lsort -index 1 $lines] {
+  lassign $line change net x y def
+  set xu [smu_um $x]
+  set yu [smu_um $y]
+  # a via gone is looked up on the base's pins, which stand where they stood
   set iterm [pin_at $x $y]
   if {$iterm eq ""} {
-    puts [format "frozen via: %-28s %8.3f %8.3f  on no pin" $net $xu $yu]
+    puts [format "frozen via: %-5s %-28s %8.3f %8.3f %s  on no pin" $change $net $xu $yu $def]
     incr lost
     continue
   }
@@ -75,12 +96,12 @@ foreach line $lines {
     set had [join [lmap point $landings { format "base V1 via at %.3f %.3f" [smu_um [lindex $point 1]] [smu_um [lindex $point 2]] }] ", "]
   }
   set kind [expr {[llength $landings] ? "had a base via" : "had none"}]
-  dict incr counts "$class, $kind"
-  puts [format "frozen via: %-28s %8.3f %8.3f  %s/%s  %s  %s" $net $xu $yu \
+  dict incr counts "$change, $class, $kind"
+  puts [format "frozen via: %-5s %-28s %8.3f %8.3f %s  %s/%s  %s  %s" $change $net $xu $yu $def \
     [string map {\\ ""} [[$iterm getInst] getName]] [[$iterm getMTerm] getName] $class $had]
 }
 foreach key [lsort [dict keys $counts]] {
   puts [format "frozen class: %-50s %4d" $key [dict get $counts $key]]
 }
-puts "frozen total: [llength $lines] vias, $lost on no pin"
-if {$lost || [llength $lines] == 0} { exit 1 }
+puts "frozen total: [llength $lines] vias differ, $lost on no pin"
+if {$lost} { exit 1 }

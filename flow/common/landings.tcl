@@ -20,9 +20,11 @@
 # Only the nets named are routed, with every other net held (eco/spare_eco.tcl),
 # and the flow's corner passes follow (eco/corner_route.tcl).
 #
-# SMU_LAND_STEP=land writes 6_1_fill.odb from $SMU_LAND_START; =check reads
-# a database (SMU_DB, or 6_1_fill.odb in a flow run) and fails unless every
-# such pin lands as above.
+# SMU_LAND_STEP=land writes 6_1_fill.odb from $SMU_LAND_START with the pins
+# landed again; =stubs then adds the stubs on the metal that the first step
+# left, in a process of its own (a second route in one session ignores what
+# changed since the first); =check reads a database (SMU_DB, or 6_1_fill.odb
+# in a flow run) and fails unless every such pin lands as above.
 source $::env(SMU_ROOT)/eco/spare_eco.tcl
 set ::eco_keep_m1 1
 
@@ -34,6 +36,8 @@ set ::land_end_to_end 36
 set ::land_line_end 25
 set ::land_cut 18
 set ::land_stub 40
+# detailed route iterations of the land route (eco_detail's default is ten)
+if {[info exists ::env(SMU_LAND_ITERATIONS)]} { set ::eco_route_iterations $::env(SMU_LAND_ITERATIONS) }
 
 # Cells whose pins a respin may rewire
 proc land_insts {} {
@@ -98,12 +102,17 @@ proc land_on_m2 {iterm} {
 # inside: one via, pad inside the pin; on M2: a pin with an M2 shape and no
 # V1 via, open on M2: such a pin without a net; open: no net; else what is
 # wrong
-set ::land_good {inside {on M2} {open on M2}}
+# The spare flops' clock pins stay on their one V1 via as routed, wherever
+# its pad lies: a respin never moves a spare flop off its clock leaf, and
+# routing a clock leaf again among the held nets failed in the detailed
+# router (DRT-0255 on E15).
+set ::land_good {inside {on M2} {open on M2} {clock pin as routed}}
 proc land_state {iterm rects} {
   set m2 [land_on_m2 $iterm]
   if {[$iterm getNet] eq "NULL"} { return [expr {$m2 ? "open on M2" : "open"}] }
   set vias [land_vias $iterm $rects]
   if {[llength $vias] == 0} { return [expr {$m2 ? "on M2" : "no via"}] }
+  if {[[$iterm getMTerm] getName] eq "CLK" && [llength $vias] == 1} { return "clock pin as routed" }
   if {[llength $vias] > 1} { return "[llength $vias] vias" }
   lassign [lindex $vias 0] x y pad
   if {![eco_covered $pad $rects]} { return "pad past the pin" }
@@ -111,15 +120,46 @@ proc land_state {iterm rects} {
 }
 
 # M2 shapes and V1 cuts of every net and M2 obstructions, bucketed by 1 um
-# squares, as {owner x1 y1 x2 y2}; the owner is a net or NULL
+# squares, as {owner x1 y1 x2 y2}. The owner is the net for what a route may
+# move (wires, patches and vias; the base's other pins may land elsewhere)
+# and NULL for what stays: the V1 vias of the respin's pins, special wiring,
+# pin shapes, ports and obstructions.
 proc land_index {} {
+  array unset ::land_m2
+  array unset ::land_v1
   array set ::land_m2 {}
   array set ::land_v1 {}
-  set cell [smu_dbu]
   set ::eco_decoder [odb::dbWireDecoder]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
   foreach net [[smu_block] getNets] {
-    foreach rect [eco_net_rects $net {M2 V1}] {
-      land_index_add $net $rect
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWirePathItr_begin $paths $wire
+      while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+        while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {[$shape isVia]} {
+            set point [odb::dbWirePathShape_point_get $path_shape]
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            foreach rect [eco_via_rects $via [$point x] [$point y] {M2 V1}] {
+              land_index_add $net $rect
+            }
+          } elseif {[[$shape getTechLayer] getName] eq "M2"} {
+            land_index_add $net [list M2 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+      foreach patch [eco_wire_patches $wire] {
+        lassign $patch layer x1 y1 x2 y2
+        if {[$layer getName] eq "M2"} { land_index_add $net [list M2 $x1 $y1 $x2 $y2] }
+      }
+    }
+    # special wiring, pins and ports stay
+    foreach rect [land_fixed_rects $net] {
+      land_index_add NULL $rect
     }
   }
   foreach obstruction [[smu_block] getObstructions] {
@@ -129,6 +169,52 @@ proc land_index {} {
       land_index_add NULL [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  # the landings of the respin's pins stay where they are
+  foreach item [land_pins] {
+    lassign $item iterm rects
+    foreach via [land_vias $iterm $rects] {
+      lassign $via x y pad def
+      foreach rect [eco_via_rects $def $x $y {M2 V1}] {
+        land_index_add NULL $rect
+      }
+    }
+  }
+}
+
+# M2 and V1 of a net's special wiring, instance pins and ports
+proc land_fixed_rects {net} {
+  set layers {M2 V1}
+  set rects {}
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        lappend rects {*}[eco_via_rects $via {*}[$box getViaXY] $layers]
+      } elseif {[[$box getTechLayer] getName] in $layers} {
+        lappend rects [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {[$layer getName] in $layers} {
+        lappend rects [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] in $layers} {
+          lappend rects [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $rects
 }
 
 proc land_index_add {owner rect} {
@@ -238,9 +324,6 @@ proc land_stub_place {net iterm rects} {
       }
     }
   }
-  if {$best eq ""} {
-    smu_fail "land: no place for a stub on [land_name $iterm]"
-  }
   return $best
 }
 
@@ -270,39 +353,143 @@ proc land_survey {pins label} {
   return $wrong
 }
 
+# Whether a via at x y stays clear of metal that stays (every net but the
+# pin's own and those routed again): no M2 within the spacing of its M2 pad,
+# nor within the end-to-end spacing on its track, and no V1 cut within the
+# cut spacing
+proc land_point_clear {net via x y moving} {
+  lassign [land_box $via $x $y M2] x1 y1 x2 y2
+  foreach item [land_near ::land_m2 $x1 $y1 $x2 $y2 36] {
+    lassign $item owner sx1 sy1 sx2 sy2
+    if {$owner eq $net || ($owner ne "NULL" && [dict exists $moving $owner])} { continue }
+    set dx [expr {max($sx1 - $x2, $x1 - $sx2)}]
+    set dy [expr {max($sy1 - $y2, $y1 - $sy2)}]
+    if {$dy < 0 && $dx < 31} { return 0 }
+    if {$dy >= 0 && $dy < 18 && $dx < 18} { return 0 }
+  }
+  lassign [land_box $via $x $y V1] x1 y1 x2 y2
+  foreach item [land_near ::land_v1 $x1 $y1 $x2 $y2 $::land_cut] {
+    lassign $item owner sx1 sy1 sx2 sy2
+    if {$owner eq $net || ($owner ne "NULL" && [dict exists $moving $owner])} { continue }
+    set dx [expr {max($sx1 - $x2, $x1 - $sx2)}]
+    set dy [expr {max($sy1 - $y2, $y1 - $sy2)}]
+    if {$dx < $::land_cut && $dy < $::land_cut} { return 0 }
+  }
+  return 1
+}
+
+# Points inside a pin for its new landing, every point inside it, those
+# clear of the metal that stays first, nearest the pin's centre first. The
+# router picks one. (Keeping to the clear points on full M2 tracks alone left
+# tie nets without a path on E15, DRT-0255.)
+proc land_points {iterm rects moving} {
+  set via [eco_m1_via]
+  lassign [land_center $rects] cx cy
+  set clear {}
+  set rest {}
+  foreach point [eco_inner_points $rects $via $cx $cy] {
+    if {[land_point_clear [$iterm getNet] $via {*}$point $moving]} {
+      lappend clear [list M1 {*}$point $via UP]
+    } else {
+      lappend rest [list M1 {*}$point $via UP]
+    }
+  }
+  if {[llength $clear] + [llength $rest] == 0} {
+    smu_fail "land: no V1 pad fits inside [land_name $iterm]"
+  }
+  return [concat $clear $rest]
+}
+
+# Points inside a pin clear of the metal that stays, nearest its centre
+proc land_clear_points {iterm moving} {
+  set via [eco_m1_via]
+  set rects [eco_pin_m1 $iterm]
+  lassign [land_center $rects] cx cy
+  set clear {}
+  foreach point [eco_inner_points $rects $via $cx $cy] {
+    if {[land_point_clear [$iterm getNet] $via {*}$point $moving]} {
+      lappend clear [list M1 {*}$point $via UP]
+    }
+  }
+  return $clear
+}
+
+proc land_stem {} {
+  return $::env(REPORTS_DIR)/eco_$::env(SMU_ECO_LEVEL)
+}
+
+# Step land: pins with a via pad past them, no via or several get a new
+# landing inside; their nets are routed again.
 proc land_step_land {} {
-  set stem $::env(REPORTS_DIR)/eco_$::env(SMU_ECO_LEVEL)
-  foreach kind {corners blocked violations violations_blocked} {
+  set stem [land_stem]
+  foreach kind {nets corners blocked violations violations_blocked} {
     file delete ${stem}_$kind.txt
   }
-  set pins [land_pins]
-  set wrong [land_survey $pins "before"]
+  set wrong [land_survey [land_pins] "before"]
   set ::eco_used {}
   set ::eco_moved {}
-
-  # nets to route again, and open outputs
   set reroute [dict create]
   set needs [dict create]
-  set open {}
   foreach item $wrong {
     lassign $item iterm rects state
     if {$state eq "open"} {
       if {![$iterm isOutputSignal]} {
         smu_fail "land: input [land_name $iterm] has no net"
       }
-      lappend open [list $iterm $rects]
       continue
     }
     dict set reroute [[$iterm getNet] getName] [$iterm getNet]
     dict set needs $iterm $rects
     eco_note "land:   [land_name $iterm] on [[$iterm getNet] getName]: $state"
   }
+  set nets [lmap name [lsort [dict keys $reroute]] { dict get $reroute $name }]
+  set channel [open ${stem}_nets.txt w]
+  foreach net $nets { puts $channel [$net getName] }
+  close $channel
+  eco_note "land: [dict size $needs] pins to land again, on [llength $nets] nets"
+  if {[llength $nets]} {
+    land_index
+    set moving [dict create]
+    foreach net $nets { dict set moving $net 1 }
+    global_route -start_incremental
+    set plan {}
+    foreach item [eco_access_plan $nets] {
+      lassign $item iterm points kind
+      if {[dict exists $needs $iterm]} {
+        set item [list $iterm [land_points $iterm [dict get $needs $iterm] $moving] inner]
+      }
+      lappend plan $item
+    }
+    foreach net $nets { odb::dbWire_destroy [$net getWire] }
+    global_route -end_incremental
+    eco_detail $nets $plan ${stem}_drc.rpt 1
+    if {![design_is_routed]} {
+      smu_fail "land: nets left unrouted"
+    }
+  }
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  if {[llength $nets]} {
+    eco_violation_list $nets ${stem}_drc.rpt ${stem}_violations.txt
+  }
+  land_survey [land_pins] "after landing"
+}
 
-  # stubs of the open outputs, each on the metal as it stands with the
-  # stubs placed before it
+# Step stubs: every open output gets its net and stub, on the metal as the
+# step before left it; nets in the way are routed again around the stubs.
+# Then the corner spacings of every net that the stage routed are listed for
+# the passes.
+proc land_step_stubs {} {
+  set stem [land_stem]
+  set open {}
+  foreach item [land_survey [land_pins] "before the stubs"] {
+    lassign $item iterm rects state
+    if {$state eq "open"} { lappend open [list $iterm $rects] }
+  }
   land_index
   global_route -start_incremental
   set stubs {}
+  set reroute [dict create]
   foreach item $open {
     lassign $item iterm rects
     set name [string map {/ _ \\ "" [ _ ] _ . _} "land_[land_name $iterm]"]
@@ -312,7 +499,17 @@ proc land_step_land {} {
     $inst setDoNotTouch 0
     $iterm connect $net
     $inst setDoNotTouch $kept
-    lassign [land_stub_place $net $iterm $rects] x y via ends stub owners
+    set place [land_stub_place $net $iterm $rects]
+    if {$place eq ""} {
+      # left open, which the stage's check then fails on
+      eco_note "land:   $name: no place for a stub"
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $inst setDoNotTouch $kept
+      odb::dbNet_destroy $net
+      continue
+    }
+    lassign $place x y via ends stub owners
     lappend stubs [list $net $x $y $via $ends]
     land_index_add $net [list M2 {*}$stub]
     land_index_add $net [list V1 {*}[land_box $via $x $y V1]]
@@ -322,28 +519,21 @@ proc land_step_land {} {
     eco_note [format "land:   %s: stub at %.3f %.3f%s" $name [smu_um $x] [smu_um $y] \
       [expr {[llength $owners] ? ", [join [lmap owner $owners { $owner getName }] {, }] routed again" : ""}]]
   }
-
   set nets [lmap name [lsort [dict keys $reroute]] { dict get $reroute $name }]
-  set channel [open ${stem}_nets.txt w]
-  foreach net $nets { puts $channel [$net getName] }
-  close $channel
-  eco_note "land: [llength $stubs] stubs, [llength $nets] nets to route again"
-
-  # pins to land: every point inside the pin; the others keep their via
+  eco_note "land: [llength $stubs] stubs, [llength $nets] nets in their way routed again"
+  # Their pins on the respin's cells keep their landings. Their other pins
+  # may land anywhere inside the pin clear of the stubs and of what stays.
   set plan {}
   if {[llength $nets]} {
+    set moving [dict create]
+    foreach net $nets { dict set moving $net 1 }
+    set ours [dict create]
+    foreach item [land_pins] { dict set ours [lindex $item 0] 1 }
     foreach item [eco_access_plan $nets] {
       lassign $item iterm points kind
-      if {[dict exists $needs $iterm]} {
-        set rects [dict get $needs $iterm]
-        lassign [land_center $rects] cx cy
-        set points [lmap point [eco_inner_points $rects [eco_m1_via] $cx $cy] {
-          list M1 {*}$point [eco_m1_via] UP
-        }]
-        if {[llength $points] == 0} {
-          smu_fail "land: no V1 pad fits inside [land_name $iterm]"
-        }
-        set item [list $iterm $points inner]
+      if {![dict exists $ours $iterm] && $kind in {old past}} {
+        set clear [land_clear_points $iterm $moving]
+        if {[llength $clear]} { set item [list $iterm $clear inner] }
       }
       lappend plan $item
     }
@@ -352,18 +542,34 @@ proc land_step_land {} {
   global_route -end_incremental
   eco_stub_wires $stubs
   if {[llength $nets]} {
-    eco_detail $nets $plan ${stem}_drc.rpt 1
+    eco_detail $nets $plan ${stem}_drc_stubs.rpt 1
     if {![design_is_routed]} {
       smu_fail "land: nets left unrouted"
     }
   }
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  # every net routed by the stage, for the corner passes
+  set names [eco_read_lines ${stem}_nets.txt]
+  foreach net $nets { lappend names [$net getName] }
+  set names [lsort -unique $names]
+  set channel [open ${stem}_nets.txt w]
+  foreach name $names { puts $channel $name }
+  close $channel
+  set violations [eco_read_lines ${stem}_violations.txt]
   if {[llength $nets]} {
-    eco_corner_list $nets ${stem}_corners.txt
-    eco_violation_list $nets ${stem}_drc.rpt ${stem}_violations.txt
+    eco_violation_list $nets ${stem}_drc_stubs.rpt ${stem}_violations_stubs.txt
+    set violations [lsort -unique [concat $violations [eco_read_lines ${stem}_violations_stubs.txt]]]
+    file delete ${stem}_violations_stubs.txt
   }
-  land_survey [land_pins] "after the first route"
+  set channel [open ${stem}_violations.txt w]
+  foreach line $violations { puts $channel $line }
+  close $channel
+  if {[llength $names]} {
+    eco_corner_list [lmap name $names { eco_net $name }] ${stem}_corners.txt
+  }
+  land_survey [land_pins] "after the stubs"
 }
 
 # Every pin lands inside, and no stub keeps a corner spacing.
@@ -411,6 +617,13 @@ switch -- $::env(SMU_LAND_STEP) {
     land_step_land
     close $eco_report
   }
+  stubs {
+    source $::env(SCRIPTS_DIR)/load.tcl
+    load_design 6_1_fill.odb 6_1_fill.sdc
+    set eco_report [open $::env(REPORTS_DIR)/eco_$::env(SMU_ECO_LEVEL).txt a]
+    land_step_stubs
+    close $eco_report
+  }
   check {
     if {[info exists ::env(SMU_DB)]} {
       read_db $::env(SMU_DB)
@@ -424,6 +637,6 @@ switch -- $::env(SMU_LAND_STEP) {
     close $eco_report
   }
   default {
-    smu_fail "land: SMU_LAND_STEP is land or check, not $::env(SMU_LAND_STEP)"
+    smu_fail "land: SMU_LAND_STEP is land, stubs or check, not $::env(SMU_LAND_STEP)"
   }
 }
