@@ -10,6 +10,21 @@ set reroute [lmap name [eco_read_lines ${stem}_nets.txt] { eco_net $name }]
 set corners [eco_read_lines ${stem}_corners.txt]
 set violations [eco_read_lines ${stem}_violations.txt]
 
+# In the base's land stage a corner is first taken away by extending a line
+# end (eco/b_route.tcl) where there is room, and only the nets left are
+# routed again, the respin's pins on their landings and the others on any
+# point inside the pin (flow/common/landings.tcl).
+set land [string match land_* $::env(SMU_ECO_LEVEL)]
+if {$land} {
+  source $::env(SMU_ROOT)/eco/b_route.tcl
+  source $::env(SMU_ROOT)/flow/common/landings.tcl
+  set ::eco_decoder [odb::dbWireDecoder]
+  set extend [lrange $corners 0 end]
+  set corners [eco_b_extend_ends $extend [lmap net $reroute { $net getName }]]
+  eco_note "eco: pass $pass, [expr {[llength $extend] - [llength $corners]}] of [llength $extend] corners\
+    taken away by extending a line end"
+}
+
 # Blockages of the earlier passes stay, so that no net goes back to a
 # corner it has left.
 set blocked [concat [eco_read_lines ${stem}_blocked.txt] $corners]
@@ -32,7 +47,20 @@ foreach corner [concat $corners $violations] {
 }
 set nets [dict values $nets]
 eco_note "eco: pass $pass, [llength $nets] nets routed again, [llength $blockages] blockages"
-set plan [expr {$::eco_keep_m1 ? [eco_access_plan $nets] : {}}]
+if {[llength $nets] == 0} {
+  # every corner went by extension, and no violation is left
+  foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
+  eco_corner_list $reroute ${stem}_corners.txt
+  close [open ${stem}_violations.txt w]
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  close $eco_report
+} else {
+if {$land} {
+  land_index
+  set plan [land_pass_plan $nets]
+} else {
+  set plan [expr {$::eco_keep_m1 ? [eco_access_plan $nets] : {}}]
+}
 foreach net $nets { odb::dbWire_destroy [$net getWire] }
 eco_detail $nets $plan ${stem}_drc_$pass.rpt $pass
 foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
@@ -44,3 +72,4 @@ eco_violation_list $reroute ${stem}_drc_$pass.rpt ${stem}_violations.txt
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 close $eco_report
+}

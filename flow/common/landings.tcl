@@ -121,9 +121,10 @@ proc land_state {iterm rects} {
 
 # M2 shapes and V1 cuts of every net and M2 obstructions, bucketed by 1 um
 # squares, as {owner x1 y1 x2 y2}. The owner is the net for what a route may
-# move (wires, patches and vias; the base's other pins may land elsewhere)
-# and NULL for what stays: the V1 vias of the respin's pins, special wiring,
-# pin shapes, ports and obstructions.
+# move (wires, patches and vias; the base's other pins may land elsewhere),
+# {class NET} for the V1 vias of the respin's pins, which move only where a
+# stub has no other place, and NULL for what stays: special wiring, pin
+# shapes, ports and obstructions.
 proc land_index {} {
   array unset ::land_m2
   array unset ::land_v1
@@ -169,13 +170,13 @@ proc land_index {} {
       land_index_add NULL [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  # the landings of the respin's pins stay where they are
+  # the landings of the respin's pins move only where nothing else will do
   foreach item [land_pins] {
     lassign $item iterm rects
     foreach via [land_vias $iterm $rects] {
       lassign $via x y pad def
       foreach rect [eco_via_rects $def $x $y {M2 V1}] {
-        land_index_add NULL $rect
+        land_index_add [list class [$iterm getNet]] $rect
       }
     }
   }
@@ -248,7 +249,7 @@ proc land_conflicts {net stub cut} {
   set owners [dict create]
   foreach item [land_near ::land_m2 $x1 $y1 $x2 $y2 $::land_end_to_end] {
     lassign $item owner sx1 sy1 sx2 sy2
-    if {$owner eq $net} { continue }
+    if {[lindex $owner end] eq $net} { continue }
     set dx [expr {max($sx1 - $x2, $x1 - $sx2)}]
     set dy [expr {max($sy1 - $y2, $y1 - $sy2)}]
     if {$dy < 0} {
@@ -265,7 +266,7 @@ proc land_conflicts {net stub cut} {
   lassign $cut x1 y1 x2 y2
   foreach item [land_near ::land_v1 $x1 $y1 $x2 $y2 $::land_cut] {
     lassign $item owner sx1 sy1 sx2 sy2
-    if {$owner eq $net} { continue }
+    if {[lindex $owner end] eq $net} { continue }
     set dx [expr {max($sx1 - $x2, $x1 - $sx2)}]
     set dy [expr {max($sy1 - $y2, $y1 - $sy2)}]
     if {$dx < $::land_cut && $dy < $::land_cut} { dict set owners [land_owner $owner] 1 }
@@ -275,6 +276,10 @@ proc land_conflicts {net stub cut} {
 
 # A net that may be routed again: a routed signal net of instance pins alone
 proc land_owner {net} {
+  if {[llength $net] == 2} {
+    set inner [land_owner [lindex $net 1]]
+    return [expr {$inner eq "NULL" ? "NULL" : [list class $inner]}]
+  }
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { return NULL }
   if {[llength [$net getBTerms]] || [$net getWire] eq "NULL"} { return NULL }
   if {[string match land_* [$net getName]]} { return NULL }
@@ -303,6 +308,7 @@ proc land_stub_place {net iterm rects} {
   set pitch [expr {[lindex $tracks 1] - $first}]
   lassign [land_center $rects] cx cy
   set best ""
+  set best_cost 0
   foreach point [eco_inner_points $rects $via $cx $cy] {
     lassign $point x y
     if {($y - $first) % $pitch != 0} { continue }
@@ -319,8 +325,15 @@ proc land_stub_place {net iterm rects} {
         return [list $x $y $via $ends $stub {}]
       }
       if {"NULL" in $owners} { continue }
-      if {$best eq "" || [llength $owners] < [llength [lindex $best 5]]} {
+      # moving a landing of the respin's pins costs more than any number of
+      # other nets
+      set cost [llength $owners]
+      foreach owner $owners {
+        if {[llength $owner] == 2} { incr cost 1000 }
+      }
+      if {$best eq "" || $cost < $best_cost} {
         set best [list $x $y $via $ends $stub $owners]
+        set best_cost $cost
       }
     }
   }
@@ -361,6 +374,7 @@ proc land_point_clear {net via x y moving} {
   lassign [land_box $via $x $y M2] x1 y1 x2 y2
   foreach item [land_near ::land_m2 $x1 $y1 $x2 $y2 36] {
     lassign $item owner sx1 sy1 sx2 sy2
+    set owner [lindex $owner end]
     if {$owner eq $net || ($owner ne "NULL" && [dict exists $moving $owner])} { continue }
     set dx [expr {max($sx1 - $x2, $x1 - $sx2)}]
     set dy [expr {max($sy1 - $y2, $y1 - $sy2)}]
@@ -370,6 +384,7 @@ proc land_point_clear {net via x y moving} {
   lassign [land_box $via $x $y V1] x1 y1 x2 y2
   foreach item [land_near ::land_v1 $x1 $y1 $x2 $y2 $::land_cut] {
     lassign $item owner sx1 sy1 sx2 sy2
+    set owner [lindex $owner end]
     if {$owner eq $net || ($owner ne "NULL" && [dict exists $moving $owner])} { continue }
     set dx [expr {max($sx1 - $x2, $x1 - $sx2)}]
     set dy [expr {max($sy1 - $y2, $y1 - $sy2)}]
@@ -490,6 +505,7 @@ proc land_step_stubs {} {
   global_route -start_incremental
   set stubs {}
   set reroute [dict create]
+  set class_moving [dict create]
   foreach item $open {
     lassign $item iterm rects
     set name [string map {/ _ \\ "" [ _ ] _ . _} "land_[land_name $iterm]"]
@@ -513,16 +529,21 @@ proc land_step_stubs {} {
     lappend stubs [list $net $x $y $via $ends]
     land_index_add $net [list M2 {*}$stub]
     land_index_add $net [list V1 {*}[land_box $via $x $y V1]]
+    set names {}
     foreach owner $owners {
-      dict set reroute [$owner getName] $owner
+      set owner_net [lindex $owner end]
+      if {[llength $owner] == 2} { dict set class_moving $owner_net 1 }
+      dict set reroute [$owner_net getName] $owner_net
+      lappend names [$owner_net getName]
     }
     eco_note [format "land:   %s: stub at %.3f %.3f%s" $name [smu_um $x] [smu_um $y] \
-      [expr {[llength $owners] ? ", [join [lmap owner $owners { $owner getName }] {, }] routed again" : ""}]]
+      [expr {[llength $names] ? ", [join $names {, }] routed again" : ""}]]
   }
   set nets [lmap name [lsort [dict keys $reroute]] { dict get $reroute $name }]
   eco_note "land: [llength $stubs] stubs, [llength $nets] nets in their way routed again"
-  # Their pins on the respin's cells keep their landings. Their other pins
-  # may land anywhere inside the pin clear of the stubs and of what stays.
+  # Their pins on the respin's cells keep their landings, unless a stub had
+  # to take one's place. Their other pins may land anywhere inside the pin
+  # clear of the stubs and of what stays.
   set plan {}
   if {[llength $nets]} {
     set moving [dict create]
@@ -531,7 +552,7 @@ proc land_step_stubs {} {
     foreach item [land_pins] { dict set ours [lindex $item 0] 1 }
     foreach item [eco_access_plan $nets] {
       lassign $item iterm points kind
-      if {![dict exists $ours $iterm] && $kind in {old past}} {
+      if {$kind in {old past} && (![dict exists $ours $iterm] || [dict exists $class_moving [$iterm getNet]])} {
         set clear [land_clear_points $iterm $moving]
         if {[llength $clear]} { set item [list $iterm $clear inner] }
       }
@@ -609,6 +630,28 @@ proc land_step_check {} {
   eco_note "land: PASS, [llength $pins] pins each on one V1 via inside the pin, [llength $stub_nets] stubs"
 }
 
+# A routing pass of the stage (eco/corner_route.tcl): the respin's pins keep
+# their landings, other pins may land on any point inside the pin clear of
+# what stays, so that the router has room where the corners were.
+proc land_pass_plan {nets} {
+  set moving [dict create]
+  foreach net $nets { dict set moving $net 1 }
+  set ours [dict create]
+  foreach item [land_pins] { dict set ours [lindex $item 0] 1 }
+  set plan {}
+  foreach item [eco_access_plan $nets] {
+    lassign $item iterm points kind
+    if {![dict exists $ours $iterm] && $kind in {old past}} {
+      set clear [land_clear_points $iterm $moving]
+      if {[llength $clear]} { set item [list $iterm $clear inner] }
+    }
+    lappend plan $item
+  }
+  return $plan
+}
+
+# Without SMU_LAND_STEP the file only defines its procedures.
+if {![info exists ::env(SMU_LAND_STEP)]} { return }
 switch -- $::env(SMU_LAND_STEP) {
   land {
     source $::env(SCRIPTS_DIR)/load.tcl
