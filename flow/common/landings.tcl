@@ -298,7 +298,9 @@ proc land_box {via x y layer} {
 # The place of a stub: {x y via ends stub conflicts}, the first without
 # conflicts among the points inside the pin on full M2 tracks (nearest to
 # the pin's centre first) and stub offsets along the track; else the one
-# with the fewest nets in the way and none that cannot be routed again.
+# with the fewest nets in the way and none that cannot be routed again, and
+# where it takes a landing of the respin's pins, only if every such pin of
+# that net still has a clear point inside it. {} where there is none.
 proc land_stub_place {net iterm rects} {
   set via [eco_m1_via]
   set m2 [$via getTopLayer]
@@ -307,8 +309,7 @@ proc land_stub_place {net iterm rects} {
   set first [lindex $tracks 0]
   set pitch [expr {[lindex $tracks 1] - $first}]
   lassign [land_center $rects] cx cy
-  set best ""
-  set best_cost 0
+  set candidates {}
   foreach point [eco_inner_points $rects $via $cx $cy] {
     lassign $point x y
     if {($y - $first) % $pitch != 0} { continue }
@@ -331,13 +332,35 @@ proc land_stub_place {net iterm rects} {
       foreach owner $owners {
         if {[llength $owner] == 2} { incr cost 1000 }
       }
-      if {$best eq "" || $cost < $best_cost} {
-        set best [list $x $y $via $ends $stub $owners]
-        set best_cost $cost
-      }
+      lappend candidates [list $cost [list $x $y $via $ends $stub $owners] [list $vx1 $vy1 $vx2 $vy2]]
     }
   }
-  return $best
+  foreach candidate [lsort -integer -index 0 -stable $candidates] {
+    lassign $candidate cost place cut
+    if {$cost < 1000 || [land_class_ok $net [lindex $place 4] $cut [lindex $place 5]]} {
+      return $place
+    }
+  }
+  return ""
+}
+
+# Whether every pin of the respin's cells on the nets whose landings a stub
+# would take still finds a point inside it clear of the stub and of all
+# that stays
+proc land_class_ok {net stub cut owners} {
+  set ::land_extra [dict create M2 [list [list $net {*}$stub]] V1 [list [list $net {*}$cut]]]
+  set ok 1
+  foreach owner $owners {
+    if {[llength $owner] != 2} { continue }
+    set owner_net [lindex $owner 1]
+    set moving [dict create $owner_net 1]
+    foreach iterm [$owner_net getITerms] {
+      if {![dict exists $::land_class_pins $iterm]} { continue }
+      if {[llength [land_clear_points $iterm $moving]] == 0} { set ok 0 }
+    }
+  }
+  set ::land_extra {M2 {} V1 {}}
+  return $ok
 }
 
 # centre of a pin's bounding box
@@ -370,9 +393,10 @@ proc land_survey {pins label} {
 # pin's own and those routed again): no M2 within the spacing of its M2 pad,
 # nor within the end-to-end spacing on its track, and no V1 cut within the
 # cut spacing
+set ::land_extra {M2 {} V1 {}}
 proc land_point_clear {net via x y moving} {
   lassign [land_box $via $x $y M2] x1 y1 x2 y2
-  foreach item [land_near ::land_m2 $x1 $y1 $x2 $y2 36] {
+  foreach item [concat [land_near ::land_m2 $x1 $y1 $x2 $y2 36] [dict get $::land_extra M2]] {
     lassign $item owner sx1 sy1 sx2 sy2
     set owner [lindex $owner end]
     if {$owner eq $net || ($owner ne "NULL" && [dict exists $moving $owner])} { continue }
@@ -382,7 +406,7 @@ proc land_point_clear {net via x y moving} {
     if {$dy >= 0 && $dy < 18 && $dx < 18} { return 0 }
   }
   lassign [land_box $via $x $y V1] x1 y1 x2 y2
-  foreach item [land_near ::land_v1 $x1 $y1 $x2 $y2 $::land_cut] {
+  foreach item [concat [land_near ::land_v1 $x1 $y1 $x2 $y2 $::land_cut] [dict get $::land_extra V1]] {
     lassign $item owner sx1 sy1 sx2 sy2
     set owner [lindex $owner end]
     if {$owner eq $net || ($owner ne "NULL" && [dict exists $moving $owner])} { continue }
@@ -502,6 +526,8 @@ proc land_step_stubs {} {
     if {$state eq "open"} { lappend open [list $iterm $rects] }
   }
   land_index
+  set ::land_class_pins [dict create]
+  foreach item [land_pins] { dict set ::land_class_pins [lindex $item 0] 1 }
   global_route -start_incremental
   set stubs {}
   set reroute [dict create]
