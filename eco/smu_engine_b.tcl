@@ -127,14 +127,13 @@ set next_n [eco_gate INV next_n [list $next] $near]
 eco_move_pin $flop D $next_n
 
 # The pin leaves its tie cell for a spare buffer by the pin, fed from the
-# flop's QN net, which also feeds the next flop of the scan chain.
+# flop's QN net, which also feeds the next flop of the scan chain. The tie
+# cell keeps its net, renamed, and its V1 via on a stub (eco_stubs).
 set port_net [$port getNet]
-foreach iterm [$port_net getITerms] {
-  eco_note "eco: [[$iterm getInst] getName] leaves spare_out"
-  $iterm disconnect
-}
 $port disconnect
-odb::dbNet_destroy $port_net
+$port_net rename spare_out_tie
+lappend ::eco_touched $port_net
+eco_note "eco: the tie cell of spare_out keeps its net as spare_out_tie"
 $port connect [eco_gate BUF spare_out [list $flag] [eco_pin_center $port]]
 
 eco_route $::env(REPORTS_DIR)/eco_engine

@@ -5,7 +5,8 @@
 # exactly one V1 via whose M1 pad lies inside the pin, with an M2 landing
 # above it:
 #   - every signal pin of every spare cell (spare_*: logic, flops and their
-#     tie cells, outputs included) and of the revision tie cells; a pin with
+#     tie cells, outputs included), of the revision tie cells and of tie
+#     cells that drive a port; a pin with
 #     an M2 shape of its own (its V1 inside the cell) may instead have no V1
 #     via, since the router lands on its M2;
 #   - a spare's open output gets a net of its own, land_<cell>_<pin>, whose
@@ -46,6 +47,17 @@ proc land_insts {} {
     set name [string map {\\ ""} [$inst getName]]
     if {[string match spare_* $name] || [string match *u_revision/g_bit* $name]} {
       dict set found [$inst getName] $inst
+      continue
+    }
+    # a tie cell that drives a port (the engine's spare_out), which a respin
+    # drives from logic instead
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getBTerms]]} {
+          dict set found [$inst getName] $inst
+        }
+      }
     }
   }
   return [lmap name [lsort [dict keys $found]] { dict get $found $name }]
