@@ -347,7 +347,7 @@ proc land_stub_place {net iterm rects} {
       lappend candidates [list $cost [list $x $y $via $ends $stub $owners] [list $vx1 $vy1 $vx2 $vy2]]
     }
   }
-  foreach candidate [lsort -integer -index 0 -stable $candidates] {
+  foreach candidate [lsort -integer -index 0 $candidates] {
     lassign $candidate cost place cut
     if {$cost < 1000 || [land_class_ok $net [lindex $place 4] $cut [lindex $place 5]]} {
       return $place

@@ -1,0 +1,104 @@
+Landings for the respin (release 1.1)
+=====================================
+
+Release 1.0 signed off the base at both levels, but its B stepping failed
+``frozen`` on M1 at both levels, because the respin put V1 vias where the
+base had none. This record sorts those vias, and gives the land stage that
+the base now ends with and what it did.
+
+Which V1 vias were new in release 1.0
+-------------------------------------
+
+The release's engine and its B stepping were built again in this session:
+the engine from a clean flow folder (its flow differs from release 1.0's
+only in a removed no-op supply connection after the floorplan and in the
+scan stitcher's new mode for the top, which the engine does not use), and
+the B ECO with the scripts of commit ``2a2d0f4`` on a copy of that engine
+before its land stage. ``signoff run signoff/smu_engine_b.toml --only
+frozen`` (signoff 1.6d) on it gives what release 1.0 gave: layer/M1 with 91
+changes, the same first five items (``_005_`` at 3.753 60.093, ``_173_`` at
+1.809 60.057, ``_176_``, ``_177_``, ``_179_``), and ``cells_removed`` 1.
+
+The check prints only five items. ``scripts/frozen_vias.tcl`` compares the
+V1 vias of the two databases (by place and via definition) and sorts every
+one that differs by the pin it stands on. It finds 155 vias in the B
+database that the base did not have and 66 of the base's that are gone, on
+91 nets, which is the check's count: it counts one change a net.
+
+.. list-table:: V1 vias that differ, release 1.0's B engine against its base
+   :header-rows: 1
+
+   * - pin the via stands on
+     - pin had a base V1 via
+     - new vias
+     - vias gone
+   * - spare output
+     - no (the output had no net)
+     - 52
+     - 0
+   * - spare input
+     - yes: the via came back at another point of the same pin
+     - 48
+     - 48
+   * - spare input
+     - no: an XOR2 or XNOR2 input, which has an M2 shape of its own and was
+       reached on M2 in the base
+     - 27
+     - 0
+   * - spare flop pin
+     - yes (moved within the pin)
+     - 1
+     - 1
+   * - spare flop pin
+     - no (SI, on M2 in the base)
+     - 2
+     - 0
+   * - tie cell output
+     - yes: three spare tie cells whose via moved within the pin, the tie
+       cell of cluster row ``spare_c_r4``, left alone on its net once all
+       its spares were used, and the tie cell of the port ``spare_out``,
+       whose net the ECO destroyed
+     - 3
+     - 5
+   * - pin of a functional cell that the ECO rewires
+     - yes (moved within the pin: a QN feeding new logic, a D pin moved to
+       a new net)
+     - 12
+     - 12
+   * - pin of a functional cell that the ECO rewires
+     - no: the scan flops' SI and the ``block_scale_q`` and ``block_sat_q``
+       D pins, which have M2 shapes of their own and were reached on M2 in
+       the base
+     - 10
+     - 0
+   * - all
+     -
+     - 155
+     - 66
+
+The two examples of the review are among them: ``spare_g16_4_AOI21x1_4``
+pins A1 and A2 (now on ``_005_``) at 3.753 60.093 and 3.826 60.093, 36 nm
+above their base vias on ``spare_g16_4_low``, and on ``_173_`` the QN of
+``beat_scale[6]``, whose base via at 2.889 59.823 came back at 2.889
+59.715. So the vias had four causes: the first route let a pin whose old via
+lay inside it take any point inside it (64 pins); the spares' outputs had
+no V1 via in the base (52); pins with an M2 shape of their own, reached on
+M2 in the base, were given a V1 via (39); and two tie cells lost their
+via with their load (two vias gone). The top's release B database was not
+built again in this session (it needs release 1.0's whole top flow), so its
+55 changes are not sorted here; its ECO uses the same procedures.
+
+What changed
+------------
+
+- The base: every level ends with a land stage (``flow/common/landings.tcl``,
+  ``eco/README.rst`` section "Landings in the base") that lands every
+  signal pin of the spare cells, the revision tie cells and the tie cells
+  that drive a port on one V1 via inside the pin, or on its own M2 where the
+  pin has an M2 shape, and gives each open spare output a net and a 40 nm
+  M2 stub. The spare flops' clock pins stay on their one via as routed.
+- The B stepping: every pin that had a V1 via in the base lands on that via
+  alone in every routing pass, the first included; a pin with an M2 shape
+  and no V1 via keeps to its M2 (its old V2 via, else its preferred point on
+  M2); a net left with one pin keeps its via on a stub; the tie cell of the
+  engine's ``spare_out`` keeps its net.
