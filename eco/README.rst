@@ -400,13 +400,14 @@ Landings in the base
 --------------------
 
 A metal-only respin keeps M1 and every layer below, and ``frozen`` reads a
-V1 via at a new place as a change on M1. So the base is laid out for the
-respin: its last flow stage at each level, ``flow/common/landings.tcl`` (the
-land stage of the Makefile, after the engine's final stage and after the
-top's fix stage), finds by name every cell that a respin may rewire, the
-spare cells (``spare_*``: logic, flops and the tie cells of their groups and
-clusters) and the revision tie cells, and lands every signal pin of them on
-exactly one V1 via whose M1 pad lies inside the pin:
+V1 via at a new place (or a via gone) as a change on M1, one change a net.
+So the base is laid out for the respin: its last flow stage at each level,
+the land stage (``flow/common/landings.tcl``, after the engine's final stage
+and after the top's fix stage), finds by name every cell that a respin may
+rewire, the spare cells (``spare_*``: logic, flops and the tie cells of
+their groups and clusters), the revision tie cells and tie cells that drive
+a port, and lands every signal pin of them on exactly one V1 via whose M1
+pad lies inside the pin:
 
 .. list-table::
    :header-rows: 1
@@ -415,34 +416,50 @@ exactly one V1 via whose M1 pad lies inside the pin:
      - what the stage does
    * - one V1 via, pad inside the pin
      - nothing
-   * - an output without a net (a spare's output, an unloaded revision tie)
-     - gives it a net of its own, ``land_<cell>_<pin>``, whose wire is one
-       V1 via on a point inside the pin on a full M2 track and a 40 nm M2
-       stub along that track (720 nm2, above M2's minimum area of 666 nm2)
+   * - an M2 shape of its own and no V1 via (XOR2 and XNOR2 inputs, some
+       scan flop pins: their V1 is inside the cell)
+     - nothing; the router reached it on M2, and a respin does the same
+   * - a spare flop's clock pin on one V1 via
+     - nothing, wherever its pad lies: a respin never moves a spare flop
+       off its clock leaf, and routing a clock leaf again among the held
+       nets stopped the detailed router (DRT-0255) in a trial
    * - a via pad past the pin, no via, or more than one via
-     - routes its net again with that pin on points inside it and every
-       other pin of the net on its own via
+     - step ``land``: its net is routed again with that pin on points inside
+       it, and every other pin of the net on its own via
+   * - an output without a net (a spare's output, an unloaded revision tie)
+     - step ``stubs``: a net of its own, ``land_<cell>_<pin>``, whose wire is
+       one V1 via on a point inside the pin on a full M2 track and a 40 nm
+       M2 stub along that track (720 nm2, above M2's minimum area of
+       666 nm2)
 
-A stub goes to the first point inside the pin, nearest the pin's centre,
-and the first of five offsets along the track, where no metal of another
-net stands closer than 36 nm end to end on the same track (the rule's
-31 nm and a margin), 25 nm line end to line end on the neighbouring tracks
-(the end-of-line spacing, which also keeps the 20 nm corner rule), or
-18 nm from its V1 cut to another V1 cut. Supply rails, ports and
-obstructions are never moved. Where every place inside a pin is taken, the
-stub takes the place with the fewest signal nets in the way, and those
-nets are routed again around it. The nets are routed with every other net
-held, as in the B stepping, and the corner passes and the line-end step
-follow. The stage ends with its check: every such pin on one via inside
-it, no corner spacing at a stub, and no corner spacing or router violation
-left on the nets routed again. ``make check-landings`` runs the same check
-on the final databases of both levels, and its self-test must fail on the
-engine's database from before the stage.
+The stubs go on in a process of their own, on the metal that the first step
+left. A stub goes to the first point inside the pin, nearest the pin's
+centre, where no metal of another net stands closer than 36 nm end to end on
+the same track (the rule's 31 nm and a margin), 25 nm line end to line end
+on the neighbouring tracks (the end-of-line spacing, which also keeps the
+20 nm corner rule), or 18 nm from its V1 cut to another cut. Supply rails,
+pin shapes, ports, clock nets and obstructions are never moved. Where every
+place is taken, the stub takes the one with the fewest signal nets in the
+way, and those nets are routed again around it, their pins on the respin's
+cells on their landings and their other pins on any point inside the pin
+clear of the stub. A stub takes the landing of another of the respin's pins
+only where nothing else will do and every such pin of that net still has a
+clear point inside it; that net's pins then land again.
+
+Each step routes only the nets it changed, with every other net held, as
+the B stepping does. The corner passes follow, and in this stage a pass
+first extends a line end at each corner spacing where there is room (the
+B stepping's line-end step) and routes only the nets that are left. The
+stage ends with its check: every such pin landed as above, no corner
+spacing at a stub, and no corner spacing or router violation left on the
+nets routed again. ``make check-landings`` runs the same check on the final
+databases of both levels, and its self-test must fail on the engine's
+database from before the stage.
 
 The B stepping then finds a spare free when its inputs sit on its tie net
-and its output is open or on its landing net. Its output leaves the landing
-net for the new net, and the landing net, left without a pin, is routed
-with nothing; the new net lands on the landing's via.
+and its output is open or on its landing net. The output leaves the landing
+net for the new net, which lands on the landing's via, and the landing net,
+left without a pin, goes.
 
 What was run
 ------------

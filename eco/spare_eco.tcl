@@ -71,6 +71,12 @@ proc eco_spares {} {
   set ::eco_used {}
   set ::eco_moved {}
   set ::eco_touched {}
+  # On a base with landings, a spare whose output found no room for one
+  # stays unused, since wiring it would add a V1 via.
+  set landed 0
+  foreach net [[smu_block] getNets] {
+    if {[string match land_* [$net getName]]} { set landed 1; break }
+  }
   foreach inst [[smu_block] getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name] || [string match *_tie $name] || [string match *_flop $name]} { continue }
@@ -80,6 +86,7 @@ proc eco_spares {} {
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
         if {$net ne "NULL" && ![eco_landing_net $net]} { set free 0 }
+        if {$net eq "NULL" && $landed} { set free 0 }
       } elseif {$net eq "NULL" || ![string match *_low [$net getName]]} {
         set free 0
       }
