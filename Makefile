@@ -526,6 +526,25 @@ eco_corner_passes = stem=$(ECO)/orfs/reports/asap7/$(1)/b_step/eco_$(2); results
     $(call eco_pass,$(1),$(2),$(3),ends,extend) || exit 1; \
   fi
 
+# The first route of the ECO lands every pin on its base via alone, and the
+# detailed router stops (DRT-0255) where it finds no path from such a point
+# to a pin. The spares of that connection then go out of the pool (the
+# file eco_<level>_exclude.txt, read by eco_spares) and the ECO runs again
+# from the base, up to four times.
+eco_try = log=$(ECO)/orfs/logs/asap7/$(1)/b_step/eco_$(2).log; \
+  exclude=$(ECO)/orfs/reports/asap7/$(1)/b_step/eco_$(2)_exclude.txt; rm -f $$exclude; \
+  for try in 1 2 3 4 5; do \
+    if $(call eco_orfs,$(1)) $(3) SMU_ECO_START=base SMU_ECO_EXCLUDE=$$exclude \
+        run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=eco_$(2); then break; fi; \
+    test $$try -lt 5 || exit 1; \
+    grep -A1 "^Failed to find a path between pin" $$log | \
+      sed -n 's/^Failed to find a path between pin \([^ ]*\) and.*/pin \1/p; s/^( [0-9 ]* ) (Idx) \/ ( \([0-9]*\) \([0-9]*\) ) (coords)/point \1 \2/p' \
+      > $$exclude.new; \
+    test -s $$exclude.new || exit 1; \
+    cat $$exclude.new >> $$exclude; rm -f $$exclude.new; \
+    echo "eco: try $$try stopped in the router; spares left out: $$(tr '\n' ' ' < $$exclude)"; \
+  done
+
 # The patched RTL is synthesized for the equivalence proof, then the ECO
 # runs on a copy of the routed base database.
 eco-engine: eco-sources
@@ -533,7 +552,7 @@ eco-engine: eco-sources
 	$(call eco_orfs,smu_engine) SMU_RTL_FILES='$(ECO_ENGINE_RTL)' do-yosys-canonicalize do-yosys
 	cp $(call ORFS_RESULTS,smu_engine)/6_final.odb $(call ECO_RESULTS,smu_engine)/base.odb
 	cp $(call ORFS_RESULTS,smu_engine)/6_final.sdc $(call ECO_RESULTS,smu_engine)/base.sdc
-	$(call eco_orfs,smu_engine) SMU_ECO_START=base run RUN_SCRIPT=$(ROOT)/eco/smu_engine_b.tcl RUN_LOG_NAME_STEM=eco_engine
+	$(call eco_try,smu_engine,engine,,$(ROOT)/eco/smu_engine_b.tcl)
 	$(call eco_corner_passes,smu_engine,engine)
 	$(call eco_orfs,smu_engine) do-6_report
 	cp $(call ECO_RESULTS,smu_engine)/6_1_fill.sdc $(call ECO_RESULTS,smu_engine)/6_final.sdc
@@ -556,8 +575,7 @@ eco-top: $(call ECO_RESULTS,smu_engine)/6_final.gds
 	  do-yosys-canonicalize do-yosys
 	cp $(call ORFS_RESULTS,smu_top)/6_final.odb $(call ECO_RESULTS,smu_top)/base.odb
 	cp $(call ORFS_RESULTS,smu_top)/6_final.sdc $(call ECO_RESULTS,smu_top)/base.sdc
-	$(call eco_orfs,smu_top) SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS) SMU_ECO_START=base \
-	  run RUN_SCRIPT=$(ROOT)/eco/smu_top_b.tcl RUN_LOG_NAME_STEM=eco_top
+	$(call eco_try,smu_top,top,SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS),$(ROOT)/eco/smu_top_b.tcl)
 	$(call eco_corner_passes,smu_top,top,SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS))
 	$(call eco_orfs,smu_top) SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS) do-6_report
 	cp $(call ECO_RESULTS,smu_top)/6_1_fill.sdc $(call ECO_RESULTS,smu_top)/6_final.sdc
