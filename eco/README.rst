@@ -214,7 +214,10 @@ Corner spacing
 M2 and M3 carry a rule of 20 nm between convex corners whose edges do not
 face each other (``M2.S.6`` and ``M3.S.6`` of the deck). Two line ends on
 neighbouring tracks are 18 nm apart, so they break it unless they overlap
-along the track or end at least 8.7 nm apart. The detailed router keeps
+along the track or end at least 20 nm apart along it (the rule's reach is a
+square about the corner, as the router and sign-off's routing check take
+it; up to release 1.0 the ECO's own check measured it as a circle, which
+let an 18 by 18 nm pair through that sign-off flags). The detailed router keeps
 the rule between the nets it routes, but it flags none against the held
 special wiring. On E14 the first route of the ECO left no router violation
 and nine such corners, each at 18.1 or 18.2 nm.
@@ -223,7 +226,8 @@ After the route, ``eco_corners`` in ``eco/spare_eco.tcl`` measures every M2
 and M3 shape of the routed nets (wires, via pads, patches and pins) against
 all other metal of the block, power included, but not against obstructions
 inside cells and macros. A pair counts when the two
-shapes overlap in neither direction and lie closer than 20 nm, and both
+shapes overlap in neither direction and lie closer than 20 nm in both
+directions, and both
 corners are convex corners of their own net's metal. The pairs go to
 ``eco_engine_corners.txt`` (``eco_top_corners.txt`` at the top) in the
 reports folder. A pass of ``eco/b_pass.tcl`` then routes only the nets named

@@ -140,8 +140,10 @@ proc land_state {iterm rects} {
 proc land_index {} {
   array unset ::land_m2
   array unset ::land_v1
+  array unset ::land_m3
   array set ::land_m2 {}
   array set ::land_v1 {}
+  array set ::land_m3 {}
   set ::eco_decoder [odb::dbWireDecoder]
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -157,17 +159,17 @@ proc land_index {} {
             set point [odb::dbWirePathShape_point_get $path_shape]
             set via [$shape getTechVia]
             if {$via eq "NULL"} { set via [$shape getVia] }
-            foreach rect [eco_via_rects $via [$point x] [$point y] {M2 V1}] {
+            foreach rect [eco_via_rects $via [$point x] [$point y] {M2 V1 M3}] {
               land_index_add $net $rect
             }
-          } elseif {[[$shape getTechLayer] getName] eq "M2"} {
-            land_index_add $net [list M2 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          } elseif {[[$shape getTechLayer] getName] in {M2 M3}} {
+            land_index_add $net [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
           }
         }
       }
       foreach patch [eco_wire_patches $wire] {
         lassign $patch layer x1 y1 x2 y2
-        if {[$layer getName] eq "M2"} { land_index_add $net [list M2 $x1 $y1 $x2 $y2] }
+        if {[$layer getName] in {M2 M3}} { land_index_add $net [list [$layer getName] $x1 $y1 $x2 $y2] }
       }
     }
     # special wiring, pins and ports stay
@@ -178,8 +180,23 @@ proc land_index {} {
   foreach obstruction [[smu_block] getObstructions] {
     set box [$obstruction getBBox]
     set layer [[$box getTechLayer] getName]
-    if {$layer in {M2 V1}} {
+    if {$layer in {M2 V1 M3}} {
       land_index_add NULL [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  # every cell's M2 and V1 obstructions and pin shapes, connected or not
+  # (the scan flops hold M2 inside; E15's first stubs broke the end-of-line
+  # keep-out against them)
+  foreach inst [[smu_block] getInsts] {
+    if {![string match CORE* [[$inst getMaster] getType]]} { continue }
+    foreach rect [land_obs_rects $inst] { land_index_add NULL $rect }
+    foreach iterm [$inst getITerms] {
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer box
+        if {[$layer getName] in {M2 V1}} {
+          land_index_add NULL [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
     }
   }
   # the landings of the respin's pins move only where nothing else will do
@@ -194,9 +211,29 @@ proc land_index {} {
   }
 }
 
+# M2 and V1 obstructions of a cell's master where the cell stands, as
+# {layer x1 y1 x2 y2} (standard cells stand R0, MX, MY or R180)
+proc land_obs_rects {inst} {
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [$inst getLocation] lx ly
+  set orient [$inst getOrient]
+  set rects {}
+  foreach box [$master getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    if {$layer ni {M2 V1}} { continue }
+    set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+    if {$orient in {MY R180}} { lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2 }
+    if {$orient in {MX R180}} { lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2 }
+    lappend rects [list $layer [expr {$lx + $x1}] [expr {$ly + $y1}] [expr {$lx + $x2}] [expr {$ly + $y2}]]
+  }
+  return $rects
+}
+
 # M2 and V1 of a net's special wiring, instance pins and ports
 proc land_fixed_rects {net} {
-  set layers {M2 V1}
+  set layers {M2 V1 M3}
   set rects {}
   foreach special [$net getSWires] {
     foreach box [$special getWires] {
@@ -233,7 +270,7 @@ proc land_fixed_rects {net} {
 proc land_index_add {owner rect} {
   lassign $rect layer x1 y1 x2 y2
   set cell [smu_dbu]
-  set var [expr {$layer eq "M2" ? "::land_m2" : "::land_v1"}]
+  set var [dict get {M2 ::land_m2 V1 ::land_v1 M3 ::land_m3} $layer]
   for {set ix [expr {$x1 / $cell}]} {$ix <= $x2 / $cell} {incr ix} {
     for {set iy [expr {$y1 / $cell}]} {$iy <= $y2 / $cell} {incr iy} {
       lappend ${var}($ix,$iy) [list $owner $x1 $y1 $x2 $y2]
@@ -331,6 +368,7 @@ proc land_stub_place {net iterm rects} {
       set x2 [expr {$x1 + $::land_stub}]
       if {$x1 > $px1 || $x2 < $px2} { continue }
       set stub [list $x1 [expr {$y - $half_width}] $x2 [expr {$y + $half_width}]]
+      if {![land_escape $x1 $x2 $y]} { continue }
       set owners [land_conflicts $net $stub [list $vx1 $vy1 $vx2 $vy2]]
       set ends [list [expr {$x1 + $half_width}] $y [expr {$x2 - $half_width}] $y]
       if {[llength $owners] == 0} {
@@ -358,6 +396,38 @@ proc land_stub_place {net iterm rects} {
   return ""
 }
 
+
+# Whether a respin can leave a stub upwards: an M3 track crosses it far
+# enough inside for a V2 via, and no metal stands on M3 within the spacing
+# of that track for 100 nm on either side of the stub's track. (On E15's
+# first landings the B stepping's router found no path out of some stubs,
+# DRT-0255, since every pin keeps to its landing alone.)
+proc land_escape {x1 x2 y} {
+  set m3 [[ord::get_db_tech] findLayer M3]
+  set half [expr {[$m3 getWidth] / 2}]
+  set spacing [$m3 getSpacing]
+  if {![info exists ::land_m3_pitch]} {
+    set grid [[[smu_block] findTrackGrid $m3] getGridX]
+    set ::land_m3_first [lindex $grid 0]
+    set ::land_m3_pitch [expr {[lindex $grid 1] - [lindex $grid 0]}]
+  }
+  set first $::land_m3_first
+  set pitch $::land_m3_pitch
+  set k [expr {($x1 + $half - $first + $pitch - 1) / $pitch}]
+  for {set xt [expr {$first + $k * $pitch}]} {$xt <= $x2 - $half} {incr xt $pitch} {
+    set cx1 [expr {$xt - $half - $spacing}]
+    set cx2 [expr {$xt + $half + $spacing}]
+    set cy1 [expr {$y - 100}]
+    set cy2 [expr {$y + 100}]
+    set free 1
+    foreach item [land_near ::land_m3 $cx1 $cy1 $cx2 $cy2 0] {
+      lassign $item owner sx1 sy1 sx2 sy2
+      if {$sx2 > $cx1 && $sx1 < $cx2 && $sy2 > $cy1 && $sy1 < $cy2} { set free 0; break }
+    }
+    if {$free} { return 1 }
+  }
+  return 0
+}
 
 # centre of a pin's bounding box
 proc land_center {rects} {
