@@ -368,16 +368,17 @@ proc land_stub_place {net iterm rects} {
       set x2 [expr {$x1 + $::land_stub}]
       if {$x1 > $px1 || $x2 < $px2} { continue }
       set stub [list $x1 [expr {$y - $half_width}] $x2 [expr {$y + $half_width}]]
-      if {![land_escape $x1 $x2 $y]} { continue }
       set owners [land_conflicts $net $stub [list $vx1 $vy1 $vx2 $vy2]]
       set ends [list [expr {$x1 + $half_width}] $y [expr {$x2 - $half_width}] $y]
-      if {[llength $owners] == 0} {
+      set escape [land_escape $x1 $x2 $y]
+      if {[llength $owners] == 0 && $escape} {
         return [list $x $y $via $ends $stub {}]
       }
       if {"NULL" in $owners} { continue }
-      # moving a landing of the respin's pins costs more than any number of
-      # other nets
-      set cost [llength $owners]
+      # a stub that a respin cannot leave upwards costs as much as fifty
+      # nets in the way; moving a landing of the respin's pins costs more
+      # than any number of them
+      set cost [expr {[llength $owners] + ($escape ? 0 : 50)}]
       foreach owner $owners {
         if {[llength $owner] == 2} { incr cost 1000 }
       }
@@ -401,7 +402,8 @@ proc land_stub_place {net iterm rects} {
 # enough inside for a V2 via, and no metal stands on M3 within the spacing
 # of that track for 100 nm on either side of the stub's track. (On E15's
 # first landings the B stepping's router found no path out of some stubs,
-# DRT-0255, since every pin keeps to its landing alone.)
+# DRT-0255, since every pin keeps to its landing alone.) Such a place is
+# preferred; required, it left 534 of 954 outputs of E15 without a stub.
 proc land_escape {x1 x2 y} {
   set m3 [[ord::get_db_tech] findLayer M3]
   set half [expr {[$m3 getWidth] / 2}]
