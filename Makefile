@@ -529,14 +529,15 @@ eco_corner_passes = stem=$(ECO)/orfs/reports/asap7/$(1)/b_step/eco_$(2); results
 # The first route of the ECO lands every pin on its base via alone, and the
 # detailed router stops (DRT-0255) where it finds no path from such a point
 # to a pin. The spares of that connection then go out of the pool (the
-# file eco_<level>_exclude.txt, read by eco_spares) and the ECO runs again
-# from the base, up to four times.
+# file eco_<level>_exclude.txt, read by eco_spares: the pin's cell and every
+# spare within 1.5 um of the point) and the ECO runs again from the base, up
+# to ten tries.
 eco_try = log=$(ECO)/orfs/logs/asap7/$(1)/b_step/eco_$(2).log; \
   exclude=$(ECO)/orfs/reports/asap7/$(1)/b_step/eco_$(2)_exclude.txt; rm -f $$exclude; \
-  for try in 1 2 3 4 5; do \
+  for try in 1 2 3 4 5 6 7 8 9 10; do \
     if $(call eco_orfs,$(1)) $(3) SMU_ECO_START=base SMU_ECO_EXCLUDE=$$exclude \
         run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=eco_$(2); then break; fi; \
-    test $$try -lt 5 || exit 1; \
+    test $$try -lt 10 || exit 1; \
     grep -A1 "^Failed to find a path between pin" $$log | \
       sed -n 's/^Failed to find a path between pin \([^ ]*\) and.*/pin \1/p; s/^( [0-9 ]* ) (Idx) \/ ( \([0-9]*\) \([0-9]*\) ) (coords)/point \1 \2/p' \
       > $$exclude.new; \

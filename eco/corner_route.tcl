@@ -61,7 +61,9 @@ if {$land} {
 } else {
   set plan [expr {$::eco_keep_m1 ? [eco_access_plan $nets] : {}}]
 }
-foreach net $nets { odb::dbWire_destroy [$net getWire] }
+foreach net $nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 eco_detail $nets $plan ${stem}_drc_$pass.rpt $pass
 foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 if {![design_is_routed]} {

@@ -567,7 +567,9 @@ proc land_step_land {} {
       }
       lappend plan $item
     }
-    foreach net $nets { odb::dbWire_destroy [$net getWire] }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
     global_route -end_incremental
     eco_detail $nets $plan ${stem}_drc.rpt 1
     if {![design_is_routed]} {
@@ -652,7 +654,9 @@ proc land_step_stubs {} {
       }
       lappend plan $item
     }
-    foreach net $nets { odb::dbWire_destroy [$net getWire] }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
   }
   global_route -end_incremental
   eco_stub_wires $stubs

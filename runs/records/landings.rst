@@ -102,3 +102,64 @@ What changed
   and no V1 via keeps to its M2 (its old V2 via, else its preferred point on
   M2); a net left with one pin keeps its via on a stub; the tie cell of the
   engine's ``spare_out`` keeps its net.
+
+The land stage on the engine (run E15)
+--------------------------------------
+
+E15 is the engine of this session: the flow of E14 (its database up to the
+final stage is E14's, worst setup slack +27.1 ps in the flow's own report)
+followed by the land stage. It ran in the working build on eight threads,
+after four trials that shaped it (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - survey before
+     - 3,111 signal pins on 1,114 cells: 1,233 on one V1 via inside the
+       pin, 254 on their own M2, 22 spare flop clock pins, 954 open outputs,
+       648 with a via pad past the pin
+   * - ``land``
+     - 648 pins landed again on 144 nets, routed with every other net held
+       in 2.5 minutes, no router violation left
+   * - ``stubs``
+     - 937 stubs; 170 nets in their way routed again in 3.3 minutes, no
+       router violation left; 75 corner spacings on M2 and M3
+   * - passes
+     - pass 2 extended 74 line ends and routed one net again, pass 3
+       extended the last two; no corner spacing and no violation left
+   * - check
+     - pass: 3,094 of 3,111 pins landed, 17 spare outputs open (no place
+       for a stub within the rules; the B stepping leaves those spares
+       unused)
+   * - final report
+     - worst setup slack +27.1 ps (flow's report, SS)
+
+Trials on the way, each on E15's database before the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - stubs first, then every net in the way and every pin to land again
+       in one route
+     - 92 router violations after ten iterations, nearly all between tie
+       nets and their own spare's stub; the router's later iterations grew
+       to 25 GB and were stopped
+   * - pins landed on clear points on full M2 tracks alone
+     - the router found no path for tie nets (DRT-0255); a spare flop's
+       clock leaf failed in the same way, so those pins stay as routed
+   * - stubs after the landings, a stub taking a landing of another
+       respin pin where nothing else would do
+     - one tie net kept its violations through four passes; such places are
+       no longer taken
+   * - stubs without the cells' own M2 in view
+     - sign-off's ``routing`` (this session's first E15 in the clean
+       checkout) read 28 end-of-line keep-out and one end-of-line spacing
+       between stubs and scan flops' internal M2, and two corner spacings
+       that the stage's check, which took the rule as a circle of 20 nm,
+       had passed; both are fixed
+   * - stubs only where a respin can leave them upwards on M3
+     - 534 of 954 outputs found no place; now a preference
