@@ -18,41 +18,49 @@ review (`design_review.rst`). Run records are in `runs/`.
 
 ## Status
 
-Release 1.0. The base revision is **signed off at both levels**. `make
-signoff` ran in one piece in a clean checkout (`build/` a link to an empty
-cache folder) from 22:21 on 21 December to 02:23 UTC on 22 December,
-and gave `SIGNOFF PASS smu_engine` and `SIGNOFF PASS smu_top` in whole
-sign-off runs at SS, TT and FF in both modes. On its databases the scan
-shift simulation (20 of 20 chains), the layout, floorplan and four-state
-reset checks and flat timing at SS and FF in both modes pass. The rebuilt
-databases are those of runs E14 and T14 exactly (their DEFs are equal byte
-for byte), so E14 and T14 name them below.
+Release 1.0 (tag `v1.0`) is the signed-off release: its base revision is
+**signed off at both levels** from `make signoff` in one piece in a clean
+checkout (22:21 on 21 December to 02:23 UTC on 22 December, runs E14 and
+T14). Its B stepping is not signed off: `frozen` fails on M1 at both levels.
 
-The B stepping is **not signed off**, and now stands on a `tool:` row
-alone. A second `make signoff` ran at commit `896e434` (03:43 to 04:39 UTC
-on 22 December) in a clean checkout whose `build/` was a copy of the
-release run's build folder, so the base stages were up to date by their
-stamps and everything else ran again: the two ECOs, the project's checks and
-all four sign-off runs (runs B-E14.2 and B-T14.2), and no step failed (an OPEN verdict exits 0). Its base runs gave the
-same verdicts and figures as the release run. The B engine is SIGNOFF OPEN
-with 27 checks passed and `frozen` open, and the B top SIGNOFF OPEN with 28
-passed and `frozen` and `levels` open. `frozen` counts each V1 via at a new
-place as a change on M1 although its pad lies inside the pin (a `tool:` row,
-with `make eco-xor` standing in), and the top's `levels` reads the B
-engine's verdict. Routing, DRC, LVS and timing pass at both B levels, M1
-and every layer below are those of the base (`make eco-xor` finds no
-difference), and every net that the ECO left alone is routed as in the base.
+Release 1.1 lays the base out for its metal-only change and is **in
+progress, not released**. What stands at this commit:
 
-The release run started at commit `fb3850b`. Four commits that change only the B
-stepping's ECO scripts, the Makefile's B-stepping block, the B pending rows
-and one line that makes `signoff-run` create its output folder (`f2bfa0f`,
-`c59c000`, `90e8705`, `fabbc29`) were pulled into that checkout during the
-run, each before any step whose outcome it could change, so the run is that
-of `fabbc29`. Its flat-timing step failed on the script's exit status
-although all four sessions passed, and the floorplan check was not among its
-steps; both were fixed in `650db67` and run again on its databases. The
-base figures below come from that run, and the release is tagged `v1.0`.
-The B figures come from the second run at `896e434` (B-E14.2, B-T14.2).
+- The base now ends each level with a land stage
+  (`flow/common/landings.tcl`, `eco/README.rst` section "Landings in the
+  base"): every signal pin of the spare cells, the revision tie cells and
+  the tie cells that drive a port lands on one V1 via inside the pin (or on
+  its own M2 where the pin has an M2 shape), and each open spare output gets
+  a net and a 40 nm M2 stub of its own. The engine built with it, **run E15,
+  gives SIGNOFF PASS** (29 checks passed, 5 not applicable) in a whole
+  sign-off run at commit `6bfa84f` in the working build, stage by stage, not
+  from `make signoff` in one piece. The stage landed 3,094 of 3,111 pins;
+  17 spare outputs found no place for a stub and stay open, and the B
+  stepping leaves those spares unused (`runs/records/landings.rst`).
+- Why release 1.0's B stepping failed `frozen` is sorted in that record
+  from a rebuild of its B engine: of the 155 V1 vias at new places (91
+  nets, the check's count), 64 moved within a pin that had a via, 52 stood
+  on spare outputs that had no net, 39 on pins with an M2 shape of their
+  own that the base reached on M2, and two tie cells lost theirs.
+- The B stepping now lands every pin on its base via alone, in the first
+  route as in the passes, and keeps pins with an M2 shape on M2. On E15 its
+  plan puts no pin on a new point (549 pins: 23 on vias whose pad reaches
+  past the pin, 461 on vias inside it, 65 on their own M2). But the
+  detailed router finds no path out of some spare outputs' landings with
+  every other net held (DRT-0255), most of them in the crowded west edge by
+  the port registers; leaving those spares out and trying again (up to ten
+  tries) had not converged by the end of the session. So **no B database
+  was built on E15, and the B stepping is not signed off** (`frozen` was
+  not run on it).
+- The top (T15) was built once in a clean checkout on an earlier E15 (whose
+  stubs still broke end-of-line rules against the scan flops' internal M2,
+  fixed since); its land stage crashed on a net without a wire (fixed) and
+  was run again; see Open. It is not signed off on the new base.
+- Release 1.1 is not tagged. `make signoff` has not run in one piece on
+  the new base.
+
+The table gives the release 1.0 figures and, where E15 has them, the
+engine's at this commit.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -81,6 +89,8 @@ The B figures come from the second run at `896e434` (B-E14.2, B-T14.2).
 | row period, 32- and 256-element rows | stated in the specification | 59 and 129 cycles | testbench `short` |
 | SLVT share | at most 35% of cells | engine 15.2%, top 16.8% | E14, T14, `make check-layout` |
 | spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um; top 1.89%, 23.2 um | E14, T14, `make check-layout` |
+| engine with landings, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable; the die-area goal of 13,078.3 um2 passes at 13,078.26): setup +27.1 ps at SS (TT +234.8 ps, FF +286.8 ps), hold +8.0 ps (FF), clock slew 45.6 ps, port-register skew 17.6 ps, worst slew 286 ps, IR 0.76% (VDD) and 0.75% (VSS), DRC (258 rules), LVS and routing clean, 64.9 mW; routed wire 162,060 um (E14 161,998 um: the stubs and the nets routed again) | E15, `6bfa84f`, working build |
+| engine landings | every pin of the respin's cells on one V1 via inside it | 3,094 of 3,111 pins landed (937 stubs); 17 spare outputs open, no place for a stub | E15, `make check-landings` step of the land stage |
 | engine cells | planned at the first two-lane synthesis | 33,252 synthesized (34,264 at the first two-lane synthesis) | E14, release |
 | channels between engines | at most 10 um | 4.32 um | floorplan |
 | coverage | 90% of lines and branches | engine 99.8% and 99.6%; top 99.8% and 99.7% | E14, T14, release |
@@ -141,6 +151,18 @@ test.
   B-T14.2); the release run's one corner spacing at the engine and the top's
   corner spacing, three end-of-line spacings and deck marker are gone.
 - Mutants: the survivors are listed with their reasons in `tb/README.rst`.
+- The top's scan chains 16 to 18 now walk out and back and end in the
+  west strip by their `scan_out` pins (`SMU_SCAN_RETURN`); the floorplan
+  check fails a chain that ends more than half the die from its `scan_out`
+  pin, and its self-test shows it (chain 0's pin moved). The check passes
+  on the placed top of this session's test build (chains 16 to 18 of 1,179
+  flops each); that top is not signed off.
+- The supply connection after the floorplan that did nothing is gone; the
+  top's grid script ties the revision ties' supplies.
+- The floorplan document names the scan pins' edges as laid.
+- The ECO's corner check takes the corner rule as the square that the
+  router and sign-off use (it took a circle, which let an 18 by 18 nm pair
+  through).
 - The runs table renders, and CI renders every document with docutils.
 - The project's own checks, each with a self-test on a damaged input:
   `make scan-sim`, `make check-layout`, `make clock-report`,
@@ -149,49 +171,63 @@ test.
 
 ### Open
 
-- `frozen` on M1 at both B levels stands as a `tool:` row: the check counts
-  a V1 via at a new place as a change on M1, so no ECO that wires a spare's
-  output (which had no net in the base) can pass it. `make eco-xor`, the GDS
-  XOR of every layer up to and including M1, stands in and is empty. It was
-  tried again this session with the same `signoff` (1.6d) and fails as
-  before (91 vias at the engine, 55 at the top). The B top's `levels` is open
-  only because it reads the B engine's verdict.
-- Weaknesses: the release run's checkout took four B-stepping commits while
-  it ran (see above). `make flat-timing` exited 1 on every pass until
-  `650db67`, so earlier notes that it passed rested on its summary lines,
-  which did pass. The fix stage swaps threshold flavors, which rewrites the
-  cells' wires in this OpenROAD, so their nets are routed again; it leaves
-  out cells on nets of more than eight pins. The gate hoist left the
-  gamma/beta store's gate 38 ps late at global routing. The global route's
-  repairs run at a 20% slew margin, because 40% stopped FastRoute with
-  GRT-0228. The new register-port runs slow `clk` below its rating, because
-  the interface bounds `reg_ack` in `reg_clk` cycles alone. The engine's E9
-  rtl mismatch was not reproduced; the top clock nets route without the
-  tree builder's double-spacing rule (GRT-0228 with it); the top's own
-  chains 16 to 18 end in the east strip but leave on the west edge; the
-  supply connection in `flow/common/post_floorplan.tcl` runs before any
-  connection rule exists and does nothing. The access-point scheme gives
+- Release 1.1 (see Status): the B stepping on the landed base. On E15 the
+  B engine's first route stops in the detailed router (DRT-0255, no path)
+  at spare outputs whose landing the router cannot leave with every other
+  net held and every pin on its base via alone. The retry that leaves such
+  spares out ran ten tries and did not converge (about 150 spares left out,
+  most near the west edge). The land stage prefers stubs under a free M3
+  track but does not require it, since requiring it left 534 of 954 outputs
+  without a stub. What is next: a stub that reaches the nearest free M3
+  track (longer than 40 nm where needed), so that every landing can be
+  left upwards, then the B engine, its `frozen` check, the top on E15 and
+  `make signoff` in one piece. The pending rows for `frozen` at both B
+  levels and the B top's `levels` stay (`signoff/pending`).
+- The top on the new base: a test build in a clean checkout on an earlier
+  E15 (before the stubs kept clear of the scan flops' M2) reached its land
+  stage, which crashed in `dbWire::destroy` on a net without a wire (fixed
+  in `1312141`); its land stage was run again (see
+  `runs/records/landings.rst` for what it gave). T15 is not signed off.
+- 17 spare outputs of E15 have no stub (no place within the spacing rules);
+  those spares are left out of the pool.
+- The spare flops' clock pins stay on their via as routed, whose pad may
+  reach past the pin (22 in E15): routing a clock leaf again among the held
+  nets stopped the router (DRT-0255). A respin never moves a spare flop off
+  its clock, so these vias stay.
+- Functional pins that a respin rewires (D pins, QN outputs feeding new
+  logic) keep the base router's via wherever its pad lies; the land stage
+  cannot know them in general, and the B stepping lands them on that via
+  alone, so M1 and V1 stay.
+- `cells_removed = 1` in the B engine's `frozen` figures (release 1.0's B
+  engine, rebuilt this session): the check does not name the cell. Its own
+  start and final instance lists, the DEF component lists and the Verilog
+  instance lists of both databases hold the same 80,010 cells with the same
+  masters once the escaped separator of 373 clock-tree cell names (`\/` in
+  the base DEF, `/` in the B DEF) is read alike, and no instance of one is
+  missing from the other. The figure is therefore not a removed cell; that
+  it comes from those 373 names is likely but not shown.
+- Weaknesses: the release 1.0 run's checkout took four B-stepping commits
+  while it ran. `make flat-timing` exited 1 on every pass until `650db67`.
+  The fix stage swaps threshold flavors, which rewrites the cells' wires in
+  this OpenROAD, so their nets are routed again; it leaves out cells on nets
+  of more than eight pins. The gate hoist left the gamma/beta store's gate
+  38 ps late at global routing. The global route's repairs run at a 20%
+  slew margin, because 40% stopped FastRoute with GRT-0228. The new
+  register-port runs slow `clk` below its rating, because the interface
+  bounds `reg_ack` in `reg_clk` cycles alone. The engine's E9 rtl mismatch
+  was not reproduced; the top clock nets route without the tree builder's
+  double-spacing rule (GRT-0228 with it). The access-point scheme gives
   `dbAccessPoint_create` its index through a Tcl command named after the
-  number, because the Tcl binding will not take a plain integer there.
-  The B engine's `frozen` figures read one cell removed while its placement
-  and base layers show no change. The check's own start and final instance
-  lists hold the same 80,010 cells at the same places once the escaped
-  separator of 373 clock-tree cell names (`\/` in the base, `/` in the B
-  database) is read alike; whether that gives the figure was not traced.
-  The second run's checkout took its build folder from the release run, so
-  its base stages did not run again; the release run is the one that built
-  them from nothing. The line-end step draws its patches where no other
-  metal lies on the track within 31 nm ahead or closer than the spacing
-  beside, and does not look at obstructions inside cells or macros; its four
-  patches (two at each level) are on M2, and routing and DRC pass on them.
+  number. The line-end step does not look at obstructions inside cells or
+  macros. This session's clean checkouts of `make signoff` were stopped
+  twice: once by a process kill of this session's own that hit the run's
+  land stage, and once on a land-stage fault; the base was then built stage
+  by stage. Scripts were pulled into running checkouts between their steps.
   `duplicates` lists repeated lines between `flow/smu_top/cts/east_spine.tcl`
-  and `flow/common/early_branch.tcl` and `gate_balance.tcl`, one repeat inside
-  `east_spine.tcl` and one inside `eco/spare_eco.tcl`; the common files were
-  left alone because they feed the signed-off engine's clock tree. It also
-  pairs the first eight lines of `eco/b_pass.tcl` with those of
-  `eco/corner_route.tcl` (loading the pass's database and lists); the shared
-  part was not moved into `eco/spare_eco.tcl`, because that file and
-  `corner_route.tcl` are inputs of the signed-off top's fix stage.
+  and `flow/common/early_branch.tcl` and `gate_balance.tcl`, one repeat
+  inside `east_spine.tcl` and one inside `eco/spare_eco.tcl`, and the first
+  eight lines of `eco/b_pass.tcl` against `eco/corner_route.tcl`; not run
+  again on this session's new files.
 
 ## Building and testing
 
