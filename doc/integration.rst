@@ -202,13 +202,16 @@ engine (45 logic cells, the NaN flag's flop among them, and seven buffers)
 and 28 at the top, about one in twenty of the free spares at each level, so
 the rest stay free for a later respin.
 
-A spare's output is open in the base, so a respin that uses it adds a V1 via
-on the output pin. Its pad lies inside the pin and the M1 mask stays as it
-is (``make eco-xor``), but the sign-off command's ``frozen`` check counts
-every V1 via at a new place as a change on M1, which is why the B stepping
-is not signed off (README, ``signoff/pending``). A later base that brought
-each spare's output up to a short M2 stub of its own net would give a respin
-old vias to land on; this base does not, and it was not tried.
+A respin that uses a spare must not add a V1 via, since ``frozen`` counts a
+V1 via at a new place as a change on M1. From release 1.1 the base's last
+flow stage (the land stage) lands every signal pin of the spare cells, the
+revision tie cells and the tie cells that drive a port on one V1 via inside
+the pin, and gives each open spare output a net of its own,
+``land_<cell>_<pin>``, with that via and a 40 nm M2 stub. A respin's ECO
+takes such an output off its landing net and lands on the same via. On the
+engine of this release (E15) 17 spare outputs found no place for a stub and
+stay open; the ECO scripts leave those spares unused. The stubs are one-pin
+nets in the netlist, each driven by its spare and loading nothing.
 
 Hand-off views
 --------------
@@ -255,14 +258,14 @@ the input transition, so every input carries a ``max_transition`` of 150 ps.
 Not yet delivered
 -----------------
 
-The base revision of both levels is signed off (runs E14 and T14, rebuilt by
-``make signoff`` for release 1.0), and its views are for use. The B stepping
-is not signed off. Its M1 and the layers below are the base's at both
-levels, and routing, DRC, LVS and timing pass at both (runs B-E14.2 and
-B-T14.2), but ``frozen`` on M1 stands on a ``tool:`` row, which counts every
-V1 via at a new place as a change on M1, and the B top's ``levels`` reads the
-B engine's open verdict (see the README and ``signoff/pending``). Its views
-are written for checking and are not for tape-out.
+Release 1.0 (tag ``v1.0``) is the signed-off base of both levels (runs E14
+and T14), and its views are for use. Release 1.1 is not delivered: its
+engine with landings (E15) gives SIGNOFF PASS, but its top has not been
+built and signed off on E15, and its B stepping has not been built on the
+new base, because the ECO's detailed route stops at some spare landings
+(README, ``runs/records/landings.rst``). The B stepping of release 1.0 is not
+signed off (``frozen`` on M1 at both levels), and its views are for checking
+only.
 
 The engine's outline is set at RTL freeze (commit ``628cbad``): its routed
 standard cells fill 55.8% of the core less the macros, so it stays at 140.4 by

@@ -325,7 +325,12 @@ Since release 1.1 every pin that the B stepping rewires had a V1 via in the
 base: the base's land stage gives one to every pin of the spare and revision
 tie cells (below, "Landings in the base"), and the functional pins on the
 touched nets were routed in the base. So the first route, like the passes
-after it, lands every pin on its base via alone, and no V1 via moves. Up to
+after it, lands every pin on its base via alone, and no V1 via moves. On
+E15 the plan does so for all 549 pins, but the detailed router then finds
+no path out of some spare landings with every other net held (DRT-0255);
+the Makefile's ``eco_try`` leaves the spares of such a connection out and
+runs the ECO again, and ten tries did not converge
+(``runs/records/landings.rst``). Up to
 release 1.0 a pin whose old via lay inside it could take any other point
 inside it in the first route, and the spares' outputs, which had no net in
 the base, took new points; ``frozen`` counted both as changes on M1.

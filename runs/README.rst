@@ -667,6 +667,18 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - E15
+     - engine
+     - land
+     - E14's flow, then the land stage: 648 pins landed again, 937 stubs, 17 outputs open (``records/landings.rst``); SIGNOFF PASS
+     - +27.1
+     - 0.000
+     - +8.0
+     - 0
+     - 0
+     - -
+     - -
+     - -
 
 E14 and T14 are the runs of the README's table. The release run (``make
 signoff`` in a clean checkout at ``fabbc29``) rebuilt both, with DEFs equal

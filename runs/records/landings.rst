@@ -163,3 +163,80 @@ Trials on the way, each on E15's database before the stage:
        had passed; both are fixed
    * - stubs only where a respin can leave them upwards on M3
      - 534 of 954 outputs found no place; now a preference
+
+Sign-off of E15
+---------------
+
+``make signoff-run LEVEL_CONFIG=smu_engine SIGNOFF_JOBS=4`` on E15 in the
+working build at ``6bfa84f``: SIGNOFF PASS, 29 checks passed, 5 not
+applicable. Against E14 (release 1.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - E14
+     - E15
+     - cause
+   * - setup slack SS, TT, FF
+     - +27.1, +234.7, +287.5 ps
+     - +27.1, +234.8, +286.8 ps
+     - the nets routed again by the land stage (314 in its two steps)
+       change their parasitics; the SS path is the same
+   * - hold slack (FF)
+     - +8.0 ps
+     - +8.0 ps
+     -
+   * - clock slew (TT), port-register skew
+     - 45.4 ps, 17.7 ps
+     - 45.6 ps, 17.6 ps
+     - clock leaves are not routed again, but nets beside them are
+   * - IR drop VDD, VSS
+     - 0.76%, 0.75%
+     - 0.76%, 0.75%
+     -
+   * - power, sustained workload, TT
+     - 64.9 mW
+     - 64.9 mW
+     -
+   * - routed wire length
+     - 161,998 um
+     - 162,060 um
+     - the 937 stubs (37 um) and the detours of the nets routed again
+   * - die area goal (at most 13,078.3 um2)
+     - not in the limits then
+     - 13,078.26 um2, passes
+     -
+
+An earlier E15, in the clean checkout of ``make signoff`` (before the stubs
+kept clear of the cells' own M2), failed ``routing`` there with 28
+end-of-line keep-outs and one end-of-line spacing between stubs and scan
+flops' internal M2, and two corner spacings (an 18 by 18 nm pair that the
+stage's own check then passed); that run was stopped and the engine built
+again in the working build with the fixes.
+
+The B engine on E15
+-------------------
+
+``make eco-engine`` on E15 (four threads): the plan puts every pin on its
+base landing (549 pins: 23 on vias whose pad reaches past the pin, 461 on
+vias inside it, 65 on their own M2, none on a new point). The detailed
+router then stops in its first iteration with DRT-0255, no path between a
+pin and a source point, first between ``spare_g16_4_NAND2x1_0/B`` and the
+landing of ``spare_g16_2_NOR2x1_1/Y`` at 3.915 59.805 um, in the crowded
+west edge by the port registers, where an M3 wire runs over the stub. The
+Makefile's ``eco_try`` then leaves out the spares of that connection (the
+pin's cell and every spare within 1.5 um of the point) and runs the ECO
+again from the base. Ten tries each stopped at a new place (most near the
+west edge, two in the cluster by ``block_scale_q``), and with about 150
+spares left out the last one stopped in the router's second iteration. The
+cluster has four XNOR2 cells, so an XNOR2 is now made of an XOR2 and an
+inverter where none is free. No B database on E15 was written, and
+``frozen`` was not run on one.
+
+The cause is the stubs' way out: a pin that keeps to one landing can be
+reached only from the M2 around it, and the land stage takes a stub under
+a free M3 track as a preference, not a rule, since requiring it left 534 of
+954 outputs without a stub. Not tried yet: a stub that runs along its track
+to the nearest M3 track with room for a V2 via, and the B stepping's retries
+counted against such stubs.
