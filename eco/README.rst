@@ -772,9 +772,12 @@ towards the other net. Neither was tried.
 ``frozen`` can pass on M1 only if every V1 via of the B stepping stands where
 a V1 via stood in the base. That cannot hold for the outputs of the spares,
 which had no net in the base. The check counts a V1 via as an object on M1,
-so this item stands in ``signoff/pending`` as a ``tool:`` row, and ``make
-eco-xor``, which compares the masks of every layer up to M1, stands in for
-it.
+so this item stood in ``signoff/pending`` as a ``tool:`` row, and ``make
+eco-xor``, which compares the masks of every layer up to M1, stood in for
+it. That row was wrong in calling it a fault of the check: a base laid out
+for a metal-only change gives every pin that the change may use a V1 via of
+its own, which release 1.1's land stage does (above), and the row now gives
+that cause.
 
 The scheme then went into ``make eco-engine`` and ``make eco-top``, only for
 the B stepping (``SMU_ECO_KEEP_M1``, set by the Makefile's ECO calls), so

@@ -96,8 +96,8 @@ engine's at this commit.
 | coverage | 90% of lines and branches | engine 99.8% and 99.6%; top 99.8% and 99.7% | E14, T14, release |
 | mutants caught | 85%, and 70% in control logic | engine 29 of 30 and 20 of 20; top 27 of 30 (2 more proved equivalent) and 19 of 20 | E14, T14, release |
 | testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | E14, T14, release |
-| B engine sign-off | SIGNOFF PASS | SIGNOFF OPEN (27 checks passed): `frozen` alone, on its `tool:` row (91 V1 vias at new places, pads inside their pins); equiv and rtl against the patched RTL, slack at every corner (setup +27.1 ps, hold +8.0 ps), clocks, electrical, IR, routing, DRC, LVS, B testbench runs, gate-level simulation and mutants pass | B-E14.2, `896e434` |
-| B top sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 checks passed): `frozen` on its `tool:` row (55 V1 vias at new places, pads inside their pins) and `levels` on the B engine's verdict; slack at every corner (setup +11.2 ps on the NaN flag's read path `u_engine3/spare_out` to `u_regs/read_data[1]`, hold +6.1 ps), clocks, electrical, IR, routing, DRC, LVS, equiv and rtl against the patched RTL, B testbench runs, gate-level simulation and mutants (27 of 30) pass | B-T14.2, `896e434` |
+| B engine sign-off | SIGNOFF PASS | SIGNOFF OPEN (27 checks passed): `frozen` alone (91 nets with V1 vias at new places; release 1.0 listed this as a `tool:` row, which `runs/records/landings.rst` shows was the design's doing); equiv and rtl against the patched RTL, slack at every corner (setup +27.1 ps, hold +8.0 ps), clocks, electrical, IR, routing, DRC, LVS, B testbench runs, gate-level simulation and mutants pass | B-E14.2, `896e434` |
+| B top sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 checks passed): `frozen` (55 nets with V1 vias at new places, listed then as a `tool:` row) and `levels` on the B engine's verdict; slack at every corner (setup +11.2 ps on the NaN flag's read path `u_engine3/spare_out` to `u_regs/read_data[1]`, hold +6.1 ps), clocks, electrical, IR, routing, DRC, LVS, equiv and rtl against the patched RTL, B testbench runs, gate-level simulation and mutants (27 of 30) pass | B-T14.2, `896e434` |
 | B stepping, XOR on M1 and below | empty | empty at both levels | `make eco-xor`, release and `896e434` |
 | B stepping, untouched nets | routed as in the base | equal to the base DEF's routing at both levels (38,445 and 30,779 nets) | `make eco-untouched`, release and `896e434` |
 | B stepping, cells and nets | spare cells only | engine 52 spares, 98 nets (52 new); top 28 spares, 65 nets (28 new); two line ends extended at each level | B ECOs, release and `896e434` |
