@@ -240,3 +240,21 @@ a free M3 track as a preference, not a rule, since requiring it left 534 of
 954 outputs without a stub. Not tried yet: a stub that runs along its track
 to the nearest M3 track with room for a V2 via, and the B stepping's retries
 counted against such stubs.
+
+The top
+-------
+
+The top was built once, stage by stage, in a clean checkout from an empty
+build folder, on an earlier E15 (before the stubs kept clear of the cells'
+own M2). Its floorplan check passes on its placement, with chains 16 to 18
+of 1,179 flops each ending in the west strip. Its first land stage crashed
+in ``dbWire::destroy`` on a net without a wire (2,317 pins on 816 cells:
+864 inside, 258 on their own M2, 45 spare flop clock pins, 660 open outputs,
+482 pads past the pin, 8 without a via), fixed in ``1312141``. Rerun, the
+make rule ran its fix stage again first, since the fix stage's inputs had
+changed: it started at setup -9.1 ps and hold -22.4 ps with 500 hold
+endpoints and placed 1,158 delay buffers (T14: 46 endpoints), routed 1,671
+nets, and its corner passes, now with the square corner rule, went from 77
+corner spacings to 6 but left 52 router violations after pass 5. It was
+stopped there. The hold and the passes are not traced; the chains that walk
+out and back and the square corner rule are the changes since T14.

@@ -52,10 +52,9 @@ progress, not released**. What stands at this commit:
   tries) had not converged by the end of the session. So **no B database
   was built on E15, and the B stepping is not signed off** (`frozen` was
   not run on it).
-- The top (T15) was built once in a clean checkout on an earlier E15 (whose
-  stubs still broke end-of-line rules against the scan flops' internal M2,
-  fixed since); its land stage crashed on a net without a wire (fixed) and
-  was run again; see Open. It is not signed off on the new base.
+- The top (T15) was started once in a clean checkout on an earlier E15 and
+  stopped at its fix stage (see Open). It is not built or signed off on
+  the new base.
 - Release 1.1 is not tagged. `make signoff` has not run in one piece on
   the new base.
 
@@ -183,11 +182,17 @@ test.
   left upwards, then the B engine, its `frozen` check, the top on E15 and
   `make signoff` in one piece. The pending rows for `frozen` at both B
   levels and the B top's `levels` stay (`signoff/pending`).
-- The top on the new base: a test build in a clean checkout on an earlier
-  E15 (before the stubs kept clear of the scan flops' M2) reached its land
-  stage, which crashed in `dbWire::destroy` on a net without a wire (fixed
-  in `1312141`); its land stage was run again (see
-  `runs/records/landings.rst` for what it gave). T15 is not signed off.
+- The top on the new base: a test build in a clean checkout (stage by
+  stage from an empty build folder) on an earlier E15 (before the stubs
+  kept clear of the scan flops' M2) reached its land stage, which crashed
+  in `dbWire::destroy` on a net without a wire (fixed in `1312141`). Its
+  fix stage, run again with this session's corner rule, started at setup
+  -9.1 ps and hold -22.4 ps (500 hold endpoints, 1,158 delay buffers, where
+  T14 had 46 endpoints) and its corner passes left router violations (52
+  after pass 5); it was stopped. The two changes in its way since T14 are
+  the chains that walk out and back and the corner rule taken as a square;
+  which of them costs the hold was not traced. The floorplan check passes
+  on its placement. T15 is not built or signed off.
 - 17 spare outputs of E15 have no stub (no place within the spacing rules);
   those spares are left out of the pool.
 - The spare flops' clock pins stay on their via as routed, whose pad may
@@ -260,7 +265,13 @@ threads, 13 to 15 minutes for each B-stepping ECO, and 16 to 44 minutes for
 each sign-off run on 4 threads, the top's deck run included. The second
 run at `896e434`, on a copy of that build folder with the base stages up to
 date, took 56 minutes with 8 threads for each sign-off run.
-`make top` ends with the top's fix stage. `SIGNOFF_ARGS=--record`
+`make engine` ends with the engine's land stage and `make top` with the
+top's fix stage and then its land stage (`flow/common/landings.tcl`);
+`make check-landings` runs the land stage's check on both final databases,
+and `make check-landings-selftest` must see it fail on the engine's database
+from before the stage (it did on E15's database before the stage: 648 pins
+with a pad past the pin; the 954 open outputs there count as misses, not
+failures). `SIGNOFF_ARGS=--record`
 makes `make signoff-run` write the run's figures to `runs/signoff.csv`.
 `make handoff`
 builds both levels and writes, for both levels and both revisions, GDS, LEF,
