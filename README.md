@@ -231,8 +231,12 @@ test.
   `duplicates` lists repeated lines between `flow/smu_top/cts/east_spine.tcl`
   and `flow/common/early_branch.tcl` and `gate_balance.tcl`, one repeat
   inside `east_spine.tcl` and one inside `eco/spare_eco.tcl`, and the first
-  eight lines of `eco/b_pass.tcl` against `eco/corner_route.tcl`; not run
-  again on this session's new files.
+  eight lines of `eco/b_pass.tcl` against `eco/corner_route.tcl`. Run on
+  this session's change (`duplicates --change --base 2a2d0f4`), it also
+  pairs the land stage's `land_fixed_rects` with the special-wiring, pin and
+  port part of `eco_net_rects` in `eco/spare_eco.tcl`, `eco_m2_vias` with
+  `eco_v1_vias`, and two step branches of `flow/common/landings.tcl`; they
+  were left as they are this session.
 
 ## Building and testing
 
