@@ -88,7 +88,7 @@ engine's at this commit.
 | row period, 32- and 256-element rows | stated in the specification | 59 and 129 cycles | testbench `short` |
 | SLVT share | at most 35% of cells | engine 15.2%, top 16.8% | E14, T14, `make check-layout` |
 | spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um; top 1.89%, 23.2 um | E14, T14, `make check-layout` |
-| engine with landings, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable; the die-area goal of 13,078.3 um2 passes at 13,078.26): setup +27.1 ps at SS (TT +234.8 ps, FF +286.8 ps), hold +8.0 ps (FF), clock slew 45.6 ps, port-register skew 17.6 ps, worst slew 286 ps, IR 0.76% (VDD) and 0.75% (VSS), DRC (258 rules), LVS and routing clean, 64.9 mW; routed wire 162,060 um (E14 161,998 um: the stubs and the nets routed again) | E15, `6bfa84f`, working build |
+| engine with landings, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable; the die-area goal of 13,078.3 um2 passes at 13,078.26): setup +27.1 ps at SS (TT +234.8 ps, FF +286.8 ps), hold +8.0 ps (FF), clock slew 45.6 ps, port-register skew 17.6 ps, worst slew 286 ps, IR 0.76% (VDD) and 0.75% (VSS), DRC (258 rules), LVS and routing clean, 64.9 mW; routed wire 162,060 um (E14 161,998 um: the stubs and the nets routed again) | E15, `6bfa84f`, working build (`runs/smu_engine_e15_signoff.txt`) |
 | engine landings | every pin of the respin's cells on one V1 via inside it | 3,094 of 3,111 pins landed (937 stubs); 17 spare outputs open, no place for a stub | E15, `make check-landings` step of the land stage |
 | engine cells | planned at the first two-lane synthesis | 33,252 synthesized (34,264 at the first two-lane synthesis) | E14, release |
 | channels between engines | at most 10 um | 4.32 um | floorplan |
