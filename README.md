@@ -250,8 +250,9 @@ function checks of sign-off (lock, design description, testbench, mutants and
 coverage), the engine through placement with its constraint checks, the
 floorplan check and its self-test on a damaged copy, and early sign-off of
 both levels. It prints a closing line `N passed, N failed`. It passed in a
-fresh clone with an empty HOME at commit `02dfc80` (12 passed, 0 failed, in
-about ten minutes); only documents changed after it.
+fresh clone with an empty HOME at commit `52bf8d7` (12 passed, 0 failed,
+about 15 minutes, beside other runs); only documents and a run excerpt
+changed after it.
 
 Other targets: `make engine-place`, `make engine-cts`, `make engine-route`,
 `make engine`, `make top-place` and `make top` run the flow stage by stage with
