@@ -125,7 +125,7 @@ top: top-route smu_top-land
 # and routes only the nets it changed, then the final report and GDS are
 # written again. The final stage's own database is kept as routed.odb, so
 # that the fixes always start from it.
-smu_top_fix_in := flow/smu_top/fix.tcl eco/spare_eco.tcl eco/corner_route.tcl
+smu_top_fix_in := flow/smu_top/fix.tcl flow/common/gate_balance.tcl eco/spare_eco.tcl eco/corner_route.tcl
 smu_top_hash_fix = $(call hash,$(smu_top_fix_in),fix $(smu_top_hash_final) $(smu_top_fix_in))
 FIX_RESULTS = $(call ORFS_RESULTS,smu_top)
 FIX_REPORTS = $(FLOW_smu_top)/orfs/reports/asap7/smu_top/base

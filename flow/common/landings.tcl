@@ -128,7 +128,24 @@ proc land_state {iterm rects} {
   if {[llength $vias] > 1} { return "[llength $vias] vias" }
   lassign [lindex $vias 0] x y pad
   if {![eco_covered $pad $rects]} { return "pad past the pin" }
+  if {![land_on_track $y]} { return "via off the M2 tracks" }
   return inside
+}
+
+# Whether y is an M2 track. The platform's M2 tracks repeat with the row
+# (seven a 270 nm row, 36 nm apart but for the rail's), so every other
+# row's tracks are not on one 36 nm grid. The detailed router moves on M2
+# along tracks only: a landing off them is a dead end for a respin's route
+# (DRT-0255 on E15's first stubs, whose test assumed one grid).
+proc land_on_track {y} {
+  if {![info exists ::land_m2_tracks]} {
+    set ::land_m2_tracks [dict create]
+    set m2 [[ord::get_db_tech] findLayer M2]
+    foreach track [[[smu_block] findTrackGrid $m2] getGridY] {
+      dict set ::land_m2_tracks $track 1
+    }
+  }
+  return [dict exists $::land_m2_tracks $y]
 }
 
 # M2 shapes and V1 cuts of every net and M2 obstructions, bucketed by 1 um
@@ -353,14 +370,11 @@ proc land_stub_place {net iterm rects} {
   set via [eco_m1_via]
   set m2 [$via getTopLayer]
   set half_width [expr {[$m2 getWidth] / 2}]
-  set tracks [[[smu_block] findTrackGrid $m2] getGridY]
-  set first [lindex $tracks 0]
-  set pitch [expr {[lindex $tracks 1] - $first}]
   lassign [land_center $rects] cx cy
   set candidates {}
   foreach point [eco_inner_points $rects $via $cx $cy] {
     lassign $point x y
-    if {($y - $first) % $pitch != 0} { continue }
+    if {![land_on_track $y]} { continue }
     lassign [land_box $via $x $y M2] px1 - px2 -
     lassign [land_box $via $x $y V1] vx1 vy1 vx2 vy2
     foreach shift {0 -9 9 -18 18} {

@@ -67,6 +67,21 @@ remove_fillers
 global_route -start_incremental
 set serial 0
 
+# Clock gates balanced again on the routed parasitics
+# The gate balance before global routing (flow/common/balance_route.tcl)
+# works on the first global route. On the test top built after the scan
+# chains' return walk (2026-12-22), the writeback gate's 254 registers came
+# out 49.8 ps before the mean of the top's registers at SS on the routed
+# parasitics, though the balance had left every gate within 39 ps; the fix
+# stage then saw hold at -22.4 ps on 500 endpoints, and its 1,158 delay
+# buffers did not route clean. Here the same balance pads an early gate (or
+# takes a buffer from a late one) on the flow's SPEF; the new nets carry
+# pin loads only until they are routed.
+proc smu_balance_estimate {} {}
+proc smu_balance_finish {} {}
+source $::env(SMU_COMMON_DIR)/gate_balance.tcl
+eco_note [format "fix: after the gate balance, setup %.1f ps, hold %.1f ps" [fix_worst max] [fix_worst min]]
+
 # Setup: every cell on a failing path goes to the fastest flavor of its
 # footprint. The swap rewrites the cell's wires in this OpenROAD, so the
 # cell's nets count as changed and are routed again. Cells on nets of more
