@@ -129,9 +129,19 @@ foreach line [split $report "\n"] {
   }
 }
 set slew_pins [lsort -unique $slew_pins]
+set clock_pins 0
 foreach name $slew_pins {
   set pin [fix_pin $name]
   if {[get_property $pin direction] ne "input"} { continue }
+  # A clock pin is the tree's. The gate balance above leaves the nets it
+  # changed without routed parasitics until they are routed, and on the test
+  # top the report then put the root net's loads over the limit; a data
+  # buffer there (clkbuf_0_clk/A, clk_gate_pad_0/A) took hold from -0.8 ps
+  # on 22 endpoints to -49.4 ps on 204.
+  if {[llength [get_property $pin clocks]]} {
+    incr clock_pins
+    continue
+  }
   set slash [string last / $name]
   set iterm [[[smu_block] findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
   set box [$iterm getBBox]
@@ -151,7 +161,7 @@ foreach name $slew_pins {
   $buffer setLocation $x $y
   incr serial
 }
-eco_note "fix: [llength $slew_pins] load pins over their slew limit given a buffer"
+eco_note "fix: [expr {[llength $slew_pins] - $clock_pins}] load pins over their slew limit given a buffer, $clock_pins clock pins left to the tree"
 
 # Hold: delay buffers ahead of each endpoint, within its setup slack
 set targets {}
