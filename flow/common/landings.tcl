@@ -456,13 +456,111 @@ proc land_center {rects} {
   return [list [expr {round(($x1 + $x2) / 2.0)}] [expr {round(($y1 + $y2) / 2.0)}]]
 }
 
+# Whether two M2 shapes would stand too close as parts of different nets:
+# end to end on one track (or closer than the spacing beside it), line end
+# to line end on the next track
+proc land_m2_close {a b} {
+  lassign $a x1 y1 x2 y2
+  lassign $b sx1 sy1 sx2 sy2
+  set dx [expr {max($sx1 - $x2, $x1 - $sx2)}]
+  set dy [expr {max($sy1 - $y2, $y1 - $sy2)}]
+  if {$dy < 18} { return [expr {$dx < $::land_end_to_end}] }
+  if {$dy < 36} { return [expr {$dx >= 0 && $dx < $::land_line_end}] }
+  return 0
+}
+
+proc land_cut_close {a b} {
+  lassign $a x1 y1 x2 y2
+  lassign $b sx1 sy1 sx2 sy2
+  set dx [expr {max($sx1 - $x2, $x1 - $sx2)}]
+  set dy [expr {max($sy1 - $y2, $y1 - $sy2)}]
+  return [expr {$dx < $::land_cut && $dy < $::land_cut}]
+}
+
+# Landings of pins on one net (a spare cell's inputs on their tie net) that
+# stand too close for landings of different nets. A respin gives such pins
+# nets of their own, so each landing must keep the spacings to the others
+# (on E16 the A1 and A2 landings of spare_g16_4_AOI21x1_4, 26 nm apart on one
+# M2 track, shorted in the B stepping's route). Returns a dict: pin to land
+# again -> the pin whose landing it stands too close to. Of two, the later
+# by name moves, but never a spare flop's clock pin.
+proc land_crowded {pins} {
+  set by_net [dict create]
+  foreach item $pins {
+    lassign $item iterm rects
+    set vias [land_vias $iterm $rects]
+    if {[llength $vias] != 1} { continue }
+    lassign [lindex $vias 0] x y pad def
+    dict lappend by_net [[$iterm getNet] getName] \
+      [list [land_name $iterm] $iterm [land_box $def $x $y M2] [land_box $def $x $y V1]]
+  }
+  set crowded [dict create]
+  dict for {net_name items} $by_net {
+    set items [lsort -index 0 $items]
+    set count [llength $items]
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $items $i] name_a a m2_a cut_a
+      if {[dict exists $crowded $a]} { continue }
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $items $j] name_b b m2_b cut_b
+        if {[dict exists $crowded $b]} { continue }
+        if {![land_m2_close $m2_a $m2_b] && ![land_cut_close $cut_a $cut_b]} { continue }
+        if {[[$b getMTerm] getName] eq "CLK"} {
+          dict set crowded $a $b
+          break
+        }
+        dict set crowded $b $a
+      }
+    }
+  }
+  return $crowded
+}
+
+# Points of a crowded pin that keep apart from the landings of its net's
+# other pins
+proc land_apart {iterm points} {
+  set others {}
+  foreach other [[$iterm getNet] getITerms] {
+    if {$other eq $iterm || [dict exists $::land_crowded $other]} { continue }
+    set rects [eco_pin_m1 $other]
+    foreach via [land_vias $other $rects] {
+      lassign $via x y pad def
+      lappend others [list [land_box $def $x $y M2] [land_box $def $x $y V1]]
+    }
+  }
+  set apart {}
+  foreach point $points {
+    lassign $point layer x y via
+    set m2 [land_box $via $x $y M2]
+    set cut [land_box $via $x $y V1]
+    set ok 1
+    foreach other $others {
+      lassign $other other_m2 other_cut
+      if {[land_m2_close $m2 $other_m2] || [land_cut_close $cut $other_cut]} { set ok 0; break }
+    }
+    if {$ok} { lappend apart $point }
+  }
+  return $apart
+}
+
 # Report of the pins' states; returns the pins not landed as they must be
 proc land_survey {pins label} {
   set counts [dict create]
   set wrong {}
+  set states {}
+  set landed {}
   foreach item $pins {
     lassign $item iterm rects
     set state [land_state $iterm $rects]
+    lappend states $state
+    if {$state in {inside {clock pin as routed}}} { lappend landed $item }
+  }
+  set ::land_crowded [land_crowded $landed]
+  foreach item $pins state $states {
+    lassign $item iterm rects
+    if {[dict exists $::land_crowded $iterm]} {
+      set state "too close to a landing of its net"
+    }
     dict incr counts $state
     if {$state ni $::land_good} { lappend wrong [list $iterm $rects $state] }
   }
@@ -577,7 +675,14 @@ proc land_step_land {} {
     foreach item [eco_access_plan $nets] {
       lassign $item iterm points kind
       if {[dict exists $needs $iterm]} {
-        set item [list $iterm [land_points $iterm [dict get $needs $iterm] $moving] inner]
+        set points [land_points $iterm [dict get $needs $iterm] $moving]
+        if {[dict exists $::land_crowded $iterm]} {
+          set apart [land_apart $iterm $points]
+          eco_note "land:   [land_name $iterm]: [llength $apart] of [llength $points] points apart from\
+            [land_name [dict get $::land_crowded $iterm]]"
+          if {[llength $apart]} { set points $apart }
+        }
+        set item [list $iterm $points inner]
       }
       lappend plan $item
     }
