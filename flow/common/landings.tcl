@@ -516,21 +516,12 @@ proc land_crowded {pins} {
   return $crowded
 }
 
-# Points of a crowded pin that keep apart from the landings of its net's
-# other pins
-proc land_apart {iterm points} {
-  set others {}
-  foreach other [[$iterm getNet] getITerms] {
-    if {$other eq $iterm || [dict exists $::land_crowded $other]} { continue }
-    set rects [eco_pin_m1 $other]
-    foreach via [land_vias $other $rects] {
-      lassign $via x y pad def
-      lappend others [list [land_box $def $x $y M2] [land_box $def $x $y V1]]
-    }
-  }
-  set apart {}
+# The first of the points (clear ones come first) that stands on an M2
+# track apart from the landings given, as {M2 rect, cut rect}; else ""
+proc land_pick {points others} {
   foreach point $points {
     lassign $point layer x y via
+    if {![land_on_track $y]} { continue }
     set m2 [land_box $via $x $y M2]
     set cut [land_box $via $x $y V1]
     set ok 1
@@ -538,9 +529,13 @@ proc land_apart {iterm points} {
       lassign $other other_m2 other_cut
       if {[land_m2_close $m2 $other_m2] || [land_cut_close $cut $other_cut]} { set ok 0; break }
     }
-    if {$ok} { lappend apart $point }
+    if {$ok} { return $point }
   }
-  return $apart
+  return ""
+}
+
+proc land_compare_pins {a b} {
+  return [string compare [land_name $a] [land_name $b]]
 }
 
 # Report of the pins' states; returns the pins not landed as they must be
@@ -671,21 +666,48 @@ proc land_step_land {} {
     set moving [dict create]
     foreach net $nets { dict set moving $net 1 }
     global_route -start_incremental
+    # Each pin to land again gets one point on an M2 track, apart from the
+    # landings of its net's other respin pins (those that stay, and those
+    # given a point before it, by name), clear of what stays where it can.
+    # Left to pick among several, the router put 70 of E17's first landings
+    # too close to another of their net.
+    set class_pins [dict create]
+    foreach item [land_pins] { dict set class_pins [lindex $item 0] 1 }
+    set taken [dict create]
+    foreach net $nets {
+      foreach other [$net getITerms] {
+        if {![dict exists $class_pins $other] || [dict exists $needs $other]} { continue }
+        foreach via [land_vias $other [eco_pin_m1 $other]] {
+          lassign $via x y pad def
+          dict lappend taken $net [list [land_box $def $x $y M2] [land_box $def $x $y V1]]
+        }
+      }
+    }
     set plan {}
-    foreach item [eco_access_plan $nets] {
+    set apart_count 0
+    set spread_count 0
+    foreach item [lsort -index 0 -command land_compare_pins [eco_access_plan $nets]] {
       lassign $item iterm points kind
       if {[dict exists $needs $iterm]} {
+        set net [$iterm getNet]
         set points [land_points $iterm [dict get $needs $iterm] $moving]
-        if {[dict exists $::land_crowded $iterm]} {
-          set apart [land_apart $iterm $points]
-          eco_note "land:   [land_name $iterm]: [llength $apart] of [llength $points] points apart from\
-            [land_name [dict get $::land_crowded $iterm]]"
-          if {[llength $apart]} { set points $apart }
+        set others [expr {[dict exists $taken $net] ? [dict get $taken $net] : {}}]
+        set pick [land_pick $points $others]
+        if {$pick ne ""} {
+          lassign $pick layer x y via
+          dict lappend taken $net [list [land_box $via $x $y M2] [land_box $via $x $y V1]]
+          set points [list $pick]
+          incr apart_count
+        } else {
+          eco_note "land:   [land_name $iterm]: no point on a track apart from its net's other landings"
+          incr spread_count
         }
         set item [list $iterm $points inner]
       }
       lappend plan $item
     }
+    eco_note "land: $apart_count pins on one point apart from their net's other landings,\
+      $spread_count left to the router's choice"
     foreach net $nets {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
