@@ -125,7 +125,7 @@ top: top-route smu_top-land
 # and routes only the nets it changed, then the final report and GDS are
 # written again. The final stage's own database is kept as routed.odb, so
 # that the fixes always start from it.
-smu_top_fix_in := flow/smu_top/fix.tcl flow/common/gate_balance.tcl eco/spare_eco.tcl eco/corner_route.tcl
+smu_top_fix_in := flow/smu_top/fix.tcl flow/common/gate_balance.tcl eco/spare_eco.tcl eco/corner_route.tcl eco/b_pass.tcl eco/b_route.tcl
 smu_top_hash_fix = $(call hash,$(smu_top_fix_in),fix $(smu_top_hash_final) $(smu_top_fix_in))
 FIX_RESULTS = $(call ORFS_RESULTS,smu_top)
 FIX_REPORTS = $(FLOW_smu_top)/orfs/reports/asap7/smu_top/base
@@ -144,11 +144,29 @@ smu_top-fix: smu_top-final
 	  rm -f $(FIX_REPORTS)/eco_fix_top_corners.txt $(FIX_REPORTS)/eco_fix_top_blocked.txt \
 	    $(FIX_REPORTS)/eco_fix_top_violations.txt $(FIX_REPORTS)/eco_fix_top_violations_blocked.txt; \
 	  $(call orfs,smu_top) SMU_FIX_START=routed run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix.tcl RUN_LOG_NAME_STEM=fix_top || exit 1; \
+	  stem=$(FIX_REPORTS)/eco_fix_top; \
 	  for pass in 2 3 4 5; do \
-	    test -s $(FIX_REPORTS)/eco_fix_top_corners.txt || test -s $(FIX_REPORTS)/eco_fix_top_violations.txt || break; \
+	    before=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
+	    test $$before -gt 0 || break; \
+	    cp $(FIX_RESULTS)/6_1_fill.odb $(FIX_RESULTS)/6_1_fill_before.odb; \
+	    for list in corners violations; do cp $${stem}_$$list.txt $${stem}_$${list}_before.txt; done; \
 	    $(call orfs,smu_top) SMU_ECO_LEVEL=fix_top SMU_ECO_PASS=$$pass \
 	      run RUN_SCRIPT=$(ROOT)/eco/corner_route.tcl RUN_LOG_NAME_STEM=fix_top_pass$$pass || exit 1; \
+	    after=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
+	    if [ $$after -ge $$before ]; then \
+	      mv $(FIX_RESULTS)/6_1_fill_before.odb $(FIX_RESULTS)/6_1_fill.odb; \
+	      for list in corners violations; do mv $${stem}_$${list}_before.txt $${stem}_$$list.txt; done; \
+	      echo "eco: pass $$pass dropped, $$after corner spacings and router violations left against $$before" | tee -a $$stem.txt; \
+	      break; \
+	    fi; \
+	    rm -f $(FIX_RESULTS)/6_1_fill_before.odb $${stem}_*_before.txt; \
 	  done; \
+	  if [ -s $${stem}_corners.txt ]; then \
+	    $(call orfs,smu_top) SMU_ECO_LEVEL=fix_top SMU_ECO_PASS=ends SMU_ECO_STEP=extend \
+	      run RUN_SCRIPT=$(ROOT)/eco/b_pass.tcl RUN_LOG_NAME_STEM=fix_top_ends || exit 1; \
+	  fi; \
+	  test ! -s $${stem}_corners.txt && test ! -s $${stem}_violations.txt || \
+	    { echo "smu_top fix: corner spacings or router violations left:"; cat $${stem}_corners.txt $${stem}_violations.txt; exit 1; }; \
 	  $(call orfs,smu_top) do-6_report || exit 1; \
 	  cp $(FIX_RESULTS)/6_1_fill.sdc $(FIX_RESULTS)/6_final.sdc; \
 	  $(call orfs,smu_top) do-gds || exit 1; \

@@ -516,22 +516,43 @@ proc land_crowded {pins} {
   return $crowded
 }
 
-# The first of the points (clear ones come first) that stands on an M2
-# track apart from the landings given, as {M2 rect, cut rect}; else ""
-proc land_pick {points others} {
+# Landings taken in the land step, as {M2 rect, cut rect} in 1 um buckets
+proc land_take {via x y} {
+  set item [list [land_box $via $x $y M2] [land_box $via $x $y V1]]
+  set cell [smu_dbu]
+  set key "[expr {$x / $cell}],[expr {$y / $cell}]"
+  lappend ::land_taken($key) $item
+}
+
+proc land_apart {via x y} {
+  set m2 [land_box $via $x $y M2]
+  set cut [land_box $via $x $y V1]
+  set cell [smu_dbu]
+  set bx [expr {$x / $cell}]
+  set by [expr {$y / $cell}]
+  for {set ix [expr {$bx - 1}]} {$ix <= $bx + 1} {incr ix} {
+    for {set iy [expr {$by - 1}]} {$iy <= $by + 1} {incr iy} {
+      if {![info exists ::land_taken($ix,$iy)]} { continue }
+      foreach other $::land_taken($ix,$iy) {
+        lassign $other other_m2 other_cut
+        if {[land_m2_close $m2 $other_m2] || [land_cut_close $cut $other_cut]} { return 0 }
+      }
+    }
+  }
+  return 1
+}
+
+# The first point on an M2 track apart from the landings taken: clear of
+# the metal that stays if there is one, else any; "" where none is apart
+proc land_pick {net points moving} {
+  set fallback ""
   foreach point $points {
     lassign $point layer x y via
-    if {![land_on_track $y]} { continue }
-    set m2 [land_box $via $x $y M2]
-    set cut [land_box $via $x $y V1]
-    set ok 1
-    foreach other $others {
-      lassign $other other_m2 other_cut
-      if {[land_m2_close $m2 $other_m2] || [land_cut_close $cut $other_cut]} { set ok 0; break }
-    }
-    if {$ok} { return $point }
+    if {![land_on_track $y] || ![land_apart $via $x $y]} { continue }
+    if {[land_point_clear $net $via $x $y $moving]} { return $point }
+    if {$fallback eq ""} { set fallback $point }
   }
-  return ""
+  return $fallback
 }
 
 proc land_compare_pins {a b} {
@@ -667,19 +688,23 @@ proc land_step_land {} {
     foreach net $nets { dict set moving $net 1 }
     global_route -start_incremental
     # Each pin to land again gets one point on an M2 track, apart from the
-    # landings of its net's other respin pins (those that stay, and those
-    # given a point before it, by name), clear of what stays where it can.
-    # Left to pick among several, the router put 70 of E17's first landings
-    # too close to another of their net.
+    # landings of the other respin pins on the nets routed again (those that
+    # stay, and those given a point before it, by name; a respin splits a
+    # tie net, and two nets landed again side by side must not meet), clear
+    # of what stays where it can. Left to pick among several, the router put
+    # 70 of E17's first landings too close to another of their net; given
+    # one point each apart from their own net's alone, neighbouring tie nets
+    # met and four pairs kept router violations through the passes.
     set class_pins [dict create]
     foreach item [land_pins] { dict set class_pins [lindex $item 0] 1 }
-    set taken [dict create]
+    array unset ::land_taken
+    array set ::land_taken {}
     foreach net $nets {
       foreach other [$net getITerms] {
         if {![dict exists $class_pins $other] || [dict exists $needs $other]} { continue }
         foreach via [land_vias $other [eco_pin_m1 $other]] {
           lassign $via x y pad def
-          dict lappend taken $net [list [land_box $def $x $y M2] [land_box $def $x $y V1]]
+          land_take $def $x $y
         }
       }
     }
@@ -689,24 +714,22 @@ proc land_step_land {} {
     foreach item [lsort -index 0 -command land_compare_pins [eco_access_plan $nets]] {
       lassign $item iterm points kind
       if {[dict exists $needs $iterm]} {
-        set net [$iterm getNet]
         set points [land_points $iterm [dict get $needs $iterm] $moving]
-        set others [expr {[dict exists $taken $net] ? [dict get $taken $net] : {}}]
-        set pick [land_pick $points $others]
+        set pick [land_pick [$iterm getNet] $points $moving]
         if {$pick ne ""} {
           lassign $pick layer x y via
-          dict lappend taken $net [list [land_box $via $x $y M2] [land_box $via $x $y V1]]
+          land_take $via $x $y
           set points [list $pick]
           incr apart_count
         } else {
-          eco_note "land:   [land_name $iterm]: no point on a track apart from its net's other landings"
+          eco_note "land:   [land_name $iterm]: no point on a track apart from the other landings"
           incr spread_count
         }
         set item [list $iterm $points inner]
       }
       lappend plan $item
     }
-    eco_note "land: $apart_count pins on one point apart from their net's other landings,\
+    eco_note "land: $apart_count pins on one point apart from the other landings,\
       $spread_count left to the router's choice"
     foreach net $nets {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
