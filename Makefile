@@ -206,9 +206,20 @@ else \
   $(call land_orfs,$(1)) SMU_LAND_STEP=stubs \
     run RUN_SCRIPT=$(ROOT)/flow/common/landings.tcl RUN_LOG_NAME_STEM=land_stubs || exit 1; \
   for pass in 2 3 4 5; do \
-    test -s $${stem}_corners.txt || test -s $${stem}_violations.txt || break; \
+    before=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
+    test $$before -gt 0 || break; \
+    cp $$results/6_1_fill.odb $$results/6_1_fill_before.odb; \
+    for list in corners violations; do cp $${stem}_$$list.txt $${stem}_$${list}_before.txt; done; \
     $(call land_orfs,$(1)) SMU_ECO_PASS=$$pass \
       run RUN_SCRIPT=$(ROOT)/eco/corner_route.tcl RUN_LOG_NAME_STEM=land_pass$$pass || exit 1; \
+    after=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
+    if [ $$after -ge $$before ]; then \
+      mv $$results/6_1_fill_before.odb $$results/6_1_fill.odb; \
+      for list in corners violations; do mv $${stem}_$${list}_before.txt $${stem}_$$list.txt; done; \
+      echo "eco: pass $$pass dropped, $$after corner spacings and router violations left against $$before" | tee -a $$stem.txt; \
+      break; \
+    fi; \
+    rm -f $$results/6_1_fill_before.odb $${stem}_*_before.txt; \
   done; \
   if [ -s $${stem}_corners.txt ]; then \
     $(call land_orfs,$(1)) SMU_ECO_PASS=ends SMU_ECO_STEP=extend \

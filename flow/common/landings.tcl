@@ -542,17 +542,32 @@ proc land_apart {via x y} {
   return 1
 }
 
-# The first point on an M2 track apart from the landings taken: clear of
-# the metal that stays if there is one, else any; "" where none is apart
+# The first point on an M2 track apart from the landings taken and clear
+# of the metal that stays, as {layer x y via directions owners} with no
+# owners; else such a point apart with the fewest nets in the way (owners),
+# none of them fixed metal or a landing of the respin's pins; else "".
+# (A point next to metal that stays, taken without routing its net again,
+# left router violations that no pass cleared on T15's first land stage.)
 proc land_pick {net points moving} {
-  set fallback ""
+  set best ""
+  set best_count 0
   foreach point $points {
     lassign $point layer x y via
     if {![land_on_track $y] || ![land_apart $via $x $y]} { continue }
-    if {[land_point_clear $net $via $x $y $moving]} { return $point }
-    if {$fallback eq ""} { set fallback $point }
+    if {[land_point_clear $net $via $x $y $moving]} { return [list {*}[lrange $point 0 4] {}] }
+    set owners {}
+    set fixed 0
+    foreach owner [land_conflicts $net [land_box $via $x $y M2] [land_box $via $x $y V1]] {
+      if {$owner eq "NULL" || [llength $owner] == 2} { set fixed 1; break }
+      if {![dict exists $moving $owner]} { lappend owners $owner }
+    }
+    if {$fixed} { continue }
+    if {$best eq "" || [llength $owners] < $best_count} {
+      set best [list {*}[lrange $point 0 4] $owners]
+      set best_count [llength $owners]
+    }
   }
-  return $fallback
+  return $best
 }
 
 proc land_compare_pins {a b} {
@@ -708,29 +723,57 @@ proc land_step_land {} {
         }
       }
     }
-    set plan {}
+    set picks [dict create]
+    set extra [dict create]
     set apart_count 0
     set spread_count 0
-    foreach item [lsort -index 0 -command land_compare_pins [eco_access_plan $nets]] {
-      lassign $item iterm points kind
-      if {[dict exists $needs $iterm]} {
-        set points [land_points $iterm [dict get $needs $iterm] $moving]
-        set pick [land_pick [$iterm getNet] $points $moving]
-        if {$pick ne ""} {
-          lassign $pick layer x y via
-          land_take $via $x $y
-          set points [list $pick]
-          incr apart_count
-        } else {
-          eco_note "land:   [land_name $iterm]: no point on a track apart from the other landings"
-          incr spread_count
+    set way_count 0
+    foreach iterm [lsort -command land_compare_pins [dict keys $needs]] {
+      set points [land_points $iterm [dict get $needs $iterm] $moving]
+      set pick [land_pick [$iterm getNet] $points $moving]
+      if {$pick eq ""} {
+        eco_note "land:   [land_name $iterm]: no point on a track apart from the other landings"
+        incr spread_count
+        dict set picks $iterm $points
+        continue
+      }
+      lassign $pick layer x y via directions owners
+      land_take $via $x $y
+      dict set picks $iterm [list [lrange $pick 0 4]]
+      incr apart_count
+      foreach owner $owners {
+        if {![dict exists $moving $owner]} {
+          dict set extra [$owner getName] $owner
+          incr way_count
         }
-        set item [list $iterm $points inner]
+      }
+    }
+    # nets in the way of a point that is not clear are routed again too;
+    # their pins that are not the respin's may land anywhere clear
+    set extra_nets [lmap name [lsort [dict keys $extra]] { dict get $extra $name }]
+    foreach net $extra_nets { dict set moving $net 1 }
+    set plan {}
+    foreach item [eco_access_plan $nets] {
+      lassign $item iterm points kind
+      if {[dict exists $picks $iterm]} {
+        set item [list $iterm [dict get $picks $iterm] inner]
       }
       lappend plan $item
     }
+    foreach item [eco_access_plan $extra_nets] {
+      lassign $item iterm points kind
+      if {![dict exists $class_pins $iterm]} {
+        set clear [land_clear_points $iterm $moving]
+        if {[llength $clear]} { set item [list $iterm $clear inner] }
+      }
+      lappend plan $item
+    }
+    set nets [concat $nets $extra_nets]
+    set channel [open ${stem}_nets.txt w]
+    foreach net $nets { puts $channel [$net getName] }
+    close $channel
     eco_note "land: $apart_count pins on one point apart from the other landings,\
-      $spread_count left to the router's choice"
+      $spread_count left to the router's choice, [llength $extra_nets] nets in the way routed again"
     foreach net $nets {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
@@ -757,7 +800,15 @@ proc land_step_stubs {} {
   set open {}
   foreach item [land_survey [land_pins] "before the stubs"] {
     lassign $item iterm rects state
-    if {$state eq "open"} { lappend open [list $iterm $rects] }
+    if {$state eq "open"} { lappend open [list $iterm $rects ""] }
+    # a tie output on a net of its own without a wire (the top's unused
+    # revision ties) gets its stub on that net
+    if {$state eq "no via" && [$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 && [$net getWire] eq "NULL"} {
+        lappend open [list $iterm $rects $net]
+      }
+    }
   }
   land_index
   set ::land_class_pins [dict create]
@@ -767,22 +818,29 @@ proc land_step_stubs {} {
   set reroute [dict create]
   set class_moving [dict create]
   foreach item $open {
-    lassign $item iterm rects
-    set name [string map {/ _ \\ "" [ _ ] _ . _} "land_[land_name $iterm]"]
-    set net [smu_new_net $name]
+    lassign $item iterm rects own
     set inst [$iterm getInst]
     set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm connect $net
-    $inst setDoNotTouch $kept
+    if {$own ne ""} {
+      set net $own
+      set name [$net getName]
+    } else {
+      set name [string map {/ _ \\ "" [ _ ] _ . _} "land_[land_name $iterm]"]
+      set net [smu_new_net $name]
+      $inst setDoNotTouch 0
+      $iterm connect $net
+      $inst setDoNotTouch $kept
+    }
     set place [land_stub_place $net $iterm $rects]
     if {$place eq ""} {
       # left open, which the stage's check then fails on
       eco_note "land:   $name: no place for a stub"
-      $inst setDoNotTouch 0
-      $iterm disconnect
-      $inst setDoNotTouch $kept
-      odb::dbNet_destroy $net
+      if {$own eq ""} {
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $inst setDoNotTouch $kept
+        odb::dbNet_destroy $net
+      }
       continue
     }
     lassign $place x y via ends stub owners

@@ -234,12 +234,53 @@ cluster has four XNOR2 cells, so an XNOR2 is now made of an XOR2 and an
 inverter where none is free. No B database on E15 was written, and
 ``frozen`` was not run on one.
 
-The cause is the stubs' way out: a pin that keeps to one landing can be
-reached only from the M2 around it, and the land stage takes a stub under
-a free M3 track as a preference, not a rule, since requiring it left 534 of
-954 outputs without a stub. Not tried yet: a stub that runs along its track
-to the nearest M3 track with room for a V2 via, and the B stepping's retries
-counted against such stubs.
+That paragraph's guess at the cause (stubs without a way up to M3) was
+wrong; the next section gives the cause that the router's maze log showed.
+
+Why the router found no path: stubs off the M2 tracks (E16)
+-----------------------------------------------------------
+
+One try of the B engine on E15 with the router's maze log
+(``SMU_ECO_MAZE``, which passes ``-output_maze``) stopped at the same first
+place. The log lists the graph of the worker: the landing of
+``spare_g16_2_NOR2x1_1/Y`` at 3.915 59.805 um has a V1 edge up to M2 and no
+M2 edge at all, and across the whole worker the M2 edges lie on y = 0, 45,
+81, 117, 153, 189 and 225 nm modulo 270 only. Those are the platform's M2
+tracks (``make_tracks.tcl``: seven a 270 nm row, 36 nm apart but for the
+rail's track), and 59.805 um is 135 nm into its row. The stub placement
+took the first two entries of the track grid as one 36 nm pitch from
+45 nm, which holds on every other row only; on the rows between, every
+stub stood 18 nm off a track. The E15 check counts 467 landings off the
+tracks, all of them stubs on spare outputs; every pin in the ten tries'
+failures was one of them, or sat beside one.
+
+The land stage now places a stub only on a real M2 track, and its check
+fails a landing off the tracks (``via off the M2 tracks``; seen failing on
+E15 with 467). E16, the land stage again on E14's routed database with
+that fix: 3,095 of 3,111 pins landed, 938 stubs, 16 outputs open, check
+passed. On E16 the B engine's first route went through at the first try
+(96 nets in 2.8 minutes, 5 router violations, every one of the 23 old
+landings back, no M1 change), but the passes left 6 violations on four
+nets, of two kinds:
+
+- ``spare_g16_4_AOI21x1_4`` A1 and A2, now on ``_005_`` and ``_192_``:
+  their base landings stood 26 nm apart on one M2 track, which is legal
+  while both pins are on one tie net and a short once a respin gives them
+  nets of their own. The E16 check, run again with a rule for it, counts
+  75 such pins (``too close to a landing of its net``); it fails on E16.
+- ``eco_b_n45`` against the tie net ``spare_c_r4_low``: a tie net left with
+  one pin kept the whole M2 segment its via stood on, 108 nm, whose far end
+  was the landing of the pin that ``eco_b_n45`` now drives.
+
+The land stage now takes the later pin of each such pair (never a spare
+flop's clock pin) as a pin to land again, and gives every pin that it lands
+again exactly one point: on an M2 track, apart from every landing of the
+nets it routes (theirs and those picked before it, by name), and clear of
+the metal that stays where there is such a point. Its first version looked
+at the pin's own net only, and on E17's first try neighbouring tie nets met
+(four pairs of ``spare_g*_low`` nets kept shorts and end-of-line keep-outs
+through the passes; stopped). A net left with one pin in the ECO keeps 40 nm
+of its old segment about its via.
 
 The top
 -------
