@@ -326,11 +326,11 @@ base: the base's land stage gives one to every pin of the spare and revision
 tie cells (below, "Landings in the base"), and the functional pins on the
 touched nets were routed in the base. So the first route, like the passes
 after it, lands every pin on its base via alone, and no V1 via moves. On
-E15 the plan does so for all 549 pins, but the detailed router then finds
-no path out of some spare landings with every other net held (DRT-0255);
-the Makefile's ``eco_try`` leaves the spares of such a connection out and
-runs the ECO again, and ten tries did not converge
-(``runs/records/landings.rst``). Up to
+E15 the plan did so for all 549 pins, but the detailed router found no path
+out of spare outputs whose stubs stood between M2 tracks (DRT-0255); the
+Makefile's ``eco_try`` leaves the spares of such a connection out and runs
+the ECO again, and ten tries did not converge. With the landings on the
+tracks and apart (E17), the first try routed (``runs/records/landings.rst``). Up to
 release 1.0 a pin whose old via lay inside it could take any other point
 inside it in the first route, and the spares' outputs, which had no net in
 the base, took new points; ``frozen`` counted both as changes on M1.
@@ -355,9 +355,11 @@ leave their nets for the route.
 A net left with one pin, such as a tie net whose spares are all used, is
 not routed, and its wires would go with the via on that pin. ``eco_stubs``
 keeps that via on a short M2 stub (up to release 1.0 only where its pad
-reached past the pin): the M2 segment it stood on in the base, or 40 nm along the track where
-the base stacked a V2 on it (M2's minimum area is 666 nm2 and the via's own
-pad has 504). The stubs are written after the incremental global route,
+reached past the pin): 40 nm of the M2 segment it stood on in the base, about
+the via, or 40 nm along the track where the base stacked a V2 on it (M2's
+minimum area is 666 nm2 and the via's own pad has 504). The whole segment
+was kept up to E16, where a tie net's 108 nm segment reached the landing of
+a pin that the respin had moved to another net. The stubs are written after the incremental global route,
 which drops the wires of every net it was told of. On E14 the tie cells of
 cluster rows r0 and r1 keep their vias this way.
 
@@ -433,13 +435,36 @@ pad lies inside the pin:
        off its clock leaf, and routing a clock leaf again among the held
        nets stopped the detailed router (DRT-0255) in a trial
    * - a via pad past the pin, no via, or more than one via
-     - step ``land``: its net is routed again with that pin on points inside
-       it, and every other pin of the net on its own via
-   * - an output without a net (a spare's output, an unloaded revision tie)
-     - step ``stubs``: a net of its own, ``land_<cell>_<pin>``, whose wire is
-       one V1 via on a point inside the pin on a full M2 track and a 40 nm
-       M2 stub along that track (720 nm2, above M2's minimum area of
-       666 nm2)
+     - step ``land``: its net is routed again with that pin on one point
+       inside it, and every other pin of the net on its own via
+   * - one V1 via inside the pin, but too close to the landing of another of
+       the respin's pins on the same net (a spare's inputs and its tie cell's
+       output share the tie net in the base, and a respin gives them nets of
+       their own)
+     - step ``land``, as above, for the later pin of the pair by name (never
+       a spare flop's clock pin)
+   * - an output without a net (a spare's output), or alone on a net without
+       a wire (the top's unused revision ties)
+     - step ``stubs``: a net of its own, ``land_<cell>_<pin>`` (or the
+       one-pin net it has), whose wire is one V1 via on a point inside the
+       pin on an M2 track and a 40 nm M2 stub along that track (720 nm2,
+       above M2's minimum area of 666 nm2)
+
+Every landing stands on one of the platform's M2 tracks, which repeat with
+the row (seven a 270 nm row, 36 nm apart but for the rail's), so every other
+row's tracks are not on one 36 nm grid. The detailed router moves on M2
+along tracks only, and a landing between them is a dead end for a respin:
+on E15, whose stubs were placed on a single 36 nm grid, the B stepping's
+router found no path out of them (DRT-0255), as its maze log showed.
+
+In step ``land`` each pin gets exactly one point, taken in order of the
+pins' names: on an M2 track, apart from every landing of the respin's pins
+on the nets routed in the step (those that stay and those taken before it)
+by the spacings of different nets, and clear of the metal that stays. Where
+no point is clear, the point with the fewest nets in the way (none of them
+fixed metal or a landing of the respin's pins) is taken, and those nets are
+routed again with it. Left to choose among several points, the router put
+70 of E17's first landings too close to another on their net.
 
 The stubs go on in a process of their own, on the metal that the first step
 left. A stub goes to the first point inside the pin, nearest the pin's

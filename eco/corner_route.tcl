@@ -37,8 +37,13 @@ set violations_blocked [concat [eco_read_lines ${stem}_violations_blocked.txt] $
 set channel [open ${stem}_violations_blocked.txt w]
 foreach violation $violations_blocked { puts $channel $violation }
 close $channel
-foreach violation $violations_blocked {
-  lappend blockages [eco_violation_blockage $violation]
+# In the land stage a violation often stands at a landing, which cannot
+# move, and a blockage there only added violations (T15's first land
+# passes), so both nets of it are routed again without one.
+if {!$land} {
+  foreach violation $violations_blocked {
+    lappend blockages [eco_violation_blockage $violation]
+  }
 }
 
 set nets [dict create]
@@ -68,6 +73,15 @@ eco_detail $nets $plan ${stem}_drc_$pass.rpt $pass
 foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 if {![design_is_routed]} {
   smu_fail "eco: nets left unrouted"
+}
+if {$land} {
+  # nets of the pass that the stage had not routed (the other nets of
+  # violations) join the stage's nets
+  set names [lsort -unique [concat [lmap net $reroute { $net getName }] [lmap net $nets { $net getName }]]]
+  set channel [open ${stem}_nets.txt w]
+  foreach name $names { puts $channel $name }
+  close $channel
+  set reroute [lmap name $names { eco_net $name }]
 }
 eco_corner_list $reroute ${stem}_corners.txt
 eco_violation_list $reroute ${stem}_drc_$pass.rpt ${stem}_violations.txt

@@ -28,6 +28,7 @@
 # in a flow run) and fails unless every such pin lands as above.
 source $::env(SMU_ROOT)/eco/spare_eco.tcl
 set ::eco_keep_m1 1
+set ::eco_violation_partners 1
 
 # M2 spacings kept around a stub (nm): end to end along the track (the
 # rule's 31 and a margin), line end to the neighbouring tracks' ends (the
@@ -554,14 +555,20 @@ proc land_pick {net points moving} {
   foreach point $points {
     lassign $point layer x y via
     if {![land_on_track $y] || ![land_apart $via $x $y]} { continue }
-    if {[land_point_clear $net $via $x $y $moving]} { return [list {*}[lrange $point 0 4] {}] }
+    # the stubs' rules (end to end, line end on the next track, cut): the
+    # plain spacing test let T15's first land step take a point within a
+    # line end of metal that stayed
     set owners {}
     set fixed 0
     foreach owner [land_conflicts $net [land_box $via $x $y M2] [land_box $via $x $y V1]] {
-      if {$owner eq "NULL" || [llength $owner] == 2} { set fixed 1; break }
-      if {![dict exists $moving $owner]} { lappend owners $owner }
+      if {$owner eq "NULL"} { set fixed 1; break }
+      set owner_net [lindex $owner end]
+      if {[dict exists $moving $owner_net]} { continue }
+      if {[llength $owner] == 2} { set fixed 1; break }
+      lappend owners $owner_net
     }
     if {$fixed} { continue }
+    if {[llength $owners] == 0} { return [list {*}[lrange $point 0 4] {}] }
     if {$best eq "" || [llength $owners] < $best_count} {
       set best [list {*}[lrange $point 0 4] $owners]
       set best_count [llength $owners]
