@@ -679,6 +679,42 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - E16
+     - engine
+     - land
+     - E15's stage with stubs only on the M2 tracks (half of E15's stood between them); 938 stubs, check passed; its B engine routed at the first try but kept six violations at landings 26 nm apart on one tie net; not signed off
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - E17
+     - engine
+     - land
+     - each pin landed again on one point on a track, apart from the other landings of the respin's pins: 653 pins, 937 stubs, 17 outputs open; SIGNOFF PASS (``smu_engine_e17_signoff.txt``)
+     - +27.0
+     - 0.000
+     - +8.0
+     - 0
+     - 0
+     - -
+     - -
+     - -
+   * - B-E17
+     - engine
+     - ECO
+     - B stepping on E17: first route at the first try (96 nets, no violation, all 23 old landings back), passes, two line ends extended; ``frozen`` passes on M1; SIGNOFF PASS
+     - +27.0
+     - 0.000
+     - +7.0
+     - 0
+     - 0
+     - -
+     - -
+     - -
 
 E14 and T14 are the runs of the README's table. The release run (``make
 signoff`` in a clean checkout at ``fabbc29``) rebuilt both, with DEFs equal
