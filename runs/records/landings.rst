@@ -282,6 +282,70 @@ at the pin's own net only, and on E17's first try neighbouring tie nets met
 through the passes; stopped). A net left with one pin in the ECO keeps 40 nm
 of its old segment about its via.
 
+E17: the land stage and the B engine on it
+------------------------------------------
+
+E17 is the land stage of commit ``383fdc2`` on E14's routed database, in the
+working build on eight threads (22:58 to 23:15 UTC).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - survey before
+     - 3,111 signal pins on 1,114 cells: 1,228 on one V1 via inside the
+       pin, 254 on their own M2, 22 spare flop clock pins, 954 open
+       outputs, 648 with a via pad past the pin, 5 too close to another
+       landing of their net
+   * - ``land``
+     - 653 pins landed again, each on one point apart from the other
+       landings, on 144 nets routed in 2.7 minutes; one router violation
+   * - ``stubs``
+     - 937 stubs; 133 nets in their way routed again in 3.4 minutes, no
+       router violation; 82 corner spacings
+   * - passes
+     - pass 2 extended 82 line ends and routed one net again (six corners
+       left), passes 3 and 4 extended the rest; no corner and no violation
+       left
+   * - check
+     - pass: 3,094 of 3,111 pins landed, 17 spare outputs open
+   * - final report
+     - worst setup slack +27.0 ps (flow's report, SS)
+
+``make signoff-run LEVEL_CONFIG=smu_engine SIGNOFF_JOBS=4`` on E17: SIGNOFF
+PASS, 29 checks passed, 5 not applicable (``runs/smu_engine_e17_signoff.txt``).
+Setup +27.0 ps at SS, +236.2 ps at TT and +287.3 ps at FF; hold +8.0 ps at FF;
+clock slew 45.6 ps and port-register skew 17.8 ps; IR 0.76%; 64.9 mW; routed
+wire 162,084 um (E14 161,998 um: the stubs and the nets routed again); the
+die-area goal passes at 13,078.26 um2.
+
+``make eco-engine`` on E17 (the B stepping, eight threads, 23:17 to 23:32):
+the first route went through at the first try, 96 nets in 1.6 minutes with
+no router violation, and all 23 old landings came back with no M1 change.
+Its passes then cleared the corner spacings, pass 5 was dropped as no
+better, and two line ends were extended. ``scripts/frozen_vias.tcl`` on
+the B database against E17 finds no V1 via that differs. ``make
+signoff-run LEVEL_CONFIG=smu_engine_b``: its first run reported
+``frozen`` layer/M1 with 0 changes and failed only on the pending row,
+which said the check should fail ("nothing fails under the pending row:
+remove the row"); the row was removed and the whole run repeated: SIGNOFF
+PASS, 30 checks passed (``runs/smu_engine_b_e17_signoff.txt``). Its
+``frozen`` figures: no cell added, removed, resized or moved, 153 nets
+routed again. Setup +27.0 ps (SS), hold +7.0 ps (FF), clock slew 45.6 ps,
+IR 0.76%, routed wire 162,686 um.
+
+``cells_removed`` was 1 in release 1.0's B engine and is 0 here. One change
+between the two that bears on a cell's connections: the tie cell of
+``spare_out`` now keeps its net (``spare_out_tie``, with its via on a stub),
+where release 1.0 left it without a net. That this was the cell the check
+counted is likely but not shown.
+
+E17 was built by the land stage of ``383fdc2``. Later commits changed the
+land step's choice of points (the stubs' rules for a clear point; the other
+net of a violation routed in the passes) for the top; E17 was not built again
+with them in the working build.
+
 The top
 -------
 
