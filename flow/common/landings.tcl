@@ -679,7 +679,7 @@ proc land_stem {} {
 # landing inside; their nets are routed again.
 proc land_step_land {} {
   set stem [land_stem]
-  foreach kind {nets corners blocked violations violations_blocked} {
+  foreach kind {nets corners blocked violations violations_blocked stub_conflicts} {
     file delete ${stem}_$kind.txt
   }
   set wrong [land_survey [land_pins] "before"]
@@ -986,7 +986,72 @@ proc land_pass_plan {nets} {
 }
 
 # Without SMU_LAND_STEP the file only defines its procedures.
-if {![info exists ::env(SMU_LAND_STEP)]} { return }
+# A stub whose place a landing's route cannot pass (on T15 the tie net of
+# spare_g36_1 could leave the A landing of spare_g36_1_INVx1_2 only along the
+# track through that cell's output stub, and kept a short with it through
+# the passes) goes in the next pass: the output stays open, and the check
+# lists it as a miss, like an output that found no place for a stub. The
+# stage's violation lists (eco_violation_list, which leaves one-pin nets
+# out) are followed here by a list of such stubs, read by the next pass.
+proc land_stub_conflicts {report} {
+  set stubs {}
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*srcs:(.*)} $line -> sources]} { continue }
+    if {[string match *obstruction* $sources]} { continue }
+    set names [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
+    if {[llength $names] < 2} { continue }
+    foreach name $names {
+      set net [[smu_block] findNet $name]
+      if {$net eq "NULL"} { set net [[smu_block] findNet [string map {\\/ /} $name]] }
+      if {$net eq "NULL" || ![string match land_* [$net getName]]} { continue }
+      if {[llength [$net getITerms]] == 1} { lappend stubs [$net getName] }
+    }
+  }
+  close $channel
+  set stubs [lsort -unique $stubs]
+  set file [land_stem]_stub_conflicts.txt
+  set old [expr {[file exists $file] ? [eco_read_lines $file] : {}}]
+  set channel [open $file w]
+  foreach name [lsort -unique [concat $old $stubs]] { puts $channel $name }
+  close $channel
+}
+
+if {[info commands eco_violation_list_routed] eq ""} {
+  rename eco_violation_list eco_violation_list_routed
+  proc eco_violation_list {nets report file} {
+    eco_violation_list_routed $nets $report $file
+    if {[info exists ::env(SMU_ECO_LEVEL)] && [string match land_* $::env(SMU_ECO_LEVEL)]} {
+      land_stub_conflicts $report
+    }
+  }
+}
+
+proc land_drop_stubs {} {
+  set file [land_stem]_stub_conflicts.txt
+  if {![file exists $file]} { return }
+  foreach name [eco_read_lines $file] {
+    set net [[smu_block] findNet $name]
+    if {$net eq "NULL"} { continue }
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch $kept
+    odb::dbNet_destroy $net
+    eco_note "land: stub $name dropped, a landing's route could not pass it; the output stays open"
+  }
+  file delete $file
+}
+
+if {![info exists ::env(SMU_LAND_STEP)]} {
+  # a pass of the stage (eco/corner_route.tcl) drops the stubs in the way
+  if {[info exists ::env(SMU_ECO_PASS)] && [string match land_* $::env(SMU_ECO_LEVEL)] && [info exists ::eco_report]} {
+    land_drop_stubs
+  }
+  return
+}
 switch -- $::env(SMU_LAND_STEP) {
   land {
     source $::env(SCRIPTS_DIR)/load.tcl

@@ -349,17 +349,66 @@ with them in the working build.
 The top
 -------
 
+The test top of the previous session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The top was built once, stage by stage, in a clean checkout from an empty
 build folder, on an earlier E15 (before the stubs kept clear of the cells'
 own M2). Its floorplan check passes on its placement, with chains 16 to 18
 of 1,179 flops each ending in the west strip. Its first land stage crashed
-in ``dbWire::destroy`` on a net without a wire (2,317 pins on 816 cells:
-864 inside, 258 on their own M2, 45 spare flop clock pins, 660 open outputs,
-482 pads past the pin, 8 without a via), fixed in ``1312141``. Rerun, the
-make rule ran its fix stage again first, since the fix stage's inputs had
-changed: it started at setup -9.1 ps and hold -22.4 ps with 500 hold
-endpoints and placed 1,158 delay buffers (T14: 46 endpoints), routed 1,671
-nets, and its corner passes, now with the square corner rule, went from 77
-corner spacings to 6 but left 52 router violations after pass 5. It was
-stopped there. The hold and the passes are not traced; the chains that walk
-out and back and the square corner rule are the changes since T14.
+in ``dbWire::destroy`` on a net without a wire, fixed in ``1312141``. Its
+fix stage, run again, started at setup -9.1 ps and hold -22.4 ps, placed
+1,158 delay buffers (T14: 46), and its passes left 52 router violations; it
+was stopped.
+
+That fix stage was traced on the test top's routed database (OpenROAD
+sessions of the fix stage's start with reports between its steps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - worst hold (FF)
+     - endpoints below 10 ps of hold
+   * - routed database, flow's SPEF
+     - -22.4 ps
+     - 360
+   * - after the clock gates are balanced again on that SPEF
+     - -0.8 ps (setup -9.1 ps became +13.0 ps)
+     - 22
+   * - after the slew step
+     - -49.4 ps
+     - 204
+
+On the routed parasitics the writeback gate's 254 registers reached their
+clock at 505.7 ps at SS against 555.5 ps for the top's registers as a whole,
+every other group being within 17 ps of that mean: the gate balance before
+global routing (``balance_route.tcl``) had hoisted the gate on the first
+global route, where it read 107 ps late, and the routed tree came out 50 ps
+early. Merged writeback data then raced the port registers on the east
+spine (``u_wb/merged[77]`` to ``u_wb/wb_data[77]``, -13.0 ps) and the scan
+path ``u_wb/first_data[7]`` to ``u_shared/epsilon_mant[2]`` (-22.4 ps). The
+fix stage now runs the same gate balance on the flow's SPEF first
+(``flow/smu_top/fix.tcl``). The balance leaves the nets it changes without
+routed parasitics until they are routed, and the slew step's report then put
+the root net's two loads (``clkbuf_0_clk/A``, ``clk_gate_pad_0/A``) over the
+limit; buffers there undid the balance (the third row). The slew step now
+leaves clock pins to the tree, and the hold after it stays at -0.8 ps on 22
+endpoints. So the hold was the routed tree's, not the chains' order or the
+corner rule.
+
+T15 in the working build
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+T15 is the top's flow from synthesis on eight threads in the working build,
+laid out against E16's views (the engine's views were written once, from
+E16, when ``make top`` started; E16 and E17 differ only in landings inside
+the engine) and merged with E17's GDS. Its fix stage (last run at
+``2beb908``): start setup +16.0 ps and hold -14.7 ps, after the gate balance
+hold +1.4 ps; 8 load pins over their slew limit buffered, none of them a
+clock pin; 6 hold endpoints below 10 ps, 6 delay buffers; 68 nets routed
+again with no router violation; one corner spacing, which pass 2 did not
+take away (dropped) and a line-end extension did. Its first run, before the
+passes could be dropped and line ends extended, ended after pass 5 with one
+corner spacing left.
+
