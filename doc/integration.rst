@@ -206,12 +206,16 @@ A respin that uses a spare must not add a V1 via, since ``frozen`` counts a
 V1 via at a new place as a change on M1. From release 1.1 the base's last
 flow stage (the land stage) lands every signal pin of the spare cells, the
 revision tie cells and the tie cells that drive a port on one V1 via inside
-the pin, and gives each open spare output a net of its own,
-``land_<cell>_<pin>``, with that via and a 40 nm M2 stub. A respin's ECO
-takes such an output off its landing net and lands on the same via. On the
-engine of this release (E15) 17 spare outputs found no place for a stub and
-stay open; the ECO scripts leave those spares unused. The stubs are one-pin
-nets in the netlist, each driven by its spare and loading nothing.
+the pin, on one of the platform's M2 tracks, and apart from the other such
+landings by the spacings of different nets, since a respin gives pins that
+share a tie net in the base nets of their own. Each open spare output gets a
+net of its own, ``land_<cell>_<pin>``, with that via and a 40 nm M2 stub. A
+respin's ECO takes such an output off its landing net and lands on the same
+via, and every other pin it rewires on its base via alone. On the engine of
+this release (E17) 17 spare outputs found no place for a stub and stay open;
+the ECO scripts leave those spares unused. The stubs are one-pin nets in the
+netlist, each driven by its spare and loading nothing. The B stepping of the
+engine built so (B-E17) passes ``frozen`` on M1.
 
 Hand-off views
 --------------
@@ -259,13 +263,13 @@ Not yet delivered
 -----------------
 
 Release 1.0 (tag ``v1.0``) is the signed-off base of both levels (runs E14
-and T14), and its views are for use. Release 1.1 is not delivered: its
-engine with landings (E15) gives SIGNOFF PASS, but its top has not been
-built and signed off on E15, and its B stepping has not been built on the
-new base, because the ECO's detailed route stops at some spare landings
-(README, ``runs/records/landings.rst``). The B stepping of release 1.0 is not
-signed off (``frozen`` on M1 at both levels), and its views are for checking
-only.
+and T14), and its views are for use; its B stepping is not signed off
+(``frozen`` on M1 at both levels), and its B views are for checking only.
+Release 1.1 is not delivered: its engine with landings (E17) and that
+engine's B stepping (B-E17) give SIGNOFF PASS in the working build,
+INTEGRATION_TOP and ``make signoff`` has not run in one piece on the new
+base, so ``make handoff`` has not written release 1.1's views (README,
+``runs/records/landings.rst``).
 
 The engine's outline is set at RTL freeze (commit ``628cbad``): its routed
 standard cells fill 55.8% of the core less the macros, so it stays at 140.4 by

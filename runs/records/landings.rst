@@ -412,3 +412,44 @@ take away (dropped) and a line-end extension did. Its first run, before the
 passes could be dropped and line ends extended, ended after pass 5 with one
 corner spacing left.
 
+T15's land stage, after four tries in the working build that each left
+router violations (the fixes are in the commits between ``383fdc2`` and
+``e22af99``; the last try at ``e22af99`` ran 00:57 to 01:15 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - survey before
+     - 2,072 signal pins on 731 cells: 802 on one V1 via inside the pin,
+       235 on their own M2, 40 spare flop clock pins, 590 open outputs, 391
+       with a via pad past the pin, 8 unused revision tie outputs on nets of
+       their own without a wire, 6 too close to another landing of their net
+   * - ``land``
+     - 405 pins landed again, each on one point apart from the other
+       landings, on 116 nets routed in 2.6 minutes; 4 router violations
+       (``u_regs/revision[4]`` against ``u_regs/_0355_``)
+   * - ``stubs``
+     - 594 stubs (the 8 revision tie outputs among them, on their own
+       nets); 66 nets in their way routed again in 5.3 minutes; 3 router
+       violations, 36 corner spacings
+   * - passes
+     - pass 2 dropped the stub of ``spare_g36_1_INVx1_2/Y`` (the tie net of
+       its group could leave that cell's A landing only along the track
+       through the stub), extended 35 line ends and routed 8 nets again,
+       both nets of each violation, with no violation left; pass 3 extended
+       the last 7
+   * - check
+     - pass: 2,067 of 2,072 pins landed, 585 stubs on ``land_*`` nets, 5
+       spare outputs open
+   * - final report
+     - no setup or hold violation in the flow's report
+
+The tries before it failed as follows: points clear by the plain spacing
+test alone left a line-end conflict at ``u_regs/revision[4]``; passes that
+routed only the stage's own net of a violation, with a blockage on it, grew
+the violations from 21 to 66 over four passes; the other net of a violation
+was at first the stub itself, which lost its via when routed again; and the
+stub of ``spare_g36_1_INVx1_2/Y`` kept a short with its group's tie net
+through every pass.

@@ -24,42 +24,38 @@ checkout (22:21 on 21 December to 02:23 UTC on 22 December, runs E14 and
 T14). Its B stepping is not signed off: `frozen` fails on M1 at both levels.
 
 Release 1.1 lays the base out for its metal-only change and is **in
-progress, not released**. What stands at this commit:
+progress, not released**. What stands at this commit (runs in the working
+build, stage by stage, not from `make signoff` in one piece):
 
-- The base now ends each level with a land stage
-  (`flow/common/landings.tcl`, `eco/README.rst` section "Landings in the
-  base"): every signal pin of the spare cells, the revision tie cells and
-  the tie cells that drive a port lands on one V1 via inside the pin (or on
-  its own M2 where the pin has an M2 shape), and each open spare output gets
-  a net and a 40 nm M2 stub of its own. The engine built with it, **run E15,
-  gives SIGNOFF PASS** (29 checks passed, 5 not applicable) in a whole
-  sign-off run at commit `6bfa84f` in the working build, stage by stage, not
-  from `make signoff` in one piece. The stage landed 3,094 of 3,111 pins;
-  17 spare outputs found no place for a stub and stay open, and the B
-  stepping leaves those spares unused (`runs/records/landings.rst`).
-- Why release 1.0's B stepping failed `frozen` is sorted in that record
-  from a rebuild of its B engine: of the 155 V1 vias at new places (91
-  nets, the check's count), 64 moved within a pin that had a via, 52 stood
-  on spare outputs that had no net, 39 on pins with an M2 shape of their
-  own that the base reached on M2, and two tie cells lost theirs.
-- The B stepping now lands every pin on its base via alone, in the first
-  route as in the passes, and keeps pins with an M2 shape on M2. On E15 its
-  plan puts no pin on a new point (549 pins: 23 on vias whose pad reaches
-  past the pin, 461 on vias inside it, 65 on their own M2). But the
-  detailed router finds no path out of some spare outputs' landings with
-  every other net held (DRT-0255), most of them in the crowded west edge by
-  the port registers; leaving those spares out and trying again (up to ten
-  tries) had not converged by the end of the session. So **no B database
-  was built on E15, and the B stepping is not signed off** (`frozen` was
-  not run on it).
-- The top (T15) was started once in a clean checkout on an earlier E15 and
-  stopped at its fix stage (see Open). It is not built or signed off on
-  the new base.
-- Release 1.1 is not tagged. `make signoff` has not run in one piece on
-  the new base.
+- The base ends each level with a land stage (`flow/common/landings.tcl`,
+  `eco/README.rst` section "Landings in the base"): every signal pin of the
+  spare cells, the revision tie cells and the tie cells that drive a port
+  lands on one V1 via inside the pin, on an M2 track, apart from the other
+  such landings by the spacings of different nets (or on its own M2 where
+  the pin has an M2 shape), and each open spare output gets a net and a
+  40 nm M2 stub. The engine built with it, **run E17, gives SIGNOFF PASS**
+  (29 checks passed, 5 not applicable; land stage of `383fdc2`): 3,094 of
+  3,111 pins landed, 17 spare outputs open (no place for a stub; the B
+  stepping leaves those spares unused).
+- **The B engine on E17 (B-E17) gives SIGNOFF PASS** (30 checks passed):
+  `frozen` passes on M1 with no `except` and no pending row, no cell added,
+  removed, resized or moved; its first route went through at the first try
+  with every pin on its base via. Why E15's B stepping could not route is in
+  `runs/records/landings.rst`: half of E15's stubs stood between the
+  platform's M2 tracks (they repeat with the row, seven a row), where the
+  router has no M2 edge; then landings of one tie net's pins too close for
+  different nets, and a tie net's kept M2 segment over a moved landing.
+- The top: its fix stage balances the clock gates again on the routed
+  parasitics before its hold repair (the test top's hold of -22.4 ps on 360
+  endpoints came from the writeback gate's branch, 50 ps early on the
+  routed tree; `runs/records/landings.rst`), and T15 was built with it:
+  TOP_STATUS
+- Release 1.1 is not tagged, and `make signoff` has not run in one piece on
+  the new base; the figures above come from the working build.
 
-The table gives the release 1.0 figures and, where E15 has them, the
-engine's at this commit.
+The table gives the release 1.0 figures (runs E14 and T14, the release run)
+and the release 1.1 runs of the working build (E17, B-E17, T15, B-T15),
+each row naming its run and commit.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -88,14 +84,14 @@ engine's at this commit.
 | row period, 32- and 256-element rows | stated in the specification | 59 and 129 cycles | testbench `short` |
 | SLVT share | at most 35% of cells | engine 15.2%, top 16.8% | E14, T14, `make check-layout` |
 | spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um; top 1.89%, 23.2 um | E14, T14, `make check-layout` |
-| engine with landings, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable; the die-area goal of 13,078.3 um2 passes at 13,078.26): setup +27.1 ps at SS (TT +234.8 ps, FF +286.8 ps), hold +8.0 ps (FF), clock slew 45.6 ps, port-register skew 17.6 ps, worst slew 286 ps, IR 0.76% (VDD) and 0.75% (VSS), DRC (258 rules), LVS and routing clean, 64.9 mW; routed wire 162,060 um (E14 161,998 um: the stubs and the nets routed again) | E15, `6bfa84f`, working build (`runs/smu_engine_e15_signoff.txt`) |
-| engine landings | every pin of the respin's cells on one V1 via inside it | 3,094 of 3,111 pins landed (937 stubs); 17 spare outputs open, no place for a stub | E15, `make check-landings` step of the land stage |
+| engine with landings, sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable; the die-area goal of 13,078.3 um2 passes at 13,078.26): setup +27.0 ps at SS (TT +236.2 ps, FF +287.3 ps), hold +8.0 ps (FF), clock slew 45.6 ps, port-register skew 17.8 ps, IR 0.76%, DRC, LVS and routing clean, 64.9 mW; routed wire 162,084 um (E14 161,998 um: the stubs and the nets routed again) | E17, land stage of `383fdc2`, signed off at `15c17f8`, working build (`runs/smu_engine_e17_signoff.txt`) |
+| engine landings | every pin of the respin's cells on one V1 via inside it | 3,094 of 3,111 pins landed (937 stubs), every landing on an M2 track and apart from the others; 17 spare outputs open, no place for a stub | E17, the land stage's check |
 | engine cells | planned at the first two-lane synthesis | 33,252 synthesized (34,264 at the first two-lane synthesis) | E14, release |
 | channels between engines | at most 10 um | 4.32 um | floorplan |
 | coverage | 90% of lines and branches | engine 99.8% and 99.6%; top 99.8% and 99.7% | E14, T14, release |
 | mutants caught | 85%, and 70% in control logic | engine 29 of 30 and 20 of 20; top 27 of 30 (2 more proved equivalent) and 19 of 20 | E14, T14, release |
 | testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | E14, T14, release |
-| B engine sign-off | SIGNOFF PASS | SIGNOFF OPEN (27 checks passed): `frozen` alone (91 nets with V1 vias at new places; release 1.0 listed this as a `tool:` row, which `runs/records/landings.rst` shows was the design's doing); equiv and rtl against the patched RTL, slack at every corner (setup +27.1 ps, hold +8.0 ps), clocks, electrical, IR, routing, DRC, LVS, B testbench runs, gate-level simulation and mutants pass | B-E14.2, `896e434` |
+| B engine sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed): `frozen` passes on M1 (0 changes, no cell added, removed, resized or moved, 153 nets routed again); equiv and rtl against the patched RTL, setup +27.0 ps (SS), hold +7.0 ps (FF), clocks, electrical, IR 0.76%, routing, DRC, LVS, B testbench runs, gate-level simulation and mutants pass. Release 1.0's B engine (B-E14.2) was SIGNOFF OPEN on `frozen` alone | B-E17, scripts of `383fdc2`, signed off at `15c17f8` (`runs/smu_engine_b_e17_signoff.txt`) |
 | B top sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 checks passed): `frozen` (55 nets with V1 vias at new places, listed then as a `tool:` row) and `levels` on the B engine's verdict; slack at every corner (setup +11.2 ps on the NaN flag's read path `u_engine3/spare_out` to `u_regs/read_data[1]`, hold +6.1 ps), clocks, electrical, IR, routing, DRC, LVS, equiv and rtl against the patched RTL, B testbench runs, gate-level simulation and mutants (27 of 30) pass | B-T14.2, `896e434` |
 | B stepping, XOR on M1 and below | empty | empty at both levels | `make eco-xor`, release and `896e434` |
 | B stepping, untouched nets | routed as in the base | equal to the base DEF's routing at both levels (38,445 and 30,779 nets) | `make eco-untouched`, release and `896e434` |
@@ -170,33 +166,20 @@ test.
 
 ### Open
 
-- Release 1.1 (see Status): the B stepping on the landed base. On E15 the
-  B engine's first route stops in the detailed router (DRT-0255, no path)
-  at spare outputs whose landing the router cannot leave with every other
-  net held and every pin on its base via alone. The retry that leaves such
-  spares out ran ten tries and did not converge (about 150 spares left out,
-  most near the west edge). The land stage prefers stubs under a free M3
-  track but does not require it, since requiring it left 534 of 954 outputs
-  without a stub. What is next: a stub that reaches the nearest free M3
-  track (longer than 40 nm where needed), so that every landing can be
-  left upwards, then the B engine, its `frozen` check, the top on E15 and
-  `make signoff` in one piece. The pending rows for `frozen` at both B
-  levels and the B top's `levels` stay (`signoff/pending`).
-- The top on the new base: a test build in a clean checkout (stage by
-  stage from an empty build folder) on an earlier E15 (before the stubs
-  kept clear of the scan flops' M2) reached its land stage, which crashed
-  in `dbWire::destroy` on a net without a wire (fixed in `1312141`). Its
-  fix stage, run again with this session's corner rule, started at setup
-  -9.1 ps and hold -22.4 ps (500 hold endpoints, 1,158 delay buffers, where
-  T14 had 46 endpoints) and its corner passes left router violations (52
-  after pass 5); it was stopped. The two changes in its way since T14 are
-  the chains that walk out and back and the corner rule taken as a square;
-  which of them costs the hold was not traced. The floorplan check passes
-  on its placement. T15 is not built or signed off.
-- 17 spare outputs of E15 have no stub (no place within the spacing rules);
+- Release 1.1 (see Status): `make signoff` in one piece from a clean
+  checkout on the new base, `make handoff` from it, the README's table from
+  that run, and the tag v1.1. The runs of this release so far are stage by
+  stage in the working build, and E17 was built by the land stage of
+  `383fdc2`; the later commits changed how the land step picks points and
+  how its passes route (for the top). The same stage at `068c5ed` on a copy
+  of E14's routed engine (six threads) passed its check with the same
+  counts, and its V1 vias differ from E17's at 56 places, so E17 is not the
+  engine that the current scripts build.
+TOP_OPEN
+- 17 spare outputs of E17 have no stub (no place within the spacing rules);
   those spares are left out of the pool.
 - The spare flops' clock pins stay on their via as routed, whose pad may
-  reach past the pin (22 in E15): routing a clock leaf again among the held
+  reach past the pin (22 in E17): routing a clock leaf again among the held
   nets stopped the router (DRT-0255). A respin never moves a spare flop off
   its clock, so these vias stay.
 - Functional pins that a respin rewires (D pins, QN outputs feeding new
