@@ -266,9 +266,11 @@ Release 1.0 (tag ``v1.0``) is the signed-off base of both levels (runs E14
 and T14), and its views are for use; its B stepping is not signed off
 (``frozen`` on M1 at both levels), and its B views are for checking only.
 Release 1.1 is not delivered: its engine with landings (E17) and that
-engine's B stepping (B-E17) give SIGNOFF PASS in the working build,
-INTEGRATION_TOP and ``make signoff`` has not run in one piece on the new
-base, so ``make handoff`` has not written release 1.1's views (README,
+engine's B stepping (B-E17) give SIGNOFF PASS in the working build, but
+its top (T15) misses hold in the gamma/beta store at sign-off and is not
+signed off, nor is its B stepping (B-T15, whose ``frozen`` passes on M1),
+and ``make signoff`` has not run in one piece on the new base, so ``make
+handoff`` has not written release 1.1's views (README,
 ``runs/records/landings.rst``).
 
 The engine's outline is set at RTL freeze (commit ``628cbad``): its routed

@@ -49,7 +49,18 @@ build, stage by stage, not from `make signoff` in one piece):
   parasitics before its hold repair (the test top's hold of -22.4 ps on 360
   endpoints came from the writeback gate's branch, 50 ps early on the
   routed tree; `runs/records/landings.rst`), and T15 was built with it:
-  TOP_STATUS
+  T15's fix stage started at hold -14.7 ps and, after the balance,
+  placed 6 delay buffers; its land stage landed 2,067 of 2,072 pins (585
+  stubs, 5 outputs open). **T15 is not signed off**: its whole sign-off run
+  (`runs/smu_top_t15_signoff.txt`) fails `slack` on hold at every corner,
+  -41.7 ps at FF on 126 endpoints, all in the gamma/beta store: the fix
+  stage's balance padded that store's gate while the nets it changed had
+  pin loads only, and the first pad stands a long wire from its driver
+  (90.6 ps at FF in sign-off), so its branch came out late (listed in
+  `signoff/pending`; T15_REST). The B top on T15 (B-T15) passes `frozen` on
+  M1 (the check reported nothing under the pending row, and no V1 via
+  differs from T15's), `make eco-xor` and `make eco-untouched` pass at both
+  levels; B_T15_VERDICT
 - Release 1.1 is not tagged, and `make signoff` has not run in one piece on
   the new base; the figures above come from the working build.
 
@@ -145,6 +156,18 @@ test.
   spacing). Routing, DRC and LVS are clean at both B levels (B-E14.2,
   B-T14.2); the release run's one corner spacing at the engine and the top's
   corner spacing, three end-of-line spacings and deck marker are gone.
+- The B engine on the landed base (B-E17): SIGNOFF PASS, with `frozen`
+  passing on M1 and no pending row; no V1 via differs from the base
+  (`scripts/frozen_vias.tcl`). The landings stand on the platform's M2
+  tracks and apart from each other as landings of different nets, and each
+  pin landed again gets one point (`eco/README.rst`, Landings in the base).
+- The B top's M1 (B-T15): `frozen` passes on M1 and no V1 via differs from
+  T15's; its pending row is gone. B-T15 itself is not signed off (Open).
+- The test top's hold (-22.4 ps on 360 endpoints) traced to the routed
+  tree's writeback gate, 50 ps early; the fix stage now balances the gates
+  again on the routed parasitics and leaves clock pins out of its slew step
+  (`runs/records/landings.rst`). T15 started its fix stage at -14.7 ps and
+  needed 6 delay buffers (the balance's own fault on T15 is Open).
 - Mutants: the survivors are listed with their reasons in `tb/README.rst`.
 - The top's scan chains 16 to 18 now walk out and back and end in the
   west strip by their `scan_out` pins (`SMU_SCAN_RETURN`); the floorplan
@@ -175,7 +198,20 @@ test.
   of E14's routed engine (six threads) passed its check with the same
   counts, and its V1 vias differ from E17's at 56 places, so E17 is not the
   engine that the current scripts build.
-TOP_OPEN
+- T15's hold in the gamma/beta store (above and `signoff/pending`): the
+  fix stage's gate balance on the routed SPEF gives the nets it changes no
+  wire, so a pad far from its driver reads about 70 ps too fast. Not tried
+  yet: pads placed by the driver, or parasitics estimated for the changed
+  nets before the balance judges them. The same cause likely gives `make
+  flat-timing`'s misses on T15: hold -27.8 ps (SS) and -41.7 ps (FF) in the
+  store, and setup -14.9 ps at SS on 45 endpoints from the port `wb_ready`
+  into the writeback registers (`u_wb/wb_data[151]`), which sign-off's
+  `slack` passes with the port's own budget; the setup miss was not traced.
+- `make check-layout` fails on T15: the west strip's cell furthest from a
+  spare group is the port-side buffer `wire6509` at (3.8, 306.2) um,
+  33.8 um from one, against 25 um (T14 passed). Not traced further.
+- The B top (B-T15) is built on T15 and carries its hold misses; it is not
+  signed off either.
 - 17 spare outputs of E17 have no stub (no place within the spacing rules);
   those spares are left out of the pool.
 - The spare flops' clock pins stay on their via as routed, whose pad may
@@ -186,14 +222,13 @@ TOP_OPEN
   logic) keep the base router's via wherever its pad lies; the land stage
   cannot know them in general, and the B stepping lands them on that via
   alone, so M1 and V1 stay.
-- `cells_removed = 1` in the B engine's `frozen` figures (release 1.0's B
-  engine, rebuilt this session): the check does not name the cell. Its own
-  start and final instance lists, the DEF component lists and the Verilog
-  instance lists of both databases hold the same 80,010 cells with the same
-  masters once the escaped separator of 373 clock-tree cell names (`\/` in
-  the base DEF, `/` in the B DEF) is read alike, and no instance of one is
-  missing from the other. The figure is therefore not a removed cell; that
-  it comes from those 373 names is likely but not shown.
+- `cells_removed = 1` in release 1.0's B engine (rebuilt last session): the
+  check does not name the cell, and both databases' instance, DEF and
+  Verilog lists hold the same 80,010 cells once the escaped separator of 373
+  clock-tree names is read alike. On B-E17 the figure is 0. One change
+  between the two bears on a cell's connections: the tie cell of
+  `spare_out` now keeps its net (`spare_out_tie`), where release 1.0 left it
+  without one. That this was the cell counted is likely but not shown.
 - Weaknesses: the release 1.0 run's checkout took four B-stepping commits
   while it ran. `make flat-timing` exited 1 on every pass until `650db67`.
   The fix stage swaps threshold flavors, which rewrites the cells' wires in
@@ -207,10 +242,16 @@ TOP_OPEN
   double-spacing rule (GRT-0228 with it). The access-point scheme gives
   `dbAccessPoint_create` its index through a Tcl command named after the
   number. The line-end step does not look at obstructions inside cells or
-  macros. This session's clean checkouts of `make signoff` were stopped
-  twice: once by a process kill of this session's own that hit the run's
-  land stage, and once on a land-stage fault; the base was then built stage
-  by stage. Scripts were pulled into running checkouts between their steps.
+  macros. The eighth session's clean checkouts of `make signoff` were
+  stopped twice: once by a process kill of its own that hit the run's land
+  stage, and once on a land-stage fault. In the ninth session a process kill
+  meant for the engine's land stage hit T15's first land stage (it was run
+  again), T15 was laid out against E16's views and merged with E17's GDS,
+  and the top's fix stage ran again whenever `eco/spare_eco.tcl` changed.
+  The land stage now overrides `eco_violation_list` inside
+  `flow/common/landings.tcl` to list stubs in a violation's way, and its
+  passes route nets the stage had not routed, so a land stage can move
+  functional nets beside the respin's cells.
   `duplicates` lists repeated lines between `flow/smu_top/cts/east_spine.tcl`
   and `flow/common/early_branch.tcl` and `gate_balance.tcl`, one repeat
   inside `east_spine.tcl` and one inside `eco/spare_eco.tcl`, and the first
