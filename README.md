@@ -251,7 +251,11 @@ test.
   The land stage now overrides `eco_violation_list` inside
   `flow/common/landings.tcl` to list stubs in a violation's way, and its
   passes route nets the stage had not routed, so a land stage can move
-  functional nets beside the respin's cells.
+  functional nets beside the respin's cells. `duplicates --change --base
+  376bada` on the ninth session's change lists one pair: the loop that drops
+  a corner pass which does not improve, in the land stage's make rule and in
+  the B stepping's (`Makefile`); the top's fix rule has a third copy. They
+  were left as they are.
   `duplicates` lists repeated lines between `flow/smu_top/cts/east_spine.tcl`
   and `flow/common/early_branch.tcl` and `gate_balance.tcl`, one repeat
   inside `east_spine.tcl` and one inside `eco/spare_eco.tcl`, and the first
