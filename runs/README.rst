@@ -715,6 +715,30 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - T15
+     - top
+     - land
+     - T14's flow with the scan chains' return walk on E16's views; fix stage with the gate balance on the routed parasitics (6 hold buffers); land stage: 2,067 of 2,072 pins landed, 585 stubs; SIGNOFF FAIL on hold in the gamma/beta store (``records/landings.rst``)
+     - +4.1
+     - 0.000
+     - -41.7
+     - 0
+     - 0
+     - -
+     - -
+     - -
+   * - B-T15
+     - top
+     - ECO
+     - B stepping on T15 with B-E17's views: first route at the first try, ``frozen`` passes on M1; misses T15's hold and setup by 15.8 ps on the NaN flag's read path
+     - -15.8
+     - -0.016
+     - -41.7
+     - 0
+     - 0
+     - -
+     - -
+     - -
 
 E14 and T14 are the runs of the README's table. The release run (``make
 signoff`` in a clean checkout at ``fabbc29``) rebuilt both, with DEFs equal

@@ -453,3 +453,41 @@ the violations from 21 to 66 over four passes; the other net of a violation
 was at first the stub itself, which lost its via when routed again; and the
 stub of ``spare_g36_1_INVx1_2/Y`` kept a short with its group's tie net
 through every pass.
+
+Sign-off of T15 and its B stepping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-run LEVEL_CONFIG=smu_top SIGNOFF_JOBS=4`` on T15 (started at
+``e22af99``, 01:15 UTC): SIGNOFF FAIL, 28 checks passed; ``slack`` fails on
+hold at every corner and ``record`` on the hold figure that follows it
+(``runs/smu_top_t15_signoff.txt``). Routing, DRC and LVS are clean, setup is
++4.1 ps at SS (T14 +14.1 ps), clock slew 47.0 ps, port-register skew
+21.8 ps, IR 1.44% at the top, 314.6 mW, routed wire 321,228 um.
+
+The hold misses, -41.7 ps at FF on 126 endpoints, all lie in the gamma/beta
+store (``gb_data`` 116, ``read_beat`` 9, ``read_pending`` 1). In the worst
+path the capture clock of ``u_gb_store/gb_data[19]`` comes through five
+delay buffers ahead of the store's gate (``clk_gate_pad_3`` to ``_9``) that
+the fix stage's gate balance added, and the first of them takes 90.6 ps at
+FF, most of it the wire from its driver ``wire6572``: the pads stand at the
+gate, and the balance judged them with pin loads only on the nets it had
+changed, since the flow's SPEF no longer held them. ``make flat-timing``
+gives the same hold misses, and a setup miss of -14.9 ps at SS on 45
+endpoints from the port ``wb_ready`` into the writeback registers, which
+sign-off's ``slack`` passes with the port's budget; that one was not traced.
+``make check-layout`` fails the west strip's spare reach on T15 (the
+port-side buffer ``wire6509``, 33.8 um from a group, against 25 um). The
+floorplan, landings, scan-shift and reset checks pass
+(``runs/project_checks_t15.txt``).
+
+``make eco-top`` on T15 (the B top, 28 spares, 01:15 to 01:26 UTC): the
+first route went through at the first try (64 nets, no router violation, all
+21 old landings back, no M1 change); pass 3 was dropped as no better and one
+line end was extended. ``signoff run signoff/smu_top_b.toml --only frozen``
+passes on M1 (the check reported nothing under the pending row, which was
+then removed), and ``scripts/frozen_vias.tcl`` finds no V1 via that differs
+from T15's. ``make eco-xor`` and ``make eco-untouched`` pass at both levels
+(39,329 and 31,588 nets compared). The whole B top run is in
+``runs/smu_top_b_t15_signoff.txt``: besides T15's hold misses it misses setup
+by 15.8 ps at SS on the NaN flag's read path, ``u_engine3/spare_out`` to
+``u_regs/read_data[1]`` (B-T14.2 met it by 11.2 ps), which was not traced.

@@ -57,10 +57,15 @@ build, stage by stage, not from `make signoff` in one piece):
   stage's balance padded that store's gate while the nets it changed had
   pin loads only, and the first pad stands a long wire from its driver
   (90.6 ps at FF in sign-off), so its branch came out late (listed in
-  `signoff/pending`; T15_REST). The B top on T15 (B-T15) passes `frozen` on
+  `signoff/pending`; `make flat-timing` and `make check-layout` also miss
+  on T15, see Open, while the floorplan, landings, scan-shift and reset
+  checks pass, `runs/project_checks_t15.txt`). The B top on T15 (B-T15) passes `frozen` on
   M1 (the check reported nothing under the pending row, and no V1 via
   differs from T15's), `make eco-xor` and `make eco-untouched` pass at both
-  levels; B_T15_VERDICT
+  levels; its whole sign-off run fails `slack` and `record` on T15's hold
+  misses and on a setup miss of 15.8 ps at SS on the NaN flag's read path
+  (29 checks passed, `levels` among them on B-E17's verdict;
+  `runs/smu_top_b_t15_signoff.txt`), so **B-T15 is not signed off**.
 - Release 1.1 is not tagged, and `make signoff` has not run in one piece on
   the new base; the figures above come from the working build.
 
@@ -103,7 +108,9 @@ each row naming its run and commit.
 | mutants caught | 85%, and 70% in control logic | engine 29 of 30 and 20 of 20; top 27 of 30 (2 more proved equivalent) and 19 of 20 | E14, T14, release |
 | testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | E14, T14, release |
 | B engine sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed): `frozen` passes on M1 (0 changes, no cell added, removed, resized or moved, 153 nets routed again); equiv and rtl against the patched RTL, setup +27.0 ps (SS), hold +7.0 ps (FF), clocks, electrical, IR 0.76%, routing, DRC, LVS, B testbench runs, gate-level simulation and mutants pass. Release 1.0's B engine (B-E14.2) was SIGNOFF OPEN on `frozen` alone | B-E17, scripts of `383fdc2`, signed off at `15c17f8` (`runs/smu_engine_b_e17_signoff.txt`) |
-| B top sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 checks passed): `frozen` (55 nets with V1 vias at new places, listed then as a `tool:` row) and `levels` on the B engine's verdict; slack at every corner (setup +11.2 ps on the NaN flag's read path `u_engine3/spare_out` to `u_regs/read_data[1]`, hold +6.1 ps), clocks, electrical, IR, routing, DRC, LVS, equiv and rtl against the patched RTL, B testbench runs, gate-level simulation and mutants (27 of 30) pass | B-T14.2, `896e434` |
+| B top sign-off | SIGNOFF PASS | SIGNOFF FAIL (29 checks passed): `frozen` passes on M1 and `levels` on B-E17's verdict; `slack` fails on T15's hold misses and on setup -15.8 ps at SS (`u_engine3/spare_out` to `u_regs/read_data[1]`), and `record` on both figures; routing, DRC, LVS, equiv and rtl against the patched RTL pass. Release 1.0's B top (B-T14.2) was SIGNOFF OPEN on `frozen` and `levels` | B-T15, scripts of `e22af99`, signed off at `19596f0` (`runs/smu_top_b_t15_signoff.txt`) |
+| top with landings, sign-off | SIGNOFF PASS | SIGNOFF FAIL (28 checks passed): hold -41.7 ps at FF on 126 endpoints in the gamma/beta store, and `record` on that figure; setup +4.1 ps at SS (TT +121.6 ps, FF +184.0 ps), clock slew 47.0 ps, port-register skew 21.8 ps, IR 1.44% at the top, DRC, LVS and routing clean, 314.6 mW | T15, fix and land stages of `e22af99` (`runs/smu_top_t15_signoff.txt`) |
+| top landings | every pin of the respin's cells on one V1 via inside it | 2,067 of 2,072 pins landed (585 stubs); 5 spare outputs open | T15, the land stage's check |
 | B stepping, XOR on M1 and below | empty | empty at both levels | `make eco-xor`, release and `896e434` |
 | B stepping, untouched nets | routed as in the base | equal to the base DEF's routing at both levels (38,445 and 30,779 nets) | `make eco-untouched`, release and `896e434` |
 | B stepping, cells and nets | spare cells only | engine 52 spares, 98 nets (52 new); top 28 spares, 65 nets (28 new); two line ends extended at each level | B ECOs, release and `896e434` |
