@@ -204,7 +204,9 @@ test.
   how its passes route (for the top). The same stage at `068c5ed` on a copy
   of E14's routed engine (six threads) passed its check with the same
   counts, and its V1 vias differ from E17's at 56 places, so E17 is not the
-  engine that the current scripts build.
+  engine that the current scripts build. The release 1.0 top's B vias are
+  not sorted by pin (its release B database was not rebuilt); the top's
+  new ones, B-T15, has none that differs.
 - T15's hold in the gamma/beta store (above and `signoff/pending`): the
   fix stage's gate balance on the routed SPEF gives the nets it changes no
   wire, so a pad far from its driver reads about 70 ps too fast. Not tried
@@ -285,9 +287,9 @@ function checks of sign-off (lock, design description, testbench, mutants and
 coverage), the engine through placement with its constraint checks, the
 floorplan check and its self-test on a damaged copy, and early sign-off of
 both levels. It prints a closing line `N passed, N failed`. It passed in a
-fresh clone with an empty HOME at commit `52bf8d7` (12 passed, 0 failed,
-about 15 minutes, beside other runs); only documents and a run excerpt
-changed after it.
+fresh clone with an empty HOME at commit `19596f0` (12 passed, 0 failed,
+about 25 minutes, beside other runs); after it only documents, run
+excerpts and `signoff/pending` changed.
 
 Other targets: `make engine-place`, `make engine-cts`, `make engine-route`,
 `make engine`, `make top-place` and `make top` run the flow stage by stage with
