@@ -205,8 +205,8 @@ test.
   of E14's routed engine (six threads) passed its check with the same
   counts, and its V1 vias differ from E17's at 56 places, so E17 is not the
   engine that the current scripts build. The release 1.0 top's B vias are
-  not sorted by pin (its release B database was not rebuilt); the top's
-  new ones, B-T15, has none that differs.
+  not sorted by pin (its release B database was not rebuilt); B-T15 has
+  no V1 via that differs from T15's.
 - T15's hold in the gamma/beta store (above and `signoff/pending`): the
   fix stage's gate balance on the routed SPEF gives the nets it changes no
   wire, so a pad far from its driver reads about 70 ps too fast. Not tried
