@@ -54,9 +54,10 @@ build, stage by stage, not from `make signoff` in one piece):
   stubs, 5 outputs open). **T15 is not signed off**: its whole sign-off run
   (`runs/smu_top_t15_signoff.txt`) fails `slack` on hold at every corner,
   -41.7 ps at FF on 126 endpoints, all in the gamma/beta store: the fix
-  stage's balance padded that store's gate while the nets it changed had
-  pin loads only, and the first pad stands a long wire from its driver
-  (90.6 ps at FF in sign-off), so its branch came out late (listed in
+  stage's balance padded that store's gate, and at sign-off the first pad
+  takes 90.6 ps at FF, most of it the wire from its driver, a net the fix
+  stage routed again, where the fix stage's own timing read hold +1.4 ps;
+  why is not traced (listed in
   `signoff/pending`; `make flat-timing` and `make check-layout` also miss
   on T15, see Open, while the floorplan, landings, scan-shift and reset
   checks pass, `runs/project_checks_t15.txt`). The B top on T15 (B-T15) passes `frozen` on
@@ -208,14 +209,17 @@ test.
   not sorted by pin (its release B database was not rebuilt); B-T15 has
   no V1 via that differs from T15's.
 - T15's hold in the gamma/beta store (above and `signoff/pending`): the
-  fix stage's gate balance on the routed SPEF gives the nets it changes no
-  wire, so a pad far from its driver reads about 70 ps too fast. Not tried
-  yet: pads placed by the driver, or parasitics estimated for the changed
-  nets before the balance judges them. The same cause likely gives `make
-  flat-timing`'s misses on T15: hold -27.8 ps (SS) and -41.7 ps (FF) in the
-  store, and setup -14.9 ps at SS on 45 endpoints from the port `wb_ready`
-  into the writeback registers (`u_wb/wb_data[151]`), which sign-off's
-  `slack` passes with the port's own budget; the setup miss was not traced.
+  fix stage balanced the gates on the flow's SPEF, with the nets it changed
+  read from pin loads alone; a probe of the same balance on T15's routed
+  database with those nets estimated from placement (and the SPEF read
+  again for the rest) made the same choices and also read hold +1.4 ps. At
+  sign-off the first pad's input net, which the fix stage routed again with
+  every other net held, takes 90.6 ps at FF. So the gap lies in that
+  reroute or its extraction; not traced. `make flat-timing` gives the same
+  hold misses (-27.8 ps at SS, -41.7 ps at FF), and a setup miss of
+  -14.9 ps at SS on 45 endpoints from the port `wb_ready` into the
+  writeback registers (`u_wb/wb_data[151]`), which sign-off's `slack`
+  passes with the port's own budget; the setup miss was not traced.
 - `make check-layout` fails on T15: the west strip's cell furthest from a
   spare group is the port-side buffer `wire6509` at (3.8, 306.2) um,
   33.8 um from one, against 25 um (T14 passed). Not traced further.
