@@ -469,14 +469,17 @@ store (``gb_data`` 116, ``read_beat`` 9, ``read_pending`` 1). In the worst
 path the capture clock of ``u_gb_store/gb_data[19]`` comes through five
 delay buffers ahead of the store's gate (``clk_gate_pad_3`` to ``_9``) that
 the fix stage's gate balance added, and the first of them takes 90.6 ps at
-FF, most of it the wire from its driver ``wire6572``, a net that the fix
-stage routed again with every other net held. The fix stage had judged the
-balance on the flow's SPEF, the nets it changed having pin loads only, and
-read hold +1.4 ps after it. A probe of the same balance on T15's routed
-database, with those nets estimated from placement and the SPEF read again
-for the rest, made the same choices (two gates padded, one shortened, 10.9
-ps off at the end) and read the same +1.4 ps, so the gap lies in the
-reroute of that net or its extraction; it was not traced further. ``make flat-timing``
+FF, most of it the wire of its input net ``net6571``, which runs from
+``wire6572`` at (95.6, 198.5) um to ``clkbuf_0_clk`` and to the pads of the
+two gates hoisted onto it, at (182.6, 190.9) and (27.5, 151.7) um. The
+balance replaced the gates' clock pins on that net by its pads, after which
+the flow's SPEF no longer matched the net's pins, and the fix stage read
+hold +1.4 ps after the balance. A probe of the same balance on T15's routed
+database, which estimated every net from placement and then read the SPEF
+again, made the same choices (two gates padded, one shortened, 10.9 ps off
+at the end) and read the same +1.4 ps, so it took that net from the stale
+SPEF too. A probe with only the changed nets estimated was not run; that
+the stale net is the whole 40 ps is likely, not shown. ``make flat-timing``
 gives the same hold misses, and a setup miss of -14.9 ps at SS on 45
 endpoints from the port ``wb_ready`` into the writeback registers, which
 sign-off's ``slack`` passes with the port's budget; that one was not traced.

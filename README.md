@@ -55,9 +55,9 @@ build, stage by stage, not from `make signoff` in one piece):
   (`runs/smu_top_t15_signoff.txt`) fails `slack` on hold at every corner,
   -41.7 ps at FF on 126 endpoints, all in the gamma/beta store: the fix
   stage's balance padded that store's gate, and at sign-off the first pad
-  takes 90.6 ps at FF, most of it the wire from its driver, a net the fix
-  stage routed again, where the fix stage's own timing read hold +1.4 ps;
-  why is not traced (listed in
+  takes 90.6 ps at FF, most of it the wire of its input net, which the
+  balance had given new loads so that the flow's SPEF no longer matched it;
+  the fix stage read hold +1.4 ps (listed in
   `signoff/pending`; `make flat-timing` and `make check-layout` also miss
   on T15, see Open, while the floorplan, landings, scan-shift and reset
   checks pass, `runs/project_checks_t15.txt`). The B top on T15 (B-T15) passes `frozen` on
@@ -209,13 +209,16 @@ test.
   not sorted by pin (its release B database was not rebuilt); B-T15 has
   no V1 via that differs from T15's.
 - T15's hold in the gamma/beta store (above and `signoff/pending`): the
-  fix stage balanced the gates on the flow's SPEF, with the nets it changed
-  read from pin loads alone; a probe of the same balance on T15's routed
-  database with those nets estimated from placement (and the SPEF read
-  again for the rest) made the same choices and also read hold +1.4 ps. At
-  sign-off the first pad's input net, which the fix stage routed again with
-  every other net held, takes 90.6 ps at FF. So the gap lies in that
-  reroute or its extraction; not traced. `make flat-timing` gives the same
+  first pad's input net (`net6571`, from `wire6572` at (95.6, 198.5) um to
+  `clkbuf_0_clk` and the hoisted gates' pads 155 um apart) got new loads
+  from the fix stage's gate balance, after which its SPEF annotation no
+  longer matched its pins, and the balance timed it from that. A probe that
+  estimated every net from placement and then read the SPEF again made the
+  same choices and read +1.4 ps, so it too took that net from the stale
+  SPEF; a probe with only the changed nets estimated was not run, so that
+  this is the whole 40 ps is likely, not shown. Not tried yet: pads placed
+  by the driver, or the changed nets estimated before the balance judges
+  them. `make flat-timing` gives the same
   hold misses (-27.8 ps at SS, -41.7 ps at FF), and a setup miss of
   -14.9 ps at SS on 45 endpoints from the port `wb_ready` into the
   writeback registers (`u_wb/wb_data[151]`), which sign-off's `slack`
