@@ -121,14 +121,46 @@ top-route: top-cts smu_top-route
 top: top-route smu_top-land
 
 # Last fixes on the routed top
-# flow/smu_top/fix.tcl mends the few misses left on the routed parasitics
-# and routes only the nets it changed, then the final report and GDS are
-# written again. The final stage's own database is kept as routed.odb, so
-# that the fixes always start from it.
-smu_top_fix_in := flow/smu_top/fix.tcl flow/common/gate_balance.tcl eco/spare_eco.tcl eco/corner_route.tcl eco/b_pass.tcl eco/b_route.tcl
-smu_top_hash_fix = $(call hash,$(smu_top_fix_in),fix $(smu_top_hash_final) $(smu_top_fix_in))
+# flow/smu_top/fix_balance.tcl balances the clock gates again on the routed
+# parasitics, one round a session, each round routed and extracted
+# (flow/smu_top/fix_extract.tcl) before the next; then flow/smu_top/fix.tcl
+# mends the few misses left and routes only the nets it changed, and the
+# final report and GDS are written again. The final stage's own database is
+# kept as routed.odb, so that the fixes always start from it.
+smu_top_fix_in := flow/smu_top/fix.tcl flow/smu_top/fix_common.tcl flow/smu_top/fix_balance.tcl \
+                  flow/smu_top/fix_extract.tcl flow/common/gate_balance.tcl \
+                  eco/spare_eco.tcl eco/corner_route.tcl eco/b_pass.tcl eco/b_route.tcl
+FIX_BALANCE_ROUNDS := 2
+smu_top_hash_fix = $(call hash,$(smu_top_fix_in),fix $(FIX_BALANCE_ROUNDS) $(smu_top_hash_final) $(smu_top_fix_in))
 FIX_RESULTS = $(call ORFS_RESULTS,smu_top)
 FIX_REPORTS = $(FLOW_smu_top)/orfs/reports/asap7/smu_top/base
+# Corner passes after a session of the fix stage: a pass that leaves no
+# fewer corner spacings and router violations than the one before is
+# dropped, and line ends are extended at the corners left. $(1) is the
+# session's report stem (eco_<name>).
+define fix_passes
+stem=$(FIX_REPORTS)/eco_$(1); \
+for pass in 2 3 4 5; do \
+  before=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
+  test $$before -gt 0 || break; \
+  cp $(FIX_RESULTS)/6_1_fill.odb $(FIX_RESULTS)/6_1_fill_before.odb; \
+  for list in corners violations; do cp $${stem}_$$list.txt $${stem}_$${list}_before.txt; done; \
+  $(call orfs,smu_top) SMU_ECO_LEVEL=$(1) SMU_ECO_PASS=$$pass \
+    run RUN_SCRIPT=$(ROOT)/eco/corner_route.tcl RUN_LOG_NAME_STEM=$(1)_pass$$pass || exit 1; \
+  after=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
+  if [ $$after -ge $$before ]; then \
+    mv $(FIX_RESULTS)/6_1_fill_before.odb $(FIX_RESULTS)/6_1_fill.odb; \
+    for list in corners violations; do mv $${stem}_$${list}_before.txt $${stem}_$$list.txt; done; \
+    echo "eco: pass $$pass dropped, $$after corner spacings and router violations left against $$before" | tee -a $$stem.txt; \
+    break; \
+  fi; \
+  rm -f $(FIX_RESULTS)/6_1_fill_before.odb $${stem}_*_before.txt; \
+done; \
+if [ -s $${stem}_corners.txt ]; then \
+  $(call orfs,smu_top) SMU_ECO_LEVEL=$(1) SMU_ECO_PASS=ends SMU_ECO_STEP=extend \
+    run RUN_SCRIPT=$(ROOT)/eco/b_pass.tcl RUN_LOG_NAME_STEM=$(1)_ends || exit 1; \
+fi
+endef
 .PHONY: smu_top-fix
 smu_top-fix: smu_top-final
 	@stamp=$(FLOW_smu_top)/smu_top/stamps/fix; want=$(smu_top_hash_fix); \
@@ -141,36 +173,30 @@ smu_top-fix: smu_top-final
 	    for kind in odb sdc spef gds; do cp $(FIX_RESULTS)/6_final.$$kind $(FIX_RESULTS)/routed.$$kind || exit 1; done; \
 	    echo "$$final" > $(FIX_RESULTS)/routed.stamp; \
 	  fi; \
-	  rm -f $(FIX_REPORTS)/eco_fix_top_corners.txt $(FIX_REPORTS)/eco_fix_top_blocked.txt \
-	    $(FIX_REPORTS)/eco_fix_top_violations.txt $(FIX_REPORTS)/eco_fix_top_violations_blocked.txt; \
-	  $(call orfs,smu_top) SMU_FIX_START=routed run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix.tcl RUN_LOG_NAME_STEM=fix_top || exit 1; \
-	  stem=$(FIX_REPORTS)/eco_fix_top; \
-	  for pass in 2 3 4 5; do \
-	    before=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
-	    test $$before -gt 0 || break; \
-	    cp $(FIX_RESULTS)/6_1_fill.odb $(FIX_RESULTS)/6_1_fill_before.odb; \
-	    for list in corners violations; do cp $${stem}_$$list.txt $${stem}_$${list}_before.txt; done; \
-	    $(call orfs,smu_top) SMU_ECO_LEVEL=fix_top SMU_ECO_PASS=$$pass \
-	      run RUN_SCRIPT=$(ROOT)/eco/corner_route.tcl RUN_LOG_NAME_STEM=fix_top_pass$$pass || exit 1; \
-	    after=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
-	    if [ $$after -ge $$before ]; then \
-	      mv $(FIX_RESULTS)/6_1_fill_before.odb $(FIX_RESULTS)/6_1_fill.odb; \
-	      for list in corners violations; do mv $${stem}_$${list}_before.txt $${stem}_$$list.txt; done; \
-	      echo "eco: pass $$pass dropped, $$after corner spacings and router violations left against $$before" | tee -a $$stem.txt; \
-	      break; \
-	    fi; \
-	    rm -f $(FIX_RESULTS)/6_1_fill_before.odb $${stem}_*_before.txt; \
+	  for name in fix_balance fix_top; do \
+	    rm -f $(FIX_REPORTS)/eco_$$name.txt $(FIX_REPORTS)/eco_$${name}_nets.txt \
+	      $(FIX_REPORTS)/eco_$${name}_corners.txt $(FIX_REPORTS)/eco_$${name}_blocked.txt \
+	      $(FIX_REPORTS)/eco_$${name}_violations.txt $(FIX_REPORTS)/eco_$${name}_violations_blocked.txt; \
 	  done; \
-	  if [ -s $${stem}_corners.txt ]; then \
-	    $(call orfs,smu_top) SMU_ECO_LEVEL=fix_top SMU_ECO_PASS=ends SMU_ECO_STEP=extend \
-	      run RUN_SCRIPT=$(ROOT)/eco/b_pass.tcl RUN_LOG_NAME_STEM=fix_top_ends || exit 1; \
-	  fi; \
+	  start=routed; \
+	  for round in $$(seq 1 $(FIX_BALANCE_ROUNDS)); do \
+	    $(call orfs,smu_top) SMU_FIX_START=$$start SMU_FIX_ROUND=$$round \
+	      run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix_balance.tcl RUN_LOG_NAME_STEM=fix_balance$$round || exit 1; \
+	    test ! -f $(FIX_RESULTS)/balance_unchanged || break; \
+	    $(call fix_passes,fix_balance); \
+	    for kind in odb sdc; do cp $(FIX_RESULTS)/6_1_fill.$$kind $(FIX_RESULTS)/balanced.$$kind || exit 1; done; \
+	    $(call orfs,smu_top) SMU_FIX_START=balanced \
+	      run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix_extract.tcl RUN_LOG_NAME_STEM=fix_extract$$round || exit 1; \
+	    start=balanced; \
+	  done; \
+	  $(call orfs,smu_top) SMU_FIX_START=$$start run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix.tcl RUN_LOG_NAME_STEM=fix_top || exit 1; \
+	  $(call fix_passes,fix_top); \
 	  test ! -s $${stem}_corners.txt && test ! -s $${stem}_violations.txt || \
 	    { echo "smu_top fix: corner spacings or router violations left:"; cat $${stem}_corners.txt $${stem}_violations.txt; exit 1; }; \
 	  $(call orfs,smu_top) do-6_report || exit 1; \
 	  cp $(FIX_RESULTS)/6_1_fill.sdc $(FIX_RESULTS)/6_final.sdc; \
 	  $(call orfs,smu_top) do-gds || exit 1; \
-	  grep "^fix:\|^eco:" $(FIX_REPORTS)/eco_fix_top.txt; \
+	  grep "^fix:\|^eco:" $(FIX_REPORTS)/eco_fix_balance.txt $(FIX_REPORTS)/eco_fix_top.txt; \
 	  echo "$$want" > $$stamp; \
 	fi
 

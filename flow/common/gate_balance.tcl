@@ -18,6 +18,11 @@ source $::env(SMU_COMMON_DIR)/util.tcl
 set ::smu_balance_buffer BUFx4_ASAP7_75t_L
 set ::smu_balance_step 20.0
 set ::smu_balance_keep 50.0
+# Rounds of the gate balance; a caller whose parasitics go stale with each
+# change (the top's fix stage, on the routed SPEF) sets one.
+if {![info exists ::smu_balance_rounds]} { set ::smu_balance_rounds 4 }
+# gates that the balance changed, by name
+set ::smu_balance_changed {}
 
 # Parasitics for the balance: the placement estimate, unless a script sourced
 # before this one defines its own (flow/common/balance_route.tcl).
@@ -99,7 +104,7 @@ proc smu_gate_balance {} {
   set block [smu_block]
   set serial 0
   set target ""
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < $::smu_balance_rounds} {incr round} {
     smu_balance_estimate
     lassign [smu_gate_offsets] mean offsets
     if {$target eq ""} { set target $mean }
@@ -142,6 +147,7 @@ proc smu_gate_balance {} {
         }
         $clock_pin disconnect
         $clock_pin connect $source
+        lappend ::smu_balance_changed $name
         incr early
       } elseif {$offset > $::smu_balance_step * 0.7} {
         if {$capture - $step < min($launch + $step, $::smu_balance_keep)} {
@@ -162,6 +168,7 @@ proc smu_gate_balance {} {
         $clock_pin connect $upstream
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
+        lappend ::smu_balance_changed $name
         incr late
       }
     }
@@ -176,6 +183,10 @@ proc smu_gate_balance {} {
 # delay gets delay buffers at its input. Late leaves stay as they are, so the
 # spread shrinks from below. In the top's trial tree the writeback registers
 # in the thin east strip spread over 158 ps at FF, 127 ps of hold to repair.
+# A leaf under a gate that the balance changed in this session is left as it
+# is where the caller's parasitics do not follow the change
+# (::smu_balance_skip_changed): its arrival would be read without the wire
+# into the gate's new first buffer.
 proc smu_leaf_balance {target} {
   set block [smu_block]
   smu_balance_estimate
@@ -187,6 +198,10 @@ proc smu_leaf_balance {target} {
     if {$clocks ne "clk"} { continue }
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} { continue }
+    if {[info exists ::smu_balance_skip_changed] && $::smu_balance_skip_changed} {
+      set gate [smu_gate_above [$inst findITerm CLK]]
+      if {$gate ne "" && [$gate getName] in $::smu_balance_changed} { continue }
+    }
     set net [[$inst findITerm CLK] getNet]
     dict lappend leaves [$net getName] $arrival
   }

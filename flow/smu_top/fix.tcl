@@ -9,6 +9,7 @@
 # every other net held, as in the B stepping's ECO.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SMU_ROOT)/eco/spare_eco.tcl
+source $::env(SMU_ROOT)/flow/smu_top/fix_common.tcl
 load_design $::env(SMU_FIX_START).odb $::env(SMU_FIX_START).sdc
 
 set stem $::env(REPORTS_DIR)/eco_fix_top
@@ -27,31 +28,6 @@ set hold_step 10.0
 set setup_margin 10.0
 set slew_share 0.9
 
-proc fix_parasitics {} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(SMU_FIX_START).spef
-  }
-  set_propagated_clock [all_clocks]
-  catch { unset_case_analysis [get_ports scan_en] }
-}
-
-proc fix_signatures {} {
-  set signatures [dict create]
-  foreach net [[smu_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} { continue }
-    dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
-    }]]
-  }
-  return $signatures
-}
-
-proc fix_worst {kind} {
-  set path [lindex [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] 0]
-  return [get_property $path slack]
-}
-
 proc fix_pin {name} {
   return [get_pins [string map {[ \[ ] \]} $name]]
 }
@@ -59,28 +35,10 @@ proc fix_pin {name} {
 fix_parasitics
 eco_note [format "fix: start, setup %.1f ps, hold %.1f ps" [fix_worst max] [fix_worst min]]
 set before [fix_signatures]
-set masters [dict create]
-foreach inst [[smu_block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [fix_masters]
 remove_fillers
 global_route -start_incremental
 set serial 0
-
-# Clock gates balanced again on the routed parasitics
-# The gate balance before global routing (flow/common/balance_route.tcl)
-# works on the first global route. On the test top built after the scan
-# chains' return walk (2026-12-22), the writeback gate's 254 registers came
-# out 49.8 ps before the mean of the top's registers at SS on the routed
-# parasitics, though the balance had left every gate within 39 ps; the fix
-# stage then saw hold at -22.4 ps on 500 endpoints, and its 1,158 delay
-# buffers did not route clean. Here the same balance pads an early gate (or
-# takes a buffer from a late one) on the flow's SPEF; the new nets carry
-# pin loads only until they are routed.
-proc smu_balance_estimate {} {}
-proc smu_balance_finish {} {}
-source $::env(SMU_COMMON_DIR)/gate_balance.tcl
-eco_note [format "fix: after the gate balance, setup %.1f ps, hold %.1f ps" [fix_worst max] [fix_worst min]]
 
 # Setup: every cell on a failing path goes to the fastest flavor of its
 # footprint. The swap rewrites the cell's wires in this OpenROAD, so the
@@ -190,24 +148,12 @@ foreach target $targets {
 }
 eco_note "fix: [llength $targets] endpoints below $hold_margin ps of hold, $inserted delay buffers"
 
-# Only the new cells move in legalisation
-set locked {}
-foreach inst [[smu_block] getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters [$inst getName]]} { continue }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+fix_legalise $masters
 
-# Nets whose pins changed are routed again
-set ::eco_touched {}
-dict for {name terms} [fix_signatures] {
-  if {[string match eco_b_* $name]} { continue }
-  if {[dict exists $before $name] && [dict get $before $name] eq $terms} { continue }
-  lappend ::eco_touched [[smu_block] findNet $name]
-}
+# Nets whose pins changed are routed again, with those that the balance
+# sessions left with a corner spacing or a router violation
+set ::eco_touched [concat [fix_changed_nets $before] \
+  [fix_leftover_nets $::env(REPORTS_DIR)/eco_fix_balance]]
 eco_route $stem
 
 filler_placement $::env(FILL_CELLS)

@@ -29,6 +29,7 @@ export SMU_SYNC_FIRST = *stage1*
 export SMU_SPARE_SHARE = 2.0
 export SMU_SPARE_CLUSTER = u_regs 30
 export SMU_SPARE_PINS = spare_out
+export SMU_SPARE_COVER_WEST = 1
 
 # Clock tree and timing repair
 export SKIP_CTS_REPAIR_TIMING = 1

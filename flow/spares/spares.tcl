@@ -143,6 +143,37 @@ proc smu_spares {} {
     }
   }
 
+  # The top's west strip (SMU_SPARE_COVER_WEST): every free place from the
+  # core's west edge to the engine column within reach, because
+  # scripts/check_cells.tcl holds every logic cell there to it, and buffers
+  # that come after the spares, such as a port's repair buffer, stand where
+  # no flop does. On T15 the port-side buffer wire6509 stood 33.8 um from a
+  # group at (3.8, 306.2) um. The free area is sampled every 2 um, and a
+  # group goes at each sample still out of reach.
+  if {[info exists ::env(SMU_SPARE_COVER_WEST)] && $::env(SMU_SPARE_COVER_WEST)} {
+    set engines {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match smu_engine* [[$inst getMaster] getName]]} {
+        lappend engines [$inst getBBox]
+      }
+    }
+    if {[llength $engines] == 0} { smu_fail "spares: no engine to bound the west strip" }
+    set strip_east [tcl::mathfunc::min {*}[lmap box $engines { smu_um [$box xMin] }]]
+    set strip_south [tcl::mathfunc::min {*}[lmap box $engines { smu_um [$box yMin] }]]
+    set added 0
+    for {set y [expr {max($cy0, $strip_south) + 1.0}]} {$y < $cy1 - 1.0} {set y [expr {$y + 2.0}]} {
+      for {set x [expr {$cx0 + 1.0}]} {$x < $strip_east - 1.0} {set x [expr {$x + 2.0}]} {
+        if {[smu_on_macro $x $y $boxes]} { continue }
+        if {[lindex [smu_nearest $x $y $points] 1] > $reach} {
+          lappend points [list $x $y]
+          incr added
+        }
+      }
+    }
+    puts [format "spares: %d groups added to cover the west strip (x below %.2f um, y above %.2f um)" \
+      $added $strip_east $strip_south]
+  }
+
   # enough copies of the logic for the area share, with room for later growth
   set fixed_area [expr {[smu_master_area $::smu_spare_flop] + [smu_master_area TIELOx1_ASAP7_75t_R]}]
   set logic_area 0.0

@@ -1,0 +1,75 @@
+# Procedures shared by the sessions of the top's fix stage
+# (flow/smu_top/fix_balance.tcl, flow/smu_top/fix.tcl)
+
+# The start database's parasitics at every corner, with the shift paths
+# timed as well
+proc fix_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(SMU_FIX_START).spef
+  }
+  set_propagated_clock [all_clocks]
+  catch { unset_case_analysis [get_ports scan_en] }
+}
+
+# Every signal net's pins with their cells' places and masters, by net name
+proc fix_signatures {} {
+  set signatures [dict create]
+  foreach net [[smu_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    dict set signatures [$net getName] [lsort [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
+    }]]
+  }
+  return $signatures
+}
+
+# Nets whose pins changed since the signatures were taken
+proc fix_changed_nets {before} {
+  set changed {}
+  dict for {name terms} [fix_signatures] {
+    if {[string match eco_b_* $name]} { continue }
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} { continue }
+    lappend changed [[smu_block] findNet $name]
+  }
+  return $changed
+}
+
+# Nets that an earlier session of the stage left with a corner spacing or a
+# router violation, so that they are routed again with this session's nets
+proc fix_leftover_nets {stem} {
+  set nets {}
+  foreach list {corners violations} {
+    foreach line [eco_read_lines ${stem}_$list.txt] {
+      set net [[smu_block] findNet [lindex $line 1]]
+      if {$net ne "NULL"} { lappend nets $net }
+    }
+  }
+  return $nets
+}
+
+# Only new cells move in legalisation
+proc fix_legalise {masters} {
+  set locked {}
+  foreach inst [[smu_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters [$inst getName]]} { continue }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+
+proc fix_masters {} {
+  set masters [dict create]
+  foreach inst [[smu_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc fix_worst {kind} {
+  set path [lindex [find_timing_paths -path_delay $kind -group_path_count 1 -sort_by_slack] 0]
+  return [get_property $path slack]
+}
