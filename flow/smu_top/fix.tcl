@@ -6,7 +6,9 @@
 # parasitics: delay buffers at hold endpoints, a buffer beside each pin over
 # its slew limit, and faster threshold flavors of the same footprint on
 # failing setup paths. Only nets whose pins changed are routed again, with
-# every other net held, as in the B stepping's ECO.
+# every other net held, as in the B stepping's ECO. The clock gates were
+# balanced before this session (flow/smu_top/fix_balance.tcl), and the start
+# database's SPEF was extracted after the last round.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SMU_ROOT)/eco/spare_eco.tcl
 source $::env(SMU_ROOT)/flow/smu_top/fix_common.tcl
@@ -91,11 +93,11 @@ set clock_pins 0
 foreach name $slew_pins {
   set pin [fix_pin $name]
   if {[get_property $pin direction] ne "input"} { continue }
-  # A clock pin is the tree's. The gate balance above leaves the nets it
-  # changed without routed parasitics until they are routed, and on the test
-  # top the report then put the root net's loads over the limit; a data
-  # buffer there (clkbuf_0_clk/A, clk_gate_pad_0/A) took hold from -0.8 ps
-  # on 22 endpoints to -49.4 ps on 204.
+  # A clock pin is the tree's. On the test top, whose gate balance then ran
+  # in this session without routed parasitics for the nets it changed, the
+  # report put the root net's loads over the limit; a data buffer there
+  # (clkbuf_0_clk/A, clk_gate_pad_0/A) took hold from -0.8 ps on 22
+  # endpoints to -49.4 ps on 204.
   if {[llength [get_property $pin clocks]]} {
     incr clock_pins
     continue

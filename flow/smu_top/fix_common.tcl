@@ -48,11 +48,15 @@ proc fix_leftover_nets {stem} {
   return $nets
 }
 
-# Only new cells move in legalisation
+# Only new cells move in legalisation. A cell is old if its name and place
+# are those taken before the changes (a swap of flavor keeps both): the
+# balance can remove a pad and give its name to a new one (clk_gate_pad_5 in
+# the first try on T15).
 proc fix_legalise {masters} {
   set locked {}
   foreach inst [[smu_block] getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters [$inst getName]]} { continue }
+    if {[lindex [dict get $masters [$inst getName]] 1] ne [$inst getLocation]} { continue }
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -64,7 +68,7 @@ proc fix_legalise {masters} {
 proc fix_masters {} {
   set masters [dict create]
   foreach inst [[smu_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   return $masters
 }

@@ -444,7 +444,10 @@ router violations (the fixes are in the commits between ``383fdc2`` and
      - pass: 2,067 of 2,072 pins landed, 585 stubs on ``land_*`` nets, 5
        spare outputs open
    * - final report
-     - no setup or hold violation in the flow's report
+     - no setup violation (``report_wns``, worst +8.4 ps); its hold path,
+       which the last session's record had missed, shows -42.3 ps at the
+       fast corner on ``u_gb_store/gb_data[19]``, the same path and figure
+       as sign-off's
 
 The tries before it failed as follows: points clear by the plain spacing
 test alone left a line-end conflict at ``u_regs/revision[4]``; passes that
