@@ -128,16 +128,17 @@ top: top-route smu_top-land
 # final report and GDS are written again. The final stage's own database is
 # kept as routed.odb, so that the fixes always start from it.
 smu_top_fix_in := flow/smu_top/fix.tcl flow/smu_top/fix_common.tcl flow/smu_top/fix_balance.tcl \
-                  flow/smu_top/fix_extract.tcl flow/common/gate_balance.tcl \
+                  flow/smu_top/fix_extract.tcl flow/smu_top/fix_pass.tcl flow/common/gate_balance.tcl \
                   eco/spare_eco.tcl eco/corner_route.tcl eco/b_pass.tcl eco/b_route.tcl
 FIX_BALANCE_ROUNDS := 2
 smu_top_hash_fix = $(call hash,$(smu_top_fix_in),fix $(FIX_BALANCE_ROUNDS) $(smu_top_hash_final) $(smu_top_fix_in))
 FIX_RESULTS = $(call ORFS_RESULTS,smu_top)
 FIX_REPORTS = $(FLOW_smu_top)/orfs/reports/asap7/smu_top/base
-# Corner passes after a session of the fix stage: a pass that leaves no
-# fewer corner spacings and router violations than the one before is
+# Corner passes after a session of the fix stage (flow/smu_top/fix_pass.tcl,
+# which routes both nets of each router violation again): a pass that leaves
+# no fewer corner spacings and router violations than the one before is
 # dropped, and line ends are extended at the corners left. $(1) is the
-# session's report stem (eco_<name>).
+# session's name (reports eco_<name>*).
 define fix_passes
 stem=$(FIX_REPORTS)/eco_$(1); \
 for pass in 2 3 4 5; do \
@@ -146,7 +147,7 @@ for pass in 2 3 4 5; do \
   cp $(FIX_RESULTS)/6_1_fill.odb $(FIX_RESULTS)/6_1_fill_before.odb; \
   for list in corners violations; do cp $${stem}_$$list.txt $${stem}_$${list}_before.txt; done; \
   $(call orfs,smu_top) SMU_ECO_LEVEL=$(1) SMU_ECO_PASS=$$pass \
-    run RUN_SCRIPT=$(ROOT)/eco/corner_route.tcl RUN_LOG_NAME_STEM=$(1)_pass$$pass || exit 1; \
+    run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix_pass.tcl RUN_LOG_NAME_STEM=$(1)_pass$$pass || exit 1; \
   after=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
   if [ $$after -ge $$before ]; then \
     mv $(FIX_RESULTS)/6_1_fill_before.odb $(FIX_RESULTS)/6_1_fill.odb; \

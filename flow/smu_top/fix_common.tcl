@@ -1,5 +1,9 @@
 # Procedures shared by the sessions of the top's fix stage
-# (flow/smu_top/fix_balance.tcl, flow/smu_top/fix.tcl)
+# (flow/smu_top/fix_balance.tcl, flow/smu_top/fix.tcl, flow/smu_top/fix_pass.tcl)
+
+# A router violation is listed with both its nets, so that the next pass
+# routes both (flow/smu_top/fix_pass.tcl).
+set ::eco_violation_partners 1
 
 # The start database's parasitics at every corner, with the shift paths
 # timed as well
