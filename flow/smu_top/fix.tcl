@@ -42,6 +42,48 @@ remove_fillers
 global_route -start_incremental
 set serial 0
 
+# Hold buffers on input ports
+# A delay buffer that the flow's hold repair put on an input port's net
+# delays every path from the port. `make flat-timing` times the whole chip
+# with this SDC, whose port budgets (at_mean_arrival) then take the mean
+# clock arrival of every register, the engines' inside included: 608.8 ps at
+# SS on the T15 test top against 577.3 ps for the top alone, so a port path
+# with less than about 31 ps here misses there. wb_ready's paths into the
+# writeback registers met by 16.6 ps here and missed flat timing by 14.8 ps,
+# 28.6 ps of which was the hold buffer hold10821 at the port. Where a port
+# has a path within port_margin of its setup limit, its hold buffers leave
+# the port's net; the hold step below then puts delay buffers only at the
+# endpoints that need them, within their setup room.
+set port_margin 50.0
+set port_buffers 0
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[string match scan_* $name] || [string match test_* $name] || [string match *clk* $name] || [string match *rst* $name]} {
+    continue
+  }
+  set path [lindex [find_timing_paths -from $port -path_delay max -group_path_count 1] 0]
+  if {$path eq "" || [get_property $path slack] >= $port_margin} { continue }
+  set slack [get_property $path slack]
+  set bterm [[smu_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { continue }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^hold[0-9]+$} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} { continue }
+    set out [[$inst findITerm Y] getNet]
+    foreach load [$out getITerms] {
+      if {[$load getInst] eq $inst} { continue }
+      $load disconnect
+      $load connect $net
+    }
+    eco_note [format "fix: hold buffer %s taken off port %s (setup %.1f ps here)" [$inst getName] $name $slack]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    incr port_buffers
+  }
+}
+eco_note "fix: $port_buffers hold buffers taken off input ports within $port_margin ps of setup"
+
 # Setup: every cell on a failing path goes to the fastest flavor of its
 # footprint. The swap rewrites the cell's wires in this OpenROAD, so the
 # cell's nets count as changed and are routed again. Cells on nets of more
