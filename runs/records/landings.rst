@@ -502,3 +502,82 @@ from T15's. ``make eco-xor`` and ``make eco-untouched`` pass at both levels
 ``runs/smu_top_b_t15_signoff.txt``: besides T15's hold misses it misses setup
 by 15.8 ps at SS on the NaN flag's read path, ``u_engine3/spare_out`` to
 ``u_regs/read_data[1]`` (B-T14.2 met it by 11.2 ps), which was not traced.
+
+T15's hold miss traced, and the fix stage's balance on extracted parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T15's fix stage ran four rounds of the gate balance in one session on the
+routed SPEF. A pad takes the gate's place on the gate's input net, and that
+net's SPEF names the gate's pin, not the pad's, so from the second round on
+the pad's input was timed without its wire: the store's gate looked early
+again and got more pads (seven in all, ``clk_gate_pad_3`` to ``_9``), and
+the leaves under it too. The flow's own final report of T15 (its extraction
+of the routed result) shows the miss that sign-off gives, -42.3 ps at the
+fast corner on ``u_gb_store/gb_data[19]``, so the stale SPEF inside the
+session, not the extraction, made the gap.
+
+The fix stage now balances one round a session (``flow/smu_top/fix_balance.tcl``),
+routes what the round changed, passes over its corners, extracts the result
+(``flow/smu_top/fix_extract.tcl``, as the final report does) and runs the
+next round on that SPEF, two rounds in all; leaves under a gate changed in
+the same round wait for the next. Its corner passes
+(``flow/smu_top/fix_pass.tcl``) route both nets of each router violation
+again, without a blockage on it. It was tried on a copy of T15's routed
+database (``/var/cache`` folder of its own, six threads, scripts of
+``5126f06`` to ``fb0751e``, 02:48 to 04:37 UTC; T16 is the name of the
+whole rebuild):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - result
+   * - balance, round 1
+     - start: setup +16.0 ps, hold -14.7 ps (as T15); two gates padded
+       (65.6 ps off at worst), 16 leaves padded, 38 nets routed, no router
+       violation; one pass and one line end for a corner
+   * - balance, round 2
+     - on the extracted SPEF: setup +15.0 ps, hold -11.8 ps; 20.4 ps off at
+       worst, one gate padded and one shortened, 31 leaves padded, 44 nets
+   * - fix
+     - on the extracted SPEF: setup +16.6 ps, hold -1.7 ps (T15's session
+       read +1.4 ps); the hold buffer ``hold10821`` taken off port
+       ``wb_ready`` (below); 8 slew buffers; 53 endpoints below 10 ps of
+       hold, 58 delay buffers; 130 nets routed
+   * - passes
+     - first try: the passes of ``eco/corner_route.tcl``, which route only
+       the stage's own net of a violation around a blocked box, left M2
+       shorts of ``clk_east_2_5_out`` and ``clknet_5_6_0_clk_regs`` (two
+       clock nets that the balance's second round had left to the fix
+       session) through passes 2 to 4, and the stage failed; with both nets
+       routed again (``fix_pass.tcl``) one pass cleared them. In the last
+       try pass 2 left three corners, pass 3 was dropped as no better, and
+       three line ends were extended
+   * - final report
+     - setup +20.5 ps (worst slack), hold +5.4 ps at the fast corner
+       (T15: -42.3 ps)
+   * - flat timing
+     - slow func: setup +14.8 ps (``wb_ready`` to ``u_wb/wb_data[151]``),
+       hold +9.4 ps; fast func: setup +181.3 ps, hold +8.0 ps (inside an
+       engine); both pass (T15: -14.9 ps and -41.7 ps). Shift mode was not
+       run on the test
+
+The wb_ready miss of flat timing: the top's SDC takes its port budgets from
+the mean clock arrival of the registers (``at_mean_arrival``). Timed flat,
+that mean takes in the engines' registers too, 608.8 ps at SS on the test
+top, against 577.3 ps (``u_shared/product[15]``) for the top alone, so a port
+path needs about 31 ps here to pass there. ``wb_ready``'s paths into the
+writeback registers met by 16.6 ps at the top and missed flat timing by
+14.8 ps; 28.6 ps of the path was ``hold10821``, a delay buffer that the
+flow's hold repair had put on the port's net, where it delays every path
+from the port. The fix stage now takes hold buffers off the net of an input
+port that has a path within 50 ps of setup, and its hold step then buffers
+only the endpoints that need it (53 endpoints, the same count as without
+the change). The test's slow func slack went from -14.8 ps to +14.8 ps.
+
+A restructured flag path for the B top was tried on B-T15 and dropped: each
+pair's NOR inverted at its pin, one NOR at the register block and an OAI21
+for the read, one gate fewer after the last buffer. The x1 inverter and NOR
+drove the long runs more slowly than the buffers and NAND2 cells they
+replaced, and the path went from -15.8 ps to -66.0 ps at SS (a probe with
+the extracted SPEF, which gave B-T15's sign-off figure exactly).
