@@ -341,7 +341,8 @@ proc land_conflicts {net stub cut} {
   return [dict keys $owners]
 }
 
-# A net that may be routed again: a routed signal net of instance pins alone
+# A net that may be routed again: a routed signal net of instance pins alone,
+# none of them on a hardened partition (land_partition_net)
 proc land_owner {net} {
   if {[llength $net] == 2} {
     set inner [land_owner [lindex $net 1]]
@@ -350,6 +351,7 @@ proc land_owner {net} {
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { return NULL }
   if {[llength [$net getBTerms]] || [$net getWire] eq "NULL"} { return NULL }
   if {[string match land_* [$net getName]]} { return NULL }
+  if {[land_partition_net $net]} { return NULL }
   return $net
 }
 
@@ -360,6 +362,26 @@ proc land_box {via x y layer} {
     }
   }
   smu_fail "land: via [$via getName] has no $layer shape"
+}
+
+# A net with a pin on a hardened partition (the top's engines) is not routed
+# again by the stage: in the stubs step of the one-piece run at fb0751e,
+# three such nets in the way of stubs (st_sum[114], st_sum[116] and
+# st_sumsq[105], to u_engine3's pins) got no guide onto the engine's pins
+# from the incremental global route, and the detailed router stopped
+# (DRT-0218). The engine has no partition, so its stage is as before.
+set ::land_partition_nets [dict create]
+proc land_partition_net {net} {
+  set name [$net getName]
+  if {![dict exists $::land_partition_nets $name]} {
+    set found 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] && [string match smu_engine* [$master getName]]} { set found 1; break }
+    }
+    dict set ::land_partition_nets $name $found
+  }
+  return [dict get $::land_partition_nets $name]
 }
 
 # The place of a stub: {x y via ends stub conflicts}, the first without
