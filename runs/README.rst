@@ -739,6 +739,42 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - E18
+     - engine
+     - land
+     - ``make signoff`` in a clean checkout at ``7e2262b`` (its inputs unchanged at ``fb0751e``), the whole engine flow from an empty build folder with the current land stage; 3,094 of 3,111 pins landed, 937 stubs, 17 outputs open; SIGNOFF PASS (``smu_engine_e18_signoff.txt``)
+     - +27.0
+     - 0.000
+     - +8.0
+     - 0
+     - 0
+     - -
+     - -
+     - -
+   * - B-E18
+     - engine
+     - ECO
+     - B stepping on E18 in the same run; ``frozen`` passes on M1; SIGNOFF PASS (``smu_engine_b_e18_signoff.txt``)
+     - +27.0
+     - 0.000
+     - +7.0
+     - 0
+     - 0
+     - -
+     - -
+     - -
+   * - T16
+     - top
+     - land
+     - the same run at ``fb0751e``: one more spare group in the west strip; fix stage with the gate balance one round a session on extracted parasitics (two rounds), 53 hold buffers; its land stage stopped in the stubs step (DRT-0218) and ran again at ``8d56811``: 2,113 of 2,121 pins landed, 596 stubs; SIGNOFF PASS (``smu_top_t16_signoff.txt``)
+     - +2.5
+     - 0.000
+     - +10.4
+     - 0
+     - 0
+     - -
+     - -
+     - -
 
 E14 and T14 are the runs of the README's table. The release run (``make
 signoff`` in a clean checkout at ``fabbc29``) rebuilt both, with DEFs equal
