@@ -211,11 +211,11 @@ landings by the spacings of different nets, since a respin gives pins that
 share a tie net in the base nets of their own. Each open spare output gets a
 net of its own, ``land_<cell>_<pin>``, with that via and a 40 nm M2 stub. A
 respin's ECO takes such an output off its landing net and lands on the same
-via, and every other pin it rewires on its base via alone. On the engine of
-this release (E17) 17 spare outputs found no place for a stub and stay open;
-the ECO scripts leave those spares unused. The stubs are one-pin nets in the
-netlist, each driven by its spare and loading nothing. The B stepping of the
-engine built so (B-E17) passes ``frozen`` on M1.
+via, and every other pin it rewires on its base via alone. In this release
+17 spare outputs of the engine (E18) and 8 of the top (T16) found no place
+for a stub and stay open; the ECO scripts leave those spares unused. The
+stubs are one-pin nets in the netlist, each driven by its spare and loading
+nothing. The B steppings built so (B-E18, B-T16) pass ``frozen`` on M1.
 
 Hand-off views
 --------------
@@ -259,19 +259,22 @@ counts an input's driving cell into every arc from it, so the chip's timing
 must include its own drivers. The models' setup and hold values do not follow
 the input transition, so every input carries a ``max_transition`` of 150 ps.
 
-Not yet delivered
------------------
+Releases
+--------
 
-Release 1.0 (tag ``v1.0``) is the signed-off base of both levels (runs E14
-and T14), and its views are for use; its B stepping is not signed off
-(``frozen`` on M1 at both levels), and its B views are for checking only.
-Release 1.1 is not delivered: its engine with landings (E17) and that
-engine's B stepping (B-E17) give SIGNOFF PASS in the working build, but
-its top (T15) misses hold in the gamma/beta store at sign-off and is not
-signed off, nor is its B stepping (B-T15, whose ``frozen`` passes on M1),
-and ``make signoff`` has not run in one piece on the new base, so ``make
-handoff`` has not written release 1.1's views (README,
-``runs/records/landings.rst``).
+Release 1.1 (tag ``v1.1``) is the signed-off base of both levels (runs E18
+and T16, SIGNOFF PASS), laid out for its metal-only change: every pin of the
+spare and revision tie cells lands on one V1 via inside it, and each open
+spare output has an M2 stub. Its views are for use (``make handoff-views``
+on the run's databases, under ``build/flow/handoff/``). Its B stepping is
+signed off at the engine (B-E18, SIGNOFF PASS with M1 frozen) and not at
+the top: B-T16 misses setup by 26.9 ps at SS on the NaN flag's read path
+and is SIGNOFF OPEN, so the B top's views are for checking only. ``make
+flat-timing`` misses setup by 4.3 ps at SS on two ``wb_ready`` paths of
+T16, which sign-off's port budget passes; an integrator who times the chip
+flat with the top's SDC sees that miss. ``make signoff`` did not run in one
+piece for this release (README, Status). Release 1.0 (tag ``v1.0``, runs
+E14 and T14) is the earlier signed-off base.
 
 The engine's outline is set at RTL freeze (commit ``628cbad``): its routed
 standard cells fill 55.8% of the core less the macros, so it stays at 140.4 by

@@ -581,3 +581,74 @@ for the read, one gate fewer after the last buffer. The x1 inverter and NOR
 drove the long runs more slowly than the buffers and NAND2 cells they
 replaced, and the path went from -15.8 ps to -66.0 ps at SS (a probe with
 the extracted SPEF, which gave B-T15's sign-off figure exactly).
+
+Release 1.1's run (E18, T16 and their B steppings)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` in a clean checkout (build/ a link to an empty cache
+folder), started at ``7e2262b`` at 02:38 UTC; ``5126f06``, ``46d4cd4`` and
+``fb0751e`` (the top's fix stage and documents only) were pulled into it
+before ``make top`` started at 03:57.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make engine`` (E18)
+     - 77 minutes; land stage: 3,094 of 3,111 pins landed, 937 stubs, 17
+       outputs open (E17's counts); flow report setup +27.0 ps
+   * - engine sign-off
+     - SIGNOFF PASS, 29 checks passed (``runs/smu_engine_e18_signoff.txt``)
+   * - ``make eco-engine``, B engine sign-off (B-E18)
+     - 52 spares, 152 nets, all 23 old landings back, no M1 change; SIGNOFF
+       PASS, 30 checks passed, ``frozen`` with M1 frozen and no ``except``
+       (``runs/smu_engine_b_e18_signoff.txt``)
+   * - ``make top`` (T16)
+     - 41 spare groups (one more in the west strip). Fix stage: balance
+       round 1 from setup -0.8 ps and hold -7.9 ps, two gates padded (68.4 ps
+       off at worst), 18 leaves padded; round 2 on the extracted SPEF from
+       setup +16.9 ps and hold -5.1 ps, one gate shortened, 48 leaves
+       padded; fix session from setup +2.8 ps and hold -3.8 ps, no hold
+       buffer on an input port, 9 slew buffers, 53 delay buffers on 42
+       endpoints; passes: one dropped, three line ends extended. The land
+       stage's stubs step then stopped: three nets in the way of stubs
+       (``st_sum[114]``, ``st_sum[116]``, ``st_sumsq[105]``, to
+       ``u_engine3``'s pins) got no guide onto the engine's pins from the
+       incremental global route (DRT-0215, DRT-0218)
+   * - land stage again (``8d56811``, ``make smu_top-land`` in the same build)
+     - a net with a pin on a hardened partition is now metal that stays:
+       434 pins landed again on 116 nets, 604 stubs with 56 nets in their
+       way routed again, two passes; check: 2,113 of 2,121 pins landed, 596
+       stubs, 8 outputs open; flow report setup +2.5 ps, hold +8.7 ps
+   * - top sign-off
+     - first run: ``slack`` failed only on the pending row of T15's hold, under
+       which nothing failed; with the row removed (``12b0ca7``) SIGNOFF PASS,
+       30 checks passed: setup +2.5 ps at SS, hold +10.4 ps at FF
+       (``runs/smu_top_t16_signoff.txt``)
+   * - ``make eco-top``, B top sign-off (B-T16)
+     - 28 spares, 93 nets, all old landings back, no M1 change; SIGNOFF OPEN:
+       setup -26.9 ps at SS on ``u_engine3/spare_out`` to
+       ``u_regs/read_data[1]`` under its pending row
+       (``runs/smu_top_b_t16_signoff.txt``)
+   * - project checks
+     - floorplan, landings, layout (west strip 21.6 um), clock report,
+       scan shift (20 of 20 chains), reset, ``eco-xor`` and
+       ``eco-untouched`` pass; flat timing misses setup by 4.3 ps at SS on
+       two ``wb_ready`` endpoints (``runs/project_checks_t16.txt``)
+
+The steps after the land stage ran from a driver of their own with
+``scripts/signoff_all.sh``'s steps, the two top sign-off runs side by side.
+A kill of mine by the driver's process group, meant for the first top
+sign-off run, ended ``eco-xor``, ``eco-untouched``, the B top's sign-off and
+flat timing; they ran again from a second driver.
+
+B-T16's flag path at SS, from the probe that reads the B top's final SPEF:
+the engine's own 504.9 ps from its clock pin to ``spare_out``, then
+``f0_b`` 64.9, ``none01`` 80.8, three buffers on the runs past the other
+engines' pins 63.5, 112.4 and 88.6, the register block's NAND 130.5 (behind
+the 145 um run from the last pin), and two gates of the read, 35.3 and
+41.7 ps. One more buffer where the last run turns (``spare_g31_1``, at
+(171.1, 2.8) um) was tried in a copy of the ECO folder: the NAND fell to
+59.3 ps but the new buffer took 104.1 ps, and the path went to -53.2 ps,
+so the change was dropped.
