@@ -775,8 +775,21 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - B-T16
+     - top
+     - ECO
+     - B stepping on T16 with B-E18's views in the same run: 28 spares, 93 nets, all old landings back; ``frozen`` passes on M1; SIGNOFF OPEN on setup, -26.9 ps at SS on the NaN flag's read path (``smu_top_b_t16_signoff.txt``)
+     - -26.9
+     - -0.027
+     - +10.4
+     - 0
+     - 0
+     - -
+     - -
+     - -
 
-E14 and T14 are the runs of the README's table. The release run (``make
+E18, B-E18, T16 and B-T16 are the runs of the README's table (release 1.1);
+E14 and T14 were those of release 1.0. The release run (``make
 signoff`` in a clean checkout at ``fabbc29``) rebuilt both, with DEFs equal
 byte for byte and the same sign-off figures, and made B-E14 and B-T14.
 B-E14.2 and B-T14.2 come from ``make signoff`` at ``896e434`` on a copy of

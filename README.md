@@ -83,7 +83,7 @@ come from it, the run that made it.
 | top landings | every pin of the respin's cells on one V1 via inside it | 2,113 of 2,121 pins landed (596 stubs); 8 spare outputs open | T16, `make check-landings` |
 | flat timing, func and shift | 0 or better | **misses** at SS in func: setup -4.3 ps on 2 endpoints (`wb_ready` to `u_wb/wb_data[81]`, `[82]`), hold +4.5 ps; SS shift, FF func and FF shift pass (FF func hold +8.0 ps; across the engine boundary +54.1 ps setup, +4.5 ps hold) | E18 and T16, `make flat-timing` |
 | B engine sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed): `frozen` passes with M1 frozen and no `except` (0 changes to ports, clock tree, placement and base layers); setup +27.0 ps (SS), hold +7.0 ps (FF); 52 spares, 152 nets routed (52 new), all 23 old landings back | B-E18 (`runs/smu_engine_b_e18_signoff.txt`) |
-| B top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (`slack` and `record` open under `signoff/pending`): setup -26.9 ps at SS on `u_engine3/spare_out` to `u_regs/read_data[1]`; `frozen` passes on M1, `levels` on B-E18's verdict; routing, DRC, LVS, equiv and rtl against the patched RTL pass | B-T16 (`runs/smu_top_b_t16_signoff.txt`) |
+| B top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (29 checks passed; `slack` and `record` open under `signoff/pending`): setup -26.9 ps at SS on `u_engine3/spare_out` to `u_regs/read_data[1]`, hold +10.4 ps (FF); `frozen` passes on M1 (0 changes to ports, clock tree, placement and base layers), `levels` on B-E18's verdict; routing, DRC, LVS, equiv and rtl against the patched RTL pass | B-T16 (`runs/smu_top_b_t16_signoff.txt`) |
 | B stepping, XOR on M1 and below | empty | empty at both levels | B-E18, B-T16, `make eco-xor` |
 | B stepping, untouched nets | routed as in the base | equal to the base's routing at both levels (39,329 and 31,201 nets) | B-E18, B-T16, `make eco-untouched` |
 | B stepping, cells and nets | spare cells only | engine 52 spares, 152 nets (52 new); top 28 spares, 93 nets (28 new) | B-E18, B-T16 |
@@ -308,8 +308,9 @@ corner and the SDC of each mode under `build/flow/handoff/` (11 files for
 each level and revision); `make handoff-views` writes them from the databases
 as they stand. Both ran on the release run's databases and wrote the 44
 files, and `make handoff` ran again after the second run at `896e434`, whose
-B databases it took (44 files). The B views are for checking, since the B
-stepping is not signed off (`doc/integration.rst`).
+B databases it took (44 files). For release 1.1 `make handoff-views` ran on
+the run's databases and wrote the 44 files; the B top's views are for
+checking, since B-T16 is not signed off (`doc/integration.rst`).
 
 Required tools: the sign-off command `signoff`, which judges every check and
 is the project's only sign-off, OpenROAD with OpenROAD-flow-scripts and its
