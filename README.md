@@ -268,9 +268,9 @@ function checks of sign-off (lock, design description, testbench, mutants and
 coverage), the engine through placement with its constraint checks, the
 floorplan check and its self-test on a damaged copy, and early sign-off of
 both levels. It prints a closing line `N passed, N failed`. It passed in a
-fresh clone with an empty HOME at commit `19596f0` (12 passed, 0 failed,
-about 25 minutes, beside other runs); after it only documents, run
-excerpts and `signoff/pending` changed.
+fresh clone with an empty HOME at commit `4ab0602` (12 passed, 0 failed,
+about 13 minutes, beside other runs); after it only documents, run
+excerpts and pictures changed.
 
 Other targets: `make engine-place`, `make engine-cts`, `make engine-route`,
 `make engine`, `make top-place` and `make top` run the flow stage by stage with
