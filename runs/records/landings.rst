@@ -622,8 +622,9 @@ before ``make top`` started at 03:57.
        way routed again, two passes; check: 2,113 of 2,121 pins landed, 596
        stubs, 8 outputs open; flow report setup +2.5 ps, hold +8.7 ps
    * - top sign-off
-     - first run: ``slack`` failed only on the pending row of T15's hold, under
-       which nothing failed; with the row removed (``12b0ca7``) SIGNOFF PASS,
+     - first run, stopped after its ``slack`` check: that check failed only
+       on the pending row of T15's hold, under which nothing failed; with
+       the row removed (``12b0ca7``), the whole run: SIGNOFF PASS,
        30 checks passed: setup +2.5 ps at SS, hold +10.4 ps at FF
        (``runs/smu_top_t16_signoff.txt``)
    * - ``make eco-top``, B top sign-off (B-T16)
@@ -640,8 +641,10 @@ before ``make top`` started at 03:57.
 The steps after the land stage ran from a driver of their own with
 ``scripts/signoff_all.sh``'s steps, the two top sign-off runs side by side.
 A kill of mine by the driver's process group, meant for the first top
-sign-off run, ended ``eco-xor``, ``eco-untouched``, the B top's sign-off and
-flat timing; they ran again from a second driver.
+sign-off run (stopped once its ``slack`` check had failed only on the stale
+row), also ended ``eco-xor`` and flat timing while they ran, before
+``eco-untouched`` and the B top's sign-off had started; the four ran from a
+second driver.
 
 B-T16's flag path at SS, from the probe that reads the B top's final SPEF:
 the engine's own 504.9 ps from its clock pin to ``spare_out``, then

@@ -41,11 +41,13 @@ pins, and the router stopped (DRT-0218). The land stage was changed in
 the engine has none) and run again in the same build (`make smu_top-land`,
 no other stage ran), and the steps of `scripts/signoff_all.sh` after
 `make top` were run again from a driver of their own, with the two top
-sign-off runs side by side. A process kill of mine ended `make eco-xor`,
-`make eco-untouched`, the B top's sign-off and flat timing once, and they
-ran again; the top's sign-off ran a second time after the row of T15's hold
-miss, under which nothing failed, was taken out of `signoff/pending`
-(`12b0ca7`). So `make signoff` did **not** run in one piece for this
+sign-off runs side by side. The first top sign-off run was stopped once
+its `slack` check had failed only on the row of T15's hold miss, under
+which nothing failed; the row was taken out of `signoff/pending`
+(`12b0ca7`) and the run made again whole. The kill that stopped it, by the
+driver's process group, also ended `make eco-xor` and flat timing while
+they ran, before `make eco-untouched` and the B top's sign-off had
+started; those four ran from a second driver. So `make signoff` did **not** run in one piece for this
 release. `make handoff-views` wrote the views of both levels and revisions
 from these databases; `make handoff` was not run, since its engine target
 would run the engine's land stage again (its script changed in `8d56811`,
@@ -230,8 +232,8 @@ test.
   tie cell of `spare_out` now keeps its net (`spare_out_tie`). That this was
   the cell counted is likely but not shown.
 - Weaknesses: in this session a process kill of mine, by the process group
-  of the driver, ended four steps of the run's second part, which ran
-  again. The engine's land-stage input changed after E18 was built
+  of the driver, ended two running steps of the run's second part and kept
+  two more from starting; all four ran again. The engine's land-stage input changed after E18 was built
   (`8d56811`), so `make engine` on that build would run the engine's land
   stage again, with no net that the change touches. The fix stage's leaf
   balance pads without a setup guard. The fix stage swaps threshold
