@@ -1,6 +1,7 @@
 # B stepping of the engine, metal only: scale rule and NaN-scale flag
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SMU_ROOT)/eco/spare_eco.tcl
+source $::env(SMU_ROOT)/eco/b_parasitics.tcl
 load_design $::env(SMU_ECO_START).odb $::env(SMU_ECO_START).sdc
 
 set block [ord::get_db_block]
@@ -143,7 +144,7 @@ set global_only [expr {[info exists ::env(SMU_ECO_GLOBAL_ONLY)] && $::env(SMU_EC
 if {!$global_only} {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  eco_extract
+  eco_b_parasitics $::env(REPORTS_DIR)/eco_engine
 }
 
 # Timing of the new logic

@@ -1,6 +1,8 @@
 # B stepping of the top, metal only: STATUS.NAN_SCALE and revision 0x02
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SMU_ROOT)/eco/spare_eco.tcl
+source $::env(SMU_ROOT)/eco/b_parasitics.tcl
+source $::env(SMU_ROOT)/eco/b_guides.tcl
 load_design $::env(SMU_ECO_START).odb $::env(SMU_ECO_START).sdc
 
 set block [ord::get_db_block]
@@ -68,6 +70,10 @@ set f2_b [eco_gate BUF f2_b [list $f2] $p2]
 set none23 [eco_gate NOR2 none23 [list $f2_b $f3] $p3]
 set none23_b [eco_gate BUF none23_b [list $none23] $p3]
 set scale_nan [eco_gate NAND2 scale_nan [list $none01_b3 $none23_b] $anchor]
+# Each run from one engine's pin to the next, and the last to the register
+# block, goes on M6 and M7 (eco/b_guides.tcl).
+set ::eco_b_lift_nets [list {*}$flags $f0_b $none01 $none01_b1 $none01_b2 $none01_b3 $f2_b $none23 $none23_b \
+  $scale_nan]
 
 # STATUS access: request_seen & !acknowledge & index == 2
 lassign $index_n i0 i1 i2 i3 i4 i5 i6 i7 i8 i9 i10 i11 i12 i13
@@ -161,7 +167,7 @@ eco_route $::env(REPORTS_DIR)/eco_top
 # B database, for the flow's final report and GDS
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-eco_extract
+eco_b_parasitics $::env(REPORTS_DIR)/eco_top
 
 # Timing of the new logic
 if {$eco_is_routed} {
