@@ -36,6 +36,47 @@ proc fix_pin {name} {
 
 fix_parasitics
 eco_note [format "fix: start, setup %.1f ps, hold %.1f ps" [fix_worst max] [fix_worst min]]
+
+# Input port paths with room for the flat view
+# `make flat-timing` times the port budgets from the mean clock arrival of
+# every register, the engines' inside included, which lies some 30 ps later
+# than the top's own mean (31 ps on the T15 test top, 29 ps on T16), so a
+# path from an input port needs that much more room here. On T16 wb_ready's
+# paths into the writeback registers met by 24.8 ps here and missed flat
+# timing by 4.3 ps. Every cell on a path from a core input port within
+# flat_margin of its limit takes the fastest flavor of its footprint. The
+# flavors share their layout but for the implant, so the swap, made on the
+# database before the signatures are taken, leaves every wire and pin as it
+# was and routes nothing again.
+set flat_margin 40.0
+set port_paths [find_timing_paths -from [get_ports {drn_valid drn_data* wb_ready}] -path_delay max \
+  -slack_max $flat_margin -group_path_count 500 -endpoint_path_count 1]
+set path_count [llength $port_paths]
+# The cells are listed first, since a path end lives only until the netlist changes.
+set port_cells {}
+foreach path $port_paths {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} { continue }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[$inst getName] ni $port_cells} { lappend port_cells [$inst getName] }
+  }
+}
+set port_swaps 0
+foreach name $port_cells {
+  set inst [[smu_block] findInst $name]
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} { continue }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> family flavor]} { continue }
+  if {[string match {DFF*} $master] || [string match {SDF*} $master] || [string match {ICG*} $master]} { continue }
+  set faster [[ord::get_db] findMaster ${family}SL]
+  if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} { continue }
+  $inst swapMaster $faster
+  incr port_swaps
+}
+eco_note [format "fix: %d cells on %d paths from input ports within %.0f ps of setup swapped to SLVT, worst such path now %.1f ps" \
+  $port_swaps $path_count $flat_margin \
+  [get_property [lindex [find_timing_paths -from [get_ports {drn_valid drn_data* wb_ready}] -path_delay max] 0] slack]]
 set before [fix_signatures]
 set masters [fix_masters]
 remove_fillers

@@ -655,3 +655,43 @@ the 145 um run from the last pin), and two gates of the read, 35.3 and
 (171.1, 2.8) um) was tried in a copy of the ECO folder: the NAND fell to
 59.3 ps but the new buffer took 104.1 ps, and the path went to -53.2 ps,
 so the change was dropped.
+
+The B top's flag runs on the upper layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same probe with wire delays apart (``-fields {input_pin cap slew}``)
+shows where B-T16's path went: 124.5 ps of it lay on the four long runs'
+wires, 34.8 ps on ``eco_b_f0_b`` (97 um on M3), 28.8 ps on
+``eco_b_none01_b1`` (96 um on M3), 15.4 ps on ``eco_b_none01_b2`` (98 um
+on M5) and 45.5 ps on ``eco_b_none01_b3`` (53 um on M2 and 89 um on M3),
+and each run's slew at its end (120 to 162 ps) slowed the next spare. The
+platform gives M2 and M3 46 and 36 ohm/um against 19.3 on M5, 11.9 on M6
+and 12.5 on M7; the global router had laid the runs where the held wiring
+left room. ``eco/b_guides.tcl`` now moves every straight stretch of the
+flag nets' route guides longer than 20 um to M7 (vertical) or M6
+(horizontal) after the ECO's incremental global route, with via guides
+stacked at both ends of each stretch; the detailed router follows the
+guides stored with each net, and so do the passes after the first route.
+
+Test on a copy of release 1.1's B top ECO folder (T16's routed base, B-E18's
+views, ``make eco-top`` at ``c2f2e58``'s scripts, eight threads): eight
+stretches on six nets moved, the first route left no router violation,
+all 12 old landings came back with no M1 change, and the passes cleared the
+four corner spacings as on B-T16. The flow's final SPEF gives the flag's
+read path +15.8 ps at SS (the same probe gave B-T16's -26.9 ps from the
+same kind of SPEF, equal to its sign-off figure): ``eco_b_f0_b`` and
+``eco_b_none01_b1`` went to M7 (7.7 and 7.3 ps of wire), ``eco_b_none01_b2``
+from M5 to M7 (19.7 ps, its capacitance up from 11.7 to 18.0 fF), and
+``eco_b_none01_b3`` left the guide for 63.6 um of M3 beside 25.4 um of M5
+and 51.5 um of M6 (49.5 ps), its M7 column being the one that
+``eco_b_none23_b`` took. ``signoff run signoff/smu_top_b.toml`` on that
+test reported nothing failing under the setup row of ``signoff/pending``,
+and the two rows of B-T16's miss were removed.
+
+The B scripts' own timing notes had read no wire parasitics: ``eco_extract``
+extracts into the database but does not annotate the timer, which the
+flow's final report does by writing the SPEF and reading it back. So the
+notes of every B run so far timed each net by its pins alone (0.5 to 0.9 fF
+on the 100 um runs) and gave the flag's read path +361.0 ps on B-T16.
+``eco/b_parasitics.tcl`` now writes and reads the SPEF for the notes at
+both B levels; on the test it gives +15.8 ps, the final SPEF's figure.
