@@ -34,6 +34,18 @@ proc fix_pin {name} {
   return [get_pins [string map {[ \[ ] \]} $name]]
 }
 
+# The fastest flavor of a cell's footprint (SLVT, same width), or NULL for a
+# macro, a register, a clock gate or a cell that has none
+proc fix_faster_master {inst} {
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} { return NULL }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> family flavor]} { return NULL }
+  if {[string match {DFF*} $master] || [string match {SDF*} $master] || [string match {ICG*} $master]} { return NULL }
+  set faster [[ord::get_db] findMaster ${family}SL]
+  if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} { return NULL }
+  return $faster
+}
+
 fix_parasitics
 eco_note [format "fix: start, setup %.1f ps, hold %.1f ps" [fix_worst max] [fix_worst min]]
 
@@ -65,12 +77,8 @@ foreach path $port_paths {
 set port_swaps 0
 foreach name $port_cells {
   set inst [[smu_block] findInst $name]
-  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} { continue }
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> family flavor]} { continue }
-  if {[string match {DFF*} $master] || [string match {SDF*} $master] || [string match {ICG*} $master]} { continue }
-  set faster [[ord::get_db] findMaster ${family}SL]
-  if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} { continue }
+  set faster [fix_faster_master $inst]
+  if {$faster eq "NULL"} { continue }
   $inst swapMaster $faster
   incr port_swaps
 }
@@ -138,19 +146,15 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5
     if {[get_property $pin is_port]} { continue }
     set cell [get_cells -of_objects $pin]
     set inst [sta::sta_to_db_inst $cell]
-    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} { continue }
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> family flavor]} { continue }
-    if {[string match {DFF*} $master] || [string match {SDF*} $master] || [string match {ICG*} $master]} { continue }
+    set faster [fix_faster_master $inst]
+    if {$faster eq "NULL"} { continue }
     set crowded 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] > 8} { set crowded 1 }
     }
     if {$crowded} { continue }
-    set faster [[ord::get_db] findMaster ${family}SL]
-    if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} { continue }
-    replace_cell $cell ${family}SL
+    replace_cell $cell [$faster getName]
     incr swapped
   }
 }
