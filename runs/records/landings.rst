@@ -685,8 +685,12 @@ from M5 to M7 (19.7 ps, its capacitance up from 11.7 to 18.0 fF), and
 ``eco_b_none01_b3`` left the guide for 63.6 um of M3 beside 25.4 um of M5
 and 51.5 um of M6 (49.5 ps), its M7 column being the one that
 ``eco_b_none23_b`` took. ``signoff run signoff/smu_top_b.toml`` on that
-test reported nothing failing under the setup row of ``signoff/pending``,
-and the two rows of B-T16's miss were removed.
+test (four threads, the run's B engine verdict copied beside it) passed 29
+checks, ``frozen``, ``drc``, ``lvs`` and ``routing`` among them, with setup
++2.5 ps at SS (T16's own worst path, ``u_drain``) and hold +10.4 ps; it
+failed only ``slack`` and ``record``, each on a row of ``signoff/pending``
+under which nothing failed any more, and the two rows of B-T16's miss were
+removed.
 
 The B scripts' own timing notes had read no wire parasitics: ``eco_extract``
 extracts into the database but does not annotate the timer, which the
@@ -695,3 +699,30 @@ notes of every B run so far timed each net by its pins alone (0.5 to 0.9 fF
 on the 100 um runs) and gave the flag's read path +361.0 ps on B-T16.
 ``eco/b_parasitics.tcl`` now writes and reads the SPEF for the notes at
 both B levels; on the test it gives +15.8 ps, the final SPEF's figure.
+
+Flat timing's port paths in the fix stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T16 missed ``make flat-timing`` by 4.3 ps at SS on ``wb_ready`` to
+``u_wb/wb_data[81]`` and ``[82]``, which met by 24.8 ps at the top (a
+probe on T16's database with its sign-off SPEF). The writeback leaves lie
+within 15 ps of the register mean (``clknet_leaf_187`` to ``_230``, 548.6
+to 575.6 ps late at SS against the input reference's 567.0 ps), so the
+clock was not the cause; the flat view's reference lies 29 ps later than
+the top's, and the path runs 345 ps from the port through ``input256``,
+``u_wb/_3224_``, two BUFx5 cells of the enable's fan-out and the bit's mux.
+The fix stage now swaps every cell on a path from ``drn_valid``,
+``drn_data`` or ``wb_ready`` within 40 ps of setup to the SLVT flavor of
+its footprint, on the database before it takes the nets' signatures; the
+flavors differ only in the implant, so no wire changes and nothing is routed
+again for it.
+
+Test on a copy of T16's balanced database (the fix session, its passes and
+the final report, three threads): 6 cells on 26 paths swapped
+(``input256``, ``u_wb/_3224_``, ``place4494``, ``place4493``, ``_3752_``,
+``_3753_``), the worst port path +55.8 ps, the DEF routes of their nets
+equal to T16's but for the order of the pins; the rest of the session as on
+T16 (9 slew buffers, 53 delay buffers on 42 endpoints, 113 nets routed), its
+final report +2.6 ps. ``make flat-timing`` on the result (engine E18,
+without the land stage): slow func setup +2.6 ps and hold +4.4 ps, slow
+shift, fast func and fast shift pass as on T16.
