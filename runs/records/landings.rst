@@ -706,7 +706,7 @@ Flat timing's port paths in the fix stage
 T16 missed ``make flat-timing`` by 4.3 ps at SS on ``wb_ready`` to
 ``u_wb/wb_data[81]`` and ``[82]``, which met by 24.8 ps at the top (a
 probe on T16's database with its sign-off SPEF). The writeback leaves lie
-within 15 ps of the register mean (``clknet_leaf_187`` to ``_230``, 548.6
+within 19 ps of the register mean (``clknet_leaf_187`` to ``_230``, 548.6
 to 575.6 ps late at SS against the input reference's 567.0 ps), so the
 clock was not the cause; the flat view's reference lies 29 ps later than
 the top's, and the path runs 345 ps from the port through ``input256``,
