@@ -116,6 +116,18 @@ block joins the pairs, a decode of the ``STATUS`` access takes 16 cells, and
 three more cells OR the flag into the D pin of ``read_data[1]`` where
 ``STATUS`` is read. That is 28 cells at the top and no flop.
 
+The runs from one engine's pin to the next, and the last one to the register
+block, are each about 100 um long, and the flag has to cross all of them in
+one cycle after the engine's own 505 ps from its clock pin to ``spare_out``
+(at SS). Where the global router laid them on M2 and M3 (B-T16), their wires
+alone took 124.5 ps and the path missed setup by 26.9 ps. Since then
+``eco/b_guides.tcl`` moves every straight stretch of the flag nets' route
+guides longer than 20 um to M7 (vertical) or M6 (horizontal) right after the
+incremental global route, with via guides stacked at both ends, and the
+detailed router and the later passes follow the guides stored with each net
+(``runs/records/landings.rst``, section "The B top's flag runs on the upper
+layers").
+
 Revision
 --------
 
@@ -282,7 +294,10 @@ call's violations lay on nets that it had routed first and that were held
 for the second.
 
 The database is written before the script extracts parasitics for its own
-timing report. Extraction orders every wire of the block again (odb's
+timing report. The extraction fills the database's RC networks but does not
+annotate the timer, so ``eco/b_parasitics.tcl`` writes the result to SPEF and
+reads it back before the notes are timed; until release 1.1's second run the
+notes timed each net by its pins alone. Extraction orders every wire of the block again (odb's
 ``orderWires``), and that drops the router's patches (the ``RECT`` entries of
 the DEF) and moves wire ends. This was why the first B databases of E14 and
 T12 read thousands of corner-spacing, minimum-area and V1 enclosure
