@@ -212,10 +212,11 @@ share a tie net in the base nets of their own. Each open spare output gets a
 net of its own, ``land_<cell>_<pin>``, with that via and a 40 nm M2 stub. A
 respin's ECO takes such an output off its landing net and lands on the same
 via, and every other pin it rewires on its base via alone. In this release
-17 spare outputs of the engine (E18) and 8 of the top (T16) found no place
+17 spare outputs of the engine (E18) and 8 of the top (T17) found no place
 for a stub and stay open; the ECO scripts leave those spares unused. The
 stubs are one-pin nets in the netlist, each driven by its spare and loading
-nothing. The B steppings built so (B-E18, B-T16) pass ``frozen`` on M1.
+nothing. The B steppings built so (B-E18, B-T17) pass ``frozen`` on M1
+with no exception and are signed off.
 
 Hand-off views
 --------------
@@ -262,19 +263,21 @@ the input transition, so every input carries a ``max_transition`` of 150 ps.
 Releases
 --------
 
-Release 1.1 (tag ``v1.1``) is the signed-off base of both levels (runs E18
-and T16, SIGNOFF PASS), laid out for its metal-only change: every pin of the
+Release 1.1 (tag ``v1.1``) is signed off at both levels and both
+revisions from one run of ``make signoff`` in one piece from a clean
+checkout at ``8f5ebd7``: the base (runs E18 and T17) and its B stepping
+(B-E18 and B-T17) each give SIGNOFF PASS, the B steppings with M1 frozen
+and no exception, and ``make eco-xor`` is empty on M1 and below at both
+levels. The base is laid out for its metal-only change: every pin of the
 spare and revision tie cells lands on one V1 via inside it, and each open
-spare output has an M2 stub. Its views are for use (``make handoff-views``
-on the run's databases, under ``build/flow/handoff/``). Its B stepping is
-signed off at the engine (B-E18, SIGNOFF PASS with M1 frozen) and not at
-the top: B-T16 misses setup by 26.9 ps at SS on the NaN flag's read path
-and is SIGNOFF OPEN, so the B top's views are for checking only. ``make
-flat-timing`` misses setup by 4.3 ps at SS on two ``wb_ready`` paths of
-T16, which sign-off's port budget passes; an integrator who times the chip
-flat with the top's SDC sees that miss. ``make signoff`` did not run in one
-piece for this release (README, Status). Release 1.0 (tag ``v1.0``, runs
-E14 and T14) is the earlier signed-off base.
+spare output has an M2 stub. ``make handoff`` wrote the views of both levels
+and revisions from that run's databases (under ``build/flow/handoff/``).
+The base's views are for use; the B views are the respin's, for checking
+it against the base. ``make flat-timing`` passes on E18 and T17 at SS and
+FF in both modes (SS func setup +2.5 ps, hold +4.5 ps), so an integrator who
+times the chip flat with the top's SDC sees no miss there. Release 1.0 (tag
+``v1.0``, runs E14 and T14) is the earlier signed-off base; its B stepping
+fails ``frozen`` on M1.
 
 The engine's outline is set at RTL freeze (commit ``628cbad``): its routed
 standard cells fill 55.8% of the core less the macros, so it stays at 140.4 by

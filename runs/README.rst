@@ -787,8 +787,35 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - T17
+     - top
+     - land
+     - ``make signoff`` in one piece in a clean checkout at ``8f5ebd7`` on E18 (built again in the same run, sign-off figures equal): T16's flow with the fix stage's port-path swap (6 cells on 26 paths from input ports to SLVT, worst such path +55.8 ps), 9 slew buffers, 53 delay buffers on 42 endpoints; 2,113 of 2,121 pins landed, 596 stubs; flat timing passes (SS func setup +2.5 ps); SIGNOFF PASS (``smu_top_t17_signoff.txt``)
+     - +2.5
+     - 0.000
+     - +10.4
+     - 0
+     - 0
+     - -
+     - -
+     - 16.8%
+   * - B-T17
+     - top
+     - ECO
+     - B stepping on T17 with B-E18's views in the same run: 28 spares, 93 nets (28 new), 8 guide stretches of the flag nets moved to M6 and M7, all 12 old landings back; NaN flag read path +15.7 ps in the ECO's notes; ``frozen`` passes on M1; SIGNOFF PASS (``smu_top_b_t17_signoff.txt``)
+     - +2.5
+     - 0.000
+     - +10.4
+     - 0
+     - 0
+     - -
+     - -
+     - -
 
-E18, B-E18, T16 and B-T16 are the runs of the README's table (release 1.1);
+E18, B-E18, T17 and B-T17 are the runs of the README's table (release 1.1),
+all four from ``make signoff`` in one piece at ``8f5ebd7``, in which E18 and
+B-E18 were built again with sign-off figures equal to their first runs'; T16
+and B-T16 were the first top and B top of release 1.1;
 E14 and T14 were those of release 1.0. The release run (``make
 signoff`` in a clean checkout at ``fabbc29``) rebuilt both, with DEFs equal
 byte for byte and the same sign-off figures, and made B-E14 and B-T14.

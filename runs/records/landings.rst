@@ -726,3 +726,100 @@ T16 (9 slew buffers, 53 delay buffers on 42 endpoints, 113 nets routed), its
 final report +2.6 ps. ``make flat-timing`` on the result (engine E18,
 without the land stage): slow func setup +2.6 ps and hold +4.4 ps, slow
 shift, fast func and fast shift pass as on T16.
+
+Release 1.1's run in one piece (E18, T17, B-E18, B-T17)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_ALL_JOBS=6`` in a fresh clone of ``8f5ebd7``, build/
+a link to an empty cache folder, 12:20:52 to 15:33:02 UTC on 23 December;
+nothing was pulled into it or run again, and every step passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make engine`` (E18), 64 minutes
+     - land stage as in E18's first build: 3,094 of 3,111 pins landed, 937
+       stubs, 17 outputs open
+   * - engine sign-off, 9 minutes
+     - SIGNOFF PASS, 29 checks passed, figures equal to E18's first run
+       (``runs/smu_engine_e18_signoff.txt``)
+   * - ``make eco-engine``, B engine sign-off (B-E18), 12 and 8 minutes
+     - 52 spares, 152 nets to route (52 new), 23 of 23 old landings back, no
+       M1 change. The ECO's notes, now on its extracted SPEF: scale stage
+       +78.9 ps at SS (hold 34.0 ps at FF), NaN flag into its flop +323.1 ps
+       (hold 49.3 ps), ``spare_out`` +237.8 ps. SIGNOFF PASS, 30 checks
+       passed, ``frozen`` with M1 frozen and no ``except``: no cell added,
+       removed, resized or moved, 153 nets routed again, layer/M1 0 changes
+       (``runs/smu_engine_b_e18_signoff.txt``)
+   * - ``make top`` (T17), 78 minutes
+     - fix stage: balance round 1 from setup -0.8 ps and hold -7.9 ps (36
+       nets changed), round 2 from +16.9 ps and -5.1 ps (70 nets); fix
+       session from +2.8 ps and -3.8 ps: 6 cells on 26 paths from input ports
+       within 40 ps of setup swapped to SLVT (worst such path then +55.8 ps),
+       no hold buffer taken off an input port, 9 slew buffers, 53 delay
+       buffers on 42 endpoints. Land stage: 604 stubs, 56 nets in their way
+       routed again; check: 2,113 of 2,121 pins landed, 596 stubs, 8 outputs
+       open
+   * - top sign-off, 23 minutes
+     - SIGNOFF PASS, 30 checks passed: setup +2.5 ps at SS, hold +10.4 ps at
+       FF, TT setup +136.5 ps, FF setup +183.5 ps
+       (``runs/smu_top_t17_signoff.txt``)
+   * - ``make eco-top``, B top sign-off (B-T17), 9 and 30 minutes
+     - 28 spares, 93 nets to route (28 new), 8 stretches of the flag nets'
+       guides moved to M6 and M7, 12 of 12 old landings back, no M1 change;
+       NaN flag from the engines to ``read_data`` +15.7 ps at SS in the ECO's
+       notes. SIGNOFF PASS, 31 checks passed, ``frozen`` with M1 frozen and
+       no ``except``: no cell added, removed, resized or moved, 93 nets
+       routed again, layer/M1 0 changes; setup +2.5 ps and hold +10.4 ps,
+       T17's own paths (``runs/smu_top_b_t17_signoff.txt``)
+   * - project checks
+     - floorplan, landings, layout, clock report, scan shift (4 of 4 and 20
+       of 20 chains), reset, ``eco-xor`` (empty at both levels),
+       ``eco-untouched`` and flat timing (SS func setup +2.5 ps, hold
+       +4.5 ps) pass (``runs/project_checks_t17.txt``)
+
+``make handoff`` in the same checkout afterwards (15:34 to 15:38) found every
+stage up to date and wrote the 44 views. A probe of T17's worst setup path
+on its sign-off database and SS SPEF (OpenROAD, the func SDC, propagated
+clocks; not a project script) gives the same +2.5 ps: the launch flop
+``u_drain/count[1]`` is clocked at 574.5 ps, 54.4 ps of it in the leaf pad
+``clk_leaf_pad_142``, the capture flop ``u_drain/entry[1][172]`` at 486.1 ps
+(its leaf pad ``clk_leaf_pad_75`` 30.6 ps), and 38.2 ps come back as
+reconvergence pessimism. The same kind of probe on E18's sign-off database
+gives the requantizer's scale stage +543.3 ps at SS on ``block_sat_q`` and
++567.1 ps on ``block_scale_q[0]`` in the base.
+
+An earlier run of the same kind at ``24f9d64`` passed every step up to the
+B top's sign-off, whose result was lost when the machine was replaced; its
+figures up to there equalled these.
+
+Release 1.0 built again from its tag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clone checked out at ``v1.0`` (``3c3f103``), with an empty build folder,
+ran ``make engine`` and ``make eco-engine`` on 8 threads, and ``signoff run
+signoff/smu_engine_b.toml --only frozen -v`` (signoff 1.6d) on the result.
+It gives what release 1.0 gave: ``frozen`` open on layer/M1 with 91
+changes, the same first five items (``_005_`` at 3.753 60.093, ``_173_`` at
+1.809 60.057, ``_176_`` at 2.349 51.417, ``_177_`` at 3.645 59.823,
+``_179_`` at 3.645 56.817), every other item passing, and
+``cells_removed`` 1.
+
+The check names no removed cell, even with ``-v``. Its start and final cell
+lists (``frozen/start.txt`` and ``final.txt`` of the run's folder) hold
+80,010 instances each. 373 names differ only in the escaped separator of
+clock-tree buffers (``clkbuf_0_u_p2_datapath\/u_requant\/clk_scale`` in the
+start, ``clkbuf_0_u_p2_datapath/u_requant/clk_scale`` in the final); read
+alike, the two lists hold the same names with the same masters, places and
+orientations, so no clock-tree cell was removed, and a count of the escaped
+names would be 373, not 1. The netlists it writes (``start.v``,
+``final.v``) hold the same instances with the same masters. Leaving out
+fill and decap cells, one instance has pins connected in the start and none
+in the final: ``_404__5``, the TIELOx1 whose output drove the port
+``spare_out`` in the base; the B ECO gave ``spare_out`` the spare buffer's
+net and left the tie cell in place with no net. That cell is the only
+candidate found for the count; the check does not print it, so this is not
+shown from its output. Release 1.1 keeps that tie cell on a net of its own
+(``spare_out_tie``, with its V1 via on a stub), and B-E17 and B-E18 count 0.
