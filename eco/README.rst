@@ -126,7 +126,8 @@ guides longer than 20 um to M7 (vertical) or M6 (horizontal) right after the
 incremental global route, with via guides stacked at both ends, and the
 detailed router and the later passes follow the guides stored with each net
 (``runs/records/landings.rst``, section "The B top's flag runs on the upper
-layers").
+layers"). On B-T17 the ECO moved 8 stretches and its notes give the path
++15.7 ps at SS; B-T17 is signed off.
 
 Revision
 --------
