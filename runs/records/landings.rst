@@ -84,9 +84,73 @@ above their base vias on ``spare_g16_4_low``, and on ``_173_`` the QN of
 lay inside it take any point inside it (64 pins); the spares' outputs had
 no V1 via in the base (52); pins with an M2 shape of their own, reached on
 M2 in the base, were given a V1 via (39); and two tie cells lost their
-via with their load (two vias gone). The top's release B database was not
-built again in this session (it needs release 1.0's whole top flow), so its
-55 changes are not sorted here; its ECO uses the same procedures.
+via with their load (two vias gone).
+
+The top's B database was built again later, with the engine's: a clone at
+tag ``v1.0`` (``3c3f103``) with an empty build folder ran ``make engine``
+and ``make top`` on 8 threads, then, checked out at ``896e434`` (whose base
+stages are those of ``v1.0``, so only the ECOs ran), ``make eco-engine`` and
+``make eco-top``, which gave release 1.0's B-E14.2 and B-T14.2. ``signoff run
+signoff/smu_top_b.toml --only frozen`` (signoff 1.6d) on it: layer/M1 open
+with 55 changes (``eco_b_at_status`` at 131.409 4.977, ``eco_b_at_status_n``
+at 130.005 4.977, ``eco_b_f0_b``, ``eco_b_f2_b``, ``eco_b_none01`` first),
+every other item passing, ``cells_removed`` 0; the engine's run on the same
+build gave 91 changes and ``cells_removed`` 1 as before.
+``scripts/frozen_vias.tcl`` on the top (the B database against the base)
+finds 112 new vias and 52 gone on 55 nets, the check's count.
+
+.. list-table:: V1 vias that differ, release 1.0's B top against its base
+   :header-rows: 1
+
+   * - pin the via stands on
+     - pin had a base V1 via
+     - new vias
+     - vias gone
+   * - spare output
+     - no (the output had no net)
+     - 28
+     - 0
+   * - spare input
+     - yes: the via came back at another point of the same pin
+     - 40
+     - 40
+   * - spare input
+     - no: XOR2 and XNOR2 inputs (15 and 1), which have M2 shapes of their
+       own and were reached on M2 in the base
+     - 16
+     - 0
+   * - spare flop pin
+     - no: the D pins of four spare flops (``spare_g19_flop`` to
+       ``spare_g21_flop``, ``spare_g28_flop``), on M2 in the base
+     - 4
+     - 0
+   * - tie cell output
+     - yes: the cluster tie ``spare_c_r3_tie``, its via moved within the pin
+     - 1
+     - 1
+   * - pin of a functional cell that the ECO rewires
+     - yes (moved within the pin: QN outputs of ``access_index`` feeding new
+       logic, and inputs such as ``u_regs/_0884_/A`` and ``hold8419/A`` moved
+       to new nets)
+     - 11
+     - 11
+   * - pin of a functional cell that the ECO rewires
+     - no: the SI pins of eleven register-port and register flops, and the D
+       pin of ``u_regs/read_data[1]``, which have M2 shapes of their own and
+       were reached on M2 in the base
+     - 12
+     - 0
+   * - all
+     -
+     - 112
+     - 52
+
+So the top's vias had the engine's causes less one: pins that took another
+point of a pin whose base via lay inside it (52 pins), spare outputs with no
+V1 via in the base (28), and pins with M2 shapes of their own given a V1
+via (32); no tie cell lost its via with its load. The land stage and the B
+stepping of release 1.1 cover each class (section "What changed"), and
+B-T17's ``frozen`` passes on M1 with no ``except``.
 
 What changed
 ------------

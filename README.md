@@ -141,6 +141,14 @@ test.
   `drn_valid`, `drn_data` or `wb_ready` within 40 ps of setup (6 cells on 26
   paths in T17, worst such path then +55.8 ps), with no wire changed; flat
   timing on T17 passes with setup +2.5 ps and hold +4.5 ps at SS.
+- Release 1.0's B vias sorted at both levels: its base and B databases
+  were built again from tag `v1.0` (the B ECOs with the scripts of
+  `896e434`), `frozen` gives the same 91 and 55 changes, and
+  `scripts/frozen_vias.tcl` sorts every differing via by the pin it stands
+  on (`runs/records/landings.rst`, section "Which V1 vias were new in
+  release 1.0"): at the top 112 new and 52 gone on 55 nets, of them 52
+  pins that took another point of their base via's pin, 28 spare outputs
+  with no base via and 32 pins with M2 shapes of their own given a V1 via.
 - `cells_removed = 1` in release 1.0's B engine: release 1.0's engine and
   B engine were built again from tag `v1.0` (same `frozen` figures: 91 M1
   changes with the same first five, `cells_removed` 1). The start and final
@@ -214,8 +222,6 @@ test.
   `clkbuf_leaf_38_clk_regs`. The leaf balance pads without a setup guard.
   Not tried: a setup guard in the balance, or a leaf of its own for the
   drain's count.
-- The release 1.0 top's B vias are not sorted by pin (its release B database
-  was not rebuilt); B-T15, B-T16 and B-T17 pass `frozen` on M1.
 - 17 spare outputs of E18 and 8 of T17 have no stub (no place within the
   spacing rules); those spares are left out of the pool.
 - The spare flops' clock pins stay on their via as routed, whose pad may
