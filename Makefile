@@ -9,7 +9,18 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := engine-place
 
 ROOT := $(CURDIR)
-FLOW := $(ROOT)/build/flow
+
+# Speed grade
+# 1100 is the released grade. GRADE=1200 builds the same design at 833 ps in
+# folders of its own (build/flow_1200 and so on), with the period of
+# flow/grade/1200.mk and the settings of flow/LEVEL/grade_1200.mk, and signs
+# off the levels smu_engine_1200 and smu_top_1200.
+GRADE ?= 1100
+include flow/grade/$(GRADE).mk
+GRADE_SUFFIX := $(if $(filter 1100,$(GRADE)),,_$(GRADE))
+GRADE_FILE := flow/grade/$(GRADE).mk
+
+FLOW := $(ROOT)/build/flow$(GRADE_SUFFIX)
 # Each level may run in a folder of its own, so that the top can be placed
 # while the engine routes.
 FLOW_smu_engine ?= $(FLOW)
@@ -30,13 +41,13 @@ TOP_RTL := $(shell tclsh flow/common/rtl_files.tcl $(ROOT)/rtl smu_top -stop smu
 
 FLOORPLAN_TCL := flow/common/util.tcl flow/common/rc.tcl flow/common/post_floorplan.tcl flow/scan/swap.tcl
 PLACE_TCL := flow/common/post_global_place.tcl flow/common/post_detail_place.tcl flow/scan/stitch.tcl $(wildcard flow/spares/*.tcl)
-CTS_TCL := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/early_branch.tcl flow/common/gate_balance.tcl flow/common/hold_mend.tcl
+CTS_TCL := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/scale_stage_keep.tcl flow/common/early_branch.tcl flow/common/gate_balance.tcl flow/common/hold_mend.tcl
 
 # hash of files' content and some text
 hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))
 
 # Stage inputs
-smu_engine_synth_in := $(ENGINE_RTL) flow/sdc/smu_engine.sdc flow/smu_engine/config.mk
+smu_engine_synth_in := $(ENGINE_RTL) flow/sdc/smu_engine.sdc flow/smu_engine/config.mk $(GRADE_FILE) $(wildcard flow/smu_engine/grade_$(GRADE).mk)
 smu_engine_floorplan_in := flow/smu_engine/layout.mk $(wildcard flow/smu_engine/*.tcl) $(FLOORPLAN_TCL)
 smu_engine_place_in := $(PLACE_TCL)
 smu_engine_cts_in := $(CTS_TCL)
@@ -48,7 +59,7 @@ smu_engine_final_in :=
 # some tens of ps off the routed engine's.
 ABSTRACT_SOURCE ?= 6_final
 ENGINE_ABSTRACT := $(FLOW_smu_engine)/abstract/$(ABSTRACT_SOURCE)
-smu_top_synth_in = $(TOP_RTL) flow/sdc/smu_top.sdc flow/smu_top/config.mk \
+smu_top_synth_in = $(TOP_RTL) flow/sdc/smu_top.sdc flow/smu_top/config.mk $(GRADE_FILE) $(wildcard flow/smu_top/grade_$(GRADE).mk) \
                    $(wildcard $(ENGINE_ABSTRACT)/smu_engine*)
 smu_top_floorplan_in := flow/smu_top/layout.mk flow/smu_top/floorplan.tcl flow/smu_top/io.tcl flow/smu_top/pdn.tcl \
                         $(FLOORPLAN_TCL)
@@ -68,7 +79,7 @@ orfs_final := do-finish do-gds
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_$(1))/orfs FLOW_VARIANT=base \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' SMU_ROOT=$(ROOT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' SMU_ROOT=$(ROOT) SMU_GRADE=$(GRADE) \
   SMU_RTL_FILES='$(if $(filter smu_top,$(1)),$(TOP_RTL),$(ENGINE_RTL))' \
   SMU_ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) SMU_ENGINE_GDS=$(call ORFS_RESULTS,smu_engine)/6_final.gds
 
@@ -293,11 +304,12 @@ LEVEL ?= smu_engine
 place-report:
 	@mkdir -p runs $(FLOW_$(LEVEL))/$(LEVEL)
 	$(call orfs,$(LEVEL)) run RUN_SCRIPT=$(ROOT)/flow/common/report_place.tcl RUN_LOG_NAME_STEM=smu_place_report \
-	  > $(FLOW_$(LEVEL))/$(LEVEL)/place_report.log 2>&1
-	@cat runs/$(LEVEL)_place.txt
+	  SMU_REPORT=$(ROOT)/runs/$(LEVEL)$(GRADE_SUFFIX)_place.txt > $(FLOW_$(LEVEL))/$(LEVEL)/place_report.log 2>&1
+	@cat runs/$(LEVEL)$(GRADE_SUFFIX)_place.txt
 	SMU_ROOT=$(ROOT) SMU_DB=$(call ORFS_RESULTS,$(LEVEL))/3_place.odb SMU_BOXES=$(FLOW_$(LEVEL))/$(LEVEL)/place_boxes.txt \
 	  $(OPENROAD) -exit flow/common/image.tcl > $(FLOW_$(LEVEL))/$(LEVEL)/image.log 2>&1
-	klayout -b -r flow/common/image.py -rd boxes=$(FLOW_$(LEVEL))/$(LEVEL)/place_boxes.txt -rd out=runs/$(LEVEL)_place.png
+	klayout -b -r flow/common/image.py -rd boxes=$(FLOW_$(LEVEL))/$(LEVEL)/place_boxes.txt \
+	  -rd out=runs/$(LEVEL)$(GRADE_SUFFIX)_place.png
 
 # Floorplan checks
 .PHONY: check-floorplan check-floorplan-selftest
@@ -361,21 +373,28 @@ ci-place:
 # CI: the top synthesized against an engine abstract written from the
 # engine's global placement, so that early sign-off can judge the top's
 # constraints without the engine's clock tree. Slack is not judged there.
-CI_ABSTRACT := $(FLOW)/abstract_ci/smu_engine
-.PHONY: top-synth-ci
-top-synth-ci:
+# The speed grade's top is synthesized against the same views
+# (CI_ABSTRACT of the released grade's folder), since the engine has the same
+# ports and footprint in both grades.
+CI_ABSTRACT ?= $(FLOW)/abstract_ci/smu_engine
+.PHONY: engine-abstract-ci top-synth-ci
+engine-abstract-ci:
 	@mkdir -p $(CI_ABSTRACT)
 	for corner in slow fast typ; do \
 	  $(call orfs,smu_engine) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=smu_abstract_ci_$$corner \
 	    CORNERS=$$corner SMU_CORNERS_ALL="slow fast" ABSTRACT_SOURCE=3_3_place_gp SMU_ABSTRACT_DIR=$(CI_ABSTRACT) \
 	    > $(FLOW)/smu_engine/abstract_ci_$$corner.log 2>&1 || exit 1; \
 	done
+
+top-synth-ci:
 	$(call orfs,smu_top) FLOW_VARIANT=ci SMU_ENGINE_ABSTRACT=$(CI_ABSTRACT) $(orfs_synth)
 
-# Slack of the requantizer's scale stage (kept at 500 ps for the B stepping)
+# Slack of the requantizer's scale stage (kept at 500 ps for the B stepping),
+# on the routed base unless SCALE_STAGE names an earlier stage
+SCALE_STAGE ?= 6_final
 .PHONY: scale-stage-report
 scale-stage-report:
-	$(call orfs,smu_engine) run RUN_SCRIPT=$(ROOT)/flow/common/report_scale_stage.tcl \
+	$(call orfs,smu_engine) SMU_REPORT_STAGE=$(SCALE_STAGE) run RUN_SCRIPT=$(ROOT)/flow/common/report_scale_stage.tcl \
 	  RUN_LOG_NAME_STEM=smu_scale_stage 2>&1 | tee $(FLOW)/smu_engine/scale_stage.log | grep "^scale stage"
 
 # Sign-off of both levels and both revisions from a clean checkout: the flow
@@ -386,10 +405,13 @@ scale-stage-report:
 # did. The sign-off runs then take SIGNOFF_ALL_JOBS threads each.
 SIGNOFF_OUT := $(ROOT)/build/signoff
 SIGNOFF_ALL_JOBS ?= 4
+# Both grades by default, side by side; GRADES=1100 or GRADES=1200 runs one.
+GRADES ?= 1100 1200
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
-	SIGNOFF_OUT=$(SIGNOFF_OUT) MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_ALL_JOBS) bash scripts/signoff_all.sh
+	SIGNOFF_OUT=$(SIGNOFF_OUT) MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_ALL_JOBS) GRADES="$(GRADES)" \
+	  bash scripts/signoff_all.sh
 
 .PHONY: signoff-run reset-xcheck
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
@@ -411,8 +433,9 @@ ci:
 
 # Handoff of both levels and both revisions from their final databases: GDS,
 # netlist, abstract LEF, Liberty per corner (each written in a session of its
-# own), the sign-off run's SPEF per corner and the SDC per mode. The B
-# stepping's views come from the ECO's databases and B sign-off runs.
+# own), the sign-off run's SPEF per corner and the SDC per mode, with the
+# grade's period written in. The B stepping's views come from the ECO's
+# databases and B sign-off runs.
 HANDOFF := $(FLOW)/handoff
 # $(1) level, $(2) revision, $(3) flow call, $(4) results folder, $(5) sign-off folder
 define handoff_level
@@ -421,7 +444,10 @@ define handoff_level
 	for corner in SS TT FF; do \
 	  cp $(5)/parasitics/$$corner.spef $(HANDOFF)/$(2)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
-	cp flow/sdc/$(1).sdc flow/sdc/$(1)_shift.sdc $(HANDOFF)/$(2)/$(1)/
+	for mode in "" _shift; do \
+	  sed 's/^set \(clk_period\|crossing_bound\) 909$$/set \1 $(SMU_CLK_PERIOD)/' flow/sdc/$(1)$$mode.sdc \
+	    > $(HANDOFF)/$(2)/$(1)/$(1)$$mode.sdc || exit 1; \
+	done
 	for corner in slow fast typ; do \
 	  $(3) run RUN_SCRIPT=$(ROOT)/flow/common/abstract.tcl RUN_LOG_NAME_STEM=smu_handoff_$$corner \
 	    CORNERS=$$corner SMU_CORNERS_ALL="slow fast" ABSTRACT_SOURCE=6_final SMU_ABSTRACT_DIR=$(HANDOFF)/$(2)/$(1) \
@@ -433,11 +459,15 @@ endef
 handoff: engine top
 	$(MAKE) --no-print-directory handoff-views
 
+# The speed grade's B stepping is not in its first release, so GRADE=1200
+# writes the base revision alone.
 handoff-views:
-	$(call handoff_level,smu_engine,base,$(call orfs,smu_engine),$(call ORFS_RESULTS,smu_engine),$(SIGNOFF_OUT)/smu_engine)
-	$(call handoff_level,smu_top,base,$(call orfs,smu_top),$(call ORFS_RESULTS,smu_top),$(SIGNOFF_OUT)/smu_top)
+	$(call handoff_level,smu_engine,base,$(call orfs,smu_engine),$(call ORFS_RESULTS,smu_engine),$(SIGNOFF_OUT)/smu_engine$(GRADE_SUFFIX))
+	$(call handoff_level,smu_top,base,$(call orfs,smu_top),$(call ORFS_RESULTS,smu_top),$(SIGNOFF_OUT)/smu_top$(GRADE_SUFFIX))
+ifeq ($(GRADE),1100)
 	$(call handoff_level,smu_engine,b_step,$(call eco_orfs,smu_engine),$(call ECO_RESULTS,smu_engine),$(SIGNOFF_OUT)/smu_engine_b)
 	$(call handoff_level,smu_top,b_step,$(call eco_orfs,smu_top) SMU_ENGINE_ABSTRACT=$(ECO_ENGINE_VIEWS),$(call ECO_RESULTS,smu_top),$(SIGNOFF_OUT)/smu_top_b)
+endif
 	find $(HANDOFF) -type f ! -name '*.log' | sort
 
 .PHONY: clean-flow
@@ -448,7 +478,7 @@ clean-flow:
 # Spares, SLVT share and utilization of both levels, and the clock trees at
 # both corners, on the final databases unless CHECK_DB_<level> names others.
 # Scratch files go to build/checks, never into a flow folder.
-CHECKS := $(ROOT)/build/checks
+CHECKS := $(ROOT)/build/checks$(GRADE_SUFFIX)
 CHECK_DB_smu_engine ?= $(call ORFS_RESULTS,smu_engine)/6_final.odb
 CHECK_DB_smu_top ?= $(call ORFS_RESULTS,smu_top)/6_final.odb
 CHECK_OPENROAD := timeout 1800 openroad -no_splash -threads 2 -exit
@@ -462,7 +492,9 @@ check-layout:
 	exit $$status
 
 # A copy of each level without the spares around its cluster register and
-# with every RVT cell made SLVT must fail on reach, cluster and SLVT share.
+# with every RVT cell made SLVT must fail on reach, cluster and SLVT share,
+# and the top's, without the spare flops by u_engine0's spare_out, on the
+# flag hook too.
 define layout_selftest
 	@mkdir -p $(CHECKS)/selftest/$(1)
 	SMU_ROOT=$(ROOT) SMU_DB=$(CHECK_DB_$(1)) SMU_DAMAGED=$(CHECKS)/selftest/$(1)/$(notdir $(CHECK_DB_$(1))) \
@@ -471,7 +503,7 @@ define layout_selftest
 	if $(call check_cells,$(1),$(CHECKS)/selftest/$(1)/$(notdir $(CHECK_DB_$(1)))) > $$log 2>&1; then \
 	  cat $$log; echo "selftest: the damaged $(1) passed the check"; exit 1; \
 	fi; \
-	for target in "spare reach" "spare cluster" "SLVT"; do \
+	for target in "spare reach" "spare cluster" "SLVT" $(if $(filter smu_top,$(1)),"flag hook"); do \
 	  if ! grep -q "^FAIL: $$target" $$log; then \
 	    cat $$log; echo "selftest: the damaged $(1) did not fail on $$target"; exit 1; \
 	  fi; \
@@ -484,7 +516,8 @@ check-layout-selftest:
 
 # One corner a session, with the corner's own Liberty
 clock_report = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
-  WORK_HOME=$(CHECKS)/orfs FLOW_VARIANT=base NUM_CORES=2 SMU_ROOT=$(ROOT) SMU_ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) \
+  WORK_HOME=$(CHECKS)/orfs FLOW_VARIANT=base NUM_CORES=2 SMU_ROOT=$(ROOT) SMU_GRADE=$(GRADE) \
+  SMU_ENGINE_ABSTRACT=$(ENGINE_ABSTRACT) \
   CORNERS=$(2) SMU_DB=$(3) SMU_REPORT=$(4) \
   run RUN_SCRIPT=$(ROOT)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$(2)
 clock-report:
@@ -534,7 +567,7 @@ clock-report-selftest:
 # a copy of rtl, tb, tests and model, whose cases are generated again, and
 # the ECO scripts rewire spare cells of each level's base database into the
 # b_step variant under build/eco. Only V1 and M2 upwards may change.
-ECO ?= $(ROOT)/build/eco
+ECO ?= $(ROOT)/build/eco$(GRADE_SUFFIX)
 ECO_SOURCES := $(ECO)/sources
 ECO_RESULTS = $(ECO)/orfs/results/asap7/$(1)/b_step
 ECO_ENGINE_RTL = $(shell tclsh flow/common/rtl_files.tcl $(ECO_SOURCES)/rtl smu_engine)
@@ -702,7 +735,7 @@ eco-untouched-selftest:
 # the engine's SPEF is read under each of its instances. Each corner and mode
 # gets a session of its own. The platform extracts a single RC corner, so the
 # same SPEF serves both.
-FLAT_DIR ?= $(ROOT)/build/flat
+FLAT_DIR ?= $(ROOT)/build/flat$(GRADE_SUFFIX)
 FLAT_TOP_NETLIST ?= $(call ORFS_RESULTS,smu_top)/6_final.v
 FLAT_TOP_SPEF ?= $(call ORFS_RESULTS,smu_top)/6_final.spef
 FLAT_ENGINE_NETLIST ?= $(call ORFS_RESULTS,smu_engine)/6_final.v
@@ -756,8 +789,8 @@ flat-timing-selftest:
 	  {print}' $(FLAT_ENGINE_SPEF) > $(FLAT_SELFTEST)/engine_no_clock.spef
 	grep -q "^\*D_NET" $(FLAT_SELFTEST)/engine_no_clock.spef
 	! grep -q "^\*P clk " $(FLAT_SELFTEST)/engine_no_clock.spef
-	sed 's/^set clk_period 909$$/set clk_period 300/' flow/sdc/smu_top.sdc > $(FLAT_SELFTEST)/smu_top.sdc
-	grep -q "^set clk_period 300$$" $(FLAT_SELFTEST)/smu_top.sdc
+	sed 's/^  set clk_period $$::env(SMU_CLK_PERIOD)$$/  set clk_period 300/' flow/sdc/smu_top.sdc > $(FLAT_SELFTEST)/smu_top.sdc
+	grep -q "^  set clk_period 300$$" $(FLAT_SELFTEST)/smu_top.sdc
 	@status=0; \
 	damaged() { \
 	  name=$$1; reason=$$2; shift 2; \
@@ -785,7 +818,7 @@ flat-timing-selftest:
 # other input but the clocks unknown. Every chain must carry a random pattern
 # from its scan_in to its scan_out with the length and polarity that the
 # netlist gives, and every scan flop must be on a chain.
-SCAN_SIM := $(ROOT)/build/scan_sim
+SCAN_SIM := $(ROOT)/build/scan_sim$(GRADE_SUFFIX)
 SCAN_NETLIST_smu_engine ?= $(call ORFS_RESULTS,smu_engine)/6_final.v
 SCAN_NETLIST_smu_top ?= $(call ORFS_RESULTS,smu_top)/6_final.v
 SCAN_SHIFT := python3 scripts/scan_shift.py

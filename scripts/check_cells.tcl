@@ -31,8 +31,10 @@ set cluster_xor 8
 set slvt_share 35.0
 set cluster_register [dict create smu_engine {*u_requant/block_scale_q*} smu_top {u_regs/*}]
 set group_kinds {NAND NOR INV XOR AOI OAI BUF}
-# utilization bands of the floorplan check, at placement and later
-set utilization_bands [dict create smu_engine {48 60 50 64} smu_top {15 60 18 64}]
+# Utilization bands at placement, after the tree and after routing. The
+# engine's outline was set for 56% of standard cells after routing, so its
+# routed band is 56% to the nearest percent (floorplan document).
+set utilization_bands [dict create smu_engine {48 60 50 64 55.5 56.5} smu_top {15 60 18 64 18 64}]
 
 if {![dict exists $cluster_register $level]} {
   puts "check_cells: $level not checked, no targets for it"
@@ -288,6 +290,44 @@ if {$level eq "smu_top"} {
   }
 }
 
+# NaN flag hook
+# A free spare flop of a group, on a clock leaf and in a chain, near each
+# engine's spare_out pin, so that a metal-only respin can register the
+# engine's flag before its long run to the register block.
+if {$level eq "smu_top"} {
+  set hooks {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_g\d+_} [$inst getName]] || ![is_flop $inst] || ![tied_input $inst D]} { continue }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set chain_net [[$inst findITerm SI] getNet]
+    if {$clock_net eq "NULL" || $chain_net eq "NULL" || [tied_input $inst SI]} { continue }
+    set leaf 0
+    foreach other [$clock_net getITerms] {
+      if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} { set leaf 1 }
+    }
+    if {!$leaf} { continue }
+    lassign [smu_inst_center $inst] x y
+    lappend hooks [list $x $y [$inst getName]]
+  }
+  if {[llength $engines] == 0} {
+    fail "flag hook not measured: no engines"
+  }
+  foreach engine $engines {
+    set pin [$engine findITerm spare_out]
+    if {$pin eq "NULL" || [llength $hooks] == 0} {
+      fail "flag hook not measured at [$engine getName]: [llength $hooks] free spare flops on a leaf and a chain"
+      continue
+    }
+    set box [$pin getBBox]
+    set x [smu_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [smu_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [nearest $x $y $hooks] distance name
+    judge [expr {$distance <= $spare_reach}] [format \
+      "flag hook: %s/spare_out %.1f um from %s, a free spare flop on a clock leaf and a chain, at most %.0f um" \
+      [$engine getName] $distance $name $spare_reach]
+  }
+}
+
 # SLVT share
 if {[llength $odd_vt]} {
   fail "[llength $odd_vt] cells without a Vt in their name, first [lindex $odd_vt 0]"
@@ -304,11 +344,15 @@ set stage [file tail $::env(SMU_DB)]
 if {![regexp {^([3-6])_} $stage -> step]} {
   fail "utilization not judged: stage of $stage unknown"
 } else {
-  lassign [dict get $utilization_bands $level] place_low place_high late_low late_high
+  lassign [dict get $utilization_bands $level] place_low place_high late_low late_high routed_low routed_high
   if {$step == 3} {
     set low $place_low
     set high $place_high
     set when "at placement"
+  } elseif {$step == 6} {
+    set low $routed_low
+    set high $routed_high
+    set when "after routing"
   } else {
     set low $late_low
     set high $late_high
@@ -317,7 +361,7 @@ if {![regexp {^([3-6])_} $stage -> step]} {
   set utilization [expr {100 * [dict get $area utilization]}]
   set free [expr {[dict get $area core] - [dict get $area macros]}]
   judge [expr {$utilization >= $low && $utilization <= $high}] [format \
-    "utilization %.1f%% (%.1f um2 of cells over %.1f um2 of core less macros), %.0f to %.0f%% %s" \
+    "utilization %.1f%% (%.1f um2 of cells over %.1f um2 of core less macros), %.1f to %.1f%% %s" \
     $utilization $cell_area $free $low $high $when]
 }
 

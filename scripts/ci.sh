@@ -42,10 +42,20 @@ step "floorplan check fails on a damaged copy" make --no-print-directory check-f
   SMU_SELFTEST_DB="$engine_results/3_5_place_dp.odb"
 step "engine early sign-off" signoff run signoff/smu_engine.toml -j 4 --early "$engine_results/3_5_place_dp.odb" \
   --out build/signoff/ci_engine_early
-step "top synthesis" make --no-print-directory top-synth-ci NUM_CORES=4
+step "top synthesis" make --no-print-directory engine-abstract-ci top-synth-ci NUM_CORES=4
 step "top early sign-off" signoff run signoff/smu_top.toml -j 4 -D engine_views=build/flow/abstract_ci/smu_engine \
   --early "$top_ci_results/1_2_yosys.v" \
   --out build/signoff/ci_top_early
+
+# The 1.2 GHz grade, on its synthesized netlists
+step "1.2 GHz engine synthesis" make --no-print-directory smu_engine-synth GRADE=1200 NUM_CORES=4
+step "1.2 GHz engine early sign-off" signoff run signoff/smu_engine_1200.toml -j 4 \
+  --early build/flow_1200/orfs/results/asap7/smu_engine/base/1_2_yosys.v --out build/signoff/ci_engine_1200_early
+step "1.2 GHz top synthesis" make --no-print-directory top-synth-ci GRADE=1200 NUM_CORES=4 \
+  CI_ABSTRACT="$PWD/build/flow/abstract_ci/smu_engine"
+step "1.2 GHz top early sign-off" signoff run signoff/smu_top_1200.toml -j 4 \
+  -D engine_views=build/flow/abstract_ci/smu_engine \
+  --early build/flow_1200/orfs/results/asap7/smu_top/ci/1_2_yosys.v --out build/signoff/ci_top_1200_early
 
 wait $function_top
 status=$?

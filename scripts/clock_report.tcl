@@ -41,10 +41,11 @@ unset_timing_derate
 
 # clocks, and the period of clk to confirm that times are in ps
 if {[llength [all_clocks]] == 0} { give_up "no clocks in [file rootname $database].sdc" }
+set want_period $::env(SMU_CLK_PERIOD)
 foreach clock [all_clocks] {
   set period [get_property $clock period]
-  if {[get_property $clock name] eq "clk" && abs($period - 909) > 0.5} {
-    give_up "clk has a period of $period, want 909 ps"
+  if {[get_property $clock name] eq "clk" && abs($period - $want_period) > 0.5} {
+    give_up "clk has a period of $period, want $want_period ps"
   }
 }
 

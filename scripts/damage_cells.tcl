@@ -26,6 +26,23 @@ foreach inst [$block getInsts] {
   }
 }
 
+# at the top, the spare flops near u_engine0's spare_out pin
+if {$level eq "smu_top"} {
+  set pin [[$block findInst u_engine0] findITerm spare_out]
+  set box [$pin getBBox]
+  set pin_x [smu_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_y [smu_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} { continue }
+    lassign [smu_inst_center $inst] x y
+    if {hypot($x - $pin_x, $y - $pin_y) < 40.0} {
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+}
+
 # every RVT cell to its SLVT twin
 set swapped 0
 foreach inst [$block getInsts] {

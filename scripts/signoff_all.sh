@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# make signoff: both levels and both revisions from a clean checkout.
+# make signoff: both grades, and both revisions of the released grade, from a
+# clean checkout.
 #
 # The steps run in the order their inputs allow, with independent branches
 # side by side so that the whole takes about the critical path of
 #   engine -> engine views -> top -> B top -> B top sign-off
-# rather than the sum of every step:
+# rather than the sum of every step. The 1.1 GHz grade (GRADE=1100):
 #
 #   engine, engine-abstract
 #   then, side by side:
@@ -12,10 +13,19 @@
 #     branch T: top, then side by side
 #                 signoff-run smu_top (after branch E's first run)
 #                 reset-xcheck, scan-sim, check-layout, check-floorplan, check-landings,
-#                 clock-report,
+#                 clock-report, scale-stage-report,
 #                 flat-timing
 #                 eco-top (after eco-engine), eco-xor, eco-untouched,
 #                 signoff-run smu_top_b (after smu_engine_b's run)
+#
+# The 1.2 GHz grade (GRADE=1200) runs beside it in folders of its own, with
+# the same chain up to the top and its checks, and no B stepping:
+#
+#   engine, engine-abstract, then side by side
+#     signoff-run smu_engine_1200
+#     top, then signoff-run smu_top_1200 (after the engine's run) beside the checks
+#
+# GRADES names the grades to run ("1100 1200" by default).
 #
 # Every step runs even when one before it failed, and the script fails at the
 # end if any did. Each step's output goes to $SIGNOFF_OUT/steps/<step>.log;
@@ -25,6 +35,7 @@
 # writes its figures to runs/signoff.csv.
 set -u
 out=${SIGNOFF_OUT:?SIGNOFF_OUT is not set}
+grades=${GRADES:-1100 1200}
 make_cmd=${MAKE:-make}
 steps=$out/steps
 mkdir -p "$steps"
@@ -58,40 +69,82 @@ after() {
   while [ ! -f "$steps/$tag.done" ]; do sleep 20; done
 }
 
-step engine
-step engine-abstract
+released() {
+  step engine
+  step engine-abstract
 
-(
-  step signoff-run LEVEL_CONFIG=smu_engine
-  step eco-engine
-  step signoff-run LEVEL_CONFIG=smu_engine_b
-) &
-branch_e=$!
+  (
+    step signoff-run LEVEL_CONFIG=smu_engine
+    step eco-engine
+    step signoff-run LEVEL_CONFIG=smu_engine_b
+  ) &
+  local branch_e=$!
 
-(
-  step top
   (
-    after signoff-run LEVEL_CONFIG=smu_engine
-    step signoff-run LEVEL_CONFIG=smu_top
+    step top
+    (
+      after signoff-run LEVEL_CONFIG=smu_engine
+      step signoff-run LEVEL_CONFIG=smu_top
+    ) &
+    (
+      for check in reset-xcheck scan-sim check-layout check-floorplan check-landings clock-report scale-stage-report \
+          flat-timing; do
+        step $check
+      done
+    ) &
+    (
+      after eco-engine
+      step eco-top
+      step eco-xor
+      step eco-untouched
+      after signoff-run LEVEL_CONFIG=smu_engine_b
+      step signoff-run LEVEL_CONFIG=smu_top_b
+    ) &
+    wait
   ) &
-  (
-    for check in reset-xcheck scan-sim check-layout check-floorplan check-landings clock-report flat-timing; do
-      step $check
-    done
-  ) &
-  (
-    after eco-engine
-    step eco-top
-    step eco-xor
-    step eco-untouched
-    after signoff-run LEVEL_CONFIG=smu_engine_b
-    step signoff-run LEVEL_CONFIG=smu_top_b
-  ) &
-  wait
-) &
-branch_t=$!
+  local branch_t=$!
 
-wait $branch_e $branch_t
+  wait $branch_e $branch_t
+}
+
+speed_grade() {
+  local grade=$1
+  step engine GRADE=$grade
+  step engine-abstract GRADE=$grade
+
+  (
+    step signoff-run LEVEL_CONFIG=smu_engine_$grade GRADE=$grade
+  ) &
+  local branch_e=$!
+
+  (
+    step top GRADE=$grade
+    (
+      after signoff-run LEVEL_CONFIG=smu_engine_$grade GRADE=$grade
+      step signoff-run LEVEL_CONFIG=smu_top_$grade GRADE=$grade
+    ) &
+    (
+      for check in scan-sim check-layout check-floorplan check-landings clock-report scale-stage-report flat-timing; do
+        step $check GRADE=$grade
+      done
+    ) &
+    wait
+  ) &
+  local branch_t=$!
+
+  wait $branch_e $branch_t
+}
+
+branches=()
+for grade in $grades; do
+  case $grade in
+    1100) released & ;;
+    1200) speed_grade 1200 & ;;
+    *) echo "== signoff: no grade $grade"; echo "grade $grade" >> "$steps/failed"; continue ;;
+  esac
+  branches+=($!)
+done
+wait "${branches[@]}"
 
 if [ -s "$steps/failed" ]; then
   echo "== signoff: these steps failed:"

@@ -187,10 +187,17 @@ proc smu_gate_balance {} {
 # is where the caller's parasitics do not follow the change
 # (::smu_balance_skip_changed): its arrival would be read without the wire
 # into the gate's new first buffer.
+# With SMU_LEAF_SETUP_GUARD (the 1.2 GHz grade's top), a leaf is padded only as
+# far as the worst slack its registers launch stays at or above both the
+# worst they capture after the move and smu_balance_keep, the gate balance's
+# rule. Without it, as in the released top, a pad of 54.4 ps on the drain's
+# count leaf (clk_leaf_pad_142) left T17's worst path at +2.5 ps.
 proc smu_leaf_balance {target} {
   set block [smu_block]
   smu_balance_estimate
+  set guard [expr {[info exists ::env(SMU_LEAF_SETUP_GUARD)] && $::env(SMU_LEAF_SETUP_GUARD)}]
   set leaves {}
+  set slacks {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock]} { continue }
@@ -204,8 +211,25 @@ proc smu_leaf_balance {target} {
     }
     set net [[$inst findITerm CLK] getNet]
     dict lappend leaves [$net getName] $arrival
+    if {$guard} {
+      set launch 1e6
+      set capture 1e6
+      if {[dict exists $slacks [$net getName]]} {
+        lassign [dict get $slacks [$net getName]] launch capture
+      }
+      foreach reg_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+        set direction [get_property $reg_pin direction]
+        if {$direction eq "output"} {
+          set launch [expr {min($launch, [smu_slack_value [get_property $reg_pin slack_max]])}]
+        } elseif {[get_property $reg_pin lib_pin_name] eq "D"} {
+          set capture [expr {min($capture, [smu_slack_value [get_property $reg_pin slack_max]])}]
+        }
+      }
+      dict set slacks [$net getName] [list $launch $capture]
+    }
   }
   set padded 0
+  set held 0
   set serial 0
   dict for {net_name values} $leaves {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -222,6 +246,18 @@ proc smu_leaf_balance {target} {
     if {$input eq "NULL"} { set input [$leaf findITerm CLK] }
     if {$input eq "NULL"} { continue }
     set count [expr {max(1, int(round(-$offset / $::smu_balance_step)))}]
+    if {$guard} {
+      lassign [dict get $slacks $net_name] launch capture
+      set step $::smu_balance_step
+      while {$count > 0 && $launch - $count * $step < min($capture + $count * $step, $::smu_balance_keep)} {
+        incr count -1
+      }
+      if {$count == 0} {
+        puts [format "leaf balance: %s held (launches at %.1f ps, captures at %.1f ps)" $net_name $launch $capture]
+        incr held
+        continue
+      }
+    }
     lassign [smu_inst_center $leaf] x y
     set source [$input getNet]
     for {set index 0} {$index < $count} {incr index} {
@@ -237,7 +273,11 @@ proc smu_leaf_balance {target} {
     $input connect $source
     incr padded
   }
-  puts [format "leaf balance: %d of %d leaves padded towards %.1f ps" $padded [dict size $leaves] $target]
+  if {$guard} {
+    puts [format "leaf balance: %d of %d leaves padded towards %.1f ps, %d held for setup" $padded [dict size $leaves] $target $held]
+  } else {
+    puts [format "leaf balance: %d of %d leaves padded towards %.1f ps" $padded [dict size $leaves] $target]
+  }
 }
 
 smu_gate_balance

@@ -76,6 +76,9 @@ puts "post cts: $resized clock gates resized for their fanout"
 # Port budgets follow the built tree, so the SDC is read again.
 set ::clock_tree_built 1
 read_sdc $::env(SMU_SDC)
+if {[info exists ::env(SMU_SCALE_STAGE_KEEP)]} {
+  source $::env(SMU_COMMON_DIR)/scale_stage_keep.tcl
+}
 source $::env(SMU_COMMON_DIR)/rc.tcl
 estimate_parasitics -placement
 source $::env(SMU_COMMON_DIR)/gate_balance.tcl

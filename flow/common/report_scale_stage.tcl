@@ -4,7 +4,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(SMU_REPORT_STAGE)] ? $::env(SMU_REPORT_STAGE) : "4_cts"}]
 load_design $stage.odb $stage.sdc
 source $::env(SMU_COMMON_DIR)/rc.tcl
-estimate_parasitics -placement
+# the routed base's own extraction where there is one
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted parasitics"
+} else {
+  estimate_parasitics -placement
+  set parasitics "parasitics estimated from placement"
+}
 if {![string match 3_* $stage]} {
   set_propagated_clock [all_clocks]
 }
@@ -17,7 +25,7 @@ if {[llength $ends] == 0} {
 report_checks -to $ends -path_delay max -format full_clock_expanded -group_path_count 1
 set paths [find_timing_paths -to $ends -path_delay max -group_path_count 1]
 set slack [get_property [lindex $paths 0] slack]
-puts [format "scale stage: worst setup slack %.1f ps at %s" $slack $stage]
+puts [format "scale stage: worst setup slack %.1f ps at %s, %s" $slack $stage $parasitics]
 if {$slack < 500.0} {
   puts "scale stage: below the 500 ps kept for the B stepping"
   exit 1

@@ -1,6 +1,11 @@
 # smu_top, functional mode
 
+# Core period in ps, from the speed grade's settings (flow/grade); the
+# 1.1 GHz grade's where none are given
 set clk_period 909
+if {[info exists ::env(SMU_CLK_PERIOD)]} {
+  set clk_period $::env(SMU_CLK_PERIOD)
+}
 set reg_clk_period 5000
 
 # Clocks

@@ -67,7 +67,11 @@ set_output_delay {*}$port_side -max 2000 [get_ports {scan_out[19]}]
 set_output_delay {*}$port_side -min 0 [get_ports {scan_out[19]}]
 
 # Crossings between reg_clk and clk
+# One core period of the functional mode, from the speed grade's settings
 set crossing_bound 909
+if {[info exists ::env(SMU_CLK_PERIOD)]} {
+  set crossing_bound $::env(SMU_CLK_PERIOD)
+}
 
 # The two shift clocks have no fixed phase either. No chain crosses between
 # them, so the functional crossings keep their bound of one core period.

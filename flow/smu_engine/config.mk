@@ -18,7 +18,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 909
+export ABC_CLOCK_PERIOD_IN_PS = $(SMU_CLK_PERIOD)
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -36,3 +36,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 include $(SMU_LEVEL_DIR)/layout.mk
+
+# Speed grade, after the level's own settings so that it can change them
+include $(SMU_ROOT)/flow/grade/$(SMU_GRADE).mk
+-include $(SMU_LEVEL_DIR)/grade_$(SMU_GRADE).mk

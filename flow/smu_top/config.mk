@@ -19,7 +19,7 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 909
+export ABC_CLOCK_PERIOD_IN_PS = $(SMU_CLK_PERIOD)
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -40,3 +40,7 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256
                        $(SMU_ENGINE_ABSTRACT)/smu_engine_typ.lib
 
 include $(SMU_LEVEL_DIR)/layout.mk
+
+# Speed grade, after the level's own settings so that it can change them
+include $(SMU_ROOT)/flow/grade/$(SMU_GRADE).mk
+-include $(SMU_LEVEL_DIR)/grade_$(SMU_GRADE).mk
