@@ -290,3 +290,69 @@ RTL was written.
      - The floorplan document gives both figures and says that two lanes is
        the nearest value in the range, not an exact fit.
      - ``runs/records/engine_size.rst``
+
+1.2 GHz speed grade
+-------------------
+
+The speed grade's revision was read for what a shorter period at a fixed
+outline breaks, in the base and in the B stepping that the base must still
+take. The faults found are below. None of the grade's runs has been made
+yet, so every row is covered by a run still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The NaN flag's read path has no budget in the grade's base. Release
+       1.1's B top kept +15.7 ps on it at 909 ps, so it would miss by
+       60.3 ps at 833 ps. A respin may not add, move or resize an instance,
+       so a metal-only B stepping gets that time back only if the base
+       already holds a flop that splits the path.
+     - serious
+     - The grade's base keeps a top spare group, its scan flop on a ``clk``
+       leaf and in a chain, within 25 um of each engine's ``spare_out`` pin.
+       The B stepping registers the sticky flag there before the long run,
+       and each of the two parts keeps at least 50 ps of setup slack at
+       833 ps.
+     - an estimate of both parts, and of the scale stage, on the grade's
+       routed base (not run yet)
+   * - S2
+     - The standard-cell density rises past 56% at the fixed outline. The
+       outline was set so that the released engine sits at 55.8%
+       (5,316 um2 of cells). With the outline and the macros fixed, 2% more
+       cell area from upsizing, repair and hold buffers gives about
+       5,422 um2, or 56.9%.
+     - serious
+     - The density is held at 56% to the nearest percent (55.5% to 56.5%)
+       by the project's layout check. Threshold swaps come first, and
+       upsizing is paid for by downsizing off the critical cones. If three
+       attempts fail, the outline is derived again as a reviewed change.
+     - ``make check-layout GRADE=1200`` on the grade's routed engine (not
+       run yet)
+   * - S3
+     - A setup guard added to the shared leaf balance changes the released
+       top. T17's worst path (+2.5 ps) carries the 54.4 ps leaf pad
+       ``clk_leaf_pad_142``. With the guard in the shared balance script a
+       rebuild of the released top loses that pad, so its worst path moves,
+       and the released B top's frozen start and XOR reference change.
+     - serious
+     - Settings used by the grade alone come from the grade's own settings
+       file. After any change to a shared script the released levels are
+       rebuilt and must give their released sign-off figures.
+     - a ``make signoff`` run of the release compared with E18, T17, B-E18
+       and B-T17 (not run yet)
+   * - S4
+     - The outline is held only as a maximum area. An engine of 118.0 by
+       110.8 um (13,074 um2) passes a goal of at most 13,078.3 um2, but four
+       of them with three 10 um channels need 4 x 110.8 + 3 x 10 =
+       473.2 um of column against 4 x 93.15 + 3 x 10 = 402.6 um.
+     - minor
+     - The grade engine's sign-off has goals on ``die_width_um`` (140.4 um)
+       and ``die_height_um`` (93.15 um) as well.
+     - the grade engine's sign-off goals (not run yet)

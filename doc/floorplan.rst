@@ -531,6 +531,13 @@ only guards against overfilled and oversized strips.
      - 15 to 60%
      - 18 to 64%
 
+After routing, the engine's standard-cell density must round to the 56%
+target, that is lie from 55.5% to 56.5%. The outline was derived for 56%, and
+the band stops a later run from filling the same outline further, because
+the engine column of the top leaves no room for a larger engine.
+``make check-layout`` holds the routed engine of both speed grades to this
+band. Release 1.1's E18 reads 55.8% (5,316 um2 over 9,535 um2) and passes.
+
 .. list-table:: Measured utilization
    :header-rows: 1
 
@@ -576,3 +583,83 @@ its SRAMs, and a drop of 2.65% of VDD inside the engine, worst at the register
 file, against its share of 1.0%. The top's run (T8), with each engine loaded
 by that power, gives 2.93%, also worst inside an engine, so the engine's grid
 at the register file is what has to change first.
+
+1.2 GHz speed grade
+-------------------
+
+The 1.2 GHz grade (specification, section "1.2 GHz speed grade") keeps every
+size in this document: the engine outline, the macros and their places, the
+pins, the power grids, the spare groups, the scan chains, and the top's
+column, strips and clock branches. The period falls to 833 ps, and the
+engine's port budgets follow it at half the period (specification, section
+"Timing budgets").
+
+Closing the grade
+~~~~~~~~~~~~~~~~~
+
+At 833 ps both released levels miss setup (specification, section "Where
+the released grade stands"). We close the gap in the layout, in this order of
+preference:
+
+- Threshold swaps first, because they keep each cell's footprint, so the
+  placement and the density stay as they are.
+- Upsizing on the critical cones, paid for by downsizing cells off them,
+  because the outline is fixed and the density may not pass 56.5%.
+- Timing-driven placement, which must keep pass 1, pass 2 and the
+  requantizer in that order from west to east, as the pins and the register
+  file draw them.
+- Useful clock skew, only on paths that are not part of a loop. The
+  realigning accumulate's shift and add feeds itself, so skew that helps its
+  input takes the same time from its output.
+- At the top, the leaf balance with a setup guard. A leaf is padded only on
+  the rule of the engine's gate balance (section Clock of the engine), so a
+  pad such as T17's 54.4 ps ``clk_leaf_pad_142`` on the drain's count is no
+  longer put in against setup. The guard is a setting of the grade alone
+  (``SMU_LEAF_SETUP_GUARD``), and the released top is built without it.
+
+The grade builds in folders of its own, and every setting that only the grade
+uses comes from its settings file, so that a rebuild of release 1.1 gives the
+released sign-off figures (design review, section "1.2 GHz speed grade",
+S3).
+
+Physical limits
+~~~~~~~~~~~~~~~
+
+.. list-table:: Limits of the 1.2 GHz grade
+   :header-rows: 1
+
+   * - item
+     - limit
+     - release 1.1 at 1.1 GHz
+   * - engine outline
+     - exactly 140.4 by 93.15 um, held by goals on the die's width and
+       height as well as its area
+     - 140.4 by 93.15 um (E18)
+   * - engine standard-cell density after routing
+     - 55.5% to 56.5% (``make check-layout``)
+     - 55.8% (E18)
+   * - SLVT cells
+     - at most 35% of the cells at each level
+     - engine 15.2% (E18), top 16.8% (T17)
+   * - static IR drop per rail
+     - 1.0% in the engine, 2.0% at the top, 3.0% in all
+     - engine 0.76% (E18), top 1.44% (T17)
+   * - power of each active SRAM
+     - 6.6 mW
+     - 6 mW
+   * - NaN flag hook
+     - a top spare group, its scan flop on a ``clk`` leaf and in a chain,
+       within 25 um of each engine's ``spare_out`` pin
+     - a group beside each pin
+
+Sign-off loads each SRAM at 6 x 1,200 / 1,100 = 6.55 mW, taken as 6.6 mW.
+The current rises with the clock, so we expect the drops to grow to about
+0.85% in the engine and 1.6% at the top, both within their shares. The
+bank-density estimate of the engine's power grid (section Power grid of the
+engine) becomes about 2.3 mV, 0.37% of 0.63 V.
+
+The NaN flag hook is the spare group that already stands beside each
+engine's ``spare_out`` pin in the east strip. Its flop hangs on the ungated
+``clk`` and is stitched into a chain like every spare flop, and the grade
+holds it within 25 um of the pin so that the B stepping can register the
+flag there before the long run to the register block.

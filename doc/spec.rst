@@ -737,3 +737,138 @@ Main sizes
    * - boundary bubbles
      - at most 32 cycles a group
      - 2,080 less 2,048 cycles
+
+1.2 GHz speed grade
+-------------------
+
+The accelerator's faster part runs its HBM3E pins at 9.6 Gb/s, so the unit
+in that part runs ``clk`` at 1.2 GHz. The period of 833.3 ps is held to
+833 ps. The speed grade is this design closed at the shorter period, as the
+levels ``smu_engine_1200`` and ``smu_top_1200``. The RTL at ``LANES = 2``,
+the engine outline of 140.4 by 93.15 um, the top floorplan, the macros, the
+pin places and the scan chains are those of the 1.1 GHz grade, and so is
+every algorithm and port in this document. A 4,096-element row still takes
+at most 2,080 cycles, so the grade moves about 9% more rows a second
+(1,200 / 1,100 = 1.09).
+
+The grade is closed in the layout, not in the RTL. The floorplan document
+gives the order of the measures and the physical limits. An RTL change for
+the grade is a last resort. It would be a patch applied to a copy of the
+sources, as the B stepping is, so the released RTL stays the same for both
+grades.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Setup is timed at SS (0.63 V, 100 C) with 27 ps of uncertainty, 5% OCV and a
+10% derate on the SRAM views, which exist at the typical corner only. A path
+between registers therefore has 833 - 27 = 806 ps. The stream ports keep the
+delays outside the block that the integration notes give for 1.1 GHz, so the
+part inside shrinks by the whole 76 ps.
+
+.. list-table:: Budgets at 833 ps
+   :header-rows: 1
+
+   * - item
+     - 1.1 GHz (909 ps)
+     - 1.2 GHz (833 ps)
+     - derivation at 833 ps
+   * - register to register, SS
+     - 882 ps
+     - 806 ps
+     - 833 - 27
+   * - ``drn_valid``, ``drn_data``, ``wb_ready``: pin to first register,
+       less its setup
+     - 472 ps
+     - 396 ps
+     - 833 - 410 outside - 27
+   * - ``drn_ready``, ``wb_valid``, ``wb_data``: last register's clock to
+       pin
+     - 522 ps
+     - 446 ps
+     - 833 - 360 outside - 27
+   * - engine ports, each side of the boundary
+     - 454.5 ps
+     - 416.5 ps
+     - 833 / 2, from the mean clock arrival of the engine's registers
+   * - crossings between ``reg_clk`` and ``clk``, asynchronous resets
+     - 909 ps
+     - 833 ps
+     - one core period, no hold check
+   * - realigning accumulate
+     - one cycle
+     - one cycle
+     - the shift and add of each beat feeds the next beat
+   * - gamma/beta, SRAM address to lane
+     - at most five cycles
+     - at most five cycles
+     - ``GB_PATH`` unchanged
+   * - requantizer scale stage in the base, SS
+     - at least 500 ps of slack
+     - at least 500 ps of slack
+     - room for the B rule's increment
+   * - 4,096-element row
+     - at most 2,080 cycles
+     - at most 2,080 cycles
+     - unchanged
+   * - NaN flag in the B stepping, each of its two parts (see below)
+     -
+     - at least 50 ps of slack
+     - margin for a metal-only route
+
+Where the released grade stands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released runs were signed off at 909 ps. Read at 833 ps, every setup
+slack falls by 76 ps, if the paths stay as they are.
+
+.. list-table:: Release 1.1 at 833 ps
+   :header-rows: 1
+
+   * - path
+     - at 909 ps
+     - at 833 ps
+     - run
+   * - engine, worst path (``u_requant``'s emit select)
+     - +27.0 ps
+     - about -49 ps, some 6% of its delay
+     - E18
+   * - top, worst path (``u_drain/count[1]`` to ``u_drain/entry[1][172]``)
+     - +2.5 ps
+     - about -73.5 ps
+     - T17
+   * - scale stage after the B rule's change
+     - +78.9 ps
+     - about +3 ps
+     - B-E18 (the ECO's notes)
+   * - NaN flag read path, ``u_engine3/spare_out`` to ``u_regs/read_data[1]``
+     - +15.7 ps
+     - about -60.3 ps
+     - B-T17 (the ECO's notes)
+
+The engine has to gain about 49 ps on its worst cone. On the top's worst path
+54.4 ps of the launch clock is the leaf pad ``clk_leaf_pad_142``, which the
+top's leaf balance put in without looking at setup. The base's scale stage,
+which had +543.3 ps at 909 ps in E18 (a probe on its sign-off SPEF), must
+keep at least 500 ps at 833 ps as well. The floorplan document (section
+"Closing the grade") gives the measures.
+
+B stepping of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's first release signs off the base revision only. Its base must
+still be able to take the B stepping, so the spares, the landings and the
+scale stage's 500 ps stay as in the 1.1 GHz grade.
+
+The NaN flag does not fit as released. It runs some 530 um of the top
+through eight spare cells in one cycle, and a metal-only change cannot add a
+flop to break the run. The grade's base therefore keeps a flag hook: a top
+spare group whose scan flop is on a ``clk`` leaf and in a chain stands within
+25 um of each engine's ``spare_out`` pin. The grade's B stepping would
+register each engine's flag in the spare flop next to its pin and run from
+there to the status register, so the register block would see each flag one
+cycle later. The flag is sticky for the whole row, so a read of ``STATUS``
+between groups, as the interface asks software to make it, returns the same
+value. Each of the two parts, from the engine's clock pin to the spare flop
+and from the spare flop to ``u_regs/read_data[1]``, must keep at least 50 ps
+of setup slack at 833 ps.

@@ -125,8 +125,7 @@ alone took 124.5 ps and the path missed setup by 26.9 ps. Since then
 guides longer than 20 um to M7 (vertical) or M6 (horizontal) right after the
 incremental global route, with via guides stacked at both ends, and the
 detailed router and the later passes follow the guides stored with each net
-(``runs/records/landings.rst``, section "The B top's flag runs on the upper
-layers"). On B-T17 the ECO moved 8 stretches and its notes give the path
+(``runs/records/b_top_flag_path.rst``). On B-T17 the ECO moved 8 stretches and its notes give the path
 +15.7 ps at SS; B-T17 is signed off.
 
 Revision
@@ -346,7 +345,8 @@ E15 the plan did so for all 549 pins, but the detailed router found no path
 out of spare outputs whose stubs stood between M2 tracks (DRT-0255); the
 Makefile's ``eco_try`` leaves the spares of such a connection out and runs
 the ECO again, and ten tries did not converge. With the landings on the
-tracks and apart (E17), the first try routed (``runs/records/landings.rst``). Up to
+tracks and apart (E17), the first try routed (``runs/records/engine_stub_tracks.rst`` and
+``engine_landings_apart.rst``). Up to
 release 1.0 a pin whose old via lay inside it could take any other point
 inside it in the first route, and the spares' outputs, which had no net in
 the base, took new points; ``frozen`` counted both as changes on M1.
