@@ -397,6 +397,13 @@ scale-stage-report:
 	$(call orfs,smu_engine) SMU_REPORT_STAGE=$(SCALE_STAGE) run RUN_SCRIPT=$(ROOT)/flow/common/report_scale_stage.tcl \
 	  RUN_LOG_NAME_STEM=smu_scale_stage 2>&1 | tee $(FLOW)/smu_engine/scale_stage.log | grep "^scale stage"
 
+# Estimate of the B stepping's NaN flag path on the base top, in two parts
+# at the spare flop by each engine's spare_out pin
+.PHONY: flag-hook-report
+flag-hook-report:
+	$(call orfs,smu_top) CORNERS=slow run RUN_SCRIPT=$(ROOT)/flow/smu_top/report_flag_hook.tcl \
+	  RUN_LOG_NAME_STEM=smu_flag_hook 2>&1 | tee $(FLOW)/smu_top/flag_hook.log | grep "^flag hook"
+
 # Sign-off of both levels and both revisions from a clean checkout: the flow
 # to GDS, the views of the engine for the top, every check of the sign-off
 # command, the project's own scripts and the B-stepping ECOs. Independent
