@@ -222,7 +222,29 @@ smu_top-fix: smu_top-final
 # and the final report and GDS are written again. The database before it is
 # kept as unlanded.odb, so that the stage always starts from it. It is the
 # last stage of each level, after the engine's final stage and the top's fix.
-land_in := flow/common/landings.tcl eco/spare_eco.tcl eco/corner_route.tcl eco/b_pass.tcl eco/b_route.tcl
+# Before the landings, a leaf of the clock tree whose pins read over the TT
+# slew limit gets a stronger driver (flow/common/leaf_slew.tcl, which
+# changes nothing where no leaf is over), with the corner passes below, and
+# the result becomes the stage's start.
+land_in := flow/common/landings.tcl flow/common/leaf_slew.tcl eco/spare_eco.tcl eco/corner_route.tcl eco/b_pass.tcl \
+  eco/b_route.tcl
+# Corner passes of the leaf step: $(1) level, $(2) results folder
+define leaf_passes
+leaf_stem=$(FLOW_$(1))/orfs/reports/asap7/$(1)/base/eco_leaf_slew; \
+for pass in 2 3 4 5; do \
+  test -s $${leaf_stem}_corners.txt || test -s $${leaf_stem}_violations.txt || break; \
+  $(call orfs,$(1)) SMU_ECO_LEVEL=leaf_slew SMU_ECO_PASS=$$pass \
+    run RUN_SCRIPT=$(ROOT)/eco/corner_route.tcl RUN_LOG_NAME_STEM=leaf_slew_pass$$pass || exit 1; \
+done; \
+if [ -s $${leaf_stem}_corners.txt ]; then \
+  $(call orfs,$(1)) SMU_ECO_LEVEL=leaf_slew SMU_ECO_PASS=ends SMU_ECO_STEP=extend \
+    run RUN_SCRIPT=$(ROOT)/eco/b_pass.tcl RUN_LOG_NAME_STEM=leaf_slew_ends || exit 1; \
+fi; \
+if [ -s $${leaf_stem}_corners.txt ] || [ -s $${leaf_stem}_violations.txt ]; then \
+  echo "$(1) land: the leaf step left corner spacings or router violations"; exit 1; \
+fi; \
+for kind in odb sdc; do cp $(2)/6_1_fill.$$kind $(2)/unlanded.$$kind || exit 1; done
+endef
 smu_engine_hash_land = $(call hash,$(land_in),land $(smu_engine_hash_final) $(land_in))
 smu_top_hash_land = $(call hash,$(land_in),land $(smu_top_hash_fix) $(land_in))
 land_orfs = $(call orfs,$(1)) SMU_ECO_LEVEL=land_$(1) SMU_ECO_KEEP_M1=1
@@ -238,6 +260,9 @@ else \
     for kind in odb sdc spef gds; do cp $$results/6_final.$$kind $$results/unlanded.$$kind || exit 1; done; \
     echo "$$before" > $$results/unlanded.stamp; \
   fi; \
+  $(call orfs,$(1)) CORNERS=typ SMU_LEAF_START=unlanded \
+    run RUN_SCRIPT=$(ROOT)/flow/common/leaf_slew.tcl RUN_LOG_NAME_STEM=leaf_slew || exit 1; \
+  if [ -f $$results/leaf_slew_fixed ]; then $(call leaf_passes,$(1),$$results); fi; \
   rm -f $${stem}_corners.txt $${stem}_blocked.txt $${stem}_violations.txt $${stem}_violations_blocked.txt; \
   $(call land_orfs,$(1)) SMU_LAND_STEP=land SMU_LAND_START=unlanded \
     run RUN_SCRIPT=$(ROOT)/flow/common/landings.tcl RUN_LOG_NAME_STEM=land || exit 1; \
