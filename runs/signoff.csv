@@ -29,6 +29,21 @@ smu_engine-b,setup_slack_ns,0.02714
 smu_engine-b,synth_cells,32999
 smu_engine-b,timed_endpoints,19084
 smu_engine-b,wire_length_um,162582
+smu_engine_1200,bench_row_cycles,2049
+smu_engine_1200,bench_row_cycles_256,129
+smu_engine_1200,bench_row_cycles_32,59
+smu_engine_1200,cell_area_um2,5273.59
+smu_engine_1200,core_area_um2,12578.5
+smu_engine_1200,die_area_um2,13078.3
+smu_engine_1200,excepted_endpoints,0
+smu_engine_1200,exceptions,2
+smu_engine_1200,hold_slack_ns,0.002128
+smu_engine_1200,period_ns,0.833
+smu_engine_1200,power_mw,71.1347
+smu_engine_1200,setup_slack_ns,0.024208
+smu_engine_1200,synth_cells,33252
+smu_engine_1200,timed_endpoints,19078
+smu_engine_1200,wire_length_um,164048
 smu_top,bench_row_cycles,2049
 smu_top,bench_row_cycles_256,129
 smu_top,bench_row_cycles_32,59
