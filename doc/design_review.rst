@@ -139,7 +139,8 @@ covers it. Test names are the testbench runs (``+test=NAME``) listed in
      - Sign-off loads a hardened block at the top with its own run's power by
        default. The top's grid is sized for four engines at their measured
        power plus 30 mW of SRAM each.
-     - the top's IR-drop run in the first full pass (not run yet)
+     - the top's IR drop at sign-off with the engines' own power: 1.44%
+       (VDD) on T17
 
 Changes to the plan
 -------------------
@@ -297,7 +298,7 @@ RTL was written.
 The speed grade's revision was read for what a shorter period at a fixed
 outline breaks, in the base and in the B stepping that the base must still
 take. The faults found are below. None of the grade's runs has been made
-yet, so every row is covered by a run still to come.
+yet at the time, and the rows name the runs that have covered them since.
 
 .. list-table::
    :header-rows: 1
@@ -333,8 +334,8 @@ yet, so every row is covered by a run still to come.
        by the project's layout check. Threshold swaps come first, and
        upsizing is paid for by downsizing off the critical cones. If three
        attempts fail, the outline is derived again as a reviewed change.
-     - ``make check-layout GRADE=1200`` on the grade's routed engine (not
-       run yet)
+     - ``make check-layout GRADE=1200`` on the grade's routed engine:
+       56.1% on GE2, which passes
    * - S3
      - A setup guard added to the shared leaf balance changes the released
        top. T17's worst path (+2.5 ps) carries the 54.4 ps leaf pad
@@ -345,8 +346,8 @@ yet, so every row is covered by a run still to come.
      - Settings used by the grade alone come from the grade's own settings
        file. After any change to a shared script the released levels are
        rebuilt and must give their released sign-off figures.
-     - a ``make signoff`` run of the release compared with E18, T17, B-E18
-       and B-T17 (not run yet)
+     - ``make signoff GRADES=1100`` in a fresh clone of ``99bc360``: E18,
+       B-E18, T17 and B-T17 gave SIGNOFF PASS with their released figures
    * - S4
      - The outline is held only as a maximum area. An engine of 118.0 by
        110.8 um (13,074 um2) passes a goal of at most 13,078.3 um2, but four
@@ -355,4 +356,4 @@ yet, so every row is covered by a run still to come.
      - minor
      - The grade engine's sign-off has goals on ``die_width_um`` (140.4 um)
        and ``die_height_um`` (93.15 um) as well.
-     - the grade engine's sign-off goals (not run yet)
+     - the grade engine's sign-off goals, which pass on GE2

@@ -260,6 +260,59 @@ counts an input's driving cell into every arc from it, so the chip's timing
 must include its own drivers. The models' setup and hold values do not follow
 the input transition, so every input carries a ``max_transition`` of 150 ps.
 
+The 1.2 GHz speed grade
+-----------------------
+
+The grade is the same block for the accelerator's 9.6 Gb/s part, with
+``clk`` at 833 ps. It has the same ports, pin places, footprint
+(188.46 by 395.28 um at the top, 140.4 by 93.15 um for each engine),
+layers, supply pins, scan chains and register map, and a row takes the
+same cycles, so an integrator changes only the timing views, the clock and
+the power figures. ``make handoff GRADE=1200`` writes the grade's views to
+``build/flow_1200/handoff/base``, with the period written into the SDC
+copies. The grade's B stepping is not in its first release, so there are
+no B views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.1 GHz (release 1.1)
+     - 1.2 GHz grade
+   * - core clock
+     - 909 ps
+     - 833 ps
+   * - drain input, writeback output budgets outside the block
+     - 410 ps, 360 ps
+     - 410 ps, 360 ps
+   * - crossings and asynchronous resets bounded at
+     - 909 ps
+     - 833 ps
+   * - SRAM power in the plan
+     - 6 mW each
+     - 6.6 mW each
+   * - engine power at TT, workload
+     - 64.9 mW (E18)
+     - 71.1 mW (GE2)
+   * - engine IR drop (VDD, VSS)
+     - 0.76%, 0.75% (E18)
+     - 0.88%, 0.85% (GE2)
+   * - engine sign-off
+     - SIGNOFF PASS (E18)
+     - SIGNOFF PASS (GE2)
+   * - top sign-off
+     - SIGNOFF PASS (T17)
+     - not signed off (GT1, see the README)
+
+The grade's engine keeps the spare groups, landings and the scale stage's
+margin for a metal-only respin (+576.6 ps at SS on GE2), and the top keeps
+a spare group whose scan flop is on a ``clk`` leaf and in a chain within
+25 um of each engine's ``spare_out`` pin. The grade's B stepping would
+register each engine's NaN flag in that flop before its run to the register
+block. Its two parts and the B rule's scale stage are estimated by
+``make flag-hook-report`` and ``make scale-stage-report`` on the grade's
+routed base; the estimates are in the README.
+
 Releases
 --------
 

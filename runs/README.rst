@@ -811,6 +811,30 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - GE1
+     - engine 1.2 GHz
+     - land
+     - E18's flow at 833 ps with the scale stage held to 540 ps in the repairs (``records/grade_1200_engine.rst``); placement +1.8 ps with ideal clocks; 2,966 of 2,974 pins landed; SIGNOFF FAIL on clock slew at TT, 63.2 ps on one leaf (``smu_engine_1200_ge1_signoff.txt``)
+     - +24.2
+     - 0.000
+     - +2.1
+     - 0
+     - 0
+     - 42,251
+     - 56.1%
+     - 15.7%
+   * - GE2
+     - engine 1.2 GHz
+     - land
+     - GE1 with the land stage's clock-leaf step (one BUFx8 leaf driver to BUFx12 SLVT, routed again) at ``8b7ffe3``; SIGNOFF PASS, clock slew 58.5 ps at TT (``smu_engine_1200_ge2_signoff.txt``)
+     - +24.2
+     - 0.000
+     - +2.1
+     - 0
+     - 0
+     - 42,251
+     - 56.1%
+     - 15.7%
 
 E18, B-E18, T17 and B-T17 are the runs of the README's table (release 1.1),
 all four from ``make signoff`` in one piece at ``8f5ebd7``, in which E18 and
