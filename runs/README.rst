@@ -835,6 +835,18 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - 42,251
      - 56.1%
      - 15.7%
+   * - GT1
+     - top 1.2 GHz
+     - final
+     - T17's flow at 833 ps with the leaf balance's setup guard, on GE1's views (``records/grade_1200_top.rst``); placement of a trial top -1.4 ps with ideal clocks; global route -69.2 ps setup, -109.0 ps hold; the fix stage did not converge and was stopped; sign-off's slack and clocks on the final stage's database fail (``smu_top_1200_gt1_timing.txt``)
+     - -202.7
+     - -
+     - -48.2
+     - -
+     - -
+     - 47,288
+     - 32.8%
+     - 14.7%
 
 E18, B-E18, T17 and B-T17 are the runs of the README's table (release 1.1),
 all four from ``make signoff`` in one piece at ``8f5ebd7``, in which E18 and
@@ -1328,3 +1340,18 @@ Weaknesses
   ``gate_balance.tcl``, inside ``eco/spare_eco.tcl``, and between
   ``eco/b_pass.tcl`` and ``eco/corner_route.tcl``. They were left as they
   are. ``duplicates --change --base ac4f2de`` found no repeat added since.
+- ``duplicates --change --base aea35e6`` on the speed grade's change pairs
+  the opening and closing lines of ``flow/common/leaf_slew.tcl`` with those
+  of ``flow/smu_top/fix.tcl`` and ``fix_balance.tcl``, the leaf balance's
+  setup guard with the gate balance's slack gathering in
+  ``flow/common/gate_balance.tcl``, and the nearest-flop search of
+  ``flow/smu_top/report_flag_hook.tcl`` with ``scripts/check_cells.tcl``.
+  The gate balance was left as it was so that the released levels' flow
+  stays byte for byte as rebuilt; the others were left too.
+- The leaf step's pass loop in the ``Makefile`` is a fourth copy of the
+  pass-dropping loop. The grade's settings files are hashed with the
+  synthesis stage, so a change to them reruns the level from synthesis even
+  where a setting acts at a later stage.
+- The scale stage's max delay for the grade stays in the routed database's
+  SDC (``6_final.sdc``), which the land stage and the views read; it is
+  tighter than the clock's and sign-off reads only the committed SDC.

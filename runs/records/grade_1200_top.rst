@@ -84,5 +84,54 @@ What this pass leaves open, and what we would try next, in order:
 - The writeback gate's branch across the east strip, which the tree builder
   left with one long net.
 
-None of these was tried in this session. The figures of GT1 after its fix
-and land stages and its sign-off are in the next section.
+None of these was tried in this session.
+
+GT1 at sign-off
+---------------
+
+The fix stage's first balance round left setup at -226.4 ps (its leaf
+balance padded 85 of 344 leaves and held 17 for setup), its last session
+started 664 nets to route and its passes still left 10 router violations
+after the second, so GT1 was stopped in the fix stage's third pass. Its
+final stage's database, before the fix and land stages, was timed by
+sign-off (``--only slack,clocks``, ``runs/smu_top_1200_gt1_timing.txt``)::
+
+    fail setup/func/SS: -0.20266 ns (at least 0), drn_data[32] to u_drain/taken_data[32]$_DFF_P_/D; 770 of 8382 endpoints miss
+    fail hold/func/FF: -0.048221 ns (at least 0), u_engine1/out_tag[2] to u_wb/first_mark[1]$_DFFE_PP_/D; 58 of 8382 endpoints miss
+    fail port_skew/func/SS/clk: 0.097544 ns (at most 0.04165), u_gb_store/capture[15]$_DFFE_PP_/CLK at 0.5545, mean 0.652
+    fail slew/func/TT: 167.07 ps (at most 60), u_wb/first_sat[3]$_DFFE_PP_/CLK; 1 of 3627 pins over
+
+.. list-table:: The top at 909 and 833 ps
+   :header-rows: 1
+
+   * - figure
+     - T17 (909 ps, signed off)
+     - GT1 (833 ps, final stage)
+   * - setup at SS
+     - +2.5 ps
+     - -202.7 ps, 770 endpoints
+   * - hold
+     - +10.4 ps (FF)
+     - -48.2 ps (FF), 58 endpoints
+   * - clock slew at TT
+     - 52.6 ps
+     - 167.1 ps
+   * - port-register skew at SS
+     - 17.9 ps
+     - 97.5 ps (at most 41.65 ps)
+   * - standard cells
+     - 36,302 cells, 4,104.9 um2
+     - 47,288 cells, 5,026.0 um2
+   * - SLVT share
+     - 16.8%
+     - 14.7%
+
+The layout check passes on GT1's final database (spares 1.73% of cell area,
+every flop within 20.8 um of a group, the flag hook 1.9 to 2.0 um from each
+engine's ``spare_out``). ``make flag-hook-report`` on the same database
+estimates the B stepping's flag path at 833 ps with part A (``spare_out`` to
+the hook) at +611.6 ps and part B (the hook to ``u_regs/read_data[1]``) at
++6.5 ps, short of the 50 ps aim: the hooks' leaves arrive at 689 to 699 ps
+and the read register's at 609 ps. These estimates rest on a top that is not
+closed. The DRC, LVS, IR drop, power, scan-shift and flat-timing checks were
+not run on the grade's top.

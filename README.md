@@ -38,49 +38,67 @@ revision. Its B stepping failed `frozen` on M1. Its figures are in
 
 The 1.2 GHz speed grade (`smu_engine_1200`, `smu_top_1200`) is the same
 design closed at 833 ps for the accelerator's 9.6 Gb/s part
-(`doc/spec.rst`, section "1.2 GHz speed grade"). Its figures are not yet
-measured. Its B stepping is not signed off in its first release.
+(`doc/spec.rst`, section "1.2 GHz speed grade"). It is **not signed off**:
+its engine (run GE2, its flow to the final stage on the scripts of
+`ea51d19` and its land stage at `8b7ffe3`) gives SIGNOFF PASS, and its top
+(GT1) misses setup and hold after routing, because its clock tree came out
+much deeper than T17's (`runs/records/grade_1200_top.rst`). v1.2 is not
+tagged. The grade's B stepping is not part of its first release. Every
+figure in the 1.2 GHz column comes from GE2 or GT1 as the cell says.
+
+A rebuild of release 1.1 with this project's scripts (`make signoff
+GRADES=1100` in a fresh clone of `99bc360`, build/ a link to an empty cache
+folder, 18:38 to 22:33 UTC on 23 December) gave SIGNOFF PASS at all four
+levels with the released figures: E18, B-E18, T17 and B-T17 read exactly
+the figures of their release runs, the engine's databases matched byte for
+byte through the clock tree (the flow's hash of each database), and every
+project check passed. The scripts changed after `99bc360` add the grade's
+reports and the land stage's clock-leaf step, which changes nothing where no
+leaf reads over 57 ps at TT; on that run's databases before their land
+stages it found 45.4 ps (engine) and 52.6 ps (top), so the released levels'
+flow inputs act as before. The two grades were not run in one `make
+signoff` at one commit.
 
 | target | specification | 1.1 GHz, release 1.1 | 1.2 GHz grade | run (1.1 GHz) |
 | --- | --- | --- | --- | --- |
-| engine sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable; the die-area goal, at most 13,078.3 um2, passes at 13,078) | not yet measured | E18 (`runs/smu_engine_e18_signoff.txt`) |
-| engine setup slack, SS, func | 0 or better | +27.0 ps (`u_requant`'s emit select); TT +234.6 ps, FF +287.8 ps | not yet measured | E18 |
-| engine hold slack, worst corner | 0 or better | +8.0 ps (FF) | not yet measured | E18 |
-| engine clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 45.6 ps, 17.8 ps (SS) | not yet measured | E18 |
-| engine electrical (slew) | at most 320 ps | 286 ps worst (SS) | not yet measured | E18 |
-| engine DRC, LVS, routing | clean | clean (258 rules, 0 deck violations, 0 router violations) | not yet measured | E18 |
-| engine IR drop | 1.0% | 0.76% (VDD), 0.75% (VSS) | not yet measured | E18 |
-| engine equiv and rtl | proved | pass, every register | not yet measured | E18 |
-| engine standard-cell density after routing | 56%, so 55.5% to 56.5% | 55.8% (5,316 um2 over 9,535 um2) | not yet measured | E18, `make check-layout` |
-| engine outline | from the two-lane netlist; exactly 140.4 by 93.15 um at 1.2 GHz | 140.4 by 93.15 um (13,078 um2) | not yet measured | E18 |
-| engine power, sustained workload, TT |  | 64.9 mW (48.4 mW of it SRAM, E14) | not yet measured | E18 |
-| engine landings | every pin of the respin's cells on one V1 via inside it | 3,094 of 3,111 pins landed (937 stubs); 17 spare outputs open | not yet measured | E18, `make check-landings` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed, 4 not applicable; `levels` on E18's verdict) | not yet measured | T17 (`runs/smu_top_t17_signoff.txt`) |
-| top setup slack, SS, func | 0 or better | +2.5 ps (`u_drain/count[1]` to `u_drain/entry[1][172]`); TT +136.5 ps, FF +183.5 ps (`wb_ready` to `u_wb/wb_data[170]`) | not yet measured | T17 |
-| top hold slack | 0 or better | +10.4 ps (FF, `u_p2_ctrl/shared_sum[121]` to `shared_sumsq[123]`, scan input) | not yet measured | T17 |
-| top clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 52.6 ps, 17.9 ps (SS) | not yet measured | T17 |
-| top electrical (slew) | at most 320 ps; 150 ps at the engines' inputs | no pin over its limit at any corner; worst 315.4 ps (`clkbuf_0_clk/A`, SS); at FF the worst pin is an engine input, 124.4 ps (`u_engine3/gb_data[24]`) | not yet measured | T17 |
-| top DRC, LVS, routing | clean | clean (258 rules, 0 violations; 0 router violations) | not yet measured | T17 |
-| top IR drop | 2.0% at the top, 3.0% in all | top 1.44% (VDD) and 1.07% (VSS) at the engines' pins; with the engine's own, 2.20% and 1.82% in all (`scripts/ir_total.py` on the two sign-off reports) | not yet measured | T17 and E18 |
-| top power, sustained workload, TT |  | 314.6 mW | not yet measured | T17 |
-| top landings | every pin of the respin's cells on one V1 via inside it | 2,113 of 2,121 pins landed (596 stubs); 8 spare outputs open | not yet measured | T17, `make check-landings` |
-| flat timing, func and shift | 0 or better | passes at SS and FF in both modes: SS func setup +2.5 ps, hold +4.5 ps; SS shift +312.4 ps, +31.9 ps; FF func +165.9 ps, +8.0 ps; FF shift +564.7 ps, +10.4 ps; across the engine boundary at SS func +54.1 ps setup, +4.5 ps hold | not yet measured | E18 and T17, `make flat-timing` |
-| B engine sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed), `frozen` passing with M1 frozen and no `except`; setup +27.0 ps (SS), hold +7.0 ps (FF) | not yet measured | B-E18 (`runs/smu_engine_b_e18_signoff.txt`) |
-| B top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks passed), `frozen` passing with M1 frozen and no `except`, `levels` on B-E18's verdict; setup +2.5 ps at SS (T17's own worst path), hold +10.4 ps (FF); NaN flag read path +15.7 ps at SS in the ECO's notes | not yet measured | B-T17 (`runs/smu_top_b_t17_signoff.txt`) |
-| B stepping, XOR on M1 and below | empty | empty at both levels | not yet measured | B-E18, B-T17, `make eco-xor` |
-| B stepping, untouched nets | routed as in the base | equal to the base's routing at both levels (39,329 and 31,201 nets) | not yet measured | B-E18, B-T17, `make eco-untouched` |
-| B stepping, cells and nets | spare cells only | engine 52 spares, 152 nets (52 new); top 28 spares, 93 nets (28 new) | not yet measured | B-E18, B-T17 |
-| requantizer scale stage slack at SS | at least 500 ps in the base | base +543.3 ps (`block_sat_q`, a probe on E18's sign-off SPEF); +78.9 ps after the B rule's change, in the B ECO's notes | not yet measured | E18, B-E18 |
-| row period, 4,096-element rows | at most 2,080 cycles | 2,049 cycles | not yet measured | testbench `workload` (E18, T17) |
-| row period, 32- and 256-element rows | stated in the specification | 59 and 129 cycles | not yet measured | testbench `short` (E18, T17) |
-| SLVT share | at most 35% of cells | engine 15.2%, top 16.8% | not yet measured | E18, T17, `make check-layout` |
-| spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um; top 1.94%, 20.2 um; every cell of the top's west strip within 21.6 um | not yet measured | E18, T17, `make check-layout` |
-| engine cells | planned at the first two-lane synthesis | 33,252 synthesized (34,264 at the first two-lane synthesis) | not yet measured | E18 |
-| channels between engines | at most 10 um | 4.32 um | not yet measured | floorplan |
-| coverage | 90% of lines and branches | engine 99.8% and 99.6%; top 99.8% and 99.7% | not yet measured | E14, T14, release 1.0 |
-| mutants caught | 85%, and 70% in control logic | engine 29 of 30 and 20 of 20; top 27 of 30 (2 more proved equivalent) and 19 of 20 | not yet measured | E14, T14, release 1.0 |
-| testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | not yet measured | E18, T17 (`bench` and `gatesim`) |
-| scan shift | every chain shifts | engine 4 of 4 chains, top 20 of 20 (21,523 scan flops) | not yet measured | E18, T17, `make scan-sim` |
+| engine sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable; the die-area goal, at most 13,078.3 um2, passes at 13,078) | SIGNOFF PASS (28 checks passed; goals on width 140.4 um and height 93.15 um pass), GE2 | E18 (`runs/smu_engine_e18_signoff.txt`) |
+| engine setup slack, SS, func | 0 or better | +27.0 ps (`u_requant`'s emit select); TT +234.6 ps, FF +287.8 ps | +24.2 ps (`u_requant`'s emit select), GE2 | E18 |
+| engine hold slack, worst corner | 0 or better | +8.0 ps (FF) | +2.1 ps (FF), GE2 | E18 |
+| engine clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 45.6 ps, 17.8 ps (SS) | 58.5 ps, 27.0 ps (at most 41.65 ps), GE2; GE1 read 63.2 ps | E18 |
+| engine electrical (slew) | at most 320 ps | 286 ps worst (SS) | 274 ps worst (SS), GE2 | E18 |
+| engine DRC, LVS, routing | clean | clean (258 rules, 0 deck violations, 0 router violations) | clean, GE2 | E18 |
+| engine IR drop | 1.0% | 0.76% (VDD), 0.75% (VSS) | 0.88% (VDD), 0.85% (VSS), GE2 | E18 |
+| engine equiv and rtl | proved | pass, every register | pass, GE2 | E18 |
+| engine standard-cell density after routing | 56%, so 55.5% to 56.5% | 55.8% (5,316 um2 over 9,535 um2) | 56.1% (5,348 um2 over 9,535 um2), GE2 | E18, `make check-layout` |
+| engine outline | from the two-lane netlist; exactly 140.4 by 93.15 um at 1.2 GHz | 140.4 by 93.15 um (13,078 um2) | 140.4 by 93.15 um, GE2 | E18 |
+| engine power, sustained workload, TT |  | 64.9 mW (48.4 mW of it SRAM, E14) | 71.1 mW (53.1 mW of it SRAM), GE2 | E18 |
+| engine landings | every pin of the respin's cells on one V1 via inside it | 3,094 of 3,111 pins landed (937 stubs); 17 spare outputs open | 2,966 of 2,974 pins landed (904 stubs); 8 spare outputs open, GE2 | E18, `make check-landings` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed, 4 not applicable; `levels` on E18's verdict) | not signed off: GT1 was stopped in its fix stage; slack and clocks fail on its final stage's database | T17 (`runs/smu_top_t17_signoff.txt`) |
+| top setup slack, SS, func | 0 or better | +2.5 ps (`u_drain/count[1]` to `u_drain/entry[1][172]`); TT +136.5 ps, FF +183.5 ps (`wb_ready` to `u_wb/wb_data[170]`) | -202.7 ps (`drn_data[32]` to `u_drain/taken_data[32]`, 770 endpoints), GT1 before its fix stage | T17 |
+| top hold slack | 0 or better | +10.4 ps (FF, `u_p2_ctrl/shared_sum[121]` to `shared_sumsq[123]`, scan input) | -48.2 ps (FF, `u_engine1/out_tag[2]` to `u_wb/first_mark[1]`), GT1 before its fix stage | T17 |
+| top clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 52.6 ps, 17.9 ps (SS) | 167.1 ps, 97.5 ps (SS), GT1 before its fix stage | T17 |
+| top electrical (slew) | at most 320 ps; 150 ps at the engines' inputs | no pin over its limit at any corner; worst 315.4 ps (`clkbuf_0_clk/A`, SS); at FF the worst pin is an engine input, 124.4 ps (`u_engine3/gb_data[24]`) | not run | T17 |
+| top DRC, LVS, routing | clean | clean (258 rules, 0 violations; 0 router violations) | not run | T17 |
+| top IR drop | 2.0% at the top, 3.0% in all | top 1.44% (VDD) and 1.07% (VSS) at the engines' pins; with the engine's own, 2.20% and 1.82% in all (`scripts/ir_total.py` on the two sign-off reports) | not run | T17 and E18 |
+| top power, sustained workload, TT |  | 314.6 mW | not run | T17 |
+| top landings | every pin of the respin's cells on one V1 via inside it | 2,113 of 2,121 pins landed (596 stubs); 8 spare outputs open | not run (GT1 stopped before its land stage) | T17, `make check-landings` |
+| flat timing, func and shift | 0 or better | passes at SS and FF in both modes: SS func setup +2.5 ps, hold +4.5 ps; SS shift +312.4 ps, +31.9 ps; FF func +165.9 ps, +8.0 ps; FF shift +564.7 ps, +10.4 ps; across the engine boundary at SS func +54.1 ps setup, +4.5 ps hold | not run | E18 and T17, `make flat-timing` |
+| B engine sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed), `frozen` passing with M1 frozen and no `except`; setup +27.0 ps (SS), hold +7.0 ps (FF) | not in the grade's first release | B-E18 (`runs/smu_engine_b_e18_signoff.txt`) |
+| B top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks passed), `frozen` passing with M1 frozen and no `except`, `levels` on B-E18's verdict; setup +2.5 ps at SS (T17's own worst path), hold +10.4 ps (FF); NaN flag read path +15.7 ps at SS in the ECO's notes | not in the grade's first release | B-T17 (`runs/smu_top_b_t17_signoff.txt`) |
+| B stepping, XOR on M1 and below | empty | empty at both levels | not in the grade's first release | B-E18, B-T17, `make eco-xor` |
+| B stepping, untouched nets | routed as in the base | equal to the base's routing at both levels (39,329 and 31,201 nets) | not in the grade's first release | B-E18, B-T17, `make eco-untouched` |
+| B stepping, cells and nets | spare cells only | engine 52 spares, 152 nets (52 new); top 28 spares, 93 nets (28 new) | not in the grade's first release | B-E18, B-T17 |
+| requantizer scale stage slack at SS | at least 500 ps in the base | base +543.3 ps (`block_sat_q`, a probe on E18's sign-off SPEF); +78.9 ps after the B rule's change, in the B ECO's notes | base +576.6 ps (`make scale-stage-report`, GE2); about +88 ps after the B rule, estimated from B-E18's increment (488.2 ps), GE2 | E18, B-E18 |
+| row period, 4,096-element rows | at most 2,080 cycles | 2,049 cycles | 2,049 cycles (2.34 million rows a second for the unit against 2.15 million, 9.1% more), GE2 | testbench `workload` (E18, T17) |
+| row period, 32- and 256-element rows | stated in the specification | 59 and 129 cycles | 59 and 129 cycles, GE2 | testbench `short` (E18, T17) |
+| SLVT share | at most 35% of cells | engine 15.2%, top 16.8% | engine 15.7% (GE2); top 14.7% (GT1, final stage) | E18, T17, `make check-layout` |
+| spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um; top 1.94%, 20.2 um; every cell of the top's west strip within 21.6 um | engine 1.96%, 20.0 um (GE2); top 1.73%, 20.8 um, flag hook within 2.0 um of each engine's `spare_out` (GT1, final stage) | E18, T17, `make check-layout` |
+| engine cells | planned at the first two-lane synthesis | 33,252 synthesized (34,264 at the first two-lane synthesis) | 33,252 synthesized (the same netlist), GE2 | E18 |
+| channels between engines | at most 10 um | 4.32 um | 4.32 um (same floorplan) | floorplan |
+| coverage | 90% of lines and branches | engine 99.8% and 99.6%; top 99.8% and 99.7% | engine and top as at 1.1 GHz (same RTL and testbench); the grade's runs pass coverage, GE2 | E14, T14, release 1.0 |
+| mutants caught | 85%, and 70% in control logic | engine 29 of 30 and 20 of 20; top 27 of 30 (2 more proved equivalent) and 19 of 20 | pass, GE2 | E14, T14, release 1.0 |
+| testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | all twelve on the RTL, the synthesized and the final netlist, GE2 | E18, T17 (`bench` and `gatesim`) |
+| scan shift | every chain shifts | engine 4 of 4 chains, top 20 of 20 (21,523 scan flops) | not run | E18, T17, `make scan-sim` |
 
 ### Closed
 
@@ -98,12 +116,31 @@ measured. Its B stepping is not signed off in its first release.
   `top_port_path_swap.rst`).
 - The top's clock tree and fix stage (`runs/records/top_clock_*.rst`,
   `top_fix_stage.rst`).
+- The 1.2 GHz engine: SIGNOFF PASS at the released outline with 56.1%
+  standard-cell density, the scale stage at +576.6 ps and the flag hook's
+  spare groups in place; its first pass failed the clock slew at TT, and the
+  land stage now gives such a leaf a stronger driver
+  (`runs/records/grade_1200_engine.rst`).
+- The grade's build: `GRADE=1200`, the period as a setting of the SDCs, the
+  grade's own settings files, its sign-off configurations, early sign-off of
+  both grade levels in CI, and the layout check's 55.5% to 56.5% band for
+  both grades' engines and its flag-hook check.
 
 Every closed item, with its figures, is in `runs/README.rst`, section
 "Closed items".
 
 ### Open
 
+- The 1.2 GHz top (GT1) is not signed off: on its final stage's database
+  it misses setup by 202.7 ps at SS and hold by 48.2 ps at FF, with clock
+  slew of 167.1 ps at TT and port-register skew of 97.5 ps, because its
+  clock tree came out some 150 ps deeper than T17's on the global route,
+  and its fix stage did not converge and was stopped. One attempt so far;
+  the next steps are in the record. Its whole sign-off, flat timing, scan
+  shift, hand-off views, power and IR drop were not run, and v1.2 is not
+  tagged. The B stepping's flag path is estimated at +6.5 ps for its second
+  part on GT1, short of the 50 ps aim
+  (`runs/records/grade_1200_top.rst`, `signoff/pending`).
 - T17's setup slack at SS is +2.5 ps, and 54.4 ps of its launch clock is the
   leaf pad `clk_leaf_pad_142`, which the leaf balance put in without a setup
   guard. The 1.2 GHz grade's top has the guard as a setting of its own.
@@ -113,7 +150,9 @@ Every closed item, with its figures, is in `runs/README.rst`, section
   "1.2 GHz speed grade").
 - 17 spare outputs of E18 and 8 of T17 have no stub, and those spares are
   left out of the pool.
-- The 1.2 GHz grade has no figures yet.
+- The 1.2 GHz engine holds +2.1 ps of hold at FF on its own; flat timing,
+  which reads hold inside a block some 4 to 6 ps worse, was not run on it,
+  because the grade's top is not finished.
 
 The other open points and the flow's weaknesses are in `runs/README.rst`,
 sections "Open items" and "Weaknesses".
@@ -128,9 +167,11 @@ which `.ci/run` calls on every landing. It runs the model's unit tests, the
 document render check and its self-test, the four-state reset check, the
 function checks of sign-off (lock, design description, testbench, mutants and
 coverage), the engine through placement with its constraint checks, the
-floorplan check and its self-test on a damaged copy, and early sign-off of
-both levels, and it prints a closing line `N passed, N failed`. It passed in
-a fresh clone with an empty HOME at `8f5ebd7` (12 passed, 0 failed).
+floorplan check and its self-test on a damaged copy, early sign-off of
+both levels, and the 1.2 GHz engine and top synthesized with their early
+sign-off, and it prints a closing line `N passed, N failed`. It passed in a
+fresh clone with an empty HOME at `8b7ffe3` (16 passed, 0 failed, 25
+minutes beside three flow runs).
 
 `make engine-place`, `make engine-cts`, `make engine-route`, `make engine`,
 `make top-place` and `make top` run the flow stage by stage, with databases
