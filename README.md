@@ -171,7 +171,8 @@ floorplan check and its self-test on a damaged copy, early sign-off of
 both levels, and the 1.2 GHz engine and top synthesized with their early
 sign-off, and it prints a closing line `N passed, N failed`. It passed in a
 fresh clone with an empty HOME at `8b7ffe3` (16 passed, 0 failed, 25
-minutes beside three flow runs).
+minutes beside three flow runs); after it only documents, run excerpts,
+recorded figures and the pending list changed.
 
 `make engine-place`, `make engine-cts`, `make engine-route`, `make engine`,
 `make top-place` and `make top` run the flow stage by stage, with databases
