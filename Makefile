@@ -67,6 +67,8 @@ smu_top_place_in := $(PLACE_TCL) flow/smu_top/pre_resize.tcl
 smu_top_cts_in := $(CTS_TCL) $(wildcard flow/smu_top/cts/*.tcl)
 smu_top_route_in := flow/common/hold_mend.tcl flow/common/gate_balance.tcl flow/common/balance_route.tcl \
                     flow/smu_top/pre_global_route.tcl flow/smu_top/post_global_route.tcl $(wildcard flow/smu_top/cts/*.tcl)
+# a grade's own route-stage scripts (flow/smu_top/grade_GRADE/), none for the released grade
+smu_top_route_in := $(strip $(smu_top_route_in) $(wildcard flow/smu_top/grade_$(GRADE)/*.tcl))
 smu_top_final_in :=
 
 # ORFS targets of each stage
