@@ -321,8 +321,10 @@ yet at the time, and the rows name the runs that have covered them since.
        The B stepping registers the sticky flag there before the long run,
        and each of the two parts keeps at least 50 ps of setup slack at
        833 ps.
-     - an estimate of both parts, and of the scale stage, on the grade's
-       routed base (not run yet)
+     - an estimate of both parts on the grade's routed base
+       (``make flag-hook-report``): on GT2 part A +492.1 ps and part B
+       -12.8 ps, short of the aim (GT1 +6.5 ps); the scale stage about
+       +88 ps, estimated on GE2 from B-E18's increment
    * - S2
      - The standard-cell density rises past 56% at the fixed outline. The
        outline was set so that the released engine sits at 55.8%

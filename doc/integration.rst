@@ -302,7 +302,7 @@ no B views.
      - SIGNOFF PASS (GE2)
    * - top sign-off
      - SIGNOFF PASS (T17)
-     - not signed off (GT1, see the README)
+     - not signed off (GT2 misses setup by 21.3 ps; see the README)
 
 The grade's engine keeps the spare groups, landings and the scale stage's
 margin for a metal-only respin (+576.6 ps at SS on GE2), and the top keeps

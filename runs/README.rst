@@ -847,6 +847,42 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - 47,288
      - 32.8%
      - 14.7%
+   * - GE3
+     - engine 1.2 GHz
+     - land
+     - GE2's flow rebuilt on this machine from an empty build folder at ``2746053`` (``make engine GRADE=1200``, 8 threads); the same leaf step, final report +24.12 ps; SIGNOFF PASS, 29 checks passed with ``record`` (figures equal to GE2's)
+     - +24.2
+     - 0.000
+     - +2.1
+     - 0
+     - 0
+     - 42,251
+     - 56.1%
+     - 15.7%
+   * - GT2
+     - top 1.2 GHz
+     - land
+     - GT1's flow with the engines' early branches balanced again on the first global route, at ``7580da3``, on GE3's views (``records/grade_1200_top.rst``); global route -22.1 ps setup after its repair, final report -64.8 ps and -19.0 ps; fix and land stages completed; SIGNOFF FAIL, 26 checks passed, slack, clocks and electrical miss (``smu_top_1200_gt2_signoff.txt``, ``smu_top_1200_gt2_checks.txt``)
+     - -21.3
+     - -0.109
+     - +8.0
+     - 0
+     - 0
+     - @CELLS@
+     - @DENS@
+     - @SLVT@
+   * - GT3
+     - top 1.2 GHz
+     - global route
+     - GT2 with the clock tree's long hops split before the balances, at ``02cebd5``, from GT2's clock-tree stage in a folder of its own; global route -86.0 ps after its repair (report -111.6 ps), leaves under ``clkbuf_5_11_0_clk_regs`` 94 to 115 ps late; stopped
+     - -111.6
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 E18, B-E18, T17 and B-T17 are the runs of the README's table (release 1.1),
 all four from ``make signoff`` in one piece at ``8f5ebd7``, in which E18 and

@@ -39,12 +39,18 @@ revision. Its B stepping failed `frozen` on M1. Its figures are in
 The 1.2 GHz speed grade (`smu_engine_1200`, `smu_top_1200`) is the same
 design closed at 833 ps for the accelerator's 9.6 Gb/s part
 (`doc/spec.rst`, section "1.2 GHz speed grade"). It is **not signed off**:
-its engine (run GE2, its flow to the final stage on the scripts of
-`ea51d19` and its land stage at `8b7ffe3`) gives SIGNOFF PASS, and its top
-(GT1) misses setup and hold after routing, because its clock tree came out
-much deeper than T17's (`runs/records/grade_1200_top.rst`). v1.2 is not
+its engine gives SIGNOFF PASS (GE2, and GE3, its rebuild on this machine
+at `2746053` with the same figures), and its top does not. The best top,
+GT2 (`make top GRADE=1200` at `7580da3`, which balances the engines' clock
+branches again on the first global route), passes 26 checks and misses
+setup by 21.3 ps at SS, the clock slew at TT on one leaf, the port-register
+skew on three drain registers and the slew limit at two clock-tree pins.
+The cause is the top's clock tree, whose upper levels stand in the channels
+between the engines (`runs/records/grade_1200_top.rst`). Three passes have
+missed (GT1, GT2, and GT3 stopped after its global route). v1.2 is not
 tagged. The grade's B stepping is not part of its first release. Every
-figure in the 1.2 GHz column comes from GE2 or GT1 as the cell says.
+figure in the 1.2 GHz column comes from GE2 (equal to GE3's) or GT2 as the
+cell says.
 
 A rebuild of release 1.1 with this project's scripts (`make signoff
 GRADES=1100` in a fresh clone of `99bc360`, build/ a link to an empty cache
@@ -56,7 +62,12 @@ project check passed. The scripts changed after `99bc360` add the grade's
 reports and the land stage's clock-leaf step, which changes nothing where no
 leaf reads over 57 ps at TT; on that run's databases before their land
 stages it found 45.4 ps (engine) and 52.6 ps (top), so the released levels'
-flow inputs act as before. The two grades were not run in one `make
+flow inputs act as before. The changes after it for the grade's top are
+files of the grade alone (`flow/smu_top/grade_1200.mk` and
+`flow/smu_top/grade_1200/`) and a Makefile line that adds them to the
+grade's route stage; the released levels' stage hashes are the same before
+and after (printed by make), so their flow inputs are unchanged and the
+release was not built again. The two grades were not run in one `make
 signoff` at one commit.
 
 | target | specification | 1.1 GHz, release 1.1 | 1.2 GHz grade | run (1.1 GHz) |
@@ -73,16 +84,16 @@ signoff` at one commit.
 | engine outline | from the two-lane netlist; exactly 140.4 by 93.15 um at 1.2 GHz | 140.4 by 93.15 um (13,078 um2) | 140.4 by 93.15 um, GE2 | E18 |
 | engine power, sustained workload, TT |  | 64.9 mW (48.4 mW of it SRAM, E14) | 71.1 mW (53.1 mW of it SRAM), GE2 | E18 |
 | engine landings | every pin of the respin's cells on one V1 via inside it | 3,094 of 3,111 pins landed (937 stubs); 17 spare outputs open | 2,966 of 2,974 pins landed (904 stubs); 8 spare outputs open, GE2 | E18, `make check-landings` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed, 4 not applicable; `levels` on E18's verdict) | not signed off: GT1 was stopped in its fix stage; slack and clocks fail on its final stage's database | T17 (`runs/smu_top_t17_signoff.txt`) |
-| top setup slack, SS, func | 0 or better | +2.5 ps (`u_drain/count[1]` to `u_drain/entry[1][172]`); TT +136.5 ps, FF +183.5 ps (`wb_ready` to `u_wb/wb_data[170]`) | -202.7 ps (`drn_data[32]` to `u_drain/taken_data[32]`, 770 endpoints), GT1 before its fix stage | T17 |
-| top hold slack | 0 or better | +10.4 ps (FF, `u_p2_ctrl/shared_sum[121]` to `shared_sumsq[123]`, scan input) | -48.2 ps (FF, `u_engine1/out_tag[2]` to `u_wb/first_mark[1]`), GT1 before its fix stage | T17 |
-| top clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 52.6 ps, 17.9 ps (SS) | 167.1 ps, 97.5 ps (SS), GT1 before its fix stage | T17 |
-| top electrical (slew) | at most 320 ps; 150 ps at the engines' inputs | no pin over its limit at any corner; worst 315.4 ps (`clkbuf_0_clk/A`, SS); at FF the worst pin is an engine input, 124.4 ps (`u_engine3/gb_data[24]`) | not run | T17 |
-| top DRC, LVS, routing | clean | clean (258 rules, 0 violations; 0 router violations) | not run | T17 |
-| top IR drop | 2.0% at the top, 3.0% in all | top 1.44% (VDD) and 1.07% (VSS) at the engines' pins; with the engine's own, 2.20% and 1.82% in all (`scripts/ir_total.py` on the two sign-off reports) | not run | T17 and E18 |
-| top power, sustained workload, TT |  | 314.6 mW | not run | T17 |
-| top landings | every pin of the respin's cells on one V1 via inside it | 2,113 of 2,121 pins landed (596 stubs); 8 spare outputs open | not run (GT1 stopped before its land stage) | T17, `make check-landings` |
-| flat timing, func and shift | 0 or better | passes at SS and FF in both modes: SS func setup +2.5 ps, hold +4.5 ps; SS shift +312.4 ps, +31.9 ps; FF func +165.9 ps, +8.0 ps; FF shift +564.7 ps, +10.4 ps; across the engine boundary at SS func +54.1 ps setup, +4.5 ps hold | not run | E18 and T17, `make flat-timing` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed, 4 not applicable; `levels` on E18's verdict) | SIGNOFF FAIL, GT2: 26 checks passed; slack, clocks and electrical miss (`runs/smu_top_1200_gt2_signoff.txt`) | T17 (`runs/smu_top_t17_signoff.txt`) |
+| top setup slack, SS, func | 0 or better | +2.5 ps (`u_drain/count[1]` to `u_drain/entry[1][172]`); TT +136.5 ps, FF +183.5 ps (`wb_ready` to `u_wb/wb_data[170]`) | -21.3 ps (`u_p2_ctrl/shared_start` to `u_shared/ctx_wide[0][36]`, 16 endpoints), GT2; GT1 -202.7 ps | T17 |
+| top hold slack | 0 or better | +10.4 ps (FF, `u_p2_ctrl/shared_sum[121]` to `shared_sumsq[123]`, scan input) | +8.0 ps, GT2; GT1 -48.2 ps | T17 |
+| top clocks (slew at TT, port-register skew) | at most 60 ps, 45.5 ps | 52.6 ps, 17.9 ps (SS) | 190.0 ps (one two-register leaf, `u_wb/first_sat[3]`), 59.9 ps (SS, 3 of 364 drain registers; at most 41.65 ps), GT2 | T17 |
+| top electrical (slew) | at most 320 ps; 150 ps at the engines' inputs | no pin over its limit at any corner; worst 315.4 ps (`clkbuf_0_clk/A`, SS); at FF the worst pin is an engine input, 124.4 ps (`u_engine3/gb_data[24]`) | 2 pins over: `clkbuf_2_1_0_clk_regs/A` 358 ps and `clkbuf_2_0_0_clk_regs/A` 339 ps (SS), the far ends of the tree's longest hop, GT2 | T17 |
+| top DRC, LVS, routing | clean | clean (258 rules, 0 violations; 0 router violations) | clean, GT2 | T17 |
+| top IR drop | 2.0% at the top, 3.0% in all | top 1.44% (VDD) and 1.07% (VSS) at the engines' pins; with the engine's own, 2.20% and 1.82% in all (`scripts/ir_total.py` on the two sign-off reports) | top 1.58% (VDD) and 1.18% (VSS); with the engine's own, 2.46% and 2.03% in all, GT2 and GE3 | T17 and E18 |
+| top power, sustained workload, TT |  | 314.6 mW | 348.1 mW, GT2 | T17 |
+| top landings | every pin of the respin's cells on one V1 via inside it | 2,113 of 2,121 pins landed (596 stubs); 8 spare outputs open | 2,310 of 2,317 pins landed (653 stubs); 7 spare outputs open, GT2 | T17, `make check-landings` |
+| flat timing, func and shift | 0 or better | passes at SS and FF in both modes: SS func setup +2.5 ps, hold +4.5 ps; SS shift +312.4 ps, +31.9 ps; FF func +165.9 ps, +8.0 ps; FF shift +564.7 ps, +10.4 ps; across the engine boundary at SS func +54.1 ps setup, +4.5 ps hold | fails SS func setup, -27.8 ps on 68 endpoints; hold met (SS +16.5 ps, FF +3.9 ps, inside the engines +3.9 ps at FF); shift passes at SS and FF, GT2 with GE3 | E18 and T17, `make flat-timing` |
 | B engine sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed), `frozen` passing with M1 frozen and no `except`; setup +27.0 ps (SS), hold +7.0 ps (FF) | not in the grade's first release | B-E18 (`runs/smu_engine_b_e18_signoff.txt`) |
 | B top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks passed), `frozen` passing with M1 frozen and no `except`, `levels` on B-E18's verdict; setup +2.5 ps at SS (T17's own worst path), hold +10.4 ps (FF); NaN flag read path +15.7 ps at SS in the ECO's notes | not in the grade's first release | B-T17 (`runs/smu_top_b_t17_signoff.txt`) |
 | B stepping, XOR on M1 and below | empty | empty at both levels | not in the grade's first release | B-E18, B-T17, `make eco-xor` |
@@ -131,16 +142,21 @@ Every closed item, with its figures, is in `runs/README.rst`, section
 
 ### Open
 
-- The 1.2 GHz top (GT1) is not signed off: on its final stage's database
-  it misses setup by 202.7 ps at SS and hold by 48.2 ps at FF, with clock
-  slew of 167.1 ps at TT and port-register skew of 97.5 ps, because its
-  clock tree came out some 150 ps deeper than T17's on the global route,
-  and its fix stage did not converge and was stopped. One attempt so far;
-  the next steps are in the record. Its whole sign-off, flat timing, scan
-  shift, hand-off views, power and IR drop were not run, and v1.2 is not
-  tagged. The B stepping's flag path is estimated at +6.5 ps for its second
-  part on GT1, short of the 50 ps aim
-  (`runs/records/grade_1200_top.rst`, `signoff/pending`).
+- The 1.2 GHz top is not signed off after three passes. GT2, the best,
+  misses setup by 21.3 ps at SS (16 endpoints), clock slew at TT on one
+  two-register leaf of the writeback gate (190.0 ps), port-register skew on
+  three drain registers (59.9 ps) and the 320 ps slew limit at the two far
+  ends of the tree's longest hop; flat timing misses setup by 27.8 ps.
+  Hold, DRC, LVS, IR drop (2.46% in all), power (348.1 mW) and the landings
+  pass. What limits it is the top's clock tree: its upper levels stand in
+  the 4.32 um channels between the engines, hops from channel to channel
+  take up to 129 ps on the global route, and the leaves spread by some
+  190 ps there. GT2 balanced the engines' branches again on the first
+  global route (the engines had stood 95 to 134 ps ahead); GT3 split the
+  long hops before the balances, which the flow's own global route undid,
+  and was stopped. The hand-off views and v1.2 wait on it. The B stepping's
+  flag path is estimated at -12.8 ps for its second part on GT2, short of
+  the 50 ps aim (`runs/records/grade_1200_top.rst`, `signoff/pending`).
 - T17's setup slack at SS is +2.5 ps, and 54.4 ps of its launch clock is the
   leaf pad `clk_leaf_pad_142`, which the leaf balance put in without a setup
   guard. The 1.2 GHz grade's top has the guard as a setting of its own.
@@ -150,9 +166,9 @@ Every closed item, with its figures, is in `runs/README.rst`, section
   "1.2 GHz speed grade").
 - 17 spare outputs of E18 and 8 of T17 have no stub, and those spares are
   left out of the pool.
-- The 1.2 GHz engine holds +2.1 ps of hold at FF on its own; flat timing,
-  which reads hold inside a block some 4 to 6 ps worse, was not run on it,
-  because the grade's top is not finished.
+- The 1.2 GHz engine holds +2.1 ps of hold at FF on its own; flat timing
+  on GT2 reads +3.9 ps inside the engines at FF, so it holds there, but on
+  a top that is not closed.
 
 The other open points and the flow's weaknesses are in `runs/README.rst`,
 sections "Open items" and "Weaknesses".
