@@ -868,9 +868,9 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - +8.0
      - 0
      - 0
-     - @CELLS@
-     - @DENS@
-     - @SLVT@
+     - 43,979
+     - 31.3%
+     - 18.3%
    * - GT3
      - top 1.2 GHz
      - global route

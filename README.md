@@ -102,8 +102,8 @@ signoff` at one commit.
 | requantizer scale stage slack at SS | at least 500 ps in the base | base +543.3 ps (`block_sat_q`, a probe on E18's sign-off SPEF); +78.9 ps after the B rule's change, in the B ECO's notes | base +576.6 ps (`make scale-stage-report`, GE2); about +88 ps after the B rule, estimated from B-E18's increment (488.2 ps), GE2 | E18, B-E18 |
 | row period, 4,096-element rows | at most 2,080 cycles | 2,049 cycles | 2,049 cycles (2.34 million rows a second for the unit against 2.15 million, 9.1% more), GE2 | testbench `workload` (E18, T17) |
 | row period, 32- and 256-element rows | stated in the specification | 59 and 129 cycles | 59 and 129 cycles, GE2 | testbench `short` (E18, T17) |
-| SLVT share | at most 35% of cells | engine 15.2%, top 16.8% | engine 15.7% (GE2); top 14.7% (GT1, final stage) | E18, T17, `make check-layout` |
-| spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um; top 1.94%, 20.2 um; every cell of the top's west strip within 21.6 um | engine 1.96%, 20.0 um (GE2); top 1.73%, 20.8 um, flag hook within 2.0 um of each engine's `spare_out` (GT1, final stage) | E18, T17, `make check-layout` |
+| SLVT share | at most 35% of cells | engine 15.2%, top 16.8% | engine 15.7% (GE2); top 18.3% (GT2) | E18, T17, `make check-layout` |
+| spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 19.0 um; top 1.94%, 20.2 um; every cell of the top's west strip within 21.6 um | engine 1.96%, 20.0 um (GE2); top 1.82%, 20.8 um, flag hook within 2.0 um of each engine's `spare_out` (GT2) | E18, T17, `make check-layout` |
 | engine cells | planned at the first two-lane synthesis | 33,252 synthesized (34,264 at the first two-lane synthesis) | 33,252 synthesized (the same netlist), GE2 | E18 |
 | channels between engines | at most 10 um | 4.32 um | 4.32 um (same floorplan) | floorplan |
 | coverage | 90% of lines and branches | engine 99.8% and 99.6%; top 99.8% and 99.7% | engine and top as at 1.1 GHz (same RTL and testbench); the grade's runs pass coverage, GE2 | E14, T14, release 1.0 |
