@@ -326,10 +326,12 @@ attempt should change the tree, not the repairs after it:
   there read placement delays (GT2: 22 endpoints in round 0, 766 in round
   1). It is shared with the released top and was not changed.
 
-Not run on the grade's top: the scan shift of its chains (``make scan-sim``)
-was running when this was written and its result is in the checks file if it
-ended; the floorplan and landings checks and ``make clock-report``;
-``make handoff GRADE=1200``.
+``make scan-sim GRADE=1200`` shifts every chain of GE3 (4 of 4, 4,475 scan
+flops) and GT2 (20 of 20, 21,523 scan flops). ``make check-layout
+GRADE=1200`` passes on both (the top: SLVT 18.3% of 43,979 cells, spares
+1.82% with every flop within 20.8 um of a group, the four flag hooks 1.9 to
+2.0 um from ``spare_out``). Not run on the grade's top: the floorplan and
+landings checks, ``make clock-report`` and ``make handoff GRADE=1200``.
 
 The grade's scripts as committed after these runs are GT2's
 (``flow/smu_top/grade_1200/`` holds the branch balance and its hook); GT3's

@@ -109,7 +109,7 @@ signoff` at one commit.
 | coverage | 90% of lines and branches | engine 99.8% and 99.6%; top 99.8% and 99.7% | engine and top as at 1.1 GHz (same RTL and testbench); the grade's runs pass coverage, GE2 | E14, T14, release 1.0 |
 | mutants caught | 85%, and 70% in control logic | engine 29 of 30 and 20 of 20; top 27 of 30 (2 more proved equivalent) and 19 of 20 | pass, GE2 | E14, T14, release 1.0 |
 | testbench runs | every run passes | all twelve on the RTL, the synthesized and the final netlist | all twelve on the RTL, the synthesized and the final netlist, GE2 | E18, T17 (`bench` and `gatesim`) |
-| scan shift | every chain shifts | engine 4 of 4 chains, top 20 of 20 (21,523 scan flops) | not run | E18, T17, `make scan-sim` |
+| scan shift | every chain shifts | engine 4 of 4 chains, top 20 of 20 (21,523 scan flops) | engine 4 of 4 chains (4,475 scan flops), top 20 of 20 (21,523 scan flops), GT2 with GE3 | E18, T17, `make scan-sim` |
 
 ### Closed
 
