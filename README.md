@@ -186,9 +186,9 @@ coverage), the engine through placement with its constraint checks, the
 floorplan check and its self-test on a damaged copy, early sign-off of
 both levels, and the 1.2 GHz engine and top synthesized with their early
 sign-off, and it prints a closing line `N passed, N failed`. It passed in a
-fresh clone with an empty HOME at `8b7ffe3` (16 passed, 0 failed, 25
-minutes beside three flow runs); after it only documents, run excerpts,
-recorded figures and the pending list changed.
+fresh clone with an empty HOME at `8e84e3f` (16 passed, 0 failed, 13
+minutes, with the machine otherwise idle); after it only documents, run
+excerpts and the pending list changed.
 
 `make engine-place`, `make engine-cts`, `make engine-route`, `make engine`,
 `make top-place` and `make top` run the flow stage by stage, with databases
