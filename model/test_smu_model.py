@@ -532,11 +532,9 @@ class Rows(unittest.TestCase):
             self.assertFalse(any(row["stats"]["nan"] for row in self.model.rows))
             softmax_out = decoded_row(softmax)
             if scale == 254:
-                # every positive element clamps to the top of the domain and they share the sum
-                self.assertAlmostEqual(softmax_out[0] * 24, 1.0, delta=0.07)
-                self.assertEqual(softmax_out[0], softmax_out[2])
-                self.assertEqual(softmax_out[0], softmax_out[3])
-                self.assertEqual(softmax_out[1], 0.0)
+                # the eight elements of 448 * 2^127 share the sum, and every smaller one is far below them
+                self.assertAlmostEqual(softmax_out[0] * 8, 1.0, delta=0.13)
+                self.assertEqual(softmax_out[1:4], [0.0, 0.0, 0.0])
             else:
                 # every element is near zero, so the row is uniform and saturates
                 self.assertEqual(set(softmax_out), {0.875 / 32})

@@ -149,7 +149,7 @@ module smu_engine
   logic               valid_c;
   logic               first_c;
   logic               last_c;
-  logic signed [17:0] ref_r;
+  logic signed [18:0] ref_r;
   logic         [5:0] ref_step;
 
   smu_running_max u_running_max (
@@ -212,7 +212,7 @@ module smu_engine
   logic               p2_block_first;
   logic         [7:0] p2_scale;
   logic [8*LANES-1:0] p2_data;
-  logic signed [17:0] p2_ref_r;
+  logic signed [18:0] p2_ref_r;
   logic signed  [9:0] p2_ref_q;
   logic        [33:0] p2_factor;
   logic        [31:0] p2_mean;

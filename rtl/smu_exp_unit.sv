@@ -11,8 +11,8 @@ module smu_exp_unit #(
   input  logic                    sign,
   input  logic              [3:0] mant,
   input  logic signed       [8:0] shift,
-  input  logic signed      [17:0] ref_r,
-  output logic signed      [17:0] int_part,
+  input  logic signed      [18:0] ref_r,
+  output logic signed      [19:0] int_part,
   output logic             [12:0] e12
 );
 
@@ -32,14 +32,17 @@ module smu_exp_unit #(
   logic        [9:0]  right;
   logic        [31:0] wide;
   logic               over;
-  logic        [31:0] magnitude;
+  logic        [1:0]  mant_lead;
+  logic        [2:0]  mant_below;
+  logic        [8:0]  level;
+  logic        [12:0] key_rise;
 
   logic               sign_1;
-  logic        [15:0] high_1;
+  logic        [17:0] high_1;
   logic               low_zero_1;
   logic               round_zero_1;
   logic        [9:0]  fraction_1;
-  logic signed [17:0] ref_1;
+  logic signed [18:0] ref_1;
 
   // The significand has four bits, so the product is looked up from sixteen
   // constants rather than built as an adder chain.
@@ -61,26 +64,53 @@ module smu_exp_unit #(
     end
   end
 
-  // saturate when the leading one would land at bit 32 or above
   assign top = 10'(shift) + 10'(lead);
   assign over = product != 21'd0 && top > 10'sd31;
   assign right = 10'sd15 - 10'(shift);
   assign wide = 32'({product, 15'd0} >> right);
-  assign magnitude = over ? '1 : wide;
 
+  // element key, the level and the three bits below the leading one
+  always_comb begin
+    if (mant[3]) begin
+      mant_lead = 2'd3;
+      mant_below = mant[2:0];
+    end else if (mant[2]) begin
+      mant_lead = 2'd2;
+      mant_below = {mant[1:0], 1'b0};
+    end else if (mant[1]) begin
+      mant_lead = 2'd1;
+      mant_below = {mant[0], 2'b00};
+    end else begin
+      mant_lead = 2'd0;
+      mant_below = 3'd0;
+    end
+  end
+
+  assign level = 9'(shift) + 9'd137 + {7'd0, mant_lead};
+  assign key_rise = {1'b0, level, mant_below} + 13'd1024;
+
+  // At 2^32 and above the key replaces the magnitude, 64 integer units a
+  // step, so that only elements equal to the maximum stay within reach of R.
   always_ff @(posedge clk) begin
     sign_1 <= sign;
-    high_1 <= magnitude[31:16];
-    low_zero_1 <= magnitude[15:0] == 16'd0;
-    round_zero_1 <= magnitude[5:0] == 6'd0;
-    fraction_1 <= magnitude[15:6];
+    if (over) begin
+      high_1 <= {key_rise[11:0], 6'd0};
+      low_zero_1 <= 1'b1;
+      round_zero_1 <= 1'b1;
+      fraction_1 <= 10'd0;
+    end else begin
+      high_1 <= {2'b00, wide[31:16]};
+      low_zero_1 <= wide[15:0] == 16'd0;
+      round_zero_1 <= wide[5:0] == 6'd0;
+      fraction_1 <= wide[15:6];
+    end
     ref_1 <= ref_r;
   end
 
   // stage 2: integer part and quadratic operands
   logic        [9:0]  fraction;
-  logic signed [17:0] high_signed;
-  logic signed [17:0] int_value;
+  logic signed [18:0] high_signed;
+  logic signed [19:0] int_value;
   logic               lower;
   logic        [11:0] factor_b;
   logic        [16:0] factor_b_scaled;
@@ -89,15 +119,15 @@ module smu_exp_unit #(
   logic        [4:0]  digit_two;
   logic        [4:0]  digit_negative;
 
-  logic signed [17:0] int_2;
+  logic signed [19:0] int_2;
   logic               lower_2;
   logic        [4:0]  factor_a_one_2;
   logic        [4:0]  factor_a_two_2;
   logic        [4:0]  factor_a_negative_2;
   logic        [16:0] factor_b_scaled_2;
 
-  assign high_signed = sign_1 ? $signed(~{2'b00, high_1}) + $signed({17'd0, low_zero_1}) : $signed({2'b00, high_1});
-  assign int_value = high_signed - ref_1;
+  assign high_signed = sign_1 ? $signed(~{1'b0, high_1}) + $signed({18'd0, low_zero_1}) : $signed({1'b0, high_1});
+  assign int_value = $signed({high_signed[18], high_signed}) - $signed({ref_1[18], ref_1});
 
   // A negative element takes the fraction of its negated magnitude.
   assign fraction = sign_1 ? ~fraction_1 + {9'd0, round_zero_1} : fraction_1;

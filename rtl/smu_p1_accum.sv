@@ -21,7 +21,7 @@ module smu_p1_accum
   input  logic                     valid_c,
   input  logic                     first_c,
   input  logic                     last_c,
-  input  logic signed       [17:0] ref_r,
+  input  logic signed       [18:0] ref_r,
 
   input  logic               [5:0] ref_step,
 
@@ -239,7 +239,7 @@ module smu_p1_accum
   end
 
   // exponentials of the beat
-  logic signed [17:0] int_part [LANES];
+  logic signed [19:0] int_part [LANES];
   logic        [12:0] e12 [LANES];
   logic        [21:0] term [LANES];
 
@@ -258,9 +258,9 @@ module smu_p1_accum
     // A shift by -i is taken as a shift by one and then by ~i, so that no
     // negation stands before the shifter.
     always_comb begin
-      if (int_part[lane] == 18'sd0) begin
+      if (int_part[lane] == 20'sd0) begin
         term[lane] = {2'b00, e12[lane], 7'd0};
-      end else if (int_part[lane] >= -18'sd31 && int_part[lane] < 18'sd0) begin
+      end else if (int_part[lane] >= -20'sd31 && int_part[lane] < 20'sd0) begin
         term[lane] = 22'({e12[lane], 6'd0} >> ~int_part[lane][4:0]);
       end else begin
         term[lane] = 22'd0;

@@ -15,7 +15,7 @@ module smu_p2_datapath (
   input  logic                        in_block_first,
   input  logic                  [7:0] in_scale,
   input  logic [8*smu_pkg::LANES-1:0] in_data,
-  input  logic signed          [17:0] in_ref_r,
+  input  logic signed          [18:0] in_ref_r,
   input  logic signed           [9:0] in_ref_q,
   input  logic                 [33:0] in_factor,
   input  logic                 [31:0] in_mean,
@@ -123,7 +123,7 @@ module smu_p2_datapath (
   );
 
   // row constants, kept until their stage
-  logic signed [17:0] ref_r_1;
+  logic signed [18:0] ref_r_1;
   logic signed  [9:0] ref_q_1;
   logic signed [20:0] mean_1;
   logic signed [20:0] mean_2;

@@ -20,7 +20,7 @@ module smu_p2_lane (
 
   input  logic              [7:0] code,
   input  logic              [7:0] scale,
-  input  logic signed      [17:0] decode_ref_r,
+  input  logic signed      [18:0] decode_ref_r,
   input  logic signed       [9:0] decode_ref_q,
   input  logic signed      [20:0] align_mean,
   input  logic                    align_rms,
@@ -70,7 +70,7 @@ module smu_p2_lane (
   end
 
   // softmax exponential, two stages and the operand register
-  logic signed [17:0] exp_int;
+  logic signed [19:0] exp_int;
   logic        [12:0] exp_e12;
 
   smu_exp_unit #(
@@ -188,7 +188,7 @@ module smu_p2_lane (
   always_comb begin
     if (select_softmax) begin
       operand_sign = 1'b0;
-      operand_zero = exp_int < -18'sd64;
+      operand_zero = exp_int < -20'sd64;
       operand_mant = {exp_e12, 3'd0};
       operand_exp = 11'(exp_int);
     end else if (center_rms) begin

@@ -26,7 +26,7 @@ module smu_row_seq
   input  logic signed         [9:0] ref_q,
   input  logic                      valid_c,
   input  logic                      last_c,
-  input  logic signed        [17:0] ref_r,
+  input  logic signed        [18:0] ref_r,
 
   output logic                [1:0] st_kind,
   output logic                      st_nan,
@@ -59,7 +59,7 @@ module smu_row_seq
   output logic                      p2_block_first,
   output logic                [7:0] p2_scale,
   output logic        [8*LANES-1:0] p2_data,
-  output logic signed        [17:0] p2_ref_r,
+  output logic signed        [18:0] p2_ref_r,
   output logic signed         [9:0] p2_ref_q,
   output logic               [33:0] p2_factor,
   output logic               [31:0] p2_mean,
@@ -134,7 +134,7 @@ module smu_row_seq
   logic        [7:0] record_blocks [2];
   logic              record_nan [2];
   logic signed [9:0] record_q [2];
-  logic signed [17:0] record_r [2];
+  logic signed [18:0] record_r [2];
   logic              commit_buffer;
 
   always_ff @(posedge clk) begin
@@ -164,7 +164,7 @@ module smu_row_seq
   logic        [1:0] row_kind [2];
   logic              row_nan_flag [2];
   logic signed [9:0] row_q [2];
-  logic signed [17:0] row_r [2];
+  logic signed [18:0] row_r [2];
   logic       [33:0] row_factor [2];
   logic       [31:0] row_mean [2];
 

@@ -27,7 +27,7 @@ module smu_running_max
   output logic                valid_c,
   output logic                first_c,
   output logic                last_c,
-  output logic signed  [17:0] ref_r,
+  output logic signed  [18:0] ref_r,
 
   output logic          [5:0] ref_step
 );
@@ -37,13 +37,15 @@ module smu_running_max
 
   // U_max from a key, ahead of the compare
   // The window of U_max with its 16 fraction bits is the product shifted right.
-  // Levels above 152 and the top half of level 152 saturate U_max at 2^32 - 1.
+  // From the top half of level 152 up, U_max is 2^32 plus the key times 2^22,
+  // as the exponent unit forms it.
   logic        key_negative;
   logic [11:0] key_magnitude;
   logic  [8:0] key_level;
   logic [20:0] key_product;
   logic  [8:0] key_right;
   logic        key_clamp;
+  logic [12:0] key_rise;
 
   assign key_negative = !value_key_a[12];
   assign key_magnitude = key_negative ? ~value_key_a[11:0] : value_key_a[11:0];
@@ -51,6 +53,7 @@ module smu_running_max
   assign key_product = {17'd0, 1'b1, key_magnitude[2:0]} * {4'd0, LOG2E};
   assign key_right = 9'd156 - key_level;
   assign key_clamp = key_level > 9'd152 || (key_level == 9'd152 && key_product[20]);
+  assign key_rise = {1'b0, key_magnitude} + 13'd1024;
 
   // loop stage
   logic        first_b;
@@ -59,6 +62,7 @@ module smu_running_max
   logic  [5:0] max_right;
   logic        max_far;
   logic        max_clamp;
+  logic [11:0] max_rise;
   logic  [8:0] level_max;
   logic  [9:0] level_rise;
 
@@ -84,6 +88,7 @@ module smu_running_max
         max_right <= key_right[5:0];
         max_far <= key_right > 9'd36;
         max_clamp <= key_clamp;
+        max_rise <= key_rise[11:0];
       end
       if (first_a || !level_rise[9]) begin
         level_max <= level_key_a;
@@ -105,25 +110,25 @@ module smu_running_max
   // R, rounding up for a positive maximum
   logic              negative;
   logic       [32:0] window;
-  logic       [16:0] whole;
+  logic       [17:0] whole;
   logic              sticky;
-  logic signed [17:0] reference;
+  logic signed [18:0] reference;
 
   assign negative = !value_max[12];
   assign window = max_far ? 33'd0 : 33'({max_product, 16'd0} >> max_right);
 
   always_comb begin
     if (max_clamp) begin
-      whole = 17'h0FFFF;
-      sticky = 1'b1;
+      whole = {max_rise, 6'd0};
+      sticky = 1'b0;
     end else begin
-      whole = window[32:16];
+      whole = {1'b0, window[32:16]};
       sticky = window[15:0] != 16'd0;
     end
   end
 
   // negation and rounding share one incrementer
-  assign reference = $signed((negative ? {1'b1, ~whole} : {1'b0, whole}) + {17'd0, negative || sticky});
+  assign reference = $signed((negative ? {1'b1, ~whole} : {1'b0, whole}) + {18'd0, negative || sticky});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -142,16 +147,16 @@ module smu_running_max
   end
 
   // increase of R over the row's previous beat
-  logic signed [17:0] previous_r;
-  logic        [17:0] rise;
+  logic signed [18:0] previous_r;
+  logic        [18:0] rise;
 
-  assign rise = 18'(ref_r - previous_r);
+  assign rise = 19'(ref_r - previous_r);
 
   always_ff @(posedge clk) begin
     if (valid_c) begin
       previous_r <= ref_r;
     end
-    ref_step <= rise > 18'd32 ? 6'd32 : rise[5:0];
+    ref_step <= rise > 19'd32 ? 6'd32 : rise[5:0];
   end
 
 endmodule

@@ -493,6 +493,31 @@ def v1_rows(rng):
     return groups
 
 
+def wide_softmax_rows():
+    """Softmax rows of values beyond 45,426 in magnitude, where x * log2(e) no longer fits 2^16. Only the
+    elements equal to the row's maximum may read non-zero."""
+    low = [0x67] * 32
+    low[0] = 0x68
+    rising = [0x60 + c // 2 for c in range(32)]
+    boundary = [0x63] * 32
+    boundary[17] = 0x64
+    lone = [0xE4] * 32
+    lone[9] = 0x63
+    split = [0x67] * 32 + [0x03] * 32
+    split[5] = 0x68
+    split[40] = 0x04
+    negative = [0xFD] * 32 + [0xE9] * 32
+    negative[50] = 0xE8
+    return [
+        [(SOFTMAX, low, [137]), None, None, None],
+        [(SOFTMAX, [0xE8] + [0xE9] * 31, [137]), (SOFTMAX, [0x6A] + [0x69] * 31, [137]),
+         (SOFTMAX, [0x7E] + [0x7D] * 31, [147]), (SOFTMAX, rising, [140])],
+        [(SOFTMAX, boundary, [137]), (SOFTMAX, lone, [137]), (SOFTMAX, [0x7E] * 16 + [0x7D] * 16, [254]),
+         (SOFTMAX, [0xB8] * 32, [254])],
+        [(SOFTMAX, split, [137, 150]), (SOFTMAX, negative, [200, 137]), None, (SOFTMAX, split, [137, 150])],
+    ]
+
+
 def block_walk(rng, junk):
     """Rows of 1 to 9, 15 to 17 and 31 to 33 blocks, so that rows end at every block of a register-file word, with
     a new scale in every block. A load beat right behind every third group rewrites gamma and beta of columns
@@ -516,7 +541,8 @@ def v1_row():
 
     start = len(case.outputs)
     groups = v1_rows(rng)
-    case.phase([b for rows in groups for b in group_beats(rows)])
+    wide = wide_softmax_rows()
+    case.phase([b for rows in groups + wide for b in group_beats(rows)])
 
     # The column of 448 reads about 1.0 and every other column zero. Its value lies just below 1.0, so in this
     # revision the block saturates and it reads 0.875, as in rms_small.
@@ -532,6 +558,27 @@ def v1_row():
             large = codes.index(0x7E)
             if abs(values[large] - 1.0) > 0.13 or any(values[c] != 0.0 for c in range(32) if c != large):
                 sys.exit("v1_row: the model gives %r in slot %d of group %d" % (values[:4], slot, index))
+
+    # In the wide rows every column that holds the row's maximum reads its share and every other column zero.
+    position = start + 8 * len(groups)
+    for index, rows in enumerate(wide):
+        count = max(len(row[1]) for row in rows if row) // 4
+        beats = case.outputs[position:position + count]
+        position += count
+        for slot, row in enumerate(rows):
+            if row is None:
+                continue
+            codes, scales = row[1], row[2]
+            values = []
+            for beat in beats:
+                outputs, scale, _ = smu_model.split_beat(beat)[slot]
+                values += [smu_model.e4m3_value(code, scale) for code in outputs]
+            inputs = [smu_model.e4m3_value(code, scales[c // BLOCK]) for c, code in enumerate(codes)]
+            top = [c for c, value in enumerate(inputs) if value == max(inputs)]
+            share = 1.0 / len(top)
+            if any(abs(values[c] - share) > 0.13 * share for c in top) or any(
+                    values[c] != 0.0 for c in range(len(codes)) if c not in top):
+                sys.exit("v1_row: the model gives %r in wide row %d, slot %d" % (values, index, slot))
 
     # under wb_ready low one cycle in three, then for a sink that raises wb_ready only after it sees wb_valid
     case.phase(block_walk(rng, junk))
