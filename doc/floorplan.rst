@@ -424,21 +424,23 @@ Power grid
 ~~~~~~~~~~
 
 The top repeats the engine's M1, M2, M5 and M6 layers in the strips and
-channels. M7 straps 0.544 um wide at a pitch of 10.8 um (offset 2.0 um) run
-north to south over the strips and are the supply pins. Over the engines the
-M7 straps stand at 2.7 um and land on the engine's M6 straps through V6 arrays
-at a cut pitch of 0.34 um by 0.08 um, because the default arrays of pdngen
-break the V6 spacing rule. The same arrays join the top's own M6 and M7. The
-store's M4 stripes are reached from the M5 straps.
+channels. One set of M7 straps, 0.544 um wide with each net at a pitch of
+5.4 um (offset 2.0 um), runs north to south over the whole core and forms the
+supply pins. The engine's own grid ends on M6. Over the engines the M7 straps
+land on the engine's M6 straps through V6 arrays at a cut pitch of 0.34 um by
+0.08 um, because the default arrays of pdngen break the V6 spacing rule. The
+same arrays join the top's own M6 and M7. The store's M4 stripes are reached
+from the M5 straps.
 
 The static drop is shared out as 1.0% inside the engine and 2.0% at the top,
 3.0% per rail in all. Sign-off loads each engine at the top at its M6 supply
 pins with the power of the engine's own run, and feeds the top at its M7 pins,
 so the top's figure ends at the engine's pins and the engine's own figure adds
 to it. ``scripts/ir_total.py`` adds the two sign-off figures per rail. In run
-T8, with M7 at 10.8 um over the engines, the top read 2.93% at the engines'
-pins, because each engine's current ran up to 5.4 um along its M6 straps to
-the nearest M7 strap; the 2.7 um pitch cuts that run to 1.35 um.
+T8, with each M7 net at 10.8 um over the engines, the top read 2.93% at the
+engines' pins, because each engine's current ran up to 5.4 um along its M6
+straps to the nearest M7 strap of its net. At the 5.4 um pitch that is built,
+the run is at most 2.7 um.
 
 Scan and spares
 ~~~~~~~~~~~~~~~

@@ -175,9 +175,8 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. The supply pins are the M7
-straps, 0.544 um wide, which run north to south with each net at a pitch of
-10.8 um over the strips. Over the engines the M7 straps stand at 2.7 um. The
-chip's grid must connect to them from M8.
+straps, 0.544 um wide, which run north to south over the whole core with each
+net at a pitch of 5.4 um. The chip's grid must connect to them from M8.
 
 The static drop inside the block is budgeted at 3.0% of the supply per rail,
 counted from the M7 pins, of which 1.0% falls in the engines and 2.0% at the
@@ -249,8 +248,9 @@ views come from the ECO's databases, so its B sign-off runs must have run.
      - the sign-off run's extraction at each corner
    * - constraints
      - ``smu_top.sdc``, ``smu_top_shift.sdc``
-     - ``func`` and ``shift`` modes; the shift mode needs the sign-off
-       tool's SDC procedures
+     - ``func`` and ``shift`` modes. Both read the sign-off tool's SDC
+       procedures and set the port budgets from the mean clock arrival at the
+       port registers (``at_mean_arrival``).
 
 The engine's folder holds the same views under the engine's name. Each
 Liberty corner is written in a session of its own, because with both

@@ -116,20 +116,21 @@ Ports
      - in
      - 1
      - 
-     - north
+     - west, beside ``clk``
      - scan shift enable, 0 in functional mode
    * - ``scan_in``
      - in
      - 20
      - ``clk``, ``reg_clk``
-     - north
-     - chain inputs, 16 through the engines and 4 of the top
+     - west; bit 19 south
+     - chain inputs, 16 through the engines (each level with its engine) and 4
+       of the top
    * - ``scan_out``
      - out
      - 20
      - ``clk``, ``reg_clk``
-     - north
-     - chain outputs
+     - east; bits 18:16 west, bit 19 south
+     - chain outputs, bits 15:0 each level with its engine
 
 Every input except the clocks, the resets and ``wb_ready`` is registered next to
 its pin, and every output comes straight from a register. ``wb_ready`` drives
@@ -182,9 +183,11 @@ Accesses use a four-phase handshake on ``reg_clk``:
 4. The unit lowers ``reg_ack`` within four ``reg_clk`` cycles. The next access
    may start in the following cycle.
 
-An access takes about ten ``reg_clk`` cycles, because the request and the
-acknowledge each pass a two-stage synchronizer. Both clocks must run for an
-access to complete.
+The request and the acknowledge each pass a two-stage synchronizer. While
+both clocks run, ``reg_ack`` rises at most ten ``reg_clk`` cycles after
+``reg_req``, or after the release of either reset if that comes later. Either
+clock may stop, and an access then completes once both run again, but ``clk``
+must run while ``reg_rst_n`` is asserted.
 
 Registers
 ---------
@@ -214,7 +217,11 @@ Registers
      - RW1C
      - 0
      - bit 0 ``LOAD_IN_GROUP``: a load beat arrived inside a group and was
-       dropped. Bit 1 is reserved and reads as zero. Other bits read as zero.
+       dropped. The bit is set once the beats ahead of the dropped beat have
+       gone to the engines, at the latest when the group's first writeback
+       beat is offered, so it can be set after a write of 1 that followed the
+       load beat's transfer. Bit 1 is reserved and reads as zero. Other bits
+       read as zero.
    * - 0x000C
      - ``SAT_BLOCKS``
      - RO, write clears
@@ -268,9 +275,10 @@ Requests that meet
    * - a group completes in the cycle of a write to ``GROUPS_DONE``
      - the write wins and that group is not counted
    * - a load beat after a group whose pass 2 has not finished
-     - the load waits at the drain port (``drn_ready`` low) until every earlier
-       group has finished pass 2, then writes the store. Rows after it use the
-       new gamma and beta.
+     - the load is taken into the drain port's two-entry buffer and waits
+       there, with ``drn_ready`` low once the buffer is full, until every
+       earlier group has finished pass 2. It then writes the store, and rows
+       after it use the new gamma and beta.
    * - a load beat inside a group
      - dropped, ``STATUS.LOAD_IN_GROUP`` set, and the group completes with the
        gamma and beta it started with
@@ -298,13 +306,14 @@ logic behind them. ``drn_ready`` and ``wb_valid`` are driven from registers and
 fall at the second ``clk`` edge after the assertion. The logic behind the ports
 is reset from the third edge on. A drain beat that was transferred before
 ``drn_ready`` fell, and a writeback beat transferred before ``wb_valid`` fell,
-count as transferred and are then lost with the rest of the unit's contents. A
-transfer can still complete at the second edge, because both sides sample the
+count as transferred and are then lost with the rest of the unit's contents.
+A load beat transferred before ``drn_ready`` fell is either written to the
+store or lost. A transfer can still complete at the second edge, because both sides sample the
 registers' old value there, and none completes from the third edge after the
 assertion until the reset has been released. After ``rst_n`` is released, the logic leaves reset first and
 the ports open two cycles later. ``drn_ready`` is then high as soon as a buffer
 is free, so a drain beat offered in the first cycle after the release is taken
-within a few cycles.
+at the latest at the eighth ``clk`` edge after the release.
 
 On the register port, ``reg_ack`` is driven from a ``reg_clk`` register.
 ``rst_n`` is also passed into the ``reg_clk`` domain through a two-stage

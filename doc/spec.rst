@@ -42,9 +42,10 @@ non-zero element is ``mexp = floor(log2 |x|) = k + msb(M)``, where ``msb`` is
 the position of the leading one (3 for a normal element).
 
 Gamma and beta are BF16. An exponent field of 0 is read as zero (subnormals are
-flushed). An exponent field of 255 (infinity or NaN) in a gamma that a LayerNorm
-or RMSNorm row uses, or in a beta that a LayerNorm row uses, makes that output
-block NaN. Softmax rows read neither.
+flushed). An exponent field of 255 in the gamma of any column of a LayerNorm or
+RMSNorm row, or in the beta of any column of a LayerNorm row, makes the output
+block that holds the column NaN, whatever the element. Softmax rows read
+neither.
 
 The stream
 ----------
@@ -171,8 +172,20 @@ Softmax works in the base-2 domain. For each element
     L   = 94548                         # round(log2(e) * 2^16)
     P   = M * L                         # 21 bits
     mag = P << k  if k >= 0 else P >> -k
-    mag = min(mag, 2^32 - 1)            # |x * log2(e)| held below 65536
+    if mag >= 2^32:                     # |x| of 45,426 and more
+        mag = 2^32 + (key << 22)
     U   = -mag if sign else mag         # x * log2(e) with 16 fraction bits
+
+Here ``key = (mexp + 137) * 8 + f``, with ``f`` the three bits below the
+leading one of ``M``, is the element's magnitude as the running maximum orders
+it. From 2^32 up the format no longer holds ``x * log2(e)``, and it need not.
+A value of 45,426 or more in magnitude lies at least 4,096 from every other
+E4M3 value, so next to such a maximum every other element has a term of
+2^-5909 or less, which is zero here. The key keeps equal values at one ``U``
+and puts every other value at least 64 integer units below the reference, so
+their terms come out zero, and a rise of ``R`` between two such maxima clears
+the sum (``d`` of 32 or more). An element equal to such a maximum has
+``t = 0`` and a term of exactly 2^19.
 
 A NaN element or an element of a NaN block counts as zero here and in every sum
 below, and sets the row's NaN flag.
@@ -403,8 +416,8 @@ element is rounded to E4M3 under it::
         return (sign << 7 | q) if q else 0
 
 A zero value gives 0x00, and a value that rounds to zero gives +0. A block with
-no non-zero value has scale 0 and zero elements. A NaN row, or a block with a
-gamma or beta of exponent 255, gives scale 0xFF and elements 0x7F.
+no non-zero value has scale 0 and zero elements. A NaN row, or such a block,
+gives scale 0xFF and elements 0x7F.
 
 The block maximum carries an overflow bit, set when the maximum would round above
 448 under the scale just chosen::
@@ -487,20 +500,24 @@ issue within ``READ_LAG`` unfrozen edges.
 
 Let ``T = n / LANES`` be the engine beats of an ``n``-element row (``n / 2``),
 ``Rt`` the turnaround from the last input beat of a group at the engines to its
-first pass-2 issue, and ``m`` the few cycles from an issue to the first pass-1
-beat that it releases (about six). The top holds one set of shared-unit
-results, so a group cannot finish its turnaround before the group ahead of it
-has started pass 2. In steady state a group then takes
+first pass-2 issue, ``m`` the few cycles from an issue to the first pass-1
+beat that it releases (about six), and ``Rs`` the cycles from one group's
+statistics to the next at the shared unit. The top holds one set of
+shared-unit results, so a group cannot finish its turnaround before the group
+ahead of it has started pass 2, and the shared unit takes a group's statistics
+only once the results of the group before have been handed over. Each group
+boundary costs the engines one cycle. In steady state a group then takes
 
 ::
 
-    period = max(T, (T + Rt + m) / 2, Rt)   cycles
+    period = max(T + 1, (T + Rt + m) / 2, Rs)   cycles
 
 The turnaround ``Rt`` is about 9 cycles for the pass-1 pipeline to drain, 2 for
 the statistics to reach the top, the shared unit's latency for four engines
 (53 cycles, one multiplier serving the engines in turn) and 4 to return the
-results and start pass 2, about 68 cycles in all. With ``m`` about 6 this gives
-the following periods.
+results and start pass 2, about 68 cycles in all. ``Rs`` is the shared unit's
+53 cycles and the hand-over of results and statistics, 59 cycles. With ``m``
+about 6 this gives the following periods, which are bounds of the design.
 
 .. list-table::
    :header-rows: 1
@@ -511,31 +528,32 @@ the following periods.
      - set by
    * - 32 elements
      - 16
-     - about 68
-     - ``Rt``
+     - 59
+     - ``Rs``
    * - 64 elements
      - 32
-     - about 68
-     - ``Rt``
+     - 59
+     - ``Rs``
    * - 128 elements
      - 64
-     - about 69
+     - at most 70 on average, single periods up to 74
      - ``(T + Rt + m) / 2``
    * - 256 elements
      - 128
-     - 128
-     - ``T``
+     - 129
+     - ``T + 1``
    * - 4,096 elements
      - 2,048
-     - 2,048 plus bubbles at group boundaries
-     - ``T``
+     - 2,049
+     - ``T + 1``
 
-Rows of 256 elements and more therefore run at eight elements a cycle, and
-shorter rows run below it. The unit must sustain 4,096-element rows in 2,080
-cycles or less, which leaves 32 cycles a group for bubbles at the boundaries.
-The testbench's workload run measures the period of 4,096-element rows and
-prints it as ``FIGURE row_cycles``, which must be at most 2,080. The short run
-prints the period of 256-element rows as ``FIGURE row_cycles_256``.
+Rows of 256 elements and more therefore run one cycle a group short of eight
+elements a cycle, and shorter rows run below it. The unit must sustain
+4,096-element rows in 2,080 cycles or less, and it takes 2,049. The
+testbench's workload run measures the period of 4,096-element rows and prints
+it as ``FIGURE row_cycles``, which must be at most 2,080. The short run prints
+the periods of 32- and 256-element rows as ``FIGURE row_cycles_32`` and
+``FIGURE row_cycles_256``.
 
 Gamma and beta
 --------------
@@ -722,9 +740,9 @@ Main sizes
    * - sum of squares
      - 32 bits, 18 fraction bits of ``x'^2``
      - 4,096 squares below 4
-   * - softmax domain
-     - ``|x * log2(e)| < 65536``
-     - ``U`` of 33 bits signed, 16 fraction bits
+   * - softmax reference
+     - ``R`` of 19 bits signed
+     - ``|U| < 2^32 + 2^34``, from keys below 2^12
    * - factor
      - 24-bit significand, 10-bit exponent
      - ``eps'`` spans 2^-396 to 2^401

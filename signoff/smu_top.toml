@@ -56,7 +56,7 @@ reason = "the flow swaps the flops for scan flops after the floorplan and stitch
 scheme = "synchroniser"
 from = ["u_regs.u_port.request", "u_regs.acknowledge"]
 gated_by = ["u_reset.register_rst_n"]
-reason = "the request and acknowledge levels of the four-phase handshake, each through a two-stage smu_sync. The core side's synchronizer is cleared by the register block's reset, which is released 20 clk edges after the core's own"
+reason = "the request and acknowledge levels of the four-phase handshake, each through a two-stage smu_sync. The core side's synchronizer is cleared by the register block's reset, which is asserted 20 clk edges after the core's own and released with it"
 
 [[crossing]]
 scheme = "qualified"
