@@ -458,7 +458,7 @@ signoff-run:
 	  2>&1 | tee $(SIGNOFF_OUT)/$(LEVEL_CONFIG).log
 
 reset-xcheck:
-	bash scripts/reset_xcheck.sh
+	bash scripts/reset_xcheck.sh $(if $(filter b,$(REVISION)),--sources $(ECO_SOURCES) --work $(ROOT)/build/xsim/reset_xcheck_b)
 
 # The README's test command
 .PHONY: ci
@@ -608,6 +608,16 @@ ECO_ENGINE_RTL = $(shell tclsh flow/common/rtl_files.tcl $(ECO_SOURCES)/rtl smu_
 ECO_TOP_RTL = $(shell tclsh flow/common/rtl_files.tcl $(ECO_SOURCES)/rtl smu_top -stop smu_engine)
 ECO_ENGINE_VIEWS := $(ECO)/abstract/smu_engine
 eco_orfs = $(call orfs,$(1)) WORK_HOME=$(ECO)/orfs FLOW_VARIANT=b_step SMU_ECO_KEEP_M1=1
+
+# REVISION=b runs flat-timing, scan-sim and reset-xcheck on the B stepping:
+# the ECO's final netlists and SPEF and the patched sources, with results in
+# folders of their own.
+REVISION ?= base
+ifeq ($(filter base b,$(REVISION)),)
+$(error REVISION is base or b, not $(REVISION))
+endif
+REVISION_SUFFIX := $(if $(filter b,$(REVISION)),_b)
+REVISION_RESULTS = $(if $(filter b,$(REVISION)),$(call ECO_RESULTS,$(1)),$(call ORFS_RESULTS,$(1)))
 
 .PHONY: eco-sources eco-engine eco-top eco-xor eco-xor-selftest eco-untouched eco-untouched-selftest eco-corners
 eco-sources:
@@ -769,11 +779,11 @@ eco-untouched-selftest:
 # the engine's SPEF is read under each of its instances. Each corner and mode
 # gets a session of its own. The platform extracts a single RC corner, so the
 # same SPEF serves both.
-FLAT_DIR ?= $(ROOT)/build/flat$(GRADE_SUFFIX)
-FLAT_TOP_NETLIST ?= $(call ORFS_RESULTS,smu_top)/6_final.v
-FLAT_TOP_SPEF ?= $(call ORFS_RESULTS,smu_top)/6_final.spef
-FLAT_ENGINE_NETLIST ?= $(call ORFS_RESULTS,smu_engine)/6_final.v
-FLAT_ENGINE_SPEF ?= $(call ORFS_RESULTS,smu_engine)/6_final.spef
+FLAT_DIR ?= $(ROOT)/build/flat$(GRADE_SUFFIX)$(REVISION_SUFFIX)
+FLAT_TOP_NETLIST ?= $(call REVISION_RESULTS,smu_top)/6_final.v
+FLAT_TOP_SPEF ?= $(call REVISION_RESULTS,smu_top)/6_final.spef
+FLAT_ENGINE_NETLIST ?= $(call REVISION_RESULTS,smu_engine)/6_final.v
+FLAT_ENGINE_SPEF ?= $(call REVISION_RESULTS,smu_engine)/6_final.spef
 FLAT_CLOCK_TREE ?= 1
 FLAT_TIMEOUT ?= 3h
 flat_env = SMU_ROOT=$(ROOT) SMU_TOP_NETLIST=$(FLAT_TOP_NETLIST) SMU_TOP_SPEF=$(FLAT_TOP_SPEF) \
@@ -852,9 +862,9 @@ flat-timing-selftest:
 # other input but the clocks unknown. Every chain must carry a random pattern
 # from its scan_in to its scan_out with the length and polarity that the
 # netlist gives, and every scan flop must be on a chain.
-SCAN_SIM := $(ROOT)/build/scan_sim$(GRADE_SUFFIX)
-SCAN_NETLIST_smu_engine ?= $(call ORFS_RESULTS,smu_engine)/6_final.v
-SCAN_NETLIST_smu_top ?= $(call ORFS_RESULTS,smu_top)/6_final.v
+SCAN_SIM := $(ROOT)/build/scan_sim$(GRADE_SUFFIX)$(REVISION_SUFFIX)
+SCAN_NETLIST_smu_engine ?= $(call REVISION_RESULTS,smu_engine)/6_final.v
+SCAN_NETLIST_smu_top ?= $(call REVISION_RESULTS,smu_top)/6_final.v
 SCAN_SHIFT := python3 scripts/scan_shift.py
 
 .PHONY: scan-sim scan-sim-selftest

@@ -59,11 +59,30 @@ below 254. The same carry-in clears ``block_sat_q``, so a raised block is not
 counted in ``SAT_BLOCKS``. This takes 29 cells. On the placed two-lane engine,
 28 came from the cluster and one inverter from the spare group next to it.
 
-Note that by the arithmetic of the specification no legal input saturates
-under this rule. The largest output value stays below 2^134 (a LayerNorm or
-RMSNorm row with one large element reaches 64 times the largest gamma), so
-no block needs a scale above 253 and ``SAT_BLOCKS`` stays at zero. The
-saturated case at scale 254 is tested only by the model's unit tests.
+A block can still saturate at scale 254, where r_max is above 8, or is 8
+with ``ovf`` set, and it is then counted in ``SAT_BLOCKS``. A LayerNorm row
+whose variance comes out zero reaches it when ``EPSILON`` is zero, which is
+legal, because its factor is then (2^24 - 1, 255). The B cases hold such a
+row in the ``raise`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - value
+   * - kind
+     - LayerNorm, with ``EPSILON`` 0
+   * - elements
+     - 4,096 of 64 (E4M3 0x68 at block scale 127), and 60 (0x67) in column 100
+   * - gamma
+     - 0x0569 in column 100 and 0x0080 (2^-126) in every other column
+   * - beta
+     - 0 in every column
+
+Block 3 takes e_max 135, scale 254 and r_max 8 with ``ovf``, and column 100
+reads -448 at that scale (code 0xFE). Every other block is raised, so
+``SAT_BLOCKS`` reads 1 after the row. Under the base rule all 128 blocks
+saturate and it reads 128.
 
 NaN-scale flag
 --------------
@@ -145,16 +164,18 @@ Applying it
 
 ``eco/b_step.patch`` holds the change to the RTL (``smu_requant``,
 ``smu_engine``, ``smu_reg_block``, ``smu_revision`` and ``smu_top``), the
-reference model, its unit tests, the case generator and the testbench. It
-applies with ``patch -p1`` to a copy of ``rtl``, ``tb``, ``tests`` and
+reference model, its unit tests, the case generator, the testbench and the
+bench of the four-state reset check. It applies with ``patch -p1`` to a copy of ``rtl``, ``tb``, ``tests`` and
 ``model``. The testbench takes the folder of its cases from ``+cases=``, so
 that the patched copy runs with its own cases. ``eco/smu_engine_b.json`` and
 ``eco/smu_top_b.json`` describe the patched design for sign-off. Their runs
 are the base runs with ``raise`` in place of ``saturate``, because the bench
-allows twelve. ``raise`` repeats the saturate traffic, under which nothing
-saturates now, and then loads gamma so that RMSNorm and softmax rows raise the
-scale at every value from 1 to 253. The generator stops if a value is missed
-or a block saturates. The ``mixed`` run ends with three groups that set the
+allows twelve. ``raise`` repeats the saturate traffic, whose blocks are
+raised, with the LayerNorm row of the scale rule above at the end of its last
+phase, so that phase runs with ``EPSILON`` at 0. It then loads gamma so that
+RMSNorm and softmax rows raise the scale at every value from 1 to 253. The
+generator stops if a value is missed or if any block but that row's block 3
+saturates. The ``mixed`` run ends with three groups that set the
 flag in a middle block, clear it with a row whose only NaN scale is in an
 empty slot, and set it from a row's first beat.
 
@@ -190,6 +211,13 @@ empty slot, and set it from a row's first beat.
    * - ``make eco-corners``
      - no net that the ECO routed may have a corner closer than 20 nm to
        other metal on M2 or M3 (``eco/corner_check.tcl``, see below)
+   * - ``make reset-xcheck REVISION=b``
+     - the four-state reset check on the patched RTL, with the patched
+       check bench, which reads ``ID`` as 0x534D0202 and ``STATUS`` as 0
+   * - ``make scan-sim REVISION=b``, ``make flat-timing REVISION=b``
+     - the scan shift simulation and flat timing on the B final netlists and
+       the SPEF of the ECO's final report, in ``build/scan_sim_b`` and
+       ``build/flat_b``
 
 ``ECO=`` moves the whole ECO folder. The base databases are those of
 ``FLOW_smu_engine`` and ``FLOW_smu_top``. Each script finds its registers,

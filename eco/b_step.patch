@@ -249,7 +249,7 @@
  
  REG_ID = 0x0000
  REG_EPSILON = 0x0004
-@@ -410,6 +411,9 @@
+@@ -415,6 +416,9 @@
      se = X_out - 127
      r_max = e_max - se
      ovf = (m_max >> 12 == 15) or (m_max >> 12 == 14 and (m_max >> 11) & 1 and (m_max & 0x7FF) != 0)
@@ -259,7 +259,7 @@
      saturated = r_max > 8 or (r_max == 8 and bool(ovf))
      return X_out, saturated
  
-@@ -596,7 +600,7 @@
+@@ -601,7 +605,7 @@
          if address == REG_EPSILON:
              return self.epsilon
          if address == REG_STATUS:
@@ -268,7 +268,7 @@
          if address == REG_SAT_BLOCKS:
              return self.sat_blocks
          if address == REG_GROUPS_DONE:
-@@ -608,7 +612,7 @@
+@@ -613,7 +617,7 @@
          if address == REG_EPSILON:
              self.epsilon = data & MASK32
          elif address == REG_STATUS:
@@ -277,7 +277,7 @@
          elif address == REG_SAT_BLOCKS:
              self.sat_blocks = 0
          elif address == REG_GROUPS_DONE:
-@@ -667,11 +671,16 @@
+@@ -672,11 +676,16 @@
          beats_per_block = BLOCK // SLOT_ELEMENTS
  
          self.rows = []
@@ -365,9 +365,9 @@
          self.assertEqual(layernorm["stats"]["Q"], -137)
          self.assertEqual(set(decoded_row(layernorm)), {0.5})
          self.assertEqual(rmsnorm["scales"], [0] * 4)
-@@ -538,8 +545,8 @@
-                 self.assertEqual(softmax_out[0], softmax_out[3])
-                 self.assertEqual(softmax_out[1], 0.0)
+@@ -536,8 +543,8 @@
+                 self.assertAlmostEqual(softmax_out[0] * 8, 1.0, delta=0.13)
+                 self.assertEqual(softmax_out[1:4], [0.0, 0.0, 0.0])
              else:
 -                # every element is near zero, so the row is uniform and saturates
 -                self.assertEqual(set(softmax_out), {0.875 / 32})
@@ -376,7 +376,7 @@
              rms = decoded_row(rmsnorm)
              # mean square of 448, 448, 2^-9 and 1 is 448^2 / 2
              self.assertAlmostEqual(rms[0], 448 / math.sqrt(448 * 448 / 2), delta=0.1)
-@@ -591,7 +598,7 @@
+@@ -589,7 +596,7 @@
          self.model.run([make_load_beat(3, [(ONE_BF16, 0)] * 3 + [(bf16_bits(0.5), 0)])])
          after = self.model.run(group)
          self.assertNotEqual(after, before)
@@ -385,7 +385,7 @@
  
      def test_unloaded_column(self):
          group = make_group([(KIND_LAYERNORM, [CODE_0125] * 32, [127]), None, None, None])
-@@ -608,7 +615,7 @@
+@@ -606,7 +613,7 @@
              slots = split_beat(beat)
              position = (TAG_FIRST if index == 0 else 0) | (TAG_LAST if index == 7 else 0)
              self.assertEqual([slot[2] for slot in slots], [KIND_SOFTMAX | position] + [position] * 3)
@@ -394,7 +394,7 @@
              for slot in slots[1:]:
                  self.assertEqual(slot[:2], ([0] * 4, 0))
  
-@@ -623,7 +630,7 @@
+@@ -621,7 +628,7 @@
          layernorm, rmsnorm, softmax, empty = self.model.rows
          self.assertEqual(layernorm["scales"][1], 0xFF)
          self.assertEqual(set(layernorm["codes"][32:]), {0x7F})
@@ -403,7 +403,7 @@
          self.assertNotEqual(rmsnorm["scales"][1], 0xFF)
          self.assertNotEqual(softmax["scales"][1], 0xFF)
  
-@@ -640,7 +647,7 @@
+@@ -638,7 +645,7 @@
          self.assertEqual(self.model.run(group[:7]), [])
          out = self.model.run(group[7:])
          self.assertEqual(len(out), 16)
@@ -412,7 +412,7 @@
  
          self.model.run(group[:3])
          self.model.reset_core()
-@@ -653,15 +660,33 @@
+@@ -651,15 +658,33 @@
          self.assertEqual(len(self.model.run(group)), 16)
  
      def test_registers(self):
@@ -484,9 +484,9 @@
  NEAR_NAN_SCALES = [0xFE, 0xFD, 0xFB, 0xF7, 0xEF, 0xDF, 0xBF, 0x7F]
  
  
-@@ -518,8 +535,8 @@
-     groups = v1_rows(rng)
-     case.phase([b for rows in groups for b in group_beats(rows)])
+@@ -544,8 +561,8 @@
+     wide = wide_softmax_rows()
+     case.phase([b for rows in groups + wide for b in group_beats(rows)])
  
 -    # The column of 448 reads about 1.0 and every other column zero. Its value lies just below 1.0, so in this
 -    # revision the block saturates and it reads 0.875, as in rms_small.
@@ -495,7 +495,7 @@
      for index, rows in enumerate(groups):
          beats = case.outputs[start + 8 * index:start + 8 * index + 8]
          for slot, (kind, codes, _) in enumerate(rows):
-@@ -530,7 +547,7 @@
+@@ -556,7 +573,7 @@
                  outputs, scale, _ = smu_model.split_beat(beat)[slot]
                  values += [smu_model.e4m3_value(code, scale) for code in outputs]
              large = codes.index(0x7E)
@@ -503,8 +503,8 @@
 +            if values[large] != 1.0 or any(values[c] != 0.0 for c in range(32) if c != large):
                  sys.exit("v1_row: the model gives %r in slot %d of group %d" % (values[:4], slot, index))
  
-     # under wb_ready low one cycle in three, then for a sink that raises wb_ready only after it sees wb_valid
-@@ -581,9 +598,9 @@
+     # In the wide rows every column that holds the row's maximum reads its share and every other column zero.
+@@ -628,9 +645,9 @@
      return plain_row(rng, kind, n, 100, 160)
  
  
@@ -516,7 +516,29 @@
  
      def gb(column):
          band = column // 64
-@@ -623,17 +640,80 @@
+@@ -653,7 +670,20 @@
+     beats = []
+     for n in (256, 128, 256):
+         beats += group(rng, [LAYERNORM, LAYERNORM, RMSNORM, SOFTMAX], n)
+-    case.phase(beats)
++
++    # A LayerNorm row of 64 with one 60 has no variance left in the statistics, so with EPSILON at zero its
++    # factor is (2^24 - 1, 255). Under gamma 2^-126 every block is raised, and column 100 (gamma 1.8203 *
++    # 2^-117) rounds past 448 at scale 254, so block 3 alone saturates.
++    codes = [0x68] * 4096
++    codes[100] = 0x67
++    beats += load_beats(lambda column: (0x0569 if column == 100 else 0x0080, 0), range(WORDS))
++    beats += group_beats([(LAYERNORM, codes, [127] * 128), None, None, None])
++    case.phase(beats, epsilon=0)
++    row = case.model.rows[0]
++    if (row["factor"] != ((1 << 24) - 1, 255) or row["scales"][3] != 254 or row["codes"][100] != 0xFE
++            or case.model.sat_blocks != 1):
++        sys.exit("saturate: the zero-variance row gives factor %r, scale %d and code 0x%02X in column 100, "
++                 "%d blocks saturated" % (row["factor"], row["scales"][3], row["codes"][100], case.model.sat_blocks))
+     return case
+ 
+ 
+@@ -670,17 +700,80 @@
      start = len(case.outputs)
      case.phase(group_beats(rows))
  
@@ -551,8 +573,8 @@
 +
 +
 +def raise_():
-+    """The saturate run's traffic, under which no block saturates now, then the raised scale at every value
-+    from 1 to 253."""
++    """The saturate run's traffic, in which block 3 of the zero-variance row is the only one to saturate, then
++    the raised scale at every value from 1 to 253."""
 +    # Blocks whose base scale would be raised, by their raised scale
 +    raised = set()
 +    base_rule = smu_model.block_scale
@@ -587,12 +609,12 @@
 +                    beats += group_beats(rows)
 +                    rows = [equal(0x38, 127)] + [one_hot(block) for block in (116, 126)] + [equal(0x31, 127)]
 +                    beats += group_beats(rows)
-+                case.phase(beats)
++                case.phase(beats, epsilon=EPSILON_RESET)
 +    finally:
 +        smu_model.block_scale = base_rule
 +
 +    missing = sorted(set(range(1, 254)) - raised)
-+    if missing or case.model.sat_blocks:
++    if missing or case.model.sat_blocks != 1:
 +        sys.exit("raise: scales %s never raised, %d blocks saturated" % (missing, case.model.sat_blocks))
 +    return case
 +
@@ -600,7 +622,7 @@
  def epsilon():
      rng = random.Random(1111)
      case = Case("epsilon")
-@@ -924,7 +1004,7 @@
+@@ -971,7 +1064,7 @@
  def main():
      check_packing()
      for make in (workload, mixed, stall, r3_r10, load, reset_core, reset_reg, short, saturate, rms_small, epsilon,
@@ -608,4 +630,15 @@
 +                 v1_row, raise_):
          make().write()
  
+ 
+--- a/tests/reset_xcheck/smu_reset_xcheck_tb.sv
++++ b/tests/reset_xcheck/smu_reset_xcheck_tb.sv
+@@ -7,7 +7,7 @@
+   localparam int CLK_HIGH = 454;
+   localparam int CLK_LOW = 455;
+   localparam int REG_HALF = 2500;
+-  localparam logic [31:0] ID_VALUE = 32'h534D0102;
++  localparam logic [31:0] ID_VALUE = 32'h534D0202;
+   localparam logic [15:0] ADDR_ID = 16'h0000;
+   localparam logic [15:0] ADDR_STATUS = 16'h0008;
  

@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # Four-state reset check of smu_top in Icarus Verilog. --break forces drn_ready unknown to show the check failing.
+# --sources DIR runs the RTL and bench of a patched copy of rtl and tests, such as the B stepping's.
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 OUT=$ROOT/build/xsim/reset_xcheck
-BENCH=$ROOT/tests/reset_xcheck/smu_reset_xcheck_tb.sv
+SOURCES=$ROOT
 CELL_DIR=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 CELLS=$CELL_DIR/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TIES=$CELL_DIR/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
@@ -15,13 +16,17 @@ fail() {
 }
 
 plusargs=()
-for arg in "$@"; do
-  case $arg in
+while [ $# -gt 0 ]; do
+  case $1 in
     --break) plusargs+=(+force_x) ;;
-    +*) plusargs+=("$arg") ;;
-    *) fail "unknown option $arg" ;;
+    --sources) SOURCES=${2:?--sources needs a folder}; shift ;;
+    --work) OUT=${2:?--work needs a folder}; shift ;;
+    +*) plusargs+=("$1") ;;
+    *) fail "unknown option $1" ;;
   esac
+  shift
 done
+BENCH=$SOURCES/tests/reset_xcheck/smu_reset_xcheck_tb.sv
 
 command -v iverilog >/dev/null && command -v vvp >/dev/null || fail "iverilog or vvp not found"
 
@@ -29,7 +34,10 @@ cd "$ROOT" || fail "no repository at $ROOT"
 mapfile -t rtl < <(python3 scripts/design_files.py | sed -n '/^smu_top:$/,/^smu_top bench:$/s/^  //p')
 [ ${#rtl[@]} -gt 0 ] || fail "no RTL list from scripts/design_files.py"
 
-sources=("${rtl[@]}" rtl/macros/*.v "$CELLS" "$TIES" "$BENCH")
+# The order is read from rtl/. A patched copy has the same files, so each is
+# taken from the copy under its own name.
+rtl=("${rtl[@]/#/$SOURCES/}")
+sources=("${rtl[@]}" "$SOURCES"/rtl/macros/*.v "$CELLS" "$TIES" "$BENCH")
 for file in "${sources[@]}"; do
   [ -f "$file" ] || fail "missing $file"
 done

@@ -15,8 +15,9 @@
 #                 reset-xcheck, scan-sim, check-layout, check-floorplan, check-landings,
 #                 clock-report, scale-stage-report,
 #                 flat-timing
-#                 eco-top (after eco-engine), eco-xor, eco-untouched,
-#                 signoff-run smu_top_b (after smu_engine_b's run)
+#                 reset-xcheck REVISION=b (after eco-engine), eco-top, then side by side
+#                   scan-sim REVISION=b, flat-timing REVISION=b
+#                   eco-xor, eco-untouched, signoff-run smu_top_b (after smu_engine_b's run)
 #
 # The 1.2 GHz grade (GRADE=1200) runs beside it in folders of its own, with
 # the same chain up to the top and its checks, and no B stepping:
@@ -94,11 +95,18 @@ released() {
     ) &
     (
       after eco-engine
+      step reset-xcheck REVISION=b
       step eco-top
+      (
+        for check in scan-sim flat-timing; do
+          step $check REVISION=b
+        done
+      ) &
       step eco-xor
       step eco-untouched
       after signoff-run LEVEL_CONFIG=smu_engine_b
       step signoff-run LEVEL_CONFIG=smu_top_b
+      wait
     ) &
     wait
   ) &

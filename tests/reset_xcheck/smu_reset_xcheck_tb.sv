@@ -8,6 +8,8 @@ module smu_reset_xcheck_tb;
   localparam int CLK_LOW = 455;
   localparam int REG_HALF = 2500;
   localparam logic [31:0] ID_VALUE = 32'h534D0102;
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS = 16'h0008;
 
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -141,13 +143,13 @@ module smu_reset_xcheck_tb;
       fail("reg_ack is unknown after the reset");
   end
 
-  task automatic read_id();
+  task automatic read_register(input logic [15:0] addr, input logic [31:0] want, input string name);
     int waited;
 
     @(posedge reg_clk);
     #(REG_HALF / 2);
     reg_we = 1'b0;
-    reg_addr = 16'h0000;
+    reg_addr = addr;
     reg_req = 1'b1;
 
     waited = 0;
@@ -157,12 +159,12 @@ module smu_reset_xcheck_tb;
       waited++;
     end
     if (reg_ack !== 1'b1) begin
-      fail($sformatf("no reg_ack within 40 reg_clk cycles of a read of ID (reg_ack %b)", reg_ack));
+      fail($sformatf("no reg_ack within 40 reg_clk cycles of a read of %s (reg_ack %b)", name, reg_ack));
     end else begin
       if ($isunknown(reg_rdata))
-        fail($sformatf("reg_rdata is unknown after a read of ID (%h)", reg_rdata));
-      else if (reg_rdata !== ID_VALUE)
-        fail($sformatf("ID reads %h, expected %h", reg_rdata, ID_VALUE));
+        fail($sformatf("reg_rdata is unknown after a read of %s (%h)", name, reg_rdata));
+      else if (reg_rdata !== want)
+        fail($sformatf("%s reads %h, expected %h", name, reg_rdata, want));
     end
     reg_req = 1'b0;
 
@@ -207,7 +209,8 @@ module smu_reset_xcheck_tb;
     end
 
     repeat (settle_clk) @(posedge clk);
-    read_id();
+    read_register(ADDR_ID, ID_VALUE, "ID");
+    read_register(ADDR_STATUS, 32'h0, "STATUS");
     repeat (20) @(posedge clk);
 
     if (!ready_seen && !force_x)
