@@ -27,7 +27,8 @@ if {$land} {
 
 # Blockages of the earlier passes stay, so that no net goes back to a
 # corner it has left.
-set blocked [concat [eco_read_lines ${stem}_blocked.txt] $corners]
+set earlier [eco_read_lines ${stem}_blocked.txt]
+set blocked [concat $earlier $corners]
 set channel [open ${stem}_blocked.txt w]
 foreach corner $blocked { puts $channel $corner }
 close $channel
@@ -49,6 +50,18 @@ if {!$land} {
 set nets [dict create]
 foreach corner [concat $corners $violations] {
   dict set nets [lindex $corner 1] [eco_net [lindex $corner 1]]
+}
+
+# A land-stage corner that an earlier pass already blocked and routed
+# around has come back, so the nets beside it are routed again too.
+if {$land} {
+  set earlier [lmap corner $earlier { lrange $corner 0 2 }]
+  foreach corner $corners {
+    if {[lsearch -exact $earlier [lrange $corner 0 2]] < 0} { continue }
+    set name [lindex $corner 2]
+    dict set nets $name [eco_net $name]
+    eco_note "eco: pass $pass routes $name again, beside a corner of [lindex $corner 1] that came back"
+  }
 }
 set nets [dict values $nets]
 eco_note "eco: pass $pass, [llength $nets] nets routed again, [llength $blockages] blockages"
