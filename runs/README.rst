@@ -883,6 +883,21 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - E19
+     - engine
+     - land
+     - the softmax repair (``cd710a0``), ``make signoff GRADES=1100`` at ``0007964`` on an empty build folder; the land stage failed once on one M2 corner beside a clock leaf and passed when it also routed that leaf (``0007964``); 3,099 of 3,111 pins landed, 942 stubs, 12 outputs open; SIGNOFF PASS, 29 checks passed (``smu_engine_e19_signoff.txt``)
+     - +18.2
+     - 0.000
+     - +7.9
+     - 0
+     - 0
+     - -
+     - -
+     - -
+
+E19 is the engine of the layout with the softmax repair (section "Softmax
+repair layout").
 
 E18, B-E18, T17 and B-T17 are the runs of the README's table (release 1.1),
 all four from ``make signoff`` in one piece at ``8f5ebd7``, in which E18 and
@@ -926,6 +941,9 @@ Records
    * - ``records/engine_size.rst``
      - first syntheses
      - two lanes an engine
+   * - ``records/softmax_wide_rows.rst``
+     - E19
+     - ``U`` beyond 2^32 from the element's key
    * - ``records/engine_timing.rst``
      - E5 to E7
      - pass-1 and pass-2 path fixes, factor copies
@@ -1015,6 +1033,31 @@ Records
    * - ``records/mutants.rst``
      - E14, T14
      - surviving mutants
+
+Softmax repair layout
+---------------------
+
+A softmax row of values beyond 45,426 in magnitude came out uniform in the
+released design (``records/softmax_wide_rows.rst``). The repair changes the
+engine's RTL, so both levels are laid out again from an empty build folder,
+the B stepping's ECO is made again on the new base, and all four levels are
+signed off again with the project's checks, which now also run on the B
+revision. ``make signoff GRADES=1100`` (``scripts/signoff_all.sh``, 8
+threads for each flow step, 4 for each sign-off run) ran first at
+``cd710a0``. Its engine land stage failed on one corner spacing, so the run
+was stopped, the land stage was mended (``0007964``, section "Runs", row
+E19) and the stage run again, and the release run was started again at
+``0007964``, where the engine's stages up to its views were up to date::
+
+    == 21:01:28 make engine: passed (0 min)
+    == 21:01:29 make engine-abstract: passed (0 min)
+    == 21:01:29 make signoff-run LEVEL_CONFIG=smu_engine
+    == 21:01:29 make top
+    == 21:35:02 make signoff-run LEVEL_CONFIG=smu_engine: passed (33 min)
+    == 21:35:02 make eco-engine
+
+The 1.2 GHz grade's engine was started beside it (``make engine GRADE=1200``)
+and held while the released grade's steps ran.
 
 Release 1.1
 -----------

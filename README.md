@@ -20,6 +20,23 @@ decision in `runs/records/`.
 
 ## Status
 
+A new layout of release 1.1's design is under way. In the released design
+(tag `v1.1`) a softmax row of values beyond 45,426 in magnitude comes out
+wrong: with 65,536 over 31 elements of 61,440 every column reads 1/32
+instead of the first column carrying the row. The RTL and model at
+`cd710a0` repair it (`doc/spec.rst`, section "Pass 1 statistics";
+`runs/records/softmax_wide_rows.rst`), and the testbench's `v1_row` run
+fails on the old RTL and passes on the new. Because the repair is inside the
+engine, both levels are laid out again, the B stepping's ECO is made again
+on the new base, and all four levels are signed off again, with flat timing,
+scan shift and the reset check now run on the B revision too
+(`runs/README.rst`, section "Softmax repair layout"). At this commit the new
+engine, E19, gives SIGNOFF PASS (29 checks passed, setup +18.2 ps at SS,
+hold +7.9 ps at FF, 64.8 mW; `runs/smu_engine_e19_signoff.txt`). The new
+top, the B levels and the project's checks on them were still running, so
+the figures in the table below are still release 1.1's, and release 1.1's
+softmax error stands in them.
+
 Release 1.1 (tag `v1.1`) is signed off at both levels and both revisions
 from one run of `make signoff` in one piece, in a fresh clone of commit
 `8f5ebd7`. The engine E18, the top T17, the B engine B-E18 and the B top
