@@ -1055,9 +1055,13 @@ E19) and the stage run again, and the release run was started again at
     == 21:01:29 make top
     == 21:35:02 make signoff-run LEVEL_CONFIG=smu_engine: passed (33 min)
     == 21:35:02 make eco-engine
+    == 22:13:40 make eco-engine: passed (38 min)
+    == 22:13:40 make signoff-run LEVEL_CONFIG=smu_engine_b
 
 The 1.2 GHz grade's engine was started beside it (``make engine GRADE=1200``)
-and held while the released grade's steps ran.
+and held part of the time while the released grade's steps ran. Its land
+stage stopped in the stub step on DRT-0255 (no path for
+``u_p2_datapath/u_requant/net2968``), so GE4 has no final database.
 
 Release 1.1
 -----------

@@ -33,7 +33,8 @@ scan shift and the reset check now run on the B revision too
 (`runs/README.rst`, section "Softmax repair layout"). At this commit the new
 engine, E19, gives SIGNOFF PASS (29 checks passed, setup +18.2 ps at SS,
 hold +7.9 ps at FF, 64.8 mW; `runs/smu_engine_e19_signoff.txt`). The new
-top, the B levels and the project's checks on them were still running, so
+top, the B levels and the project's checks on them were still running (the
+B engine's ECO had passed its step), so
 the figures in the table below are still release 1.1's, and release 1.1's
 softmax error stands in them.
 
@@ -159,6 +160,11 @@ Every closed item, with its figures, is in `runs/README.rst`, section
 
 ### Open
 
+- The layout with the softmax repair is not finished (Status): the top, the
+  B levels, their sign-off and the B revision's project checks were still
+  running at this commit. The 1.2 GHz engine on the repaired RTL (GE4)
+  stopped in its land stage, where the stub step's route found no path for
+  one net (DRT-0255), so the grade's engine still predates the repair.
 - The 1.2 GHz top is not signed off after three passes. GT2, the best,
   misses setup by 21.3 ps at SS (16 endpoints), clock slew at TT on one
   two-register leaf of the writeback gate (190.0 ps), port-register skew on
