@@ -895,8 +895,20 @@ in ``records/`` give the cause and fix of each step, ``smu_*_place.txt`` and
      - -
      - -
      - -
+   * - B-E19
+     - engine
+     - ECO
+     - the B stepping's ECO on E19 (``make eco-engine`` in the same run): 52 spares, 154 nets (52 new); ``frozen`` passes with M1 frozen and no ``except``; first sign-off run fails only ``record`` (33,670 cells against the 32,999 recorded), the run again with ``--record`` gives SIGNOFF PASS, 29 checks passed (``smu_engine_b_e19_signoff.txt``)
+     - +13.9
+     - 0.000
+     - +7.9
+     - 0
+     - 0
+     - -
+     - -
+     - -
 
-E19 is the engine of the layout with the softmax repair (section "Softmax
+E19 and B-E19 are the engine and B engine of the layout with the softmax repair (section "Softmax
 repair layout").
 
 E18, B-E18, T17 and B-T17 are the runs of the README's table (release 1.1),
@@ -1057,6 +1069,12 @@ E19) and the stage run again, and the release run was started again at
     == 21:35:02 make eco-engine
     == 22:13:40 make eco-engine: passed (38 min)
     == 22:13:40 make signoff-run LEVEL_CONFIG=smu_engine_b
+    == 22:45:34 make signoff-run LEVEL_CONFIG=smu_engine_b: FAILED (31 min)
+
+The B engine's run failed ``record`` alone, on the synthesized cell count of
+the repaired RTL (33,670 against 32,999 within 660), and was run again on the
+same databases with ``SIGNOFF_ARGS=--record`` (SIGNOFF PASS, 29 checks). The
+top was in its fix stage when this was written.
 
 The 1.2 GHz grade's engine was started beside it (``make engine GRADE=1200``)
 and held part of the time while the released grade's steps ran. Its land

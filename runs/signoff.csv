@@ -17,18 +17,18 @@ smu_engine,wire_length_um,161998
 smu_engine-b,bench_row_cycles,2049
 smu_engine-b,bench_row_cycles_256,129
 smu_engine-b,bench_row_cycles_32,59
-smu_engine-b,cell_area_um2,5241.36
+smu_engine-b,cell_area_um2,5252.34
 smu_engine-b,core_area_um2,12578.5
 smu_engine-b,die_area_um2,13078.3
 smu_engine-b,excepted_endpoints,0
 smu_engine-b,exceptions,2
-smu_engine-b,hold_slack_ns,0.007967
+smu_engine-b,hold_slack_ns,0.007913
 smu_engine-b,period_ns,0.909
-smu_engine-b,power_mw,64.9105
-smu_engine-b,setup_slack_ns,0.02714
-smu_engine-b,synth_cells,32999
-smu_engine-b,timed_endpoints,19084
-smu_engine-b,wire_length_um,162582
+smu_engine-b,power_mw,64.7973
+smu_engine-b,setup_slack_ns,0.013943
+smu_engine-b,synth_cells,33670
+smu_engine-b,timed_endpoints,19248
+smu_engine-b,wire_length_um,160366
 smu_engine_1200,bench_row_cycles,2049
 smu_engine_1200,bench_row_cycles_256,129
 smu_engine_1200,bench_row_cycles_32,59

@@ -32,9 +32,14 @@ on the new base, and all four levels are signed off again, with flat timing,
 scan shift and the reset check now run on the B revision too
 (`runs/README.rst`, section "Softmax repair layout"). At this commit the new
 engine, E19, gives SIGNOFF PASS (29 checks passed, setup +18.2 ps at SS,
-hold +7.9 ps at FF, 64.8 mW; `runs/smu_engine_e19_signoff.txt`). The new
-top, the B levels and the project's checks on them were still running (the
-B engine's ECO had passed its step), so
+hold +7.9 ps at FF, 64.8 mW; `runs/smu_engine_e19_signoff.txt`), and so
+does its B stepping, B-E19 (29 checks passed, `frozen` with M1 frozen and
+no `except`, 52 spares on 154 nets, setup +13.9 ps, hold +7.9 ps;
+`runs/smu_engine_b_e19_signoff.txt`). B-E19's first run failed only
+`record`, on 33,670 synthesized cells against release 1.1's 32,999, and a
+second run on the same databases wrote the new layout's figures
+(`--record`). The new top T18 was still in its fix stage at this commit, so
+the top, the B top and the project's checks on them are not done, and
 the figures in the table below are still release 1.1's, and release 1.1's
 softmax error stands in them.
 
@@ -160,9 +165,10 @@ Every closed item, with its figures, is in `runs/README.rst`, section
 
 ### Open
 
-- The layout with the softmax repair is not finished (Status): the top, the
-  B levels, their sign-off and the B revision's project checks were still
-  running at this commit. The 1.2 GHz engine on the repaired RTL (GE4)
+- The layout with the softmax repair is not finished (Status): the top T18
+  was in its fix stage at this commit, and the B top, their sign-off and the
+  project's checks (flat timing, scan shift and reset also on the B
+  revision) wait on it. The 1.2 GHz engine on the repaired RTL (GE4)
   stopped in its land stage, where the stub step's route found no path for
   one net (DRT-0255), so the grade's engine still predates the repair.
 - The 1.2 GHz top is not signed off after three passes. GT2, the best,
