@@ -265,11 +265,16 @@ else \
   $(call orfs,$(1)) CORNERS=typ SMU_LEAF_START=unlanded \
     run RUN_SCRIPT=$(ROOT)/flow/common/leaf_slew.tcl RUN_LOG_NAME_STEM=leaf_slew || exit 1; \
   if [ -f $$results/leaf_slew_fixed ]; then $(call leaf_passes,$(1),$$results); fi; \
-  rm -f $${stem}_corners.txt $${stem}_blocked.txt $${stem}_violations.txt $${stem}_violations_blocked.txt; \
+  rm -f $${stem}_corners.txt $${stem}_blocked.txt $${stem}_violations.txt $${stem}_violations_blocked.txt \
+    $${stem}_stub_skip.txt $${stem}_stub_retry; \
   $(call land_orfs,$(1)) SMU_LAND_STEP=land SMU_LAND_START=unlanded \
     run RUN_SCRIPT=$(ROOT)/flow/common/landings.tcl RUN_LOG_NAME_STEM=land || exit 1; \
-  $(call land_orfs,$(1)) SMU_LAND_STEP=stubs \
-    run RUN_SCRIPT=$(ROOT)/flow/common/landings.tcl RUN_LOG_NAME_STEM=land_stubs || exit 1; \
+  for try in 1 2 3 4; do \
+    $(call land_orfs,$(1)) SMU_LAND_STEP=stubs \
+      run RUN_SCRIPT=$(ROOT)/flow/common/landings.tcl RUN_LOG_NAME_STEM=land_stubs$$try && break; \
+    test -f $${stem}_stub_retry && test $$try -lt 4 || exit 1; \
+    rm -f $${stem}_stub_retry; \
+  done; \
   for pass in 2 3 4 5; do \
     before=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
     test $$before -gt 0 || break; \

@@ -846,15 +846,28 @@ proc land_step_stubs {} {
   set stubs {}
   set reroute [dict create]
   set class_moving [dict create]
+  # stubs that an earlier try of this step left out, because a net that
+  # they made the router take again found no path (DRT-0255)
+  set skip [dict create]
+  foreach name [eco_read_lines ${stem}_stub_skip.txt] { dict set skip $name 1 }
+  set owners_of [dict create]
   foreach item $open {
     lassign $item iterm rects own
     set inst [$iterm getInst]
     set kept [$inst isDoNotTouch]
+    if {$own eq ""} {
+      set name [string map {/ _ \\ "" [ _ ] _ . _} "land_[land_name $iterm]"]
+    } else {
+      set name [$own getName]
+    }
+    if {[dict exists $skip $name]} {
+      # left open, which the stage's check lists as a MISS
+      eco_note "land:   $name: no stub, a net in its way found no path in an earlier try"
+      continue
+    }
     if {$own ne ""} {
       set net $own
-      set name [$net getName]
     } else {
-      set name [string map {/ _ \\ "" [ _ ] _ . _} "land_[land_name $iterm]"]
       set net [smu_new_net $name]
       $inst setDoNotTouch 0
       $iterm connect $net
@@ -881,6 +894,7 @@ proc land_step_stubs {} {
       set owner_net [lindex $owner end]
       if {[llength $owner] == 2} { dict set class_moving $owner_net 1 }
       dict set reroute [$owner_net getName] $owner_net
+      dict lappend owners_of [$owner_net getName] $name
       lappend names [$owner_net getName]
     }
     eco_note [format "land:   %s: stub at %.3f %.3f%s" $name [smu_um $x] [smu_um $y] \
@@ -912,7 +926,37 @@ proc land_step_stubs {} {
   global_route -end_incremental
   eco_stub_wires $stubs
   if {[llength $nets]} {
-    eco_detail $nets $plan ${stem}_drc_stubs.rpt 1
+    # The router stops on a net that it finds no path for (DRT-0255) or
+    # whose new global route misses one of its pins (DRT-0218). The stubs
+    # that made it route that net again are then written to the skip list,
+    # and the stage runs this step again from the same database.
+    utl::teeStringBegin
+    set failed [catch {eco_detail $nets $plan ${stem}_drc_stubs.rpt 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+      set dropped {}
+      set stops [concat \
+        [regexp -all -inline {(DRT-0255)\] Maze Route cannot find path of net (\S+) in worker} $output] \
+        [regexp -all -inline {(DRT-0218)\] Guide is not connected to design for net (\S+)} $output]]
+      foreach {- code net} $stops {
+        if {[dict exists $owners_of $net]} {
+          foreach name [dict get $owners_of $net] {
+            eco_note "land: stub $name left out of the next try, the router stopped on $net ($code)"
+            lappend dropped $name
+          }
+        } else {
+          eco_note "land: the router stopped on $net ($code), and no stub made it route that net again"
+        }
+      }
+      if {![llength $dropped]} {
+        smu_fail "land: the stubs' route stopped ($message) with no stub to leave out"
+      }
+      set channel [open ${stem}_stub_skip.txt a]
+      foreach name [lsort -unique $dropped] { puts $channel $name }
+      close $channel
+      close [open ${stem}_stub_retry w]
+      smu_fail "land: the stubs' route stopped ($message); stubs left out of the next try: [llength [lsort -unique $dropped]]"
+    }
     if {![design_is_routed]} {
       smu_fail "land: nets left unrouted"
     }
