@@ -324,7 +324,7 @@ yet at the time, and the rows name the runs that have covered them since.
      - an estimate of both parts on the grade's routed base
        (``make flag-hook-report``): on GT2 part A +492.1 ps and part B
        -12.8 ps, short of the aim (GT1 +6.5 ps); the scale stage about
-       +88 ps, estimated on GE2 from B-E18's increment
+       +39 ps, estimated on GE4 from B-E19's increment
    * - S2
      - The standard-cell density rises past 56% at the fixed outline. The
        outline was set so that the released engine sits at 55.8%
@@ -337,7 +337,7 @@ yet at the time, and the rows name the runs that have covered them since.
        upsizing is paid for by downsizing off the critical cones. If three
        attempts fail, the outline is derived again as a reviewed change.
      - ``make check-layout GRADE=1200`` on the grade's routed engine:
-       56.1% on GE2, which passes
+       56.1% on GE2 and 55.9% on GE4, which pass
    * - S3
      - A setup guard added to the shared leaf balance changes the released
        top. T17's worst path (+2.5 ps) carries the 54.4 ps leaf pad

@@ -538,7 +538,8 @@ target, that is lie from 55.5% to 56.5%. The outline was derived for 56%, and
 the band stops a later run from filling the same outline further, because
 the engine column of the top leaves no room for a larger engine.
 ``make check-layout`` holds the routed engine of both speed grades to this
-band. Release 1.1's E18 reads 55.8% (5,316 um2 over 9,535 um2) and passes.
+band. E19 reads 55.9% (5,327 um2 over 9,535 um2) and GE4 55.9% (5,331 um2),
+and both pass.
 
 .. list-table:: Measured utilization
    :header-rows: 1
@@ -632,20 +633,20 @@ Physical limits
 
    * - item
      - limit
-     - release 1.1 at 1.1 GHz
+     - the 1.1 GHz layout
    * - engine outline
      - exactly 140.4 by 93.15 um, held by goals on the die's width and
        height as well as its area
-     - 140.4 by 93.15 um (E18)
+     - 140.4 by 93.15 um (E19)
    * - engine standard-cell density after routing
      - 55.5% to 56.5% (``make check-layout``)
-     - 55.8% (E18)
+     - 55.9% (E19)
    * - SLVT cells
      - at most 35% of the cells at each level
-     - engine 15.2% (E18), top 16.8% (T17)
+     - engine 15.1% (E19), top 16.9% (T18)
    * - static IR drop per rail
      - 1.0% in the engine, 2.0% at the top, 3.0% in all
-     - engine 0.76% (E18), top 1.44% (T17)
+     - engine 0.81% (E19), top 1.44% (T18)
    * - power of each active SRAM
      - 6.6 mW
      - 6 mW

@@ -210,12 +210,12 @@ landings by the spacings of different nets, since a respin gives pins that
 share a tie net in the base nets of their own. Each open spare output gets a
 net of its own, ``land_<cell>_<pin>``, with that via and a 40 nm M2 stub. A
 respin's ECO takes such an output off its landing net and lands on the same
-via, and every other pin it rewires on its base via alone. In this release
-17 spare outputs of the engine (E18) and 8 of the top (T17) found no place
-for a stub and stay open; the ECO scripts leave those spares unused. The
-stubs are one-pin nets in the netlist, each driven by its spare and loading
-nothing. The B steppings built so (B-E18, B-T17) pass ``frozen`` on M1
-with no exception and are signed off.
+via, and every other pin it rewires on its base via alone. In the current
+layout 12 spare outputs of the engine (E19) and 13 of the top (T18) have no
+stub and stay open; the ECO scripts leave those spares unused. The stubs are
+one-pin nets in the netlist, each driven by its spare and loading nothing.
+The B steppings built so (B-E19, B-T18) pass ``frozen`` on M1 with no
+exception.
 
 Hand-off views
 --------------
@@ -277,7 +277,7 @@ no B views.
    :header-rows: 1
 
    * - item
-     - 1.1 GHz (release 1.1)
+     - 1.1 GHz
      - 1.2 GHz grade
    * - core clock
      - 909 ps
@@ -292,20 +292,20 @@ no B views.
      - 6 mW each
      - 6.6 mW each
    * - engine power at TT, workload
-     - 64.9 mW (E18)
-     - 71.1 mW (GE2)
+     - 64.8 mW (E19)
+     - 71.0 mW (GE4)
    * - engine IR drop (VDD, VSS)
-     - 0.76%, 0.75% (E18)
-     - 0.88%, 0.85% (GE2)
+     - 0.81%, 0.73% (E19)
+     - 0.99%, 0.93% (GE4)
    * - engine sign-off
-     - SIGNOFF PASS (E18)
-     - SIGNOFF PASS (GE2)
+     - SIGNOFF PASS (E19)
+     - SIGNOFF PASS (GE4)
    * - top sign-off
-     - SIGNOFF PASS (T17)
-     - not signed off (GT2 misses setup by 21.3 ps; see the README)
+     - SIGNOFF PASS (T18)
+     - not signed off (GT2, on the engine before the softmax repair, misses setup by 21.3 ps; see the README)
 
 The grade's engine keeps the spare groups, landings and the scale stage's
-margin for a metal-only respin (+576.6 ps at SS on GE2), and the top keeps
+margin for a metal-only respin (+574.4 ps at SS on GE4), and the top keeps
 a spare group whose scan flop is on a ``clk`` leaf and in a chain within
 25 um of each engine's ``spare_out`` pin. The grade's B stepping would
 register each engine's NaN flag in that flop before its run to the register
@@ -316,22 +316,25 @@ routed base; the estimates are in the README.
 Releases
 --------
 
-Release 1.1 (tag ``v1.1``) is signed off at both levels and both
-revisions from one run of ``make signoff`` in one piece from a clean
-checkout at ``8f5ebd7``: the base (runs E18 and T17) and its B stepping
-(B-E18 and B-T17) each give SIGNOFF PASS, the B steppings with M1 frozen
+The current layout carries the softmax repair of ``cd710a0``. Its engine
+E19, top T18 and their B steppings B-E19 and B-T18 give SIGNOFF PASS in
+``make signoff GRADES=1100`` at ``72224a5``, the B steppings with M1 frozen
 and no exception, and ``make eco-xor`` is empty on M1 and below at both
-levels. The base is laid out for its metal-only change: every pin of the
-spare and revision tie cells lands on one V1 via inside it, and each open
-spare output has an M2 stub. ``make handoff`` wrote the views of both levels
-and revisions from that run's databases (under ``build/flow/handoff/``).
-The base's views are for use; the B views are the respin's, for checking
-it against the base. ``make flat-timing`` passes on E18 and T17 at SS and
-FF in both modes (SS func setup +2.5 ps, hold +4.5 ps), so an integrator who
-times the chip flat with the top's SDC sees no miss there. Release 1.0 (tag
+levels. ``make flat-timing`` passes on both revisions at SS and FF in both
+modes (SS func setup +6.4 ps, hold +21.4 ps on the base), so an integrator
+who times the chip flat with the top's SDC sees no miss there. That run was
+started again on one build folder rather than run once from a clean
+checkout, and ``make check-layout`` misses on one buffer of the top's west
+strip, so the README lists the layout as not yet signed off. The base's
+views are for use; the B views are the respin's, for checking it against
+the base.
+
+Release 1.1 (tag ``v1.1``, runs E18, T17, B-E18 and B-T17) was signed off at
+both levels and both revisions from one run in one piece at ``8f5ebd7``, and
+carries the softmax error that ``cd710a0`` repairs. Release 1.0 (tag
 ``v1.0``, runs E14 and T14) is the earlier signed-off base; its B stepping
 fails ``frozen`` on M1.
 
 The engine's outline is set at RTL freeze (commit ``628cbad``): its routed
-standard cells fill 55.8% of the core less the macros, so it stays at 140.4 by
+standard cells fill 55.9% of the core less the macros (E19), so it stays at 140.4 by
 93.15 um, and the top's 188.46 by 395.28 um follows from it.
