@@ -98,7 +98,7 @@ Release 1.1's figures, from its run in one piece at `8f5ebd7`, and release
 | top power, sustained workload, TT |  | 314.0 mW | 348.1 mW, GT2 | T18 |
 | top landings | every pin of the respin's cells on one V1 via inside it | 2,108 of 2,121 pins landed (591 stubs); 13 spare outputs open | 2,310 of 2,317 pins landed (653 stubs); 7 spare outputs open, GT2 | T18, `make check-landings` |
 | flat timing, func and shift | 0 or better | passes at SS and FF in both modes on both revisions. Base: SS func setup +6.4 ps, hold +21.4 ps; SS shift +376.2 ps, +16.3 ps; FF func +161.1 ps, +7.9 ps; FF shift +590.6 ps, +8.9 ps; across the engine boundary at SS func +81.8 ps setup, +21.4 ps hold. B: SS func +6.4 ps, +21.9 ps; SS shift +138.9 ps, +16.4 ps; FF func +160.8 ps, +7.9 ps; FF shift +509.7 ps, +8.9 ps | fails SS func setup, -27.8 ps on 68 endpoints; hold met (SS +16.5 ps, FF +3.9 ps, inside the engines +3.9 ps at FF); shift passes at SS and FF, GT2 with GE3 | E19 and T18, B-E19 and B-T18, `make flat-timing` and `REVISION=b` |
-| B engine sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed), `frozen` passing with M1 frozen and no `except`; setup +27.0 ps (SS), hold +7.0 ps (FF) | not in the grade's first release | B-E18 (`runs/smu_engine_b_e18_signoff.txt`) |
+| B engine sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed), `frozen` passing with M1 frozen and no `except`; setup +13.9 ps (SS, the B rule's scale stage), hold +7.9 ps (FF) | not in the grade's first release | B-E19 (`runs/smu_engine_b_e19_signoff.txt`) |
 | B top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks passed), `frozen` passing with M1 frozen and no `except`, `levels` on B-E18's verdict; setup +2.5 ps at SS (T17's own worst path), hold +10.4 ps (FF); NaN flag read path +15.7 ps at SS in the ECO's notes | not in the grade's first release | B-T17 (`runs/smu_top_b_t17_signoff.txt`) |
 | B stepping, XOR on M1 and below | empty | empty at both levels | not in the grade's first release | B-E19, B-T18, `make eco-xor` |
 | B stepping, untouched nets | routed as in the base | equal to the base's routing at both levels (39,314 and 30,978 nets) | not in the grade's first release | B-E19, B-T18, `make eco-untouched` |
