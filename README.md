@@ -32,9 +32,12 @@ again by `make signoff GRADES=1100` on one build folder, and the figures in
 the table come from its last start, at `72224a5` (`runs/README.rst`,
 section "Softmax repair layout").
 
-In that run E19 and T18 give SIGNOFF PASS (29 and 30 checks passed).
-The B levels' sign-off runs, B-E19 and B-T18, were still running at this commit (the B engine made by the ECO scripts of `8993a60` gave SIGNOFF PASS). The B stepping's XOR on M1 and below is empty at both levels and
-every untouched net is routed as in the base. Flat timing (`func` and
+In that run E19, T18 and B-E19 give SIGNOFF PASS (29, 30 and 30 checks
+passed). B-T18's sign-off was run by hand on the run's databases once
+B-E19's had passed, and gives SIGNOFF PASS (31 checks passed). Both B levels
+pass `frozen` with M1 frozen and no `except`, the B stepping's XOR on M1 and
+below is empty at both levels, and every untouched net is routed as in the
+base. Flat timing (`func` and
 `shift` at SS and FF), the scan shift simulation through every chain, the
 landings, the floorplan check, the clock report and the scale stage's report
 pass on the base databases, and flat timing and scan shift also pass on the
@@ -44,15 +47,16 @@ T18's west strip: one buffer in the die's north-west corner stands 36.8 um
 from the nearest spare group, against the project's 25 um, while every flop
 is within 18.7 um, which is the plan's target.
 
-This is not yet a sign-off in the requirements' sense, for two reasons. The
-run was started again four times on one build folder, each time finding the
-unchanged stages up to date by their input hashes, rather than run once
-from a clean checkout; and E19's land stamp and T18's fix stamp were written
-by hand after two script changes that are inputs of those stages
-(`runs/records/land_stage_router_stops.rst` argues why their results stand,
-without a run to show it). Both are listed in `signoff/pending`, as is the
-layout check's miss. Tag `v1.1` keeps the softmax error, and no new tag is
-made.
+This is not yet a sign-off in the requirements' sense. The run was started
+again four times on one build folder, each time finding the unchanged
+stages up to date by their input hashes, and B-T18's sign-off ran outside
+it, rather than one run from a clean checkout. E19's land stamp and T18's
+fix stamp were also written by hand after two script changes that are
+inputs of those stages (`runs/records/land_stage_router_stops.rst` argues
+why their results stand, without a run to show it). Both points are listed
+in `signoff/pending`, as is the layout check's miss. `make handoff-views`
+wrote the 44 views of both levels and revisions from these databases. Tag
+`v1.1` keeps the softmax error, and no new tag is made.
 
 The 1.2 GHz speed grade (`smu_engine_1200`, `smu_top_1200`) is the same
 design closed at 833 ps for the accelerator's 9.6 Gb/s part
@@ -99,7 +103,7 @@ Release 1.1's figures, from its run in one piece at `8f5ebd7`, and release
 | top landings | every pin of the respin's cells on one V1 via inside it | 2,108 of 2,121 pins landed (591 stubs); 13 spare outputs open | 2,310 of 2,317 pins landed (653 stubs); 7 spare outputs open, GT2 | T18, `make check-landings` |
 | flat timing, func and shift | 0 or better | passes at SS and FF in both modes on both revisions. Base: SS func setup +6.4 ps, hold +21.4 ps; SS shift +376.2 ps, +16.3 ps; FF func +161.1 ps, +7.9 ps; FF shift +590.6 ps, +8.9 ps; across the engine boundary at SS func +81.8 ps setup, +21.4 ps hold. B: SS func +6.4 ps, +21.9 ps; SS shift +138.9 ps, +16.4 ps; FF func +160.8 ps, +7.9 ps; FF shift +509.7 ps, +8.9 ps | fails SS func setup, -27.8 ps on 68 endpoints; hold met (SS +16.5 ps, FF +3.9 ps, inside the engines +3.9 ps at FF); shift passes at SS and FF, GT2 with GE3 | E19 and T18, B-E19 and B-T18, `make flat-timing` and `REVISION=b` |
 | B engine sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks passed), `frozen` passing with M1 frozen and no `except`; setup +13.9 ps (SS, the B rule's scale stage), hold +7.9 ps (FF) | not in the grade's first release | B-E19 (`runs/smu_engine_b_e19_signoff.txt`) |
-| B top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks passed), `frozen` passing with M1 frozen and no `except`, `levels` on B-E18's verdict; setup +2.5 ps at SS (T17's own worst path), hold +10.4 ps (FF); NaN flag read path +15.7 ps at SS in the ECO's notes | not in the grade's first release | B-T17 (`runs/smu_top_b_t17_signoff.txt`) |
+| B top sign-off | SIGNOFF PASS | SIGNOFF PASS (31 checks passed), `frozen` passing with M1 frozen and no `except`, `levels` on B-E19's verdict; setup +6.4 ps at SS (T18's own worst path), hold +10.2 ps (FF); NaN flag read path +120.9 ps at SS in the ECO's notes | not in the grade's first release | B-T18 (`runs/smu_top_b_t18_signoff.txt`) |
 | B stepping, XOR on M1 and below | empty | empty at both levels | not in the grade's first release | B-E19, B-T18, `make eco-xor` |
 | B stepping, untouched nets | routed as in the base | equal to the base's routing at both levels (39,314 and 30,978 nets) | not in the grade's first release | B-E19, B-T18, `make eco-untouched` |
 | B stepping, cells and nets | spare cells only | engine 52 spares, 154 nets (52 new); top 28 spares, 92 nets (28 new) | not in the grade's first release | B-E19, B-T18 |
@@ -214,8 +218,10 @@ floorplan check and its self-test on a damaged copy, early sign-off of
 both levels, and the 1.2 GHz engine and top synthesized with their early
 sign-off, and it prints a closing line `N passed, N failed`. It passed in a
 fresh clone with an empty HOME at `8e84e3f` (16 passed, 0 failed, 13
-minutes, with the machine otherwise idle); after it only documents, run
-excerpts and the pending list changed.
+minutes, with the machine otherwise idle), and the landing CI passed at
+`8993a60` in 34.6 minutes, over the 20-minute aim. It was not run locally on
+the commits after that, which change the land stage, the ECO's corner list
+and documents; CI does not reach those stages.
 
 `make engine-place`, `make engine-cts`, `make engine-route`, `make engine`,
 `make top-place` and `make top` run the flow stage by stage, with databases
