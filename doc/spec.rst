@@ -173,19 +173,21 @@ Softmax works in the base-2 domain. For each element
     P   = M * L                         # 21 bits
     mag = P << k  if k >= 0 else P >> -k
     if mag >= 2^32:                     # |x| of 45,426 and more
-        mag = 2^32 + (key << 22)
+        mag = 2^32 + ((key - 1024) << 23)
     U   = -mag if sign else mag         # x * log2(e) with 16 fraction bits
 
 Here ``key = (mexp + 137) * 8 + f``, with ``f`` the three bits below the
 leading one of ``M``, is the element's magnitude as the running maximum orders
 it. From 2^32 up the format no longer holds ``x * log2(e)``, and it need not.
 A value of 45,426 or more in magnitude lies at least 4,096 from every other
-E4M3 value, so next to such a maximum every other element has a term of
-2^-5909 or less, which is zero here. The key keeps equal values at one ``U``
-and puts every other value at least 64 integer units below the reference, so
-their terms come out zero, and a rise of ``R`` between two such maxima clears
-the sum (``d`` of 32 or more). An element equal to such a maximum has
-``t = 0`` and a term of exactly 2^19.
+E4M3 value, so next to such a maximum every other element has an exact output
+of 2^-5909 or less, which is zero here. The key keeps equal values at one
+``U`` and puts every other value at least 128 integer units below the
+reference, beyond the 64 within which pass 2 forms a term, so in pass 1 and in
+pass 2 their terms come out zero, and a rise of ``R`` between two such maxima
+clears the sum (``d`` of 32 or more). Such keys run from 1,220 to 2,182, so
+``U`` stays below 2^32 + 2^34 and ``R`` within 19 bits. An element equal to
+such a maximum has ``t = 0`` and a term of exactly 2^19.
 
 A NaN element or an element of a NaN block counts as zero here and in every sum
 below, and sets the row's NaN flag.
@@ -742,7 +744,7 @@ Main sizes
      - 4,096 squares below 4
    * - softmax reference
      - ``R`` of 19 bits signed
-     - ``|U| < 2^32 + 2^34``, from keys below 2^12
+     - ``|U| < 2^32 + 2^34``, from keys of 1,220 to 2,182
    * - factor
      - 24-bit significand, 10-bit exponent
      - ``eps'`` spans 2^-396 to 2^401

@@ -86,11 +86,11 @@ def softmax_u(fields):
     k = fields["k"]
     mag = P << k if k >= 0 else P >> -k
     if mag > MASK32:
-        # Beyond 2^32 - 1 the element's key takes over, 64 integer units a step, so that equal values
-        # keep equal U and any other element lands at least 64 below the reference.
+        # Beyond 2^32 - 1 the element's key takes over, 128 integer units a step, so that equal values
+        # keep equal U and any other element lands more than 64 below the reference.
         M = fields["M"]
         key = (fields["mexp"] + 137) * 8 + ((M << (3 - msb(M))) & 7)
-        mag = (1 << 32) + (key << 22)
+        mag = (1 << 32) + ((key - 1024) << 23)
     return -mag if fields["sign"] else mag
 
 

@@ -35,7 +35,7 @@ module smu_exp_unit #(
   logic        [1:0]  mant_lead;
   logic        [2:0]  mant_below;
   logic        [8:0]  level;
-  logic        [12:0] key_rise;
+  logic        [11:0] key_rise;
 
   logic               sign_1;
   logic        [17:0] high_1;
@@ -87,14 +87,19 @@ module smu_exp_unit #(
   end
 
   assign level = 9'(shift) + 9'd137 + {7'd0, mant_lead};
-  assign key_rise = {1'b0, level, mant_below} + 13'd1024;
+  // (key - 512) modulo 2^11, exact for the keys at 2^32 and above (1,220 to
+  // 2,182)
+  assign key_rise = {level, mant_below} + 12'd1536;
 
-  // At 2^32 and above the key replaces the magnitude, 64 integer units a
-  // step, so that only elements equal to the maximum stay within reach of R.
+  // At 2^32 and above the key replaces the magnitude: 2^32 plus
+  // (key - 1024) times 2^23, which is (key - 512) times 128 integer units.
+  // Adjacent keys lie 128 units apart, beyond the 64 below which pass 2 still
+  // forms a term, so that only elements equal to the maximum stay within
+  // reach of R.
   always_ff @(posedge clk) begin
     sign_1 <= sign;
     if (over) begin
-      high_1 <= {key_rise[11:0], 6'd0};
+      high_1 <= {key_rise[10:0], 7'd0};
       low_zero_1 <= 1'b1;
       round_zero_1 <= 1'b1;
       fraction_1 <= 10'd0;

@@ -37,15 +37,15 @@ module smu_running_max
 
   // U_max from a key, ahead of the compare
   // The window of U_max with its 16 fraction bits is the product shifted right.
-  // From the top half of level 152 up, U_max is 2^32 plus the key times 2^22,
-  // as the exponent unit forms it.
+  // From the top half of level 152 up, U_max is 2^32 plus (key - 1024) times
+  // 2^23, as the exponent unit forms it; key_rise is key - 512 modulo 2^11.
   logic        key_negative;
   logic [11:0] key_magnitude;
   logic  [8:0] key_level;
   logic [20:0] key_product;
   logic  [8:0] key_right;
   logic        key_clamp;
-  logic [12:0] key_rise;
+  logic [11:0] key_rise;
 
   assign key_negative = !value_key_a[12];
   assign key_magnitude = key_negative ? ~value_key_a[11:0] : value_key_a[11:0];
@@ -53,7 +53,7 @@ module smu_running_max
   assign key_product = {17'd0, 1'b1, key_magnitude[2:0]} * {4'd0, LOG2E};
   assign key_right = 9'd156 - key_level;
   assign key_clamp = key_level > 9'd152 || (key_level == 9'd152 && key_product[20]);
-  assign key_rise = {1'b0, key_magnitude} + 13'd1024;
+  assign key_rise = key_magnitude + 12'd1536;
 
   // loop stage
   logic        first_b;
@@ -62,7 +62,7 @@ module smu_running_max
   logic  [5:0] max_right;
   logic        max_far;
   logic        max_clamp;
-  logic [11:0] max_rise;
+  logic [10:0] max_rise;
   logic  [8:0] level_max;
   logic  [9:0] level_rise;
 
@@ -88,7 +88,7 @@ module smu_running_max
         max_right <= key_right[5:0];
         max_far <= key_right > 9'd36;
         max_clamp <= key_clamp;
-        max_rise <= key_rise[11:0];
+        max_rise <= key_rise[10:0];
       end
       if (first_a || !level_rise[9]) begin
         level_max <= level_key_a;
@@ -119,7 +119,7 @@ module smu_running_max
 
   always_comb begin
     if (max_clamp) begin
-      whole = {max_rise, 6'd0};
+      whole = {max_rise, 7'd0};
       sticky = 1'b0;
     end else begin
       whole = {1'b0, window[32:16]};

@@ -508,6 +508,9 @@ def wide_softmax_rows():
     split[40] = 0x04
     negative = [0xFD] * 32 + [0xE9] * 32
     negative[50] = 0xE8
+    # The next value below a maximum of 65,536 and of -65,536 fills the second block alone, which must read zero.
+    next_below = [0x68] + [0x67] * 63
+    next_below_negative = [0xE8] + [0xE9] * 63
     return [
         [(SOFTMAX, low, [137]), None, None, None],
         [(SOFTMAX, [0xE8] + [0xE9] * 31, [137]), (SOFTMAX, [0x6A] + [0x69] * 31, [137]),
@@ -515,6 +518,8 @@ def wide_softmax_rows():
         [(SOFTMAX, boundary, [137]), (SOFTMAX, lone, [137]), (SOFTMAX, [0x7E] * 16 + [0x7D] * 16, [254]),
          (SOFTMAX, [0xB8] * 32, [254])],
         [(SOFTMAX, split, [137, 150]), (SOFTMAX, negative, [200, 137]), None, (SOFTMAX, split, [137, 150])],
+        [(SOFTMAX, next_below, [137, 137]), None, None, None],
+        [(SOFTMAX, next_below_negative, [137, 137]), None, None, None],
     ]
 
 

@@ -82,6 +82,7 @@ proc smu_spares {} {
   lassign $core cx0 cy0 cx1 cy1
 
   set boxes {}
+  set macro_boxes {}
   set flops {}
   set cell_area 0.0
   foreach inst [$block getInsts] {
@@ -90,6 +91,7 @@ proc smu_spares {} {
       set box [$inst getBBox]
       lappend boxes [list [expr {[smu_um [$box xMin]] - 1.5}] [expr {[smu_um [$box yMin]] - 1.5}] \
                           [expr {[smu_um [$box xMax]] + 1.5}] [expr {[smu_um [$box yMax]] + 1.5}]]
+      lappend macro_boxes [list [smu_um [$box xMin]] [smu_um [$box yMin]] [smu_um [$box xMax]] [smu_um [$box yMax]]]
       continue
     }
     if {[string match {TAPCELL*} [$master getName]]} { continue }
@@ -147,9 +149,11 @@ proc smu_spares {} {
   # core's west edge to the engine column within reach, because
   # scripts/check_cells.tcl holds every logic cell there to it, and buffers
   # that come after the spares, such as a port's repair buffer, stand where
-  # no flop does. On T15 the port-side buffer wire6509 stood 33.8 um from a
-  # group at (3.8, 306.2) um. The free area is sampled every 2 um, and a
-  # group goes at each sample still out of reach.
+  # no flop does. The free area is sampled every 2 um and 1 um inside its
+  # north and east edges, and a group goes at each sample still out of reach.
+  # A sample is free unless it lies on a macro itself, not on the grid's
+  # 1.5 um margin around one, so that the band of about 2 um between the
+  # north SRAM and the core's edge is covered.
   if {[info exists ::env(SMU_SPARE_COVER_WEST)] && $::env(SMU_SPARE_COVER_WEST)} {
     set engines {}
     foreach inst [$block getInsts] {
@@ -161,9 +165,19 @@ proc smu_spares {} {
     set strip_east [tcl::mathfunc::min {*}[lmap box $engines { smu_um [$box xMin] }]]
     set strip_south [tcl::mathfunc::min {*}[lmap box $engines { smu_um [$box yMin] }]]
     set added 0
+    set ys {}
     for {set y [expr {max($cy0, $strip_south) + 1.0}]} {$y < $cy1 - 1.0} {set y [expr {$y + 2.0}]} {
-      for {set x [expr {$cx0 + 1.0}]} {$x < $strip_east - 1.0} {set x [expr {$x + 2.0}]} {
-        if {[smu_on_macro $x $y $boxes]} { continue }
+      lappend ys $y
+    }
+    lappend ys [expr {$cy1 - 1.0}]
+    set xs {}
+    for {set x [expr {$cx0 + 1.0}]} {$x < $strip_east - 1.0} {set x [expr {$x + 2.0}]} {
+      lappend xs $x
+    }
+    lappend xs [expr {$strip_east - 1.0}]
+    foreach y $ys {
+      foreach x $xs {
+        if {[smu_on_macro $x $y $macro_boxes]} { continue }
         if {[lindex [smu_nearest $x $y $points] 1] > $reach} {
           lappend points [list $x $y]
           incr added
