@@ -30,14 +30,18 @@
 #
 # Every step runs even when one before it failed, and the script fails at the
 # end if any did. Each step's output goes to $SIGNOFF_OUT/steps/<step>.log;
-# this script prints one line as each step starts and ends. The flow stages
-# keep NUM_CORES threads (the count at which they repeat exactly); the sign-off
-# runs get SIGNOFF_JOBS each and run one at a time (flock), because each
-# writes its figures to runs/signoff.csv.
+# this script prints one line as each step starts and ends. The engine and
+# the top, the critical path, take FLOW_CORES threads (NUM_CORES unless set),
+# and the other flow steps NUM_CORES; a layout repeats exactly only at the
+# same count. The sign-off runs get SIGNOFF_JOBS each. With SIGNOFF_RECORD=1 (SIGNOFF_ARGS holding
+# --record) they run one at a time (flock), because each then writes its
+# figures to runs/signoff.csv; otherwise they run side by side.
 set -u
 out=${SIGNOFF_OUT:?SIGNOFF_OUT is not set}
 grades=${GRADES:-1100 1200}
 make_cmd=${MAKE:-make}
+flow_cores=${FLOW_CORES:-}
+cores=${flow_cores:+NUM_CORES=$flow_cores}
 steps=$out/steps
 mkdir -p "$steps"
 rm -f "$steps"/*.log "$steps"/*.done "$steps"/failed
@@ -47,7 +51,7 @@ step() {
   tag=$(echo "$*" | tr ' =' '_-')
   echo "== $(date -u +%H:%M:%S) make $*"
   local start=$SECONDS
-  if [ "$1" = signoff-run ]; then
+  if [ "$1" = signoff-run ] && [ "${SIGNOFF_RECORD:-}" = 1 ]; then
     flock "$steps/signoff.lock" $make_cmd --no-print-directory "$@" > "$steps/$tag.log" 2>&1
   else
     $make_cmd --no-print-directory "$@" > "$steps/$tag.log" 2>&1
@@ -71,7 +75,7 @@ after() {
 }
 
 released() {
-  step engine
+  step engine $cores
   step engine-abstract
 
   (
@@ -82,7 +86,7 @@ released() {
   local branch_e=$!
 
   (
-    step top
+    step top $cores
     (
       after signoff-run LEVEL_CONFIG=smu_engine
       step signoff-run LEVEL_CONFIG=smu_top
@@ -117,7 +121,7 @@ released() {
 
 speed_grade() {
   local grade=$1
-  step engine GRADE=$grade
+  step engine GRADE=$grade $cores
   step engine-abstract GRADE=$grade
 
   (
@@ -126,7 +130,7 @@ speed_grade() {
   local branch_e=$!
 
   (
-    step top GRADE=$grade
+    step top GRADE=$grade $cores
     (
       after signoff-run LEVEL_CONFIG=smu_engine_$grade GRADE=$grade
       step signoff-run LEVEL_CONFIG=smu_top_$grade GRADE=$grade
