@@ -28,11 +28,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SMU_COMMON_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(SMU_COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
-# Sign-off read the same netlist and placement at +6.4 ps (E11) and -26.6 ps
-# (E12) after two clock trees, on a select net whose slew it also read above
-# the flow's estimate, so the repairs keep 20 ps of setup and 10% of slew in
-# hand (E13: -4.0 ps).
-export SETUP_SLACK_MARGIN = 20
+# The worst path runs from u_requant's emit select, a net of some 150 loads
+# behind a buffer tree, and detailed routing costs it up to about 40 ps
+# against the global route's estimate, so the repair after global routing
+# keeps 60 ps of setup in hand, and 10% of slew
+# (runs/records/engine_emit_select.rst).
+export SETUP_SLACK_MARGIN = 60
 export SLEW_MARGIN = 10
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
