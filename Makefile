@@ -444,15 +444,17 @@ flag-hook-report:
 # did. The sign-off runs then take SIGNOFF_ALL_JOBS threads each.
 SIGNOFF_OUT := $(ROOT)/build/signoff
 SIGNOFF_ALL_JOBS ?= 4
-# Threads of the engine and top steps, which lie on the critical path
+# Threads of the engine and top steps, which lie on the critical path, and
+# of the top-level sign-off runs, which follow the top
 SIGNOFF_FLOW_CORES ?= $(NUM_CORES)
+SIGNOFF_LATE_JOBS ?= $(SIGNOFF_ALL_JOBS)
 # Both grades by default, side by side; GRADES=1100 or GRADES=1200 runs one.
 GRADES ?= 1100 1200
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	SIGNOFF_OUT=$(SIGNOFF_OUT) MAKE="$(MAKE)" SIGNOFF_JOBS=$(SIGNOFF_ALL_JOBS) GRADES="$(GRADES)" \
-	  SIGNOFF_RECORD=$(if $(findstring --record,$(SIGNOFF_ARGS)),1) FLOW_CORES=$(SIGNOFF_FLOW_CORES) \
+	  SIGNOFF_RECORD=$(if $(findstring --record,$(SIGNOFF_ARGS)),1) FLOW_CORES=$(SIGNOFF_FLOW_CORES) SIGNOFF_LATE_JOBS=$(SIGNOFF_LATE_JOBS) \
 	  bash scripts/signoff_all.sh
 
 .PHONY: signoff-run reset-xcheck

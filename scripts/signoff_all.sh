@@ -33,15 +33,19 @@
 # this script prints one line as each step starts and ends. The engine and
 # the top, the critical path, take FLOW_CORES threads (NUM_CORES unless set),
 # and the other flow steps NUM_CORES; a layout repeats exactly only at the
-# same count. The sign-off runs get SIGNOFF_JOBS each. With SIGNOFF_RECORD=1 (SIGNOFF_ARGS holding
-# --record) they run one at a time (flock), because each then writes its
-# figures to runs/signoff.csv; otherwise they run side by side.
+# same count. The sign-off runs get SIGNOFF_JOBS threads each, and the two
+# top-level ones, which run after the top when little else does,
+# SIGNOFF_LATE_JOBS. With SIGNOFF_RECORD=1 (SIGNOFF_ARGS holding --record)
+# they run one at a time (flock), because each then writes its figures to
+# runs/signoff.csv; otherwise they run side by side.
 set -u
 out=${SIGNOFF_OUT:?SIGNOFF_OUT is not set}
 grades=${GRADES:-1100 1200}
 make_cmd=${MAKE:-make}
 flow_cores=${FLOW_CORES:-}
 cores=${flow_cores:+NUM_CORES=$flow_cores}
+late_jobs=${SIGNOFF_LATE_JOBS:-}
+late=${late_jobs:+SIGNOFF_JOBS=$late_jobs}
 steps=$out/steps
 mkdir -p "$steps"
 rm -f "$steps"/*.log "$steps"/*.done "$steps"/failed
@@ -89,7 +93,7 @@ released() {
     step top $cores
     (
       after signoff-run LEVEL_CONFIG=smu_engine
-      step signoff-run LEVEL_CONFIG=smu_top
+      step signoff-run LEVEL_CONFIG=smu_top $late
     ) &
     (
       for check in reset-xcheck scan-sim check-layout check-floorplan check-landings clock-report scale-stage-report \
@@ -109,7 +113,7 @@ released() {
       step eco-xor
       step eco-untouched
       after signoff-run LEVEL_CONFIG=smu_engine_b
-      step signoff-run LEVEL_CONFIG=smu_top_b
+      step signoff-run LEVEL_CONFIG=smu_top_b $late
       wait
     ) &
     wait
@@ -133,7 +137,7 @@ speed_grade() {
     step top GRADE=$grade $cores
     (
       after signoff-run LEVEL_CONFIG=smu_engine_$grade GRADE=$grade
-      step signoff-run LEVEL_CONFIG=smu_top_$grade GRADE=$grade
+      step signoff-run LEVEL_CONFIG=smu_top_$grade GRADE=$grade $late
     ) &
     (
       for check in scan-sim check-layout check-floorplan check-landings clock-report scale-stage-report flat-timing; do
