@@ -20,52 +20,57 @@ decision in `runs/records/`.
 
 ## Status
 
-The design in this checkout is release 1.1 with a repair of its softmax
-rule, laid out again. In release 1.1 (tag `v1.1`) a softmax row of values
-beyond 45,426 in magnitude came out wrong: with 65,536 over 31 elements of
-61,440 every column read 1/32 instead of the first column carrying the row.
-The RTL and model at `cd710a0` repair it (`doc/spec.rst`, section "Pass 1
-statistics"; `runs/records/softmax_wide_rows.rst`), and the testbench's
-`v1_row` run fails on the old RTL and passes on the new. The engine E19, the
-top T18, the B engine B-E19 and the B top B-T18 were laid out and signed off
-again by `make signoff GRADES=1100` on one build folder, and the figures in
-the table come from its last start, at `72224a5` (`runs/README.rst`,
-section "Softmax repair layout").
+The design in this checkout is release 1.1 with two repairs of its softmax
+rule. The first (`cd710a0`, `runs/records/softmax_wide_rows.rst`) made rows
+of values beyond 45,426 in magnitude come out right in the block that holds
+the maximum. The second (`b5a806a`, `runs/records/softmax_key_step.rst`)
+puts such keys 128 integer units apart instead of 64, so that the next
+E4M3 value below a maximum of 49,152 or more reads zero in every block
+(`doc/spec.rst`, section "Pass 1 statistics"). The testbench's `v1_row`,
+`mixed` and `stall` runs fail on the RTL before `b5a806a` and pass on it, in
+both revisions.
 
-In that run E19, T18 and B-E19 give SIGNOFF PASS (29, 30 and 30 checks
-passed). B-T18's sign-off was run by hand on the run's databases once
-B-E19's had passed, and gives SIGNOFF PASS (31 checks passed). Both B levels
-pass `frozen` with M1 frozen and no `except`, the B stepping's XOR on M1 and
-below is empty at both levels, and every untouched net is routed as in the
-base. Flat timing (`func` and
-`shift` at SS and FF), the scan shift simulation through every chain, the
-landings, the floorplan check, the clock report and the scale stage's report
-pass on the base databases, and flat timing and scan shift also pass on the
-B databases. The four-state reset check passes on the RTL of each revision;
-it simulates RTL, not the netlists. `make check-layout` fails on one item,
-T18's west strip: one buffer in the die's north-west corner stands 36.8 um
-from the nearest spare group, against the project's 25 um, while every flop
-is within 18.7 um, which is the plan's target.
+**The RTL at this commit has no signed-off layout.** The table below gives
+the last signed-off layout, E19, T18, B-E19 and B-T18, built at `72224a5`
+from the RTL of `cd710a0`, before the key step: every level gave SIGNOFF
+PASS there, but not from one run of `make signoff` in a clean checkout
+(`runs/README.rst`, section "Softmax repair layout"). Those figures are not
+those of this RTL.
 
-This is not yet a sign-off in the requirements' sense. The run was started
-again four times on one build folder, each time finding the unchanged
-stages up to date by their input hashes, and B-T18's sign-off ran outside
-it, rather than one run from a clean checkout. E19's land stamp and T18's
-fix stamp were also written by hand after two script changes that are
-inputs of those stages (`runs/records/land_stage_router_stops.rst` argues
-why their results stand, without a run to show it). Both points are listed
-in `signoff/pending`, as is the layout check's miss. `make handoff-views`
-wrote the 44 views of both levels and revisions from these databases. Tag
-`v1.1` keeps the softmax error, and no new tag is made.
+The layout of this RTL is open:
+
+- `make signoff GRADES=1100` from an empty build folder at `b5a806a`
+  (8 threads) built the engine E20 in 170 minutes. Its sign-off gave SIGNOFF
+  FAIL: 27 checks passed, and `slack` failed at -17.5 ps at SS on
+  `u_requant`'s emit select (15 endpoints), with `record` on the same
+  figure. The engine's scan shift, floorplan, landings, layout and
+  scale-stage checks passed on E20. The run was then stopped
+  (`runs/records/engine_emit_select.rst`).
+- `b4955f1` has the engine's repair after global routing keep 60 ps of
+  setup in hand instead of 20. `make signoff GRADES=1100
+  SIGNOFF_FLOW_CORES=14 SIGNOFF_ALL_JOBS=6` was started at `b4955f1` from an
+  empty build folder; what it had reached when this was written is in
+  `runs/README.rst`, section "Key step layout".
+- One run of `make signoff GRADES=1100` takes longer than a working
+  session allows here: the engine took 170 minutes at 8 threads, T18's top
+  about 220 (its fix stage 95), and the top's and the B top's sign-off runs
+  78 and about 60 more. `1ce7d75` lets the sign-off runs go side by side
+  when they do not record, and sets the engine's and the top's threads
+  apart (`SIGNOFF_FLOW_CORES`).
+
+The release run must record (`SIGNOFF_ARGS=--record`), since a new layout
+moves the figures that sign-off's `record` compares with `runs/signoff.csv`.
+Tag `v1.1` keeps both softmax errors, and no new tag is made.
 
 The 1.2 GHz speed grade (`smu_engine_1200`, `smu_top_1200`) is the same
 design closed at 833 ps for the accelerator's 9.6 Gb/s part
 (`doc/spec.rst`, section "1.2 GHz speed grade"). It is **not signed off**.
-Its engine on the repaired RTL, GE4, gives SIGNOFF PASS (29 checks passed,
-setup +23.3 ps at SS, hold +7.8 ps at FF;
-`runs/smu_engine_1200_ge4_signoff.txt`). Its top does not. The best top,
+Its engine GE4, on the RTL of `cd710a0` (before the key step), gives SIGNOFF
+PASS (29 checks passed, setup +23.3 ps at SS, hold +7.8 ps at FF;
+`runs/smu_engine_1200_ge4_signoff.txt`); no grade engine has been built on
+this RTL. Its top does not pass. The best top,
 GT2 (`make top GRADE=1200` at `7580da3`), was built on GE3, the grade's
-engine before the repair. It passes 26 checks and misses setup by 21.3 ps
+engine before both repairs. It passes 26 checks and misses setup by 21.3 ps
 at SS, the clock slew at TT on one leaf, the port-register skew on three
 drain registers and the slew limit at two clock-tree pins. The cause is the
 top's clock tree, whose upper levels stand in the channels between the
@@ -78,7 +83,7 @@ cell says.
 Release 1.1's figures, from its run in one piece at `8f5ebd7`, and release
 1.0's are in `runs/README.rst` (sections "Release 1.1" and "Runs").
 
-| target | specification | 1.1 GHz, softmax repair | 1.2 GHz grade | run (1.1 GHz) |
+| target | specification | 1.1 GHz, RTL before the key step (`72224a5`) | 1.2 GHz grade | run (1.1 GHz) |
 | --- | --- | --- | --- | --- |
 | engine sign-off | SIGNOFF PASS | SIGNOFF PASS (29 checks passed, 5 not applicable; the die-area goal, at most 13,078.3 um2, passes at 13,078) | SIGNOFF PASS (29 checks passed; goals on width 140.4 um and height 93.15 um pass), GE4 (`runs/smu_engine_1200_ge4_signoff.txt`) | E19 (`runs/smu_engine_e19_signoff.txt`) |
 | engine setup slack, SS, func | 0 or better | +18.2 ps (`u_requant`'s emit select); TT +229.7 ps, FF +285.3 ps | +23.3 ps (`u_requant`'s emit select); TT +216.3 ps, FF +260.0 ps, GE4 | E19 |
@@ -121,9 +126,15 @@ Release 1.1's figures, from its run in one piece at `8f5ebd7`, and release
 
 ### Closed
 
-- The softmax rule for rows of any scale (`cd710a0`), with the `v1_row`
-  cases that fail on the old RTL, and its layout at both levels and both
-  revisions (Status; what keeps it from a sign-off is under Open).
+- The softmax rule for rows of any scale, in RTL, model and specification:
+  rows beyond 45,426 (`cd710a0`) and keys 128 units apart (`b5a806a`), with
+  the `v1_row` rows that fail on the RTL before each (Status). Its layout is
+  under Open.
+- The top's west-strip spares also cover the band between the north SRAM
+  and the core's edge (`flow/spares/spares.tcl`, `b5a806a`); on T18's
+  database after global placement this adds a group there, where T18's
+  input buffer stood 36.8 um from one. It has not yet been through a whole
+  top layout.
 - The B revision's own checks: `make signoff` runs flat timing, the scan
   shift simulation and the four-state reset check on the B revision too, and
   a LayerNorm row with `EPSILON` 0 reaches scale 254 in the B cases.
@@ -158,16 +169,15 @@ Every closed item, with its figures, is in `runs/README.rst`, section
 
 ### Open
 
-- The softmax repair's layout is not signed off in one run from a clean
-  checkout. Its run was started again four times on one build folder, and
-  E19's land stamp and T18's fix stamp were written by hand after the
-  land-stage changes (Status). A clean `make signoff GRADES=1100` at this
-  commit takes about four hours and has not been run.
-- `make check-layout` fails on T18's west strip: one buffer from
-  placement's repair (`place6443`, in the die's north-west corner) stands
-  36.8 um from the nearest spare group, against 25 um. The spare groups are
-  set after global placement, and this buffer came later into a corner that
-  T17 left empty. Every flop is within 18.7 um.
+- The layout of this RTL (Status). E20 missed setup by 17.5 ps on the
+  engine's emit select; the engine now keeps 60 ps of setup in hand after
+  global routing (`b4955f1`), and the run at that commit had not ended when
+  this was written. One run of `make signoff GRADES=1100` from a clean
+  checkout, with `--record`, is needed; from the stages' times it takes
+  about seven to eight hours on this machine, longer than a working session.
+- `make check-layout` on the top: T18 failed its west strip (one buffer
+  36.8 um from a spare group, against 25 um); the cover that `b5a806a` adds
+  is not yet shown on a whole top.
 - The 1.2 GHz top is not signed off after three passes, and none has been
   built on GE4. GT2, the best, built on the pre-repair GE3, misses setup by
   21.3 ps at SS (16 endpoints), clock slew at TT on one two-register leaf of
@@ -184,16 +194,16 @@ Every closed item, with its figures, is in `runs/README.rst`, section
   hand-off views and v1.2 wait on it. The B stepping's flag path is
   estimated at -12.8 ps for its second part on GT2, short of the 50 ps aim
   (`runs/records/grade_1200_top.rst`, `signoff/pending`).
-- T18's setup slack at SS is +6.4 ps. T17's was +2.5 ps, of which 54.4 ps of
-  launch clock was the leaf pad `clk_leaf_pad_142`, put in by the leaf
+- T18's setup slack at SS was +6.4 ps. T17's was +2.5 ps, of which 54.4 ps
+  of launch clock was the leaf pad `clk_leaf_pad_142`, put in by the leaf
   balance without a setup guard; T18's launch clock was not traced. The
   1.2 GHz grade's top has the guard as a setting of its own.
-- The B rule's scale stage keeps +13.4 ps at SS on B-E19 (B-E18 kept
+- The B rule's scale stage kept +13.4 ps at SS on B-E19 (B-E18 kept
   +78.9 ps), in the B ECO's notes. At 833 ps it is estimated at about
   +39 ps on GE4.
-- 12 spare outputs of E19 and 13 of T18 have no stub (two of T18's were left
-  out after the router stopped on a net in their way), and those spares are
-  left out of the pool.
+- 12 spare outputs of E19, 15 of E20 and 13 of T18 have no stub (two of
+  T18's were left out after the router stopped on a net in their way), and
+  those spares are left out of the pool.
 - The stages' M4 corner list also flags corners between SRAM pins and the
   supply grid (268 on T18, 34 nm), which sign-off does not count. A stage
   that routes a net on an SRAM pin again could fail on them.
@@ -220,8 +230,11 @@ sign-off, and it prints a closing line `N passed, N failed`. It passed in a
 fresh clone with an empty HOME at `8e84e3f` (16 passed, 0 failed, 13
 minutes, with the machine otherwise idle), and the landing CI passed at
 `8993a60` in 34.6 minutes, over the 20-minute aim. It was not run locally on
-the commits after that, which change the land stage, the ECO's corner list
-and documents; CI does not reach those stages.
+the commits after that. Of them, the land stage, the ECO's corner list, the
+spares and the engine's repair margin lie beyond what CI reaches, while the
+key step's RTL, model and cases are in its function checks; on
+`b5a806a`, `signoff run signoff/smu_top.toml --only design,bench` passed
+and the model's unit tests passed.
 
 `make engine-place`, `make engine-cts`, `make engine-route`, `make engine`,
 `make top-place` and `make top` run the flow stage by stage, with databases
@@ -238,7 +251,14 @@ run side by side (`scripts/signoff_all.sh` gives the order and writes one log
 a step under `build/signoff/steps/`). Every step runs even when an earlier
 one failed, and the target fails at the end if any did.
 `SIGNOFF_ARGS=--record` makes `make signoff-run` write the run's figures to
-`runs/signoff.csv`.
+`runs/signoff.csv`; `make signoff` then runs the sign-off runs one at a
+time, and otherwise side by side. `SIGNOFF_FLOW_CORES` sets the threads of
+the engine and top steps, which lie on the critical path (a layout repeats
+exactly only at the same count). A release run on this machine is
+
+    make signoff GRADES=1100 SIGNOFF_FLOW_CORES=14 SIGNOFF_ALL_JOBS=6 SIGNOFF_ARGS=--record
+
+after which `runs/signoff.csv` is committed.
 
 `GRADE=1200` selects the 1.2 GHz speed grade for any target, for example
 `make GRADE=1200 engine`. Its builds go in folders of their own
