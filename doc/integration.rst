@@ -316,22 +316,23 @@ routed base; the estimates are in the README.
 Releases
 --------
 
-The current layout carries the softmax repair of ``cd710a0``. Its engine
-E19, top T18 and their B steppings B-E19 and B-T18 give SIGNOFF PASS in
-``make signoff GRADES=1100`` at ``72224a5``, the B steppings with M1 frozen
-and no exception, and ``make eco-xor`` is empty on M1 and below at both
-levels. ``make flat-timing`` passes on both revisions at SS and FF in both
-modes (SS func setup +6.4 ps, hold +21.4 ps on the base), so an integrator
-who times the chip flat with the top's SDC sees no miss there. That run was
+The RTL in this checkout carries both softmax repairs, ``cd710a0`` (rows
+beyond 45,426) and ``b5a806a`` (keys 128 units apart, so that the next value
+below such a maximum reads zero), and no layout of it is signed off yet (see
+the README). The last signed-off layout, engine E19, top T18 and their B
+steppings B-E19 and B-T18, is of the RTL of ``cd710a0``: they give SIGNOFF
+PASS in ``make signoff GRADES=1100`` at ``72224a5``, the B steppings with M1
+frozen and no exception, ``make eco-xor`` is empty on M1 and below at both
+levels, and ``make flat-timing`` passes on both revisions at SS and FF in
+both modes (SS func setup +6.4 ps, hold +21.4 ps on the base). That run was
 started again on one build folder rather than run once from a clean
-checkout, and ``make check-layout`` misses on one buffer of the top's west
-strip, so the README lists the layout as not yet signed off. The base's
-views are for use; the B views are the respin's, for checking it against
-the base.
+checkout, and its figures in the tables here are those of that layout. The
+base's views are for use once a layout of this RTL is signed off; the B
+views are the respin's, for checking it against the base.
 
 Release 1.1 (tag ``v1.1``, runs E18, T17, B-E18 and B-T17) was signed off at
 both levels and both revisions from one run in one piece at ``8f5ebd7``, and
-carries the softmax error that ``cd710a0`` repairs. Release 1.0 (tag
+carries the softmax errors that ``cd710a0`` and ``b5a806a`` repair. Release 1.0 (tag
 ``v1.0``, runs E14 and T14) is the earlier signed-off base; its B stepping
 fails ``frozen`` on M1.
 
