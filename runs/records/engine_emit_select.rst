@@ -29,3 +29,11 @@ estimate; on E19 it cost about 7 ps (+25.6 ps to +18.2 ps). GE4, laid out at
 carry it far beyond what 909 ps needs when it is asked to. The repair after
 global routing now keeps 60 ps of setup in hand (``flow/smu_engine/layout.mk``,
 ``SETUP_SLACK_MARGIN``).
+
+The first engine with this margin, E21 (``make signoff GRADES=1100
+SIGNOFF_FLOW_CORES=14`` at ``b4955f1``, placed and routed at 14 threads, so
+not E20's placement), ended its repair after global routing at +60.3 ps
+estimated (205 cells resized, 79 buffers inserted, 2 gates cloned, +0.1% of
+area, against 126, 3 and 0 on E20). Its detailed routing had not ended
+when the session closed, so whether the path holds after it is not yet
+shown.

@@ -49,8 +49,10 @@ The layout of this RTL is open:
 - `b4955f1` has the engine's repair after global routing keep 60 ps of
   setup in hand instead of 20. `make signoff GRADES=1100
   SIGNOFF_FLOW_CORES=14 SIGNOFF_ALL_JOBS=6` was started at `b4955f1` from an
-  empty build folder; what it had reached when this was written is in
-  `runs/README.rst`, section "Key step layout".
+  empty build folder. Its engine E21 left global routing at +60.3 ps on that
+  path (an estimate) and was in detailed routing when this was written; the
+  run ends with the session, so E21 has no sign-off yet (`runs/README.rst`,
+  section "Key step layout").
 - One run of `make signoff GRADES=1100` takes longer than a working
   session allows here: the engine took 170 minutes at 8 threads, T18's top
   about 220 (its fix stage 95), and the top's and the B top's sign-off runs
@@ -171,8 +173,8 @@ Every closed item, with its figures, is in `runs/README.rst`, section
 
 - The layout of this RTL (Status). E20 missed setup by 17.5 ps on the
   engine's emit select; the engine now keeps 60 ps of setup in hand after
-  global routing (`b4955f1`), and the run at that commit had not ended when
-  this was written. One run of `make signoff GRADES=1100` from a clean
+  global routing (`b4955f1`), and E21, built so, reached detailed routing
+  but no sign-off run in this session. One run of `make signoff GRADES=1100` from a clean
   checkout, with `--record`, is needed; from the stages' times it takes
   about seven to eight hours on this machine, longer than a working session.
 - `make check-layout` on the top: T18 failed its west strip (one buffer
