@@ -56,9 +56,12 @@ The layout of this RTL is open:
 - One run of `make signoff GRADES=1100` takes longer than a working
   session allows here: the engine took 170 minutes at 8 threads, T18's top
   about 220 (its fix stage 95), and the top's and the B top's sign-off runs
-  78 and about 60 more. `1ce7d75` lets the sign-off runs go side by side
-  when they do not record, and sets the engine's and the top's threads
-  apart (`SIGNOFF_FLOW_CORES`).
+  78 and about 60 more, one after the other when they record. `1ce7d75`
+  and `234eea4` let the sign-off runs go side by side when they do not
+  record, and set the threads of the engine and top steps
+  (`SIGNOFF_FLOW_CORES`) and of the two top-level sign-off runs
+  (`SIGNOFF_LATE_JOBS`) apart. At 14 threads the engine's stages took about
+  as long as at 8.
 
 The release run must record (`SIGNOFF_ARGS=--record`), since a new layout
 moves the figures that sign-off's `record` compares with `runs/signoff.csv`.
@@ -258,7 +261,7 @@ time, and otherwise side by side. `SIGNOFF_FLOW_CORES` sets the threads of
 the engine and top steps, which lie on the critical path (a layout repeats
 exactly only at the same count). A release run on this machine is
 
-    make signoff GRADES=1100 SIGNOFF_FLOW_CORES=14 SIGNOFF_ALL_JOBS=6 SIGNOFF_ARGS=--record
+    make signoff GRADES=1100 SIGNOFF_FLOW_CORES=14 SIGNOFF_ALL_JOBS=6 SIGNOFF_LATE_JOBS=12 SIGNOFF_ARGS=--record
 
 after which `runs/signoff.csv` is committed.
 
