@@ -27,8 +27,9 @@ the maximum. The second (`b5a806a`, `runs/records/softmax_key_step.rst`)
 puts such keys 128 integer units apart instead of 64, so that the next
 E4M3 value below a maximum of 49,152 or more reads zero in every block
 (`doc/spec.rst`, section "Pass 1 statistics"). The testbench's `v1_row`,
-`mixed` and `stall` runs fail on the RTL before `b5a806a` and pass on it, in
-both revisions.
+`mixed` and `stall` runs fail on the base RTL before `b5a806a` and pass on
+it in both revisions (sign-off's `design` and `bench` groups; the B
+revision's RTL before `b5a806a` was not run).
 
 **The RTL at this commit has no signed-off layout.** The table below gives
 the last signed-off layout, E19, T18, B-E19 and B-T18, built at `72224a5`
