@@ -40,29 +40,29 @@ those of this RTL.
 
 The layout of this RTL is open:
 
-- `make signoff GRADES=1100` from an empty build folder at `b5a806a`
-  (8 threads) built the engine E20 in 170 minutes. Its sign-off gave SIGNOFF
-  FAIL: 27 checks passed, and `slack` failed at -17.5 ps at SS on
-  `u_requant`'s emit select (15 endpoints), with `record` on the same
-  figure. The engine's scan shift, floorplan, landings, layout and
-  scale-stage checks passed on E20. The run was then stopped
+- The release command below was started in a fresh clone of `93490eb`
+  with an empty build folder. Its engine E22 and B engine B-E22 gave
+  SIGNOFF PASS: setup +19.4 ps at SS on `u_requant`'s emit select, hold
+  +9.6 ps at FF, and on B-E22 `frozen` with M1 frozen
+  (`runs/smu_engine_e22_signoff.txt`, `runs/smu_engine_b_e22_signoff.txt`).
+  The engine now keeps 60 ps of setup after global routing (`b4955f1`).
+  E20, built with 20 ps at `b5a806a`, had missed by 17.5 ps
   (`runs/records/engine_emit_select.rst`).
-- `b4955f1` has the engine's repair after global routing keep 60 ps of
-  setup in hand instead of 20. `make signoff GRADES=1100
-  SIGNOFF_FLOW_CORES=14 SIGNOFF_ALL_JOBS=6` was started at `b4955f1` from an
-  empty build folder. Its engine E21 left global routing at +60.3 ps on that
-  path (an estimate) and was in detailed routing when this was written; the
-  run ends with the session, so E21 has no sign-off yet (`runs/README.rst`,
-  section "Key step layout").
-- One run of `make signoff GRADES=1100` takes longer than a working
-  session allows here: the engine took 170 minutes at 8 threads, T18's top
-  about 220 (its fix stage 95), and the top's and the B top's sign-off runs
-  78 and about 60 more, one after the other when they record. `1ce7d75`
-  and `234eea4` let the sign-off runs go side by side when they do not
-  record, and set the threads of the engine and top steps
-  (`SIGNOFF_FLOW_CORES`) and of the two top-level sign-off runs
-  (`SIGNOFF_LATE_JOBS`) apart. At 14 threads the engine's stages took about
-  as long as at 8.
+- The run's top T20 left detailed routing at +1.7 ps of setup at SS and
+  -0.3 ps of hold in the flow's own report. It was in its fix stage when the
+  session ended, which stopped the run. The top, the B top and the
+  project's checks on both have no result on this RTL.
+- A trial top on E20 (T19, same top flow) left detailed routing at
+  -28.5 ps and entered the fix stage at -42.3 ps, on the drain path that
+  limited T18. The fix stage cannot repair that path. The layout check's
+  west strip passed on T19's routed database (21.6 um, within 25 um)
+  (`runs/README.rst`, section "Key step layout").
+- One run of `make signoff GRADES=1100` takes about eight hours here
+  (engine 150 minutes, top about 240, then the two top-level sign-off runs
+  in turn), longer than a working session. The stages are stamped by the
+  content of their inputs, so the same command in the same checkout and
+  build folder would go on from the last finished stage. That would not be
+  one run in the sense of the requirements.
 
 The release run must record (`SIGNOFF_ARGS=--record`), since a new layout
 moves the figures that sign-off's `record` compares with `runs/signoff.csv`.
@@ -175,15 +175,18 @@ Every closed item, with its figures, is in `runs/README.rst`, section
 
 ### Open
 
-- The layout of this RTL (Status). E20 missed setup by 17.5 ps on the
-  engine's emit select; the engine now keeps 60 ps of setup in hand after
-  global routing (`b4955f1`), and E21, built so, reached detailed routing
-  but no sign-off run in this session. One run of `make signoff GRADES=1100` from a clean
-  checkout, with `--record`, is needed; from the stages' times it takes
-  about seven to eight hours on this machine, longer than a working session.
+- The layout of this RTL (Status). The release run at `93490eb` signed
+  off E22 and B-E22 and was stopped by the session's end in T20's fix
+  stage. One run of `make signoff GRADES=1100` from a clean checkout, with
+  `--record`, is needed, and it takes about eight hours on this machine,
+  longer than a working session.
+- The top's setup after detailed routing moved by some 30 ps between tops
+  of one flow (T18 -0.2 ps, T19 -28.5 ps, T20 +1.7 ps), and the fix stage
+  cannot repair the drain path. Keeping 60 ps after global routing instead
+  of 20 gave +5.2 ps on T19's clock tree. The flow is unchanged.
 - `make check-layout` on the top: T18 failed its west strip (one buffer
-  36.8 um from a spare group, against 25 um); the cover that `b5a806a` adds
-  is not yet shown on a whole top.
+  36.8 um from a spare group, against 25 um). The cover of `b5a806a`
+  passed on T19's routed database, before its fix and land stages.
 - The 1.2 GHz top is not signed off after three passes, and none has been
   built on GE4. GT2, the best, built on the pre-repair GE3, misses setup by
   21.3 ps at SS (16 endpoints), clock slew at TT on one two-register leaf of
@@ -262,7 +265,7 @@ time, and otherwise side by side. `SIGNOFF_FLOW_CORES` sets the threads of
 the engine and top steps, which lie on the critical path (a layout repeats
 exactly only at the same count). A release run on this machine is
 
-    make signoff GRADES=1100 SIGNOFF_FLOW_CORES=14 SIGNOFF_ALL_JOBS=6 SIGNOFF_LATE_JOBS=12 SIGNOFF_ARGS=--record
+    make signoff GRADES=1100 SIGNOFF_FLOW_CORES=8 SIGNOFF_ALL_JOBS=6 SIGNOFF_LATE_JOBS=12 SIGNOFF_ARGS=--record
 
 after which `runs/signoff.csv` is committed.
 
