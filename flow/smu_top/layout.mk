@@ -41,6 +41,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(SMU_LEVEL_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SMU_LEVEL_DIR)/post_global_route.tcl
 export POST_CTS_TCL = $(SMU_LEVEL_DIR)/cts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 20
+# Detailed routing and the fix stage's clock balances cost the drain's pop
+# path 20 to 50 ps against the global route's estimate, and the fix stage
+# cannot win it back, so the repair after global routing keeps 60 ps of
+# setup in hand (runs/records/top_setup_margin.rst).
+export SETUP_SLACK_MARGIN = 60
 export SLEW_MARGIN = 40
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

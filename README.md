@@ -49,9 +49,12 @@ The layout of this RTL is open:
   E20, built with 20 ps at `b5a806a`, had missed by 17.5 ps
   (`runs/records/engine_emit_select.rst`).
 - The run's top T20 left detailed routing at +1.7 ps of setup at SS and
-  -0.3 ps of hold in the flow's own report. It was in its fix stage when the
-  session ended, which stopped the run. The top, the B top and the
-  project's checks on both have no result on this RTL.
+  -0.3 ps of hold in the flow's own report, and its fix session started at
+  -18.8 ps and -12.3 ps after the two balance rounds. The session ended in
+  the fix stage, which stopped the run. The top, the B top and the
+  project's checks on both have no result on this RTL. The top now keeps
+  60 ps of setup after global routing (`runs/records/top_setup_margin.rst`),
+  so the next release run starts again from an empty build folder.
 - A trial top on E20 (T19, same top flow) left detailed routing at
   -28.5 ps and entered the fix stage at -42.3 ps, on the drain path that
   limited T18. The fix stage cannot repair that path. The layout check's
@@ -180,10 +183,12 @@ Every closed item, with its figures, is in `runs/README.rst`, section
   stage. One run of `make signoff GRADES=1100` from a clean checkout, with
   `--record`, is needed, and it takes about eight hours on this machine,
   longer than a working session.
-- The top's setup after detailed routing moved by some 30 ps between tops
-  of one flow (T18 -0.2 ps, T19 -28.5 ps, T20 +1.7 ps), and the fix stage
-  cannot repair the drain path. Keeping 60 ps after global routing instead
-  of 20 gave +5.2 ps on T19's clock tree. The flow is unchanged.
+- The top's setup moved by some 30 ps between tops of one flow (after
+  detailed routing T18 -0.2 ps, T19 -28.5 ps, T20 +1.7 ps; T20 then started
+  its fix session at -18.8 ps), and the fix stage cannot repair the drain
+  path. The top's repair after global routing now keeps 60 ps instead of
+  20, which gave +5.2 ps after detailed routing on T19's clock tree; no
+  whole top has been built with it (`runs/records/top_setup_margin.rst`).
 - `make check-layout` on the top: T18 failed its west strip (one buffer
   36.8 um from a spare group, against 25 um). The cover of `b5a806a`
   passed on T19's routed database, before its fix and land stages.
