@@ -228,9 +228,10 @@ smu_top-fix: smu_top-final
 # slew limit gets a stronger driver (flow/common/leaf_slew.tcl, which
 # changes nothing where no leaf is over), with the corner passes below, and
 # the result becomes the stage's start.
-land_in := flow/common/landings.tcl flow/common/leaf_slew.tcl eco/spare_eco.tcl eco/corner_route.tcl eco/b_pass.tcl \
-  eco/b_route.tcl
-# Corner passes of the leaf step: $(1) level, $(2) results folder
+land_in := flow/common/landings.tcl flow/common/leaf_slew.tcl flow/smu_top/fix_common.tcl eco/spare_eco.tcl \
+  eco/corner_route.tcl eco/b_pass.tcl eco/b_route.tcl
+# Corner passes of the leaf step: $(1) level, $(2) results folder, $(3) name
+# of the result's copy, from which the next step starts
 define leaf_passes
 leaf_stem=$(FLOW_$(1))/orfs/reports/asap7/$(1)/base/eco_leaf_slew; \
 for pass in 2 3 4 5; do \
@@ -245,7 +246,7 @@ fi; \
 if [ -s $${leaf_stem}_corners.txt ] || [ -s $${leaf_stem}_violations.txt ]; then \
   echo "$(1) land: the leaf step left corner spacings or router violations"; exit 1; \
 fi; \
-for kind in odb sdc; do cp $(2)/6_1_fill.$$kind $(2)/unlanded.$$kind || exit 1; done
+for kind in odb sdc; do cp $(2)/6_1_fill.$$kind $(2)/$(3).$$kind || exit 1; done
 endef
 smu_engine_hash_land = $(call hash,$(land_in),land $(smu_engine_hash_final) $(land_in))
 smu_top_hash_land = $(call hash,$(land_in),land $(smu_top_hash_fix) $(land_in))
@@ -264,7 +265,7 @@ else \
   fi; \
   $(call orfs,$(1)) CORNERS=typ SMU_LEAF_START=unlanded \
     run RUN_SCRIPT=$(ROOT)/flow/common/leaf_slew.tcl RUN_LOG_NAME_STEM=leaf_slew || exit 1; \
-  if [ -f $$results/leaf_slew_fixed ]; then $(call leaf_passes,$(1),$$results); fi; \
+  if [ -f $$results/leaf_slew_fixed ]; then $(call leaf_passes,$(1),$$results,unlanded); fi; \
   rm -f $${stem}_corners.txt $${stem}_blocked.txt $${stem}_violations.txt $${stem}_violations_blocked.txt \
     $${stem}_stub_skip.txt $${stem}_stub_retry; \
   $(call land_orfs,$(1)) SMU_LAND_STEP=land SMU_LAND_START=unlanded \

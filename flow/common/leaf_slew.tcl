@@ -5,10 +5,14 @@
 # across, whose far pins read 63.2 ps at TT; the wire sets most of it (the
 # SLVT flavor read 61.3 ps, a BUFx16f 56.3 ps). The driver of every leaf
 # whose clock pins read more than leaf_slew_limit here becomes a BUFx12 in
-# SLVT (57.7 ps on that leaf), the only moved cell in legalisation, and the
-# leaf's two nets are routed again with every other net held, as in the top's
-# fix stage. A database with no such leaf is left as it is, and the step
-# writes nothing.
+# SLVT (57.7 ps on that leaf). A leaf still over the limit with that driver
+# is split in two across its longer side: the half farther from the driver
+# gets a BUFx12 SLVT of its own on the same input net, and each driver goes
+# to the middle of its half (a leaf of one register gets its driver moved
+# beside it). The changed drivers are the only cells that
+# move in legalisation, and the leaves' nets are routed again with every
+# other net held, as in the top's fix stage. A database with no such leaf is
+# left as it is, and the step writes nothing.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SMU_ROOT)/eco/spare_eco.tcl
 source $::env(SMU_ROOT)/flow/smu_top/fix_common.tcl
@@ -32,31 +36,24 @@ proc worst_clock_slew {} {
   return $worst
 }
 
-# Leaf drivers over the limit
-set leaves {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[get_property $pin slew_max] <= $leaf_slew_limit} { continue }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { lappend leaves [[$iterm getInst] getName] }
+# Worst register clock pin of each leaf over the limit, by driver
+proc leaf_slews {} {
+  set worst [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $::leaf_slew_limit} { continue }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set name [[$iterm getInst] getName]
+      if {![dict exists $worst $name] || [dict get $worst $name] < $slew} { dict set worst $name $slew }
+    }
   }
+  return $worst
 }
-# A driver that is already the strongest one was changed by an earlier run
-# of the step, whose start database keeps its old parasitics.
-set strong {}
-foreach name [lsort -unique $leaves] {
-  if {[[[[smu_block] findInst $name] getMaster] getName] eq $leaf_master} { lappend strong $name }
-}
-set leaves [lsort -unique $leaves]
-if {[llength $strong]} {
-  puts "leaf slew: [llength $strong] leaf drivers already $leaf_master, left as they are: [join $strong { }]"
-  set weak {}
-  foreach name $leaves {
-    if {$name ni $strong} { lappend weak $name }
-  }
-  set leaves $weak
-}
+
+set leaves [lsort [dict keys [leaf_slews]]]
 puts [format "leaf slew: worst register clock pin %.1f ps at TT, %d leaf drivers over %.1f ps" \
   [worst_clock_slew] [llength $leaves] $leaf_slew_limit]
 if {[llength $leaves] == 0} { exit }
@@ -76,15 +73,99 @@ set block [smu_block]
 foreach name $leaves {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
-  if {![string match BUF* $master]} { smu_fail "leaf slew: leaf driver $name is a $master" }
-  replace_cell [get_cells [string map {\\ ""} $name]] $leaf_master
+  if {![string match BUF* $master]} { continue }
   # the wider cell is the one to move
   dict unset masters $name
+  if {$master eq $leaf_master} { continue }
+  replace_cell [get_cells [string map {\\ ""} $name]] $leaf_master
   eco_note "eco: leaf driver $name from $master to $leaf_master"
 }
+
+# Split of a leaf across its longer side
+# A leaf under a driver that is not a buffer (a clock gate) keeps it, and its
+# far half gets a buffer on the leaf's own net instead.
+proc leaf_split {name serial} {
+  set block [smu_block]
+  set driver [$block findInst $name]
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [$iterm getNet] }
+  }
+  set below [expr {![string match BUF* [[$driver getMaster] getName]]}]
+  if {$below} {
+    set input $output
+  } else {
+    set input [[$driver findITerm A] getNet]
+  }
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set box [$iterm getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set master [[ord::get_db] findMaster $::leaf_master]
+  set half_width [expr {[$master getWidth] / 2}]
+  set half_height [expr {[$master getHeight] / 2}]
+
+  # a lone sink takes its buffer beside it
+  if {[llength $sinks] == 1} {
+    if {$below} { smu_fail "leaf slew: the lone sink of $name hangs on a [[$driver getMaster] getName]" }
+    lassign [lindex $sinks 0] iterm x y
+    $driver setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
+    eco_note [format "eco: driver %s of a lone sink moved beside it, to %.2f %.2f" $name [smu_um $x] [smu_um $y]]
+    return
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  set centres {}
+  set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  foreach group $groups {
+    set count [llength $group]
+    lappend centres [list [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]]] / $count)}] \
+                          [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]]] / $count)}]]
+  }
+  lassign [$driver getLocation] dx dy
+  set distances [lmap centre $centres { expr {abs([lindex $centre 0] - $dx) + abs([lindex $centre 1] - $dy)} }]
+  set far [expr {[lindex $distances 0] > [lindex $distances 1] ? 0 : 1}]
+  set near [expr {1 - $far}]
+
+  lassign [lindex $centres $far] fx fy
+  set buffer [smu_new_inst $::leaf_master leaf_split_$serial [smu_um [expr {$fx - $half_width}]] \
+    [smu_um [expr {$fy - $half_height}]]]
+  set net [smu_new_net leaf_split_net_$serial]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  foreach sink [lindex $groups $far] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  if {!$below} {
+    lassign [lindex $centres $near] nx ny
+    $driver setLocation [expr {$nx - $half_width}] [expr {$ny - $half_height}]
+  }
+  eco_note [format "eco: leaf of %s split, %d sinks stay, %d go to leaf_split_%d at %.2f %.2f%s" $name \
+    [llength [lindex $groups $near]] [llength [lindex $groups $far]] $serial [smu_um $fx] [smu_um $fy] \
+    [expr {$below ? ", behind the leaf's own net" : ""}]]
+}
+
+# The leaf's parasitics from the start database stand for the same wire with
+# the new driver.
+set split 0
+foreach name [lsort [dict keys [leaf_slews]]] {
+  if {$name ni $leaves} { continue }
+  leaf_split $name $split
+  incr split
+}
+eco_note "eco: $split leaves still over $leaf_slew_limit ps with a $leaf_master driver split"
 fix_legalise $masters
 set after [worst_clock_slew]
-eco_note [format "eco: worst register clock pin %.1f ps at TT on the placement's parasitics of the changed nets" $after]
+eco_note [format "eco: worst register clock pin %.1f ps at TT on the start's parasitics, none on new nets" $after]
 
 set ::eco_touched [fix_changed_nets $before]
 eco_route $stem
