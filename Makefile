@@ -136,25 +136,30 @@ top: top-route smu_top-land
 # Last fixes on the routed top
 # flow/smu_top/fix_balance.tcl balances the clock gates again on the routed
 # parasitics, one round a session, each round routed and extracted
-# (flow/smu_top/fix_extract.tcl) before the next; then flow/smu_top/fix.tcl
-# mends the few misses left and routes only the nets it changed, and the
-# final report and GDS are written again. The final stage's own database is
-# kept as routed.odb, so that the fixes always start from it.
+# (flow/smu_top/fix_extract.tcl) before the next. The clock-leaf step of the
+# land stage (flow/common/leaf_slew.tcl) follows, so that the fixes after it
+# see its leaves. Then flow/smu_top/fix.tcl mends the misses left and routes
+# only the nets it changed, in up to FIX_ROUNDS rounds, each on the
+# extracted result of the one before; a round with nothing to mend ends
+# them. The final report and GDS are written again. The final stage's own
+# database is kept as routed.odb, so that the fixes always start from it.
 smu_top_fix_in := flow/smu_top/fix.tcl flow/smu_top/fix_common.tcl flow/smu_top/fix_balance.tcl \
                   flow/smu_top/fix_extract.tcl flow/smu_top/fix_pass.tcl flow/common/gate_balance.tcl \
-                  eco/spare_eco.tcl eco/corner_route.tcl eco/b_pass.tcl eco/b_route.tcl
+                  flow/common/leaf_slew.tcl eco/spare_eco.tcl eco/corner_route.tcl eco/b_pass.tcl eco/b_route.tcl
 FIX_BALANCE_ROUNDS := 2
-smu_top_hash_fix = $(call hash,$(smu_top_fix_in),fix $(FIX_BALANCE_ROUNDS) $(smu_top_hash_final) $(smu_top_fix_in))
+FIX_ROUNDS := 3
+smu_top_hash_fix = $(call hash,$(smu_top_fix_in),fix $(FIX_BALANCE_ROUNDS) $(FIX_ROUNDS) $(smu_top_hash_final) $(smu_top_fix_in))
 FIX_RESULTS = $(call ORFS_RESULTS,smu_top)
 FIX_REPORTS = $(FLOW_smu_top)/orfs/reports/asap7/smu_top/base
 # Corner passes after a session of the fix stage (flow/smu_top/fix_pass.tcl,
-# which routes both nets of each router violation again): a pass that leaves
-# no fewer corner spacings and router violations than the one before is
-# dropped, and line ends are extended at the corners left. $(1) is the
-# session's name (reports eco_<name>*).
+# which routes both nets of each router violation again, and from pass 3 the
+# nets of the cells beside it): a pass that leaves no fewer corner spacings
+# and router violations than the one before is dropped, and line ends are
+# extended at the corners left. $(1) is the session's name (reports
+# eco_<name>*).
 define fix_passes
 stem=$(FIX_REPORTS)/eco_$(1); \
-for pass in 2 3 4 5; do \
+for pass in 2 3 4 5 6 7; do \
   before=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
   test $$before -gt 0 || break; \
   cp $(FIX_RESULTS)/6_1_fill.odb $(FIX_RESULTS)/6_1_fill_before.odb; \
@@ -203,10 +208,28 @@ smu_top-fix: smu_top-final
 	      run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix_extract.tcl RUN_LOG_NAME_STEM=fix_extract$$round || exit 1; \
 	    start=balanced; \
 	  done; \
-	  $(call orfs,smu_top) SMU_FIX_START=$$start run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix.tcl RUN_LOG_NAME_STEM=fix_top || exit 1; \
-	  $(call fix_passes,fix_top); \
-	  test ! -s $${stem}_corners.txt && test ! -s $${stem}_violations.txt || \
-	    { echo "smu_top fix: corner spacings or router violations left:"; cat $${stem}_corners.txt $${stem}_violations.txt; exit 1; }; \
+	  $(call orfs,smu_top) CORNERS=typ SMU_LEAF_START=$$start \
+	    run RUN_SCRIPT=$(ROOT)/flow/common/leaf_slew.tcl RUN_LOG_NAME_STEM=fix_leaf_slew || exit 1; \
+	  if [ -f $(FIX_RESULTS)/leaf_slew_fixed ]; then \
+	    $(call leaf_passes,smu_top,$(FIX_RESULTS),leafed); \
+	    $(call orfs,smu_top) SMU_FIX_START=leafed \
+	      run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix_extract.tcl RUN_LOG_NAME_STEM=fix_extract_leaf || exit 1; \
+	    start=leafed; \
+	  fi; \
+	  for round in $$(seq 1 $(FIX_ROUNDS)); do \
+	    rm -f $(FIX_RESULTS)/fix_clean; \
+	    $(call orfs,smu_top) SMU_FIX_START=$$start SMU_FIX_ROUND=$$round \
+	      run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix.tcl RUN_LOG_NAME_STEM=fix_top$$round || exit 1; \
+	    test ! -f $(FIX_RESULTS)/fix_clean || break; \
+	    $(call fix_passes,fix_top); \
+	    test ! -s $${stem}_corners.txt && test ! -s $${stem}_violations.txt || \
+	      { echo "smu_top fix: corner spacings or router violations left:"; cat $${stem}_corners.txt $${stem}_violations.txt; exit 1; }; \
+	    test $$round -lt $(FIX_ROUNDS) || break; \
+	    for kind in odb sdc; do cp $(FIX_RESULTS)/6_1_fill.$$kind $(FIX_RESULTS)/fixed.$$kind || exit 1; done; \
+	    $(call orfs,smu_top) SMU_FIX_START=fixed \
+	      run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix_extract.tcl RUN_LOG_NAME_STEM=fix_extract_fixed$$round || exit 1; \
+	    start=fixed; \
+	  done; \
 	  $(call orfs,smu_top) do-6_report || exit 1; \
 	  cp $(FIX_RESULTS)/6_1_fill.sdc $(FIX_RESULTS)/6_final.sdc; \
 	  $(call orfs,smu_top) do-gds || exit 1; \

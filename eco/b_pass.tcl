@@ -7,6 +7,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SMU_ROOT)/eco/spare_eco.tcl
 source $::env(SMU_ROOT)/eco/b_route.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
+# A violation against a held net of the base comes back while only the
+# ECO's net moves (eco_b_z0 against net9867 on the B top of T22's landed
+# copy), so the next pass routes both, each base pin on its base via.
+set ::eco_violation_partners 1
 
 set stem $::env(REPORTS_DIR)/eco_$::env(SMU_ECO_LEVEL)
 set pass $::env(SMU_ECO_PASS)

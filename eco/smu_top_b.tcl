@@ -8,6 +8,7 @@ load_design $::env(SMU_ECO_START).odb $::env(SMU_ECO_START).sdc
 set block [ord::get_db_block]
 set eco_report [open $::env(REPORTS_DIR)/eco_top.txt w]
 set eco_is_routed [eco_routed]
+set ::eco_violation_partners 1
 if {$eco_is_routed} {
   global_route -start_incremental
 }

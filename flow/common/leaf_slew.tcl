@@ -6,10 +6,10 @@
 # SLVT flavor read 61.3 ps, a BUFx16f 56.3 ps). The driver of every leaf
 # whose clock pins read more than leaf_slew_limit here becomes a BUFx12 in
 # SLVT (57.7 ps on that leaf). A leaf still over the limit with that driver
-# is split in two across its longer side: the half farther from the driver
-# gets a BUFx12 SLVT of its own on the same input net, and each driver goes
-# to the middle of its half (a leaf of one register gets its driver moved
-# beside it). The changed drivers are the only cells that
+# is split in two along its longer side, where the wider of the two parts is
+# narrowest: the part farther from the driver gets a BUFx12 SLVT of its own
+# on the same input net, and each driver goes to the middle of its part (a
+# leaf of one register gets its driver moved beside it). The changed drivers are the only cells that
 # move in legalisation, and the leaves' nets are routed again with every
 # other net held, as in the top's fix stage. A database with no such leaf is
 # left as it is, and the step writes nothing.
@@ -119,10 +119,23 @@ proc leaf_split {name serial} {
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  # the cut whose wider part is narrowest, which keeps a far outlier apart
+  # from the rest
   set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
+  set coords [lmap sink $sorted { lindex $sink $axis }]
+  set count [llength $coords]
+  set cut 1
+  set best_span ""
+  for {set index 1} {$index < $count} {incr index} {
+    set span [expr {max([lindex $coords [expr {$index - 1}]] - [lindex $coords 0], \
+      [lindex $coords end] - [lindex $coords $index])}]
+    if {$best_span eq "" || $span < $best_span} {
+      set best_span $span
+      set cut $index
+    }
+  }
   set centres {}
-  set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  set groups [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
   foreach group $groups {
     set count [llength $group]
     lappend centres [list [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]]] / $count)}] \

@@ -15,7 +15,9 @@ source $::env(SMU_ROOT)/flow/smu_top/fix_common.tcl
 load_design $::env(SMU_FIX_START).odb $::env(SMU_FIX_START).sdc
 
 set stem $::env(REPORTS_DIR)/eco_fix_top
-set eco_report [open $stem.txt w]
+set eco_report [open $stem.txt a]
+set round $::env(SMU_FIX_ROUND)
+set prefix [expr {$round == 1 ? "eco_b_fix" : "eco_b_fix$round"}]
 set eco_is_routed 1
 set ::eco_used {}
 set ::eco_moved {}
@@ -46,8 +48,63 @@ proc fix_faster_master {inst} {
   return $faster
 }
 
+# Load pins over their slew limit, or over 90% of 320 ps, and the engines'
+# inputs over 90% of the 150 ps of their views (flow/common/abstract.tcl).
+# The design's limit is lowered for the report only. Clock pins are listed
+# apart, because they are the tree's.
+proc fix_slew_pins {share} {
+  set_max_transition [expr {$share * 320}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_max_transition 1000 [current_design]
+  set names {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  foreach inst [[smu_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "smu_engine"} { continue }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [fix_pin $name]
+      if {[llength [get_property $pin clocks]]} { continue }
+      if {[get_property $pin slew_max] > $share * 150} { lappend names $name }
+    }
+  }
+  set pins {}
+  set clock_pins {}
+  foreach name [lsort -unique $names] {
+    # scan enable is a constant in both modes
+    if {[string range $name [expr {[string last / $name] + 1}] end] in {SE scan_en}} { continue }
+    set pin [fix_pin $name]
+    if {[get_property $pin direction] ne "input"} { continue }
+    if {[llength [get_property $pin clocks]]} {
+      lappend clock_pins $name
+      continue
+    }
+    lappend pins $name
+  }
+  return [list $pins $clock_pins]
+}
+
 fix_parasitics
-eco_note [format "fix: start, setup %.1f ps, hold %.1f ps" [fix_worst max] [fix_worst min]]
+set setup_start [fix_worst max]
+set hold_start [fix_worst min]
+lassign [fix_slew_pins $slew_share] slew_pins clock_pins
+eco_note [format "fix: round %d, start, setup %.1f ps, hold %.1f ps, %d load pins and %d clock pins over their slew share" \
+  $round $setup_start $hold_start [llength $slew_pins] [llength $clock_pins]]
+
+# A later round runs only where the extracted result of the one before
+# still misses.
+if {$round > 1 && $setup_start >= 0 && $hold_start >= 2.0 && [llength $slew_pins] == 0 && [llength $clock_pins] == 0} {
+  eco_note "fix: round $round has nothing to mend"
+  close [open $::env(RESULTS_DIR)/fix_clean w]
+  close $eco_report
+  exit
+}
 
 # Input port paths with room for the flat view
 # `make flat-timing` times the port budgets from the mean clock arrival of
@@ -161,34 +218,34 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5
 eco_note "fix: $swapped cells on failing setup paths swapped to SLVT"
 
 # Slew: a buffer halfway between the driver and each load pin over its
-# limit (or over 90% of 320 ps), so that both halves of the run are short.
-# Beside the pin, the buffer's own input read 331 ps on T14. The design's
-# limit is lowered for the report only.
-set_max_transition [expr {$slew_share * 320}] [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set report [sta::redirect_string_end]
-set_max_transition 1000 [current_design]
-set slew_pins {}
-foreach line [split $report "\n"] {
-  if {[regexp {^\s*(\S+/\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> name]} {
-    lappend slew_pins $name
+# limit, so that both halves of the run are short. Beside the pin, the
+# buffer's own input read 331 ps on T14. A later round halves what is left.
+# A clock pin gets no data buffer. On the test top, whose gate balance then
+# ran in this session without routed parasitics for the nets it changed,
+# the report put the root net's loads over the limit; a data buffer there
+# (clkbuf_0_clk/A, clk_gate_pad_0/A) took hold from -0.8 ps on 22
+# endpoints to -49.4 ps on 204. The tree buffer that drives such a pin
+# becomes a BUFx16f in SLVT instead, which moves its whole branch a little
+# earlier; the hold step below and the next round see the result.
+lassign [fix_slew_pins $slew_share] slew_pins clock_pins
+set clock_master BUFx16f_ASAP7_75t_SL
+set clock_drivers {}
+foreach name $clock_pins {
+  set slash [string last / $name]
+  set iterm [[[smu_block] findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {![$candidate isOutputSignal]} { continue }
+    set driver [$candidate getInst]
+    set master [[$driver getMaster] getName]
+    if {![string match BUF* $master] || $master eq $clock_master || [$driver getName] in $clock_drivers} { continue }
+    lappend clock_drivers [$driver getName]
+    replace_cell [get_cells [string map {\\ ""} [$driver getName]]] $clock_master
+    dict unset masters [$driver getName]
+    eco_note "fix: clock driver [$driver getName] of $name from $master to $clock_master"
   }
 }
-set slew_pins [lsort -unique $slew_pins]
-set clock_pins 0
 foreach name $slew_pins {
   set pin [fix_pin $name]
-  if {[get_property $pin direction] ne "input"} { continue }
-  # A clock pin is the tree's. On the test top, whose gate balance then ran
-  # in this session without routed parasitics for the nets it changed, the
-  # report put the root net's loads over the limit; a data buffer there
-  # (clkbuf_0_clk/A, clk_gate_pad_0/A) took hold from -0.8 ps on 22
-  # endpoints to -49.4 ps on 204.
-  if {[llength [get_property $pin clocks]]} {
-    incr clock_pins
-    continue
-  }
   set slash [string last / $name]
   set iterm [[[smu_block] findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
   set box [$iterm getBBox]
@@ -200,7 +257,7 @@ foreach name $slew_pins {
   set x [expr {round(($x + $driver_x) / 2.0)}]
   set y [expr {round(($y + $driver_y) / 2.0)}]
   insert_buffer -buffer_cell $slew_buffer -load_pins $pin \
-    -buffer_name eco_b_fix_slew_$serial -net_name eco_b_fix_slew_net_$serial
+    -buffer_name ${prefix}_slew_$serial -net_name ${prefix}_slew_net_$serial
   set buffer ""
   foreach candidate [[$iterm getNet] getITerms] {
     if {[$candidate isOutputSignal]} { set buffer [$candidate getInst] }
@@ -208,7 +265,7 @@ foreach name $slew_pins {
   $buffer setLocation $x $y
   incr serial
 }
-eco_note "fix: [expr {[llength $slew_pins] - $clock_pins}] load pins over their slew limit given a buffer, $clock_pins clock pins left to the tree"
+eco_note "fix: [llength $slew_pins] load pins over their slew limit given a buffer, [llength $clock_drivers] drivers of [llength $clock_pins] clock pins made stronger"
 
 # Hold: delay buffers ahead of each endpoint, within its setup slack
 set targets {}
@@ -230,7 +287,7 @@ foreach target $targets {
   if {$count < 1} { continue }
   for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $hold_buffer -load_pins [fix_pin $name] \
-      -buffer_name eco_b_fix_hold_$serial -net_name eco_b_fix_hold_net_$serial
+      -buffer_name ${prefix}_hold_$serial -net_name ${prefix}_hold_net_$serial
     incr serial
     incr inserted
   }

@@ -28,11 +28,12 @@ proc fix_signatures {} {
   return $signatures
 }
 
-# Nets whose pins changed since the signatures were taken
+# Nets whose pins changed since the signatures were taken. New eco_b_ nets
+# without a wire are left to eco_route, which routes them all.
 proc fix_changed_nets {before} {
   set changed {}
   dict for {name terms} [fix_signatures] {
-    if {[string match eco_b_* $name]} { continue }
+    if {[string match eco_b_* $name] && [[[smu_block] findNet $name] getWire] eq "NULL"} { continue }
     if {[dict exists $before $name] && [dict get $before $name] eq $terms} { continue }
     lappend changed [[smu_block] findNet $name]
   }

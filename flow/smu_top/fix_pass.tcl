@@ -31,6 +31,40 @@ set nets [dict create]
 foreach item [concat $corners $violations] {
   dict set nets [lindex $item 1] [eco_net [lindex $item 1]]
 }
+
+# Neighbours of a violation
+# A violation between two nets that both were routed again can stay where
+# the pins around it leave the router no other way: on T22 an M3 short
+# between two u_drain nets beside new delay buffers came back through five
+# passes. From the third pass on, the signal nets of every cell within
+# 1.5 um of a violation are routed again too, clock nets apart.
+if {$pass >= 3} {
+  set grow [expr {round(1.5 * [smu_dbu])}]
+  set boxes [lmap item $violations {
+    lassign $item - - x1 y1 x2 y2
+    list [expr {round($x1 * [smu_dbu]) - $grow}] [expr {round($y1 * [smu_dbu]) - $grow}] \
+      [expr {round($x2 * [smu_dbu]) + $grow}] [expr {round($y2 * [smu_dbu]) + $grow}]
+  }]
+  set added 0
+  foreach inst [[smu_block] getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach window $boxes {
+      lassign $window x1 y1 x2 y2
+      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} { set near 1; break }
+    }
+    if {!$near} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { continue }
+      if {[$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} { continue }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+      dict set nets [$net getName] $net
+      incr added
+    }
+  }
+  eco_note "eco: pass $pass, $added nets of cells beside [llength $violations] router violations routed again with them"
+}
 set nets [dict values $nets]
 if {[llength $nets] == 0} {
   smu_fail "eco: pass $pass has no net to route"
