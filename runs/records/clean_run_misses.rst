@@ -1,0 +1,134 @@
+Misses of the clean run at 4d877b5
+==================================
+
+A run of ``make signoff`` from a clean checkout of ``4d877b5`` (both grades,
+eight threads for the flow) failed on items that ``signoff/pending`` did not
+cover:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - check
+     - figure
+   * - smu_engine_1200
+     - clocks
+     - 70.55 ps of slew at TT on ``u_p2_datapath/g_lane[0].u_lane/scaled_gamma``,
+       9 of 4,515 pins over 60 ps
+   * - smu_top, smu_top-b
+     - electrical
+     - 12 pins over at SS, worst ``u_shared/_12752_/B2`` 363.9 ps (320) and
+       ``u_engine3/gb_data[60]`` 173.5 ps (150)
+   * - smu_top, smu_top-b
+     - slack
+     - hold -10.4 ps at FF, ``u_wb/merged[35]`` to ``u_wb/entry[0][38]``'s
+       scan input, 9 endpoints
+   * - smu_top, smu_top-b
+     - clocks
+     - 271.95 ps of slew at TT on ``spare_g33_flop/CLK``, one pin
+   * - smu_top-b
+     - frozen
+     - 28 new V1 vias, one on each new net of the ECO (``eco_b_at_status``
+       and 27 more)
+
+What the top's sign-off read
+----------------------------
+
+We cloned ``4d877b5`` and built the engine and the top again on eight
+threads. The engine (E23) came out as E22: 2,963 of 2,974 pins landed and
+901 stubs. Its land stage ran with the leaf step of this work, which found
+no leaf over the limit (41.2 ps at TT), so the database is the same. The top
+T22 on E23's views is the clean run's top up to its final stage, since no
+input of those stages has changed.
+
+A timing session of ours on T22's final-stage database and SPEF reads the
+sign-off run's figures to the tenth of a picosecond: 271.9 ps on
+``spare_g33_flop/CLK`` at TT, 173.5 ps on ``u_engine3/gb_data[60]`` and
+363.9 ps on ``u_shared/_12752_/B2`` at SS, and the same 12 pins over. So the
+sign-off runs read the final stage's database. The fix stage, which buffers
+such pins, did not end, and neither did the land stage after it. The B ECO
+then ran on a base without landings, where every spare output was open, and
+each of its 28 new nets took a new V1 via on its driving spare's output.
+
+Causes and fixes
+----------------
+
+The fix stage stops when router violations or corner spacings are left
+after its passes, and each pass routed again only the two nets of a
+violation with every other net held. Around the short in ``u_drain`` the
+pins of the new delay buffers left those two nets no other way. From the
+third pass on, the nets of every cell within 1.5 um of a violation are now
+routed again with them (``flow/smu_top/fix_pass.tcl``), and the stage runs
+up to six passes.
+
+The clock tree put ``spare_g33_flop`` (109.5, 101.8 um) on a leaf whose
+driver and two other registers stand 97 um south of it, at the core's south
+edge. The land stage's leaf step would only have made that driver a
+BUFx12 SLVT, which a wire of that length does not notice. The 1.2 GHz
+engine's leaf of ``clk_stage[6]`` in lane 0 read 65.6 ps at TT before the
+step and 70.55 ps at sign-off after it. The leaf step now splits a leaf that
+is still over the limit with the strongest driver, along its longer side
+where the wider part is narrowest: the far part gets a BUFx12 SLVT of its
+own on the same input net (``flow/common/leaf_slew.tcl``). The top's fix
+stage runs the step after its balance rounds, so that its hold repair sees
+the new leaves.
+
+The fix session compared the engines' inputs with their views' 150 ps
+without margin, and nothing looked at its result. It now buffers an engine
+input over 90% of 150 ps, makes the tree buffer that drives a clock pin over
+its share a BUFx16f SLVT, leaves the constant scan enable out, and runs in
+up to three rounds, each on the extracted result of the one before. A round
+that finds setup and hold met and no pin over its share ends them
+(``flow/smu_top/fix.tcl``).
+
+The B ECO now stops on a base without landing nets, before it wires a
+spare, and its passes route the held base net of a violation with the ECO's
+own, each base pin on its base via (``eco/b_pass.tcl``).
+
+Results
+-------
+
+On a copy of T22's final-stage database, the fix stage of ``4d877b5`` stopped
+after its fifth pass with the M3 short between ``u_drain/_0894_`` and
+``u_drain/net4314`` (28.9, 286.1 um), which every pass had routed again. On
+T22 itself the new stage ran to the same point, and one pass that also
+routed the 67 nets of the cells around the short left no router violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - 1.2 GHz engine clock slew at TT (sign-off)
+     - 70.55 ps, 9 pins over (clean run)
+     - 55.4 ps, GE5, SIGNOFF PASS
+   * - ``spare_g33_flop`` clock slew at TT (flow)
+     - 271.9 ps (T22 final stage)
+     - leaf split 2/1, the step's estimate 44.7 ps
+   * - top hold (flow, worst corner)
+     - -22.2 ps (T22 final stage)
+     - +10.2 ps after the first fix round
+   * - top setup at SS (flow)
+     - +29.7 ps
+     - +29.6 ps at the third round's start
+   * - load pins over their share (flow)
+     - 14
+     - 3 at the third round's start, each given a buffer there
+   * - B top on T22's landed copy
+     - four router violations left
+     - ``frozen`` and ``routing`` pass
+
+What failed or went unchecked
+-----------------------------
+
+No whole ``make signoff`` has run with these changes. T22's fix stage was
+finished by hand from the point where its recipe stopped, with the fix stamp
+written by hand, so it is not one run of the stage. The third round's
+result was not extracted again, and the top and B top have had no whole
+sign-off run. The B top that passed ``frozen`` stands on a landed copy of
+T22 without its fix stage.
+
+The balance rounds still cost setup: T22 went from +29.7 ps to +4.9 ps in
+its first round and back to +29.7 ps after its second, and the trial top
+T21, on E23's clock-tree views, from +2.8 ps to -69.7 ps.

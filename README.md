@@ -40,26 +40,29 @@ those of this RTL.
 
 The layout of this RTL is open:
 
-- The release command below was started in a fresh clone of `93490eb`
-  with an empty build folder. Its engine E22 and B engine B-E22 gave
-  SIGNOFF PASS: setup +19.4 ps at SS on `u_requant`'s emit select, hold
-  +9.6 ps at FF, and on B-E22 `frozen` with M1 frozen
-  (`runs/smu_engine_e22_signoff.txt`, `runs/smu_engine_b_e22_signoff.txt`).
-  The engine now keeps 60 ps of setup after global routing (`b4955f1`).
-  E20, built with 20 ps at `b5a806a`, had missed by 17.5 ps
-  (`runs/records/engine_emit_select.rst`).
-- The run's top T20 left detailed routing at +1.7 ps of setup at SS and
-  -0.3 ps of hold in the flow's own report, and its fix session started at
-  -18.8 ps and -12.3 ps after the two balance rounds. The session ended in
-  the fix stage, which stopped the run. The top, the B top and the
-  project's checks on both have no result on this RTL. The top now keeps
-  60 ps of setup after global routing (`runs/records/top_setup_margin.rst`),
-  so the next release run starts again from an empty build folder.
-- A trial top on E20 (T19, same top flow) left detailed routing at
-  -28.5 ps and entered the fix stage at -42.3 ps, on the drain path that
-  limited T18. The fix stage cannot repair that path. The layout check's
-  west strip passed on T19's routed database (21.6 um, within 25 um)
-  (`runs/README.rst`, section "Key step layout").
+- A clean `make signoff` at `4d877b5` failed on items outside
+  `signoff/pending`: the 1.2 GHz engine's clock slew (70.55 ps at TT), and
+  on the top and B top slew (`u_engine3/gb_data[60]` 173.5 ps against 150,
+  `u_shared/_12752_/B2` 363.9 ps against 320), hold (-10.4 ps at FF),
+  clock slew (`spare_g33_flop` 271.95 ps at TT) and 28 new V1 vias on the
+  B top. The top's fix stage had stopped on one router violation that its
+  passes did not clear, so sign-off read the final stage's database and the
+  B ECO ran on a base without landings (`runs/records/clean_run_misses.rst`).
+- `35c7a56` and `57a1602` split clock leaves that the strongest driver
+  cannot bring under the limit, run the top's fixes in rounds on extracted
+  parasitics, let the fix stage's passes route a violation's neighbours,
+  and stop the B ECO on an unlanded base. We rebuilt the clean run's levels
+  at `4d877b5` with them. The 1.2 GHz engine GE5 gives SIGNOFF PASS (clock
+  slew 55.4 ps at TT, `runs/smu_engine_1200_ge5_signoff.txt`). The top T22's
+  fix stage, finished in steps by hand, ended with setup +29.6 ps and hold
+  +10.2 ps in the flow's own extraction. The B ECO on a landed copy of T22
+  passes sign-off's `frozen` and `routing` groups
+  (`runs/README.rst`, section "Clean run at 4d877b5").
+- No whole run of `make signoff` has been made with these changes, and the
+  top and B top have no sign-off result on this RTL. The engine E22 and
+  B engine B-E22 gave SIGNOFF PASS in the release command's run at
+  `93490eb` (`runs/smu_engine_e22_signoff.txt`,
+  `runs/smu_engine_b_e22_signoff.txt`).
 - One run of `make signoff GRADES=1100` takes about eight hours here
   (engine 150 minutes, top about 240, then the two top-level sign-off runs
   in turn), longer than a working session. The stages are stamped by the
@@ -76,8 +79,9 @@ design closed at 833 ps for the accelerator's 9.6 Gb/s part
 (`doc/spec.rst`, section "1.2 GHz speed grade"). It is **not signed off**.
 Its engine GE4, on the RTL of `cd710a0` (before the key step), gives SIGNOFF
 PASS (29 checks passed, setup +23.3 ps at SS, hold +7.8 ps at FF;
-`runs/smu_engine_1200_ge4_signoff.txt`); no grade engine has been built on
-this RTL. Its top does not pass. The best top,
+`runs/smu_engine_1200_ge4_signoff.txt`). GE5, on this RTL with the leaf
+split of `57a1602`, gives SIGNOFF PASS with setup +30.0 ps and hold
++7.6 ps (`runs/smu_engine_1200_ge5_signoff.txt`). Its top does not pass. The best top,
 GT2 (`make top GRADE=1200` at `7580da3`), was built on GE3, the grade's
 engine before both repairs. It passes 26 checks and misses setup by 21.3 ps
 at SS, the clock slew at TT on one leaf, the port-register skew on three
@@ -178,17 +182,19 @@ Every closed item, with its figures, is in `runs/README.rst`, section
 
 ### Open
 
-- The layout of this RTL (Status). The release run at `93490eb` signed
-  off E22 and B-E22 and was stopped by the session's end in T20's fix
-  stage. One run of `make signoff GRADES=1100` from a clean checkout, with
-  `--record`, is needed, and it takes about eight hours on this machine,
-  longer than a working session.
-- The top's setup moved by some 30 ps between tops of one flow (after
-  detailed routing T18 -0.2 ps, T19 -28.5 ps, T20 +1.7 ps; T20 then started
-  its fix session at -18.8 ps), and the fix stage cannot repair the drain
-  path. The top's repair after global routing now keeps 60 ps instead of
-  20, which gave +5.2 ps after detailed routing on T19's clock tree; no
-  whole top has been built with it (`runs/records/top_setup_margin.rst`).
+- The layout of this RTL (Status). The clean run at `4d877b5` failed on the
+  1.2 GHz engine's clock slew and on the top's and B top's slew, hold,
+  clock slew and M1, because the top's fix stage stopped on a router
+  violation. The fixes of `35c7a56` and `57a1602` were tried on that run's
+  rebuilt levels (GE5 signed off; T22's fix and land stages in steps by
+  hand), and one run of `make signoff` from a clean checkout, with
+  `--record`, is still needed. It takes about eight hours here, longer than
+  a working session.
+- The top's clock-gate balance rounds move setup by tens of picoseconds:
+  T22 went from +29.7 ps to +4.9 ps in its first round and back to
+  +29.7 ps in its second, and T20 from +2.1 ps to -18.8 ps. The fix stage
+  cannot repair the drain path that limited T18. The top keeps 60 ps after
+  global routing (`runs/records/top_setup_margin.rst`).
 - `make check-layout` on the top: T18 failed its west strip (one buffer
   36.8 um from a spare group, against 25 um). The cover of `b5a806a`
   passed on T19's routed database, before its fix and land stages.
