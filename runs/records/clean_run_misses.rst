@@ -119,10 +119,65 @@ routed the 67 nets of the cells around the short left no router violation:
      - four router violations left
      - ``frozen`` and ``routing`` pass
 
+T22 then went through the land stage of ``57a1602`` (2,457 of 2,464 pins
+landed, 695 stubs; its leaf step read 43.4 ps at TT), and
+``signoff run signoff/smu_top.toml --only electrical,clocks,slack,routing``
+on it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clean run at ``4d877b5``
+     - T22
+   * - clocks
+     - fail, 271.95 ps at TT on ``spare_g33_flop``
+     - pass, 44.0 ps at TT (``spare_g32_flop``)
+   * - slack, hold
+     - fail, -10.4 ps at FF
+     - pass, +10.3 ps at FF
+   * - slack, setup
+     - pass
+     - fail, -5.7 ps at SS on 5 endpoints (``u_regs/epsilon[26]`` to
+       ``u_shared/epsilon_mant[10]``)
+   * - electrical
+     - fail, 12 pins over at SS
+     - fail, one pin: 342.9 ps at SS on
+       ``u_shared/eco_b_fix2_slew_012604/A``
+   * - routing
+     - pass
+     - fail, one M2 corner spacing between ``u_drain/entry[0][140]`` and
+       ``u_drain/net5466``
+
+The electrical and setup misses come from the same nets. Drivers of
+``u_regs`` at the core's south edge (y 5 um) feed ``u_shared`` gates in the
+channel above ``u_engine0`` (y 101 um), runs of some 120 um. The midpoint of
+each run lies on ``u_engine0``, so legalisation put every slew buffer at one
+end of its run, 48 um from where it was meant to stand. Rounds 2 and 3 then
+buffered the same runs again from the other end, the last of them with no
+round after it to time the result. The worst setup path runs through two of
+these buffers (``eco_b_fix3_slew_012609`` at y 5 um and
+``eco_b_fix2_slew_012604`` at y 101 um), and the wire between them takes
+107 ps at SS. The flow's own SPEF gives that path the sign-off run's
+-5.7 ps. The corner spacing is a line end that the stage's
+extension step lengthened towards a cell pin; that step checks corners
+against the wires of other nets only.
+
+The B ECO on T22 itself (B-T22) wired the same 28 spares with all 18 old
+landings back. The same sign-off groups with ``frozen`` pass ``frozen`` and
+``clocks``, and fail setup (-8.5 ps at SS), the same slew pin and the same
+corner spacing as T22.
+
+``make check-layout`` passes on E23 and T22 (the top's west strip
+21.4 um from a spare group).
+
 What failed or went unchecked
 -----------------------------
 
-No whole ``make signoff`` has run with these changes. T22's fix stage was
+The top's setup, slew and routing misses above are open
+(``signoff/pending``). A slew buffer needs a place on the net's route
+that is clear of the macros, and the stage's last round needs timing after
+it. No whole ``make signoff`` has run with these changes. T22's fix stage was
 finished by hand from the point where its recipe stopped, with the fix stamp
 written by hand, so it is not one run of the stage. The third round's
 result was not extracted again, and the top and B top have had no whole

@@ -53,11 +53,16 @@ The layout of this RTL is open:
   parasitics, let the fix stage's passes route a violation's neighbours,
   and stop the B ECO on an unlanded base. We rebuilt the clean run's levels
   at `4d877b5` with them. The 1.2 GHz engine GE5 gives SIGNOFF PASS (clock
-  slew 55.4 ps at TT, `runs/smu_engine_1200_ge5_signoff.txt`). The top T22's
-  fix stage, finished in steps by hand, ended with setup +29.6 ps and hold
-  +10.2 ps in the flow's own extraction. The B ECO on a landed copy of T22
-  passes sign-off's `frozen` and `routing` groups
-  (`runs/README.rst`, section "Clean run at 4d877b5").
+  slew 55.4 ps at TT, `runs/smu_engine_1200_ge5_signoff.txt`). The top T22,
+  whose fix stage was finished in steps by hand, passes `clocks` (44.0 ps
+  at TT) and hold (+10.3 ps at FF) in a sign-off run of the groups that had
+  failed. It misses setup by 5.7 ps at SS, the slew limit on one pin
+  (342.9 ps at SS) and one M2 corner spacing, all three in
+  `signoff/pending`: the fix stage's slew buffers on 120 um runs
+  across `u_engine0` were legalised to the ends of their runs. The B ECO on
+  T22 (B-T22) passes `frozen` with no M1 change and fails as T22 does, and
+  `make check-layout` passes on E23 and T22 (`runs/README.rst`, section
+  "Clean run at 4d877b5").
 - No whole run of `make signoff` has been made with these changes, and the
   top and B top have no sign-off result on this RTL. The engine E22 and
   B engine B-E22 gave SIGNOFF PASS in the release command's run at
