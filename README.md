@@ -134,7 +134,7 @@ Release 1.1's figures, from its run in one piece at `8f5ebd7`, and release
 | row period, 4,096-element rows | at most 2,080 cycles | 2,049 cycles | 2,049 cycles (2.34 million rows a second for the unit against 2.15 million, 9.1% more), GE4 | testbench `workload` (E19, T18) |
 | row period, 32- and 256-element rows | stated in the specification | 59 and 129 cycles | 59 and 129 cycles, GE4 | testbench `short` (E19, T18) |
 | SLVT share | at most 35% of cells | engine 15.1%, top 16.9% | engine 15.1% (GE4); top 18.3% (GT2) | E19, T18, `make check-layout` |
-| spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 17.3 um; top 1.95%, 18.7 um; one cell of the top's west strip 36.8 um from a group, over the project's 25 um (`signoff/pending`) | engine 1.97%, 19.7 um (GE4); top 1.82%, 20.8 um, flag hook within 2.0 um of each engine's `spare_out` (GT2) | E19, T18, `make check-layout` |
+| spares | 1.5% of cell area, every flop within 25 um | engine 2.06%, 17.3 um; top 1.95%, 18.7 um; one cell of the top's west strip 36.8 um from a group, over the project's 25 um (the cover of `b5a806a` passes on T22, 21.4 um) | engine 1.97%, 19.7 um (GE4); top 1.82%, 20.8 um, flag hook within 2.0 um of each engine's `spare_out` (GT2) | E19, T18, `make check-layout` |
 | engine cells | planned at the first two-lane synthesis | 33,500 synthesized (34,264 at the first two-lane synthesis) | 33,500 synthesized (the repaired RTL), GE4 | E19 |
 | channels between engines | at most 10 um | 4.32 um | 4.32 um (same floorplan) | floorplan |
 | coverage | 90% of lines and branches | engine 99.8% and 99.6%; top 99.8% and 99.7% | engine 99.8% and 99.6% (GE4); top as at 1.1 GHz (same RTL and testbench) | E19, T18 |
@@ -200,9 +200,12 @@ Every closed item, with its figures, is in `runs/README.rst`, section
   +29.7 ps in its second, and T20 from +2.1 ps to -18.8 ps. The fix stage
   cannot repair the drain path that limited T18. The top keeps 60 ps after
   global routing (`runs/records/top_setup_margin.rst`).
-- `make check-layout` on the top: T18 failed its west strip (one buffer
-  36.8 um from a spare group, against 25 um). The cover of `b5a806a`
-  passed on T19's routed database, before its fix and land stages.
+- The top's fix stage on T22 left setup -5.7 ps at SS, one pin at 342.9 ps
+  of slew and one M2 corner spacing (`signoff/pending`). Its slew buffers
+  on runs that cross `u_engine0` are legalised to the ends of the runs,
+  because their midpoints lie on the engine, its last round is not timed
+  after it, and its line-end step checks corners against other nets only
+  (`runs/records/clean_run_misses.rst`).
 - The 1.2 GHz top is not signed off after three passes, and none has been
   built on GE4. GT2, the best, built on the pre-repair GE3, misses setup by
   21.3 ps at SS (16 endpoints), clock slew at TT on one two-register leaf of
