@@ -64,7 +64,7 @@ The layout of this RTL is open:
   `make check-layout` passes on E23 and T22 (`runs/README.rst`, section
   "Clean run at 4d877b5").
 - No whole run of `make signoff` has been made with these changes, and the
-  top and B top have no sign-off result on this RTL. The engine E22 and
+  top and B top have had no whole sign-off run on this RTL. The engine E22 and
   B engine B-E22 gave SIGNOFF PASS in the release command's run at
   `93490eb` (`runs/smu_engine_e22_signoff.txt`,
   `runs/smu_engine_b_e22_signoff.txt`).
