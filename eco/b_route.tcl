@@ -82,8 +82,9 @@ proc eco_b_strict_plan {plan base} {
 # them runs on along its track past the other's end, so that their edges
 # face each other at the track spacing. The line end of a routed net is
 # extended by a patch of its own track's width, to one wire width past the
-# other corner, where nothing of another net lies within the end-to-end
-# spacing ahead of the new end or within less than the spacing beside it.
+# other corner, where nothing of another net or of a cell lies within the
+# end-to-end spacing ahead of the new end, within less than the spacing
+# beside it, or off its corners within the corner spacing.
 # This is what the router does by patches between nets that it routes; it
 # checks no corner against held wiring.
 set ::eco_b_end_to_end_um 0.031
@@ -101,7 +102,83 @@ proc eco_b_layer_rects {layer} {
       lappend rects [list NULL [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  return [concat $rects [eco_b_inst_rects $layer]]
+}
+
+# The cells' own shapes on a layer, pins (with their net) and obstructions
+# (with NULL), in the block's coordinates. On T22 a line end extended on M2
+# came 18 nm from the corner of an M2 obstruction of a register
+# (u_drain/entry[0][140]), a corner spacing that sign-off's routing check
+# read and the extension did not see.
+proc eco_b_inst_rects {layer} {
+  array set shapes_of {}
+  set rects {}
+  foreach inst [[smu_block] getInsts] {
+    set master [$inst getMaster]
+    set key [$master getName]
+    if {![info exists shapes_of($key)]} {
+      set shapes {}
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set tech_layer [$box getTechLayer]
+            if {$tech_layer ne "NULL" && [$tech_layer getName] eq $layer} {
+              lappend shapes [list [$mterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+          }
+        }
+      }
+      foreach box [$master getObstructions] {
+        set tech_layer [$box getTechLayer]
+        if {$tech_layer ne "NULL" && [$tech_layer getName] eq $layer} {
+          lappend shapes [list "" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      set shapes_of($key) $shapes
+    }
+    if {[llength $shapes_of($key)] == 0} { continue }
+    lassign [$inst getOrigin] ox oy
+    set orient [$inst getOrient]
+    foreach shape $shapes_of($key) {
+      lassign $shape mterm x1 y1 x2 y2
+      set owner NULL
+      if {$mterm ne ""} {
+        set iterm [$inst findITerm $mterm]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set owner [$iterm getNet] }
+      }
+      switch -- $orient {
+        R0 { set box [list [expr {$ox + $x1}] [expr {$oy + $y1}] [expr {$ox + $x2}] [expr {$oy + $y2}]] }
+        MX { set box [list [expr {$ox + $x1}] [expr {$oy - $y2}] [expr {$ox + $x2}] [expr {$oy - $y1}]] }
+        MY { set box [list [expr {$ox - $x2}] [expr {$oy + $y1}] [expr {$ox - $x1}] [expr {$oy + $y2}]] }
+        R180 { set box [list [expr {$ox - $x2}] [expr {$oy - $y2}] [expr {$ox - $x1}] [expr {$oy - $y1}]] }
+        default {
+          # a turned cell blocks with its whole outline
+          set bbox [$inst getBBox]
+          set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+          set owner NULL
+        }
+      }
+      lappend rects [list $owner {*}$box]
+    }
+  }
   return $rects
+}
+
+# 1 where no shape of another net or cell lies diagonally off the patch
+# within the layer's corner spacing (eco_corners in eco/spare_eco.tcl takes
+# the same square reach), else 0
+proc eco_b_corner_clear {net layer patch rects} {
+  if {![dict exists $::eco_corner_um $layer]} { return 1 }
+  set reach [expr {round([dict get $::eco_corner_um $layer] * [smu_dbu])}]
+  lassign $patch px1 py1 px2 py2
+  foreach rect $rects {
+    lassign $rect owner x1 y1 x2 y2
+    if {$owner eq $net} { continue }
+    set dx [expr {max($x1 - $px2, $px1 - $x2)}]
+    set dy [expr {max($y1 - $py2, $py1 - $y2)}]
+    if {$dx > 0 && $dy > 0 && $dx < $reach && $dy < $reach} { return 0 }
+  }
+  return 1
 }
 
 # The patch that takes net's corner cx cy past the other corner ox oy along
@@ -150,9 +227,12 @@ proc eco_b_end_patch {net layer cx cy ox oy ux uy rects} {
   }
   set along [lsort -integer [list $from $to]]
   if {$horizontal} {
-    return [list [lindex $along 0] $low [lindex $along 1] $high]
+    set patch [list [lindex $along 0] $low [lindex $along 1] $high]
+  } else {
+    set patch [list $low [lindex $along 0] $high [lindex $along 1]]
   }
-  return [list $low [lindex $along 0] $high [lindex $along 1]]
+  if {![eco_b_corner_clear $net $layer $patch $rects]} { return {} }
+  return $patch
 }
 
 # Adds the patch to the net's wire as a path of its own: a point on the
