@@ -141,7 +141,10 @@ top: top-route smu_top-land
 # see its leaves. Then flow/smu_top/fix.tcl mends the misses left and routes
 # only the nets it changed, in up to FIX_ROUNDS rounds, each on the
 # extracted result of the one before; a round with nothing to mend ends
-# them. The final report and GDS are written again. The final stage's own
+# them. The result of each round, the last included, is timed at the start
+# of the next session, and a round after which the top misses more than
+# before it is dropped: the stage goes on from that round's start. The
+# final report and GDS are written again. The final stage's own
 # database is kept as routed.odb, so that the fixes always start from it.
 smu_top_fix_in := flow/smu_top/fix.tcl flow/smu_top/fix_common.tcl flow/smu_top/fix_balance.tcl \
                   flow/smu_top/fix_extract.tcl flow/smu_top/fix_pass.tcl flow/common/gate_balance.tcl \
@@ -153,10 +156,11 @@ FIX_RESULTS = $(call ORFS_RESULTS,smu_top)
 FIX_REPORTS = $(FLOW_smu_top)/orfs/reports/asap7/smu_top/base
 # Corner passes after a session of the fix stage (flow/smu_top/fix_pass.tcl,
 # which routes both nets of each router violation again, and from pass 3 the
-# nets of the cells beside it): a pass that leaves no fewer corner spacings
-# and router violations than the one before is dropped, and line ends are
-# extended at the corners left. $(1) is the session's name (reports
-# eco_<name>*).
+# nets of the cells beside a violation or a corner spacing): a pass that
+# leaves no fewer corner spacings and router violations than the one before
+# is dropped, and line ends are extended at the corners left. A dropped
+# pass 2 goes on to pass 3, whose way is another; a later dropped pass ends
+# them. $(1) is the session's name (reports eco_<name>*).
 define fix_passes
 stem=$(FIX_REPORTS)/eco_$(1); \
 for pass in 2 3 4 5 6 7; do \
@@ -171,12 +175,13 @@ for pass in 2 3 4 5 6 7; do \
     mv $(FIX_RESULTS)/6_1_fill_before.odb $(FIX_RESULTS)/6_1_fill.odb; \
     for list in corners violations; do mv $${stem}_$${list}_before.txt $${stem}_$$list.txt; done; \
     echo "eco: pass $$pass dropped, $$after corner spacings and router violations left against $$before" | tee -a $$stem.txt; \
-    break; \
+    test $$pass -lt 3 || break; \
+    continue; \
   fi; \
   rm -f $(FIX_RESULTS)/6_1_fill_before.odb $${stem}_*_before.txt; \
 done; \
 if [ -s $${stem}_corners.txt ]; then \
-  $(call orfs,smu_top) SMU_ECO_LEVEL=$(1) SMU_ECO_PASS=ends SMU_ECO_STEP=extend \
+  $(call orfs,smu_top) SMU_ECO_LEVEL=$(1) SMU_ECO_PASS=ends SMU_ECO_STEP=extend SMU_ECO_EXTEND_HELD=1 \
     run RUN_SCRIPT=$(ROOT)/eco/b_pass.tcl RUN_LOG_NAME_STEM=$(1)_ends || exit 1; \
 fi
 endef
@@ -216,19 +221,26 @@ smu_top-fix: smu_top-final
 	      run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix_extract.tcl RUN_LOG_NAME_STEM=fix_extract_leaf || exit 1; \
 	    start=leafed; \
 	  fi; \
-	  for round in $$(seq 1 $(FIX_ROUNDS)); do \
-	    rm -f $(FIX_RESULTS)/fix_clean; \
-	    $(call orfs,smu_top) SMU_FIX_START=$$start SMU_FIX_ROUND=$$round \
+	  prev=$$start; \
+	  for round in $$(seq 1 $$(($(FIX_ROUNDS) + 1))); do \
+	    rm -f $(FIX_RESULTS)/fix_clean $(FIX_RESULTS)/fix_worse; \
+	    check=$$(test $$round -gt $(FIX_ROUNDS) && echo 1 || echo 0); \
+	    $(call orfs,smu_top) SMU_FIX_START=$$start SMU_FIX_ROUND=$$round SMU_FIX_CHECK=$$check \
 	      run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix.tcl RUN_LOG_NAME_STEM=fix_top$$round || exit 1; \
+	    if [ -f $(FIX_RESULTS)/fix_worse ]; then \
+	      for kind in odb sdc; do cp $(FIX_RESULTS)/$$prev.$$kind $(FIX_RESULTS)/6_1_fill.$$kind || exit 1; done; \
+	      break; \
+	    fi; \
 	    test ! -f $(FIX_RESULTS)/fix_clean || break; \
 	    $(call fix_passes,fix_top); \
 	    test ! -s $${stem}_corners.txt && test ! -s $${stem}_violations.txt || \
-	      { echo "smu_top fix: corner spacings or router violations left:"; cat $${stem}_corners.txt $${stem}_violations.txt; exit 1; }; \
-	    test $$round -lt $(FIX_ROUNDS) || break; \
-	    for kind in odb sdc; do cp $(FIX_RESULTS)/6_1_fill.$$kind $(FIX_RESULTS)/fixed.$$kind || exit 1; done; \
-	    $(call orfs,smu_top) SMU_FIX_START=fixed \
+	      { echo "smu_top fix: round $$round left corner spacings or router violations, which the next round routes again and sign-off's routing check reads:"; \
+	        cat $${stem}_corners.txt $${stem}_violations.txt; }; \
+	    for kind in odb sdc; do cp $(FIX_RESULTS)/6_1_fill.$$kind $(FIX_RESULTS)/fixed$$round.$$kind || exit 1; done; \
+	    $(call orfs,smu_top) SMU_FIX_START=fixed$$round \
 	      run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix_extract.tcl RUN_LOG_NAME_STEM=fix_extract_fixed$$round || exit 1; \
-	    start=fixed; \
+	    prev=$$start; \
+	    start=fixed$$round; \
 	  done; \
 	  $(call orfs,smu_top) do-6_report || exit 1; \
 	  cp $(FIX_RESULTS)/6_1_fill.sdc $(FIX_RESULTS)/6_final.sdc; \

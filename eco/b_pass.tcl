@@ -2,7 +2,8 @@
 # SMU_ECO_STEP=route routes the nets with corner spacings or router
 # violations left again, as eco/corner_route.tcl does, but lands every pin
 # that had a V1 via in the base on that via alone. SMU_ECO_STEP=extend
-# routes nothing and extends the line ends at the corners left.
+# routes nothing and extends the line ends at the corners left, those of
+# held nets too where SMU_ECO_EXTEND_HELD is 1 (the top's fix stage).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SMU_ROOT)/eco/spare_eco.tcl
 source $::env(SMU_ROOT)/eco/b_route.tcl
@@ -21,6 +22,9 @@ set corners [eco_read_lines ${stem}_corners.txt]
 switch -- $::env(SMU_ECO_STEP) {
   extend {
     set ::eco_decoder [odb::dbWireDecoder]
+    if {[info exists ::env(SMU_ECO_EXTEND_HELD)] && $::env(SMU_ECO_EXTEND_HELD) eq "1"} {
+      set ::eco_b_extend_held 1
+    }
     eco_note "eco: pass $pass, line ends extended at [llength $corners] corners"
     eco_b_extend_ends $corners [lmap net $reroute { $net getName }]
     eco_corner_list $reroute ${stem}_corners.txt

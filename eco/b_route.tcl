@@ -250,7 +250,15 @@ proc eco_b_add_patch {net layer patch} {
 }
 
 # Extends a line end at each corner of the list, the routed net's first and
-# else the other's where that net is routed too. Returns the corners left.
+# else the other's where that net is routed too (or held nets may be
+# extended). Returns the corners left.
+# A held net's line end is extended only where ::eco_b_extend_held is 1:
+# the B stepping keeps the base's nets as they are, while the top's fix
+# stage, before any respin, may lengthen either net of a corner (on a trial
+# on T22 one corner of u_drain/net4314 stayed because its other net, held,
+# had room and net4314 had none).
+set ::eco_b_extend_held 0
+
 proc eco_b_extend_ends {corners routed} {
   set left {}
   array set layer_rects {}
@@ -260,7 +268,7 @@ proc eco_b_extend_ends {corners routed} {
       set layer_rects($layer) [eco_b_layer_rects $layer]
     }
     set tries [list [list [eco_net $name] $cx $cy $ox $oy $ux $uy]]
-    if {$other_name in $routed} {
+    if {$other_name in $routed || $::eco_b_extend_held} {
       lappend tries [list [eco_net $other_name] $ox $oy $cx $cy [expr {-$ux}] [expr {-$uy}]]
     }
     set done 0

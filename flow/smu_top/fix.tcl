@@ -36,6 +36,198 @@ proc fix_pin {name} {
   return [get_pins [string map {[ \[ ] \]} $name]]
 }
 
+proc fix_iterm {name} {
+  set slash [string last / $name]
+  return [[[smu_block] findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
+proc fix_iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nets that the round before left with a corner spacing, both nets of each,
+# or with a router violation, by name
+proc fix_round_leftovers {stem} {
+  set names [lmap net [fix_leftover_nets $stem] { $net getName }]
+  foreach line [eco_read_lines ${stem}_corners.txt] {
+    set net [[smu_block] findNet [lindex $line 2]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { lappend names [$net getName] }
+  }
+  return [lsort -unique $names]
+}
+
+# The centre of a net's driver pin, or of its port, in database units
+proc fix_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [fix_iterm_center $iterm] }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  smu_fail "fix: net [$net getName] has no driver"
+}
+
+# Where a slew buffer goes, in database units: the point of the net's
+# routed wires, off every macro, whose longer distance along the route, to
+# the driver or to the farthest of the loads, is least. The route is
+# sampled every micron, each sample joined to the next on its wire and to
+# the samples of other wires within a micron, and the distances run along
+# these joins from the sample nearest each pin. A spot at a macro's edge is
+# moved by legalisation to the nearest row, a micron or two. On T22,
+# u_shared/net5130 runs from u_regs at y 5 um along the 6.5 um channel under
+# u_engine0, up its west edge and back along the channel above it to
+# u_shared at y 101 um: the straight midpoint lies on the engine, and the
+# buffer was legalised 47.6 um from it, beside the loads; the nearest spot
+# by straight distances lay in the lower channel, 55 um along the route from
+# the driver and some 170 um from the loads. A net without a wire, or with no
+# point off the macros, takes the straight midpoint, which legalisation
+# moves.
+proc fix_slew_spot {net driver load_points} {
+  set step [smu_dbu]
+  set macros {}
+  foreach inst [[smu_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set core [[smu_block] getCoreArea]
+  lassign $driver driver_x driver_y
+  set load_x 0.0
+  set load_y 0.0
+  foreach point $load_points {
+    set load_x [expr {$load_x + [lindex $point 0] / double([llength $load_points])}]
+    set load_y [expr {$load_y + [lindex $point 1] / double([llength $load_points])}]
+  }
+  set midpoint [list [expr {round(($driver_x + $load_x) / 2.0)}] [expr {round(($driver_y + $load_y) / 2.0)}]]
+
+  # samples of the route, with the joins along each wire
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} { lappend layers [$layer getName] }
+  }
+  set ::eco_decoder [odb::dbWireDecoder]
+  set xs {}
+  set ys {}
+  set owner {}
+  array set joins {}
+  array set bucket {}
+  set rect_index 0
+  foreach rect [eco_net_rects $net $layers] {
+    lassign $rect - x1 y1 x2 y2
+    if {$x2 - $x1 >= $y2 - $y1} {
+      set y [expr {($y1 + $y2) / 2}]
+      set points {}
+      for {set x $x1} {$x < $x2} {incr x $step} { lappend points [list $x $y] }
+      lappend points [list $x2 $y]
+    } else {
+      set x [expr {($x1 + $x2) / 2}]
+      set points {}
+      for {set y $y1} {$y < $y2} {incr y $step} { lappend points [list $x $y] }
+      lappend points [list $x $y2]
+    }
+    set last ""
+    foreach point $points {
+      lassign $point x y
+      set id [llength $xs]
+      lappend xs $x
+      lappend ys $y
+      lappend owner $rect_index
+      lappend bucket([expr {$x / $step}],[expr {$y / $step}]) $id
+      set joins($id) {}
+      if {$last ne ""} {
+        set length [expr {abs($x - [lindex $xs $last]) + abs($y - [lindex $ys $last])}]
+        lappend joins($id) $last $length
+        lappend joins($last) $id $length
+      }
+      set last $id
+    }
+    incr rect_index
+  }
+  set count [llength $xs]
+  if {$count == 0} { return $midpoint }
+  # joins between wires: samples of other wires within a micron
+  for {set id 0} {$id < $count} {incr id} {
+    set x [lindex $xs $id]
+    set y [lindex $ys $id]
+    set bx [expr {$x / $step}]
+    set by [expr {$y / $step}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {![info exists bucket([expr {$bx + $dx}],[expr {$by + $dy}])]} { continue }
+        foreach other $bucket([expr {$bx + $dx}],[expr {$by + $dy}]) {
+          if {$other <= $id || [lindex $owner $other] == [lindex $owner $id]} { continue }
+          set length [expr {abs($x - [lindex $xs $other]) + abs($y - [lindex $ys $other])}]
+          if {$length > $step} { continue }
+          lappend joins($id) $other $length
+          lappend joins($other) $id $length
+        }
+      }
+    }
+  }
+  # distances along the route from the sample nearest each pin
+  set sources [concat [list $driver] $load_points]
+  set far {}
+  foreach source $sources {
+    lassign $source sx sy
+    set nearest 0
+    set nearest_length ""
+    for {set id 0} {$id < $count} {incr id} {
+      set length [expr {abs($sx - [lindex $xs $id]) + abs($sy - [lindex $ys $id])}]
+      if {$nearest_length eq "" || $length < $nearest_length} {
+        set nearest $id
+        set nearest_length $length
+      }
+    }
+    set distance [lrepeat $count ""]
+    lset distance $nearest $nearest_length
+    set queue [list $nearest]
+    set head 0
+    while {$head < [llength $queue]} {
+      set id [lindex $queue $head]
+      incr head
+      set base [lindex $distance $id]
+      foreach {other length} $joins($id) {
+        set old [lindex $distance $other]
+        if {$old eq "" || $base + $length < $old} {
+          lset distance $other [expr {$base + $length}]
+          lappend queue $other
+        }
+      }
+    }
+    lappend far $distance
+  }
+  set best $midpoint
+  set best_cost ""
+  for {set id 0} {$id < $count} {incr id} {
+    set x [lindex $xs $id]
+    set y [lindex $ys $id]
+    if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} { continue }
+    set blocked 0
+    foreach box $macros {
+      lassign $box bx1 by1 bx2 by2
+      if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} { set blocked 1; break }
+    }
+    if {$blocked} { continue }
+    set to_driver [lindex $far 0 $id]
+    if {$to_driver eq ""} { continue }
+    set to_loads 0
+    foreach distance [lrange $far 1 end] {
+      set length [lindex $distance $id]
+      if {$length eq ""} { set to_loads ""; break }
+      set to_loads [expr {max($to_loads, $length)}]
+    }
+    if {$to_loads eq ""} { continue }
+    set cost [expr {max($to_driver, $to_loads)}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best [list $x $y]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 # The fastest flavor of a cell's footprint (SLVT, same width), or NULL for a
 # macro, a register, a clock gate or a cell that has none
 proc fix_faster_master {inst} {
@@ -97,9 +289,54 @@ lassign [fix_slew_pins $slew_share] slew_pins clock_pins
 eco_note [format "fix: round %d, start, setup %.1f ps, hold %.1f ps, %d load pins and %d clock pins over their slew share" \
   $round $setup_start $hold_start [llength $slew_pins] [llength $clock_pins]]
 
+# Misses at the start, against the limits themselves: setup or hold below
+# zero, and pins over their slew limit. They are kept for the next round,
+# which compares them with its own: a round after which the top misses more
+# than before it is dropped (the stage then goes on from that round's start
+# database, in the Makefile's smu_top-fix). On T22 the third round put slew
+# buffers on pins at 288.5 ps, under the 320 ps limit, and left setup at
+# -5.7 ps and one pin at 342.9 ps, and nothing timed it.
+lassign [fix_slew_pins 1.0] over_pins over_clock_pins
+set misses [expr {($setup_start < 0) + ($hold_start < 0) + [llength $over_pins] + [llength $over_clock_pins]}]
+set channel [open $::env(RESULTS_DIR)/fix_start_$round.txt w]
+puts $channel [list $misses $setup_start $hold_start]
+close $channel
+eco_note [format "fix: round %d, start, %d misses against the limits (%d load pins and %d clock pins over their slew limit)" \
+  $round $misses [llength $over_pins] [llength $over_clock_pins]]
+if {$round > 1} {
+  set channel [open $::env(RESULTS_DIR)/fix_start_[expr {$round - 1}].txt]
+  lassign [read $channel] misses_before setup_before hold_before
+  close $channel
+  set worse [expr {$misses > $misses_before}]
+  if {$misses == $misses_before && $misses > 0} {
+    if {$setup_start < 0 && $setup_start < min(0.0, $setup_before) - 1.0} { set worse 1 }
+    if {$hold_start < 0 && $hold_start < min(0.0, $hold_before) - 1.0} { set worse 1 }
+  }
+  if {$worse} {
+    eco_note [format "fix: round %d is dropped: it left %d misses, setup %.1f ps, hold %.1f ps, against %d, %.1f ps and %.1f ps before it" \
+      [expr {$round - 1}] $misses $setup_start $hold_start $misses_before $setup_before $hold_before]
+    close [open $::env(RESULTS_DIR)/fix_worse w]
+    close $eco_report
+    exit
+  }
+}
+
+# The session after the last round only times its result.
+if {[info exists ::env(SMU_FIX_CHECK)] && $::env(SMU_FIX_CHECK) eq "1"} {
+  eco_note "fix: the last round's result timed, kept"
+  close [open $::env(RESULTS_DIR)/fix_clean w]
+  close $eco_report
+  exit
+}
+
 # A later round runs only where the extracted result of the one before
-# still misses.
-if {$round > 1 && $setup_start >= 0 && $hold_start >= 2.0 && [llength $slew_pins] == 0 && [llength $clock_pins] == 0} {
+# still misses, or where the round before left corner spacings or router
+# violations, whose nets it routes again. On a trial of this stage on T22
+# the third round had nothing to mend and ended the rounds with two corner
+# spacings of u_drain/net4314 left by the second.
+set leftover [fix_round_leftovers $stem]
+if {$round > 1 && $setup_start >= 0 && $hold_start >= 2.0 && [llength $slew_pins] == 0 && [llength $clock_pins] == 0 &&
+    [llength $leftover] == 0} {
   eco_note "fix: round $round has nothing to mend"
   close [open $::env(RESULTS_DIR)/fix_clean w]
   close $eco_report
@@ -217,10 +454,10 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5
 }
 eco_note "fix: $swapped cells on failing setup paths swapped to SLVT"
 
-# Slew: a buffer halfway between the driver and each load pin over its
-# limit, so that both halves of the run are short. Beside the pin, the
-# buffer's own input read 331 ps on T14. A later round halves what is left.
-# A clock pin gets no data buffer. On the test top, whose gate balance then
+# Slew: a buffer on the run from the driver to the load pins over their
+# limit, about halfway, so that both halves of the run are short. Beside
+# the pin, the buffer's own input read 331 ps on T14. A later round halves
+# what is left. A clock pin gets no data buffer. On the test top, whose gate balance then
 # ran in this session without routed parasitics for the nets it changed,
 # the report put the root net's loads over the limit; a data buffer there
 # (clkbuf_0_clk/A, clk_gate_pad_0/A) took hold from -0.8 ps on 22
@@ -231,8 +468,7 @@ lassign [fix_slew_pins $slew_share] slew_pins clock_pins
 set clock_master BUFx16f_ASAP7_75t_SL
 set clock_drivers {}
 foreach name $clock_pins {
-  set slash [string last / $name]
-  set iterm [[[smu_block] findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+  set iterm [fix_iterm $name]
   foreach candidate [[$iterm getNet] getITerms] {
     if {![$candidate isOutputSignal]} { continue }
     set driver [$candidate getInst]
@@ -244,28 +480,36 @@ foreach name $clock_pins {
     eco_note "fix: clock driver [$driver getName] of $name from $master to $clock_master"
   }
 }
+# The load pins over their limit on one net share one buffer, at the spot
+# of the net's route that lies about as far from the driver as from the
+# pins and off the macros (fix_slew_spot). On T22 each of three pins of
+# u_shared/net5130 got a buffer of its own, halfway on the straight line
+# from u_regs at y 5 um to u_shared at y 101 um, which lies on u_engine0;
+# legalisation put them at the ends of the run, 48 um away, and the run
+# stayed as long, while the route itself went round the engine in the west
+# strip.
+set groups [dict create]
 foreach name $slew_pins {
-  set pin [fix_pin $name]
-  set slash [string last / $name]
-  set iterm [[[smu_block] findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach candidate [[$iterm getNet] getITerms] {
-    if {[$candidate isOutputSignal]} { lassign [[$candidate getInst] getLocation] driver_x driver_y }
-  }
-  set x [expr {round(($x + $driver_x) / 2.0)}]
-  set y [expr {round(($y + $driver_y) / 2.0)}]
-  insert_buffer -buffer_cell $slew_buffer -load_pins $pin \
-    -buffer_name ${prefix}_slew_$serial -net_name ${prefix}_slew_net_$serial
+  dict lappend groups [[[fix_iterm $name] getNet] getName] $name
+}
+set slew_buffers {}
+dict for {net_name names} $groups {
+  set net [[smu_block] findNet $net_name]
+  lassign [fix_slew_spot $net [fix_net_driver $net] [lmap name $names { fix_iterm_center [fix_iterm $name] }]] x y
+  set buffer_name ${prefix}_slew_$serial
+  insert_buffer -buffer_cell $slew_buffer -load_pins [lmap name $names { fix_pin $name }] \
+    -buffer_name $buffer_name -net_name ${prefix}_slew_net_$serial
+  set iterm [fix_iterm [lindex $names 0]]
   set buffer ""
   foreach candidate [[$iterm getNet] getITerms] {
     if {[$candidate isOutputSignal]} { set buffer [$candidate getInst] }
   }
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {round($x - [[$buffer getMaster] getWidth] / 2.0)}] \
+    [expr {round($y - [[$buffer getMaster] getHeight] / 2.0)}]
+  lappend slew_buffers [list $buffer [llength $names] $net_name $x $y]
   incr serial
 }
-eco_note "fix: [llength $slew_pins] load pins over their slew limit given a buffer, [llength $clock_drivers] drivers of [llength $clock_pins] clock pins made stronger"
+eco_note "fix: [llength $slew_pins] load pins over their slew limit on [dict size $groups] nets given a buffer each, [llength $clock_drivers] drivers of [llength $clock_pins] clock pins made stronger"
 
 # Hold: delay buffers ahead of each endpoint, within its setup slack
 set targets {}
@@ -295,11 +539,19 @@ foreach target $targets {
 eco_note "fix: [llength $targets] endpoints below $hold_margin ps of hold, $inserted delay buffers"
 
 fix_legalise $masters
+foreach item $slew_buffers {
+  lassign $item buffer count net_name x y
+  lassign [smu_inst_center $buffer] bx by
+  eco_note [format "fix: slew buffer %s for %d pins of %s at %.1f %.1f um, %.1f um from its spot" \
+    [$buffer getName] $count $net_name $bx $by [expr {abs($bx - [smu_um $x]) + abs($by - [smu_um $y])}]]
+}
 
 # Nets whose pins changed are routed again, with those that the balance
-# sessions left with a corner spacing or a router violation
+# sessions or the round before left with a corner spacing or a router
+# violation
 set ::eco_touched [concat [fix_changed_nets $before] \
-  [fix_leftover_nets $::env(REPORTS_DIR)/eco_fix_balance]]
+  [fix_leftover_nets $::env(REPORTS_DIR)/eco_fix_balance] \
+  [lsearch -all -inline -not -exact [lmap name $leftover { [smu_block] findNet $name }] NULL]]
 eco_route $stem
 
 filler_placement $::env(FILL_CELLS)

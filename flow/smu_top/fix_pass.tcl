@@ -38,6 +38,10 @@ foreach item [concat $corners $violations] {
 # between two u_drain nets beside new delay buffers came back through five
 # passes. From the third pass on, the signal nets of every cell within
 # 1.5 um of a violation are routed again too, clock nets apart.
+# Corner spacings are treated so as well, both of their nets and the cells
+# within 1.5 um of the corner: on a trial of this stage on T22, two corners
+# of u_drain/net4314, a 56-pin net among the registers of u_drain, came back
+# when net4314 alone was routed again, and pass 3 left 12 router violations.
 if {$pass >= 3} {
   set grow [expr {round(1.5 * [smu_dbu])}]
   set boxes [lmap item $violations {
@@ -45,6 +49,15 @@ if {$pass >= 3} {
     list [expr {round($x1 * [smu_dbu]) - $grow}] [expr {round($y1 * [smu_dbu]) - $grow}] \
       [expr {round($x2 * [smu_dbu]) + $grow}] [expr {round($y2 * [smu_dbu]) + $grow}]
   }]
+  foreach item $corners {
+    lassign $item - - other x y
+    set net [[smu_block] findNet $other]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set nets $other $net
+    }
+    lappend boxes [list [expr {round($x * [smu_dbu]) - $grow}] [expr {round($y * [smu_dbu]) - $grow}] \
+      [expr {round($x * [smu_dbu]) + $grow}] [expr {round($y * [smu_dbu]) + $grow}]]
+  }
   set added 0
   foreach inst [[smu_block] getInsts] {
     set box [$inst getBBox]
@@ -63,7 +76,7 @@ if {$pass >= 3} {
       incr added
     }
   }
-  eco_note "eco: pass $pass, $added nets of cells beside [llength $violations] router violations routed again with them"
+  eco_note "eco: pass $pass, $added nets of cells beside [llength $violations] router violations and [llength $corners] corner spacings routed again with them"
 }
 set nets [dict values $nets]
 if {[llength $nets] == 0} {
