@@ -83,8 +83,8 @@ proc eco_b_strict_plan {plan base} {
 # face each other at the track spacing. The line end of a routed net is
 # extended by a patch of its own track's width, to one wire width past the
 # other corner, where nothing of another net or of a cell lies within the
-# end-to-end spacing ahead of the new end, within less than the spacing
-# beside it, or off its corners within the corner spacing.
+# end-to-end spacing ahead of the new end or within less than the spacing
+# beside it, and no cell shape off its corners within the corner spacing.
 # This is what the router does by patches between nets that it routes; it
 # checks no corner against held wiring.
 set ::eco_b_end_to_end_um 0.031
@@ -106,7 +106,7 @@ proc eco_b_layer_rects {layer} {
 }
 
 # The cells' own shapes on a layer, pins (with their net) and obstructions
-# (with NULL), in the block's coordinates. On T22 a line end extended on M2
+# (with NULL), in the block's coordinates, each marked "cell". On T22 a line end extended on M2
 # came 18 nm from the corner of an M2 obstruction of a register
 # (u_drain/entry[0][140]), a corner spacing that sign-off's routing check
 # read and the extension did not see.
@@ -158,22 +158,27 @@ proc eco_b_inst_rects {layer} {
           set owner NULL
         }
       }
-      lappend rects [list $owner {*}$box]
+      lappend rects [list $owner {*}$box cell]
     }
   }
   return $rects
 }
 
-# 1 where no shape of another net or cell lies diagonally off the patch
-# within the layer's corner spacing (eco_corners in eco/spare_eco.tcl takes
-# the same square reach), else 0
+# 1 where no cell shape of another net or no obstruction lies diagonally
+# off the patch within the layer's corner spacing (eco_corners in
+# eco/spare_eco.tcl takes the same square reach), else 0. The wires of
+# other nets are left to eco_corners, which the step runs after the
+# patches and which tells a corner from the inside of a wire: the same test
+# against wires refused patches that the land stage of E23 had made and
+# sign-off's routing check passed (net4010 against
+# u_p2_datapath/g_lane[1].u_lane/_3412_ among them).
 proc eco_b_corner_clear {net layer patch rects} {
   if {![dict exists $::eco_corner_um $layer]} { return 1 }
   set reach [expr {round([dict get $::eco_corner_um $layer] * [smu_dbu])}]
   lassign $patch px1 py1 px2 py2
   foreach rect $rects {
-    lassign $rect owner x1 y1 x2 y2
-    if {$owner eq $net} { continue }
+    lassign $rect owner x1 y1 x2 y2 kind
+    if {$kind ne "cell" || $owner eq $net} { continue }
     set dx [expr {max($x1 - $px2, $px1 - $x2)}]
     set dy [expr {max($y1 - $py2, $py1 - $y2)}]
     if {$dx > 0 && $dy > 0 && $dx < $reach && $dy < $reach} { return 0 }
