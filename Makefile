@@ -158,22 +158,23 @@ FIX_REPORTS = $(FLOW_smu_top)/orfs/reports/asap7/smu_top/base
 # which routes both nets of each router violation again, and from pass 3 the
 # nets of the cells beside a violation or a corner spacing): a pass that
 # leaves no fewer corner spacings and router violations than the one before
-# is dropped, and line ends are extended at the corners left. A dropped
-# pass 2 goes on to pass 3, whose way is another; a later dropped pass ends
-# them. $(1) is the session's name (reports eco_<name>*).
+# is dropped with the lists it wrote, the list of the session's nets among
+# them, and line ends are extended at the corners left. A dropped pass 2
+# goes on to pass 3, whose way is another; a later dropped pass ends them.
+# $(1) is the session's name (reports eco_<name>*).
 define fix_passes
 stem=$(FIX_REPORTS)/eco_$(1); \
 for pass in 2 3 4 5 6 7; do \
   before=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
   test $$before -gt 0 || break; \
   cp $(FIX_RESULTS)/6_1_fill.odb $(FIX_RESULTS)/6_1_fill_before.odb; \
-  for list in corners violations; do cp $${stem}_$$list.txt $${stem}_$${list}_before.txt; done; \
+  for list in corners violations nets; do cp $${stem}_$$list.txt $${stem}_$${list}_before.txt; done; \
   $(call orfs,smu_top) SMU_ECO_LEVEL=$(1) SMU_ECO_PASS=$$pass \
     run RUN_SCRIPT=$(ROOT)/flow/smu_top/fix_pass.tcl RUN_LOG_NAME_STEM=$(1)_pass$$pass || exit 1; \
   after=$$(cat $${stem}_corners.txt $${stem}_violations.txt 2>/dev/null | wc -l); \
   if [ $$after -ge $$before ]; then \
     mv $(FIX_RESULTS)/6_1_fill_before.odb $(FIX_RESULTS)/6_1_fill.odb; \
-    for list in corners violations; do mv $${stem}_$${list}_before.txt $${stem}_$$list.txt; done; \
+    for list in corners violations nets; do mv $${stem}_$${list}_before.txt $${stem}_$$list.txt; done; \
     echo "eco: pass $$pass dropped, $$after corner spacings and router violations left against $$before" | tee -a $$stem.txt; \
     test $$pass -lt 3 || break; \
     continue; \
