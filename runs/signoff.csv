@@ -2,33 +2,33 @@ name,figure,value
 smu_engine,bench_row_cycles,2049
 smu_engine,bench_row_cycles_256,129
 smu_engine,bench_row_cycles_32,59
-smu_engine,cell_area_um2,5241.36
+smu_engine,cell_area_um2,5272.23
 smu_engine,core_area_um2,12578.5
 smu_engine,die_area_um2,13078.3
 smu_engine,excepted_endpoints,0
 smu_engine,exceptions,2
-smu_engine,hold_slack_ns,0.007969
+smu_engine,hold_slack_ns,0.00956
 smu_engine,period_ns,0.909
-smu_engine,power_mw,64.9087
-smu_engine,setup_slack_ns,0.027142
-smu_engine,synth_cells,33252
-smu_engine,timed_endpoints,19080
-smu_engine,wire_length_um,161998
+smu_engine,power_mw,64.7892
+smu_engine,setup_slack_ns,0.019449
+smu_engine,synth_cells,33630
+smu_engine,timed_endpoints,19238
+smu_engine,wire_length_um,159207
 smu_engine-b,bench_row_cycles,2049
 smu_engine-b,bench_row_cycles_256,129
 smu_engine-b,bench_row_cycles_32,59
-smu_engine-b,cell_area_um2,5252.34
+smu_engine-b,cell_area_um2,5272.23
 smu_engine-b,core_area_um2,12578.5
 smu_engine-b,die_area_um2,13078.3
 smu_engine-b,excepted_endpoints,0
 smu_engine-b,exceptions,2
-smu_engine-b,hold_slack_ns,0.007913
+smu_engine-b,hold_slack_ns,0.009561
 smu_engine-b,period_ns,0.909
-smu_engine-b,power_mw,64.7973
-smu_engine-b,setup_slack_ns,0.013943
-smu_engine-b,synth_cells,33670
-smu_engine-b,timed_endpoints,19248
-smu_engine-b,wire_length_um,160366
+smu_engine-b,power_mw,64.7913
+smu_engine-b,setup_slack_ns,0.019442
+smu_engine-b,synth_cells,33450
+smu_engine-b,timed_endpoints,19242
+smu_engine-b,wire_length_um,159824
 smu_engine_1200,bench_row_cycles,2049
 smu_engine_1200,bench_row_cycles_256,129
 smu_engine_1200,bench_row_cycles_32,59

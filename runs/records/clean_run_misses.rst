@@ -77,9 +77,43 @@ The fix session compared the engines' inputs with their views' 150 ps
 without margin, and nothing looked at its result. It now buffers an engine
 input over 90% of 150 ps, makes the tree buffer that drives a clock pin over
 its share a BUFx16f SLVT, leaves the constant scan enable out, and runs in
-up to three rounds, each on the extracted result of the one before. A round
-that finds setup and hold met and no pin over its share ends them
+up to three rounds, each on the extracted result of the one before
 (``flow/smu_top/fix.tcl``).
+
+T22 showed three more causes in that stage, each fixed at ``3b21955`` and
+``2e04d49``:
+
+- Slew buffers stood at the straight midpoint between a driver and each
+  load pin over its share, one buffer a pin. Drivers of ``u_regs`` at the
+  core's south edge (y 5 um) feed ``u_shared`` gates in the channel above
+  ``u_engine0`` (y 101 um); the midpoint lies on the engine, and
+  legalisation put the buffers at one end of the run, 47.6 um from it.
+  The route of such a net (``u_shared/net5130``, 223 um) runs along the
+  lower channel, up the engine's west edge and back along the upper
+  channel. The pins of one net now share one buffer, placed at the sample
+  of the net's routed wires, off every macro, whose longer distance along
+  the route to the driver or to the farthest load is least
+  (``fix_slew_spot``).
+- The third round buffered pins at 288.5 ps, under the 320 ps limit, and no
+  session timed its result. Each round now records its misses against the
+  limits themselves (setup or hold below zero, pins over the limit); the
+  next session compares, and a round that left more is dropped, the stage
+  going on from that round's start. A session after the last round times
+  it so. A round with nothing to mend still runs where the round before
+  left corner spacings or router violations, and routes both nets of each
+  again; corners or violations left no longer stop the stage, which is
+  what left ``4d877b5``'s run without its land stage; sign-off's routing
+  check reads them.
+- The line-end step lengthened ``u_drain/net5466`` on M2 to 18 nm,
+  diagonally, from an M2 obstruction of the register
+  ``u_drain/entry[0][140]``: it compared a patch with other nets' wires
+  only. It now takes the cells' pins and obstructions too, and refuses a
+  patch with a cell shape diagonally within the corner spacing
+  (``eco/b_route.tcl``). In the fix stage it may lengthen a held net's end
+  as well; the B stepping keeps its base nets as they are. From the third
+  pass, a fix pass routes both nets of a corner and the nets of the cells
+  within 1.5 um of it, and a dropped second pass goes on to the third
+  (``flow/smu_top/fix_pass.tcl``).
 
 The B ECO now stops on a base without landing nets, before it wires a
 spare, and its passes route the held base net of a violation with the ECO's
@@ -171,19 +205,70 @@ corner spacing as T22.
 ``make check-layout`` passes on E23 and T22 (the top's west strip
 21.4 um from a spare group).
 
+The run at 2e04d49
+------------------
+
+The fix, land and B stages and every sign-off run then ran at ``2e04d49`` in
+the build folder of the rebuild, whose stages up to the top's final stage
+carry the hashes of ``2e04d49`` (``runs/README.rst``, section "Run at
+2e04d49"). T23 is T22's final stage through the new fix and land stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - clean run at ``4d877b5``
+     - T22, fix stage by hand
+     - T23, run at ``2e04d49``
+   * - fix stage
+     - stopped on a short
+     - finished by hand
+     - ran through, three rounds and a check session; round 1 gave 14
+       slew buffers, each within 1.3 um of its spot
+   * - clocks
+     - fail, 271.95 ps at TT
+     - pass
+     - pass
+   * - hold at FF
+     - -10.4 ps
+     - +10.3 ps
+     - pass (+10.0 ps in func in the run's report)
+   * - setup at SS
+     - pass
+     - -5.7 ps
+     - pass (+25.5 ps in func in the run's report)
+   * - electrical
+     - 12 pins over
+     - one pin at 342.9 ps
+     - pass
+   * - routing
+     - pass
+     - one M2 corner spacing
+     - pass
+   * - B top ``frozen``
+     - 28 new V1 vias
+     - pass (B-T22)
+     - pass (B-T23)
+
+The run found two new misses, both in the project's own checks:
+``make flat-timing`` misses hold by 2.2 ps at SS in func, on one path across
+an engine boundary (``u_engine3/out_scale[2]`` to ``u_wb/merged[166]``),
+which the top's fix stage, timing against the engines' views, does not see;
+and ``make eco-untouched`` finds the base net ``net9867`` routed again by the
+B top's ECO, whose passes route a violation's held base net too since
+``57a1602``. Both stand in ``signoff/pending``.
+
 What failed or went unchecked
 -----------------------------
 
-The top's setup, slew and routing misses above are open
-(``signoff/pending``). A slew buffer needs a place on the net's route
-that is clear of the macros, and the stage's last round needs timing after
-it. No whole ``make signoff`` has run with these changes. T22's fix stage was
-finished by hand from the point where its recipe stopped, with the fix stamp
-written by hand, so it is not one run of the stage. The third round's
-result was not extracted again, and the top and B top have had no whole
-sign-off run. The B top that passed ``frozen`` stands on a landed copy of
-T22 without its fix stage.
-
-The balance rounds still cost setup: T22 went from +29.7 ps to +4.9 ps in
-its first round and back to +29.7 ps after its second, and the trial top
+No run of ``make signoff`` from a clean checkout has been made with these
+changes: the run at ``2e04d49`` took the stages up to the top's final stage
+from the rebuild. The 1.2 GHz grade's branch ran from a copy of its part of
+``scripts/signoff_all.sh``, and its project checks did not run. The top-level
+sign-off runs had not ended when the session closed (``runs/README.rst``,
+section "Run at 2e04d49"). The flat-timing hold miss and the B top's
+rerouted base net are open. A dropped fix pass now restores the list of the
+session's nets too, a change made after the run and not run. The balance
+rounds still cost setup: T22 and T23 went from +29.7 ps to +4.9 ps in
+their first round and back to +29.7 ps after the second, and the trial top
 T21, on E23's clock-tree views, from +2.8 ps to -69.7 ps.

@@ -31,49 +31,52 @@ E4M3 value below a maximum of 49,152 or more reads zero in every block
 it in both revisions (sign-off's `design` and `bench` groups; the B
 revision's RTL before `b5a806a` was not run).
 
-**The RTL at this commit has no signed-off layout.** The table below gives
-the last signed-off layout, E19, T18, B-E19 and B-T18, built at `72224a5`
-from the RTL of `cd710a0`, before the key step: every level gave SIGNOFF
-PASS there, but not from one run of `make signoff` in a clean checkout
-(`runs/README.rst`, section "Softmax repair layout"). Those figures are not
-those of this RTL.
+**The layout of this RTL is not signed off at the top.** Its levels went
+through one run at `2e04d49`, not from a clean checkout (`runs/README.rst`,
+section "Run at 2e04d49"). That run took the clean run's stages of
+`4d877b5` up to the top's final stage from a build folder rebuilt at
+`4d877b5`, whose input hashes are those of `2e04d49`, and ran the land, fix
+and B stages and the sign-off runs anew; the top-level sign-off runs had
+not ended when this session closed:
 
-The layout of this RTL is open:
+- Engine E23: SIGNOFF PASS, 28 checks passed, setup +19.4 ps at SS and
+  hold +9.6 ps at FF (`runs/smu_engine_e23_signoff.txt`). B engine B-E23:
+  SIGNOFF PASS, 29 checks passed (`runs/smu_engine_b_e23_signoff.txt`).
+  1.2 GHz engine GE5: SIGNOFF PASS, 29 checks passed.
+- Top T23: every check of its sign-off run that had ended when this
+  session closed passed, 25 of them, among them `slack` (setup +25.5 ps
+  at SS and hold +10.0 ps at FF in func, in the run's timing reports),
+  `clocks`, `electrical`, `routing`, `lvs`, `ir`, `power`, `bench` and
+  `gatesim`; `drc`, `mutants`, `levels`, `goals` and `record` had not
+  ended, so T23 is **not signed off** (`runs/smu_top_t23_signoff.txt`).
+  `make check-layout`, `check-floorplan`, `check-landings`, `scan-sim` and
+  `reset-xcheck` pass; `make flat-timing` misses hold by 2.2 ps at SS on
+  one path across an engine boundary (`signoff/pending`).
+- B top B-T23: `make eco-xor` passes; `make eco-untouched` finds one base
+  net that the B ECO routed again (`signoff/pending`); its sign-off run had
+  passed `frozen`, `slack` and `electrical` among 14 checks and had not
+  ended (`runs/smu_top_b_t23_signoff.txt`). **Not signed off.**
+- 1.2 GHz top GT4: as T23, 25 checks passed and the same five had not
+  ended (`runs/smu_top_1200_gt4_signoff.txt`). **Not signed off.**
 
-- A clean `make signoff` at `4d877b5` failed on items outside
-  `signoff/pending`: the 1.2 GHz engine's clock slew (70.55 ps at TT), and
-  on the top and B top slew (`u_engine3/gb_data[60]` 173.5 ps against 150,
-  `u_shared/_12752_/B2` 363.9 ps against 320), hold (-10.4 ps at FF),
-  clock slew (`spare_g33_flop` 271.95 ps at TT) and 28 new V1 vias on the
-  B top. The top's fix stage had stopped on one router violation that its
-  passes did not clear, so sign-off read the final stage's database and the
-  B ECO ran on a base without landings (`runs/records/clean_run_misses.rst`).
-- `35c7a56` and `57a1602` split clock leaves that the strongest driver
-  cannot bring under the limit, run the top's fixes in rounds on extracted
-  parasitics, let the fix stage's passes route a violation's neighbours,
-  and stop the B ECO on an unlanded base. We rebuilt the clean run's levels
-  at `4d877b5` with them. The 1.2 GHz engine GE5 gives SIGNOFF PASS (clock
-  slew 55.4 ps at TT, `runs/smu_engine_1200_ge5_signoff.txt`). The top T22,
-  whose fix stage was finished in steps by hand, passes `clocks` (44.0 ps
-  at TT) and hold (+10.3 ps at FF) in a sign-off run of the groups that had
-  failed. It misses setup by 5.7 ps at SS, the slew limit on one pin
-  (342.9 ps at SS) and one M2 corner spacing, all three in
-  `signoff/pending`: the fix stage's slew buffers on 120 um runs
-  across `u_engine0` were legalised to the ends of their runs. The B ECO on
-  T22 (B-T22) passes `frozen` with no M1 change and fails as T22 does, and
-  `make check-layout` passes on E23 and T22 (`runs/README.rst`, section
-  "Clean run at 4d877b5").
-- No whole run of `make signoff` has been made with these changes, and the
-  top and B top have had no whole sign-off run on this RTL. The engine E22 and
-  B engine B-E22 gave SIGNOFF PASS in the release command's run at
-  `93490eb` (`runs/smu_engine_e22_signoff.txt`,
-  `runs/smu_engine_b_e22_signoff.txt`).
-- One run of `make signoff GRADES=1100` takes about eight hours here
-  (engine 150 minutes, top about 240, then the two top-level sign-off runs
-  in turn), longer than a working session. The stages are stamped by the
-  content of their inputs, so the same command in the same checkout and
-  build folder would go on from the last finished stage. That would not be
-  one run in the sense of the requirements.
+The commits after `2e04d49` change the pending list, the documents and
+the fix passes' list restore of `62dc189`, which has not run.
+
+The table below still gives the last layout before the key step, E19,
+T18, B-E19 and B-T18, built at `72224a5` from the RTL of `cd710a0`. The
+figures of the run at `2e04d49` are in `runs/README.rst` and in the
+excerpts `runs/*_e23_signoff.txt`, `runs/*_t23_signoff.txt` and
+`runs/smu_top_1200_gt4_signoff.txt`.
+
+A clean `make signoff` at `4d877b5` had failed on items outside
+`signoff/pending`, because the top's fix stage stopped on one router
+violation and its land stage never ran; the fix stage, the land stage's
+leaf step and the line-end step were changed for it
+(`runs/records/clean_run_misses.rst`). One run of `make signoff` from a
+clean checkout takes about eight hours here (in the run at `2e04d49` the
+top's fix and land stages took 122 minutes and the top-level sign-off
+runs, at four threads each, over 80), longer than a working session;
+none has been made of this commit.
 
 The release run must record (`SIGNOFF_ARGS=--record`), since a new layout
 moves the figures that sign-off's `record` compares with `runs/signoff.csv`.
@@ -81,22 +84,19 @@ Tag `v1.1` keeps both softmax errors, and no new tag is made.
 
 The 1.2 GHz speed grade (`smu_engine_1200`, `smu_top_1200`) is the same
 design closed at 833 ps for the accelerator's 9.6 Gb/s part
-(`doc/spec.rst`, section "1.2 GHz speed grade"). It is **not signed off**.
-Its engine GE4, on the RTL of `cd710a0` (before the key step), gives SIGNOFF
-PASS (29 checks passed, setup +23.3 ps at SS, hold +7.8 ps at FF;
-`runs/smu_engine_1200_ge4_signoff.txt`). GE5, on this RTL with the leaf
-split of `57a1602`, gives SIGNOFF PASS with setup +30.0 ps and hold
-+7.6 ps (`runs/smu_engine_1200_ge5_signoff.txt`). Its top does not pass. The best top,
-GT2 (`make top GRADE=1200` at `7580da3`), was built on GE3, the grade's
-engine before both repairs. It passes 26 checks and misses setup by 21.3 ps
-at SS, the clock slew at TT on one leaf, the port-register skew on three
-drain registers and the slew limit at two clock-tree pins. The cause is the
-top's clock tree, whose upper levels stand in the channels between the
-engines (`runs/records/grade_1200_top.rst`). Three passes have missed (GT1,
-GT2, and GT3 stopped after its global route), and no top has been built on
-GE4. v1.2 is not tagged. The grade's B stepping is not part of its first
-release. Every figure in the 1.2 GHz column comes from GE4 or GT2 as the
-cell says.
+(`doc/spec.rst`, section "1.2 GHz speed grade"). In the run at `2e04d49`
+its engine GE5 gives SIGNOFF PASS (29 checks passed, setup +30.0 ps at SS,
+hold +7.6 ps at FF) and its top GT4, the grade's first top on a repaired
+engine, passes every check of its sign-off run that had ended, 25 of
+them with `slack`, `clocks` and `electrical` (setup +6.6 ps at SS in the
+run's report), but that run had not ended when this session closed, so
+GT4 is not signed off. The grade's own project checks (`make flat-timing`,
+`scan-sim`, `check-layout` and the others with `GRADE=1200`) and the flag
+hook's estimate have not run on GT4; on GT2, the grade's top on the
+pre-repair GE3, flat timing missed setup by 27.8 ps (`signoff/pending`).
+v1.2 is not tagged. The grade's B stepping is not part of its first
+release. The 1.2 GHz column of the table gives GE4 and GT2, as each cell
+says.
 
 Release 1.1's figures, from its run in one piece at `8f5ebd7`, and release
 1.0's are in `runs/README.rst` (sections "Release 1.1" and "Runs").
@@ -148,6 +148,13 @@ Release 1.1's figures, from its run in one piece at `8f5ebd7`, and release
   rows beyond 45,426 (`cd710a0`) and keys 128 units apart (`b5a806a`), with
   the `v1_row` rows that fail on the RTL before each (Status). Its layout is
   under Open.
+- The clean run's misses at `4d877b5`: the 1.2 GHz engine's clock slew
+  (GE5 gives SIGNOFF PASS), and the top's slew, hold, clock slew and
+  routing and the B top's M1, which came from a fix stage that stopped:
+  the fix stage now runs through, and in the run at `2e04d49` `clocks`,
+  `slack`, `electrical`, `routing` and `frozen` pass on T23 and B-T23
+  (`runs/records/clean_run_misses.rst`). The tops' whole sign-off runs
+  are under Open.
 - The top's west-strip spares also cover the band between the north SRAM
   and the core's edge (`flow/spares/spares.tcl`, `b5a806a`); on T18's
   database after global placement this adds a group there, where T18's
@@ -187,41 +194,22 @@ Every closed item, with its figures, is in `runs/README.rst`, section
 
 ### Open
 
-- The layout of this RTL (Status). The clean run at `4d877b5` failed on the
-  1.2 GHz engine's clock slew and on the top's and B top's slew, hold,
-  clock slew and M1, because the top's fix stage stopped on a router
-  violation. The fixes of `35c7a56` and `57a1602` were tried on that run's
-  rebuilt levels (GE5 signed off; T22's fix and land stages in steps by
-  hand), and one run of `make signoff` from a clean checkout, with
-  `--record`, is still needed. It takes about eight hours here, longer than
-  a working session.
+- The layout of this RTL has no run of `make signoff` from a clean
+  checkout (Status; `signoff/pending`, row `clean-run`).
 - The top's clock-gate balance rounds move setup by tens of picoseconds:
   T22 went from +29.7 ps to +4.9 ps in its first round and back to
   +29.7 ps in its second, and T20 from +2.1 ps to -18.8 ps. The fix stage
   cannot repair the drain path that limited T18. The top keeps 60 ps after
   global routing (`runs/records/top_setup_margin.rst`).
-- The top's fix stage on T22 left setup -5.7 ps at SS, one pin at 342.9 ps
-  of slew and one M2 corner spacing (`signoff/pending`). Its slew buffers
-  on runs that cross `u_engine0` are legalised to the ends of the runs,
-  because their midpoints lie on the engine, its last round is not timed
-  after it, and its line-end step checks corners against other nets only
-  (`runs/records/clean_run_misses.rst`).
-- The 1.2 GHz top is not signed off after three passes, and none has been
-  built on GE4. GT2, the best, built on the pre-repair GE3, misses setup by
-  21.3 ps at SS (16 endpoints), clock slew at TT on one two-register leaf of
-  the writeback gate (190.0 ps), port-register skew on three drain
-  registers (59.9 ps) and the 320 ps slew limit at the two far ends of the
-  tree's longest hop; flat timing misses setup by 27.8 ps. Hold, DRC, LVS,
-  IR drop (2.46% in all), power (348.1 mW) and the landings pass. What
-  limits it is the top's clock tree: its upper levels stand in the 4.32 um
-  channels between the engines, hops from channel to channel take up to
-  129 ps on the global route, and the leaves spread by some 190 ps there.
-  GT2 balanced the engines' branches again on the first global route (the
-  engines had stood 95 to 134 ps ahead); GT3 split the long hops before the
-  balances, which the flow's own global route undid, and was stopped. The
-  hand-off views and v1.2 wait on it. The B stepping's flag path is
-  estimated at -12.8 ps for its second part on GT2, short of the 50 ps aim
-  (`runs/records/grade_1200_top.rst`, `signoff/pending`).
+- The top's fix stage reroutes, in its next round, the nets that
+  `eco_corners` lists against the SRAMs' supply pins, which sign-off's
+  routing check passes: on T23 a dropped third pass had put 67 such nets of
+  `u_gb_store` on the stage's list. A dropped pass now restores that list;
+  this came after the run at `2e04d49` and has not run
+  (`runs/README.rst`, section "Run at 2e04d49").
+- The 1.2 GHz grade's project checks and flag-hook estimate on GT4, and
+  the hand-off views and v1.2 (`signoff/pending`,
+  `runs/records/grade_1200_top.rst`).
 - T18's setup slack at SS was +6.4 ps. T17's was +2.5 ps, of which 54.4 ps
   of launch clock was the leaf pad `clk_leaf_pad_142`, put in by the leaf
   balance without a setup guard; T18's launch clock was not traced. The
