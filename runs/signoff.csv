@@ -47,19 +47,19 @@ smu_engine_1200,wire_length_um,164048
 smu_top,bench_row_cycles,2049
 smu_top,bench_row_cycles_256,129
 smu_top,bench_row_cycles_32,59
-smu_top,cell_area_um2,3933.28
+smu_top,cell_area_um2,4023.18
 smu_top,core_area_um2,73238.3
 smu_top,die_area_um2,74494.5
 smu_top,excepted_endpoints,672
 smu_top,exceptions,18
-smu_top,hold_slack_ns,0.006007
+smu_top,hold_slack_ns,0.010012
 smu_top,max_delays_ns,0.909
 smu_top,period_ns,0.909
-smu_top,power_mw,314.362
-smu_top,setup_slack_ns,0.014089
+smu_top,power_mw,314.257
+smu_top,setup_slack_ns,0.025483
 smu_top,synth_cells,23075
-smu_top,timed_endpoints,17224
-smu_top,wire_length_um,325465
+smu_top,timed_endpoints,17240
+smu_top,wire_length_um,330054
 smu_top-b,bench_row_cycles,2049
 smu_top-b,bench_row_cycles_256,129
 smu_top-b,bench_row_cycles_32,59
@@ -76,3 +76,19 @@ smu_top-b,setup_slack_ns,0.011191
 smu_top-b,synth_cells,23049
 smu_top-b,timed_endpoints,17224
 smu_top-b,wire_length_um,326976
+smu_top_1200,bench_row_cycles,2049
+smu_top_1200,bench_row_cycles_256,129
+smu_top_1200,bench_row_cycles_32,59
+smu_top_1200,cell_area_um2,4385.01
+smu_top_1200,core_area_um2,73238.3
+smu_top_1200,die_area_um2,74494.5
+smu_top_1200,excepted_endpoints,672
+smu_top_1200,exceptions,18
+smu_top_1200,hold_slack_ns,0.002278
+smu_top_1200,max_delays_ns,0.833
+smu_top_1200,period_ns,0.833
+smu_top_1200,power_mw,347.648
+smu_top_1200,setup_slack_ns,0.00656
+smu_top_1200,synth_cells,23075
+smu_top_1200,timed_endpoints,17248
+smu_top_1200,wire_length_um,347607

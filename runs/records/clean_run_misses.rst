@@ -232,11 +232,11 @@ carry the hashes of ``2e04d49`` (``runs/README.rst``, section "Run at
    * - hold at FF
      - -10.4 ps
      - +10.3 ps
-     - pass (+10.0 ps in func in the run's report)
+     - pass, +10.0 ps
    * - setup at SS
      - pass
      - -5.7 ps
-     - pass (+25.5 ps in func in the run's report)
+     - pass, +25.5 ps
    * - electrical
      - 12 pins over
      - one pin at 342.9 ps
@@ -253,7 +253,8 @@ carry the hashes of ``2e04d49`` (``runs/README.rst``, section "Run at
 The run found two new misses, both in the project's own checks:
 ``make flat-timing`` misses hold by 2.2 ps at SS in func, on one path across
 an engine boundary (``u_engine3/out_scale[2]`` to ``u_wb/merged[166]``),
-which the top's fix stage, timing against the engines' views, does not see;
+which the top's fix stage, timing against the engines' views, does not see
+(2.3 ps on the B top);
 and ``make eco-untouched`` finds the base net ``net9867`` routed again by the
 B top's ECO, whose passes route a violation's held base net too since
 ``57a1602``. Both stand in ``signoff/pending``.
@@ -263,10 +264,10 @@ What failed or went unchecked
 
 No run of ``make signoff`` from a clean checkout has been made with these
 changes: the run at ``2e04d49`` took the stages up to the top's final stage
-from the rebuild. The 1.2 GHz grade's branch ran from a copy of its part of
-``scripts/signoff_all.sh``, and its project checks did not run. The top-level
-sign-off runs had not ended when the session closed (``runs/README.rst``,
-section "Run at 2e04d49"). The flat-timing hold miss and the B top's
+from the rebuild. T23 and GT4 give SIGNOFF PASS there. The 1.2 GHz grade's
+branch ran from a copy of its part of ``scripts/signoff_all.sh``, and its
+project checks did not run. B-T23's sign-off run had not ended when the
+session closed (``runs/README.rst``, section "Run at 2e04d49"). The flat-timing hold miss and the B top's
 rerouted base net are open. A dropped fix pass now restores the list of the
 session's nets too, a change made after the run and not run. The balance
 rounds still cost setup: T22 and T23 went from +29.7 ps to +4.9 ps in

@@ -31,33 +31,32 @@ E4M3 value below a maximum of 49,152 or more reads zero in every block
 it in both revisions (sign-off's `design` and `bench` groups; the B
 revision's RTL before `b5a806a` was not run).
 
-**The layout of this RTL is not signed off at the top.** Its levels went
-through one run at `2e04d49`, not from a clean checkout (`runs/README.rst`,
-section "Run at 2e04d49"). That run took the clean run's stages of
-`4d877b5` up to the top's final stage from a build folder rebuilt at
-`4d877b5`, whose input hashes are those of `2e04d49`, and ran the land, fix
-and B stages and the sign-off runs anew; the top-level sign-off runs had
-not ended when this session closed:
+**The layout of this RTL gives SIGNOFF PASS at the engine, the B engine,
+the top and both levels of the 1.2 GHz grade, in one run at `2e04d49` that
+was not made from a clean checkout; the B top is not signed off**
+(`runs/README.rst`, section "Run at 2e04d49"). That run took the clean
+run's stages of `4d877b5` up to the top's final stage from a build folder
+rebuilt at `4d877b5`, whose input hashes are those of `2e04d49`, and ran
+the land, fix and B stages and the sign-off runs anew:
 
 - Engine E23: SIGNOFF PASS, 28 checks passed, setup +19.4 ps at SS and
   hold +9.6 ps at FF (`runs/smu_engine_e23_signoff.txt`). B engine B-E23:
   SIGNOFF PASS, 29 checks passed (`runs/smu_engine_b_e23_signoff.txt`).
   1.2 GHz engine GE5: SIGNOFF PASS, 29 checks passed.
-- Top T23: every check of its sign-off run that had ended when this
-  session closed passed, 25 of them, among them `slack` (setup +25.5 ps
-  at SS and hold +10.0 ps at FF in func, in the run's timing reports),
-  `clocks`, `electrical`, `routing`, `lvs`, `ir`, `power`, `bench` and
-  `gatesim`; `drc`, `mutants`, `levels`, `goals` and `record` had not
-  ended, so T23 is **not signed off** (`runs/smu_top_t23_signoff.txt`).
+- Top T23: SIGNOFF PASS, 29 checks passed, setup +25.5 ps at SS, hold
+  +10.0 ps, power 314.3 mW (`runs/smu_top_t23_signoff.txt`).
   `make check-layout`, `check-floorplan`, `check-landings`, `scan-sim` and
   `reset-xcheck` pass; `make flat-timing` misses hold by 2.2 ps at SS on
   one path across an engine boundary (`signoff/pending`).
 - B top B-T23: `make eco-xor` passes; `make eco-untouched` finds one base
-  net that the B ECO routed again (`signoff/pending`); its sign-off run had
-  passed `frozen`, `slack` and `electrical` among 14 checks and had not
-  ended (`runs/smu_top_b_t23_signoff.txt`). **Not signed off.**
-- 1.2 GHz top GT4: as T23, 25 checks passed and the same five had not
-  ended (`runs/smu_top_1200_gt4_signoff.txt`). **Not signed off.**
+  net that the B ECO routed again, and `make flat-timing REVISION=b` misses
+  hold by 2.3 ps on T23's path (`signoff/pending`); its sign-off run had
+  passed 26 checks, every one that had ended, `frozen`, `slack`, `clocks`,
+  `electrical` and `routing` among them, with `drc`, `mutants`, `levels`, `goals` and `record` not ended when this
+  session closed (`runs/smu_top_b_t23_signoff.txt`). **Not signed off.**
+- 1.2 GHz top GT4, the grade's first top on a repaired engine: SIGNOFF
+  PASS, 29 checks passed, setup +6.6 ps at SS, hold +2.3 ps, power
+  347.7 mW (`runs/smu_top_1200_gt4_signoff.txt`).
 
 The commits after `2e04d49` change the pending list, the documents and
 the fix passes' list restore of `62dc189`, which has not run.
@@ -87,10 +86,8 @@ design closed at 833 ps for the accelerator's 9.6 Gb/s part
 (`doc/spec.rst`, section "1.2 GHz speed grade"). In the run at `2e04d49`
 its engine GE5 gives SIGNOFF PASS (29 checks passed, setup +30.0 ps at SS,
 hold +7.6 ps at FF) and its top GT4, the grade's first top on a repaired
-engine, passes every check of its sign-off run that had ended, 25 of
-them with `slack`, `clocks` and `electrical` (setup +6.6 ps at SS in the
-run's report), but that run had not ended when this session closed, so
-GT4 is not signed off. The grade's own project checks (`make flat-timing`,
+engine, gives SIGNOFF PASS (29 checks passed, setup +6.6 ps, hold
++2.3 ps). The grade's own project checks (`make flat-timing`,
 `scan-sim`, `check-layout` and the others with `GRADE=1200`) and the flag
 hook's estimate have not run on GT4; on GT2, the grade's top on the
 pre-repair GE3, flat timing missed setup by 27.8 ps (`signoff/pending`).
@@ -151,10 +148,9 @@ Release 1.1's figures, from its run in one piece at `8f5ebd7`, and release
 - The clean run's misses at `4d877b5`: the 1.2 GHz engine's clock slew
   (GE5 gives SIGNOFF PASS), and the top's slew, hold, clock slew and
   routing and the B top's M1, which came from a fix stage that stopped:
-  the fix stage now runs through, and in the run at `2e04d49` `clocks`,
-  `slack`, `electrical`, `routing` and `frozen` pass on T23 and B-T23
-  (`runs/records/clean_run_misses.rst`). The tops' whole sign-off runs
-  are under Open.
+  the fix stage now runs through, T23 gives SIGNOFF PASS, and `frozen`
+  passes on B-T23 (`runs/records/clean_run_misses.rst`).
+- The 1.2 GHz top: GT4 gives SIGNOFF PASS in the run at `2e04d49`.
 - The top's west-strip spares also cover the band between the north SRAM
   and the core's edge (`flow/spares/spares.tcl`, `b5a806a`); on T18's
   database after global placement this adds a group there, where T18's
@@ -209,7 +205,8 @@ Every closed item, with its figures, is in `runs/README.rst`, section
   (`runs/README.rst`, section "Run at 2e04d49").
 - The 1.2 GHz grade's project checks and flag-hook estimate on GT4, and
   the hand-off views and v1.2 (`signoff/pending`,
-  `runs/records/grade_1200_top.rst`).
+  `runs/records/grade_1200_top.rst`). The B top's whole sign-off run on
+  B-T23 (Status).
 - T18's setup slack at SS was +6.4 ps. T17's was +2.5 ps, of which 54.4 ps
   of launch clock was the leaf pad `clk_leaf_pad_142`, put in by the leaf
   balance without a setup guard; T18's launch clock was not traced. The
