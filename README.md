@@ -192,6 +192,12 @@ Every closed item, with its figures, is in `runs/README.rst`, section
 
 - The layout of this RTL has no run of `make signoff` from a clean
   checkout (Status; `signoff/pending`, row `clean-run`).
+- `make flat-timing` misses hold by 2.2 ps at SS on T23 (2.3 ps on
+  B-T23), on `u_engine3/out_scale[2]` to `u_wb/merged[166]`, which the
+  fix stage, timing against the engines' views, does not see; and `make
+  eco-untouched` finds `net9867` of B-T23 routed again by the B ECO, whose
+  passes route a violation's held base net since `57a1602`
+  (`signoff/pending`, rows `flat-timing` and `eco-untouched`).
 - The top's clock-gate balance rounds move setup by tens of picoseconds:
   T22 went from +29.7 ps to +4.9 ps in its first round and back to
   +29.7 ps in its second, and T20 from +2.1 ps to -18.8 ps. The fix stage
